@@ -1,0 +1,297 @@
+=========================================
+Snoop-filter slice: interface specification
+=========================================
+
+This document gives what is seen at the ports and registers of ``sf_slice``,
+fully enough to verify the block from outside. The function behind it is in
+*Snoop-filter slice: specification and floorplan*, whose outcome table, blocking
+rules and allocation rules this document relies on.
+
+Every signal is sampled on the rising edge of its clock. A transfer on a
+valid/ready port happens at an edge where both are high. Cycle ``n`` is the
+clock period that follows edge ``n``.
+
+Ports
+=====
+
+=====================  =====  ======  ========  ======================================================
+port                   dir    width   clock     meaning
+=====================  =====  ======  ========  ======================================================
+``clk``                in     1                 core clock, 800 MHz
+``axi_clk``            in     1                 AXI clock, 400 MHz, rising with every second ``clk`` edge
+``rst_n``              in     1       clk       core reset, active low, synchronous
+``axi_rst_n``          in     1       axi_clk   AXI reset, active low, synchronous
+``reqN_valid``         in     1       clk       request N (0 to 3) offered
+``reqN_ready``         out    1       clk       request N accepted when valid
+``reqN_data``          in     64      clk       request, see below
+``ord_valid``          out    1       clk       a message on the ordered network, one cycle per message
+``ord_data``           out    88      clk       message, see below
+``ord_credit``         in     1       clk       one credit returned per cycle in which it is high
+``rspN_valid``         in     1       clk       response N (0 or 1) offered
+``rspN_ready``         out    1       clk       response N accepted when valid
+``rspN_data``          in     24      clk       response, see below
+``home_valid``         out    1       clk       a home request offered
+``home_ready``         in     1       clk       home request accepted when valid
+``home_data``          out    64      clk       home request, see below
+``s_axi_*``            both           axi_clk   AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``            in     1                 scan shift enable, 0 in functional mode
+``test_mode``          in     1                 test mode, 0 in functional mode
+``scan_in``            in     16                scan chain inputs
+``scan_out``           out    16                scan chain outputs
+=====================  =====  ======  ========  ======================================================
+
+The AXI ports are ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``,
+``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``,
+``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``,
+``rready``, ``rdata[31:0]`` and ``rresp[1:0]``, each behind ``s_axi_``. There are
+no protection inputs.
+
+Messages
+========
+
+Request
+-------
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[51:0]     physical address; bits [5:0] are ignored
+[55:52]    opcode: 0 RD_SHARED, 1 RD_UNIQUE, 2 CLEAN_EVICT, 3 DIRTY_EVICT, others illegal
+[59:56]    requester cluster
+[63:60]    requester tag, returned in the messages of this request
+=========  =====================================================
+
+Ordered network
+---------------
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[5:0]      zero
+[51:6]     line address
+[55:52]    opcode of the request that caused the message
+[59:56]    requester cluster (zero for BACK_INV)
+[63:60]    requester tag (zero for BACK_INV)
+[69:64]    entry that the responses must name: a tracker entry (0 to
+           ``TRACKER_ENTRIES`` - 1) or an eviction entry (32 to 39)
+[71:70]    type: 0 SNP_SHARED, 1 SNP_INV, 2 BACK_INV
+[87:72]    destination cluster mask, never empty
+=========  =====================================================
+
+A BACK_INV carries the victim's line address and the opcode of the miss that
+evicted it.
+
+Home request
+------------
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[45:0]     line address
+[51:46]    tracker entry that the completion must name
+[53:52]    type: 0 READ_SHARED, 1 READ_UNIQUE, 2 WRITE_BACK
+[57:54]    requester cluster
+[61:58]    requester tag
+[63:62]    zero
+=========  =====================================================
+
+Response
+--------
+
+=========  =====================================================
+bits       field
+=========  =====================================================
+[5:0]      entry
+[21:6]     acknowledged clusters
+[23:22]    type: 0 SNOOP_ACK, 1 BACK_INV_ACK, 2 HOME_DONE
+=========  =====================================================
+
+A SNOOP_ACK or BACK_INV_ACK clears the named clusters from the entry's pending
+mask. Acknowledgements of one message may be combined in one response or split
+over several, on either channel, in any order. A HOME_DONE names a tracker entry
+that waits for the home agent, and its mask is ignored. A response is *stale*
+when its entry is not valid, is not implemented, or waits for another type. A
+stale response is dropped and logged as a protocol error. Clusters that are not
+pending in a valid entry are ignored.
+
+Transfers
+=========
+
+Request ports
+-------------
+
+``reqN_ready`` is high when the core domain is out of reset, ``sf_init`` has
+ended, the port's enable bit is set and its FIFO has room. The FIFO holds 8
+requests. ``reqN_ready`` never depends on ``reqN_valid`` in the same cycle. An
+accepted request is never lost, except by a core reset.
+
+Ordered network
+---------------
+
+``ord_valid`` is high for exactly one cycle per message, with ``ord_data`` valid
+in that cycle. There is no ready. The slice holds ``ORD_CREDITS`` = 4 credits
+after reset and sends a message only while it holds a credit. Each cycle in
+which ``ord_credit`` is high returns one credit. Credits beyond 4 are absorbed.
+A credit returned in cycle ``t`` can carry a message in cycle ``t + 2`` at the
+earliest. A ring stop with a 4-message buffer therefore never overflows.
+
+Response channels
+-----------------
+
+``rspN_ready`` is high in every cycle in which the core domain is out of reset,
+including the ``sf_init`` period. Both channels may name the same entry in the
+same cycle, and their masks then apply together. An entry whose last pending
+cluster is acknowledged in cycle ``t`` is free for a new request from cycle
+``t + 2``.
+
+Home port
+---------
+
+``home_data`` is stable while ``home_valid`` is high and ``home_ready`` is low.
+``home_valid`` does not fall until the request is taken, except by a core
+reset.
+
+Latency
+-------
+
+Without contention, a request accepted at edge ``a`` (so written into its FIFO
+in cycle ``a``) is serialized in cycle ``a + 5``. Its ordered-network message has
+``ord_valid`` high in cycle ``a + 7`` if a credit is held, and its home request
+has ``home_valid`` high from cycle ``a + 7``. The bench figure
+``snoop_latency_cycles`` is ``7`` by this count (acceptance edge to the edge
+that samples ``ord_valid``), against the limit of 8.
+
+Register map
+============
+
+All registers are 32 bits wide and word aligned. ``awaddr[1:0]`` and
+``araddr[1:0]`` are ignored. Byte strobes are honoured on writable fields.
+An access to an unmapped address returns SLVERR and changes nothing. Reserved
+bits read zero. Counters saturate at their maximum.
+
+=======  =================  ======  ===========  ===============================================
+offset   name               access  reset        fields
+=======  =================  ======  ===========  ===============================================
+0x000    ``ID``             RO      see fields   [31:16] 0x5F51, [15:8] ``ORD_CREDITS``, [7:0] ``TRACKER_ENTRIES``
+0x004    ``CTRL``           RW      0x0000000F   [3:0] request port enables
+0x008    ``WAY_MASK``       RW      0x0000000F   [3:0] ways that may be allocated
+0x00C    ``STATUS``         mixed   0            [0] FATAL (RO, sticky), [1] MASK_ERR (W1C), [2] CORE_BUSY (RO), [3] INJ_ARMED (RO)
+0x010    ``ECC_CORR``       RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``
+0x014    ``ECC_CORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last corrected way
+0x018    ``ECC_UNCORR``     RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
+0x01C    ``ECC_UNCORR_INFO`` RO     0            [31] valid, [25:24] way, [9:0] set of the last poisoned way
+0x020    ``PROTO_ERR``      RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
+0x024    ``PROTO_ERR_INFO`` RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response), [13:8] entry of a stale response, [1:0] port of an illegal opcode
+0x030    ``INJ_LO``         RW      0            codeword bits [31:0] to flip
+0x034    ``INJ_HI``         RW      0            codeword bits [63:32] to flip
+0x038    ``INJ_CTRL``       RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
+=======  =================  ======  ===========  ===============================================
+
+- ``CTRL`` is cleared to 0 by a core reset alone, so the request ports stay
+  closed until software writes it. An AXI reset returns it to 0xF.
+- ``WAY_MASK``: a write of zero leaves the mask unchanged and sets ``MASK_ERR``.
+  A new mask applies to allocations from the fourth core cycle after the write
+  response at the latest.
+- ``FATAL`` is set when a way is poisoned and is cleared only by a core reset.
+  ``CORE_BUSY`` is high while the core domain is in reset or running
+  ``sf_init``.
+- ``ECC_CORR`` counts every way corrected at a serialization, so two ways
+  corrected in one cycle count 2 and corrections in consecutive cycles are all
+  counted. A blocked request corrects nothing. ``ECC_UNCORR`` counts ways
+  poisoned.
+- The injection applies to the next directory write made by a serialization
+  (``sf_init`` writes are not counted). That write stores way ``INJ_CTRL[1:0]``
+  of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, and the arm bit
+  clears. One bit flipped is corrected on the next read of that set, and two
+  bits flipped poison the way.
+- The core-domain logs (``FATAL``, ``ECC_*``, ``PROTO_ERR*``) and the injection
+  registers are cleared by a core reset and kept through an AXI reset. ``CTRL``,
+  ``WAY_MASK`` and ``MASK_ERR`` follow the AXI reset.
+- ``bresp`` and ``rresp`` are OKAY (0) for every mapped address.
+
+Resets
+======
+
+Core reset
+----------
+
+Let edge ``k`` be the first edge that samples ``rst_n`` low.
+
+- From cycle ``k`` the request and response readies are low.
+- From edge ``k + 2`` every core register is in reset: ``ord_valid`` and
+  ``home_valid`` are low from cycle ``k + 2``, and no message is sent until new
+  requests serialize. A message in cycles ``k`` and ``k + 1`` belongs to a
+  serialization before the reset. A home request not taken by edge ``k + 2`` is
+  lost. A request accepted at edge ``k`` is lost.
+- ``CTRL`` reads 0 and ``CORE_BUSY`` reads 1 once the AXI slave has sampled the
+  reset (within two ``axi_clk`` cycles).
+
+Let edge ``m`` be the first edge that samples ``rst_n`` high again. The response
+readies are high from cycle ``m + 2``. ``sf_init`` runs in cycles ``m + 2`` to
+``m + 257``. The request ports open once ``sf_init`` has ended and software has
+set their ``CTRL`` bits. ``rst_n`` must be held low for at least two ``clk``
+cycles.
+
+After a core reset alone, responses to entries of the old serializations may
+still arrive. Such a response is dropped and logged while its entry is free, but
+it would release a new request's entry once that entry is taken again. Software
+must therefore wait until the home agent and the ordered network have drained
+before it sets ``CTRL``. Credits of messages sent before the reset are absorbed
+by the saturating counter.
+
+AXI reset
+---------
+
+Let edge ``k`` be the first ``axi_clk`` edge that samples ``axi_rst_n`` low.
+From cycle ``k`` the AXI readies and valids are low, and an AXI transfer in
+progress is abandoned. From edge ``k + 2`` the AXI registers hold their reset
+values, so ``CTRL`` and ``WAY_MASK`` are 0xF again and traffic continues. The
+slave accepts transfers again from the second ``axi_clk`` cycle after the first
+edge that samples ``axi_rst_n`` high.
+
+Power-on
+--------
+
+Both resets are asserted together. The request ports open after ``sf_init``
+with the reset value of ``CTRL``, about 260 cycles after ``rst_n`` rises.
+
+Where requests meet
+===================
+
+This table gives, for every place where two requests or a request and a
+response can meet, either the outcome or the fact that the order is free. A
+testbench must accept every order that the table calls free.
+
+==========================================  ======================================================
+meeting                                     outcome
+==========================================  ======================================================
+two requests from one port                  serialize in the order accepted, whatever blocks them
+same line, different ports                  order free. The second waits for the first's tracker
+                                            entry, if any, to free, and then takes its outcome
+                                            from the directory as the first left it
+same set, different lines                   order free. Victim choice follows the serialization
+                                            order, and a request whose set has every allocatable
+                                            way held waits for the lowest held entry to free
+same bank                                   no effect on outcomes, only on when requests issue
+a request and a response to its line's      the request serializes only after the entry has freed,
+entry                                       that is two cycles after its last acknowledgement
+CLEAN_EVICT and a BACK_INV of its line      order free. Either the eviction clears the cluster
+                                            first and the back-invalidate is not sent to it, or
+                                            the back-invalidate is sent and the later CLEAN_EVICT
+                                            (blocked until the eviction entry frees) changes nothing
+two requests needing the last free entry,   the one that serializes first takes it, and the other
+eviction slot or queue slot                 is blocked and parked on that resource
+tracker entry numbers                       the lowest free entry is taken. A testbench should not
+                                            rely on the number, only answer with it
+two responses to one entry in one cycle     both apply
+a response and an allocation of the same    a response to a free entry is stale even when a
+entry                                       request takes that entry in the same cycle
+messages on the ordered network and the     each in serialization order. There is no order between
+home port                                   the two ports
+a way-mask write and allocations            order free for allocations in the four core cycles
+                                            after the write response, and the new mask after that
+credits and messages                        a message waits for a credit. Messages keep their
+                                            serialization order while they wait
+an illegal opcode                           serializes in order with its port's other requests, and
+                                            is never blocked
+==========================================  ======================================================

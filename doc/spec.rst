@@ -1,0 +1,432 @@
+=================================================
+Snoop-filter slice: specification and floorplan
+=================================================
+
+``sf_slice`` is one of the 32 address slices of a socket's snoop filter and its
+ordering point. It takes coherent requests from four mesh stops, serializes at
+most one per core cycle, looks the line up in an inclusive directory of 1,024
+sets by 4 ways over 16 two-core clusters, and sends snoops, back-invalidates and
+home-agent requests in serialization order. The block is flat, with eight
+``fakeram_256x128`` macros, in ASAP7 at 800 MHz.
+
+The ports, the register map and everything a testbench needs to judge the block
+from outside are in the interface specification (*Snoop-filter slice: interface
+specification*). This document gives the function, the pipeline, the tables, the
+clocking and the floorplan, and derives the main sizes and margins.
+
+Directory
+=========
+
+Addresses and sets
+------------------
+
+A request carries a 52-bit physical address. The line address is address
+[51:6] (46 bits). The set is line address [9:0] (address [15:6]) and the tag is
+address [51:16] (36 bits). The bank is set [1:0] and the row in the bank's
+macros is set [9:2].
+
+Way format
+----------
+
+Each way is a 64-bit codeword: 57 data bits and 7 check bits.
+
+=========  ======  ==================================================
+bits       field   meaning
+=========  ======  ==================================================
+[35:0]     tag     address [51:16]
+[37:36]    state   0 invalid (I), 1 shared (S), 2 exclusive (E), 3 poisoned
+[38]       nru     not-recently-used bit, set when the way is used
+[54:39]    sharer  one bit per cluster that may hold the line
+[56:55]    --      reserved, written zero
+[63:57]    check   SEC-DED check bits
+=========  ======  ==================================================
+
+In state E exactly one sharer bit is set. In state S one or more are set. An
+invalid or poisoned way is written with every data field zero except the state.
+
+Error correction
+----------------
+
+The code is an extended Hamming code over the 57 data bits. Data bit ``i``
+(0 to 56) is given the column ``h(i)``, which is the ``i``-th number, in
+increasing order, of the numbers from 3 to 63 that are not powers of two
+(3, 5, 6, 7, 9, 10, ...). Check bit ``j`` (0 to 5) is the XOR of every data
+bit whose column has bit ``j`` set. Check bit 6 makes the parity of all 64
+bits even.
+
+On a read the syndrome ``s`` is the recomputed check bits 0 to 5 XOR the stored
+ones, and ``p`` is the parity of all 64 stored bits.
+
+- ``s = 0`` and ``p = 0``: no error.
+- ``p = 1``: a single-bit error. It lies in data bit ``i`` with ``h(i) = s``,
+  in check bit ``j`` when ``s`` is ``2^j``, or in check bit 6 when ``s = 0``.
+  The way is corrected.
+- ``p = 0`` and ``s != 0``: an uncorrectable error.
+
+A corrected way is logged and scrubbed by the serialization's own write. A way
+with an uncorrectable error cannot be trusted for its tag either, so it is
+rewritten in state 3 (poisoned) with good check bits. A poisoned way never
+matches a lookup, is never allocated or evicted, and sets the sticky fatal
+status bit. The line that it held loses its directory record. Its holders are
+not back-invalidated, so the coherence of that line is not recovered, and
+system software must treat the fatal status as a machine check.
+
+Rebanking
+---------
+
+The directory was planned on four 256x256 macros, one per bank with four ways.
+That macro is withdrawn, and each bank is now two 256x128 macros read in
+parallel. Way ``w`` of bank ``b`` is in macro ``2b + (w >> 1)`` at bits
+``64(w & 1) + 63 : 64(w & 1)``, in the same row as before. Sets, ways and
+replacement are unchanged, and the full map is in *Rebanking note*.
+
+The macro has no write mask, so a write rewrites both ways of a macro. A
+serialization that changes its set writes both macros of its bank with all
+four ways, which also scrubs any corrected way.
+
+Protocol
+========
+
+Requests
+--------
+
+=============  ======  ===================================================
+request        code    meaning
+=============  ======  ===================================================
+RD_SHARED      0       read for a shared copy
+RD_UNIQUE      1       read for an exclusive copy
+CLEAN_EVICT    2       the requester dropped a clean copy
+DIRTY_EVICT    3       the requester writes back and drops its copy
+=============  ======  ===================================================
+
+Codes 4 to 15 are illegal. Such a request is consumed in serialization order,
+changes nothing, sends nothing and is logged as a protocol error.
+
+In the tables below the *holders* are the sharer bits of the way that hits,
+*requester* is the requester's cluster bit and *others* is holders without the
+requester.
+
+Outcome table
+-------------
+
+====================  ===========================  =========================================================  ===============  ============================
+request               directory                    directory after                                            message          tracker entry
+====================  ===========================  =========================================================  ===============  ============================
+RD_SHARED             miss                         allocated way: E, requester alone                          home READ_SHARED  waits for home completion
+RD_SHARED             hit, others set              S, holders plus requester                                  SNP_SHARED to others  waits for the others' acks
+RD_SHARED             hit, requester only holder   unchanged (refill)                                         home READ_SHARED  waits for home completion
+RD_UNIQUE             miss                         allocated way: E, requester alone                          home READ_UNIQUE  waits for home completion
+RD_UNIQUE             hit, others set              E, requester alone                                         SNP_INV to others  waits for the others' acks
+RD_UNIQUE             hit, requester only holder   E, requester alone (refill)                                home READ_UNIQUE  waits for home completion
+CLEAN_EVICT           hit, requester holds         requester cleared, invalid when no holder is left          none             none
+CLEAN_EVICT           miss, or requester not held  unchanged                                                  none             none
+DIRTY_EVICT           hit, requester holds         requester cleared, invalid when no holder is left          home WRITE_BACK   waits for home completion
+DIRTY_EVICT           miss, or requester not held  unchanged                                                  home WRITE_BACK   waits for home completion
+illegal code          any                          unchanged, protocol error logged                           none             none
+====================  ===========================  =========================================================  ===============  ============================
+
+A hit whose only holder is the requester means that the cluster dropped a clean
+copy without a CLEAN_EVICT, or that its CLEAN_EVICT is still queued behind this
+request. The data must then come from the home agent, so we treat it as a miss
+that needs no allocation (a refill). Home reads are sent only on misses and
+refills.
+
+A CLEAN_EVICT that misses or comes from a cluster that is not a holder is a
+legal race with a back-invalidate that already removed the cluster, so it is not
+an error. A DIRTY_EVICT in the same case still sends its write-back, because
+the data must reach memory.
+
+A serialized hit or allocation sets the way's nru bit. When that leaves all
+four nru bits of the set at 1, the other three are cleared. A way that becomes
+invalid is written with nru 0.
+
+Allocation and eviction
+-----------------------
+
+A miss of RD_SHARED or RD_UNIQUE allocates a way among the *allocatable* ways:
+enabled in the way mask as it stands in the serialization cycle, not poisoned,
+and not held by a tracker entry. The lowest-numbered invalid allocatable way is
+taken first. Otherwise the victim is the lowest-numbered allocatable way with nru
+0, or the lowest-numbered allocatable way when all have nru 1.
+
+A valid victim always has holders. It takes an eviction entry, which holds its
+line and a pending mask equal to its sharers, and a back-invalidate (BACK_INV)
+goes to those sharers on the ordered network, in the same serialization as the
+miss. The eviction entry frees when every pending cluster has acknowledged. A
+victim with no holder can only follow a fault, and it is dropped without a
+message.
+
+Tracker entries
+---------------
+
+A tracker entry holds the line, the set and way it holds (if any), its kind
+(waiting for acknowledgements or for a home completion) and a pending cluster
+mask. An entry holds its way when the way still contains its line after the
+serialization: reads (hits and misses) always, and a DIRTY_EVICT only when
+other holders remain. A held way is never chosen as a victim, so a line is
+never back-invalidated while its own fill or snoop is in flight.
+
+An entry that waits for acknowledgements frees when its pending mask is empty.
+An entry that waits for the home agent frees on the home completion. Free
+entries are taken lowest number first.
+
+Blocking
+--------
+
+A request is blocked, in this order of causes, when
+
+1. its line matches a valid tracker or eviction entry (including one being
+   allocated by the serialization ahead of it);
+2. it needs a way and every allocatable way of its set is held by a tracker
+   entry;
+3. it needs a tracker entry and none is free;
+4. it needs an eviction entry (its victim is valid) and none is free;
+5. it needs a slot in the ordered output queue and none is free;
+6. it needs a slot in the home queue and none is free.
+
+Illegal codes are never blocked. A blocked request has no effect. It stays at
+the head of its port, which *parks* on the first cause that applies: a matching
+entry (case 1) or the lowest-numbered entry holding a way of the set (case 2) by
+number, or the resource (cases 3 to 6). The port stays parked while that entry is
+valid or that resource is full, tested again in every cycle, so an entry that
+frees in the blocking cycle itself is not missed. A parked port is woken in the
+first cycle in which its condition no longer holds, and the arbiter serves woken
+ports first.
+
+Why each block is needed:
+
+- Line match: the directory record and the entry would otherwise disagree (two
+  fills of one line, or a request racing a back-invalidate of its own line).
+- Held ways: design-review finding O6.
+- Resources: the pipeline never stalls, so a request that cannot complete is
+  dropped and replayed rather than held in stage S.
+
+Ordering
+--------
+
+Requests from one port serialize in the order in which they were accepted.
+Requests from different ports serialize in the order that arbitration and
+blocking give. The ordered network carries snoops and back-invalidates in
+serialization order, and the home port carries home requests in serialization
+order. A miss that evicts sends its back-invalidate on the ordered network and
+its home read on the home port in the same serialization.
+
+Throughput
+----------
+
+Tracker occupancy is about 29 cycles: issue two cycles after S, the response
+24 cycles later, and two cycles to apply it and free the entry. At 0.75 requests
+per cycle, with about nine in ten requests taking an entry, about 20 of the 32
+entries are busy. Eight eviction entries, each also busy about 29 cycles, carry
+0.28 evictions per cycle, so the rate of 0.75 holds while at most 37% of
+requests evict a held victim. The workload with 5 lines per set evicts on about
+one request in five. At 8,192 lines (8 per set) about 44% of requests evict, and
+the eviction buffer limits the rate to about 0.62.
+
+Pipeline
+========
+
+=======  ==========  ===============================================================
+stage    cycle       work
+=======  ==========  ===============================================================
+port     0           request written into its port FIFO
+A        1           arbitration over the four port heads
+R        2           macro address and chip enable, CAM compare and held-way mask
+                     from registered entries
+C        3           macro read data, merge from W by set compare
+E        4           correction of four ways, tag compare, victim choice, merge from W
+S        5           serialization: block check, outcome, allocation, new ways and
+                     check bits, free-entry pick
+W        6           macro write, entry write, message into the ordered or home queue
+O        7           ``ord_valid`` with the message, when a credit is held
+=======  ==========  ===============================================================
+
+A request accepted in cycle 0 with an empty FIFO and a held credit is on the
+ordered network in cycle 7, one cycle under the limit of 8.
+
+- The pipeline never stalls. A request blocked in S is dropped, its port's read
+  pointer rewinds to it, and the younger requests of the same port in A to E
+  are cancelled. The port's FIFO keeps every entry until its request
+  serializes.
+- The arbiter never issues a request whose bank equals the bank in stage S,
+  because that bank is written in W while the new request would read it in R.
+- The arbiter never issues a request whose set equals the set in stage R. Two
+  requests to one set are then at least two stages apart, and every update that
+  a request has not read from the macro is in the registered W stage while the
+  request is in C or E. Both merges take all four ways from the W register by
+  set compare, so no path runs from the live S stage into another stage.
+- The 46-bit line compare against all 40 entries is done in R from registered
+  entries. In every stage the match vector loses the bits of entries that free
+  in that cycle, and then gains the bits of allocations in W whose line matches.
+  Stage S only ORs a 40-bit vector. The held-way mask of the set is kept the
+  same way.
+- Stage S checks the victim against the way mask as it stands in that cycle.
+
+Reset and initialization
+========================
+
+Each reset is synchronous to its clock and passes through a two-stage pipeline
+before it reaches the registers, because ASAP7 scan flip-flops have no
+asynchronous reset. The first stage of each pipeline is the only flip-flop that
+is not a scan flip-flop. In test mode the pipeline is bypassed so that the reset
+pin controls the registers directly.
+
+After the core reset ends, ``sf_init`` writes every row of every macro with four
+invalid ways and good check bits, one row per cycle in all eight macros, for
+256 cycles. The request ports stay not ready until it ends.
+
+- Power-on: both resets are asserted. The register reset values enable every port
+  and way, so traffic starts when ``sf_init`` ends.
+- Core reset alone: clears the pipeline, FIFOs, tracker, eviction buffer, queues
+  and logs, reruns ``sf_init``, resets the credit counter to ``ORD_CREDITS`` and
+  clears the port enables. The ports stay closed until software enables them
+  again, once the home agent and the ordered network have drained. Responses to
+  entries that are not pending are dropped and logged. The credit counter
+  saturates at ``ORD_CREDITS``, so credits of messages sent before the reset are
+  absorbed.
+- AXI reset alone: the control registers return to their reset values, so
+  traffic continues with every port and way enabled. The AXI slave accepts no
+  transfer during it. The logs and counters belong to the core clock domain and
+  are kept.
+
+The detailed timing of each reset at the ports is in the interface
+specification.
+
+Clocks and modes
+================
+
+=========  ========  =======  =============================================
+clock      period    source   registers
+=========  ========  =======  =============================================
+``clk``    1.25 ns   port     everything but the AXI slave
+``axi_clk`` 2.5 ns   port     AXI slave and control registers
+=========  ========  =======  =============================================
+
+``axi_clk`` is divided outside the block from the source of ``clk`` and rises
+with every second ``clk`` edge. Both are clock ports, and paths between them are
+timed as synchronous. The control registers reach the core domain as levels. The
+logs and counters stay in the core domain, where their events happen, and the
+AXI slave reads them as levels, so a one-cycle event is never lost at the 2:1
+crossing (design-review L5). A control write that must act once in the core
+domain (the error-injection arm) is turned into a single-cycle pulse there by
+edge detection.
+
+========  =============  ==========  =========================================
+mode      ``scan_en``    ``test_mode``  clocks
+========  =============  ==========  =========================================
+func      0              0           800 MHz and 400 MHz
+shift     1              1           100 MHz both
+========  =============  ==========  =========================================
+
+Every flip-flop but the reset pipelines' first stages is a scan flip-flop, in 16
+chains stitched by location, with the ``axi_clk`` flip-flops on their own chain.
+Clock gates are the kit's ICG cell behind ``sf_clock_gate``, with its test
+enable on ``scan_en``. The port FIFOs, the tracker and eviction entries and the
+queues are written through clock gates.
+
+Timing budgets
+==============
+
+North edge
+----------
+
+The ordered network's ring stop samples and launches late in the cycle, so the
+north ports have 815 ps of outside delay against the clock pin. The output path
+then has 1,250 - 815 - 35 = 400 ps from the clock pin, and 381 ps after the 5%
+late derate, for clock insertion, clock to output, the port buffer and wire.
+With about 110 ps for launch, buffer and wire, insertion at SS must stay under
+270 ps. The ``ord_*`` outputs leave ungated flip-flops, changed to SLVT by the
+flow, through an SLVT buffer. ``ord_credit`` is sampled by a flip-flop at the
+pin, with hold delay added for the insertion. The clock ports sit in the north
+gap, next to these flip-flops, so the trunk to them is short.
+
+Stage S
+-------
+
+Of the 1,250 ps cycle, about 1,070 ps remain for logic after clock to output
+(about 50 ps), setup (about 20 ps), the 35 ps uncertainty and the 5% derate.
+Stage S holds the 40-bit OR of the match vector, the resource checks, the
+free-entry pick and the ECC encode of four ways.
+
+Ports
+-----
+
+============  ====================  =================================
+ports         outside delay         left inside, before uncertainty
+============  ====================  =================================
+``ord_*``     815 ps, at the pin     435 ps, less insertion
+``req*``      560 ps                690 ps
+``rsp*``      560 ps                690 ps
+``home_*``    500 ps                750 ps
+``s_axi_*``   1,000 ps of 2,500      1,500 ps
+others        50% of the period     50% of the period
+============  ====================  =================================
+
+Macros
+------
+
+The macro's clock to output is 218 ps and its setup and hold 50 ps, from the
+kit's typical view only. It is derated by 10% as a typical-only view, and all
+figures that rest on it are estimates. The 50 ps of hold at every corner needs
+about five hold buffers per input at the fast corner, which sit in the channel
+in front of the macro pins.
+
+Floorplan
+=========
+
+The outline is a rectangle whose width is 1.6 times its height, sized for 54%
+utilization of cells and macros after the first synthesis. With 11,240 um2 of
+macros and about 6,500 um2 of cells that is about 229 um by 143 um. The first
+synthesis fixes the figure, which is recorded with the runs.
+
+- The macros form a band along the north edge, flush with the core's west, east
+  and north edges, one bank per pair. In each pair the low macro is mirrored
+  (pins east) and the high macro is not (pins west), so both face an 11 um
+  channel and a pair is 2 x 16.72 + 11 = 44.44 um wide. Banks 0 and 1 sit west
+  and banks 2 and 3 east of a central gap of at least 30 um. The band is at
+  least 4 x 44.44 + 30 = 207.8 um wide, which fits the outline down to 3,600 um2
+  of cells.
+- Rows in the channels are shorter than the tap spacing needs, so the floorplan
+  places a tap in every short row segment.
+- The gap holds the ordered output queue, the credit counter, the north pins and
+  the clock ports. Nothing else is on the north edge.
+- The logic band below holds, from west to east, the request FIFOs, arbiter,
+  lookup and serialization, tracker and CAM, eviction buffer and response input.
+  The home queue and AXI slave sit against the south edge.
+- Request pins use the west edge below the band on M4 and over it on M6.
+  Response pins use the east edge below the band. Home, AXI, reset and test pins
+  are on the south edge.
+- Signals route on M2 to M7. M8 and M9 carry only the power mesh. The macros
+  connect through M5 straps over their M4 supply pins.
+
+Power
+=====
+
+The block draws about 45 mW at 800 MHz, 3.5 mW per macro included, which is
+about 1.4 W/mm2 over the outline. The limit is 3% static drop per rail. The
+mesh on M8 and M9 is fed at bump sites of at most 50 um pitch per rail, with
+source points spread over each bump, which gives about 2.7% at one point per
+bump and less with spread points. The integration notes state that pitch.
+
+Size
+====
+
+``TRACKER_ENTRIES`` sets the logic size most. 32 entries are planned, and 24 to
+32 are accepted after trial synthesis. The planned size is 48,000 cell
+instances. The rate of 0.75 requests per cycle is stated at 32 entries.
+
+Verification
+============
+
+- Two Murphi models, one of the messages and one of the pipeline with its tables,
+  bypasses and rewinds, run under ``make model`` (*Model check*).
+- A transaction-level reference model in SystemVerilog, written from this
+  specification, against which the testbench checks every output.
+- The testbench's sustained workload saturates all four ports with line
+  addresses drawn uniformly from 5,120 lines, five per set, with 70% RD_SHARED,
+  20% RD_UNIQUE and 10% evictions by a holder. Snoops, back-invalidates and home
+  requests are answered 24 cycles after issue, and credits return after a fixed
+  delay. The rate is counted over at least 10,000 cycles after warm-up, with the
+  share of requests that evict printed beside it. A second run uses 8,192 lines.
+- Errors are injected through an AXI register that flips chosen bits of the next
+  directory write.
