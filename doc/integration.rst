@@ -1,0 +1,69 @@
+=================
+Integration notes
+=================
+
+``sf_slice`` is handed to the chip's integrator as a hard block with its GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
+instanced 32 times per socket, one per address slice, and each instance is
+independent of the others.
+
+Clocks and resets
+=================
+
+- ``clk`` (800 MHz) and ``axi_clk`` (400 MHz) enter on the north edge in the
+  central gap between the macro pairs. ``axi_clk`` must be divided from the
+  source of ``clk`` and rise with every second ``clk`` edge, because paths
+  between the two are timed as synchronous and no synchronizer sits between
+  them.
+- ``rst_n`` and ``axi_rst_n`` are synchronous to their clocks, active low, and
+  must be held for at least two cycles of their clock. Each goes through a
+  two-stage pipeline inside the block.
+- The north ports are timed against the clock pin with 815 ps of outside delay,
+  because the neighbouring ring stop samples and launches late in the cycle. The
+  block's own clock insertion is part of that budget, so the integrator must not
+  add latency between the clock source and the ``clk`` pin beyond what the
+  ring stop sees.
+
+Pins
+====
+
+======================  ==========  =====================================
+ports                   edge        layers
+======================  ==========  =====================================
+``req*``                west        M4 below the macro band, M6 over it
+``rsp*``                east        below the macro band
+``ord_*``, clocks       north       central gap
+``home_*``, ``s_axi_*`` south
+resets, scan, test      south
+======================  ==========  =====================================
+
+The pin layers and order are in the LEF.
+
+Power
+=====
+
+- The block's supply mesh is on M8 and M9, which carry no signals. Signals use
+  M2 to M7. The chip's grid connects to the block's M9 straps.
+- The block is signed off with its supplies fed at bump sites of at most 50 um
+  pitch per rail, with source points spread over each bump. The chip's bump map
+  must give the block that pitch or a finer one.
+- The static drop limit of 3% per rail is the block's own share. Drops in the
+  chip's grid above the block add to it, so the chip's budget must leave the
+  block its 3%.
+- The eight macros draw 3.5 mW each in the power analysis.
+
+Scan
+====
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
+location. The ``axi_clk`` flip-flops form a chain of their own. ``scan_en`` and
+``test_mode`` are held at 0 in functional mode and at 1 in shift mode, where
+both clocks run at 100 MHz. The chains invert data, because the kit's scan
+flip-flop has only an inverted output.
+
+Software
+========
+
+After a core reset alone the request ports stay closed. Software must wait
+until the home agent and the ordered network have drained, then set ``CTRL``.
+The register map is in *Snoop-filter slice: interface specification*.
