@@ -59,4 +59,26 @@ package sf_pkg;
     logic [35:0] tag;
   } way_t;
 
+  // PIPELINE SIZES
+  localparam int TRACKER_MAX = 32;              // tracker entries answer as 0 to TRACKER_ENTRIES - 1
+  localparam int MATCH_BITS = TRACKER_MAX + EVICT_ENTRIES;
+  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_PTR_BITS = 4;             // slot index and one wrap bit
+
+  // PARK CAUSES OF A BLOCKED PORT
+  localparam logic [2:0] PARK_NONE = 3'd0;
+  localparam logic [2:0] PARK_ENTRY = 3'd1;
+  localparam logic [2:0] PARK_TRACKER = 3'd2;
+  localparam logic [2:0] PARK_EVICT = 3'd3;
+  localparam logic [2:0] PARK_ORD = 3'd4;
+  localparam logic [2:0] PARK_HOME = 3'd5;
+
+  // REQUEST AS CARRIED DOWN THE PIPELINE, reqN_data[63:6]
+  typedef struct packed {
+    logic [3:0] rtag;
+    logic [3:0] cluster;
+    logic [3:0] opcode;
+    logic [45:0] line;
+  } request_t;
+
 endpackage
