@@ -1,0 +1,153 @@
+// Request port: input register, replay FIFO and park state.
+module sf_req_port
+  import sf_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_early,
+  input  logic                     scan_en,
+  input  logic                     enable,
+  input  logic                     busy,
+
+  // PINS
+  input  logic                     req_valid,
+  output logic                     req_ready,
+  input  request_t                 req_request,  // address bits [5:0] are not kept
+
+  // ARBITER
+  output logic                     head_valid,   // offered to the arbiter this cycle
+  output logic                     head_woken,
+  output request_t                 head_request,
+  input  logic                     grant,
+
+  // SERIALIZATION RESULT FROM STAGE W
+  input  logic                     pop,
+  input  logic                     rewind,
+  input  logic [2:0]               park_kind,
+  input  logic [ENTRY_ID_BITS-1:0] park_entry,
+
+  // PARK CONDITIONS
+  input  logic [MATCH_BITS-1:0]    entry_valid,
+  input  logic                     tracker_full,
+  input  logic                     evict_full,
+  input  logic                     ord_full,
+  input  logic                     home_full
+);
+
+  // INPUT REGISTER
+  // The input register is one of the eight places, so ready needs no look at
+  // this cycle's pop.
+  logic                     in_valid_q;
+  request_t                 in_request_q;
+  logic [FIFO_PTR_BITS-1:0] write_ptr_q;
+  logic [FIFO_PTR_BITS-1:0] issue_ptr_q;
+  logic [FIFO_PTR_BITS-1:0] commit_ptr_q;
+  logic [FIFO_PTR_BITS-1:0] held;
+
+  assign held = write_ptr_q - commit_ptr_q + FIFO_PTR_BITS'(in_valid_q);
+  assign req_ready = !rst_early && !busy && enable && held < FIFO_PTR_BITS'(FIFO_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= req_valid && req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_request_q <= req_request;
+  end
+
+  // FIFO ENTRIES
+  // An entry stays until its request serializes, so a blocked request and the
+  // younger ones behind it can be issued again.
+  request_t [FIFO_DEPTH-1:0] entry_request;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic     entry_clk;
+    request_t entry_q;
+
+    sf_clock_gate u_cg_entry (
+      .clk(clk),
+      .enable(in_valid_q && write_ptr_q[2:0] == 3'(i)),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= in_request_q;
+    end
+
+    assign entry_request[i] = entry_q;
+  end
+
+  // POINTERS
+  // A block rewinds the issue pointer to the oldest request not yet
+  // serialized, which is the blocked one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr_q <= '0;
+      issue_ptr_q <= '0;
+      commit_ptr_q <= '0;
+    end else begin
+      write_ptr_q <= write_ptr_q + FIFO_PTR_BITS'(in_valid_q);
+      commit_ptr_q <= commit_ptr_q + FIFO_PTR_BITS'(pop);
+      if (rewind) begin
+        issue_ptr_q <= commit_ptr_q;
+      end else begin
+        issue_ptr_q <= issue_ptr_q + FIFO_PTR_BITS'(grant);
+      end
+    end
+  end
+
+  // PARK
+  // The condition is tested as a level in every cycle, so a free in the
+  // blocking cycle itself wakes the port at once.
+  logic [2:0]               park_kind_q;
+  logic [ENTRY_ID_BITS-1:0] park_entry_q;
+  logic                     woken_q;
+  logic                     waiting;
+  logic                     parked;
+  logic                     woken_now;
+
+  always_comb begin
+    case (park_kind_q)
+      PARK_ENTRY: waiting = entry_valid[park_entry_q];
+      PARK_TRACKER: waiting = tracker_full;
+      PARK_EVICT: waiting = evict_full;
+      PARK_ORD: waiting = ord_full;
+      default: waiting = home_full;
+    endcase
+  end
+
+  assign parked = park_kind_q != PARK_NONE && waiting;
+  assign woken_now = park_kind_q != PARK_NONE && !waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_kind_q <= PARK_NONE;
+      woken_q <= 1'b0;
+    end else if (rewind) begin
+      park_kind_q <= park_kind;
+      woken_q <= 1'b0;
+    end else begin
+      if (woken_now) begin
+        park_kind_q <= PARK_NONE;
+      end
+      woken_q <= (woken_now || woken_q) && !grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      park_entry_q <= park_entry;
+    end
+  end
+
+  // HEAD
+  assign head_valid = issue_ptr_q != write_ptr_q && !rewind && !parked;
+  assign head_woken = woken_now || woken_q;
+  assign head_request = entry_request[issue_ptr_q[2:0]];
+
+endmodule
