@@ -1,0 +1,102 @@
+// In-flight tracker entries, freed by acknowledgements or a home completion.
+module sf_tracker
+  import sf_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic                                 scan_en,
+
+  // ALLOCATION FROM STAGE W
+  input  logic                                 alloc,
+  input  logic [4:0]                           alloc_entry,
+  input  logic [LINE_BITS-1:0]                 alloc_line,
+  input  logic [1:0]                           alloc_way,
+  input  logic                                 alloc_holds,
+  input  logic                                 alloc_home,     // waits for a home completion
+  input  logic [CLUSTERS-1:0]                  alloc_pending,
+
+  // RESPONSES
+  input  logic [1:0]                           rsp_valid,
+  input  logic [1:0][ENTRY_ID_BITS-1:0]        rsp_entry,
+  input  logic [1:0][CLUSTERS-1:0]             rsp_clusters,
+  input  logic [1:0][1:0]                      rsp_type,
+
+  // ENTRY TABLE
+  output logic [TRACKER_MAX-1:0]               valid,
+  output logic [TRACKER_MAX-1:0]               free,           // valid now, free from the next cycle
+  output logic [TRACKER_MAX-1:0][LINE_BITS-1:0] line,
+  output logic [TRACKER_MAX-1:0]               holds,
+  output logic [TRACKER_MAX-1:0][1:0]          way,
+  output logic [TRACKER_MAX-1:0]               home
+);
+
+  for (genvar i = 0; i < TRACKER_MAX; i++) begin : g_entry
+    if (i < TRACKER_ENTRIES) begin : g_used
+      logic                 write;
+      logic                 entry_clk;
+      logic                 valid_q;
+      logic [LINE_BITS-1:0] line_q;
+      logic [1:0]           way_q;
+      logic                 holds_q;
+      logic                 home_q;
+      logic [CLUSTERS-1:0]  pending_q;
+      logic [CLUSTERS-1:0]  pending_next;
+      logic [1:0]           named;
+
+      assign write = alloc && alloc_entry == 5'(i);
+
+      // PAYLOAD
+      sf_clock_gate u_cg_entry (
+        .clk(clk),
+        .enable(write),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        line_q <= alloc_line;
+        way_q <= alloc_way;
+        holds_q <= alloc_holds;
+        home_q <= alloc_home;
+      end
+
+      // RESPONSES TO THIS ENTRY
+      // A response counts only when its type is the one the entry waits for;
+      // any other is stale and dropped.
+      for (genvar c = 0; c < 2; c++) begin : g_channel
+        assign named[c] = rsp_valid[c] && rsp_entry[c] == ENTRY_ID_BITS'(i) && rsp_type[c] == (home_q ? RSP_HOME_DONE : RSP_SNOOP_ACK);
+      end
+
+      assign pending_next = pending_q & ~({CLUSTERS{named[0]}} & rsp_clusters[0]) & ~({CLUSTERS{named[1]}} & rsp_clusters[1]);
+      assign free[i] = valid_q && (home_q ? named != '0 : pending_next == '0);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= write || (valid_q && !free[i]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pending_q <= write ? alloc_pending : pending_next;
+      end
+
+      assign valid[i] = valid_q;
+      assign line[i] = line_q;
+      assign holds[i] = holds_q;
+      assign way[i] = way_q;
+      assign home[i] = home_q;
+    end else begin : g_absent
+      assign valid[i] = 1'b0;
+      assign free[i] = 1'b0;
+      assign line[i] = '0;
+      assign holds[i] = 1'b0;
+      assign way[i] = '0;
+      assign home[i] = 1'b0;
+    end
+  end
+
+endmodule
