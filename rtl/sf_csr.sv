@@ -78,19 +78,19 @@ module sf_csr
   localparam logic [1:0] KIND_OPCODE = 2'd1;
   localparam logic [1:0] KIND_STALE = 2'd2;
 
+  // MAPPED WORDS
   function automatic logic word_mapped(logic [9:0] word);
     return word <= WORD_PROTO_ERR_INFO || (word >= WORD_INJ_LO && word <= WORD_INJ_CTRL);
   endfunction
 
+  // COUNTER ADD, SATURATING AT 0xFFFF
   function automatic logic [15:0] saturating_add(logic [15:0] count, logic [2:0] increment);
     logic [16:0] sum;
     sum = {1'b0, count} + 17'(increment);
     return sum[15:0] | {16{sum[16]}};
   endfunction
 
-  // ======================================================================
   // AXI CLOCK DOMAIN
-  // ======================================================================
 
   logic        axi_block;
   logic        aw_held_q;
@@ -218,7 +218,7 @@ module sf_csr
   assign way_mask = way_mask_q;
 
   // READ
-  // Core-domain logs are read as levels; the clocks are synchronous.
+  // Core-domain logs are read as levels, because the two clocks are synchronous.
   always_comb begin
     read_data = '0;
     case (s_axi_araddr[11:2])
@@ -257,9 +257,7 @@ module sf_csr
     end
   end
 
-  // ======================================================================
   // CORE CLOCK DOMAIN
-  // ======================================================================
 
   logic        core_write_seen_q;
   logic        core_write;
@@ -268,7 +266,7 @@ module sf_csr
   logic        clear_proto_err;
 
   // WRITE STROBE
-  // An AXI write strobe lasts two core cycles; its first cycle acts.
+  // An AXI write strobe lasts two core cycles, and only its first acts.
   always_ff @(posedge clk) begin
     if (rst) begin
       core_write_seen_q <= 1'b0;

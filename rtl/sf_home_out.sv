@@ -1,6 +1,6 @@
 // Home-agent request queue with a valid/ready output register.
 module sf_home_out #(
-  parameter int DEPTH = 4                     // a power of two, at most 6 with free_slots
+  parameter int DEPTH = 4                     // 2 or 4, a power of two that free_slots can count
 ) (
   input  logic        clk,
   input  logic        rst,

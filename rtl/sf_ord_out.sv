@@ -2,7 +2,7 @@
 module sf_ord_out
   import sf_pkg::*;
 #(
-  parameter int DEPTH = 4                     // a power of two, at most 7 with free_slots
+  parameter int DEPTH = 4                     // 2 or 4, a power of two that free_slots can count
 ) (
   input  logic        clk,
   input  logic        rst,

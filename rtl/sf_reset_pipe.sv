@@ -7,8 +7,7 @@ module sf_reset_pipe (
   output logic rst_early
 );
 
-  // The first stage has no reset and stays a plain flop in scan, so the pin
-  // keeps control of the domain while the chains shift.
+  // first_q is the one flop left out of the scan chains, found by its name.
   logic first_q;
   logic second_q;
 
