@@ -13,10 +13,8 @@ module sf_evict_buf
   input  logic [CLUSTERS-1:0]                    alloc_pending,
 
   // RESPONSES
-  input  logic [1:0]                             rsp_valid,
-  input  logic [1:0][ENTRY_ID_BITS-1:0]          rsp_entry,
+  input  logic [1:0][EVICT_ENTRIES-1:0]          rsp_target,     // one-hot entry of each channel
   input  logic [1:0][CLUSTERS-1:0]               rsp_clusters,
-  input  logic [1:0][1:0]                        rsp_type,
 
   // ENTRY TABLE
   output logic [EVICT_ENTRIES-1:0]               valid,
@@ -48,9 +46,8 @@ module sf_evict_buf
     end
 
     // ACKNOWLEDGEMENTS
-    for (genvar c = 0; c < 2; c++) begin : g_channel
-      assign named[c] = rsp_valid[c] && rsp_entry[c] == ENTRY_ID_BITS'(EVICT_BASE + i) && rsp_type[c] == RSP_BACK_INV_ACK;
-    end
+    assign named[0] = rsp_target[0][i];
+    assign named[1] = rsp_target[1][i];
 
     assign pending_next = pending_q & ~({CLUSTERS{named[0]}} & rsp_clusters[0]) & ~({CLUSTERS{named[1]}} & rsp_clusters[1]);
     assign free[i] = valid_q && pending_next == '0;

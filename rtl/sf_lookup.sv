@@ -11,6 +11,7 @@ module sf_lookup
   input  request_t                    r_request,
   input  logic                        kill,
   input  logic [1:0]                  kill_port,
+  input  logic [SET_BITS-1:0]         s_set,
 
   // DIRECTORY WRITES
   input  logic                        init_we,
@@ -88,6 +89,7 @@ module sf_lookup
   logic [1:0]            e_port_q;
   request_t              e_request_q;
   logic [WAYS-1:0][63:0] e_codes_q;
+  logic                  e_behind_s_q;        // same set as the request now in S
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,6 +103,7 @@ module sf_lookup
     e_port_q <= c_port_q;
     e_request_q <= c_request_q;
     e_codes_q <= c_codes;
+    e_behind_s_q <= c_set == s_set;
   end
 
   assign e_valid = e_valid_q;
@@ -108,13 +111,12 @@ module sf_lookup
   assign e_request = e_request_q;
 
   // MERGE FROM W AND CORRECTION
-  // W's words are taken as written, injected errors included, so a request
-  // right behind a write sees what the macro holds.
-  logic [SET_BITS-1:0]   e_set;
+  // The request that was in S is in W now, so its set was compared one stage
+  // earlier. W's words are taken as written, injected errors included, so a
+  // request right behind a write sees what the macro holds.
   logic [WAYS-1:0][63:0] e_codes;
 
-  assign e_set = e_request_q.line[SET_BITS-1:0];
-  assign e_codes = dir_write && dir_set == e_set ? dir_codes : e_codes_q;
+  assign e_codes = dir_write && e_behind_s_q ? dir_codes : e_codes_q;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_decode
     sf_ecc_dec u_dec (

@@ -28,10 +28,10 @@ module sf_req_port
 
   // PARK CONDITIONS
   input  logic [MATCH_BITS-1:0]    entry_valid,
-  input  logic                     tracker_full,
-  input  logic                     evict_full,
-  input  logic                     ord_full,
-  input  logic                     home_full
+  input  logic                     tracker_busy,
+  input  logic                     evict_busy,
+  input  logic                     ord_busy,
+  input  logic                     home_busy
 );
 
   // INPUT REGISTER
@@ -105,7 +105,7 @@ module sf_req_port
   // The condition is tested as a level in every cycle, so a free in the
   // blocking cycle itself wakes the port at once.
   logic [2:0]               park_kind_q;
-  logic [ENTRY_ID_BITS-1:0] park_entry_q;
+  logic [MATCH_BITS-1:0]    park_mask_q;          // the entry waited for, one-hot
   logic                     woken_q;
   logic                     waiting;
   logic                     parked;
@@ -113,11 +113,11 @@ module sf_req_port
 
   always_comb begin
     case (park_kind_q)
-      PARK_ENTRY: waiting = entry_valid[park_entry_q];
-      PARK_TRACKER: waiting = tracker_full;
-      PARK_EVICT: waiting = evict_full;
-      PARK_ORD: waiting = ord_full;
-      default: waiting = home_full;
+      PARK_ENTRY: waiting = |(park_mask_q & entry_valid);
+      PARK_TRACKER: waiting = tracker_busy;
+      PARK_EVICT: waiting = evict_busy;
+      PARK_ORD: waiting = ord_busy;
+      default: waiting = home_busy;
     endcase
   end
 
@@ -141,7 +141,7 @@ module sf_req_port
 
   always_ff @(posedge clk) begin
     if (rewind) begin
-      park_entry_q <= park_entry;
+      park_mask_q <= MATCH_BITS'(1) << park_entry;
     end
   end
 

@@ -21,16 +21,16 @@ module sf_rsp_in
   input  logic [TRACKER_MAX-1:0]        tracker_home,
 
   // RESPONSES TO APPLY
-  output logic [1:0]                    valid,
-  output logic [1:0][ENTRY_ID_BITS-1:0] entry,
+  output logic [1:0][MATCH_BITS-1:0]    target,        // one-hot entry that the response applies to, or zero
   output logic [1:0][CLUSTERS-1:0]      clusters,
-  output logic [1:0][1:0]               kind,
 
   // STALE RESPONSES
   output logic [1:0]                    stale,
   output logic [ENTRY_ID_BITS-1:0]      stale_entry0,
   output logic [ENTRY_ID_BITS-1:0]      stale_entry1
 );
+
+  localparam logic [TRACKER_MAX-1:0] IMPLEMENTED = TRACKER_MAX'((64'd1 << TRACKER_ENTRIES) - 64'd1);
 
   // READY
   // Low from the first cycle that shows the reset, and high again from the
@@ -49,59 +49,53 @@ module sf_rsp_in
   assign rsp1_ready = ready_q && !rst_early;
 
   // PIN REGISTERS
-  logic [1:0]       taken;
-  logic [1:0][23:0] data;
-  logic [1:0]       valid_q;
-  logic [1:0][23:0] data_q;
+  // The entry is decoded and checked against the entry's state and kind as the
+  // response is taken, so a response to an entry that is free in that cycle
+  // stays stale even if the entry is taken in the same cycle.
+  logic [1:0]                    taken;
+  logic [1:0][23:0]              data;
+  logic [1:0]                    valid_q;
+  logic [1:0][MATCH_BITS-1:0]    target_q;
+  logic [1:0][ENTRY_ID_BITS-1:0] entry_q;
+  logic [1:0][CLUSTERS-1:0]      clusters_q;
 
   assign taken[0] = rsp0_valid && rsp0_ready;
   assign taken[1] = rsp1_valid && rsp1_ready;
   assign data[0] = rsp0_data;
   assign data[1] = rsp1_data;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_q <= data;
-  end
-
-  // DECODE AND STALE CHECK
-  // A response is stale when its entry is not implemented, not valid, or
-  // waits for another type.
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic [ENTRY_ID_BITS-1:0] number;
-    logic [1:0]               type_code;
-    logic                     to_tracker;
-    logic                     to_evict;
-    logic                     accepted;
+    logic [MATCH_BITS-1:0]  named;
+    logic [TRACKER_MAX-1:0] tracker_waits;
+    logic [MATCH_BITS-1:0]  waits;
 
-    assign number = data_q[c][5:0];
-    assign type_code = data_q[c][23:22];
-    assign to_tracker = !number[5] && int'(number[4:0]) < TRACKER_ENTRIES;
-    assign to_evict = number[5:3] == 3'b100;
+    assign named = MATCH_BITS'(64'd1 << data[c][5:0]);
+    assign tracker_waits = IMPLEMENTED & (data[c][23:22] == RSP_HOME_DONE ? tracker_home : data[c][23:22] == RSP_SNOOP_ACK ? ~tracker_home : '0);
+    assign waits = {{EVICT_ENTRIES{data[c][23:22] == RSP_BACK_INV_ACK}}, tracker_waits};
 
-    always_comb begin
-      if (to_tracker) begin
-        accepted = entry_valid[{1'b0, number[4:0]}] && type_code == (tracker_home[number[4:0]] ? RSP_HOME_DONE : RSP_SNOOP_ACK);
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q[c] <= 1'b0;
+        target_q[c] <= '0;
       end else begin
-        accepted = to_evict && entry_valid[EVICT_BASE + int'(number[2:0])] && type_code == RSP_BACK_INV_ACK;
+        valid_q[c] <= taken[c];
+        target_q[c] <= {MATCH_BITS{taken[c]}} & named & waits & entry_valid;
       end
     end
 
-    assign valid[c] = valid_q[c];
-    assign entry[c] = number;
-    assign clusters[c] = data_q[c][21:6];
-    assign kind[c] = type_code;
-    assign stale[c] = valid_q[c] && !accepted;
+    always_ff @(posedge clk) begin
+      entry_q[c] <= data[c][5:0];
+      clusters_q[c] <= data[c][21:6];
+    end
+
+    // STALE CHECK
+    // An entry that freed since the response was taken makes it stale too.
+    assign stale[c] = valid_q[c] && (target_q[c] & entry_valid) == '0;
   end
 
-  assign stale_entry0 = data_q[0][5:0];
-  assign stale_entry1 = data_q[1][5:0];
+  assign target = target_q;
+  assign clusters = clusters_q;
+  assign stale_entry0 = entry_q[0];
+  assign stale_entry1 = entry_q[1];
 
 endmodule

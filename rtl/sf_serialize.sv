@@ -27,14 +27,14 @@ module sf_serialize
   input  logic [2:0]               ord_free_slots,
   input  logic [2:0]               home_free_slots,
   input  logic [WAYS-1:0]          way_mask,
-  output logic                     tracker_full,
-  output logic                     evict_full,
-  output logic                     ord_full,
-  output logic                     home_full,
+  output logic                     tracker_busy,      // every entry valid, for parked ports
+  output logic                     evict_busy,
+  output logic                     ord_busy,
+  output logic                     home_busy,
 
   // STAGE S TO THE ARBITER AND THE CAM
   output logic                     s_valid,
-  output logic [1:0]               s_bank,
+  output logic [SET_BITS-1:0]      s_set,
   output logic [LINE_BITS-1:0]     s_line,
   output logic [LINE_BITS-1:0]     s_victim_line,
 
@@ -132,7 +132,7 @@ module sf_serialize
   end
 
   assign s_valid = s_valid_q;
-  assign s_bank = s_request_q.line[1:0];
+  assign s_set = s_request_q.line[SET_BITS-1:0];
   assign s_line = s_request_q.line;
 
   // REQUEST DECODE
@@ -215,10 +215,22 @@ module sf_serialize
   assign ord_available = ord_free_slots > {2'b00, ord_push};
   assign home_available = home_free_slots > {2'b00, home_push};
 
+  logic tracker_full;
+  logic evict_full;
+  logic ord_full;
+  logic home_full;
+
   assign tracker_full = tracker_free == '0;
   assign evict_full = evict_free == '0;
   assign ord_full = !ord_available;
   assign home_full = !home_available;
+
+  // Parked ports test the tables and queues without W's allocation, which
+  // keeps their level test short; a port woken a cycle early only replays.
+  assign tracker_busy = (TRACKER_IMPLEMENTED & ~tracker_valid) == '0;
+  assign evict_busy = evict_valid == '1;
+  assign ord_busy = ord_free_slots == '0;
+  assign home_busy = home_free_slots == '0;
 
   // BLOCK CHECK
   logic need_tracker;

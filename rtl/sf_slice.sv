@@ -126,7 +126,7 @@ module sf_slice
   logic [MATCH_BITS-1:0]                s_match;
   logic [TRACKER_MAX-1:0]               s_held;
   logic                                 s_valid;
-  logic [1:0]                           s_bank;
+  logic [SET_BITS-1:0]                  s_set;
   logic [LINE_BITS-1:0]                 s_line;
   logic [LINE_BITS-1:0]                 s_victim_line;
   logic                                 kill;
@@ -135,10 +135,10 @@ module sf_slice
   logic [ENTRY_ID_BITS-1:0]             park_entry;
   logic                                 pop;
   logic [1:0]                           pop_port;
-  logic                                 tracker_full;
-  logic                                 evict_full;
-  logic                                 ord_full;
-  logic                                 home_full;
+  logic                                 tracker_busy;
+  logic                                 evict_busy;
+  logic                                 ord_busy;
+  logic                                 home_busy;
   logic                                 dir_write;
   logic [SET_BITS-1:0]                  dir_set;
   logic [WAYS-1:0][63:0]                dir_codes;
@@ -169,10 +169,8 @@ module sf_slice
   logic [1:0]                           ecc_uncorr_way;
   logic                                 proto_opcode;
   logic [1:0]                           proto_port;
-  logic [1:0]                           rsp_valid;
-  logic [1:0][ENTRY_ID_BITS-1:0]        rsp_entry;
+  logic [1:0][MATCH_BITS-1:0]           rsp_target;
   logic [1:0][CLUSTERS-1:0]             rsp_clusters;
-  logic [1:0][1:0]                      rsp_type;
   logic [1:0]                           rsp_stale;
   logic [ENTRY_ID_BITS-1:0]             stale_entry0;
   logic [ENTRY_ID_BITS-1:0]             stale_entry1;
@@ -214,10 +212,10 @@ module sf_slice
     .park_kind(park_kind),
     .park_entry(park_entry),
     .entry_valid(entry_valid),
-    .tracker_full(tracker_full),
-    .evict_full(evict_full),
-    .ord_full(ord_full),
-    .home_full(home_full)
+    .tracker_busy(tracker_busy),
+    .evict_busy(evict_busy),
+    .ord_busy(ord_busy),
+    .home_busy(home_busy)
   );
 
   sf_req_port u_port1 (
@@ -239,10 +237,10 @@ module sf_slice
     .park_kind(park_kind),
     .park_entry(park_entry),
     .entry_valid(entry_valid),
-    .tracker_full(tracker_full),
-    .evict_full(evict_full),
-    .ord_full(ord_full),
-    .home_full(home_full)
+    .tracker_busy(tracker_busy),
+    .evict_busy(evict_busy),
+    .ord_busy(ord_busy),
+    .home_busy(home_busy)
   );
 
   sf_req_port u_port2 (
@@ -264,10 +262,10 @@ module sf_slice
     .park_kind(park_kind),
     .park_entry(park_entry),
     .entry_valid(entry_valid),
-    .tracker_full(tracker_full),
-    .evict_full(evict_full),
-    .ord_full(ord_full),
-    .home_full(home_full)
+    .tracker_busy(tracker_busy),
+    .evict_busy(evict_busy),
+    .ord_busy(ord_busy),
+    .home_busy(home_busy)
   );
 
   sf_req_port u_port3 (
@@ -289,10 +287,10 @@ module sf_slice
     .park_kind(park_kind),
     .park_entry(park_entry),
     .entry_valid(entry_valid),
-    .tracker_full(tracker_full),
-    .evict_full(evict_full),
-    .ord_full(ord_full),
-    .home_full(home_full)
+    .tracker_busy(tracker_busy),
+    .evict_busy(evict_busy),
+    .ord_busy(ord_busy),
+    .home_busy(home_busy)
   );
 
   // ARBITRATION, STAGE A
@@ -304,7 +302,7 @@ module sf_slice
     .head_request(head_request),
     .grant(grant),
     .s_valid(s_valid),
-    .s_bank(s_bank),
+    .s_bank(s_set[1:0]),
     .r_valid(r_valid),
     .r_port(r_port),
     .r_request(r_request)
@@ -356,6 +354,7 @@ module sf_slice
     .r_request(r_request),
     .kill(kill),
     .kill_port(kill_port),
+    .s_set(s_set),
     .init_we(init_we),
     .init_row(init_row),
     .dir_write(dir_write),
@@ -426,12 +425,12 @@ module sf_slice
     .ord_free_slots(ord_free_slots),
     .home_free_slots(home_free_slots),
     .way_mask(way_mask),
-    .tracker_full(tracker_full),
-    .evict_full(evict_full),
-    .ord_full(ord_full),
-    .home_full(home_full),
+    .tracker_busy(tracker_busy),
+    .evict_busy(evict_busy),
+    .ord_busy(ord_busy),
+    .home_busy(home_busy),
     .s_valid(s_valid),
-    .s_bank(s_bank),
+    .s_set(s_set),
     .s_line(s_line),
     .s_victim_line(s_victim_line),
     .kill(kill),
@@ -484,10 +483,8 @@ module sf_slice
     .alloc_holds(tracker_holds),
     .alloc_home(tracker_home),
     .alloc_pending(tracker_pending),
-    .rsp_valid(rsp_valid),
-    .rsp_entry(rsp_entry),
+    .rsp_target({rsp_target[1][TRACKER_MAX-1:0], rsp_target[0][TRACKER_MAX-1:0]}),
     .rsp_clusters(rsp_clusters),
-    .rsp_type(rsp_type),
     .valid(tracker_valid),
     .free(tracker_free),
     .line(tracker_lines),
@@ -504,10 +501,8 @@ module sf_slice
     .alloc_entry(evict_entry),
     .alloc_line(evict_line),
     .alloc_pending(evict_pending),
-    .rsp_valid(rsp_valid),
-    .rsp_entry(rsp_entry),
+    .rsp_target({rsp_target[1][MATCH_BITS-1:TRACKER_MAX], rsp_target[0][MATCH_BITS-1:TRACKER_MAX]}),
     .rsp_clusters(rsp_clusters),
-    .rsp_type(rsp_type),
     .valid(evict_valid),
     .free(evict_free),
     .line(evict_lines)
@@ -528,10 +523,8 @@ module sf_slice
     .rsp1_data(rsp1_data),
     .entry_valid(entry_valid),
     .tracker_home(tracker_homes),
-    .valid(rsp_valid),
-    .entry(rsp_entry),
+    .target(rsp_target),
     .clusters(rsp_clusters),
-    .kind(rsp_type),
     .stale(rsp_stale),
     .stale_entry0(stale_entry0),
     .stale_entry1(stale_entry1)

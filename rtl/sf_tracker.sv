@@ -18,10 +18,8 @@ module sf_tracker
   input  logic [CLUSTERS-1:0]                  alloc_pending,
 
   // RESPONSES
-  input  logic [1:0]                           rsp_valid,
-  input  logic [1:0][ENTRY_ID_BITS-1:0]        rsp_entry,
+  input  logic [1:0][TRACKER_MAX-1:0]          rsp_target,     // one-hot entry of each channel
   input  logic [1:0][CLUSTERS-1:0]             rsp_clusters,
-  input  logic [1:0][1:0]                      rsp_type,
 
   // ENTRY TABLE
   output logic [TRACKER_MAX-1:0]               valid,
@@ -63,11 +61,9 @@ module sf_tracker
       end
 
       // RESPONSES TO THIS ENTRY
-      // A response counts only when its type is the one the entry waits for;
-      // any other is stale and dropped.
-      for (genvar c = 0; c < 2; c++) begin : g_channel
-        assign named[c] = rsp_valid[c] && rsp_entry[c] == ENTRY_ID_BITS'(i) && rsp_type[c] == (home_q ? RSP_HOME_DONE : RSP_SNOOP_ACK);
-      end
+      // Only a response of the type that the entry waits for names it.
+      assign named[0] = rsp_target[0][i];
+      assign named[1] = rsp_target[1][i];
 
       assign pending_next = pending_q & ~({CLUSTERS{named[0]}} & rsp_clusters[0]) & ~({CLUSTERS{named[1]}} & rsp_clusters[1]);
       assign free[i] = valid_q && (home_q ? named != '0 : pending_next == '0);
