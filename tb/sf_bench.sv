@@ -1,0 +1,1180 @@
+`timescale 1ns/1ps
+
+package sf_bench_pkg;
+  import sf_ref_model_pkg::*;
+
+  // PORT VALUES OF ONE CYCLE
+  typedef struct {
+    bit rst_n;
+    bit [3:0] req_valid;
+    bit [3:0] req_ready;
+    bit [63:0] req_data [4];
+    bit ord_valid;
+    bit [87:0] ord_data;
+    bit ord_credit;
+    bit [1:0] rsp_valid;
+    bit [1:0] rsp_ready;
+    bit [23:0] rsp_data [2];
+    bit home_valid;
+    bit home_ready;
+    bit [63:0] home_data;
+  } sample_t;
+
+  typedef struct {
+    bit [3:0] req_valid;
+    bit [63:0] req_data [4];
+    bit ord_credit;
+    bit [1:0] rsp_valid;
+    bit [23:0] rsp_data [2];
+    bit home_ready;
+  } drive_t;
+
+  // RANDOM NUMBERS
+  // Our own generator, so that both simulators draw the same stimulus from one seed
+  class sf_random;
+    bit [63:0] state;
+
+    function new(longint seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ seed;
+      if (state == 0) state = 1;
+      repeat (4) void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int below(int n);
+      if (n <= 1) return 0;
+      return int'(next() % 64'(n));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // CLUSTER CACHES
+  // Which lines each cluster holds as the responses show it, independent of the reference model
+  class sf_clusters;
+    int holds [CLUSTERS][bit [45:0]];      // 1 shared, 2 unique
+    bit [45:0] lines [CLUSTERS][$];
+    int busy [CLUSTERS][bit [45:0]];       // requests of the cluster on the line not yet finished
+
+    function void clear();
+      foreach (holds[c]) begin
+        holds[c].delete();
+        lines[c].delete();
+        busy[c].delete();
+      end
+    endfunction
+
+    function bit [15:0] holders(bit [45:0] line);
+      bit [15:0] mask = '0;
+      for (int c = 0; c < CLUSTERS; c++) if (holds[c].exists(line)) mask[c] = 1'b1;
+      return mask;
+    endfunction
+
+    function bit [15:0] unique_holders(bit [45:0] line);
+      bit [15:0] mask = '0;
+      for (int c = 0; c < CLUSTERS; c++) if (holds[c].exists(line) && holds[c][line] == 2) mask[c] = 1'b1;
+      return mask;
+    endfunction
+
+    function void gain(int c, bit [45:0] line, bit is_unique);
+      if (!holds[c].exists(line)) lines[c].push_back(line);
+      holds[c][line] = is_unique ? 2 : 1;
+    endfunction
+
+    function void drop(int c, bit [45:0] line);
+      if (!holds[c].exists(line)) return;
+      holds[c].delete(line);
+      foreach (lines[c][i]) begin
+        if (lines[c][i] == line) begin
+          lines[c].delete(i);
+          break;
+        end
+      end
+    endfunction
+
+    function void downgrade(int c, bit [45:0] line);
+      if (holds[c].exists(line)) holds[c][line] = 1;
+    endfunction
+
+    function bit is_busy(int c, bit [45:0] line);
+      return busy[c].exists(line) && busy[c][line] > 0;
+    endfunction
+
+    function void start(int c, bit [45:0] line);
+      if (busy[c].exists(line)) busy[c][line]++;
+      else busy[c][line] = 1;
+    endfunction
+
+    function void finish(int c, bit [45:0] line);
+      if (busy[c].exists(line)) begin
+        busy[c][line]--;
+        if (busy[c][line] <= 0) busy[c].delete(line);
+      end
+    endfunction
+
+    function void forget(bit [45:0] line);
+      for (int c = 0; c < CLUSTERS; c++) drop(c, line);
+    endfunction
+  endclass
+
+  // ONE ACCEPTED REQUEST
+  class sf_req;
+    request_t r;
+    bit [63:0] data;
+    longint accept;                        // cycle in which it sits in its FIFO
+    longint lo;                            // serialization cycle window
+    longint hi = NEVER;
+    bit silent;                            // sends nothing
+    bit observed;
+    bit done;                              // applied to the directory
+    bit exact;
+    bit ord;
+    bit [87:0] ord_data;
+    longint message_cycle;
+    bit home;
+    bit [63:0] home_data;
+    sf_alloc alloc;
+  endclass
+
+  // A back-invalidate seen but not yet tied to its miss
+  class sf_back_inv;
+    bit [87:0] data;
+    longint cycle;
+    longint s_lo;
+    longint s_hi;
+    bit exact;
+    bit claimed;
+  endclass
+
+  // A response waiting on its channel
+  typedef struct {
+    longint due;
+    bit [23:0] data;
+  } response_t;
+
+  typedef struct {
+    longint from_cycle;                    // the new mask may apply from here
+    longint until_cycle;                   // and applies from here
+    bit [3:0] old_mask;
+    bit [3:0] new_mask;
+  } mask_change_t;
+
+  class sf_bench;
+    sf_ref_model model;
+    sf_clusters clusters;
+    sf_random rng;
+    longint cyc = -1;                      // cycle of the values being checked
+    int errors = 0;
+    string test = "";
+
+    // STIMULUS SETTINGS
+    bit generate_on = 0;
+    int lines_per_set = 5;
+    int set_count = SETS;
+    bit port_sets = 0;                     // each port keeps to its own sets
+    int pct_shared = 70;
+    int pct_unique = 20;
+    int pct_evict = 10;
+    int pct_illegal = 0;
+    int pct_idle = 0;
+    bit [35:0] tag_base = 36'h0_5A5A_0000;
+    bit [3:0] port_enable = 4'hF;
+
+    // RESPONDER SETTINGS
+    int response_delay = 24;
+    int response_jitter = 0;
+    bit split_responses = 0;
+    bit hold_acks = 0;
+    bit hold_back_inv_acks = 0;
+    bit hold_home_done = 0;
+    int ring_delay = 2;
+    bit ring_stall = 0;
+    int pct_home_stall = 0;
+    bit home_stall = 0;
+    int pct_extra_clusters = 0;
+
+    // CHECKING SETTINGS
+    bit check_latency = 0;
+    bit debug = 0;
+    int worst_snoop_latency = 0;
+    int worst_home_latency = 0;
+    bit ready_checks = 1;
+
+    // RESET STATE
+    bit in_reset = 1;
+    longint reset_edge = 0;                // first edge that sampled rst_n low
+    longint release_edge = NEVER;          // first edge that sampled rst_n high
+    longint ctrl_settle = 0;               // port enables are known from this cycle
+    bit [3:0] ctrl_seen = 4'hF;
+    bit prev_rst_n = 0;
+    bit x_seen = 0;
+
+    // PORTS
+    sf_req ports [4][$];
+    longint port_last_lo [4];
+    request_t pending [4][$];              // waiting to be offered
+    int idle [4];
+    drive_t drive;
+    int accepted_total = 0;
+    int serialized_total = 0;
+
+    // ORDERING STATE
+    sf_req waiting [$];
+    sf_req floating [int][$];
+    sf_back_inv pool [$];
+    longint last_set_lo [int];
+    int last_set_port [int];
+    longint last_set_hi [int];
+    sf_alloc line_allocs [bit [45:0]][$];
+    sf_alloc last_of_entry [64];
+    mask_change_t mask_changes [$];
+    int exact_owner [longint];
+
+    // CHANNEL STATE
+    int credits = ORD_CREDITS;
+    bit prev_ord_valid = 0;
+    bit prev_ord_exact = 0;
+    longint prev_ord_lo = 0;
+    bit prev_credit = 0;
+    bit prev_credit_ok = 1;
+    longint ord_complete = -1;
+    bit prev_home_valid = 0;
+    bit prev_home_ready = 0;
+    bit [63:0] prev_home_data;
+    bit prev_home_exact = 0;
+    longint prev_home_lo = 0;
+    longint home_first = 0;
+    sf_req home_req;
+    longint home_complete = -1;
+
+    // RESPONDER STATE
+    response_t responses [2][$];
+    longint ring [$];
+    int ring_count = 0;
+    int next_channel = 0;
+
+    // MEASUREMENT
+    longint window_start = NEVER;
+    longint window_end = NEVER;
+    int window_serialized = 0;
+    int window_evictions = 0;
+    int messages = 0;
+    int back_invs = 0;
+    longint last_progress = 0;
+
+    function new(longint seed);
+      model = new();
+      clusters = new();
+      rng = new(seed);
+      foreach (idle[i]) idle[i] = 0;
+      foreach (port_last_lo[i]) port_last_lo[i] = 0;
+      drive = '{default: 0};
+      drive.home_ready = 1;
+    endfunction
+
+    // REPORTING
+
+    function void fail(string text);
+      errors++;
+      $display("BENCH FAIL cycle %0d: %s", cyc, text);
+      if (errors >= 20) begin
+        $display("BENCH FAIL too many errors");
+        $finish;
+      end
+    endfunction
+
+    function string request_text(sf_req q);
+      return $sformatf("port %0d request %0d (op %0d cluster %0d tag %0d line %012h, accepted %0d, window %0d..%0d)",
+                       q.r.port, q.r.id, q.r.op, q.r.cluster, q.r.tag, q.r.line, q.accept, q.lo,
+                       q.hi == NEVER ? -1 : q.hi);
+    endfunction
+
+    // STIMULUS
+
+    function bit [45:0] line_of(int set, int index);
+      bit [35:0] tag = tag_base + 36'(index * 36'h1_0001);
+      if (index == 0 && lines_per_set > 4) tag = '0;
+      return {tag, 10'(set)};
+    endfunction
+
+    function int pick_set(int port);
+      int set = rng.below(set_count);
+      if (port_sets) set = {set[9:4], 2'(port), set[1:0]};
+      return set;
+    endfunction
+
+    function request_t make_request(int port, bit [3:0] op, int cluster, bit [45:0] line);
+      request_t r;
+      r.id = 0;
+      r.port = port;
+      r.op = op;
+      r.cluster = 4'(cluster);
+      r.tag = {2'(rng.below(4)), 2'(port)};
+      r.line = line;
+      return r;
+    endfunction
+
+    // A cluster never has two requests on one line in flight, as a cache would not
+    function request_t random_request(int port);
+      int roll = rng.below(100);
+      int cluster = rng.below(CLUSTERS);
+      int set = pick_set(port);
+      bit [45:0] line = line_of(set, rng.below(lines_per_set));
+      if (roll < pct_illegal) return make_request(port, 4'(rng.range(4, 15)), cluster, line);
+      roll = rng.below(100);
+      if (roll < pct_evict) begin
+        int holder = rng.below(CLUSTERS);
+        for (int k = 0; k < CLUSTERS; k++) begin
+          int c = (holder + k) % CLUSTERS;
+          if (clusters.lines[c].size() != 0) begin
+            bit [45:0] held = clusters.lines[c][rng.below(clusters.lines[c].size())];
+            bit is_unique = clusters.holds[c][held] == 2;
+            if ((!port_sets || held[3:2] == 2'(port)) && !clusters.is_busy(c, held)) begin
+              clusters.drop(c, held);
+              clusters.start(c, held);
+              return make_request(port, is_unique ? DIRTY_EVICT : CLEAN_EVICT, c, held);
+            end
+          end
+        end
+      end
+      for (int k = 0; k < CLUSTERS && clusters.is_busy(cluster, line); k++) cluster = (cluster + 1) % CLUSTERS;
+      clusters.start(cluster, line);
+      if (roll < pct_evict + pct_unique) return make_request(port, RD_UNIQUE, cluster, line);
+      return make_request(port, RD_SHARED, cluster, line);
+    endfunction
+
+    function void offer(request_t r);
+      pending[r.port].push_back(r);
+    endfunction
+
+    function bit ports_idle();
+      foreach (pending[p]) if (pending[p].size() != 0) return 0;
+      foreach (ports[p]) foreach (ports[p][i]) if (!ports[p][i].done && !ports[p][i].silent) return 0;
+      foreach (model.entries[e]) if (model.entries[e] != null) return 0;
+      if (responses[0].size() != 0 || responses[1].size() != 0 || ring.size() != 0) return 0;
+      if (prev_home_valid) return 0;
+      return 1;
+    endfunction
+
+    function bit network_drained();
+      return responses[0].size() == 0 && responses[1].size() == 0 && ring.size() == 0;
+    endfunction
+
+    // WAY MASK HISTORY
+
+    function void way_mask_write(longint from_cycle, longint response_cycle, bit [3:0] new_mask);
+      mask_change_t change;
+      change.from_cycle = from_cycle;
+      change.until_cycle = response_cycle + 4;
+      change.old_mask = model.way_mask;
+      change.new_mask = new_mask;
+      mask_changes.push_back(change);
+      model.way_mask = new_mask;
+    endfunction
+
+    function automatic void masks_between(longint lo, longint hi, ref bit [3:0] masks [$]);
+      bit [3:0] current = model.way_mask;
+      masks.delete();
+      for (int i = mask_changes.size() - 1; i >= 0; i--) begin
+        if (mask_changes[i].from_cycle > hi) current = mask_changes[i].old_mask;
+      end
+      masks.push_back(current);
+      foreach (mask_changes[i]) begin
+        mask_change_t change = mask_changes[i];
+        if (change.from_cycle <= hi && change.until_cycle > lo) begin
+          if (!(change.old_mask inside {masks})) masks.push_back(change.old_mask);
+          if (!(change.new_mask inside {masks})) masks.push_back(change.new_mask);
+        end
+      end
+    endfunction
+
+    // CORE RESET
+
+    function void clear_core();
+      model.reset_core();
+      clusters.clear();
+      foreach (ports[p]) ports[p].delete();
+      waiting.delete();
+      floating.delete();
+      pool.delete();
+      last_set_lo.delete();
+      last_set_port.delete();
+      last_set_hi.delete();
+      line_allocs.delete();
+      foreach (last_of_entry[i]) last_of_entry[i] = null;
+      mask_changes.delete();
+      exact_owner.delete();
+      credits = ORD_CREDITS;
+      ord_complete = cyc;
+      home_complete = cyc;
+      home_req = null;
+      prev_home_valid = 0;
+      prev_ord_valid = 0;
+      prev_ord_exact = 0;
+      prev_home_exact = 0;
+    endfunction
+
+    // ONE CYCLE
+    // Checks the values of cycle cyc and returns what to drive in the next cycle.
+
+    function drive_t step(sample_t s);
+      cyc++;
+      track_reset(s);
+      if (!in_reset || cyc < reset_edge + 2) begin
+        take_requests(s);
+        take_responses(s);
+        take_ord(s);
+        take_home(s);
+      end
+      if (in_reset && cyc == reset_edge + 1) clear_core();
+      if (!in_reset) begin
+        process();
+        check_readies(s);
+      end
+      drive_ports(s);
+      drive_responses(s);
+      drive_ring(s);
+      drive_home(s);
+      watchdog();
+      return drive;
+    endfunction
+
+    function void track_reset(sample_t s);
+      if (!s.rst_n && prev_rst_n) begin
+        in_reset = 1;
+        reset_edge = cyc + 1;
+        release_edge = NEVER;
+      end
+      if (s.rst_n && !prev_rst_n) release_edge = cyc + 1;
+      if (release_edge != NEVER && cyc + 1 >= release_edge + 2 + INIT_CYCLES) begin
+        if (in_reset) begin
+          in_reset = 0;
+          ord_complete = cyc;
+          home_complete = cyc;
+          last_progress = cyc;
+        end
+      end
+      prev_rst_n = s.rst_n;
+    endfunction
+
+    // REQUESTS
+
+    function void take_requests(sample_t s);
+      for (int p = 0; p < 4; p++) begin
+        if (s.req_valid[p] && s.req_ready[p]) begin
+          sf_req q = new();
+          q.data = s.req_data[p];
+          q.r.id = accepted_total++;
+          q.r.port = p;
+          q.r.line = s.req_data[p][51:6];
+          q.r.op = s.req_data[p][55:52];
+          q.r.cluster = s.req_data[p][59:56];
+          q.r.tag = s.req_data[p][63:60];
+          q.accept = cyc + 1;
+          q.lo = q.accept + 5;
+          if (ports[p].size() != 0 && ports[p][$].lo + 1 > q.lo) q.lo = ports[p][$].lo + 1;
+          if (ports[p].size() == 0 && port_last_lo[p] + 1 > q.lo) q.lo = port_last_lo[p] + 1;
+          q.silent = (q.r.op != RD_SHARED && q.r.op != RD_UNIQUE && q.r.op != DIRTY_EVICT);
+          ports[p].push_back(q);
+          if (q.r.op == CLEAN_EVICT) floating[int'(q.r.line[9:0])].push_back(q);
+          last_progress = cyc;
+        end
+      end
+    endfunction
+
+    // Finds the oldest unobserved request of a port that a message names
+    function sf_req identify(int port, bit [3:0] op, bit [3:0] cluster, bit [3:0] tag, bit [45:0] line);
+      foreach (ports[port][i]) begin
+        sf_req q = ports[port][i];
+        if (!q.observed && !q.silent && q.r.op == op && q.r.cluster == cluster && q.r.tag == tag && q.r.line == line)
+          return q;
+      end
+      return null;
+    endfunction
+
+    // Narrows serialization windows along a port after one request's window moved
+    function void propagate(int port);
+      for (int i = 1; i < ports[port].size(); i++) begin
+        if (ports[port][i].lo < ports[port][i - 1].lo + 1) ports[port][i].lo = ports[port][i - 1].lo + 1;
+      end
+      for (int i = ports[port].size() - 2; i >= 0; i--) begin
+        if (ports[port][i + 1].hi != NEVER && ports[port][i].hi > ports[port][i + 1].hi - 1)
+          ports[port][i].hi = ports[port][i + 1].hi - 1;
+      end
+      foreach (ports[port][i]) begin
+        if (ports[port][i].lo > ports[port][i].hi)
+          fail($sformatf("serialization window empty for %s", request_text(ports[port][i])));
+      end
+    endfunction
+
+    function void observed(sf_req q, longint s_lo, longint s_hi, bit exact);
+      q.observed = 1;
+      q.exact = exact;
+      if (q.lo > s_hi) fail($sformatf("message too early for %s, serialized by cycle %0d", request_text(q), s_hi));
+      if (s_lo > q.lo) q.lo = s_lo;
+      if (s_hi < q.hi) q.hi = s_hi;
+      if (exact) begin
+        if (exact_owner.exists(s_hi) && exact_owner[s_hi] != q.r.id)
+          fail($sformatf("two requests serialized in cycle %0d", s_hi));
+        exact_owner[s_hi] = q.r.id;
+      end
+      propagate(q.r.port);
+      waiting.push_back(q);
+      serialized_total++;
+      if (s_hi >= window_start && s_hi < window_end) window_serialized++;
+      last_progress = cyc;
+    endfunction
+
+    function sf_alloc new_entry(int entry, bit evict, bit home, bit [15:0] pending, bit [45:0] line,
+                                request_t r, longint s_lo, longint s_hi);
+      sf_alloc a;
+      if (!model.entry_in_range(entry, evict))
+        fail($sformatf("entry %0d out of range for a %s", entry, evict ? "back-invalidate" : "tracker entry"));
+      else if (model.entries[entry] != null)
+        fail($sformatf("entry %0d named while still in use for line %012h", entry, model.entries[entry].line));
+      else if (last_of_entry[entry] != null && last_of_entry[entry].free_cycle > s_hi)
+        fail($sformatf("entry %0d reused in cycle %0d before it was free in cycle %0d", entry, s_hi,
+                       last_of_entry[entry].free_cycle));
+      a = model.allocate(entry, evict, home, pending, line, r, s_lo, s_hi);
+      last_of_entry[entry] = a;
+      line_allocs[line].push_back(a);
+      return a;
+    endfunction
+
+    // ORDERED NETWORK
+
+    function void take_ord(sample_t s);
+      bit [87:0] d = s.ord_data;
+      bit exact;
+      longint s_lo;
+      longint s_hi = cyc - 2;
+      bit credit_ok = credits >= 1;
+
+      // Credits
+      if (s.ord_valid && !credit_ok) fail("ord_valid without a credit");
+      credits = credits - int'(s.ord_valid) + int'(prev_credit);
+      if (credits > ORD_CREDITS) credits = ORD_CREDITS;
+      prev_credit = s.ord_credit;
+
+      // A message that could have left a cycle earlier was serialized two cycles ago
+      exact = (!prev_ord_valid && prev_credit_ok) || (prev_ord_valid && prev_ord_exact);
+      s_lo = exact ? s_hi : prev_ord_lo + 1;
+      prev_credit_ok = credit_ok;
+      prev_ord_valid = s.ord_valid;
+      if (!s.ord_valid) begin
+        if (credit_ok) ord_complete = cyc - 2;
+        return;
+      end
+      prev_ord_exact = exact;
+      prev_ord_lo = s_lo;
+      if (exact) ord_complete = cyc - 2;
+      if (debug) $display("%0d ord %022h exact %0d", cyc, d, exact);
+      messages++;
+
+      // Ring stop
+      if (ring.size() >= ORD_CREDITS) fail("ring-stop buffer overflow");
+      ring.push_back(cyc + ring_delay);
+
+      // Format
+      if (d[5:0] != 0) fail($sformatf("ord_data[5:0] not zero: %022h", d));
+      if (d[87:72] == 0) fail($sformatf("empty destination mask: %022h", d));
+      if (d[71:70] == BACK_INV) begin
+        sf_back_inv b = new();
+        request_t none = '{default: 0};
+        if (d[63:56] != 0) fail($sformatf("back-invalidate with requester fields: %022h", d));
+        b.data = d;
+        b.cycle = cyc;
+        b.s_lo = s_lo;
+        b.s_hi = s_hi;
+        b.exact = exact;
+        pool.push_back(b);
+        back_invs++;
+        if (s_hi >= window_start && s_hi < window_end) window_evictions++;
+        if ((clusters.holders(d[51:6]) & ~d[87:72]) != 0)
+          fail($sformatf("back-invalidate of line %012h misses holders %04h", d[51:6], clusters.holders(d[51:6])));
+        none.op = d[55:52];
+        void'(new_entry(int'(d[69:64]), 1, 0, d[87:72], d[51:6], none, s_lo, s_hi));
+        respond_later(BACK_INV_ACK, int'(d[69:64]), d[87:72], cyc);
+      end else if (d[71:70] == 2'd3) begin
+        fail($sformatf("unknown ordered-network type: %022h", d));
+      end else begin
+        sf_req q = identify(int'(d[61:60]), d[55:52], d[59:56], d[63:60], d[51:6]);
+        bit [15:0] requester = 16'd1 << d[59:56];
+        if (q == null) begin
+          fail($sformatf("ordered-network message matches no request: %022h", d));
+          return;
+        end
+        q.ord = 1;
+        q.ord_data = d;
+        q.message_cycle = cyc;
+        observed(q, s_lo, s_hi, exact);
+        if (check_latency) begin
+          int latency = int'(cyc - q.accept);
+          if (latency > worst_snoop_latency) worst_snoop_latency = latency;
+          if (latency != 7) fail($sformatf("snoop of %s after %0d cycles", request_text(q), latency));
+        end
+        if ((clusters.holders(d[51:6]) & ~requester & ~d[87:72]) != 0)
+          fail($sformatf("snoop of line %012h misses holders %04h", d[51:6], clusters.holders(d[51:6])));
+        if (d[87:72] & requester) fail($sformatf("snoop sent to its own requester: %022h", d));
+        q.alloc = new_entry(int'(d[69:64]), 0, 0, d[87:72], d[51:6], q.r, q.lo, q.hi);
+        respond_later(SNOOP_ACK, int'(d[69:64]), d[87:72], cyc);
+      end
+    endfunction
+
+    // HOME PORT
+
+    function void take_home(sample_t s);
+      bit first;
+      bit exact;
+      bit [63:0] d = s.home_data;
+      bit [3:0] op;
+      sf_req q;
+      longint s_hi = cyc - 2;
+      longint s_lo;
+
+      if (prev_home_valid && !prev_home_ready) begin
+        if (!s.home_valid) fail("home_valid fell before the request was taken");
+        else if (s.home_data != prev_home_data) fail("home_data changed while waiting");
+      end
+      first = s.home_valid && (!prev_home_valid || prev_home_ready);
+      exact = !prev_home_valid || (prev_home_exact && home_first == cyc - 1);
+      prev_home_valid = s.home_valid;
+      prev_home_ready = s.home_ready;
+      prev_home_data = s.home_data;
+      if (!s.home_valid) home_complete = cyc - 2;
+      if (!first) begin
+        if (s.home_valid && s.home_ready && home_req != null) begin
+          respond_later(HOME_DONE, int'(home_req.home_data[51:46]), 16'(rng.next()), cyc);
+          home_req = null;
+        end
+        return;
+      end
+
+      s_lo = exact ? s_hi : prev_home_lo + 1;
+      prev_home_exact = exact;
+      prev_home_lo = s_lo;
+      home_first = cyc;
+      home_req = null;
+      if (exact) home_complete = cyc - 2;
+      messages++;
+      if (d[63:62] != 0) fail($sformatf("home_data[63:62] not zero: %016h", d));
+      case (d[53:52])
+        READ_SHARED: op = RD_SHARED;
+        READ_UNIQUE: op = RD_UNIQUE;
+        WRITE_BACK: op = DIRTY_EVICT;
+        default: begin
+          fail($sformatf("unknown home type: %016h", d));
+          return;
+        end
+      endcase
+      q = identify(int'(d[59:58]), op, d[57:54], d[61:58], d[45:0]);
+      if (debug) $display("%0d home %016h exact %0d", cyc, d, exact);
+      if (q == null) begin
+        fail($sformatf("home request matches no request: %016h", d));
+        return;
+      end
+      q.home = 1;
+      q.home_data = d;
+      q.message_cycle = cyc;
+      observed(q, s_lo, s_hi, exact);
+      if (check_latency) begin
+        int latency = int'(cyc - q.accept);
+        if (latency > worst_home_latency) worst_home_latency = latency;
+        if (latency != 7) fail($sformatf("home request of %s after %0d cycles", request_text(q), latency));
+      end
+      if (op != DIRTY_EVICT && (clusters.holders(d[45:0]) & ~(16'd1 << d[57:54])) != 0)
+        fail($sformatf("home read of line %012h while clusters %04h hold it", d[45:0], clusters.holders(d[45:0])));
+      q.alloc = new_entry(int'(d[51:46]), 0, 1, '0, d[45:0], q.r, q.lo, q.hi);
+      if (s.home_ready) respond_later(HOME_DONE, int'(d[51:46]), 16'(rng.next()), cyc);
+      else home_req = q;
+    endfunction
+
+    // RESPONSES
+
+    function void respond_later(bit [1:0] kind, int entry, bit [15:0] mask, longint issue);
+      longint due = issue + response_delay + rng.below(response_jitter + 1);
+      if (split_responses && kind != HOME_DONE) begin
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (mask[c]) begin
+            response_t part;
+            part.due = due + rng.below(8);
+            part.data = {kind, 16'd1 << c, 6'(entry)};
+            responses[rng.below(2)].push_back(part);
+          end
+        end
+      end else begin
+        response_t whole;
+        whole.due = due;
+        if (kind != HOME_DONE && rng.chance(pct_extra_clusters)) mask = mask | 16'(rng.next());
+        whole.data = {kind, mask, 6'(entry)};
+        responses[next_channel].push_back(whole);
+        next_channel = 1 - next_channel;
+      end
+    endfunction
+
+    function void take_responses(sample_t s);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (s.rsp_valid[ch] && s.rsp_ready[ch]) begin
+          bit [23:0] d = s.rsp_data[ch];
+          sf_alloc a = model.entries[int'(d[5:0])];
+          bit [15:0] pending_mask = (a != null) ? a.pending : '0;
+          int freed = model.respond(d[23:22], int'(d[5:0]), d[21:6], cyc + 1);
+          if (debug) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
+          if (a != null && freed != -2 && d[23:22] != HOME_DONE) begin
+            for (int c = 0; c < CLUSTERS; c++) begin
+              if (d[6 + c] && pending_mask[c]) begin
+                if (a.evict || a.request.op == RD_UNIQUE) clusters.drop(c, a.line);
+                else clusters.downgrade(c, a.line);
+              end
+            end
+          end
+          if (freed >= 0 && !a.evict) clusters.finish(a.request.cluster, a.line);
+          if (freed >= 0 && (a.request.op == RD_SHARED || a.request.op == RD_UNIQUE) && !a.evict) begin
+            if (a.request.op == RD_UNIQUE && (clusters.holders(a.line) & ~(16'd1 << a.request.cluster)) != 0)
+              fail($sformatf("line %012h given unique to cluster %0d while clusters %04h hold it", a.line,
+                             a.request.cluster, clusters.holders(a.line)));
+            if (a.request.op == RD_SHARED && (clusters.unique_holders(a.line) & ~(16'd1 << a.request.cluster)) != 0)
+              fail($sformatf("line %012h shared while cluster %04h holds it unique", a.line,
+                             clusters.unique_holders(a.line)));
+            clusters.gain(a.request.cluster, a.line, a.request.op == RD_UNIQUE);
+          end
+          last_progress = cyc;
+        end
+      end
+    endfunction
+
+    function void drive_responses(sample_t s);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (drive.rsp_valid[ch] && s.rsp_ready[ch]) void'(responses[ch].pop_front());
+        drive.rsp_valid[ch] = 0;
+        if (responses[ch].size() != 0 && responses[ch][0].due <= cyc + 1 && !held(responses[ch][0].data[23:22])) begin
+          drive.rsp_valid[ch] = 1;
+          drive.rsp_data[ch] = responses[ch][0].data;
+        end
+      end
+    endfunction
+
+    function bit held(bit [1:0] kind);
+      return (kind == SNOOP_ACK && hold_acks) || (kind == BACK_INV_ACK && hold_back_inv_acks) ||
+             (kind == HOME_DONE && hold_home_done);
+    endfunction
+
+    function void drive_ring(sample_t s);
+      drive.ord_credit = 0;
+      if (!ring_stall && ring.size() != 0 && ring[0] <= cyc + 1) begin
+        void'(ring.pop_front());
+        drive.ord_credit = 1;
+      end
+    endfunction
+
+    function void drive_home(sample_t s);
+      drive.home_ready = !home_stall && !rng.chance(pct_home_stall);
+    endfunction
+
+    function void drive_ports(sample_t s);
+      for (int p = 0; p < 4; p++) begin
+        if (drive.req_valid[p] && s.req_ready[p]) void'(pending[p].pop_front());
+        if (generate_on && port_enable[p] && pending[p].size() == 0) pending[p].push_back(random_request(p));
+        drive.req_valid[p] = 0;
+        if (idle[p] > 0) idle[p]--;
+        else if (pending[p].size() != 0) begin
+          if (pct_idle != 0 && rng.chance(pct_idle)) idle[p] = rng.range(1, 6);
+          else begin
+            request_t r = pending[p][0];
+            drive.req_valid[p] = 1;
+            drive.req_data[p] = {r.tag, r.cluster, r.op, r.line, 6'(rng.next())};
+          end
+        end
+      end
+    endfunction
+
+    function void watchdog();
+      if (!in_reset && cyc - last_progress > 3000 && !ports_idle() && !hold_acks && !hold_back_inv_acks &&
+          !hold_home_done && !ring_stall && !home_stall) begin
+        fail("no progress for 3000 cycles");
+        dump_state();
+        last_progress = cyc;
+      end
+    endfunction
+
+    function void dump_state();
+      for (int p = 0; p < 4; p++) begin
+        foreach (ports[p][i]) if (!ports[p][i].done) $display("  pending %s", request_text(ports[p][i]));
+      end
+      foreach (model.entries[e]) begin
+        if (model.entries[e] != null)
+          $display("  entry %0d line %012h pending %04h", e, model.entries[e].line, model.entries[e].pending);
+      end
+    endfunction
+
+    // ORDERING
+    // Requests that send something are applied to the directory in serialization order as their messages
+    // show it. A CLEAN_EVICT sends nothing, so each candidate set state keeps a record of which of the
+    // CLEAN_EVICTs that could have come first it has applied, and observations drop the candidates
+    // that disagree.
+
+    function void process();
+      longint horizon = (ord_complete < home_complete) ? ord_complete : home_complete;
+      bit progress = 1;
+      while (progress) begin
+        progress = 0;
+        foreach (waiting[i]) begin
+          if (can_apply(waiting[i], horizon)) begin
+            sf_req q = waiting[i];
+            waiting.delete(i);
+            apply(q);
+            progress = 1;
+            break;
+          end
+        end
+      end
+      sweep(horizon);
+      retire_ports();
+    endfunction
+
+    function bit can_apply(sf_req q, longint horizon);
+      if (q.hi > horizon) return 0;
+      foreach (ports[q.r.port][i]) begin
+        sf_req z = ports[q.r.port][i];
+        if (z == q) break;
+        if (!z.silent && !z.done && z.r.line[9:0] == q.r.line[9:0]) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Whether every older request of a CLEAN_EVICT's port that sends something has been seen
+    function bit older_seen(sf_req c);
+      foreach (ports[c.r.port][i]) begin
+        sf_req z = ports[c.r.port][i];
+        if (z == c) return 1;
+        if (!z.silent && !z.observed) return 0;
+      end
+      return 1;
+    endfunction
+
+    function automatic void held_between(sf_set_state h, longint lo, longint hi, ref bit [3:0] list [$]);
+      longint times [$];
+      list.delete();
+      times.push_back(lo);
+      for (int w = 0; w < WAYS; w++) begin
+        if (h.alloc[w] >= 0) begin
+          longint t = model.allocs[h.alloc[w]].free_cycle;
+          if (t > lo && t <= hi) times.push_back(t);
+        end
+      end
+      foreach (times[i]) begin
+        bit [3:0] held = '0;
+        for (int w = 0; w < WAYS; w++) begin
+          if (h.alloc[w] >= 0 && model.allocs[h.alloc[w]].free_cycle > times[i]) held[w] = 1'b1;
+        end
+        if (!(held inside {list})) list.push_back(held);
+      end
+    endfunction
+
+    function void apply_floating(sf_set_state h, sf_req c);
+      env_t env = '{default: 0};
+      outcome_t o;
+      env.way_mask = 4'hF;
+      o = serialize(h, c.r, env, -1);
+      if (o.corrected != 0 || o.poisoned != 0) fail("error correction at a CLEAN_EVICT is not followed by the bench");
+      h.applied.push_back(c.r.id);
+    endfunction
+
+    function bit outcome_fits(sf_req q, outcome_t o, sf_back_inv b);
+      if (o.blocked || !o.legal) return 0;
+      if (q.ord) begin
+        return o.ord && !o.home && !o.evict && o.ord_type == q.ord_data[71:70] && o.ord_mask == q.ord_data[87:72];
+      end
+      if (!o.home || o.ord || o.home_type != q.home_data[53:52]) return 0;
+      if (o.evict) begin
+        return b != null && b.data[51:6] == o.victim_line && b.data[55:52] == q.r.op && b.data[87:72] == o.victim_mask;
+      end
+      return !(b != null && b.exact && q.exact && b.s_hi == q.hi);
+    endfunction
+
+    function void apply(sf_req q);
+      int set = int'(q.r.line[9:0]);
+      sf_set_state candidates [$];
+      sf_set_state survivors [$];
+      outcome_t kept [$];
+      sf_req musts [$];
+      sf_req options [$];
+      sf_back_inv b = null;
+      string tried = "";
+      bit [3:0] masks [$];
+
+      // Requests of its own port that came first
+      foreach (ports[q.r.port][i]) begin
+        sf_req z = ports[q.r.port][i];
+        if (z == q) break;
+        if (!z.silent && !z.observed) fail($sformatf("%s sent nothing before %s", request_text(z), request_text(q)));
+      end
+
+      // Two ports on one set need exact serialization cycles to be ordered
+      if (last_set_port.exists(set) && last_set_port[set] != q.r.port && last_set_hi[set] >= q.lo && !q.exact)
+        fail($sformatf("bench cannot order %s against port %0d on set %03h", request_text(q), last_set_port[set], set));
+
+      // Entries on its line that serialized earlier must have freed
+      if (line_allocs.exists(q.r.line)) begin
+        foreach (line_allocs[q.r.line][i]) begin
+          sf_alloc a = line_allocs[q.r.line][i];
+          if (a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.hi)
+            fail($sformatf("%s serialized while entry %0d held its line (free from cycle %0d)", request_text(q),
+                           a.entry, a.free_cycle));
+        end
+      end
+
+      // Its back-invalidate, if it sent one
+      foreach (pool[i]) begin
+        if (!pool[i].claimed && pool[i].data[15:6] == q.r.line[9:0] && pool[i].s_lo <= q.hi && pool[i].s_hi >= q.lo) begin
+          b = pool[i];
+          break;
+        end
+      end
+
+      // CLEAN_EVICTs that came first or may have
+      if (floating.exists(set)) begin
+        foreach (floating[set][i]) begin
+          sf_req c = floating[set][i];
+          if ((c.r.port == q.r.port && c.r.id < q.r.id) || c.hi < q.lo) musts.push_back(c);
+          else if (c.r.port != q.r.port && c.lo < q.hi && older_seen(c)) options.push_back(c);
+        end
+      end
+      if (options.size() > 6) fail("too many CLEAN_EVICTs in flight on one set");
+
+      model.candidates(set, candidates);
+      masks_between(q.lo, q.hi, masks);
+      foreach (candidates[k]) begin
+        for (int subset = 0; subset < (1 << options.size()); subset++) begin
+          sf_set_state first = candidates[k].copy();
+          bit [3:0] helds [$];
+          bit order_ok = 1;
+          foreach (options[j]) begin
+            if (subset[j] && first.has_applied(options[j].r.id)) order_ok = 0;
+            if (subset[j]) begin
+              foreach (floating[set][i]) begin
+                sf_req c = floating[set][i];
+                if (c.r.port == options[j].r.port && c.r.id < options[j].r.id && !first.has_applied(c.r.id) &&
+                    !(c inside {musts})) begin
+                  bit chosen = 0;
+                  foreach (options[m]) if (options[m] == c && subset[m]) chosen = 1;
+                  if (!chosen) order_ok = 0;
+                end
+              end
+            end
+          end
+          if (!order_ok) continue;
+          if (options.size() != 0 || musts.size() != 0) foreach (floating[set][i]) begin
+            sf_req c = floating[set][i];
+            bit take = c inside {musts};
+            foreach (options[j]) if (options[j] == c && subset[j]) take = 1;
+            if (take && !first.has_applied(c.r.id)) apply_floating(first, c);
+          end
+          held_between(first, q.lo, q.hi, helds);
+          foreach (masks[m]) begin
+            foreach (helds[h]) begin
+              sf_set_state next = first.copy();
+              env_t env = '{default: 0};
+              outcome_t o;
+              env.way_mask = masks[m];
+              env.held = helds[h];
+              env.inject = model.inj_armed;
+              env.inject_way = model.inj_way;
+              env.inject_flip = {model.inj_hi, model.inj_lo};
+              o = serialize(next, q.r, env, q.alloc.id);
+              if (outcome_fits(q, o, b)) begin
+                bit duplicate = 0;
+                foreach (survivors[n]) if (survivors[n].same(next)) duplicate = 1;
+                if (!duplicate) begin
+                  survivors.push_back(next);
+                  kept.push_back(o);
+                end
+              end else begin
+                tried = {tried, $sformatf("\n    model: %s (mask %h, held %b)", outcome_text(o), masks[m], helds[h])};
+              end
+            end
+          end
+        end
+      end
+
+      if (survivors.size() == 0) begin
+        fail($sformatf("%s: %s %s matches no outcome the directory allows%s", request_text(q),
+                       q.ord ? "ordered-network message" : "home request",
+                       q.ord ? $sformatf("%022h", q.ord_data) : $sformatf("%016h", q.home_data), tried));
+        if (b != null) $display("    back-invalidate seen: %022h", b.data);
+        foreach (candidates[k]) begin
+          for (int w = 0; w < WAYS; w++) $display("    way %0d: %s", w, way_text(candidates[k].way(w)));
+        end
+        q.done = 1;
+        return;
+      end
+
+      // Everything the candidates must agree on
+      foreach (kept[n]) begin
+        if (kept[n].evict != kept[0].evict || kept[n].corrected_ways != kept[0].corrected_ways ||
+            kept[n].poisoned_ways != kept[0].poisoned_ways || kept[n].injected != kept[0].injected)
+          fail($sformatf("bench cannot decide the outcome of %s", request_text(q)));
+      end
+      if (kept[0].evict) begin
+        b.claimed = 1;
+        b.s_lo = q.lo;
+        b.s_hi = q.hi;
+      end
+      model.log_ecc(set, kept[0]);
+      model.sets[set] = survivors;
+      q.done = 1;
+      if (!last_set_lo.exists(set) || q.lo > last_set_lo[set]) last_set_lo[set] = q.lo;
+      last_set_port[set] = q.r.port;
+      last_set_hi[set] = q.hi;
+    endfunction
+
+    // Applies CLEAN_EVICTs known to have serialized and drops candidates that contradict their windows
+    function void sweep(longint horizon);
+      int sets [$];
+      foreach (floating[set]) sets.push_back(set);
+      foreach (sets[k]) begin
+        int set = sets[k];
+        sf_set_state candidates [$];
+        model.candidates(set, candidates);
+        for (int i = 0; i < floating[set].size(); i++) begin
+          sf_req c = floating[set][i];
+          sf_set_state kept [$];
+          bit all_applied = 1;
+          bit due = c.hi != NEVER && c.hi < horizon && older_done(c);
+          foreach (candidates[n]) begin
+            if (!candidates[n].has_applied(c.r.id)) begin
+              if (last_set_lo.exists(set) && c.hi <= last_set_lo[set]) continue;
+              if (due) apply_floating(candidates[n], c);
+              else all_applied = 0;
+            end
+            kept.push_back(candidates[n]);
+          end
+          if (kept.size() == 0) begin
+            fail($sformatf("no order of %s fits the set's other requests", request_text(c)));
+            kept = candidates;
+          end
+          candidates = kept;
+          if (all_applied) begin
+            foreach (candidates[n]) begin
+              foreach (candidates[n].applied[m]) begin
+                if (candidates[n].applied[m] == c.r.id) begin
+                  candidates[n].applied.delete(m);
+                  break;
+                end
+              end
+            end
+            c.done = 1;
+            clusters.finish(c.r.cluster, c.r.line);
+            floating[set].delete(i);
+            i--;
+          end
+        end
+        begin
+          sf_set_state unique_states [$];
+          foreach (candidates[n]) begin
+            bit duplicate = 0;
+            foreach (unique_states[m]) if (unique_states[m].same(candidates[n])) duplicate = 1;
+            if (!duplicate) unique_states.push_back(candidates[n]);
+          end
+          model.sets[set] = unique_states;
+        end
+        if (floating[set].size() == 0) floating.delete(set);
+      end
+    endfunction
+
+    function bit older_done(sf_req c);
+      foreach (ports[c.r.port][i]) begin
+        sf_req z = ports[c.r.port][i];
+        if (z == c) return 1;
+        if (!z.silent && !z.done && z.r.line[9:0] == c.r.line[9:0]) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Drops requests from their port once they are settled, and counts the silent ones
+    function void retire_ports();
+      for (int p = 0; p < 4; p++) begin
+        foreach (ports[p][i]) begin
+          sf_req q = ports[p][i];
+          if (q.silent && !q.observed && q.hi != NEVER) begin
+            q.observed = 1;
+            serialized_total++;
+            if (q.hi >= window_start && q.hi < window_end) window_serialized++;
+            if (q.r.op != CLEAN_EVICT) begin
+              model.log_illegal(p);
+              q.done = 1;
+            end
+          end
+        end
+        while (ports[p].size() != 0 && ports[p][0].observed && ports[p][0].hi <= cyc - 3 &&
+               (ports[p][0].done || ports[p][0].silent)) begin
+          port_last_lo[p] = ports[p][0].lo;
+          void'(ports[p].pop_front());
+        end
+      end
+    endfunction
+
+    // Settles the silent requests at the end of a run, once everything else has drained
+    function void settle();
+      for (int p = 0; p < 4; p++) begin
+        foreach (ports[p][i]) begin
+          if (ports[p][i].hi == NEVER) ports[p][i].hi = cyc - 10;
+        end
+      end
+      retire_ports();
+      sweep(cyc);
+      foreach (waiting[i]) fail($sformatf("%s never applied", request_text(waiting[i])));
+      foreach (pool[i]) if (!pool[i].claimed) fail($sformatf("back-invalidate %022h belongs to no miss", pool[i].data));
+      pool.delete();
+    endfunction
+
+    // READIES
+
+    function void check_readies(sample_t s);
+      longint x = cyc;
+      bit core_down = x >= reset_edge && (release_edge == NEVER || x < release_edge + 2);
+      bit initializing = x >= reset_edge && (release_edge == NEVER || x < release_edge + 2 + INIT_CYCLES);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (s.rsp_ready[ch] == core_down)
+          fail($sformatf("rsp%0d_ready is %0d %s", ch, s.rsp_ready[ch], core_down ? "in reset" : "out of reset"));
+      end
+      for (int p = 0; p < 4; p++) begin
+        int occupancy_max = 0;
+        int occupancy_min = 0;
+        if (initializing) begin
+          if (s.req_ready[p]) fail($sformatf("req%0d_ready high during reset or initialization", p));
+          continue;
+        end
+        if (x < ctrl_settle || !ready_checks) continue;
+        if (!ctrl_seen[p]) begin
+          if (s.req_ready[p]) fail($sformatf("req%0d_ready high while the port is disabled", p));
+          continue;
+        end
+        foreach (ports[p][i]) begin
+          sf_req q = ports[p][i];
+          if (q.accept <= x) begin
+            if (!(q.hi <= x - 2)) occupancy_max++;
+            if (q.lo > x - 1) occupancy_min++;
+          end
+        end
+        if (occupancy_min >= FIFO_DEPTH && s.req_ready[p])
+          fail($sformatf("req%0d_ready high with %0d requests in its FIFO", p, occupancy_min));
+        if (occupancy_max < FIFO_DEPTH && !s.req_ready[p])
+          fail($sformatf("req%0d_ready low with at most %0d requests in its FIFO", p, occupancy_max));
+      end
+    endfunction
+  endclass
+
+endpackage
