@@ -1,0 +1,52 @@
+# TOOLS
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+
+# LAYOUT SCRIPTS
+# $(call layout,SCRIPT,LOG) runs a script of OpenROAD commands in the router.
+layout = $(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
+
+# SYNTHESIS
+# Slow-corner libraries, registers kept, clock gates kept, same polarity; the
+# stages guide the equivalence check.
+$(SYNTH_DIR)/sf_slice.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl | $(PLATFORM_COPY)/copied
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_COPY) constraints/func.sdc $(THREADS) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
+	cp constraints/func.sdc $(SYNTH_DIR)/sf_slice.sdc
+
+# FLOW SCRIPTS
+# The stock flow's make with the router; the synthesized files are taken as
+# they are (-o), since synthesis runs here and not in the flow.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*' \
+  -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+# EQUIVALENCE
+# The reference is the RTL without the scan outputs; the candidate is the placed
+# netlist written without taps and scan outputs. The checker wants its inputs
+# one folder below a real (not linked) working folder.
+EQ_DIR = $(BUILD)/eqcheck
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(realpath $(PLATFORM_COPY))/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(realpath $(PLATFORM_COPY))/lib/NLDM/fakeram_256x128.lib
+
+$(EQ_DIR)/ref/sf_slice.ref.v: $(RTL_FILES) | $(PLATFORM_COPY)/copied
+	mkdir -p $(EQ_DIR)/ref
+	$(SYNTHESIS) ref --top sf_slice --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt \
+	  $(addprefix --lib ,$(EQ_LIBS)) -o $@ $(RTL_FILES) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
+
+eqcheck-run: $(EQ_DIR)/ref/sf_slice.ref.v $(EQ_DIR)/net/sf_slice.v
+	rm -rf $(EQ_DIR)/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/stages
+	sed -e 's#@LIBS@#$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))#' -e 's#@THREADS@#$(THREADS)#' \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -15 eqcheck.log; exit $$status
+
+space := $(subst ,, )
+comma := ,
