@@ -26,6 +26,7 @@ module sf_evict_buf
     logic                 write;
     logic                 entry_clk;
     logic                 valid_q;
+    logic                 done_q;
     logic [LINE_BITS-1:0] line_q;
     logic [CLUSTERS-1:0]  pending_q;
     logic [CLUSTERS-1:0]  pending_next;
@@ -50,15 +51,19 @@ module sf_evict_buf
     assign named[1] = rsp_target[1][i];
 
     assign pending_next = pending_q & ~({CLUSTERS{named[0]}} & rsp_clusters[0]) & ~({CLUSTERS{named[1]}} & rsp_clusters[1]);
-    assign free[i] = valid_q && pending_next == '0;
 
+    // FREE A CYCLE AFTER THE LAST ACKNOWLEDGEMENT
     always_ff @(posedge clk) begin
       if (rst) begin
         valid_q <= 1'b0;
+        done_q <= 1'b0;
       end else begin
-        valid_q <= write || (valid_q && !free[i]);
+        valid_q <= write || (valid_q && !done_q);
+        done_q <= valid_q && !done_q && pending_next == '0;
       end
     end
+
+    assign free[i] = done_q;
 
     always_ff @(posedge clk) begin
       pending_q <= write ? alloc_pending : pending_next;

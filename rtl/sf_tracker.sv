@@ -35,6 +35,7 @@ module sf_tracker
       logic                 write;
       logic                 entry_clk;
       logic                 valid_q;
+      logic                 done_q;
       logic [LINE_BITS-1:0] line_q;
       logic [1:0]           way_q;
       logic                 holds_q;
@@ -66,15 +67,22 @@ module sf_tracker
       assign named[1] = rsp_target[1][i];
 
       assign pending_next = pending_q & ~({CLUSTERS{named[0]}} & rsp_clusters[0]) & ~({CLUSTERS{named[1]}} & rsp_clusters[1]);
-      assign free[i] = valid_q && (home_q ? named != '0 : pending_next == '0);
 
+      // FREE
+      // The last acknowledgement marks the entry done, and it frees a cycle
+      // later, so a response taken at edge t frees the entry for stage S from
+      // cycle t + 2 and the free vector leaves a register.
       always_ff @(posedge clk) begin
         if (rst) begin
           valid_q <= 1'b0;
+          done_q <= 1'b0;
         end else begin
-          valid_q <= write || (valid_q && !free[i]);
+          valid_q <= write || (valid_q && !done_q);
+          done_q <= valid_q && !done_q && (home_q ? named != '0 : pending_next == '0);
         end
       end
+
+      assign free[i] = done_q;
 
       always_ff @(posedge clk) begin
         pending_q <= write ? alloc_pending : pending_next;
