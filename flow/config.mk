@@ -1,0 +1,56 @@
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+scripts := $(project)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = sf_slice
+export PLATFORM = asap7
+export PLATFORM_DIR = $(project)/build/platform/asap7
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(project)/constraints/func.sdc
+export MODE_SDC_DIR = $(project)/constraints
+
+# LIBRARIES AND CORNERS
+# LVT first, so that flip-flops, taps, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# SYNTHESIS
+export POST_SYNTH_TCL = $(scripts)/flow_sdc.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(scripts)/outline.tcl
+export FOOTPRINT_TCL = $(scripts)/pins.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION_TARGET = 0.54
+export SCAN_EXCLUDE = u_core_reset.first_q* u_axi_reset.first_q*
+
+# MACROS, TAPS AND GRID
+export MACRO_PLACEMENT_TCL = $(scripts)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1.5
+export TAPCELL_TCL = $(scripts)/taps.tcl
+export PDN_TCL = $(scripts)/pdn.tcl
+export POST_PDN_TCL = $(scripts)/floorplan_done.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(scripts)/global_place_done.tcl
+export POST_DETAIL_PLACE_TCL = $(scripts)/place_done.tcl
+export SKIP_VT_SWAP = 0
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(scripts)/cts_done.tcl
