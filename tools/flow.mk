@@ -4,8 +4,10 @@ ROUTER := /usr/local/bin/laypnr
 EQUIVALENCE := eqcheck
 
 # LAYOUT SCRIPTS
-# $(call layout,SCRIPT,LOG) runs a script of OpenROAD commands in the router.
-layout = $(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
+# A script of OpenROAD commands run in the router; $(call layout,SCRIPT,LOG)
+# keeps its log and shows the end of it on a failure.
+LAYOUT_SCRIPT = $(ROUTER) -threads $(THREADS) -exit
+layout = $(LAYOUT_SCRIPT) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
 # SYNTHESIS
 # Slow-corner libraries, registers kept, clock gates kept, same polarity; the
