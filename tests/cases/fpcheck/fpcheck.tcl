@@ -1,0 +1,270 @@
+set failures {}
+proc fail {text} { lappend ::failures $text }
+proc um {dbu_value} { expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+set config [open $::env(CONFIG)]
+set settings [read $config]
+close $config
+if {![regexp -line {^export SCAN_EXCLUDE *= *(.+)$} $settings -> scan_exclude]} {
+  fail "the flow names no plain flip-flops (SCAN_EXCLUDE)"
+  set scan_exclude {}
+}
+
+# SYNTHESIZED AREA
+read_db $::env(SYNTHESIZED)
+set synthesized_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+ord::clear
+
+# A deliberate fault (PATCH) goes into the placed design before the checks.
+read_db $::env(PLACED)
+if {[info exists ::env(PATCH)]} { source $::env(PATCH) }
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x0 core_y0 core_x1 core_y1
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.6) > 0.005} { fail [format "die aspect %.4f, not 1.6" $aspect] }
+set utilization [expr {$synthesized_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+if {abs($utilization - 0.54) > 0.005} { fail [format "floorplan utilization %.2f%%, not 54%%" [expr {100 * $utilization}]] }
+
+# MACROS
+set tolerance 0.05
+set macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match *256x256* $master_name]} { fail "[$inst getName] is a withdrawn $master_name" }
+  if {$master_name eq "fakeram_256x128"} { lappend macros $inst }
+}
+if {[llength $macros] != 8} { fail "[llength $macros] directory macros, not 8" }
+set pair_left {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {u_bank([0-3])\..*u_sram_(lo|hi)\.} $name -> bank half]} {
+    fail "macro $name is in no bank and half"
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$half eq "lo" && $orient ne "MY"} { fail "$name is $orient, not mirrored (MY) with its pins east" }
+  if {$half eq "hi" && $orient ne "R0"} { fail "$name is $orient, not R0 with its pins west" }
+  if {abs([um [$box yMax]] - $core_y1) > $tolerance} { fail "$name is not flush with the core's north edge" }
+  dict set pair_left $bank $half [um [$box xMin]]
+  dict set pair_right $bank $half [um [$box xMax]]
+}
+set gap_x0 0
+set gap_x1 0
+if {[dict size $pair_left] == 4} {
+  foreach bank {0 1 2 3} {
+    set channel [expr {[dict get $pair_left $bank hi] - [dict get $pair_right $bank lo]}]
+    if {abs($channel - 11.0) > $tolerance} { fail [format "bank %d channel %.3f um, not 11" $bank $channel] }
+    if {[dict get $pair_left $bank lo] > [dict get $pair_left $bank hi]} { fail "bank $bank has its high macro west of its low one" }
+  }
+  if {abs([dict get $pair_left 0 lo] - $core_x0) > $tolerance} { fail "bank 0 is not flush with the core's west edge" }
+  if {abs([dict get $pair_right 3 hi] - $core_x1) > $tolerance} { fail "bank 3 is not flush with the core's east edge" }
+  if {abs([dict get $pair_left 1 lo] - [dict get $pair_right 0 hi]) > $tolerance} { fail "banks 0 and 1 do not abut" }
+  if {abs([dict get $pair_left 3 lo] - [dict get $pair_right 2 hi]) > $tolerance} { fail "banks 2 and 3 do not abut" }
+  set gap_x0 [dict get $pair_right 1 hi]
+  set gap_x1 [dict get $pair_left 2 lo]
+  if {$gap_x1 - $gap_x0 < 30.0} { fail [format "central gap %.2f um, under 30" [expr {$gap_x1 - $gap_x0}]] }
+}
+
+# KEEP-OUTS
+# No standard cell within 1 um of a macro, and a soft blockage over each channel.
+set halo 1.0
+set boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  foreach keep_out $boxes {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 - 0.001 && $kx0 + 0.001 < $x1 && $y0 < $ky1 - 0.001 && $ky0 + 0.001 < $y1} {
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders > 0} { fail "$intruders cells inside the macros' 1 um keep-out" }
+set channel_blockages 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && abs([um [$box dx]] - 11.0) < $tolerance} { incr channel_blockages }
+}
+if {$channel_blockages != 4} { fail "$channel_blockages soft blockages over the channels, not 4" }
+
+# PIN SIDES
+set band_y0 [expr {$core_y1 - 84.0}]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    continue
+  }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set box [[lindex $pins 0] getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  set side ""
+  if {$x0 <= 0.001} { set side west }
+  if {$x1 >= $die_x1 - 0.001} { set side east }
+  if {$y0 <= 0.001} { set side south }
+  if {$y1 >= $die_y1 - 0.001} { set side north }
+  switch -glob $name {
+    req0_* - req1_* { set want [list west M4 [expr {$y1 <= $band_y0}]] }
+    req2_* - req3_* { set want [list west M6 [expr {$y0 >= $band_y0}]] }
+    rsp* { set want [list east M4 [expr {$y1 <= $band_y0}]] }
+    ord_* - clk - axi_clk { set want [list north M5 [expr {$x0 >= $gap_x0 && $x1 <= $gap_x1}]] }
+    default { set want [list south M5 1] }
+  }
+  lassign $want want_side want_layer in_range
+  if {$side ne $want_side || $layer ne $want_layer || !$in_range} {
+    fail "port $name is on the $side edge on $layer, not on the $want_side edge on $want_layer in its range"
+  }
+}
+
+# ROUTING LAYERS
+# Signals on M2 to M7, the supply mesh alone on M8 and M9.
+foreach {variable value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  if {![regexp -line "^export $variable *= *(\\S+)" $settings -> set_value] || $set_value ne $value} {
+    fail "the flow does not set $variable to $value"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[[$shape getTechLayer] getName] in {M8 M9}} { fail "signal net [$net getName] has a special wire on M8 or M9" }
+    }
+  }
+}
+
+# SCAN CHAINS
+# Follows each chain from scan_in to scan_out. Between two scan flip-flops the
+# chain may pass buffers, hold buffers and inverters that repair put in; the next link is the
+# one SI pin (or the scan output) behind them.
+proc clock_port {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+}
+
+proc next_links {net} {
+  set links {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend links [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master_name] && $pin eq "SI"} {
+        lappend links $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master_name] && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $links
+}
+
+set in_chain [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set links [next_links [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  set clocks {}
+  set last ""
+  set ended 0
+  while {$length < 100000} {
+    if {[llength $links] != 1} {
+      fail "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : $last}]: [llength $links] next links"
+      break
+    }
+    set link [lindex $links 0]
+    if {$link eq "scan_out\[$chain\]"} {
+      set ended 1
+      break
+    }
+    if {[string match scan_out* $link]} {
+      fail "chain $chain ends at $link"
+      break
+    }
+    dict incr in_chain [$link getName]
+    lappend clocks [clock_port [$link findITerm CLK]]
+    set last [$link getName]
+    incr length
+    set links [next_links [[$link findITerm QN] getNet]]
+  }
+  if {!$ended} { fail "chain $chain does not reach scan_out\[$chain\]" }
+  set clocks [lsort -unique $clocks]
+  set want [expr {$chain == 15 ? "axi_clk" : "clk"}]
+  if {$clocks ne $want} { fail "chain $chain holds flip-flops of $clocks, not of $want alone" }
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $last]} { fail "chain $chain ends on the synchronizer stage $last" }
+  }
+  puts "chain $chain: $length flip-flops on $clocks"
+}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match SDFH* $master_name]} {
+    if {![dict exists $in_chain $name]} { fail "scan flip-flop $name is on no chain" }
+    if {[dict exists $in_chain $name] && [dict get $in_chain $name] > 1} { fail "scan flip-flop $name is on two chains" }
+  } elseif {[string match DFF* $master_name]} {
+    set allowed 0
+    foreach pattern $::scan_exclude { if {[string match $pattern $name]} { set allowed 1 } }
+    if {!$allowed} { fail "flip-flop $name is not a scan flip-flop" }
+  }
+}
+set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+if {$enable_loads > 64} { fail "scan_en drives $enable_loads pins straight, with no buffer tree" }
+
+# THRESHOLDS
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master_name] || [[$inst getMaster] isBlock]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master_name]} { incr slvt }
+}
+if {$slvt > 0.25 * $cells} { fail "$slvt of $cells cells are SLVT, over 25%" }
+
+# VERDICT
+puts [format "utilization at floorplan %.2f%%, aspect %.4f, gap %.2f um, SLVT %d of %d cells" \
+  [expr {100 * $utilization}] $aspect [expr {$gap_x1 - $gap_x0}] $slvt $cells]
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures] > 0} {
+  puts "FPCHECK FAIL: [llength $failures] faults"
+  exit 1
+}
+puts "FPCHECK PASS"
