@@ -18,9 +18,13 @@ PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tc
 .PHONY: platform synth floorplan place ci-flow ci-flow-faults eqcheck early fpcheck fpcheck-faults picture model
 
 # PLATFORM
+# The copy must refuse a netlist that names the withdrawn macro.
 platform: $(PLATFORM_COPY)/copied
-$(PLATFORM_COPY)/copied: flow/platform.sh
+$(PLATFORM_COPY)/copied: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
 	flow/platform.sh $(PLATFORM_COPY)
+	! PLATFORM_DIR=$(PLATFORM_COPY) NETLIST=tests/cases/platform/withdrawn.v TOP=withdrawn \
+	  $(LAYOUT_SCRIPT) tests/cases/platform/link.tcl > $(PLATFORM_COPY).link.log 2>&1
+	grep -E "ERROR" $(PLATFORM_COPY).link.log
 	touch $@
 
 # SYNTHESIS
