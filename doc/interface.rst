@@ -141,8 +141,8 @@ Response channels
 ``rspN_ready`` is high in every cycle in which the core domain is out of reset,
 including the ``sf_init`` period. Both channels may name the same entry in the
 same cycle, and their masks then apply together. An entry whose last pending
-cluster is acknowledged in cycle ``t`` is free for a new request from cycle
-``t + 2``.
+cluster is acknowledged by the transfer at edge ``e`` can be taken by a request
+that serializes (stage S) in cycle ``e + 2`` or later, and never earlier.
 
 Home port
 ---------
@@ -274,7 +274,8 @@ same set, different lines                   order free. Victim choice follows th
                                             way held waits for the lowest held entry to free
 same bank                                   no effect on outcomes, only on when requests issue
 a request and a response to its line's      the request serializes only after the entry has freed,
-entry                                       that is two cycles after its last acknowledgement
+entry                                       in cycle ``e + 2`` or later for a last acknowledgement
+                                            transferred at edge ``e``
 CLEAN_EVICT and a BACK_INV of its line      order free. Either the eviction clears the cluster
                                             first and the back-invalidate is not sent to it, or
                                             the back-invalidate is sent and the later CLEAN_EVICT
