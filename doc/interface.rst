@@ -154,12 +154,14 @@ reset.
 Latency
 -------
 
-Without contention, a request accepted at edge ``a`` (so written into its FIFO
-in cycle ``a``) is serialized in cycle ``a + 5``. Its ordered-network message has
-``ord_valid`` high in cycle ``a + 7`` if a credit is held, and its home request
-has ``home_valid`` high from cycle ``a + 7``. The bench figure
-``snoop_latency_cycles`` is ``7`` by this count (acceptance edge to the edge
-that samples ``ord_valid``), against the limit of 8.
+Without contention, a request accepted at edge ``a`` (offered with its ready
+high in cycle ``a - 1``) is serialized in cycle ``a + 4``. Its ordered-network
+message has ``ord_valid`` high in cycle ``a + 6`` if a credit is held, so the
+edge that samples it is ``a + 7``. Its home request has ``home_valid`` high from
+cycle ``a + 6``. A message therefore leaves two cycles after its request
+serializes. The bench figure ``snoop_latency_cycles`` counts edges from the
+acceptance edge to the edge that samples ``ord_valid`` with the snoop, which is
+7 without contention, against the limit of 8.
 
 Register map
 ============
