@@ -101,11 +101,15 @@ fpcheck-faults: $(RESULTS)/3_place.odb
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_layer.log
 
 # PICTURE
-# OpenROAD draws the placed DEF, since the router draws no pictures.
+# OpenROAD draws the placed DEF, since the router draws no pictures. Under
+# 900 pixels it leaves the cells out, so the colours are cut instead to keep
+# the file small.
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ WIDTH=900 PLATFORM_DIR=$(PLATFORM_COPY) \
-	  openroad -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(BUILD)/place_full.png WIDTH=900 \
+	  PLATFORM_DIR=$(PLATFORM_COPY) openroad -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/picture.log; exit 1)
+	convert $(BUILD)/place_full.png -colors 16 PNG8:$@
 
 model:
 	$(MAKE) -C model
