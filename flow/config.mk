@@ -49,8 +49,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(scripts)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_done.tcl
-export SKIP_VT_SWAP = 0
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_done.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(scripts)/final_report_pre.tcl
