@@ -5,25 +5,27 @@ Runs
 Each row is one run of the flow that decided something. Slacks are in ps at
 SS with the constraints' 5% derates and 35 ps of setup uncertainty. Up to
 placement the clocks are ideal and the wires estimated from placement, so hold
-is not judged there. Overflow is the global placer's density overflow; no run
-has reached global routing, so there is no routing overflow or DRC count yet.
+is not judged there. Overflow is the global placer's density overflow, and for
+grt_trial the global router's overflow in tracks; no run has reached detailed
+routing, so there is no DRC count yet.
 The macro has a typical view only, and every figure that depends on it is an
 estimate.
 
-==============  ==========  =======  ==========  ======  =====  ========  ======  ==========  ==========================
-run             stage       WNS clk  WNS axi     TNS     hold   overflow  DRC     area um2    cells
-==============  ==========  =======  ==========  ======  =====  ========  ======  ==========  ==========================
-synth_32        synthesis   met      met         n/a     n/a    n/a       n/a     14,913      23,214
-synth_sweep     synthesis   met      met         n/a     n/a    n/a       n/a     15,004      23,639 at 32 entries
-place_1         placement   +72.9    +783.5      0       n/a    0.10      n/a     16,002      25,335
-place_2         placement   +83.9    +634.2      0       n/a    0.10      n/a     16,006      25,868
-place_3         placement   +122.6   +726.4      0       n/a    0.10      n/a     16,017      25,574
-place_4         placement   +77.3    +850.2      0       n/a    0.10      n/a     16,069      25,668
-place_5         placement   +125.1   +749.9      0       n/a    0.10      n/a     16,003      25,640
-place_6         placement   +86.1    +810.4      0       n/a    0.10      n/a     16,131      25,964
-cts_trial_1     clock tree  -17.6    +466.3      -940    +1.4   0.10      n/a     n/a         n/a
-cts_trial_2     clock tree  +1.8     +556.3      0       +2.0   0.10      n/a     n/a         n/a
-==============  ==========  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+run             stage         WNS clk  WNS axi     TNS     hold   overflow  DRC     area um2    cells
+==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+synth_32        synthesis     met      met         n/a     n/a    n/a       n/a     14,913      23,214
+synth_sweep     synthesis     met      met         n/a     n/a    n/a       n/a     15,004      23,639 at 32 entries
+place_1         placement     +72.9    +783.5      0       n/a    0.10      n/a     16,002      25,335
+place_2         placement     +83.9    +634.2      0       n/a    0.10      n/a     16,006      25,868
+place_3         placement     +122.6   +726.4      0       n/a    0.10      n/a     16,017      25,574
+place_4         placement     +77.3    +850.2      0       n/a    0.10      n/a     16,069      25,668
+place_5         placement     +125.1   +749.9      0       n/a    0.10      n/a     16,003      25,640
+place_6         placement     +86.1    +810.4      0       n/a    0.10      n/a     16,131      25,964
+cts_trial_1     clock tree    -17.6    +466.3      -940    +1.4   0.10      n/a     n/a         n/a
+cts_trial_2     clock tree    +1.8     +556.3      0       +2.0   0.10      n/a     n/a         n/a
+grt_trial       global route  +1.1     met         0       met    36        n/a     n/a         n/a
+==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
 areas are Liberty areas, macros included; placement areas count cells, taps
@@ -39,7 +41,8 @@ Records
 - *First synthesis and tracker size*: synth_32 and synth_sweep.
 - *North-edge outputs*: place_1 to place_5, with the ord_* launch times.
 - *Placement*: place_6, the floorplan and scan figures, and the CI checks on it.
-- *First clock tree*: cts_trial_1 and cts_trial_2, on the placement of place_6.
+- *First clock tree*: cts_trial_1, cts_trial_2 and grt_trial, on the placement
+  of place_6.
 
 The picture shows place_6: the macro band
 along the north edge, the channels kept free under soft blockages, the ordered

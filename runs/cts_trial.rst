@@ -62,6 +62,29 @@ cts_trial_2
 The registers' latency ran from 230 to 301 ps (70 ps of skew). Hold repair put
 in 1,870 hold buffers for 534 endpoints.
 
+grt_trial
+=========
+
+The flow's global route after cts_trial_2, with its incremental repair, left
+36 tracks of overflow on 36 gcell edges, each with free tracks beside it:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)
+   M2              449635         56763           12.62%
+   M3              644698        118362           18.36%
+   M4              478595        153626           32.10%
+   M5              697709         77408           11.09%
+   M6              507160        207822           40.98%
+   M7              514649         67667           13.15%
+   Tightest area (74.1, 57.0) (76.4, 59.3) um: 102% of what detailed routing
+   can fill; 0.0% of the die is above 100%.
+
+The tightest spot is at the pins of bank 1's high macro, in the mouth of its
+channel. The repair there added another 1,209 hold buffers for 39 endpoints,
+and the flow's report gave a worst setup slack of +1.1 ps and no failing
+endpoint.
+
 Diagnosis
 =========
 
