@@ -6,13 +6,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
 
 set macro_master [[ord::get_db] findMaster fakeram_256x128]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]

@@ -1,5 +1,5 @@
 # TAPS AND END CAPS
-# The tap cell also ends each row piece. The signoff rule wants a tap within
+# The tap cell also ends each row piece. The sign-off rule wants a tap within
 # 30 um along both wells, so the taps stand at most 25 um apart in each row,
 # offset row by row.
 set tap_master TAPCELL_ASAP7_75t_L
