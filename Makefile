@@ -10,6 +10,7 @@ RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv
 endif
 
 include tools/flow.mk
+include tools/sim.mk
 
 FLOORPLAN_INPUTS := flow/config.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
@@ -113,3 +114,21 @@ $(BUILD)/place.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 
 model:
 	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# Every step runs, so one failure does not hide another; the last line counts them.
+CI_STEPS := ci-signoff ci-flow ci-flow-faults eqcheck early fpcheck fpcheck-faults
+
+.PHONY: ci ci-signoff
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
+	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/signoff
