@@ -56,9 +56,9 @@ module sf_cam
   end
 
   // UPDATE IN EVERY STAGE
-  // Entries that free in this cycle are cleared first, then allocations in W
-  // on the same line (or set, for held ways) are added, so an entry that frees
-  // and is taken again for the same line keeps its bit.
+  // Entries that free in this cycle are cleared and allocations in W on the
+  // same line (or set, for held ways) are added, so a request in flight sees
+  // an entry that frees and is then taken again for its line.
   logic [MATCH_BITS-1:0]  r_match_next;
   logic [MATCH_BITS-1:0]  c_match_next;
   logic [MATCH_BITS-1:0]  e_match_next;
