@@ -5,7 +5,7 @@ module scan_tb;
   `include "chains.svh"
 
   localparam real PERIOD = 10.0;          // shift clock, both domains
-  localparam int  TAIL = 64;              // bits checked on the longest chain
+  localparam int  TAIL = 64;              // cycles shifted beyond the longest chain
   localparam int  CYCLES = LONGEST + TAIL;
 
   logic        clk = 1'b0;
