@@ -11,6 +11,7 @@ endif
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 FLOORPLAN_INPUTS := flow/config.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
