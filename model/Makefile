@@ -1,0 +1,11 @@
+BUILD := $(abspath $(CURDIR)/../build/model)
+RUN := ./run_model.sh
+
+.PHONY: all protocol
+
+all: protocol
+
+# Two clusters over two ways, then three clusters sharing one way.
+protocol:
+	$(RUN) sf_protocol.m protocol_two_clusters $(BUILD)
+	$(RUN) sf_protocol.m protocol_three_clusters $(BUILD) CLUSTERS=3 LINES=2 WAYS=1
