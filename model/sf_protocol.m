@@ -54,7 +54,8 @@ type
     valid: boolean;
     reads: boolean;
     line: line_t;
-    way: way_t;                          -- held against victim choice, reads only
+    holds_way: boolean;                  -- its line is still in that way
+    way: way_t;
     requester: cluster_t;
     grant: cache_state_t;
     pending: mask_t;
@@ -125,7 +126,7 @@ end;
 
 function way_held(w: way_t): boolean;
 begin
-  return exists t: tracker_t do tracker[t].valid & tracker[t].reads & tracker[t].way = w end;
+  return exists t: tracker_t do tracker[t].valid & tracker[t].holds_way & tracker[t].way = w end;
 end;
 
 function has_holder(w: way_t): boolean;
@@ -277,6 +278,7 @@ begin
     take_tracker(t);
     tracker[t].reads := true;
     tracker[t].line := req.line;
+    tracker[t].holds_way := true;
     tracker[t].way := w;
     tracker[t].requester := c;
 
@@ -349,6 +351,7 @@ begin
     take_tracker(t);
     tracker[t].reads := true;
     tracker[t].line := req.line;
+    tracker[t].holds_way := true;
     tracker[t].way := w;
     tracker[t].requester := c;
     tracker[t].grant := CACHE_E;
@@ -383,6 +386,14 @@ begin
       take_tracker(t);
       tracker[t].reads := false;
       tracker[t].line := req.line;
+      tracker[t].holds_way := false;
+      for w: way_t do
+        if directory[w].valid & directory[w].line = req.line then
+          tracker[t].holds_way := true;
+          tracker[t].way := w;
+        end;
+      end;
+      cover "write-back entry holds its way" tracker[t].holds_way;
       tracker[t].requester := c;
       tracker[t].home_pending := true;
       send_home(WRITE_BACK, req.line, t);
