@@ -34,30 +34,16 @@ module sf_req_port
   input  logic                     home_busy
 );
 
-  // INPUT REGISTER
-  // The input register is one of the eight places, so ready needs no look at
-  // this cycle's pop.
-  logic                     in_valid_q;
-  request_t                 in_request_q;
+  // READY
+  // The FIFO is written straight from the pins, so a request taken at edge a
+  // is at the head for arbitration in cycle a.
+  logic                     write;
   logic [FIFO_PTR_BITS-1:0] write_ptr_q;
   logic [FIFO_PTR_BITS-1:0] issue_ptr_q;
   logic [FIFO_PTR_BITS-1:0] commit_ptr_q;
-  logic [FIFO_PTR_BITS-1:0] held;
 
-  assign held = write_ptr_q - commit_ptr_q + FIFO_PTR_BITS'(in_valid_q);
-  assign req_ready = !rst_early && !busy && enable && held < FIFO_PTR_BITS'(FIFO_DEPTH);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid_q <= 1'b0;
-    end else begin
-      in_valid_q <= req_valid && req_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_request_q <= req_request;
-  end
+  assign req_ready = !rst_early && !busy && enable && write_ptr_q - commit_ptr_q < FIFO_PTR_BITS'(FIFO_DEPTH);
+  assign write = req_valid && req_ready;
 
   // FIFO ENTRIES
   // An entry stays until its request serializes, so a blocked request and the
@@ -70,13 +56,13 @@ module sf_req_port
 
     sf_clock_gate u_cg_entry (
       .clk(clk),
-      .enable(in_valid_q && write_ptr_q[2:0] == 3'(i)),
+      .enable(write && write_ptr_q[2:0] == 3'(i)),
       .scan_en(scan_en),
       .gclk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= in_request_q;
+      entry_q <= req_request;
     end
 
     assign entry_request[i] = entry_q;
@@ -91,7 +77,7 @@ module sf_req_port
       issue_ptr_q <= '0;
       commit_ptr_q <= '0;
     end else begin
-      write_ptr_q <= write_ptr_q + FIFO_PTR_BITS'(in_valid_q);
+      write_ptr_q <= write_ptr_q + FIFO_PTR_BITS'(write);
       commit_ptr_q <= commit_ptr_q + FIFO_PTR_BITS'(pop);
       if (rewind) begin
         issue_ptr_q <= commit_ptr_q;
