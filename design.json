@@ -61,7 +61,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=evict_bound",
+      "+test=latency",
+      "+test=resets",
+      "+test=ecc",
+      "+test=pressure",
+      "+test=registers",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random_pressure +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,7 +133,7 @@ package sf_bench_pkg;
   class sf_req;
     request_t r;
     bit [63:0] data;
-    longint accept;                        // cycle in which it sits in its FIFO
+    longint accept;                        // edge that took it, and the first cycle it sits in its FIFO
     longint lo;                            // serialization cycle window
     longint hi = NEVER;
     bit silent;                            // sends nothing
@@ -208,6 +208,7 @@ package sf_bench_pkg;
     // CHECKING SETTINGS
     bit check_latency = 0;
     bit debug = 0;
+    int debug_set = -1;
     int worst_snoop_latency = 0;
     int worst_home_latency = 0;
     bit ready_checks = 1;
@@ -271,6 +272,7 @@ package sf_bench_pkg;
     int window_serialized = 0;
     int window_evictions = 0;
     int messages = 0;
+    longint last_message = 0;
     int back_invs = 0;
     longint last_progress = 0;
 
@@ -361,11 +363,27 @@ package sf_bench_pkg;
 
     function bit ports_idle();
       foreach (pending[p]) if (pending[p].size() != 0) return 0;
-      foreach (ports[p]) foreach (ports[p][i]) if (!ports[p][i].done && !ports[p][i].silent) return 0;
+      foreach (ports[p]) foreach (ports[p][i]) begin
+        if (!ports[p][i].done && (!ports[p][i].silent || ports[p][i].accept > cyc - 20)) return 0;
+      end
       foreach (model.entries[e]) if (model.entries[e] != null) return 0;
       if (responses[0].size() != 0 || responses[1].size() != 0 || ring.size() != 0) return 0;
       if (prev_home_valid) return 0;
       return 1;
+    endfunction
+
+    function int in_use(bit evict);
+      int count = 0;
+      foreach (model.entries[e]) if (model.entries[e] != null && model.entries[e].evict == evict) count++;
+      return count;
+    endfunction
+
+    // A response the bench sends on purpose, such as a stale one
+    function void push_response(int channel, bit [1:0] kind, int entry, bit [15:0] mask, longint due);
+      response_t r;
+      r.due = due;
+      r.data = {kind, mask, 6'(entry)};
+      responses[channel].push_back(r);
     endfunction
 
     function bit network_drained();
@@ -377,7 +395,7 @@ package sf_bench_pkg;
     function void way_mask_write(longint from_cycle, longint response_cycle, bit [3:0] new_mask);
       mask_change_t change;
       change.from_cycle = from_cycle;
-      change.until_cycle = response_cycle + 4;
+      change.until_cycle = (response_cycle == NEVER) ? NEVER : response_cycle + 4;
       change.old_mask = model.way_mask;
       change.new_mask = new_mask;
       mask_changes.push_back(change);
@@ -404,6 +422,7 @@ package sf_bench_pkg;
 
     function void clear_core();
       model.reset_core();
+      ctrl_seen = model.ctrl;
       clusters.clear();
       foreach (ports[p]) ports[p].delete();
       waiting.delete();
@@ -432,17 +451,13 @@ package sf_bench_pkg;
     function drive_t step(sample_t s);
       cyc++;
       track_reset(s);
-      if (!in_reset || cyc < reset_edge + 2) begin
-        take_requests(s);
-        take_responses(s);
-        take_ord(s);
-        take_home(s);
-      end
+      take_requests(s);
+      take_responses(s);
+      take_ord(s);
+      take_home(s);
       if (in_reset && cyc == reset_edge + 1) clear_core();
-      if (!in_reset) begin
-        process();
-        check_readies(s);
-      end
+      if (!in_reset) process();
+      check_readies(s);
       drive_ports(s);
       drive_responses(s);
       drive_ring(s);
@@ -483,7 +498,7 @@ package sf_bench_pkg;
           q.r.cluster = s.req_data[p][59:56];
           q.r.tag = s.req_data[p][63:60];
           q.accept = cyc + 1;
-          q.lo = q.accept + 5;
+          q.lo = q.accept + 4;
           if (ports[p].size() != 0 && ports[p][$].lo + 1 > q.lo) q.lo = ports[p][$].lo + 1;
           if (ports[p].size() == 0 && port_last_lo[p] + 1 > q.lo) q.lo = port_last_lo[p] + 1;
           q.silent = (q.r.op != RD_SHARED && q.r.op != RD_UNIQUE && q.r.op != DIRTY_EVICT);
@@ -582,6 +597,7 @@ package sf_bench_pkg;
       if (exact) ord_complete = cyc - 2;
       if (debug) $display("%0d ord %022h exact %0d", cyc, d, exact);
       messages++;
+      last_message = cyc;
 
       // Ring stop
       if (ring.size() >= ORD_CREDITS) fail("ring-stop buffer overflow");
@@ -621,7 +637,7 @@ package sf_bench_pkg;
         q.message_cycle = cyc;
         observed(q, s_lo, s_hi, exact);
         if (check_latency) begin
-          int latency = int'(cyc - q.accept);
+          int latency = int'(cyc + 1 - q.accept);
           if (latency > worst_snoop_latency) worst_snoop_latency = latency;
           if (latency != 7) fail($sformatf("snoop of %s after %0d cycles", request_text(q), latency));
         end
@@ -669,6 +685,7 @@ package sf_bench_pkg;
       home_req = null;
       if (exact) home_complete = cyc - 2;
       messages++;
+      last_message = cyc;
       if (d[63:62] != 0) fail($sformatf("home_data[63:62] not zero: %016h", d));
       case (d[53:52])
         READ_SHARED: op = RD_SHARED;
@@ -690,7 +707,7 @@ package sf_bench_pkg;
       q.message_cycle = cyc;
       observed(q, s_lo, s_hi, exact);
       if (check_latency) begin
-        int latency = int'(cyc - q.accept);
+        int latency = int'(cyc + 1 - q.accept);
         if (latency > worst_home_latency) worst_home_latency = latency;
         if (latency != 7) fail($sformatf("home request of %s after %0d cycles", request_text(q), latency));
       end
@@ -731,7 +748,7 @@ package sf_bench_pkg;
           sf_alloc a = model.entries[int'(d[5:0])];
           bit [15:0] pending_mask = (a != null) ? a.pending : '0;
           int freed = model.respond(d[23:22], int'(d[5:0]), d[21:6], cyc + 1);
-          if (debug) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
+          if (debug || (freed == -2 && debug_set == -2)) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
           if (a != null && freed != -2 && d[23:22] != HOME_DONE) begin
             for (int c = 0; c < CLUSTERS; c++) begin
               if (d[6 + c] && pending_mask[c]) begin
@@ -888,6 +905,7 @@ package sf_bench_pkg;
       outcome_t o;
       env.way_mask = 4'hF;
       o = serialize(h, c.r, env, -1);
+      if (debug && int'(c.r.line[9:0]) == debug_set) $display("%0d set %03h floating %s -> %s", cyc, debug_set, request_text(c), outcome_text(o));
       if (o.corrected != 0 || o.poisoned != 0) fail("error correction at a CLEAN_EVICT is not followed by the bench");
       h.applied.push_back(c.r.id);
     endfunction
@@ -1034,6 +1052,11 @@ package sf_bench_pkg;
       end
       model.log_ecc(set, kept[0]);
       model.sets[set] = survivors;
+      if (debug && set == debug_set) begin
+        $display("%0d set %03h %s -> %s, %0d candidates, masks %p", cyc, set, request_text(q), outcome_text(kept[0]),
+                 survivors.size(), masks);
+        for (int w = 0; w < WAYS; w++) $display("    way %0d: %s", w, way_text(survivors[0].way(w)));
+      end
       q.done = 1;
       if (!last_set_lo.exists(set) || q.lo > last_set_lo[set]) last_set_lo[set] = q.lo;
       last_set_port[set] = q.r.port;

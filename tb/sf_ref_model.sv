@@ -372,7 +372,6 @@ package sf_ref_model_pkg;
   // REGISTERS, LOGS AND ENTRIES
   class sf_ref_model;
     int tracker_entries = 32;
-    int free_delay = 2;
     sf_set_state sets [int][$];
     sf_alloc entries [64];
     sf_alloc allocs [int];
@@ -469,7 +468,7 @@ package sf_ref_model_pkg;
       end
       if (kind != HOME_DONE) a.pending = a.pending & ~mask;
       if (kind == HOME_DONE || a.pending == 0) begin
-        a.free_cycle = t + free_delay;
+        a.free_cycle = t + 2;
         entries[entry] = null;
         return entry;
       end

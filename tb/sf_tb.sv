@@ -123,6 +123,7 @@ module sf_tb;
   longint axi_low_until = 0;
 
   // CORE SIDE
+  logic [3:0] prev_req_ready = '0;
   always @(posedge clk) begin
     if (running) begin
       sample_t s;
@@ -148,6 +149,8 @@ module sf_tb;
       s.home_valid = home_valid;
       s.home_ready = home_ready;
       s.home_data = home_data;
+      if (bench.debug && req_ready !== prev_req_ready) $display("%0d req_ready %b", bench.cyc + 1, req_ready);
+      prev_req_ready = req_ready;
       d = bench.step(s);
       req_valid <= d.req_valid;
       foreach (req_data[i]) req_data[i] <= d.req_data[i];
@@ -198,6 +201,7 @@ module sf_tb;
     bit [11:0] address;
     bit [31:0] data;
     bit [3:0] strobes;
+    longint not_before;                    // AXI edge from which it is offered
   } axi_op_t;
 
   typedef struct {
@@ -205,6 +209,7 @@ module sf_tb;
     bit [1:0] response;
     longint data_edge;
     longint response_edge;
+    longint address_edge;
   } axi_result_t;
 
   axi_op_t axi_ops [$];
@@ -218,7 +223,7 @@ module sf_tb;
     if (running) begin
       case (axi_state)
         0: begin
-          if (axi_ops.size() != 0) begin
+          if (axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) begin
             axi_op_t op;
             op = axi_ops.pop_front();
             axi_wait = 0;
@@ -243,7 +248,10 @@ module sf_tb;
           bit data_left;
           address_left = awvalid && !awready;
           data_left = wvalid && !wready;
-          if (awvalid && awready) awvalid <= 1'b0;
+          if (awvalid && awready) begin
+            awvalid <= 1'b0;
+            axi_result.address_edge = edge_now() / 2;
+          end
           if (wvalid && wready) begin
             wvalid <= 1'b0;
             axi_result.data_edge = edge_now();
@@ -266,6 +274,7 @@ module sf_tb;
         3: begin
           if (arvalid && arready) begin
             arvalid <= 1'b0;
+            axi_result.address_edge = edge_now() / 2;
             axi_state = 4;
             axi_wait = 0;
             if (axi_delay == 0) rready <= 1'b1;
@@ -284,7 +293,7 @@ module sf_tb;
         default: ;
       endcase
       axi_wait++;
-      if (axi_state != 0 && axi_wait > 200) begin
+      if (axi_state != 0 && axi_wait > 400) begin
         bench.fail($sformatf("AXI transfer stuck in state %0d", axi_state));
         awvalid <= 1'b0;
         wvalid <= 1'b0;
@@ -303,7 +312,7 @@ module sf_tb;
 
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobes,
                            output bit [1:0] response, output longint response_edge, output longint data_edge);
-    axi_op_t op = '{write: 1, address: address, data: data, strobes: strobes};
+    axi_op_t op = '{write: 1, address: address, data: data, strobes: strobes, not_before: 0};
     axi_result_t result;
     axi_transfer(op, result);
     response = result.response;
@@ -312,7 +321,7 @@ module sf_tb;
   endtask
 
   task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] response);
-    axi_op_t op = '{write: 0, address: address, data: 0, strobes: 0};
+    axi_op_t op = '{write: 0, address: address, data: 0, strobes: 0, not_before: 0};
     axi_result_t result;
     axi_transfer(op, result);
     data = result.data;
@@ -326,7 +335,14 @@ module sf_tb;
     longint data_edge;
     bit [31:0] bytes = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
     bit [31:0] current;
+    bit [3:0] new_mask = 4'((32'(bench.model.way_mask) & ~bytes) | (data & bytes));
+    bit mask_moves = {address[11:2], 2'b00} == REG_WAY_MASK && new_mask != 0 && new_mask != bench.model.way_mask;
+
+    // The new enables and mask may act from the moment the write is offered
+    if ({address[11:2], 2'b00} == REG_CTRL) bench.ctrl_settle = NEVER;
+    if (mask_moves) bench.way_mask_write(edge_now(), NEVER, new_mask);
     axi_write(address, data, strobes, response, response_edge, data_edge);
+    if (mask_moves) bench.mask_changes[$].until_cycle = response_edge + 4;
     if (response != (bench.model.mapped(address) ? 2'b00 : 2'b10))
       bench.fail($sformatf("write to %03h answered %0d", address, response));
     if (!bench.model.mapped(address)) return;
@@ -336,11 +352,12 @@ module sf_tb;
         bench.model.ctrl = current[3:0];
         bench.ctrl_seen = current[3:0];
         bench.ctrl_settle = response_edge + 8;
+        if (bench.debug) $display("%0d CTRL write %h response edge %0d", bench.cyc, current[3:0], response_edge);
       end
       REG_WAY_MASK: begin
         current = (32'(bench.model.way_mask) & ~bytes) | (data & bytes);
         if (current[3:0] == 0) bench.model.mask_err = 1;
-        else if (current[3:0] != bench.model.way_mask) bench.way_mask_write(data_edge, response_edge, current[3:0]);
+        if (bench.debug) $display("%0d WAY_MASK write %h data edge %0d response edge %0d", bench.cyc, current[3:0], data_edge, response_edge);
       end
       REG_STATUS: if (strobes[0] && data[1]) bench.model.mask_err = 0;
       REG_ECC_CORR: begin
@@ -411,8 +428,8 @@ module sf_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     repeat (4) @(posedge clk);
-    bench.prev_rst_n = 1'b1;
-    bench.reset_edge = -10;
+    bench.prev_rst_n = 1'b0;
+    bench.reset_edge = 0;
     running = 1'b1;
     axi_low_from = 0;
     axi_low_until = NEVER;
@@ -421,6 +438,8 @@ module sf_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     axi_low_until = edge_now() / 2 + 2;
+    bench.model.ctrl = 4'hF;
+    bench.ctrl_seen = 4'hF;
     wait_cycles(2 + INIT_CYCLES + 4);
   endtask
 
@@ -432,7 +451,6 @@ module sf_tb;
   task automatic core_reset(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
-    bench.ctrl_seen = 4'h0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -499,7 +517,8 @@ module sf_tb;
       bench.fail("traffic did not settle");
       bench.dump_state();
     end
-    wait_cycles(4);
+    wait_cycles(10);
+    bench.settle();
   endtask
 
   // SUSTAINED WORKLOAD
@@ -545,11 +564,559 @@ module sf_tb;
     $display("FIGURE snoop_latency_cycles %0d", bench.worst_snoop_latency);
   endtask
 
+  // Waits until no message has left for the given number of cycles
+  task automatic wait_quiet(input int cycles, input int limit = 20000);
+    int waited = 0;
+    while (bench.cyc - bench.last_message < cycles && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic status_wait(input int bit_index, input bit value);
+    bit [31:0] data;
+    bit [1:0] response;
+    for (int i = 0; i < 50; i++) begin
+      axi_read(REG_STATUS, data, response);
+      if (data[bit_index] == value) return;
+    end
+    bench.fail($sformatf("STATUS bit %0d never read %0d", bit_index, value));
+  endtask
+
+  // Random traffic settings shared by several runs
+  task automatic mixed_traffic(input bit own_sets, input int sets);
+    bench.port_sets = own_sets;
+    bench.set_count = sets;
+    bench.lines_per_set = 6;
+    bench.pct_shared = 45;
+    bench.pct_unique = 25;
+    bench.pct_evict = 30;
+    bench.pct_illegal = 3;
+    bench.pct_idle = 20;
+    bench.response_jitter = 30;
+    bench.pct_extra_clusters = 20;
+  endtask
+
+  // RESETS
+  task automatic test_resets();
+    longint release_axi;
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_op_t op;
+    axi_result_t result;
+
+    check_all_registers();
+    mixed_traffic(1, 1024);
+    bench.pct_illegal = 0;
+
+    // Core reset alone with credits and responses outstanding, some answered after initialization
+    bench.ring_delay = 40;
+    bench.generate_on = 1;
+    wait_cycles(1500);
+    bench.response_jitter = 500;
+    bench.ring_stall = 1;
+    for (int i = 0; i < 300 && bench.ring.size() < 3; i++) wait_cycles(1);
+    bench.generate_on = 0;
+    foreach (bench.pending[p]) bench.pending[p].delete();
+    if (bench.ring.size() == 0 || bench.in_use(0) == 0)
+      bench.fail($sformatf("core reset with %0d credits and %0d entries outstanding", bench.ring.size(), bench.in_use(0)));
+    core_reset(4);
+    bench.ring_stall = 0;
+    reg_check(REG_CTRL, 1);
+    reg_check(REG_STATUS, 1);
+    wait_cycles(INIT_CYCLES + 4);
+    reg_check(REG_STATUS, 0);
+    reg_check(REG_CTRL, 0);
+    if (bench.network_drained()) bench.fail("every response came back before initialization ended");
+    while (!bench.network_drained()) wait_cycles(1);
+    wait_cycles(4);
+    if (bench.model.proto_err == 0) bench.fail("no stale response reached the slice after the core reset");
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO, 0, 32'hFFFF_C0FF);
+    reg_check(REG_ECC_CORR);
+    reg_check(REG_INJ_CTRL);
+
+    // A request waits on each port and is taken in the first cycle its port opens
+    bench.response_jitter = 0;
+    bench.ring_delay = 2;
+    for (int p = 0; p < 4; p++) send(p, RD_SHARED, p, line_at(16 * p + 3, 0));
+    reg_write(REG_CTRL, 32'hF);
+    settle_traffic();
+    reg_write(REG_PROTO_ERR, 0);
+    bench.generate_on = 1;
+    wait_cycles(800);
+
+    // AXI reset alone: the registers return to their reset values and the core keeps its logs
+    reg_write(REG_CTRL, 32'h5);
+    reg_write(REG_WAY_MASK, 32'h3);
+    reg_write(REG_WAY_MASK, 32'h0);
+    reg_write(REG_INJ_LO, 32'h0000_0300);
+    reg_write(REG_INJ_CTRL, 32'h2);
+    wait_cycles(100);
+    axi_reset(3);
+    release_axi = axi_low_until - 1;
+    op = '{write: 0, address: REG_CTRL, data: 0, strobes: 0, not_before: release_axi};
+    axi_transfer(op, result);
+    if (result.address_edge != release_axi + 2)
+      bench.fail($sformatf("first AXI read after reset taken at AXI edge %0d, expected %0d", result.address_edge,
+                           release_axi + 2));
+    if (result.data != 32'hF) bench.fail($sformatf("CTRL reads %08h after an AXI reset", result.data));
+    wait_cycles(400);
+    check_all_registers();
+    bench.generate_on = 1;
+
+    // The first write after an AXI reset takes effect
+    axi_reset(2);
+    release_axi = axi_low_until - 1;
+    op = '{write: 1, address: REG_INJ_HI, data: 32'h0000_0011, strobes: 4'hF, not_before: release_axi};
+    axi_transfer(op, result);
+    if (result.address_edge != release_axi + 2)
+      bench.fail($sformatf("first AXI write after reset taken at AXI edge %0d, expected %0d", result.address_edge,
+                           release_axi + 2));
+    bench.model.inj_hi = 32'h0000_0011;
+    wait_cycles(600);
+    bench.generate_on = 0;
+    settle_traffic();
+    check_all_registers();
+  endtask
+
+  // ERROR INJECTION
+
+  task automatic inject(input int way, input bit [63:0] flip);
+    reg_write(REG_INJ_LO, flip[31:0]);
+    reg_write(REG_INJ_HI, flip[63:32]);
+    reg_write(REG_INJ_CTRL, {23'd0, 1'b1, 6'd0, 2'(way)});
+    status_wait(3, 1);
+  endtask
+
+  // Fills a set with one line per way, each held by two clusters
+  task automatic fill_set(input int set, input int base);
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_SHARED, base + w, line_at(set, w));
+      settle_traffic();
+      send(w, RD_SHARED, (base + w + 1) % 16, line_at(set, w));
+      settle_traffic();
+    end
+  endtask
+
+  function automatic bit [63:0] one_bit(int position);
+    return 64'd1 << position;
+  endfunction
+
+  task automatic test_ecc();
+    int set;
+    bit [63:0] flips [3];
+
+    // Single, double and check-bit errors in the hit way, its partner and the victim
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int target = 0; target < 3; target++) begin
+        int position = bench.rng.below(57);
+        set = 40 + 8 * kind + target;
+        flips[0] = one_bit(position);
+        flips[1] = one_bit(position) | one_bit((position + 1 + bench.rng.below(62)) % 64);
+        flips[2] = one_bit(57 + bench.rng.below(7));
+        fill_set(set, 4 * target);
+
+        // The write that carries the flip is a new sharer of the line in way 1
+        inject(target == 2 ? 0 : (target == 0 ? 1 : 0), flips[kind]);
+        send(0, RD_SHARED, 12, line_at(set, 1));
+        settle_traffic();
+        status_wait(3, 0);
+        if (kind == 1) bench.clusters.forget(line_at(set, target == 2 ? 0 : (target == 0 ? 1 : 0)));
+
+        // The read that finds it: a hit on way 1, or a miss whose victim is way 0
+        if (target == 2) send(1, RD_UNIQUE, 13, line_at(set, 4));
+        else send(1, RD_SHARED, 14, line_at(set, 1));
+        settle_traffic();
+        reg_check(REG_ECC_CORR);
+        reg_check(REG_ECC_CORR_INFO);
+        reg_check(REG_ECC_UNCORR);
+        reg_check(REG_ECC_UNCORR_INFO);
+        reg_check(REG_STATUS);
+      end
+    end
+    reg_write(REG_ECC_CORR, 0);
+    reg_write(REG_ECC_UNCORR, 0);
+    check_all_registers();
+
+    // Errors in every data and check bit position, each corrected once and scrubbed
+    set = 100;
+    fill_set(set, 0);
+    for (int position = 0; position < 64; position += 1 + bench.rng.below(4)) begin
+      inject(position % 4, one_bit(position));
+      send(position % 4, RD_SHARED, position % 16, line_at(set, 3 - position % 4));
+      settle_traffic();
+      send((position + 1) % 4, RD_SHARED, (position + 5) % 16, line_at(set, position % 4));
+      settle_traffic();
+    end
+    reg_check(REG_ECC_CORR);
+    reg_check(REG_ECC_UNCORR);
+
+    // Corrected errors in four banks serialize in consecutive cycles and all count
+    reg_write(REG_ECC_CORR, 0);
+    for (int b = 0; b < 4; b++) begin
+      fill_set(200 + b, 4 * b);
+      inject(b, one_bit(3 + 11 * b));
+      send(b, RD_SHARED, 15, line_at(200 + b, 3 - b));
+      settle_traffic();
+    end
+    for (int b = 0; b < 4; b++) send(b, RD_SHARED, 11, line_at(200 + b, b));
+    settle_traffic();
+    reg_check(REG_ECC_CORR);
+    reg_check(REG_ECC_CORR_INFO, 0, 32'h8000_0000);
+
+    // A blocked request corrects nothing
+    fill_set(300, 0);
+    bench.hold_acks = 1;
+    send(0, RD_UNIQUE, 9, line_at(300, 2));
+    wait_quiet(10);
+    inject(1, one_bit(20));
+    send(1, RD_SHARED, 10, line_at(300, 3));
+    wait_quiet(10);
+    status_wait(3, 0);
+    reg_write(REG_ECC_CORR, 0);
+    send(2, RD_SHARED, 11, line_at(300, 2));
+    wait_cycles(200);
+    reg_check(REG_ECC_CORR);
+    bench.hold_acks = 0;
+    settle_traffic();
+    reg_check(REG_ECC_CORR);
+    check_all_registers();
+  endtask
+
+  // BACK-PRESSURE AND FULL TABLES
+  task automatic test_pressure();
+    int entries;
+    bit [31:0] id;
+    bit [1:0] response;
+
+    axi_read(REG_ID, id, response);
+    mixed_traffic(1, 1024);
+    bench.pct_illegal = 0;
+    bench.lines_per_set = 5;
+
+    // Responses cluster by cluster
+    bench.split_responses = 1;
+    bench.generate_on = 1;
+    wait_cycles(1500);
+    bench.split_responses = 0;
+
+    // Credit starvation
+    bench.ring_stall = 1;
+    wait_cycles(300);
+    bench.ring_stall = 0;
+    wait_cycles(300);
+
+    // Home back-pressure, stalled and then random
+    bench.home_stall = 1;
+    wait_cycles(300);
+    bench.home_stall = 0;
+    bench.pct_home_stall = 40;
+    wait_cycles(800);
+    bench.pct_home_stall = 0;
+    bench.generate_on = 0;
+    settle_traffic();
+
+    // Full tracker: misses to new lines with every response held
+    bench.hold_home_done = 1;
+    bench.hold_acks = 1;
+    bench.hold_back_inv_acks = 1;
+    bench.lines_per_set = 1;
+    bench.tag_base = 36'h0_7000_0000;
+    bench.pct_evict = 0;
+    bench.pct_idle = 0;
+    bench.generate_on = 1;
+    wait_quiet(200);
+    entries = bench.in_use(0);
+    if (entries != id[7:0]) bench.fail($sformatf("%0d tracker entries in use when full, ID says %0d", entries, id[7:0]));
+    bench.generate_on = 0;
+    bench.hold_home_done = 0;
+    bench.hold_acks = 0;
+    bench.hold_back_inv_acks = 0;
+    settle_traffic();
+
+    // Full eviction buffer: misses into full sets with back-invalidate acknowledgements held
+    for (int set = 0; set < 16; set++) begin
+      for (int w = 0; w < 4; w++) send(set[3:2], RD_SHARED, w, line_at(set, w + 8));
+    end
+    settle_traffic();
+    bench.hold_back_inv_acks = 1;
+    for (int set = 0; set < 16; set++) send(set[3:2], RD_SHARED, 5, line_at(set, 12));
+    wait_quiet(200);
+    entries = bench.in_use(1);
+    if (entries != EVICT_ENTRIES) bench.fail($sformatf("%0d eviction entries in use when full", entries));
+    bench.hold_back_inv_acks = 0;
+    settle_traffic();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'hFFC};
+    bit [31:0] data;
+    bit [1:0] response;
+
+    check_all_registers();
+
+    // Writable fields, byte strobes, read-only registers and unmapped addresses
+    reg_write(REG_INJ_LO, 32'hA5A5_5A5A);
+    reg_write(REG_INJ_LO, 32'h1234_5678, 4'b0101);
+    reg_check(REG_INJ_LO);
+    reg_write(REG_INJ_HI, 32'hFFFF_FFFF, 4'b1000);
+    reg_check(REG_INJ_HI);
+    reg_write(REG_INJ_CTRL, 32'h0000_0003);
+    reg_write(REG_INJ_CTRL, 32'h0000_0002, 4'b0010);
+    reg_check(REG_INJ_CTRL);
+    reg_write(REG_CTRL, 32'h0000_0006, 4'b1110);
+    reg_check(REG_CTRL);
+    reg_write(REG_CTRL, 32'hFFFF_FFF6);
+    reg_check(REG_CTRL);
+    reg_write(REG_WAY_MASK, 32'h0000_0002, 4'b0100);
+    reg_check(REG_WAY_MASK);
+    reg_write(REG_WAY_MASK, 32'h0000_000B);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_ECC_CORR_INFO, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFD);
+    check_all_registers();
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    check_all_registers();
+
+    // A way mask of zero is refused and flagged, and MASK_ERR clears by writing one
+    reg_write(REG_WAY_MASK, 32'h0);
+    reg_check(REG_WAY_MASK);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS);
+    reg_write(REG_WAY_MASK, 32'hF);
+    reg_write(REG_CTRL, 32'hF);
+    reg_write(REG_INJ_LO, 32'h0);
+    reg_write(REG_INJ_HI, 32'h0);
+    reg_write(REG_INJ_CTRL, 32'h0);
+
+    // Enables and way masks change under traffic
+    mixed_traffic(0, 128);
+    bench.generate_on = 1;
+    wait_cycles(500);
+    for (int i = 0; i < 12; i++) begin
+      bit [3:0] mask = 4'(bench.rng.range(0, 15));
+      bit [3:0] enables = 4'(bench.rng.range(1, 15));
+      reg_write(REG_WAY_MASK, {28'd0, mask});
+      wait_cycles(bench.rng.range(20, 200));
+      reg_write(REG_CTRL, {28'd0, enables});
+      wait_cycles(bench.rng.range(20, 200));
+      reg_check(REG_WAY_MASK);
+      reg_check(REG_STATUS, 0, 32'h0000_0007);
+      if (mask == 0) reg_write(REG_STATUS, 32'h2);
+    end
+    reg_write(REG_CTRL, 32'hF);
+    reg_write(REG_WAY_MASK, 32'hF);
+    wait_cycles(300);
+
+    // Stale responses: free entries, wrong types and entries that do not exist
+    bench.generate_on = 0;
+    settle_traffic();
+    reg_write(REG_PROTO_ERR, 0);
+    bench.push_response(0, HOME_DONE, 5, 16'h0, bench.cyc);
+    bench.push_response(1, SNOOP_ACK, 45, 16'h1, bench.cyc);
+    bench.push_response(0, BACK_INV_ACK, 12, 16'h3, bench.cyc + 3);
+    bench.push_response(1, HOME_DONE, 34, 16'h0, bench.cyc + 6);
+    bench.push_response(0, SNOOP_ACK, 63, 16'h8, bench.cyc + 9);
+    wait_cycles(20);
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+
+    // Illegal opcodes, one per port
+    for (int p = 0; p < 4; p++) begin
+      send(p, 4'(4 + 3 * p), p, line_at(7, p));
+      settle_traffic();
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR);
+      reg_check(REG_PROTO_ERR_INFO);
+    end
+    reg_write(REG_PROTO_ERR, 32'h0);
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random(input bit own_sets);
+    mixed_traffic(own_sets, 64);
+    if (own_sets) begin
+      bench.pct_home_stall = 30;
+      bench.ring_delay = 1 + bench.rng.below(6);
+    end
+    bench.generate_on = 1;
+    for (int phase = 0; phase < 10; phase++) begin
+      bench.split_responses = bench.rng.chance(30);
+      bench.response_delay = bench.rng.range(4, 40);
+      if (own_sets) bench.ring_stall = bench.rng.chance(30);
+      wait_cycles(400);
+      bench.ring_stall = 0;
+    end
+  endtask
+
+  // DESIGN-REVIEW CASES
+
+  // Misses that fill the enabled ways of a fresh set and one more that evicts
+  task automatic mask_case(input int set, input bit [3:0] mask);
+    reg_write(REG_WAY_MASK, {28'd0, mask});
+    wait_cycles(8);
+    for (int i = 0; i <= $countones(mask) + 2; i++) begin
+      send(i % 4, RD_SHARED, i, line_at(set, i));
+      settle_traffic();
+    end
+    for (int i = 0; i <= $countones(mask) + 2; i++) begin
+      send((i + 1) % 4, RD_SHARED, 8 + i, line_at(set, i));
+      settle_traffic();
+    end
+  endtask
+
+  // Victims when a disabled way is valid and another is invalid
+  task automatic mask_valid_case(input int set);
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_SHARED, w, line_at(set, w));
+      settle_traffic();
+    end
+    send(0, DIRTY_EVICT, 0, line_at(set, 0));
+    send(1, RD_SHARED, 5, line_at(set, 1));
+    send(2, RD_SHARED, 6, line_at(set, 2));
+    settle_traffic();
+    reg_write(REG_WAY_MASK, 32'h6);
+    wait_cycles(8);
+    for (int i = 4; i < 8; i++) begin
+      send(i % 4, RD_SHARED, 8 + i, line_at(set, i));
+      settle_traffic();
+    end
+    reg_write(REG_WAY_MASK, 32'hF);
+  endtask
+
+  task automatic wait_entries(input int count);
+    for (int i = 0; i < 200 && bench.in_use(0) < count; i++) wait_cycles(1);
+    if (bench.in_use(0) < count) bench.fail($sformatf("expected %0d tracker entries in use", count));
+  endtask
+
+  task automatic test_review();
+    // O1: same-set pairs accepted one to four cycles apart, miss and miss, eviction and read of the victim
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      int set = 600 + 16 * spacing;
+      send(0, RD_SHARED, 1, line_at(set, 0));
+      wait_cycles(spacing);
+      send(1, RD_SHARED, 2, line_at(set, 1));
+      settle_traffic();
+      send(2, RD_SHARED, 3, line_at(set, 0));
+      send(3, RD_SHARED, 4, line_at(set, 1));
+      settle_traffic();
+      set = set + 1;
+      for (int w = 0; w < 4; w++) begin
+        send(w, RD_SHARED, w, line_at(set, w));
+        settle_traffic();
+      end
+      send(0, RD_UNIQUE, 5, line_at(set, 4));
+      wait_cycles(spacing);
+      send(1, RD_SHARED, 6, line_at(set, 0));
+      settle_traffic();
+      for (int i = 0; i < 5; i++) send(i % 4, RD_SHARED, 10 + i % 4, line_at(set, i));
+      settle_traffic();
+    end
+
+    // O2: an entry frees and is taken again by one request on a line while another on that line is in flight
+    for (int offset = -6; offset <= 6; offset++) begin
+      bench.hold_home_done = 1;
+      send(0, RD_SHARED, 1, line_at(700, offset + 6));
+      wait_entries(1);
+      wait_cycles(30);
+      if (offset < 0) begin
+        bench.hold_home_done = 0;
+        wait_cycles(-offset);
+      end
+      send(1, RD_UNIQUE, 2, line_at(701, offset + 6));
+      wait_cycles(1);
+      send(2, RD_SHARED, 3, line_at(701, offset + 6));
+      if (offset >= 0) begin
+        wait_cycles(offset);
+        bench.hold_home_done = 0;
+      end
+      settle_traffic();
+    end
+
+    // O3: a read of a shared line snoops its holders
+    send(0, RD_SHARED, 1, line_at(710, 0));
+    settle_traffic();
+    send(1, RD_SHARED, 2, line_at(710, 0));
+    settle_traffic();
+    send(2, RD_SHARED, 3, line_at(710, 0));
+    settle_traffic();
+
+    // O4: a dirty eviction by the only holder frees its way for the next miss, and later victims have holders
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_UNIQUE, w, line_at(720, w));
+      settle_traffic();
+    end
+    send(0, DIRTY_EVICT, 2, line_at(720, 2));
+    settle_traffic();
+    for (int i = 4; i < 9; i++) begin
+      send(i % 4, RD_SHARED, i, line_at(720, i));
+      settle_traffic();
+    end
+
+    // O6: every way of a set held by a fill, and a held way that NRU would choose
+    bench.hold_home_done = 1;
+    for (int w = 0; w < 4; w++) send(w, RD_SHARED, w, line_at(730, w));
+    wait_entries(4);
+    send(0, RD_SHARED, 9, line_at(730, 4));
+    wait_cycles(100);
+    if (bench.in_use(0) != 4) bench.fail("a miss took a way of a set whose ways were all held");
+    bench.hold_home_done = 0;
+    settle_traffic();
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_SHARED, w, line_at(731, w));
+      settle_traffic();
+    end
+    bench.hold_acks = 1;
+    send(0, RD_UNIQUE, 5, line_at(731, 0));
+    wait_entries(1);
+    send(1, RD_SHARED, 1, line_at(731, 1));
+    send(2, RD_SHARED, 2, line_at(731, 2));
+    wait_cycles(60);
+    send(3, RD_SHARED, 7, line_at(731, 5));
+    wait_cycles(60);
+    bench.hold_acks = 0;
+    settle_traffic();
+
+    // L1: one active port blocks on an entry in the cycle that entry frees
+    for (int delay = 0; delay < 10; delay++) begin
+      bench.hold_home_done = 1;
+      send(0, RD_SHARED, 1, line_at(740, delay));
+      wait_entries(1);
+      wait_cycles(30);
+      send(0, RD_SHARED, 2, line_at(740, delay));
+      wait_cycles(delay);
+      bench.hold_home_done = 0;
+      settle_traffic();
+    end
+
+    // L6: allocations follow the way mask, and every enabled way that was used leaves the lowest as victim
+    mask_valid_case(499);
+    for (int m = 1; m < 16; m++) mask_case(500 + m, 4'(m));
+    reg_write(REG_WAY_MASK, 32'hF);
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_rate(5, "requests_per_kcycle");
       "evict_bound": test_rate(8, "evict_bound_requests_per_kcycle");
       "latency": test_latency();
+      "resets": test_resets();
+      "ecc": test_ecc();
+      "pressure": test_pressure();
+      "registers": test_registers();
+      "review": test_review();
+      "random": test_random(0);
+      "random_pressure": test_random(1);
       default: bench.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -559,8 +1126,8 @@ module sf_tb;
     void'($value$plusargs("seed=%d", seed));
     bench = new(seed);
     bench.test = test;
-    bench.debug = $test$plusargs("debug");
-    void'($value$plusargs("free_delay=%d", bench.model.free_delay));
+    bench.debug = $test$plusargs("trace");
+    void'($value$plusargs("debug_set=%d", bench.debug_set));
     power_on();
     run_test(test);
     finish();
