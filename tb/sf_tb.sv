@@ -460,6 +460,7 @@ module sf_tb;
     longint low_edge;
     @(negedge axi_clk);
     axi_rst_n = 1'b0;
+    bench.ctrl_settle = NEVER;
     low_edge = edge_now();
     axi_low_from = low_edge / 2 + 2;
     axi_low_until = NEVER;
