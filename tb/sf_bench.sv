@@ -40,16 +40,17 @@ package sf_bench_pkg;
       repeat (4) void'(next());
     endfunction
 
+    // xorshift64*, whose high bits are far less correlated from draw to draw than the state's low bits
     function bit [63:0] next();
-      state ^= state << 13;
-      state ^= state >> 7;
-      state ^= state << 17;
-      return state;
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
     endfunction
 
     function int below(int n);
       if (n <= 1) return 0;
-      return int'(next() % 64'(n));
+      return int'((next() >> 32) % 64'(n));
     endfunction
 
     function int range(int low, int high);

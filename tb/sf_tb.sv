@@ -530,7 +530,7 @@ module sf_tb;
     bench.generate_on = 1;
 
     // Warm up until the directory is full and the eviction share is steady
-    wait_cycles(9000);
+    wait_cycles(14000);
 
     bench.window_start = bench.cyc + 1;
     bench.window_end = bench.window_start + 10000;
@@ -614,9 +614,10 @@ module sf_tb;
     bench.ring_delay = 40;
     bench.generate_on = 1;
     wait_cycles(1500);
-    bench.response_jitter = 500;
     bench.ring_stall = 1;
     for (int i = 0; i < 300 && bench.ring.size() < 3; i++) wait_cycles(1);
+    bench.response_jitter = 500;
+    wait_cycles(20);
     bench.generate_on = 0;
     foreach (bench.pending[p]) bench.pending[p].delete();
     if (bench.ring.size() == 0 || bench.in_use(0) == 0)
