@@ -117,6 +117,12 @@ pending in a valid entry are ignored.
 Transfers
 =========
 
+``ord_data``, ``home_data``, ``s_axi_rdata`` and ``s_axi_rresp`` change only in
+the cycle in which a new message or read response is presented. Between two
+they keep the last one, and before the first their value is undefined. This
+saves the toggling of 150 outputs and lets a testbench check the payload in
+every cycle.
+
 Request ports
 -------------
 
