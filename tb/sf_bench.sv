@@ -197,11 +197,14 @@ package sf_bench_pkg;
     int response_delay = 24;
     int response_jitter = 0;
     bit split_responses = 0;
+    int split_spread = 7;                  // cycles over which the parts of one answer spread
     bit hold_acks = 0;
     bit hold_back_inv_acks = 0;
     bit hold_home_done = 0;
     int ring_delay = 2;
     bit ring_stall = 0;
+    bit credit_probe = 0;
+    longint probe_due = NEVER;
     int pct_home_stall = 0;
     bit home_stall = 0;
     int pct_extra_clusters = 0;
@@ -273,6 +276,8 @@ package sf_bench_pkg;
     int window_serialized = 0;
     int window_evictions = 0;
     int messages = 0;
+    int open_orders = 0;                   // requests with a CLEAN_EVICT of another port that may have come first
+    int split_states = 0;                  // requests after which more than one set state fitted
     longint last_message = 0;
     int back_invs = 0;
     longint last_progress = 0;
@@ -589,6 +594,8 @@ package sf_bench_pkg;
       s_lo = exact ? s_hi : prev_ord_lo + 1;
       prev_credit_ok = credit_ok;
       prev_ord_valid = s.ord_valid;
+      if (cyc == probe_due && !s.ord_valid) fail("a returned credit did not carry the waiting message two cycles later");
+      if (cyc >= probe_due) probe_due = NEVER;
       if (!s.ord_valid) begin
         if (credit_ok) ord_complete = cyc - 2;
         return;
@@ -724,12 +731,14 @@ package sf_bench_pkg;
     function void respond_later(bit [1:0] kind, int entry, bit [15:0] mask, longint issue);
       longint due = issue + response_delay + rng.below(response_jitter + 1);
       if (split_responses && kind != HOME_DONE) begin
+        int channel = rng.below(2);
         for (int c = 0; c < CLUSTERS; c++) begin
           if (mask[c]) begin
             response_t part;
-            part.due = due + rng.below(8);
+            part.due = due + rng.below(split_spread + 1);
             part.data = {kind, 16'd1 << c, 6'(entry)};
-            responses[rng.below(2)].push_back(part);
+            channel = split_spread == 0 ? 1 - channel : rng.below(2);
+            responses[channel].push_back(part);
           end
         end
       end else begin
@@ -789,11 +798,14 @@ package sf_bench_pkg;
              (kind == HOME_DONE && hold_home_done);
     endfunction
 
+    // A probe returns one credit during a stall and expects the next message exactly two cycles later
     function void drive_ring(sample_t s);
       drive.ord_credit = 0;
-      if (!ring_stall && ring.size() != 0 && ring[0] <= cyc + 1) begin
+      if ((!ring_stall || credit_probe) && ring.size() != 0 && ring[0] <= cyc + 1) begin
         void'(ring.pop_front());
         drive.ord_credit = 1;
+        if (credit_probe) probe_due = cyc + 3;
+        credit_probe = 0;
       end
     endfunction
 
@@ -972,6 +984,7 @@ package sf_bench_pkg;
         end
       end
       if (options.size() > 6) fail("too many CLEAN_EVICTs in flight on one set");
+      if (options.size() != 0) open_orders++;
 
       model.candidates(set, candidates);
       masks_between(q.lo, q.hi, masks);
@@ -1053,6 +1066,7 @@ package sf_bench_pkg;
       end
       model.log_ecc(set, kept[0]);
       model.sets[set] = survivors;
+      if (survivors.size() > 1) split_states++;
       if (debug && set == debug_set) begin
         $display("%0d set %03h %s -> %s, %0d candidates, masks %p", cyc, set, request_text(q), outcome_text(kept[0]),
                  survivors.size(), masks);

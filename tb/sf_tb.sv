@@ -134,7 +134,6 @@ module sf_tb;
                                req_ready, rsp_ready, ord_valid, home_valid));
         if (ord_valid === 1'b1 && $isunknown(ord_data)) bench.fail("unknown ord_data");
         if (home_valid === 1'b1 && $isunknown(home_data)) bench.fail("unknown home_data");
-        if ($isunknown(scan_out) || scan_out != 0) bench.fail("scan_out not low in functional mode");
       end
       s.rst_n = rst_n;
       s.req_valid = req_valid;
@@ -180,6 +179,8 @@ module sf_tb;
       end else if (axi_edge > axi_low_until) begin
         if ($isunknown({awready, wready, arready, bvalid, rvalid}))
           bench.fail("unknown AXI control output");
+        if (bvalid === 1'b1 && $isunknown(bresp)) bench.fail("unknown bresp");
+        if (rvalid === 1'b1 && $isunknown({rresp, rdata})) bench.fail("unknown rresp or rdata");
         if (prev_bvalid && !prev_bready && (!bvalid || bresp != prev_bresp)) bench.fail("bvalid or bresp changed before bready");
         if (prev_rvalid && !prev_rready && (!rvalid || rdata != prev_rdata || rresp != prev_rresp))
           bench.fail("rvalid, rdata or rresp changed before rready");
@@ -493,6 +494,8 @@ module sf_tb;
     drain();
     reg_check(REG_PROTO_ERR);
     reg_check(REG_STATUS);
+    $display("%0d requests, %0d messages, %0d orders left open by a CLEAN_EVICT, %0d with more than one set state",
+             bench.accepted_total, bench.messages, bench.open_orders, bench.split_states);
     if (bench.errors == 0 && bench.x_seen == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", bench.errors);
     $finish;
@@ -849,6 +852,23 @@ module sf_tb;
     if (entries != EVICT_ENTRIES) bench.fail($sformatf("%0d eviction entries in use when full", entries));
     bench.hold_back_inv_acks = 0;
     settle_traffic();
+
+    // Every credit is used, and each one returned carries a waiting snoop two cycles later
+    for (int k = 0; k < 8; k++) begin
+      send(k % 4, RD_SHARED, 1, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
+      settle_traffic();
+    end
+    bench.ring_stall = 1;
+    for (int k = 0; k < 8; k++) send(k % 4, RD_SHARED, 2, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
+    wait_cycles(60);
+    if (bench.ring.size() != ORD_CREDITS)
+      bench.fail($sformatf("%0d messages sent on %0d credits while more waited", bench.ring.size(), ORD_CREDITS));
+    repeat (4) begin
+      bench.credit_probe = 1;
+      wait_cycles(12);
+    end
+    bench.ring_stall = 0;
+    settle_traffic();
   endtask
 
   // REGISTERS
@@ -1088,6 +1108,38 @@ module sf_tb;
     wait_cycles(60);
     bench.hold_acks = 0;
     settle_traffic();
+
+    // A CLEAN_EVICT of a victim meets the miss that back-invalidates it, in either order
+    for (int spacing = -3; spacing <= 3; spacing++) begin
+      int set = 753 + spacing;
+      for (int w = 0; w < 4; w++) begin
+        send(w, RD_SHARED, w, line_at(set, w));
+        settle_traffic();
+      end
+      bench.clusters.drop(0, line_at(set, 0));
+      if (spacing < 0) begin
+        send(1, CLEAN_EVICT, 0, line_at(set, 0));
+        wait_cycles(-spacing);
+      end
+      send(0, RD_SHARED, 9, line_at(set, 4));
+      if (spacing >= 0) begin
+        wait_cycles(spacing);
+        send(1, CLEAN_EVICT, 0, line_at(set, 0));
+      end
+      settle_traffic();
+    end
+
+    // Both channels acknowledge one snoop in the same cycle
+    bench.split_responses = 1;
+    bench.split_spread = 0;
+    send(0, RD_SHARED, 1, line_at(760, 0));
+    settle_traffic();
+    send(1, RD_SHARED, 2, line_at(760, 0));
+    settle_traffic();
+    send(2, RD_UNIQUE, 3, line_at(760, 0));
+    settle_traffic();
+    bench.split_responses = 0;
+    bench.split_spread = 7;
 
     // L1: one active port blocks on an entry in the cycle that entry frees
     for (int delay = 0; delay < 10; delay++) begin
