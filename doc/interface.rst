@@ -40,6 +40,11 @@ port                   dir    width   clock     meaning
 ``scan_out``           out    16                scan chain outputs
 =====================  =====  ======  ========  ======================================================
 
+``scan_out`` is tied low in the RTL, but the chains are stitched in the
+layout, where each ``scan_out[i]`` is the last flip-flop of chain ``i``. In
+functional mode its value is therefore not defined, and a testbench that runs
+on the RTL and on netlists must not judge it.
+
 The AXI ports are ``awvalid``, ``awready``, ``awaddr[11:0]``, ``wvalid``,
 ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``,
 ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[11:0]``, ``rvalid``,
