@@ -211,8 +211,8 @@ package sf_bench_pkg;
 
     // CHECKING SETTINGS
     bit check_latency = 0;
-    bit debug = 0;
-    int debug_set = -1;
+    bit trace = 0;                         // print every message and response
+    int trace_set = -1;                    // print every serialization applied to this set
     int worst_snoop_latency = 0;
     int worst_home_latency = 0;
     bit ready_checks = 1;
@@ -224,7 +224,6 @@ package sf_bench_pkg;
     longint ctrl_settle = 0;               // port enables are known from this cycle
     bit [3:0] ctrl_seen = 4'hF;
     bit prev_rst_n = 0;
-    bit x_seen = 0;
 
     // PORTS
     sf_req ports [4][$];
@@ -267,7 +266,6 @@ package sf_bench_pkg;
     // RESPONDER STATE
     response_t responses [2][$];
     longint ring [$];
-    int ring_count = 0;
     int next_channel = 0;
 
     // MEASUREMENT
@@ -311,9 +309,9 @@ package sf_bench_pkg;
 
     // STIMULUS
 
+    // Line 0 of a set has tag zero, as an invalid way does, so a lookup that ignored the state would hit it
     function bit [45:0] line_of(int set, int index);
-      bit [35:0] tag = tag_base + 36'(index * 36'h1_0001);
-      if (index == 0 && lines_per_set > 4) tag = '0;
+      bit [35:0] tag = (index == 0) ? '0 : tag_base + 36'(index * 36'h1_0001);
       return {tag, 10'(set)};
     endfunction
 
@@ -603,7 +601,7 @@ package sf_bench_pkg;
       prev_ord_exact = exact;
       prev_ord_lo = s_lo;
       if (exact) ord_complete = cyc - 2;
-      if (debug) $display("%0d ord %022h exact %0d", cyc, d, exact);
+      if (trace) $display("%0d ord %022h exact %0d", cyc, d, exact);
       messages++;
       last_message = cyc;
 
@@ -705,7 +703,7 @@ package sf_bench_pkg;
         end
       endcase
       q = identify(int'(d[59:58]), op, d[57:54], d[61:58], d[45:0]);
-      if (debug) $display("%0d home %016h exact %0d", cyc, d, exact);
+      if (trace) $display("%0d home %016h exact %0d", cyc, d, exact);
       if (q == null) begin
         fail($sformatf("home request matches no request: %016h", d));
         return;
@@ -758,7 +756,7 @@ package sf_bench_pkg;
           sf_alloc a = model.entries[int'(d[5:0])];
           bit [15:0] pending_mask = (a != null) ? a.pending : '0;
           int freed = model.respond(d[23:22], int'(d[5:0]), d[21:6], cyc + 1);
-          if (debug || (freed == -2 && debug_set == -2)) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
+          if (trace) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
           if (a != null && freed != -2 && d[23:22] != HOME_DONE) begin
             for (int c = 0; c < CLUSTERS; c++) begin
               if (d[6 + c] && pending_mask[c]) begin
@@ -918,7 +916,7 @@ package sf_bench_pkg;
       outcome_t o;
       env.way_mask = 4'hF;
       o = serialize(h, c.r, env, -1);
-      if (debug && int'(c.r.line[9:0]) == debug_set) $display("%0d set %03h floating %s -> %s", cyc, debug_set, request_text(c), outcome_text(o));
+      if (trace && int'(c.r.line[9:0]) == trace_set) $display("%0d set %03h floating %s -> %s", cyc, trace_set, request_text(c), outcome_text(o));
       if (o.corrected != 0 || o.poisoned != 0) fail("error correction at a CLEAN_EVICT is not followed by the bench");
       h.applied.push_back(c.r.id);
     endfunction
@@ -1067,7 +1065,7 @@ package sf_bench_pkg;
       model.log_ecc(set, kept[0]);
       model.sets[set] = survivors;
       if (survivors.size() > 1) split_states++;
-      if (debug && set == debug_set) begin
+      if (trace && set == trace_set) begin
         $display("%0d set %03h %s -> %s, %0d candidates, masks %p", cyc, set, request_text(q), outcome_text(kept[0]),
                  survivors.size(), masks);
         for (int w = 0; w < WAYS; w++) $display("    way %0d: %s", w, way_text(survivors[0].way(w)));
