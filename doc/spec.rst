@@ -136,9 +136,14 @@ legal race with a back-invalidate that already removed the cluster, so it is not
 an error. A DIRTY_EVICT in the same case still sends its write-back, because
 the data must reach memory.
 
-A serialized hit or allocation sets the way's nru bit. When that leaves all
-four nru bits of the set at 1, the other three are cleared. A way that becomes
-invalid is written with nru 0.
+Every serialized hit of a legal request that leaves the way valid sets its nru
+bit, evictions from a cluster that is not a holder included, and so does an
+allocation. When that leaves all four nru bits of the set at 1, the other three
+are cleared. A way that becomes invalid is written with nru 0.
+
+The directory is written only when the set's contents change or a way was
+corrected or poisoned. If two valid ways ever hold one tag, which only a fault
+can cause, the lower-numbered way is taken as the hit.
 
 Allocation and eviction
 -----------------------
@@ -184,7 +189,14 @@ A request is blocked, in this order of causes, when
 5. it needs a slot in the ordered output queue and none is free;
 6. it needs a slot in the home queue and none is free.
 
-Illegal codes are never blocked. A blocked request has no effect. It stays at
+Illegal codes are never blocked. A blocked request has no effect.
+
+A way-mask write that lands between a request's victim choice in E and its
+serialization in S can disable the chosen victim. The request is then blocked
+without parking and replays at once. A miss in a set whose enabled ways are all
+poisoned finds no allocatable way and no held way, so its port replays it until
+the way mask changes or a core reset. Poisoned ways set the fatal status, so
+this only follows a fatal error. It stays at
 the head of its port, which *parks* on the first cause that applies: a matching
 entry (case 1) or the lowest-numbered entry holding a way of the set (case 2) by
 number, or the resource (cases 3 to 6). The port stays parked while that entry is
@@ -241,8 +253,10 @@ W        6           macro write, entry write, message into the ordered or home 
 O        7           ``ord_valid`` with the message, when a credit is held
 =======  ==========  ===============================================================
 
-A request accepted in cycle 0 with an empty FIFO and a held credit is on the
-ordered network in cycle 7, one cycle under the limit of 8.
+Cycles are counted from the cycle in which the request is offered with its
+ready high (cycle 0), at whose end it is written into the FIFO. A request with
+an empty FIFO and a held credit is on the ordered network in cycle 7, one cycle
+under the limit of 8. The interface specification counts the same path by edges.
 
 - The pipeline never stalls. A request blocked in S is dropped, its port's read
   pointer rewinds to it, and the younger requests of the same port in A to E
