@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Snoop-filter slice: interface specification
-=========================================
+===========================================
 
 This document gives what is seen at the ports and registers of ``sf_slice``,
 fully enough to verify the block from outside. The function behind it is in
@@ -182,23 +182,23 @@ All registers are 32 bits wide and word aligned. ``awaddr[1:0]`` and
 An access to an unmapped address returns SLVERR and changes nothing. Reserved
 bits read zero. Counters saturate at their maximum.
 
-=======  =================  ======  ===========  ===============================================
-offset   name               access  reset        fields
-=======  =================  ======  ===========  ===============================================
-0x000    ``ID``             RO      see fields   [31:16] 0x5F51, [15:8] ``ORD_CREDITS``, [7:0] ``TRACKER_ENTRIES``
-0x004    ``CTRL``           RW      0x0000000F   [3:0] request port enables
-0x008    ``WAY_MASK``       RW      0x0000000F   [3:0] ways that may be allocated
-0x00C    ``STATUS``         mixed   0            [0] FATAL (RO, sticky), [1] MASK_ERR (W1C), [2] CORE_BUSY (RO), [3] INJ_ARMED (RO)
-0x010    ``ECC_CORR``       RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``
-0x014    ``ECC_CORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last corrected way (the highest way of its cycle)
-0x018    ``ECC_UNCORR``     RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
-0x01C    ``ECC_UNCORR_INFO`` RO     0            [31] valid, [25:24] way, [9:0] set of the last poisoned way (the highest way of its cycle)
-0x020    ``PROTO_ERR``      RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
-0x024    ``PROTO_ERR_INFO`` RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response), [13:8] entry of a stale response, [1:0] port of an illegal opcode
-0x030    ``INJ_LO``         RW      0            codeword bits [31:0] to flip
-0x034    ``INJ_HI``         RW      0            codeword bits [63:32] to flip
-0x038    ``INJ_CTRL``       RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
-=======  =================  ======  ===========  ===============================================
+=======  ===================  ======  ===========  ===============================================
+offset   name                 access  reset        fields
+=======  ===================  ======  ===========  ===============================================
+0x000    ``ID``               RO      see fields   [31:16] 0x5F51, [15:8] ``ORD_CREDITS``, [7:0] ``TRACKER_ENTRIES``
+0x004    ``CTRL``             RW      0x0000000F   [3:0] request port enables
+0x008    ``WAY_MASK``         RW      0x0000000F   [3:0] ways that may be allocated
+0x00C    ``STATUS``           mixed   0            [0] FATAL (RO, sticky), [1] MASK_ERR (W1C), [2] CORE_BUSY (RO), [3] INJ_ARMED (RO)
+0x010    ``ECC_CORR``         RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``
+0x014    ``ECC_CORR_INFO``    RO      0            [31] valid, [25:24] way, [9:0] set of the last corrected way (the highest way of its cycle)
+0x018    ``ECC_UNCORR``       RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
+0x01C    ``ECC_UNCORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last poisoned way (the highest way of its cycle)
+0x020    ``PROTO_ERR``        RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
+0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response), [13:8] entry of a stale response, [1:0] port of an illegal opcode
+0x030    ``INJ_LO``           RW      0            codeword bits [31:0] to flip
+0x034    ``INJ_HI``           RW      0            codeword bits [63:32] to flip
+0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
+=======  ===================  ======  ===========  ===============================================
 
 - ``CTRL`` is cleared to 0 by a core reset alone, so the request ports stay
   closed until software writes it. An AXI reset returns it to 0xF.

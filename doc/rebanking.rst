@@ -1,6 +1,6 @@
-=============
+==============
 Rebanking note
-=============
+==============
 
 The directory holds 1,024 sets of four 64-bit ways. It was planned on four
 256x256 single-port macros, one per bank. That macro is no longer supplied, so

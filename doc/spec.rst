@@ -109,21 +109,21 @@ requester.
 Outcome table
 -------------
 
-====================  ===========================  =========================================================  ===============  ============================
-request               directory                    directory after                                            message          tracker entry
-====================  ===========================  =========================================================  ===============  ============================
-RD_SHARED             miss                         allocated way: E, requester alone                          home READ_SHARED  waits for home completion
-RD_SHARED             hit, others set              S, holders plus requester                                  SNP_SHARED to others  waits for the others' acks
-RD_SHARED             hit, requester only holder   unchanged (refill)                                         home READ_SHARED  waits for home completion
-RD_UNIQUE             miss                         allocated way: E, requester alone                          home READ_UNIQUE  waits for home completion
-RD_UNIQUE             hit, others set              E, requester alone                                         SNP_INV to others  waits for the others' acks
-RD_UNIQUE             hit, requester only holder   E, requester alone (refill)                                home READ_UNIQUE  waits for home completion
-CLEAN_EVICT           hit, requester holds         requester cleared, invalid when no holder is left          none             none
-CLEAN_EVICT           miss, or requester not held  unchanged                                                  none             none
-DIRTY_EVICT           hit, requester holds         requester cleared, invalid when no holder is left          home WRITE_BACK   waits for home completion
-DIRTY_EVICT           miss, or requester not held  unchanged                                                  home WRITE_BACK   waits for home completion
-illegal code          any                          unchanged, protocol error logged                           none             none
-====================  ===========================  =========================================================  ===============  ============================
+============  ===============================  =================================================  ====================  ==========================
+request       directory                        directory after                                    message               tracker entry
+============  ===============================  =================================================  ====================  ==========================
+RD_SHARED     miss                             allocated way: E, requester alone                  home READ_SHARED      waits for home completion
+RD_SHARED     hit, others set                  S, holders plus requester                          SNP_SHARED to others  waits for the others' acks
+RD_SHARED     hit, requester only holder       unchanged (refill)                                 home READ_SHARED      waits for home completion
+RD_UNIQUE     miss                             allocated way: E, requester alone                  home READ_UNIQUE      waits for home completion
+RD_UNIQUE     hit, others set                  E, requester alone                                 SNP_INV to others     waits for the others' acks
+RD_UNIQUE     hit, requester only holder       E, requester alone (refill)                        home READ_UNIQUE      waits for home completion
+CLEAN_EVICT   hit, requester holds             requester cleared, invalid when no holder is left  none                  none
+CLEAN_EVICT   miss, or requester not a holder  unchanged                                          none                  none
+DIRTY_EVICT   hit, requester holds             requester cleared, invalid when no holder is left  home WRITE_BACK       waits for home completion
+DIRTY_EVICT   miss, or requester not a holder  unchanged                                          home WRITE_BACK       waits for home completion
+illegal code  any                              unchanged, protocol error logged                   none                  none
+============  ===============================  =================================================  ====================  ==========================
 
 A hit whose only holder is the requester means that the cluster dropped a clean
 copy without a CLEAN_EVICT, or that its CLEAN_EVICT is still queued behind this
@@ -309,12 +309,12 @@ specification.
 Clocks and modes
 ================
 
-=========  ========  =======  =============================================
-clock      period    source   registers
-=========  ========  =======  =============================================
-``clk``    1.25 ns   port     everything but the AXI slave
-``axi_clk`` 2.5 ns   port     AXI slave and control registers
-=========  ========  =======  =============================================
+===========  ========  =======  =============================================
+clock        period    source   registers
+===========  ========  =======  =============================================
+``clk``      1.25 ns   port     everything but the AXI slave
+``axi_clk``  2.5 ns    port     AXI slave and control registers
+===========  ========  =======  =============================================
 
 ``axi_clk`` is divided outside the block from the source of ``clk`` and rises
 with every second ``clk`` edge. Both are clock ports, and paths between them are
@@ -325,12 +325,12 @@ crossing (design-review L5). A control write that must act once in the core
 domain (the error-injection arm) is turned into a single-cycle pulse there by
 edge detection.
 
-========  =============  ==========  =========================================
-mode      ``scan_en``    ``test_mode``  clocks
-========  =============  ==========  =========================================
-func      0              0           800 MHz and 400 MHz
-shift     1              1           100 MHz both
-========  =============  ==========  =========================================
+========  =============  ===============  ====================
+mode      ``scan_en``    ``test_mode``    clocks
+========  =============  ===============  ====================
+func      0              0                800 MHz and 400 MHz
+shift     1              1                100 MHz both
+========  =============  ===============  ====================
 
 Every flip-flop but the reset pipelines' first stages is a scan flip-flop, in 16
 chains stitched by location, with the ``axi_clk`` flip-flops on their own chain.
