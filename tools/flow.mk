@@ -9,16 +9,30 @@ EQUIVALENCE := eqcheck
 LAYOUT_SCRIPT = $(ROUTER) -threads $(THREADS) -exit
 layout = $(LAYOUT_SCRIPT) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
+# MESSAGES
+# What the flow reads in the router's logs: the tree's summary, any global
+# route overflow, which stops the flow before detailed routing, and the count of
+# violations left by detailed routing.
+CTS_SUMMARY := ^(Clock tree|Branch)|CTS-0901
+OVERFLOW_MESSAGES := GRT-9010
+ROUTE_SUMMARY := DRT-0199
+
 # SYNTHESIS
 # Slow-corner libraries, registers kept, clock gates kept, same polarity; the
 # stages guide the equivalence check.
-$(SYNTH_DIR)/sf_slice.v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl | $(PLATFORM_COPY)/copied
+$(SYNTH_DIR)/sf_slice.v: $(STAMPS)/synth | $(PLATFORM_COPY)/copied
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_COPY) constraints/func.sdc $(THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
 	cp constraints/func.sdc $(SYNTH_DIR)/sf_slice.sdc
+
+# CLOCK TREE
+# SLVT x12 buffers with an x16 root, no inverters, and skew held to 30 ps, of
+# which the tree keeps a share for legalizing and routing.
+CTS_ARGS := -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -no_inverters -max_skew 30
 
 # FLOW SCRIPTS
 # The stock flow's make with the router; the synthesized files are taken as
@@ -27,6 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*' \
+  CTS_ARGS='$(CTS_ARGS)' \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # EQUIVALENCE
