@@ -101,13 +101,23 @@ foreach flops $chains {
     }
   }
 
+  # A port without a buffer gets one at its pin, since every output that
+  # switches must leave through a buffer.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set buffer [port_buffer [$scan_out getNet]]
-  if {$buffer ne ""} {
-    set end [$buffer findITerm A]
-  } else {
-    set end $scan_out
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block $scan_buffer "scan_out_${chain}_buffer"]
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    if {$tied ne "NULL"} { [$buffer findITerm A] connect $tied }
   }
+  set end [$buffer findITerm A]
   set tied [$end getNet]
   $end disconnect
   $end connect $net
