@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets off while it shifts. Under test_mode they pass
+# their pipelines, so a reset that moved would reach the ready outputs without
+# a register between.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
