@@ -47,12 +47,27 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The placer swells cells where the routes would fill more than 90% of the
+# tracks, not 100%, which keeps the mouths of the channels and of the gap clear.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(scripts)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_done.tcl
 
 # CLOCK TREE
+# The macros and the north-edge registers are taken off before the tree and
+# hung on branches of their own after it; repair waits until the constraints
+# are read again. The tree's cells and its bound on skew are the router's own
+# options, in the make include.
+export PRE_CTS_TCL = $(scripts)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_done.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(scripts)/global_route_setup.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(scripts)/final_report_pre.tcl

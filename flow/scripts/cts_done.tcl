@@ -1,3 +1,160 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+source [file dirname [info script]]/band.tcl
+
+# Buffers and register clock pins of the tree behind a clock port, through
+# buffers and clock gates
+proc clock_tree {port_name} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $port_name] getNet]]
+  set buffers {}
+  set registers {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master_name]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc distance_um {iterm x y} {
+  lassign [$iterm getAvgXY] found ix iy
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}
+}
+
+# Mean late arrival of a group of pins, which is that of the slow corner
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Hangs a group of pins on a new buffer at (x, y) in um. The buffer is fed in
+# turn by the tree buffers whose arrival, with an estimate of the new buffer
+# and its wire, comes nearest to the target, until one brings the pins within
+# 10 ps of it; else the nearest of twelve is kept.
+proc hang_branch {tree master name pins x y target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_dbu [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+
+  # 35 ps for the new buffer, 0.3 ps per um of wire to it
+  set candidates {}
+  foreach buffer $tree {
+    set output [$buffer findITerm Y]
+    set expected [expr {[mean_arrival [list $output]] + 35.0 + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
+    lappend candidates [list $output [expr {abs($expected - $target)}]]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
+    set source [lindex $candidate 0]
+    [$inst findITerm A] connect [$source getNet]
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    [$inst findITerm A] disconnect
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $source $arrival]
+    }
+    if {abs($arrival - $target) < 10.0} break
+  }
+  lassign $best source arrival
+  [$inst findITerm A] connect [$source getNet]
+  puts [format "Branch %s: %d pins behind %s at %.1f ps, aiming at %.1f ps" $name [llength $pins] \
+    [[$source getInst] getName] $arrival $target]
+}
+
+# MEAN ARRIVAL AT THE REGISTERS
+# The registers of clk, behind clock gates too, at SS with placement
+# parasitics and the tree's wires priced as M5
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+lassign [clock_tree clk] tree registers
+set mean_arrival [mean_arrival $registers]
+puts [format "Clock tree: mean arrival %.1f ps at %d registers" $mean_arrival [llength $registers]]
+
+# NORTH-EDGE REGISTERS
+# The ord_* registers take branches of their own near the root, 40 ps before
+# the mean, within the 62 ps that the port registers may stand from it. Each
+# quarter of the strip gets its own buffer.
+set strip [$block findRegion ord_pins]
+set strip_box [lindex [$strip getBoundaries] 0]
+set strip_x0 [expr {[$strip_box xMin] / double($dbu)}]
+set strip_width [expr {[$strip_box dx] / double($dbu)}]
+set strip_y [expr {[$strip_box yMin] / double($dbu) + 1.08}]
+set quarters {}
+foreach entry $::detached_sinks {
+  lassign $entry pin kept
+  if {[[[$pin getInst] getMaster] isBlock]} continue
+  set x [lindex [[$pin getInst] getLocation] 0]
+  set quarter [expr {min(3, int(4 * ($x / double($dbu) - $strip_x0) / $strip_width))}]
+  dict lappend quarters $quarter $pin
+}
+dict for {quarter pins} $quarters {
+  set x [expr {$strip_x0 + ($quarter + 0.5) * $strip_width / 4}]
+  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 40.0}]
+}
+
+# MACROS
+# Both macros of a bank take one buffer at the top of their channel, beside
+# their clock pins. They are clocked 80 ps before the registers, which spares
+# most hold buffers at their inputs, whose setup paths have over 300 ps to
+# spare.
+for {set bank 0} {$bank < 4} {incr bank} {
+  set pins {}
+  foreach entry $::detached_sinks {
+    lassign $entry pin kept
+    if {[[[$pin getInst] getMaster] isBlock] && [string match "u_bank${bank}.*" [[$pin getInst] getName]]} {
+      lappend pins $pin
+    }
+  }
+  set channel_middle [expr {[lindex $pair_x $bank] + $macro_width + $channel_width / 2}]
+  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}]
+}
+foreach entry $::detached_sinks {
+  lassign $entry pin kept
+  [$pin getInst] setDoNotTouch $kept
+}
+detailed_placement
+
+# TREE KEPT
+# The tree stands from here on. Its buffers and nets are kept from the repairs,
+# which would otherwise trade their sizes and places, and the registers' clock
+# nets, for slack, at about 20 ps more insertion.
+foreach clock {clk axi_clk} {
+  foreach buffer [lindex [clock_tree $clock] 0] {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+  [[$block findBTerm $clock] getNet] setDoNotTouch 1
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again before timing repair.

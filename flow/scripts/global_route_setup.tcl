@@ -1,0 +1,15 @@
+# LAYER ADJUSTMENTS
+# The platform holds back a quarter of every layer for detailed routing. We
+# hold back a fifth, and less on M2 and M6, which carry few wires. With a
+# quarter, the last tracks of overflow sat where the read data of the macros
+# leave their channels and where wires enter the central gap from below.
+set_global_routing_layer_adjustment M2-M7 0.20
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M6 0.15
+
+# HOLD AT GLOBAL ROUTE
+# Repair after the global route mends hold misses only: with any margin, or at
+# none, it went on padding ends that already met hold, over 1,000 buffers on
+# wires that are still estimates, and their routes overflowed. A margin just
+# under zero ends that padding; the ECO on the extracted wires keeps the margin.
+set ::env(HOLD_SLACK_MARGIN) -1
