@@ -3,6 +3,8 @@ BUILD := build/flow
 PLATFORM_COPY := build/platform/asap7
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
+STAMPS := $(BUILD)/stamps
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -13,16 +15,42 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 
-FLOORPLAN_INPUTS := flow/config.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
+# STAGE INPUTS
+FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl scan_stitch.tcl place_done.tcl)
+CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl)
+ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
+ECO_INPUTS := flow/scripts/eco_routed.tcl
+FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
-.PHONY: platform synth floorplan place ci-flow ci-flow-faults eqcheck early fpcheck fpcheck-faults picture model
+.PHONY: platform synth floorplan place cts route eco finish ci-flow ci-flow-faults eqcheck early fpcheck \
+  fpcheck-faults picture model FORCE
+
+# STAMPS
+# A stage runs again when the content of its inputs changes, not their dates.
+# Its stamp holds one hash over its inputs, the stamp of the stage before it
+# among them, and is rewritten only when that hash changes. A stage's target
+# depends on its stamp, and on the stage before it for order alone.
+
+$(STAMPS)/platform: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
+$(STAMPS)/synth: $(STAMPS)/platform $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(STAMPS)/floorplan: $(SYNTH_DIR)/sf_slice.v $(FLOORPLAN_INPUTS)
+$(STAMPS)/place: $(STAMPS)/floorplan $(PLACE_INPUTS)
+$(STAMPS)/cts: $(STAMPS)/place $(CTS_INPUTS)
+$(STAMPS)/route: $(STAMPS)/cts $(ROUTE_INPUTS)
+$(STAMPS)/eco: $(STAMPS)/route $(ECO_INPUTS)
+$(STAMPS)/finish: $(STAMPS)/eco $(FINISH_INPUTS)
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $*: inputs changed"; fi
 
 # PLATFORM
 # The copy must refuse a netlist that names the withdrawn macro.
 platform: $(PLATFORM_COPY)/copied
-$(PLATFORM_COPY)/copied: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
+$(PLATFORM_COPY)/copied: $(STAMPS)/platform
 	flow/platform.sh $(PLATFORM_COPY)
 	! PLATFORM_DIR=$(PLATFORM_COPY) NETLIST=tests/cases/platform/withdrawn.v TOP=withdrawn \
 	  $(LAYOUT_SCRIPT) tests/cases/platform/link.tcl > $(PLATFORM_COPY).link.log 2>&1
@@ -34,22 +62,133 @@ synth: $(SYNTH_DIR)/sf_slice.v
 
 # FLOORPLAN
 # A new netlist or floorplan setting restarts the layout from that stage.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/sf_slice.v
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_*
+	rm -f $(RESULTS)/[1-6]_* $(RESULTS)/route.guide
 	cp $(SYNTH_DIR)/sf_slice.v $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_DIR)/sf_slice.sdc $(RESULTS)/1_2_yosys.sdc
-
-floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
-	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_*
 	$(ORFS) floorplan
 
 # PLACEMENT
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
-	rm -f $(RESULTS)/3_* $(RESULTS)/4_*
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/[3-6]_*
 	$(ORFS) place
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/[4-6]_*
+	$(ORFS) cts
+	grep -E "$(CTS_SUMMARY)" $(ORFS_LOGS)/4_1_cts.log
+
+# ROUTING
+# Global and detailed routing and the fillers. The global route must end
+# without overflow.
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	$(ORFS) 5_1_grt
+	! grep -E "$(OVERFLOW_MESSAGES)" $(ORFS_LOGS)/5_1_grt.log
+	$(ORFS) 5_2_route 5_3_fillcell
+	grep -E "$(ROUTE_SUMMARY)" $(ORFS_LOGS)/5_2_route.log | tail -1
+
+# ECO
+# A scripted round on the routed database: the last setup and hold misses on
+# the extracted wires are repaired and routed again, with no marker left.
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco | $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -E "^ECO " $(ORFS_LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+# FINISH
+# Final report, netlist, parasitics and DEF, then the GDS merged by KLayout.
+finish: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+
+# CLOCK CHECK
+# Insertion and skew of each clock on the final layout, one corner a session.
+# Bounds by clock: insertion at SS and skew of the balanced tree, in ps.
+CLOCK_BOUNDS := clk {270 50} axi_clk {270 50}
+CLOCK_CHECK = LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE_SDC=constraints/func.sdc \
+  PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
+
+.PHONY: clock-check clock-check-faults
+clock-check: $(RESULTS)/6_final.gds
+	@status=0; for corner in SS TT FF; do \
+	  CORNER=$$corner $(CLOCK_CHECK) > $(BUILD)/clock_check_$$corner.log 2>&1 || status=1; \
+	  grep -E "^($$corner |FAIL|CLOCK CHECK)" $(BUILD)/clock_check_$$corner.log \
+	    || { echo "clock check at $$corner did not run: FAIL"; status=1; }; \
+	done; exit $$status
+
+# The check must fail on a tree of the smallest buffers.
+clock-check-faults: $(RESULTS)/6_final.gds
+	! CORNER=SS PATCH=tests/cases/clock_check/weak_tree.tcl $(CLOCK_CHECK) > $(BUILD)/clock_check_weak.log 2>&1
+	grep -E "^(FAIL|CLOCK CHECK)" $(BUILD)/clock_check_weak.log
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
+# mode. Each Liberty view is written in a session with its corner alone, from
+# the functional SDC without its driving cells, which would count into every
+# arc.
+HANDOFF := build/handoff
+HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+  OUT=$(HANDOFF) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF)/sf_slice.gds
+$(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
+	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF)/work/views.sdc
+	for corner in SS TT FF; do \
+	  VIEW=liberty CORNER=$$corner MODE_SDC=$(HANDOFF)/work/views.sdc $(HANDOFF_VIEW) \
+	    > $(HANDOFF)/work/liberty_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/work/liberty_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  VIEW=sdc CORNER=SS MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(HANDOFF_VIEW) \
+	    > $(HANDOFF)/work/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/work/sdc_$$mode.log; exit 1; }; \
+	done
+	VIEW=lef CORNER=SS MODE_SDC=constraints/func.sdc $(HANDOFF_VIEW) > $(HANDOFF)/work/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/work/lef.log; exit 1; }
+	cp $(RESULTS)/6_final.v $(HANDOFF)/sf_slice.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/sf_slice.spef
+	cp $(RESULTS)/6_final.gds $@
+	ls $(HANDOFF)
+
+# BUMP SOURCES
+# The sign-off's power sources, printed for its configuration.
+.PHONY: bump-sources
+bump-sources: $(RESULTS)/2_floorplan.odb
+	LAYOUT=$(RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) flow/scripts/bump_sources.tcl 2>&1 | grep -E "^(sources|VDD|VSS)"
+
+# SIGN-OFF
+# The project's own checks, then the whole sign-off on the final layout.
+# OWN_CHECKS names the make targets of the own checks; make -k runs the sign-off
+# even when one of them fails.
+SIGNOFF_OUT := build/signoff_full
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-timing
+signoff: $(RESULTS)/6_final.gds clock-check $(OWN_CHECKS)
+	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# Between layouts: slack and electrical limits only.
+signoff-timing: $(RESULTS)/6_final.gds
+	signoff run signoff/sf_slice.toml -j 8 --only slack,electrical --out build/signoff_timing
+
+# ROUTED PICTURE
+route-picture: $(BUILD)/route.png
+$(BUILD)/route.png: $(RESULTS)/6_final.gds flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/route_full.png WIDTH=900 \
+	  PLATFORM_DIR=$(PLATFORM_COPY) openroad -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/route_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/route_picture.log; exit 1)
+	convert $(BUILD)/route_full.png -colors 16 PNG8:$@
 
 # CI FLOW
 # Through placement, then the checks that stop a landing: unconstrained
