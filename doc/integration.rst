@@ -27,15 +27,15 @@ Clocks and resets
 Pins
 ====
 
-======================  ==========  =====================================
-ports                   edge        layers
-======================  ==========  =====================================
-``req*``                west        M4 below the macro band, M6 over it
-``rsp*``                east        below the macro band
-``ord_*``, clocks       north       central gap
-``home_*``, ``s_axi_*`` south
-resets, scan, test      south
-======================  ==========  =====================================
+==========================  ==========  =====================================
+ports                       edge        placement
+==========================  ==========  =====================================
+``req*``                    west        M4 below the macro band, M6 over it
+``rsp*``                    east        below the macro band
+``ord_*``, clocks           north       central gap
+``home_*``, ``s_axi_*``     south
+resets, scan, test          south
+==========================  ==========  =====================================
 
 The pin layers and order are in the LEF.
 
@@ -44,9 +44,13 @@ Power
 
 - The block's supply mesh is on M8 and M9, which carry no signals. Signals use
   M2 to M7. The chip's grid connects to the block's M9 straps.
-- The block is signed off with its supplies fed at bump sites of at most 50 um
-  pitch per rail, with source points spread over each bump. The chip's bump map
-  must give the block that pitch or a finer one.
+- The block is signed off with its supplies fed at bump sites 43.2 um apart
+  for each rail, within the specification's limit of 50 um. Each rail's sites
+  stand over every second M9 strap of that rail and every second M8 strap, and
+  the VSS sites are offset from the VDD sites by one strap pitch (21.6 um) in
+  both directions, so the two rails' bumps alternate. Each bump is taken as a
+  16 um pad that feeds the M9 strap under it at five points 3 um apart. The
+  chip's bump map must give the block a pitch of 50 um or finer for each rail.
 - The static drop limit of 3% per rail is the block's own share. Drops in the
   chip's grid above the block add to it, so the chip's budget must leave the
   block its 3%.
