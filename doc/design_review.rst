@@ -1,0 +1,104 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, in
+three parts: ordinary operation, limits with errors and mode changes, and the
+budgets. Each finding below was shown with a failing case, and the plan was
+changed before the RTL was written. The last column names the bench run
+(``+test=NAME``), model or layout run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Same-set misses one cycle apart took the same way, and a holder was lost.
+     - serious
+     - The arbiter skips the set in stage R, and both merges read the registered W stage.
+     - ``review`` (same-set pairs one to four cycles apart, miss-miss and evict-read), pipeline model
+   * - O2
+     - A free and a reallocation of one entry erased a waiting request's match bit.
+     - serious
+     - Each stage clears the bits of freeing entries, then sets the bits of matching allocations in W.
+     - ``review`` (free and reallocation across two ports), pipeline model
+   * - O3
+     - Shared hits went to the home agent.
+     - serious
+     - A hit with other holders snoops them. Home reads go out only on misses and refills.
+     - every run's scoreboard, ``latency`` (snoop on a shared hit)
+   * - O4
+     - DIRTY_EVICT left a valid way with no holder, whose eviction took an entry that nothing frees.
+     - serious
+     - A way with no holder left is invalidated, and a victim with no holder sends nothing.
+     - ``review`` (DIRTY_EVICT then misses in that set), message model
+   * - O5
+     - The rate workload never evicted.
+     - serious
+     - A 5,120-line footprint, the eviction share printed with the rate, and a second run at 8,192 lines.
+     - ``workload``, ``evict_bound``
+   * - O6
+     - A victim whose own fill was in flight was back-invalidated.
+     - serious
+     - Entries record set and way, the victim choice skips held ways, and a set with every way held blocks.
+     - ``review`` (hot set, held way that NRU would choose), message model
+   * - L1
+     - A wake-up in the blocking cycle was lost.
+     - serious
+     - A parked port tests its condition as a level in every cycle.
+     - ``review`` (one port blocks in the cycle its entry frees), pipeline model deadlock check
+   * - L2
+     - An uncorrectable way was back-invalidated at a corrupt address.
+     - serious
+     - The way is rewritten poisoned, never matches and is never allocated, and sets the fatal status.
+     - ``ecc`` (double errors in the hit, partner and victim way)
+   * - L3
+     - Credits were lost or gained across a core reset alone.
+     - serious
+     - The counter resets to 4 and saturates there, and the ports stay closed until software opens them.
+     - ``resets`` (core reset with credits outstanding, ring-stop model that fails on overflow)
+   * - L4
+     - Stale responses released reused entries after a core reset.
+     - serious
+     - Ports stay closed after a core reset, and responses to free entries are dropped and logged.
+     - ``resets`` (responses outstanding past the end of ``sf_init``)
+   * - L5
+     - ECC events were lost at the 2:1 crossing.
+     - minor
+     - Logs and counters stay in the core domain and are read as levels.
+     - ``ecc`` (corrected errors in consecutive cycles counted exactly)
+   * - L6
+     - A way-mask write of zero deadlocked, and a change between E and S allocated into a disabled way.
+     - minor
+     - A zero write is refused with an error bit, and S checks the victim against the current mask.
+     - ``registers`` (write of zero), ``review`` (mask change in mid-traffic)
+   * - B1
+     - The north output budget is 381 ps, not 435 ps.
+     - serious
+     - Ungated SLVT output flip-flops and buffer, clock ports in the north gap, a short branch to them.
+     - clock tree runs, insertion and ``ord_*`` slack at SS (*Clock tree* record), clock check script
+   * - B2
+     - Rows in the macro channels had no taps.
+     - serious
+     - Macros flush with the core edges, and a tap in every short row segment.
+     - early sign-off on the placed DEF in CI
+   * - B3
+     - The macro band barely fitted the outline.
+     - serious
+     - 11 um channels and a gap of at least 30 um, a band of 207.8 um.
+     - floorplan from the first synthesis, floorplan check in CI
+   * - B4
+     - Stage S's budget left out launch and derate.
+     - minor
+     - About 1,070 ps stated for stage S's logic.
+     - placed timing of stage S at SS (*Placement* record)
+   * - B5
+     - IR drop depends on the bump pitch.
+     - minor
+     - Bumps at most 50 um apart per rail with points spread over each bump, stated in the integration notes.
+     - sign-off's drop check with those sources
