@@ -5,9 +5,10 @@ RUN := ./run_model.sh
 
 all: protocol pipeline
 
-# Two clusters over two ways, then three clusters sharing one way.
+# Victim choice over two ways, a full eviction buffer on one way, and snoops to two clusters.
 protocol:
-	$(RUN) sf_protocol.m protocol_two_clusters $(BUILD)
+	$(RUN) sf_protocol.m protocol_two_ways $(BUILD)
+	$(RUN) sf_protocol.m protocol_one_way $(BUILD) WAYS=1
 	$(RUN) sf_protocol.m protocol_three_clusters $(BUILD) CLUSTERS=3 LINES=2 WAYS=1
 
 pipeline:

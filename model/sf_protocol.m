@@ -856,6 +856,14 @@ cover "request waits for a tracker entry"
     request[c].valid & request[c].opcode != CLEAN_EVICT & !line_blocked(request[c].line) & !tracker_free()
   end;
 
+-- A second miss with a valid victim needs two more lines than ways.
+cover "miss waits for the eviction entry"
+  LINES <= WAYS + 1
+  | exists c: cluster_t do
+      request[c].valid & is_read(c) & !present(request[c].line) & !line_blocked(request[c].line)
+      & (forall w: way_t do directory[w].valid end) & !evict_free()
+    end;
+
 cover "ordered queue full" order_count = ORDER_SLOTS;
 
 cover "home queue full" home_count = HOME_SLOTS;
