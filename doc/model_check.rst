@@ -81,7 +81,7 @@ copies hold the latest data             every S or E copy holds the value of the
 memory holds the latest data            when no cluster, write-back buffer or home queue holds dirty data
 drains (liveness)                       from every state, a state with no request, entry or message is
                                         reachable, so nothing waits forever
-deadlock (rumur)                        no state is left without a transition
+deadlock (rumur)                        no state has only transitions that lead back to itself
 ======================================  ==================================================================
 
 The model runs at three sizes. Two ways let the victim choice pick between
@@ -337,8 +337,8 @@ cycle later. This only costs time.
 Deliberate faults
 =================
 
-Each model was run at its first size with a deliberate fault to show that it fails. The
-faulty copies were made under ``build/model/`` and are not committed.
+Each model was run at its first size with a deliberate fault to show that it
+fails. The faulty copies were made under ``build/model/`` and are not committed.
 
 ===========  ===========================================================  ==================================================  ========
 model        fault                                                        result                                              states
