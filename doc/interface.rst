@@ -119,6 +119,11 @@ when its entry is not valid, is not implemented, or waits for another type. A
 stale response is dropped and logged as a protocol error. Clusters that are not
 pending in a valid entry are ignored.
 
+The line of an entry is open to the next request once the entry frees. The home
+agent must therefore send a HOME_DONE, and the clusters the last SNOOP_ACK of an
+entry, only once the requester holds its data. A cluster writes back dirty data
+before it acknowledges a snoop or back-invalidate.
+
 Transfers
 =========
 

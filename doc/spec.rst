@@ -121,7 +121,7 @@ RD_UNIQUE     hit, requester only holder       E, requester alone (refill)      
 CLEAN_EVICT   hit, requester holds             requester cleared, invalid when no holder is left  none                  none
 CLEAN_EVICT   miss, or requester not a holder  unchanged                                          none                  none
 DIRTY_EVICT   hit, requester holds             requester cleared, invalid when no holder is left  home WRITE_BACK       waits for home completion
-DIRTY_EVICT   miss, or requester not a holder  unchanged                                          home WRITE_BACK       waits for home completion
+DIRTY_EVICT   miss, or requester not a holder  unchanged                                          none                  none
 illegal code  any                              unchanged, protocol error logged                   none                  none
 ============  ===============================  =================================================  ====================  ==========================
 
@@ -131,10 +131,26 @@ request. The data must then come from the home agent, so we treat it as a miss
 that needs no allocation (a refill). Home reads are sent only on misses and
 refills.
 
-A CLEAN_EVICT that misses or comes from a cluster that is not a holder is a
-legal race with a back-invalidate that already removed the cluster, so it is not
-an error. A DIRTY_EVICT in the same case still sends its write-back, because
-the data must reach memory.
+An eviction that misses or comes from a cluster that is not a holder is a
+legal race with a snoop or back-invalidate that already removed the cluster, so
+it is not an error. A cluster gives up dirty data with its acknowledgement of
+that snoop or back-invalidate, so memory is current when the slice frees the
+entry. A DIRTY_EVICT in that case therefore sends no write-back, which could
+otherwise overwrite newer data of a later owner.
+
+The slice does not carry data. It relies on the clusters and the home agent as
+follows, and the model check assumes the same:
+
+- A snooped or back-invalidated cluster that holds the line forwards or writes
+  back its data before it acknowledges. A cluster whose copy is already gone
+  acknowledges without data. When no snooped cluster had data, memory is
+  current, and the requester's data comes from memory before the last
+  acknowledgement is sent.
+- A home completion and the last snoop acknowledgement of an entry are sent only
+  once the requester holds its data, because the entry's line is open to the
+  next request as soon as the entry frees.
+- A cluster answers snoops and back-invalidates from its write-back buffer while
+  its own DIRTY_EVICT waits.
 
 Every serialized hit of a legal request that leaves the way valid sets its nru
 bit, evictions from a cluster that is not a holder included, and so does an
@@ -270,11 +286,20 @@ under the limit of 8. The interface specification counts the same path by edges.
   request is in C or E. Both merges take all four ways from the W register by
   set compare, so no path runs from the live S stage into another stage.
 - The 46-bit line compare against all 40 entries is done in R from registered
-  entries. In every stage the match vector loses the bits of entries that free
-  in that cycle, and then gains the bits of allocations in W whose line matches.
+  entries. In every stage from R to E the match vector loses the bits of entries
+  that free in that cycle, and then gains the bits of allocations in W whose line
+  matches.
   Stage S only ORs a 40-bit vector. The held-way mask of the set is kept the
   same way.
 - Stage S checks the victim against the way mask as it stands in that cycle.
+- Stage S takes the tracker entry, eviction entry and queue slots that the
+  serialization in W has just taken off what is free, because W's allocations
+  reach the tables only at the end of W.
+- In stage S the match and held-way vectors keep the bits of entries that free
+  in that cycle. A request that finds every way of its set held then parks on the
+  lowest holding entry even if it frees in that cycle, and wakes in the next one.
+  Parked ports test the registered tables and queues without W's allocation, so
+  a port can wake a cycle early and only replays.
 
 Reset and initialization
 ========================
