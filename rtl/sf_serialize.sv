@@ -189,6 +189,7 @@ module sf_serialize
   logic                refill;
   logic                evict_clears;
   logic                way_empties;
+  logic                dirty_writes;
   logic                evicts;
 
   assign others = holders & ~requester;
@@ -198,6 +199,7 @@ module sf_serialize
   assign refill = is_read && hit && !others_hold;
   assign evict_clears = is_evict && hit && |(holders & requester);
   assign way_empties = evict_clears && !others_hold;
+  assign dirty_writes = is_dirty && evict_clears;
   assign evicts = miss && victim_state != ST_I && |victim_holders;
 
   // RESOURCES
@@ -245,9 +247,12 @@ module sf_serialize
   logic block;
   logic serial;
 
-  assign need_tracker = is_read || is_dirty;
+  // A DIRTY_EVICT from a cluster that no longer holds the line writes nothing
+  // back, because that cluster gave up its data with the acknowledgement that
+  // removed it, and a late write-back could overwrite newer data.
+  assign need_tracker = is_read || dirty_writes;
   assign need_ord = snoop || evicts;
-  assign need_home = miss || refill || is_dirty;
+  assign need_home = miss || refill || dirty_writes;
 
   assign block_line = legal && |s_match;
   assign block_way = miss && !(|(s_victim_q & way_mask));
