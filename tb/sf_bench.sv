@@ -4,6 +4,7 @@ package sf_bench_pkg;
   import sf_ref_model_pkg::*;
 
   // PORT VALUES OF ONE CYCLE
+  // Inputs carry random values whenever their valid is low, so nothing may depend on them then.
   typedef struct {
     bit rst_n;
     bit [3:0] req_valid;
@@ -211,6 +212,7 @@ package sf_bench_pkg;
 
     // CHECKING SETTINGS
     bit check_latency = 0;
+    bit check_wake = 0;                    // a parked request serializes four cycles after its wake at the latest
     bit trace = 0;                         // print every message and response
     int trace_set = -1;                    // print every serialization applied to this set
     int worst_snoop_latency = 0;
@@ -784,6 +786,7 @@ package sf_bench_pkg;
       for (int ch = 0; ch < 2; ch++) begin
         if (drive.rsp_valid[ch] && s.rsp_ready[ch]) void'(responses[ch].pop_front());
         drive.rsp_valid[ch] = 0;
+        drive.rsp_data[ch] = 24'(rng.next());
         if (responses[ch].size() != 0 && responses[ch][0].due <= cyc + 1 && !held(responses[ch][0].data[23:22])) begin
           drive.rsp_valid[ch] = 1;
           drive.rsp_data[ch] = responses[ch][0].data;
@@ -816,6 +819,7 @@ package sf_bench_pkg;
         if (drive.req_valid[p] && s.req_ready[p]) void'(pending[p].pop_front());
         if (generate_on && port_enable[p] && pending[p].size() == 0) pending[p].push_back(random_request(p));
         drive.req_valid[p] = 0;
+        drive.req_data[p] = rng.next();
         if (idle[p] > 0) idle[p]--;
         else if (pending[p].size() != 0) begin
           if (pct_idle != 0 && rng.chance(pct_idle)) idle[p] = rng.range(1, 6);
@@ -962,6 +966,13 @@ package sf_bench_pkg;
           if (a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.hi)
             fail($sformatf("%s serialized while entry %0d held its line (free from cycle %0d)", request_text(q),
                            a.entry, a.free_cycle));
+          if (check_wake && a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.accept + 4 &&
+              q.hi > ((a.free_cycle > q.accept + 6) ? a.free_cycle : q.accept + 6) + 4)
+            fail($sformatf("%s serialized %0d cycles after entry %0d freed", request_text(q), q.hi - a.free_cycle,
+                           a.entry));
+          if (trace && a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.accept + 4)
+            $display("%0d wake: %s serialized %0d cycles after entry %0d freed", cyc, request_text(q),
+                     q.hi - a.free_cycle, a.entry);
         end
       end
 

@@ -222,6 +222,12 @@ module sf_tb;
 
   always @(posedge axi_clk) begin
     if (running) begin
+      if (!awvalid || awready) awaddr <= 12'(bench.rng.next());
+      if (!wvalid || wready) begin
+        wdata <= 32'(bench.rng.next());
+        wstrb <= 4'(bench.rng.next());
+      end
+      if (!arvalid || arready) araddr <= 12'(bench.rng.next());
       case (axi_state)
         0: begin
           if (axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) begin
@@ -705,8 +711,16 @@ module sf_tb;
   endtask
 
   function automatic bit [63:0] one_bit(int position);
-    return 64'd1 << position;
+    return 64'd1 << (position % 64);
   endfunction
+
+  // A request from a cluster that does not hold the line, so that it always rewrites the set
+  task automatic send_new_holder(input int port, input bit [3:0] op, input bit [45:0] line);
+    int cluster = bench.rng.below(CLUSTERS);
+    for (int i = 0; i < CLUSTERS && bench.clusters.holders(line)[cluster]; i++) cluster = (cluster + 1) % CLUSTERS;
+    send(port, op, cluster, line);
+    settle_traffic();
+  endtask
 
   task automatic test_ecc();
     int set;
@@ -744,18 +758,27 @@ module sf_tb;
     reg_write(REG_ECC_UNCORR, 0);
     check_all_registers();
 
-    // Errors in every data and check bit position, each corrected once and scrubbed
+    // Every data and check bit of every way, each corrected once and scrubbed by the read that finds it
     set = 100;
     fill_set(set, 0);
-    for (int position = 0; position < 64; position += 1 + bench.rng.below(4)) begin
-      inject(position % 4, one_bit(position));
-      send(position % 4, RD_SHARED, position % 16, line_at(set, 3 - position % 4));
-      settle_traffic();
-      send((position + 1) % 4, RD_SHARED, (position + 5) % 16, line_at(set, position % 4));
-      settle_traffic();
+    for (int way = 0; way < 4; way++) begin
+      for (int position = 0; position < 64; position++) begin
+        inject(way, one_bit(position));
+        send_new_holder(position % 4, RD_UNIQUE, line_at(set, (way + 1) % 4));
+        send_new_holder((position + 1) % 4, RD_UNIQUE, line_at(set, way));
+      end
+    end
+    for (int way = 0; way < 4; way++) begin
+      int position = bench.rng.below(64);
+      fill_set(104 + way, 4 * way);
+      inject(way, one_bit(position) | one_bit(position + 1 + bench.rng.below(63)));
+      send_new_holder(0, RD_UNIQUE, line_at(104 + way, (way + 1) % 4));
+      bench.clusters.forget(line_at(104 + way, way));
+      send_new_holder(1, RD_SHARED, line_at(104 + way, way));
     end
     reg_check(REG_ECC_CORR);
     reg_check(REG_ECC_UNCORR);
+    reg_check(REG_ECC_UNCORR_INFO);
 
     // Corrected errors in four banks serialize in consecutive cycles and all count
     reg_write(REG_ECC_CORR, 0);
@@ -938,16 +961,31 @@ module sf_tb;
     reg_write(REG_WAY_MASK, 32'hF);
     wait_cycles(300);
 
-    // Stale responses: free entries, wrong types and entries that do not exist
+    // Stale responses: free entries, wrong types and entries that do not exist, on each channel
     bench.generate_on = 0;
     settle_traffic();
     reg_write(REG_PROTO_ERR, 0);
-    bench.push_response(0, HOME_DONE, 5, 16'h0, bench.cyc);
-    bench.push_response(1, SNOOP_ACK, 45, 16'h1, bench.cyc);
-    bench.push_response(0, BACK_INV_ACK, 12, 16'h3, bench.cyc + 3);
-    bench.push_response(1, HOME_DONE, 34, 16'h0, bench.cyc + 6);
-    bench.push_response(0, SNOOP_ACK, 63, 16'h8, bench.cyc + 9);
-    wait_cycles(20);
+    for (int ch = 0; ch < 2; ch++) begin
+      bench.push_response(ch, HOME_DONE, 5 + ch, 16'h0, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR_INFO);
+      bench.push_response(ch, SNOOP_ACK, 45 - ch, 16'h1, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR_INFO);
+      bench.push_response(ch, BACK_INV_ACK, 12 + ch, 16'h3, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR_INFO);
+      bench.push_response(ch, HOME_DONE, 34 + ch, 16'h0, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR_INFO);
+      bench.push_response(ch, SNOOP_ACK, 63 - ch, 16'h8, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR);
+      reg_check(REG_PROTO_ERR_INFO);
+    end
+    bench.push_response(0, HOME_DONE, 9, 16'h0, bench.cyc + 2);
+    bench.push_response(1, HOME_DONE, 9, 16'h0, bench.cyc + 2);
+    wait_cycles(10);
     reg_check(REG_PROTO_ERR);
     reg_check(REG_PROTO_ERR_INFO);
 
@@ -1141,17 +1179,21 @@ module sf_tb;
     bench.split_responses = 0;
     bench.split_spread = 7;
 
-    // L1: one active port blocks on an entry in the cycle that entry frees
-    for (int delay = 0; delay < 10; delay++) begin
-      bench.hold_home_done = 1;
-      send(0, RD_SHARED, 1, line_at(740, delay));
-      wait_entries(1);
-      wait_cycles(30);
-      send(0, RD_SHARED, 2, line_at(740, delay));
-      wait_cycles(delay);
-      bench.hold_home_done = 0;
-      settle_traffic();
+    // L1: one active port blocks on an entry in the cycle that entry frees, and wakes at once
+    bench.check_wake = 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        bench.hold_home_done = 1;
+        send(p, RD_SHARED, 1, line_at(740 + p, delay));
+        wait_entries(1);
+        wait_cycles(30);
+        send(p, RD_SHARED, 2, line_at(740 + p, delay));
+        wait_cycles(delay);
+        bench.hold_home_done = 0;
+        settle_traffic();
+      end
     end
+    bench.check_wake = 0;
 
     // L6: allocations follow the way mask, and every enabled way that was used leaves the lowest as victim
     mask_valid_case(499);
