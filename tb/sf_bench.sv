@@ -138,7 +138,7 @@ package sf_bench_pkg;
     longint accept;                        // edge that took it, and the first cycle it sits in its FIFO
     longint lo;                            // serialization cycle window
     longint hi = NEVER;
-    bit silent;                            // sends nothing
+    bit silent;                            // sends nothing: CLEAN_EVICT, illegal, or a DIRTY_EVICT found silent
     bit observed;
     bit done;                              // applied to the directory
     bit exact;
@@ -277,7 +277,8 @@ package sf_bench_pkg;
     int window_evictions = 0;
     int messages = 0;
     int open_orders = 0;                   // requests with a CLEAN_EVICT of another port that may have come first
-    int split_states = 0;                  // requests after which more than one set state fitted
+    int split_states = 0;
+    int silent_write_backs = 0;            // DIRTY_EVICTs from clusters that were no longer holders                  // requests after which more than one set state fitted
     longint last_message = 0;
     int back_invs = 0;
     longint last_progress = 0;
@@ -370,7 +371,8 @@ package sf_bench_pkg;
     function bit ports_idle();
       foreach (pending[p]) if (pending[p].size() != 0) return 0;
       foreach (ports[p]) foreach (ports[p][i]) begin
-        if (!ports[p][i].done && (!ports[p][i].silent || ports[p][i].accept > cyc - 20)) return 0;
+        sf_req q = ports[p][i];
+        if (!q.done && ((!q.silent && q.r.op != DIRTY_EVICT) || q.accept > cyc - 20)) return 0;
       end
       foreach (model.entries[e]) if (model.entries[e] != null) return 0;
       if (responses[0].size() != 0 || responses[1].size() != 0 || ring.size() != 0) return 0;
@@ -509,7 +511,7 @@ package sf_bench_pkg;
           if (ports[p].size() == 0 && port_last_lo[p] + 1 > q.lo) q.lo = port_last_lo[p] + 1;
           q.silent = (q.r.op != RD_SHARED && q.r.op != RD_UNIQUE && q.r.op != DIRTY_EVICT);
           ports[p].push_back(q);
-          if (q.r.op == CLEAN_EVICT) floating[int'(q.r.line[9:0])].push_back(q);
+          if (q.r.op == CLEAN_EVICT || q.r.op == DIRTY_EVICT) floating[int'(q.r.line[9:0])].push_back(q);
           last_progress = cyc;
         end
       end
@@ -714,6 +716,7 @@ package sf_bench_pkg;
       q.home_data = d;
       q.message_cycle = cyc;
       observed(q, s_lo, s_hi, exact);
+      if (op == DIRTY_EVICT) unfloat(q);
       if (check_latency) begin
         int latency = int'(cyc + 1 - q.accept);
         if (latency > worst_home_latency) worst_home_latency = latency;
@@ -915,14 +918,17 @@ package sf_bench_pkg;
       end
     endfunction
 
-    function void apply_floating(sf_set_state h, sf_req c);
+    // Applies an eviction that sent nothing; false when the candidate state would have made it send
+    function bit apply_floating(sf_set_state h, sf_req c);
       env_t env = '{default: 0};
       outcome_t o;
       env.way_mask = 4'hF;
       o = serialize(h, c.r, env, -1);
+      if (o.home) return 0;
       if (trace && int'(c.r.line[9:0]) == trace_set) $display("%0d set %03h floating %s -> %s", cyc, trace_set, request_text(c), outcome_text(o));
-      if (o.corrected != 0 || o.poisoned != 0) fail("error correction at a CLEAN_EVICT is not followed by the bench");
+      if (o.corrected != 0 || o.poisoned != 0) fail("error correction at an eviction that sent nothing");
       h.applied.push_back(c.r.id);
+      return 1;
     endfunction
 
     function bit outcome_fits(sf_req q, outcome_t o, sf_back_inv b);
@@ -952,7 +958,8 @@ package sf_bench_pkg;
       foreach (ports[q.r.port][i]) begin
         sf_req z = ports[q.r.port][i];
         if (z == q) break;
-        if (!z.silent && !z.observed) fail($sformatf("%s sent nothing before %s", request_text(z), request_text(q)));
+        if (!z.silent && !z.observed && z.r.op != DIRTY_EVICT)
+          fail($sformatf("%s sent nothing before %s", request_text(z), request_text(q)));
       end
 
       // Two ports on one set need exact serialization cycles to be ordered
@@ -1021,8 +1028,9 @@ package sf_bench_pkg;
             sf_req c = floating[set][i];
             bit take = c inside {musts};
             foreach (options[j]) if (options[j] == c && subset[j]) take = 1;
-            if (take && !first.has_applied(c.r.id)) apply_floating(first, c);
+            if (take && !first.has_applied(c.r.id) && !apply_floating(first, c)) order_ok = 0;
           end
+          if (!order_ok) continue;
           held_between(first, q.lo, q.hi, helds);
           foreach (masks[m]) begin
             foreach (helds[h]) begin
@@ -1103,8 +1111,9 @@ package sf_bench_pkg;
           foreach (candidates[n]) begin
             if (!candidates[n].has_applied(c.r.id)) begin
               if (last_set_lo.exists(set) && c.hi <= last_set_lo[set]) continue;
-              if (due) apply_floating(candidates[n], c);
-              else all_applied = 0;
+              if (due) begin
+                if (!apply_floating(candidates[n], c)) continue;
+              end else all_applied = 0;
             end
             kept.push_back(candidates[n]);
           end
@@ -1123,6 +1132,13 @@ package sf_bench_pkg;
               end
             end
             c.done = 1;
+            if (!c.observed) begin
+              if (c.r.op == DIRTY_EVICT) silent_write_backs++;
+              c.silent = 1;
+              c.observed = 1;
+              serialized_total++;
+              if (c.hi >= window_start && c.hi < window_end) window_serialized++;
+            end
             clusters.finish(c.r.cluster, c.r.line);
             floating[set].delete(i);
             i--;
@@ -1139,6 +1155,24 @@ package sf_bench_pkg;
         end
         if (floating[set].size() == 0) floating.delete(set);
       end
+    endfunction
+
+    // A DIRTY_EVICT that sent its write-back is no longer a candidate for having sent nothing
+    function void unfloat(sf_req q);
+      int set = int'(q.r.line[9:0]);
+      sf_set_state candidates [$];
+      sf_set_state kept [$];
+      if (!floating.exists(set)) return;
+      foreach (floating[set][i]) begin
+        if (floating[set][i] == q) begin
+          floating[set].delete(i);
+          break;
+        end
+      end
+      model.candidates(set, candidates);
+      foreach (candidates[n]) if (!candidates[n].has_applied(q.r.id)) kept.push_back(candidates[n]);
+      if (kept.size() == 0) fail($sformatf("write-back of %s, which every candidate state took as silent", request_text(q)));
+      else model.sets[set] = kept;
     endfunction
 
     function bit older_done(sf_req c);

@@ -298,15 +298,16 @@ package sf_ref_model_pkg;
         touch(ways, way);
       end
 
+      // An eviction from a cluster that is not a holder sends nothing, because a snoop already took its data
       CLEAN_EVICT, DIRTY_EVICT: begin
-        if (request.op == DIRTY_EVICT) begin
-          outcome.home = 1'b1;
-          outcome.home_type = WRITE_BACK;
-          outcome.entry = 1'b1;
-          outcome.entry_home = 1'b1;
-        end
         if (outcome.hit) begin
           way = hit_way;
+          if (request.op == DIRTY_EVICT && (ways[way].sharers & requester) != 0) begin
+            outcome.home = 1'b1;
+            outcome.home_type = WRITE_BACK;
+            outcome.entry = 1'b1;
+            outcome.entry_home = 1'b1;
+          end
           ways[way].sharers = ways[way].sharers & ~requester;
           if (ways[way].sharers == 0) begin
             ways[way] = '0;

@@ -500,8 +500,8 @@ module sf_tb;
     drain();
     reg_check(REG_PROTO_ERR);
     reg_check(REG_STATUS);
-    $display("%0d requests, %0d messages, %0d orders left open by a CLEAN_EVICT, %0d with more than one set state",
-             bench.accepted_total, bench.messages, bench.open_orders, bench.split_states);
+    $display("%0d requests, %0d messages, %0d orders left open by an eviction, %0d with more than one set state, %0d silent DIRTY_EVICTs",
+             bench.accepted_total, bench.messages, bench.open_orders, bench.split_states, bench.silent_write_backs);
     if (bench.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", bench.errors);
     $finish;
