@@ -139,6 +139,11 @@ begin
   return exists w: way_t do directory[w].valid & directory[w].line = l end;
 end;
 
+function is_holder(c: cluster_t; l: line_t): boolean;
+begin
+  return exists w: way_t do directory[w].valid & directory[w].line = l & directory[w].sharers[c] end;
+end;
+
 function allocatable(w: way_t): boolean;
 begin
   if !directory[w].valid then
@@ -366,11 +371,18 @@ end;
 
 procedure serialize_evict(c: cluster_t);
 var t: tracker_t;
+    holder: boolean;
 begin
   alias req: request[c] do
-    cover "evict from a cluster that is no longer a holder"
-      !(exists w: way_t do directory[w].valid & directory[w].line = req.line & directory[w].sharers[c] end);
-    cover "write-back whose data a snoop took" req.opcode = DIRTY_EVICT & !req.holds_data;
+    holder := is_holder(c, req.line);
+    cover "CLEAN_EVICT from a cluster that is no longer a holder" req.opcode = CLEAN_EVICT & !holder;
+    cover "DIRTY_EVICT from a cluster that is no longer a holder" req.opcode = DIRTY_EVICT & !holder;
+    cover "write-back whose data a snoop took" req.opcode = DIRTY_EVICT & holder & !req.holds_data;
+
+    -- A non-holder gave up its data with the acknowledgement that removed it.
+    if req.opcode = DIRTY_EVICT & !holder & req.holds_data then
+      error "DIRTY_EVICT from a non-holder still holds dirty data";
+    end;
 
     for w: way_t do
       if directory[w].valid & directory[w].line = req.line & directory[w].sharers[c] then
@@ -382,7 +394,7 @@ begin
       end;
     end;
 
-    if req.opcode = DIRTY_EVICT then
+    if req.opcode = DIRTY_EVICT & holder then
       take_tracker(t);
       tracker[t].reads := false;
       tracker[t].line := req.line;
@@ -645,7 +657,7 @@ ruleset c: cluster_t do
 
     rule "serialize evict"
       req.valid & !is_read(c) & !line_blocked(req.line)
-      & (req.opcode = DIRTY_EVICT -> (tracker_free() & home_count < HOME_SLOTS))
+      & ((req.opcode = DIRTY_EVICT & is_holder(c, req.line)) -> (tracker_free() & home_count < HOME_SLOTS))
     ==>
     begin
       serialize_evict(c);
@@ -853,7 +865,8 @@ cover "miss waits with every way held"
 cover "request waits for a tracker entry"
   LINES <= TRACKERS
   | exists c: cluster_t do
-    request[c].valid & request[c].opcode != CLEAN_EVICT & !line_blocked(request[c].line) & !tracker_free()
+    request[c].valid & (is_read(c) | (request[c].opcode = DIRTY_EVICT & is_holder(c, request[c].line)))
+    & !line_blocked(request[c].line) & !tracker_free()
   end;
 
 -- A second miss with a valid victim needs two more lines than ways.
