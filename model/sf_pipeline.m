@@ -227,15 +227,16 @@ end;
 
 -- PER-STAGE VECTOR UPDATE
 -- Entries that free in this cycle are cleared first, then allocations in W are added.
--- Stage S keeps its held bits, which only name the entry that a blocked port parks on.
+-- Stage S keeps the bits of entries that free in its cycle, so a blocked port parks on
+-- such an entry and wakes in the next cycle.
 
 procedure update_vectors(var stage: stage_t; in_s: boolean);
 begin
-  for k: entry_t do
-    if entries[k].freeing then
-      cover "request in flight loses an entry that frees" stage.match[k];
-      stage.match[k] := false;
-      if !in_s then
+  if !in_s then
+    for k: entry_t do
+      if entries[k].freeing then
+        cover "request in flight loses an entry that frees" stage.match[k];
+        stage.match[k] := false;
         stage.held[k] := false;
       end;
     end;
@@ -329,7 +330,7 @@ end;
 
 function reference_match(k: entry_t; l: line_t): boolean;
 begin
-  return reference_entries[k].valid & !entries[k].freeing & reference_entries[k].line = l;
+  return reference_entries[k].valid & reference_entries[k].line = l;
 end;
 
 procedure check_against_reference(stage: stage_t);
@@ -407,6 +408,7 @@ var requester: port_t;
     miss: boolean;
     snoop: boolean;
     refill: boolean;
+    dirty_writes: boolean;
     evicts: boolean;
     need_tracker: boolean;
     need_order: boolean;
@@ -437,6 +439,10 @@ begin
     miss := reads & !st.hit;
     snoop := reads & st.hit & others;
     refill := reads & st.hit & !others;
+    dirty_writes := false;
+    if st.request.opcode = DIRTY_EVICT & st.hit then
+      dirty_writes := view[st.hit_way].sharers[requester];
+    end;
     evicts := miss & st.victim_found;
     if evicts then
       evicts := view[st.victim].valid & has_holder(view[st.victim]);
@@ -461,9 +467,9 @@ begin
     order_free := order_count + (stage_w.valid & stage_w.order_push ? 1 : 0) < ORDER_SLOTS;
     home_free := home_count + (stage_w.valid & stage_w.home_push ? 1 : 0) < HOME_SLOTS;
 
-    need_tracker := reads | st.request.opcode = DIRTY_EVICT;
+    need_tracker := reads | dirty_writes;
     need_order := snoop | evicts;
-    need_home := miss | refill | st.request.opcode = DIRTY_EVICT;
+    need_home := miss | refill | dirty_writes;
 
     any_match := exists k: entry_t do st.match[k] end;
 
@@ -521,6 +527,8 @@ begin
       next_w.home_push := false;
 
       -- OUTCOME
+      cover "DIRTY_EVICT from a port that is not a holder"
+        OPCODES < 2 | (st.request.opcode = DIRTY_EVICT & !dirty_writes);
       if miss then
         if evicts then
           cover "miss evicts a victim with holders" true;
@@ -575,8 +583,11 @@ begin
               clear_way(view[st.hit_way]);
             end;
           end;
+          if view[st.hit_way].valid then
+            touch(view, st.hit_way);
+          end;
         end;
-        if st.request.opcode = DIRTY_EVICT then
+        if dirty_writes then
           next_w.home_push := true;
           next_w.home_message.kind := WRITE_BACK;
           next_w.home_message.line := l;
@@ -787,10 +798,14 @@ begin
     if blocked then
       cover "port parks on a line match" cause.kind = PARK_ENTRY & exists k: entry_t do stage_s.match[k] end;
       cover "port parks with every way held" cause.kind = PARK_ENTRY & !exists k: entry_t do stage_s.match[k] end;
-      cover "port parks on an entry that frees in the blocking cycle"
-        cause.kind = PARK_ENTRY & entries[cause.entry].freeing;
-      cover "port parks on the tracker" cause.kind = PARK_TRACKER;
-      cover "port parks on the eviction buffer" cause.kind = PARK_EVICT;
+      cover "port parks on a matching entry that frees in the blocking cycle"
+        cause.kind = PARK_ENTRY & entries[cause.entry].freeing & exists k: entry_t do stage_s.match[k] end;
+      cover "port parks on a held entry that frees in the blocking cycle"
+        cause.kind = PARK_ENTRY & entries[cause.entry].freeing & !exists k: entry_t do stage_s.match[k] end;
+      -- With reads alone every tracker entry holds a way, and two of them hold both sets.
+      cover "port parks on the tracker" OPCODES < 2 | cause.kind = PARK_TRACKER;
+      -- The eviction in flight and the waiting miss need two sets with two lines each.
+      cover "port parks on the eviction buffer" LINES < 2 * SETS | cause.kind = PARK_EVICT;
       cover "port parks on the ordered queue" cause.kind = PARK_ORDER;
       cover "port parks on the home queue" cause.kind = PARK_HOME;
       park[stage_s.port] := cause;
