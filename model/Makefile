@@ -1,7 +1,7 @@
 BUILD := $(abspath $(CURDIR)/../build/model)
 RUN := ./run_model.sh
 
-.PHONY: all protocol pipeline
+.PHONY: all protocol pipeline deps
 
 all: protocol pipeline
 
@@ -16,3 +16,7 @@ pipeline:
 	$(RUN) sf_pipeline.m pipeline $(BUILD)
 	$(RUN) sf_pipeline.m pipeline_four_lines $(BUILD) LINES=4 OPCODES=1
 
+# The model check needs the verifier generator, which the other targets never install.
+deps:
+	apt-get update
+	apt-get install -y rumur

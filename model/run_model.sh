@@ -11,7 +11,7 @@ threads=2
 limit_seconds=300
 
 if ! command -v rumur > /dev/null; then
-  echo "$name: FAIL, rumur is not installed (apt-get install rumur)"
+  echo "$name: FAIL, rumur is not installed (Debian package rumur, make -C model deps)"
   exit 1
 fi
 mkdir -p "$build"
