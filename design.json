@@ -68,6 +68,7 @@
       "+test=pressure",
       "+test=registers",
       "+test=review",
+      "+test=model_cases",
       "+test=random +seed=1",
       "+test=random_pressure +seed=2"
     ]

@@ -219,6 +219,11 @@ module sf_tb;
   int axi_wait = 0;
   int axi_delay = 0;
   axi_result_t axi_result;
+  axi_op_t axi_op;
+  int address_wait = 0;                    // the write's address and data may be offered a few cycles apart
+  int data_wait = 0;
+  bit address_done = 0;
+  bit data_done = 0;
 
   always @(posedge axi_clk) begin
     if (running) begin
@@ -237,11 +242,22 @@ module sf_tb;
             axi_delay = bench.rng.below(3);
             axi_result = '{default: 0};
             if (op.write) begin
-              awvalid <= 1'b1;
-              awaddr <= op.address;
-              wvalid <= 1'b1;
-              wdata <= op.data;
-              wstrb <= op.strobes;
+              int lag;
+              lag = (op.not_before != 0) ? 0 : bench.rng.range(-2, 2);
+              axi_op = op;
+              address_wait = lag < 0 ? -lag : 0;
+              data_wait = lag > 0 ? lag : 0;
+              address_done = 0;
+              data_done = 0;
+              if (address_wait == 0) begin
+                awvalid <= 1'b1;
+                awaddr <= op.address;
+              end
+              if (data_wait == 0) begin
+                wvalid <= 1'b1;
+                wdata <= op.data;
+                wstrb <= op.strobes;
+              end
               axi_state = 1;
             end else begin
               arvalid <= 1'b1;
@@ -251,19 +267,30 @@ module sf_tb;
           end
         end
         1: begin
-          bit address_left;
-          bit data_left;
-          address_left = awvalid && !awready;
-          data_left = wvalid && !wready;
           if (awvalid && awready) begin
             awvalid <= 1'b0;
+            address_done = 1;
             axi_result.address_edge = edge_now() / 2;
           end
           if (wvalid && wready) begin
             wvalid <= 1'b0;
+            data_done = 1;
             axi_result.data_edge = edge_now();
           end
-          if (!address_left && !data_left) begin
+          if (!address_done && !awvalid) begin
+            if (address_wait == 0) begin
+              awvalid <= 1'b1;
+              awaddr <= axi_op.address;
+            end else address_wait--;
+          end
+          if (!data_done && !wvalid) begin
+            if (data_wait == 0) begin
+              wvalid <= 1'b1;
+              wdata <= axi_op.data;
+              wstrb <= axi_op.strobes;
+            end else data_wait--;
+          end
+          if (address_done && data_done) begin
             axi_state = 2;
             axi_wait = 0;
             if (axi_delay == 0) bready <= 1'b1;
@@ -966,6 +993,8 @@ module sf_tb;
     settle_traffic();
     reg_write(REG_PROTO_ERR, 0);
     for (int ch = 0; ch < 2; ch++) begin
+      send(ch + 2, 4'hF, 3, line_at(8, ch));
+      settle_traffic();
       bench.push_response(ch, HOME_DONE, 5 + ch, 16'h0, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR_INFO);
@@ -1000,6 +1029,163 @@ module sf_tb;
     reg_write(REG_PROTO_ERR, 32'h0);
     reg_check(REG_PROTO_ERR);
     reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // MODEL-CHECK CASES
+  task automatic test_model_cases();
+    bit [31:0] id;
+    bit [1:0] response;
+    int tracker;
+
+    axi_read(REG_ID, id, response);
+    tracker = id[7:0];
+
+    // 1: a hit after the other holder's CLEAN_EVICT, the eviction a few cycles behind and ahead of the read
+    for (int spacing = -3; spacing <= 3; spacing++) begin
+      bit [45:0] x = line_at(800 + spacing + 3, 0);
+      send(0, RD_SHARED, 1, x);
+      settle_traffic();
+      bench.clusters.drop(1, x);
+      if (spacing < 0) begin
+        send(1, CLEAN_EVICT, 1, x);
+        wait_cycles(-spacing);
+        send(0, RD_SHARED, 0, x);
+      end else begin
+        send(0, RD_SHARED, 0, x);
+        wait_cycles(spacing);
+        send(1, CLEAN_EVICT, 1, x);
+      end
+      settle_traffic();
+      send(2, RD_UNIQUE, 2, x);
+      settle_traffic();
+    end
+
+    // 2: a completion held back while a read of its line and misses that hold every other way wait
+    bench.hold_home_done = 1;
+    send(0, RD_SHARED, 1, line_at(810, 0));
+    wait_entries(1);
+    send(1, RD_SHARED, 0, line_at(810, 0));
+    for (int i = 1; i < 4; i++) send(2, RD_SHARED, 4 + i, line_at(810, i));
+    wait_entries(4);
+    send(3, RD_SHARED, 9, line_at(810, 4));
+    wait_cycles(80);
+    if (bench.in_use(0) != 4 || bench.in_use(1) != 0) bench.fail("a request passed a held completion or a set whose ways were all held");
+    bench.hold_home_done = 0;
+    settle_traffic();
+
+    // 3: a DIRTY_EVICT that a snoop overtook sends nothing, and the new owner's write-back follows
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      bit [45:0] x = line_at(820 + spacing, 0);
+      send(0, RD_UNIQUE, 1, x);
+      settle_traffic();
+      bench.clusters.drop(1, x);
+      send(0, RD_UNIQUE, 0, x);
+      wait_cycles(spacing);
+      send(1, DIRTY_EVICT, 1, x);
+      settle_traffic();
+      bench.clusters.drop(0, x);
+      send(2, DIRTY_EVICT, 0, x);
+      settle_traffic();
+      send(3, RD_SHARED, 3, x);
+      settle_traffic();
+    end
+
+    // 4: a DIRTY_EVICT behind a back-invalidate of its line sends nothing, and a later read misses
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_UNIQUE, 1 + w, line_at(830, w));
+      settle_traffic();
+    end
+    bench.hold_back_inv_acks = 1;
+    send(0, RD_SHARED, 9, line_at(830, 4));
+    wait_quiet(10);
+    bench.clusters.drop(1, line_at(830, 0));
+    send(1, DIRTY_EVICT, 1, line_at(830, 0));
+    wait_cycles(40);
+    bench.hold_back_inv_acks = 0;
+    settle_traffic();
+    send(2, RD_SHARED, 10, line_at(830, 0));
+    settle_traffic();
+
+    // 5: the last tracker entry, eviction entry and credit taken by requests in consecutive cycles
+    bench.hold_home_done = 1;
+    for (int i = 0; i < tracker - 1; i++) send(i % 4, RD_SHARED, 1, line_at(840 + i, 0));
+    wait_entries(tracker - 1);
+    send(0, RD_SHARED, 2, line_at(900, 0));
+    send(1, RD_SHARED, 2, line_at(901, 0));
+    wait_cycles(40);
+    if (bench.in_use(0) != tracker) bench.fail("the last tracker entry was not taken exactly once");
+    bench.hold_home_done = 0;
+    settle_traffic();
+    for (int set = 0; set < 9; set++) begin
+      for (int w = 0; w < 4; w++) send(w, RD_SHARED, w, line_at(910 + set, w));
+    end
+    settle_traffic();
+    bench.hold_back_inv_acks = 1;
+    for (int set = 0; set < 7; set++) send(set % 4, RD_SHARED, 5, line_at(910 + set, 4));
+    wait_quiet(20);
+    send(2, RD_SHARED, 6, line_at(917, 4));
+    send(3, RD_SHARED, 6, line_at(918, 4));
+    wait_cycles(40);
+    if (bench.in_use(1) != EVICT_ENTRIES) bench.fail("the last eviction entry was not taken exactly once");
+    bench.hold_back_inv_acks = 0;
+    settle_traffic();
+    bench.ring_stall = 1;
+    for (int i = 0; i < 7; i++) send(i % 4, RD_SHARED, 7, line_at(910 + i, 1));
+    wait_quiet(20);
+    send(0, RD_SHARED, 8, line_at(910, 2));
+    send(1, RD_SHARED, 8, line_at(911, 2));
+    wait_cycles(40);
+    bench.ring_stall = 0;
+    settle_traffic();
+
+    // 6: every way of a set held, and a fifth read in S when the lowest holding entry frees
+    bench.check_wake = 1;
+    for (int offset = -4; offset <= 6; offset++) begin
+      int set = 930 + offset + 4;
+      bench.hold_home_done = 1;
+      for (int w = 0; w < 4; w++) send(w, RD_SHARED, w, line_at(set, w));
+      wait_entries(4);
+      wait_cycles(30);
+      if (offset < 0) begin
+        bench.hold_home_done = 0;
+        wait_cycles(-offset);
+        send(0, RD_SHARED, 9, line_at(set, 4));
+      end else begin
+        send(0, RD_SHARED, 9, line_at(set, 4));
+        wait_cycles(offset);
+        bench.hold_home_done = 0;
+      end
+      settle_traffic();
+    end
+    bench.check_wake = 0;
+
+    // 7: a DIRTY_EVICT and a read of another line of its set, one to four cycles apart
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      int set = 950 + spacing;
+      for (int w = 0; w < 4; w++) begin
+        send(w, RD_UNIQUE, w, line_at(set, w));
+        settle_traffic();
+      end
+      bench.clusters.drop(2, line_at(set, 2));
+      send(0, DIRTY_EVICT, 2, line_at(set, 2));
+      wait_cycles(spacing);
+      send(1, RD_SHARED, 9, line_at(set, 5));
+      settle_traffic();
+      for (int i = 0; i < 6; i++) send(i % 4, RD_SHARED, 10 + i % 4, line_at(set, i));
+      settle_traffic();
+    end
+
+    // 8: two sets of one bank from two ports in the same cycle and one apart
+    for (int spacing = 0; spacing <= 2; spacing++) begin
+      int set = 960 + 8 * spacing;
+      send(0, RD_SHARED, 1, line_at(set, 0));
+      wait_cycles(spacing);
+      send(1, RD_SHARED, 2, line_at(set + 4, 0));
+      settle_traffic();
+      send(2, RD_UNIQUE, 3, line_at(set, 0));
+      send(3, RD_UNIQUE, 4, line_at(set + 4, 0));
+      settle_traffic();
+    end
   endtask
 
   // RANDOM MIX
@@ -1211,6 +1397,7 @@ module sf_tb;
       "pressure": test_pressure();
       "registers": test_registers();
       "review": test_review();
+      "model_cases": test_model_cases();
       "random": test_random(0);
       "random_pressure": test_random(1);
       default: bench.fail($sformatf("unknown test %s", name));
