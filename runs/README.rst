@@ -3,11 +3,12 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slacks are in ps at
-SS with the constraints' 5% derates and 35 ps of setup uncertainty. Up to
-placement the clocks are ideal and the wires estimated from placement, so hold
-is not judged there. Overflow is the global placer's density overflow, and for
-grt_trial the global router's overflow in tracks; no run has reached detailed
-routing, so there is no DRC count yet.
+SS with the constraints' 5% derates and 35 ps of setup uncertainty, hold at
+FF. Up to placement the clocks are ideal and the wires estimated from
+placement, so hold is not judged there; from the clock tree on the clocks are
+propagated, and the routed rows are the sign-off's, on extracted parasitics.
+Overflow is the global placer's density overflow up to the clock tree, and
+from grt_trial on the global router's overflow in tracks after its repair.
 The macro has a typical view only, and every figure that depends on it is an
 estimate.
 
@@ -25,14 +26,27 @@ place_6         placement     +86.1    +810.4      0       n/a    0.10      n/a 
 cts_trial_1     clock tree    -17.6    +466.3      -940    +1.4   0.10      n/a     n/a         n/a
 cts_trial_2     clock tree    +1.8     +556.3      0       +2.0   0.10      n/a     n/a         n/a
 grt_trial       global route  +1.1     met         0       met    36        n/a     n/a         n/a
+cts_1           clock tree    -8.5     met         -269    met    n/a       n/a     n/a         n/a
+cts_2           clock tree    +53.0    met         0       met    n/a       n/a     n/a         n/a
+cts_3           clock tree    +60.5    met         0       met    n/a       n/a     n/a         n/a
+grt_1           global route  +40.3    met         0       met    28        n/a     16,601      n/a
+grt_2           global route  met      met         0       met    3         n/a     n/a         n/a
+grt_3           global route  met      met         0       met    1         n/a     n/a         n/a
+grt_4           global route  met      met         0       met    1         n/a     n/a         n/a
+grt_5           global route  met      met         0       met    0         n/a     16,445      n/a
+route_1         sign-off      +50.1    met         0       +5.0   0         0       16,445      31,300 placed
+route_2         sign-off      +64.6    met         0       +4.3   0         0       16,445      31,300 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
-areas are Liberty areas, macros included; placement areas count cells, taps
-and macros as placed, and the cell counts there leave out the 4,363 taps and
-the 8 macros. Runs up to place_5 are on the first integrated RTL; synth_sweep,
-place_6 and the clock tree trials are on the RTL after the stage E and
-entry-free changes.
+areas are Liberty areas, macros included; placement and later areas count
+cells, taps and macros as placed, and the cell counts there leave out the taps
+and the 8 macros (routed rows: cells without fill and taps, as sign-off counts
+them). Runs up to place_5 are on the first integrated RTL; synth_sweep,
+place_6, the clock tree trials and cts_1 to grt_2 on the RTL after the stage E
+and entry-free changes; grt_3 on are on the RTL with the request FIFO written
+straight from the pins. The clock-tree rows give the repair's own slack after
+its 10 ps setup margin, on estimated wires.
 
 Records
 =======
@@ -43,8 +57,14 @@ Records
 - *Placement*: place_6, the floorplan and scan figures, and the CI checks on it.
 - *First clock tree*: cts_trial_1, cts_trial_2 and grt_trial, on the placement
   of place_6.
+- *Clock tree*: cts_1 to cts_3 and the routed tree, insertion and skew by clock
+  and corner.
+- *Global route*: grt_1 to grt_5, the overflow and the settings that ended it.
+- *First route*: route_1 and route_2, through the ECO, fill, GDS and sign-off.
+- *Sign-off report*: the last whole sign-off, its figures and failing items.
 
-The picture shows place_6: the macro band
-along the north edge, the channels kept free under soft blockages, the ordered
-output queue in the central gap with its output registers in the strip under
-the north pins, and the logic band below.
+The pictures show place_6 (``sf_slice_place.png``): the macro band along the
+north edge, the channels kept free under soft blockages, the ordered output
+queue in the central gap with its output registers in the strip under the
+north pins, and the logic band below; and the routed layout of route_2
+(``sf_slice_route.png``).
