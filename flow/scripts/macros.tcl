@@ -33,6 +33,16 @@ foreach x $pair_x {
   create_blockage -region [list $channel_x0 $band_y0 [expr {$channel_x0 + $channel_width}] $core_y1] -soft
 }
 
+# STRIP UNDER THE BAND
+# The read data of all eight macros leave their channels at the band's lower
+# edge and run along it to the bank select below bank 2, and the write data run
+# back, about 2,000 nets. A soft blockage 5 um tall under each pair keeps the
+# global placer's cells out of their way; without it the global route
+# overflowed where they turn down under the macros.
+foreach x $pair_x {
+  create_blockage -region [list $x [expr {$band_y0 - 5.0}] [expr {$x + $pair_width}] $band_y0] -soft
+}
+
 # ORDERED OUTPUT IN THE GAP
 # The ordered output queue and credit counter sit in the gap beside the north
 # pins, and the north-edge registers in a strip of twelve rows at its top, right
