@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

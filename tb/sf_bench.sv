@@ -157,7 +157,6 @@ package sf_bench_pkg;
     longint s_lo;
     longint s_hi;
     bit exact;
-    bit claimed;
   endclass
 
   // A response waiting on its channel
@@ -951,6 +950,7 @@ package sf_bench_pkg;
       sf_req musts [$];
       sf_req options [$];
       sf_back_inv b = null;
+      int b_index = -1;
       string tried = "";
       bit [3:0] masks [$];
 
@@ -985,8 +985,9 @@ package sf_bench_pkg;
 
       // Its back-invalidate, if it sent one
       foreach (pool[i]) begin
-        if (!pool[i].claimed && pool[i].data[15:6] == q.r.line[9:0] && pool[i].s_lo <= q.hi && pool[i].s_hi >= q.lo) begin
+        if (pool[i].data[15:6] == q.r.line[9:0] && pool[i].s_lo <= q.hi && pool[i].s_hi >= q.lo) begin
           b = pool[i];
+          b_index = i;
           break;
         end
       end
@@ -1076,11 +1077,7 @@ package sf_bench_pkg;
             kept[n].poisoned_ways != kept[0].poisoned_ways || kept[n].injected != kept[0].injected)
           fail($sformatf("bench cannot decide the outcome of %s", request_text(q)));
       end
-      if (kept[0].evict) begin
-        b.claimed = 1;
-        b.s_lo = q.lo;
-        b.s_hi = q.hi;
-      end
+      if (kept[0].evict) pool.delete(b_index);
       model.log_ecc(set, kept[0]);
       model.sets[set] = survivors;
       if (survivors.size() > 1) split_states++;
@@ -1217,7 +1214,7 @@ package sf_bench_pkg;
       retire_ports();
       sweep(cyc);
       foreach (waiting[i]) fail($sformatf("%s never applied", request_text(waiting[i])));
-      foreach (pool[i]) if (!pool[i].claimed) fail($sformatf("back-invalidate %022h belongs to no miss", pool[i].data));
+      foreach (pool[i]) fail($sformatf("back-invalidate %022h belongs to no miss", pool[i].data));
       pool.delete();
     endfunction
 

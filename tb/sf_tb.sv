@@ -465,7 +465,7 @@ module sf_tb;
     bench.prev_rst_n = 1'b0;
     bench.reset_edge = 0;
     running = 1'b1;
-    axi_low_from = 0;
+    axi_low_from = edge_now() / 2 + 2;
     axi_low_until = NEVER;
     repeat (4) @(posedge clk);
     @(negedge axi_clk);
