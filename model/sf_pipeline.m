@@ -807,7 +807,8 @@ begin
       -- The eviction in flight and the waiting miss need two sets with two lines each.
       cover "port parks on the eviction buffer" LINES < 2 * SETS | cause.kind = PARK_EVICT;
       cover "port parks on the ordered queue" cause.kind = PARK_ORDER;
-      cover "port parks on the home queue" cause.kind = PARK_HOME;
+      -- Each home request holds a tracker entry, so the queue fills only when it is the smaller.
+      cover "port parks on the home queue" HOME_SLOTS >= TRACKERS | cause.kind = PARK_HOME;
       park[stage_s.port] := cause;
       woken[stage_s.port] := false;
       issued[stage_s.port] := 0;
