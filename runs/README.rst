@@ -34,8 +34,10 @@ grt_2           global route  met      met         0       met    3         n/a 
 grt_3           global route  met      met         0       met    1         n/a     n/a         n/a
 grt_4           global route  met      met         0       met    1         n/a     n/a         n/a
 grt_5           global route  met      met         0       met    0         n/a     16,445      n/a
-route_1         sign-off      +50.1    met         0       +5.0   0         0       16,445      31,300 placed
-route_2         sign-off      +64.6    met         0       +4.3   0         0       16,445      31,300 placed
+route_1         sign-off      +50.1    met         0       +5.0   0         0       n/a         31,300 placed
+route_2         sign-off      +64.6    met         0       +4.3   0         0       16,445      29,604 placed
+grt_6           global route  met      met         0       met    2         n/a     n/a         n/a
+grt_7           global route  met      met         0       met    0         n/a     n/a         n/a
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -44,8 +46,9 @@ cells, taps and macros as placed, and the cell counts there leave out the taps
 and the 8 macros (routed rows: cells without fill and taps, as sign-off counts
 them). Runs up to place_5 are on the first integrated RTL; synth_sweep,
 place_6, the clock tree trials and cts_1 to grt_2 on the RTL after the stage E
-and entry-free changes; grt_3 on are on the RTL with the request FIFO written
-straight from the pins. The clock-tree rows give the repair's own slack after
+and entry-free changes; grt_3 to route_2 on the RTL with the request FIFO
+written straight from the pins, and grt_6 on after the AXI write channels were
+taken apart. The clock-tree rows give the repair's own slack after
 its 10 ps setup margin, on estimated wires.
 
 Records
@@ -59,7 +62,7 @@ Records
   of place_6.
 - *Clock tree*: cts_1 to cts_3 and the routed tree, insertion and skew by clock
   and corner.
-- *Global route*: grt_1 to grt_5, the overflow and the settings that ended it.
+- *Global route*: grt_1 to grt_7, the overflow and the settings that ended it.
 - *First route*: route_1 and route_2, through the ECO, fill, GDS and sign-off.
 - *Sign-off report*: the last whole sign-off, its figures and failing items.
 

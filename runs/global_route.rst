@@ -18,6 +18,8 @@ grt_2      M2 and M6 at 15%, M4 at 20%                         11         3     
 grt_3      hold repaired to just under zero after the route   1          1              492
 grt_4      placement aims at 90% of the tracks                 1          1              495
 grt_5      a fifth held back, 15% on M2 and M6                 0          0              384
+grt_6      grt_5 on the RTL with the AXI write channels apart  5          2              414
+grt_7      a soft blockage 5 um tall under the macro band      0          0              355
 =========  ================================================  ==========  =============  ============
 
 Overflow is in tracks over all gcell edges; the hold buffers are those of the
@@ -89,3 +91,27 @@ ended with no violation after its fifth iteration.
    [INFO GRT-9038] Overflow of the first routes: 5878 tracks on 4026 gcell edges
    [INFO GRT-9011] Tightest area (74.1, 54.7) (76.4, 57.0) um: 105% of what detailed routing can fill
    [INFO DRT-0199]   Number of violations = 0.
+
+grt_6 and grt_7
+===============
+
+The next RTL change moved the bank select, which gathers the read data of all
+eight macros, right under bank 2's low macro, and the global route overflowed
+again, now vertically at the band's lower edge:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
+   violation type: Vertical congestion   capacity:6 usage:7
+     bbox = (135.6600, 49.5900) - (136.2300, 50.1600)
+   _07757_: u_bank1.u_sram_hi.u_macro/rd_out[34] -> _39248_/C2 at (135, 47)
+   _07704_: u_bank3.u_sram_hi.u_macro/rd_out[109] -> _39398_/A3 at (135, 47)
+
+The read data leave their channels at the band's lower edge and run along it
+to the select; the gcells across the macros' edge have few vertical tracks, and
+the select's cells stood right under it. Holding back less of every layer (15%)
+still left 2 tracks. A soft blockage under each macro pair, 3 or 5 um tall,
+keeps the global placer's cells out of that strip, and both routed without
+overflow (tightest area 104% and 105%). We kept 5 um, which leaves more for
+the next change of the RTL. The strip takes 3% of the core, and the read paths
+from the macros had over 700 ps of setup slack after the first clock tree.
