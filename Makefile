@@ -100,7 +100,8 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMPS)/eco | $(RESULTS)/5_3_fillcell.odb
 	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || (tail -20 $(ORFS_LOGS)/5_4_eco.log; exit 1)
 	grep -E "^ECO " $(ORFS_LOGS)/5_4_eco.log
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
