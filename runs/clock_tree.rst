@@ -36,7 +36,7 @@ run        change                                          insertion       mean 
 cts_1      LVT x12/x16 tree on M5 wires, branches          305             289       77     6,147
 cts_2      SLVT tree, hold margin 15 to 5 ps               263             251       27     3,104
 cts_3      tree kept from the repairs                      245             228       34     2,876
-routed     final layout, extracted, clock check            256             240       26     see below
+route_3    final layout, extracted, clock check            246             231       25     3,257
 =========  ==============================================  ==============  ========  =====  ============
 
 Times are in ps at the registers' clock pins. cts_1 gives late arrivals with
@@ -83,28 +83,42 @@ endpoints. Setup met with 60 ps to spare after the 10 ps margin.
 Routed
 ======
 
-On the final layout with its extracted parasitics, one corner a session
-(``make clock-check``):
+On the final layout of route_3, with its extracted parasitics, one corner a
+session (``make clock-check``); latencies in ps, midway between early and late:
+
+=======  ========  ===========  =====  =====  ===============  ==========
+corner   clock     latency      mean   skew   north registers  macros
+=======  ========  ===========  =====  =====  ===============  ==========
+SS       clk       188 to 246   231    25     -43              -57, -128
+TT       clk       149 to 188   177    21     -29              -37, -98
+FF       clk       128 to 158   149    19     -21              -26, -82
+SS       axi_clk   124 to 125   125    1      -1
+TT       axi_clk   97 to 98     98     2      -1
+FF       axi_clk   82 to 84     83     2      -1
+=======  ========  ===========  =====  =====  ===============  ==========
+
+Skew is that of the balanced tree, without the north branches. The north
+registers and macros columns give their offset from the mean arrival; the
+macros of banks 0 to 2 come first, then bank 3.
 
 .. code-block:: text
 
-   SS clk: 7239 registers, latency 197.2 to 255.7 ps, mean 239.6, tree skew 26.2 ps
-   SS clk: port registers up to -42.4 ps from the mean (u_ord.ord_data_q[1]$_DFFE_PP_), window 62.5 ps
-   SS axi_clk: 99 registers, latency 122.3 to 124.5 ps, mean 123.7, tree skew 2.1 ps
-   TT clk: 7239 registers, latency 157.3 to 198.7 ps, mean 187.1, tree skew 22.3 ps
-   FF clk: 7239 registers, latency 137.0 to 169.0 ps, mean 160.0, tree skew 19.9 ps
+   SS clk: 7239 registers, latency 188.4 to 246.4 ps, mean 231.3, tree skew 25.4 ps
+   SS clk: port registers up to -42.9 ps from the mean (u_ord.ord_data_q[81]$_DFFE_PP_), window 62.5 ps
    CLOCK CHECK SS PASS
 
-The insertion at SS is 256 ps, under the 270 ps that the north budget allows,
-and the north-edge registers stand 42 ps before the mean at SS (30 at TT, 23
-at FF), inside the 62 ps window. Sign-off's clocks check passed all 16 items,
-with 49 ps of skew over all registers (the north branches included), 37 ps of
-port-register skew and 31 ps of clock slew.
+The insertion at SS is 246 ps, under the 270 ps that the north budget allows,
+and the north-edge registers stand 43 ps before the mean at SS (29 at TT, 21
+at FF), inside the 62 ps window. On route_2, sign-off's clocks check passed all
+16 items, with 58 ps of skew over all registers (the north branches included),
+42 ps of port-register skew and 29.5 ps of clock slew.
 
 The branch aims hold for the north registers. For the macros the nearest tree
-node decides: banks 0 to 2 are clocked about 50 ps before the registers and
-bank 3, fed near the root, 150 ps before them. Their setup paths into the macros
-kept over 200 ps, so we left it there.
+node decides: banks 0 to 2 are clocked about 57 ps before the registers and
+bank 3, fed near the root, 128 ps before them. On route_3 at SS the paths into
+the macros keep 353 ps of setup slack and 176 ps of hold slack, the macros' 50
+ps of hold included, and the read paths out of them 795 ps, so we left it
+there.
 
 What was not checked
 ====================
