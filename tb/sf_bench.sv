@@ -1218,6 +1218,25 @@ package sf_bench_pkg;
       pool.delete();
     endfunction
 
+    // Every line a cluster holds is in the directory with that cluster among its sharers
+    function void check_inclusion();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        foreach (clusters.lines[c][i]) begin
+          bit [45:0] line = clusters.lines[c][i];
+          sf_set_state candidates [$];
+          model.candidates(int'(line[9:0]), candidates);
+          foreach (candidates[n]) begin
+            bit found = 0;
+            for (int w = 0; w < WAYS; w++) begin
+              way_t way = candidates[n].way(w);
+              if ((way.state == ST_S || way.state == ST_E) && way.tag == line[45:10] && way.sharers[c]) found = 1;
+            end
+            if (!found) fail($sformatf("cluster %0d holds line %012h, which the directory does not give it", c, line));
+          end
+        end
+      end
+    endfunction
+
     // READIES
 
     function void check_readies(sample_t s);

@@ -508,19 +508,12 @@ module sf_tb;
     repeat (2) @(posedge axi_clk);
   endtask
 
-  task automatic drain(input int limit = 20000);
-    int waited = 0;
+  task automatic drain();
     bench.generate_on = 0;
-    while (!bench.ports_idle() && waited < limit) begin
-      wait_cycles(1);
-      waited++;
-    end
-    if (waited >= limit) begin
-      bench.fail("traffic did not drain");
-      bench.dump_state();
-    end
-    wait_cycles(30);
+    settle_traffic();
+    wait_cycles(20);
     bench.settle();
+    bench.check_inclusion();
   endtask
 
   task automatic finish();
@@ -540,7 +533,9 @@ module sf_tb;
     return {bench.tag_base + 36'(index * 36'h1_0001), 10'(set)};
   endfunction
 
+  // An eviction drops the line from its cluster's cache as it is sent
   task automatic send(input int port, input bit [3:0] op, input int cluster, input bit [45:0] line);
+    if (op == CLEAN_EVICT || op == DIRTY_EVICT) bench.clusters.drop(cluster, line);
     bench.offer(bench.make_request(port, op, cluster, line));
   endtask
 
@@ -1045,7 +1040,6 @@ module sf_tb;
       bit [45:0] x = line_at(800 + spacing + 3, 0);
       send(0, RD_SHARED, 1, x);
       settle_traffic();
-      bench.clusters.drop(1, x);
       if (spacing < 0) begin
         send(1, CLEAN_EVICT, 1, x);
         wait_cycles(-spacing);
@@ -1078,12 +1072,10 @@ module sf_tb;
       bit [45:0] x = line_at(820 + spacing, 0);
       send(0, RD_UNIQUE, 1, x);
       settle_traffic();
-      bench.clusters.drop(1, x);
       send(0, RD_UNIQUE, 0, x);
       wait_cycles(spacing);
       send(1, DIRTY_EVICT, 1, x);
       settle_traffic();
-      bench.clusters.drop(0, x);
       send(2, DIRTY_EVICT, 0, x);
       settle_traffic();
       send(3, RD_SHARED, 3, x);
@@ -1098,7 +1090,6 @@ module sf_tb;
     bench.hold_back_inv_acks = 1;
     send(0, RD_SHARED, 9, line_at(830, 4));
     wait_quiet(10);
-    bench.clusters.drop(1, line_at(830, 0));
     send(1, DIRTY_EVICT, 1, line_at(830, 0));
     wait_cycles(40);
     bench.hold_back_inv_acks = 0;
@@ -1166,7 +1157,6 @@ module sf_tb;
         send(w, RD_UNIQUE, w, line_at(set, w));
         settle_traffic();
       end
-      bench.clusters.drop(2, line_at(set, 2));
       send(0, DIRTY_EVICT, 2, line_at(set, 2));
       wait_cycles(spacing);
       send(1, RD_SHARED, 9, line_at(set, 5));
@@ -1340,7 +1330,6 @@ module sf_tb;
         send(w, RD_SHARED, w, line_at(set, w));
         settle_traffic();
       end
-      bench.clusters.drop(0, line_at(set, 0));
       if (spacing < 0) begin
         send(1, CLEAN_EVICT, 0, line_at(set, 0));
         wait_cycles(-spacing);
