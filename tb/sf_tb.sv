@@ -554,9 +554,9 @@ module sf_tb;
   endtask
 
   // SUSTAINED WORKLOAD
-  task automatic test_rate(input int lines_per_set, input string figure);
-    int warm = 0;
+  task automatic test_rate(input int lines_per_set, input string figure, input bit window_figures);
     int rate;
+    longint start_ns;
     bench.lines_per_set = lines_per_set;
     bench.generate_on = 1;
 
@@ -565,7 +565,13 @@ module sf_tb;
 
     bench.window_start = bench.cyc + 1;
     bench.window_end = bench.window_start + 10000;
-    wait_cycles(10000 + 60);
+    start_ns = longint'($realtime);
+    wait_cycles(10000);
+    if (window_figures) begin
+      $display("FIGURE workload_start_ns %0d", start_ns);
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    end
+    wait_cycles(60);
     rate = (bench.window_serialized * 1000 + 5000) / 10000;
     $display("FIGURE %s %0d", figure, rate);
     $display("FIGURE %s_evict_permille %0d", figure, bench.window_evictions * 1000 / bench.window_serialized);
@@ -1378,8 +1384,8 @@ module sf_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload": test_rate(5, "requests_per_kcycle");
-      "evict_bound": test_rate(8, "evict_bound_requests_per_kcycle");
+      "workload": test_rate(5, "requests_per_kcycle", 1);
+      "evict_bound": test_rate(8, "evict_bound_requests_per_kcycle", 0);
       "latency": test_latency();
       "resets": test_resets();
       "ecc": test_ecc();
