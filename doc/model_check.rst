@@ -10,8 +10,10 @@ tables and both output queues, and compares every serialization with a
 sequential directory. Both follow *Snoop-filter slice: specification and
 floorplan* (sections "Protocol" and "Pipeline").
 
-``make model`` runs them outside CI. It needs the Debian package ``rumur``
-(``apt-get install rumur``). Each model is turned into C by rumur, compiled with
+``make model`` runs them outside CI. It needs the Debian package ``rumur`` and
+installs nothing itself. When rumur is missing, every run fails with a message
+that names the package, and ``make -C model deps`` installs it with
+``apt-get``. Each model is turned into C by rumur, compiled with
 ``cc -O2 -mcx16`` and run on two threads. A run fails on an error statement, a
 failed invariant, a deadlock, a failed liveness property, a cover property that
 is never hit, or when it has not finished after five minutes. The C code, the
@@ -21,23 +23,32 @@ verifiers and their logs, with the full trace of any failure, are written to
 Results
 =======
 
-Times are wall-clock on two threads, including the liveness pass and excluding
-about 20 s of compilation per run. The whole ``make model`` took six minutes.
+The figures below come from one ``make model`` run of the models as committed,
+each row from the run that it names. Times are wall-clock on two threads,
+including the liveness pass and excluding about 20 s of compilation per run. The
+machine was shared, and ``pipeline`` took 82 s and 95 s in two runs. The whole
+``make model`` took 6 min 33 s, and the longest single run 103 s.
 
 ========================  ============================================================  ==========  ======
 run                       size                                                          states      time
 ========================  ============================================================  ==========  ======
-protocol_two_ways         2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  1,635,269   137 s
+protocol_two_ways         2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  817,637     63 s
                           1 eviction entry, 2 ordered-network slots, 1 home slot
-protocol_one_way          as above with 3 lines in one way                              164,116     10 s
-protocol_three_clusters   as above with 3 clusters and 2 lines in one way               517,506     38 s
-pipeline                  2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    1,808,084   101 s
-                          bank, 2 tracker entries, 1 eviction entry, ordered queue of
-                          1 with 1 credit, home queue of 1, 3 requests between two
-                          drained states
+protocol_one_way          as above with 3 lines in one way                              92,883      6 s
+protocol_three_clusters   as above with 3 clusters and 2 lines in one way               330,020     27 s
+pipeline                  2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    1,447,878   95 s
+                          bank, RD_UNIQUE and DIRTY_EVICT, 2 tracker entries, 1
+                          eviction entry, ordered queue of 1 with 1 credit, home
+                          queue of 1, 3 requests between two drained states
+pipeline_four_lines       as above with 4 lines (2 per set), RD_UNIQUE alone, and       1,570,069   103 s
+                          ordered and home queues of 2
 ========================  ============================================================  ==========  ======
 
-All four runs pass, and every cover property of both models is hit.
+All five runs pass, and every cover property of both models is hit. Before the
+specification settled the findings below, the message model had 1,635,269,
+164,116 and 517,506 states at its three sizes. A DIRTY_EVICT from a cluster that
+is not a holder now takes no entry, which removes between a third and a half of
+them. The pipeline model had 1,808,084 states in its one run.
 
 Message model
 =============
@@ -54,18 +65,24 @@ DIRTY_EVICT.
   also be dropped without a request. A cluster in E may store.
 - Any waiting request may serialize next. Serialization is one atomic step that
   follows the specification's outcome table, and a request is not taken while
-  any of the six blocking causes of the specification applies.
+  any of the six blocking causes of the specification applies. A CLEAN_EVICT or
+  DIRTY_EVICT from a cluster that is no longer a holder changes nothing, takes
+  no entry and sends nothing.
 - The ordered network keeps serialization order towards each cluster. A cluster
   answers snoops and back-invalidates in any state, also while its own request
-  to that line waits.
+  to that line waits. A cluster that holds the line, in its cache or in its
+  write-back buffer, writes dirty data to memory and hands the data to the
+  requester of a snoop before it acknowledges, and then no longer holds the
+  dirty data.
 - Responses are per cluster and arrive in any order, which includes every way of
   combining them. The home agent serves its queue in order.
 
 A message that no state expects is an error: a response to a free entry or from
 a cluster that was not asked, a home request or completion for an entry that
 does not wait for one, an ordered message with an empty mask, a back-invalidate
-of a line whose fill is in flight, and a snoop or back-invalidate that reaches a
-cluster whose fill of that line is in flight.
+of a line whose fill is in flight, a snoop or back-invalidate that reaches a
+cluster whose fill of that line is in flight, and a DIRTY_EVICT from a cluster
+that is no longer a holder but still holds its dirty data.
 
 ======================================  ==================================================================
 property                                meaning
@@ -87,18 +104,19 @@ deadlock (rumur)                        no state has only transitions that lead 
 The model runs at three sizes. Two ways let the victim choice pick between
 ways, one way with three lines lets a second miss wait for the eviction entry,
 and three clusters let a snoop and a back-invalidate go to two clusters.
-Three clusters with three lines in one way had not finished after fifteen
-minutes.
+Three clusters with three lines in one way had not finished after five minutes,
+with about 4.9 million states explored.
 
 Cover properties show that each size reaches a refill, a hit served from memory,
-a back-invalidate to two clusters, evictions from clusters that are no longer
-holders, snoops and back-invalidates answered from a write-back buffer, a
-write-back entry that holds its way, and requests waiting on a matching entry
-and on both queues. A cover that the size cannot reach is written as true for
-that size: a snoop to two clusters needs three clusters, a wait on every way held
-needs more clusters than ways, a wait for the tracker needs more lines than
-tracker entries, and a wait for the eviction entry needs two more lines than
-ways.
+a back-invalidate to two clusters, a CLEAN_EVICT and a DIRTY_EVICT from clusters
+that are no longer holders, snoops and back-invalidates answered from a
+write-back buffer, a holder's write-back whose data a snoop took from that
+buffer, a write-back entry that holds its way, and requests waiting on a
+matching entry and on both queues. A cover that the size cannot reach is
+written as true for that size: a snoop to two clusters needs three clusters, a
+wait on every way held needs more clusters than ways, a wait for the tracker
+needs more lines than tracker entries, and a wait for the eviction entry needs
+two more lines than ways.
 
 What the message model leaves out:
 
@@ -130,12 +148,16 @@ at the next edge.
   and E merge the whole set from the W register by set compare, and E chooses
   the victim among ways that no entry holds (lowest invalid, then lowest with nru
   0, then lowest).
-- In every stage the match vector loses the bits of entries that free in that
-  cycle and then gains the allocations in W on its line. The held-way vector is
-  kept the same way in R, C and E.
-- S blocks on the first of the six causes, rewinds the port to the blocked
-  request, cancels the port's younger requests in A to E and parks the port. A
-  parked port tests its condition as a level every cycle.
+- In R, C and E the match and held-way vectors lose the bits of entries that
+  free in that cycle and then gain the allocations in W on their line or set. In
+  S they keep the bits of entries that free in that cycle and still gain W's
+  allocations.
+- S takes W's allocations and queue writes off what is free, blocks on the
+  first of the six causes, rewinds the port to the blocked request, cancels the
+  port's younger requests in A to E and parks the port. A parked port tests its
+  condition as a level every cycle.
+- A DIRTY_EVICT from a port that is not a holder takes no entry and sends
+  nothing. An eviction that leaves its way valid marks it used.
 - W writes the macro, the tracker and eviction entries and the queues. A
   response taken at an edge is applied in the next cycle, and the entry frees at
   the end of the cycle after that.
@@ -148,8 +170,8 @@ check                                       meaning
 ==========================================  ==================================================================
 stage S sees the sequential directory       the set that S works on (after the merges) equals the sequential
                                             directory, for blocked requests too (design-review finding O1)
-match vector equals the entries             S's vector equals the sequential entries on its line, less those
-                                            that free in that cycle (design-review finding O2)
+match vector equals the entries             S's vector equals the sequential entries on its line, entries
+                                            that free in that cycle included (design-review finding O2)
 no entry taken twice                        S takes no tracker or eviction entry that the sequential model
                                             holds
 victim not held                             the victim is not held by a sequential entry (finding O6)
@@ -164,25 +186,40 @@ deadlock (rumur)                            the environment stops after each rou
                                             leaves a state whose only transition changes nothing
 ==========================================  ==================================================================
 
+The model runs at two sizes. Three lines with RD_UNIQUE and DIRTY_EVICT reach
+every outcome path and every park cause but one. Four lines, two in each set,
+let an eviction in one set be in flight while a miss in the other set needs the
+eviction entry. With two slots in both queues, two misses with victims also
+serialize in consecutive cycles, so S must take W's eviction entry off what is
+free.
+
 Cover properties show merges from W in C and in E, a W of another set in the
 same bank, skips for the set in R and the bank in S, a woken port served first,
 rewinds that cancel younger requests, vectors losing a freed entry and gaining a
-W allocation on their line, a victim with holders, and parks on a line match, on
-every way held, on an entry that frees in the blocking cycle, and on each of the
-four resources.
+W allocation on their line, a victim with holders, a DIRTY_EVICT from a port
+that is not a holder, and parks on a line match, on every way held, on a
+matching entry and on a held entry that free in the blocking cycle, and on each
+of the four resources. A cover that the size cannot reach is written as true
+for that size: a wait for the eviction entry needs two sets with two lines each,
+a park on the tracker and a non-holder's DIRTY_EVICT need DIRTY_EVICT, and a
+park on the home queue needs fewer home slots than tracker entries, because each
+home request holds an entry.
 
 What the pipeline model leaves out:
 
 - RD_SHARED and CLEAN_EVICT. The environment sends RD_UNIQUE and DIRTY_EVICT,
   which reach every outcome path (miss with and without victim, snoop, refill,
-  eviction that clears and invalidates, write-back entry). With all four
-  opcodes the model had not finished after ten minutes.
+  eviction that clears and invalidates, write-back entry, eviction from a port
+  that is not a holder). With all four opcodes the earlier model had not
+  finished after ten minutes.
 - A second way per set, so the NRU choice among ways is not exercised here. The
   message model covers victim choice among two ways.
 - Clusters' caches and data. The message model covers them.
 - Ports beyond two, FIFOs beyond two requests, and more than three requests
   between two drained states. The rounds repeat without limit, so the
   directory's history is unbounded.
+- Four lines with DIRTY_EVICT. That run had not finished within five minutes,
+  so the four-line run sends RD_UNIQUE alone.
 - The port stage before A. A request that arrives is arbitrated in the next
   clock rule.
 - Split responses. Each message is answered by one response.
@@ -196,16 +233,13 @@ The specification does not settle the following, and we decided them as stated.
 
 Message model:
 
-- The requester takes its data when its entry frees. The response that frees a
-  read's entry (the home completion or the last snoop acknowledgement) is sent
-  only after the requester holds its data. See finding 2.
-- A hit whose snooped holders no longer have the line is served from memory
-  before the last acknowledgement. See finding 1.
-- A cluster that holds dirty data writes it to memory before it acknowledges a
-  snoop or back-invalidate. After SNP_SHARED it keeps a clean copy in S.
-- A cluster whose DIRTY_EVICT waits answers snoops from its write-back buffer. A
-  DIRTY_EVICT whose data was taken that way still sends WRITE_BACK and takes its
-  entry, and the home agent writes nothing for it. See findings 3 and 4.
+- The requester takes its data at the moment its entry frees, as one atomic
+  step. This is the latest point that the specification allows (finding 2).
+- After SNP_SHARED a cluster keeps a clean copy in S.
+- A cluster whose DIRTY_EVICT waits and that answers a SNP_SHARED from its
+  write-back buffer stays a holder. Its DIRTY_EVICT then still sends WRITE_BACK
+  and takes its entry, and the home agent writes nothing new, because memory is
+  already current.
 - A refill of RD_SHARED grants the way's state, so a way in E stays E.
 - Inclusion is checked up to invalidations in flight, because the directory
   drops a holder at serialization while its SNP_INV or BACK_INV is still on the
@@ -213,21 +247,16 @@ Message model:
 
 Pipeline model:
 
-- Stage S takes the allocations in W off the free tracker and eviction entries,
-  and W's queue writes off the free queue slots. See finding 5.
-- Stage S keeps the held-way bits of entries that free in that cycle, so a
-  request that found every way held in E parks on the lowest of them and wakes in
-  the next cycle. See finding 6.
-- A parked port tests its condition on the registered tables without W's
-  allocation. A port woken a cycle early only replays.
-- W writes the macro whenever it holds a serialization, so the bank rule is
-  checked against every write.
+- W writes the macro whenever it holds a serialization, where the specification
+  writes only on a change, so the bank rule is checked against every write.
 
 Findings
 ========
 
-Each finding below was found as a counterexample. The model then took the
-decision above and passes. The traces are shortened to the steps that matter.
+Each finding below was found as a counterexample, and the specification now
+settles it. The traces are shortened to the steps that matter. The models
+follow the settled specification and pass, and each model fails again when the
+fault is put back (see "Deliberate faults").
 
 1. A hit with other holders can have no data source
 ---------------------------------------------------
@@ -242,12 +271,14 @@ decision above and passes. The traces are shortened to the steps that matter.
                                -> cluster 0 has no data
 
 A queued CLEAN_EVICT or a dropped clean copy leaves the others set without a
-copy. The specification's outcome table sends no home read for a hit with others
-set, so nothing supplies the data. The specification must choose between two
-fixes. Either the snoop path brings the data from memory when no snooped cluster
-has a copy, before the last acknowledgement (our decision, which keeps the
-outcome table), or a snoop response says that it carried no data and the slice
-then sends a home read and waits for its completion.
+copy. The outcome table sends no home read for a hit with others set, so
+nothing supplied the data.
+
+The specification now states that a cluster whose copy is already gone
+acknowledges without data, that memory is then current, and that the
+requester's data comes from memory before the last acknowledgement is sent
+(*Snoop-filter slice: specification and floorplan*, section "Outcome table").
+The outcome table is unchanged. The model serves such a hit from memory.
 
 2. A completion that overtakes the fill lets a snoop reach the requester first
 ------------------------------------------------------------------------------
@@ -261,9 +292,12 @@ then sends a home read and waits for its completion.
 
 With a back-invalidate in place of the snoop, the same window brings back
 design-review finding O6, because the held way is released as the entry frees.
-The interface specification (section "Response") should state that HOME_DONE and
-the acknowledgement that completes a snoop entry are sent only once the
-requester holds its data.
+
+The specification now states that the home agent sends a HOME_DONE, and the
+clusters the last SNOOP_ACK of an entry, only once the requester holds its data,
+because the entry's line is open to the next request as soon as the entry frees
+(*Snoop-filter slice: specification and floorplan*, section "Outcome table", and
+*Snoop-filter slice: interface specification*, section "Response").
 
 3. A write-back whose data a snoop took overwrites newer data
 -------------------------------------------------------------
@@ -277,6 +311,17 @@ requester holds its data.
   cluster 1  DIRTY_EVICT L1    not a holder, WRITE_BACK with the old data
                                -> memory stale, no dirty copy left
 
+The trace follows the earlier outcome table, which sent WRITE_BACK for a
+DIRTY_EVICT that misses or comes from a cluster that is not a holder. The
+cluster had already given its data to memory with its acknowledgement, so the
+late write-back could only overwrite newer data.
+
+The specification now sends nothing for such a DIRTY_EVICT and takes no entry
+for it, like a CLEAN_EVICT in the same case (section "Outcome table"). The RTL
+of serialization was changed to match. In the model, a DIRTY_EVICT from a
+non-holder that still holds its data is an error, and the earlier rule fails on
+"memory holds the latest data".
+
 4. A back-invalidate answered without the dirty data lets a miss read stale memory
 ----------------------------------------------------------------------------------
 
@@ -289,13 +334,16 @@ requester holds its data.
   cluster 0  RD_UNIQUE L1      miss, READ_UNIQUE before the WRITE_BACK
                                -> cluster 0 gets stale data
 
-The specification sends WRITE_BACK for a DIRTY_EVICT that misses or comes from a
-cluster that is no longer a holder, "because the data must reach memory".
-Finding 4 shows that the data must reach memory earlier, with the
-acknowledgement of the snoop or back-invalidate, and finding 3 shows that the
-later WRITE_BACK must then write nothing. The outcome table stays as it is, but
-its stated reason should change, and the interface specification and the
-integration notes should state both rules for the clusters and the home agent.
+The data must reach memory with the acknowledgement, not with the later
+write-back.
+
+The specification now states that a snooped or back-invalidated cluster that
+holds the line forwards or writes back its data before it acknowledges, and that
+a cluster answers snoops and back-invalidates from its write-back buffer while
+its own DIRTY_EVICT waits (section "Outcome table", and the interface
+specification, section "Response"). With finding 3 this makes memory current
+whenever an entry frees. Under the new rule the fault loses the data outright,
+because the later DIRTY_EVICT comes from a non-holder and sends nothing.
 
 5. Stage S must count the allocations in W
 ------------------------------------------
@@ -308,10 +356,14 @@ integration notes should state both rules for the clusters and the home agent.
                                      entry 1 is not yet in the table
                                      -> entry 1 taken a second time
 
-The specification states what the match vector gains from W, but not that the
+The specification stated what the match vector gains from W, but not that the
 free-entry picks and the queue-slot checks in S must also take W's allocations
-and writes off what is free. The serialization RTL already does so. The
-specification should state it.
+and writes off what is free.
+
+The specification now states that stage S takes the tracker entry, eviction
+entry and queue slots that the serialization in W has just taken off what is
+free (section "Pipeline"). The serialization RTL already did so. The model
+fails without each of these four bypasses.
 
 6. A held entry that frees in the blocking cycle leaves no entry to park on
 ---------------------------------------------------------------------------
@@ -325,41 +377,63 @@ specification should state it.
                                      -> no entry to park on
 
 If S updated its held-way vector like its match vector, the port would have no
-entry to park on. We keep those bits in S (the RTL of the CAM does the same), so
-the port parks on the freeing entry and wakes in the next cycle. Replaying
-without parking would be safe as well. The specification should name one of the
-two.
+entry to park on. The RTL of the CAM also kept the match bits of freeing entries
+in S, where the specification cleared them.
 
-We also note that the RTL keeps in S the match bits of entries that free in that
-cycle, where the specification clears them. The request then parks and replays a
-cycle later. This only costs time.
+The specification now states that in stage S the match and held-way vectors
+keep the bits of entries that free in that cycle, so a request that finds every
+way held parks on the lowest holding entry and wakes in the next cycle, and a
+request whose line matches a freeing entry parks on it and replays a cycle later
+(section "Pipeline"). The pipeline model keeps both vectors so, and its match
+check now includes the freeing entries.
+
+Keeping the match bits changed what the three-line run reaches. There a miss
+waited for the eviction entry only after its match bit on a freeing eviction
+entry had been dropped. The earlier model, with that cover restricted to
+requests that match no freeing entry, never hit it. We added the four-line run,
+in which the wait is reached with the settled rule.
 
 Deliberate faults
 =================
 
-Each model was run at its first size with a deliberate fault to show that it
-fails. The faulty copies were made under ``build/model/`` and are not committed.
+Each fault was put into a copy of the model under ``build/model/`` and run at
+the size named. The copies are not committed. Every fault fails. The states are
+those explored until the failure, on two threads.
 
-===========  ===========================================================  ==================================================  ========
-model        fault                                                        result                                              states
-===========  ===========================================================  ==================================================  ========
-message      a miss with a held victim sends no BACK_INV                  invariant "inclusion" failed                        201
-message      victim choice ignores held ways (finding O6)                 back-invalidate of a line whose fill is in flight   417
-message      DIRTY_EVICT leaves a way with no holder (finding O4)         invariant "valid way has a holder" failed           92
-message      read completes with no data source (finding 1)               error at the free of the entry                      761
-message      HOME_DONE before the fill (finding 2)                        snoop reached a cluster whose fill is in flight     55
-message      WRITE_BACK keeps data that a snoop took (finding 3)          invariant "memory holds the latest data" failed     46,462
-message      BACK_INV answered without the dirty data (finding 4)         invariant "copies hold the latest data" failed      23,413
-pipeline     no merge from W in C and E                                   S sees a set that differs from the sequential one   6,684
-pipeline     no merge from W in E                                         S sees a set that differs from the sequential one   6,714
-pipeline     arbiter without the set rule (finding O1)                    S sees a set that differs from the sequential one   4,127
-pipeline     arbiter without the bank rule                                one bank read and written in the same cycle         2,215
-pipeline     vectors do not gain allocations in W (finding O2)            match vector differs from the entries               471
-pipeline     S does not count W's allocation (finding 5)                  tracker entry taken while still in use              28,524
-pipeline     S clears held bits of freeing entries (finding 6)            read of an undefined park entry                     39,635
-pipeline     victim choice ignores held ways (finding O6)                 victim way held by an entry                         9,095
-pipeline     a parked port waits for a free event (finding L1)            deadlock                                            3,897
-===========  ===========================================================  ==================================================  ========
+=========  ===========================================================  ===================  ====================================================  =========
+model      fault                                                        run                  result                                                states
+=========  ===========================================================  ===================  ====================================================  =========
+message    a miss with a held victim sends no BACK_INV                  protocol_two_ways    invariant "inclusion" failed                          298
+message    victim choice ignores held ways (finding O6)                 protocol_two_ways    back-invalidate of a line whose fill is in flight     127
+message    DIRTY_EVICT leaves a way with no holder (finding O4)         protocol_two_ways    invariant "valid way has a holder" failed             396
+message    read completes with no data source (finding 1)               protocol_two_ways    error at the free of the entry                        685
+message    HOME_DONE before the fill (finding 2)                        protocol_two_ways    snoop reached a cluster whose fill is in flight       135
+message    non-holder's DIRTY_EVICT sends WRITE_BACK with the data it   protocol_two_ways    invariant "memory holds the latest data" failed       31,903
+           gave up, the earlier rule (finding 3)
+message    write-back buffer keeps the data that a snoop took           protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  1,531
+           (finding 3)
+message    BACK_INV answered without the dirty data (finding 4)         protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  17,984
+message    non-holder's DIRTY_EVICT takes an entry and sends nothing    protocol_two_ways    deadlock                                              14,127
+pipeline   no merge from W in C and E                                   pipeline             S sees a set that differs from the sequential one     5,238
+pipeline   no merge from W in E                                         pipeline             S sees a set that differs from the sequential one     6,073
+pipeline   arbiter without the set rule (finding O1)                    pipeline             S sees a set that differs from the sequential one     4,155
+pipeline   arbiter without the bank rule                                pipeline             one bank read and written in the same cycle           715
+pipeline   vectors do not gain allocations in W (finding O2)            pipeline             match vector differs from the entries                 816
+pipeline   S does not count W's tracker entry (finding 5)               pipeline             tracker entry taken while still in use                81,747
+pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines  eviction entry taken while still in use               60,536
+pipeline   S does not count W's ordered-queue write (finding 5)         pipeline_four_lines  ordered queue written past its last slot              16,900
+pipeline   S does not count W's home-queue write (finding 5)            pipeline             home queue written past its last slot                 1,223,353
+pipeline   S clears held bits of freeing entries (finding 6)            pipeline             read of an undefined park entry                       1,369
+pipeline   victim choice ignores held ways (finding O6)                 pipeline             victim way held by an entry                           1,735
+pipeline   a parked port waits for a free event (finding L1)            pipeline             deadlock                                              1,395
+=========  ===========================================================  ===================  ====================================================  =========
+
+The eviction-entry fault passes at the four-line size with queues of one slot,
+because a miss with a victim then always finds the queue slots taken by the miss
+ahead of it. The ordered-queue fault also fails at the three-line size, after
+1,034,074 states. The home-queue fault passes at the four-line size,
+where the home queue never fills. Both therefore run at the size that reaches
+them.
 
 Cases for the testbench
 =======================
@@ -379,26 +453,29 @@ findings, the others from the deliberate faults.
    {1} from cycle e + 2 after the completion.
 3. DIRTY_EVICT after a snoop took the line. Cluster 1 gets X in E. Cluster 0's
    RD_UNIQUE X serializes before cluster 1's DIRTY_EVICT X (SNP_INV to {1}).
-   Expect cluster 1's DIRTY_EVICT to send WRITE_BACK with no directory change,
-   cluster 0's later DIRTY_EVICT X to send its own WRITE_BACK and invalidate the
-   way, both in serialization order on the home port, and a later read of X to
-   wait for both completions.
+   Expect cluster 1's DIRTY_EVICT to send no WRITE_BACK and leave the directory
+   as it is, cluster 0's later DIRTY_EVICT X to send its own WRITE_BACK and
+   invalidate the way, and a later read of X to wait for that completion alone.
 4. DIRTY_EVICT behind a back-invalidate of its line. A miss evicts X held by
-   cluster 1, and cluster 1's DIRTY_EVICT X arrives after the BACK_INV. Expect
-   WRITE_BACK with no directory change, and a read of X from another cluster,
-   once the eviction entry has freed, to miss and send its READ without waiting
-   for that WRITE_BACK's completion. The bench's home model must accept that
-   order.
+   cluster 1, and cluster 1's DIRTY_EVICT X arrives after the BACK_INV. Expect no
+   WRITE_BACK and no change to the directory, and a read of X from another
+   cluster, once the eviction entry has freed, to miss and send its READ. Repeat
+   with every tracker entry pending and the home queue held full. The
+   DIRTY_EVICT must then still serialize, which shows as a younger illegal
+   opcode on its port being logged before any entry frees.
 5. Last tracker entry taken back to back. With all tracker entries but one
    pending, two reads to different sets serialize in consecutive cycles. Expect
    the second to park on the tracker rather than reuse the entry, then to take
-   the first entry that frees. Repeat with the eviction buffer (misses with held
-   victims) and with the ordered queue (credits held back).
+   the first entry that frees. Repeat with the eviction buffer (misses whose
+   victims have holders, in two sets of one bank, one cycle apart) and with the ordered and
+   home queues (credits and home ready held back).
 6. Held entry freeing in the blocking cycle. All four ways of one set are held by
    outstanding reads. A fifth read to that set is timed, over a sweep of the
    completion delay, so that the lowest held entry frees in the cycle in which
    the fifth read is in S. Expect it to serialize within a few cycles of the
-   free, evicting the freed way's line with a BACK_INV.
+   free, evicting the freed way's line with a BACK_INV. Repeat with a read of the
+   freeing entry's own line, which must serialize after the free and take its
+   outcome from the directory as the entry left it.
 7. Same-set pairs at spacings of one to four cycles (miss and miss, DIRTY_EVICT
    and read), which cover the set rule and both merges (finding O1).
 8. Requests to two sets of one bank in consecutive cycles, which cover the bank
