@@ -294,10 +294,11 @@ same bank                                   no effect on outcomes, only on when 
 a request and a response to its line's      the request serializes only after the entry has freed,
 entry                                       in cycle ``e + 2`` or later for a last acknowledgement
                                             transferred at edge ``e``
-CLEAN_EVICT and a BACK_INV of its line      order free. Either the eviction clears the cluster
-                                            first and the back-invalidate is not sent to it, or
-                                            the back-invalidate is sent and the later CLEAN_EVICT
-                                            (blocked until the eviction entry frees) changes nothing
+an eviction and a snoop or BACK_INV of its   order free. Either the eviction (CLEAN_EVICT or
+line                                        DIRTY_EVICT) clears the cluster first and the message
+                                            is not sent to it, or the message is sent and the later
+                                            eviction (blocked until the entry frees) changes
+                                            nothing and sends nothing
 two requests needing the last free entry,   the one that serializes first takes it, and the other
 eviction slot or queue slot                 is blocked and parked on that resource
 tracker entry numbers                       the lowest free entry is taken. A testbench should not
