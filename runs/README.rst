@@ -38,6 +38,7 @@ route_1         sign-off      +50.1    met         0       +5.0   0         0   
 route_2         sign-off      +64.6    met         0       +4.3   0         0       16,445      29,604 placed
 grt_6           global route  met      met         0       met    2         n/a     n/a         n/a
 grt_7           global route  met      met         0       met    0         n/a     n/a         n/a
+route_3         sign-off      +78.9    met         0       +5.7   0         0       16,464      30,151 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -63,11 +64,12 @@ Records
 - *Clock tree*: cts_1 to cts_3 and the routed tree, insertion and skew by clock
   and corner.
 - *Global route*: grt_1 to grt_7, the overflow and the settings that ended it.
-- *First route*: route_1 and route_2, through the ECO, fill, GDS and sign-off.
-- *Sign-off report*: the last whole sign-off, its figures and failing items.
+- *First route*: route_1 to route_3, through the ECO, fill, GDS and sign-off.
+- *Sign-off report*: the whole sign-off of route_3 from a clean checkout, its
+  figures and open items.
 
 The pictures show place_6 (``sf_slice_place.png``): the macro band along the
 north edge, the channels kept free under soft blockages, the ordered output
 queue in the central gap with its output registers in the strip under the
-north pins, and the logic band below; and the routed layout of route_2
+north pins, and the logic band below; and the routed layout of route_3
 (``sf_slice_route.png``).

@@ -5,7 +5,8 @@ First route
 route_1 was the first layout taken through detailed routing, the ECO, fill and
 the GDS merge, and the first to get a whole sign-off. route_2 is the same flow
 after the fixes that run gave. Both are on the RTL with the request FIFO written
-straight from the pins.
+straight from the pins. route_3 is the present flow on the RTL with the AXI
+write channels apart, built and signed off from a clean checkout.
 
 Flow
 ====
@@ -82,5 +83,35 @@ shift    FF       +4644       +4.3
    0.0793  u_ord.ord_data_q[40]$_DFFE_PP_ to ord_data[40]
 
 The north outputs keep 79 ps at SS. Electrical limits, clocks, placement,
-grid, routing, LVS, equivalence, structure and the constraints' checks passed;
-the sign-off report's excerpt (*Sign-off report*) has the rest.
+grid, routing, LVS, equivalence, structure, power, drop, DRC and the
+constraints' checks passed. The bench's error-injection run gave no verdict on
+the working copy of the bench at the time, which held back coverage, mutants
+and the gate-level runs.
+
+route_3
+=======
+
+The strip under the macro band (*Global route*, grt_7) is the only change of
+the layout's settings. This time the ECO had work: the extracted wires left
+2.4 ps of hold at the worst end, under its 3 ps margin.
+
+.. code-block:: text
+
+   ECO routed: worst setup 75.3 ps, worst hold 2.4 ps
+   ECO: 0 router markers
+   ECO repaired: worst setup 75.6 ps, worst hold 4.9 ps
+
+=======  =======  ==========  ==========
+mode     corner   worst setup worst hold
+=======  =======  ==========  ==========
+func     SS       +78.9       +8.7
+func     TT       +153.1      +7.4
+func     FF       +191.5      +5.7
+shift    SS       +4409       +8.7
+shift    TT       +4579       +7.4
+shift    FF       +4669       +5.7
+=======  =======  ==========  ==========
+
+TNS is 0 at every corner. The clean checkout gave the same figures as the
+working build: the flow runs the same on 6 threads. The sign-off report's
+excerpt (*Sign-off report*) has the rest.
