@@ -80,24 +80,6 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
 
-# RESETS
-# Each reset is synchronous to its clock, timed by the SDC, and passes a
-# two-stage pipeline in its domain. The pipeline's first stage also drives the
-# ready outputs low, a cycle before the registers see the reset. Shift mode
-# holds both resets off and is not searched for crossings, so it has no entry.
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset, pipelined by u_core_reset before the clk registers"
-
-[[crossing]]
-scheme = "reset"
-from = ["axi_rst_n"]
-modes = ["func"]
-reason = "AXI reset, pipelined by u_axi_reset before the axi_clk registers"
-
 # SCAN
 
 [[inserted]]
