@@ -12,10 +12,11 @@ layout = $(LAYOUT_SCRIPT) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 # MESSAGES
 # What the flow reads in the router's logs: the tree's summary, any global
 # route overflow, which stops the flow before detailed routing, and the count of
-# violations left by detailed routing.
+# violations left by detailed routing, which must end at none.
 CTS_SUMMARY := ^(Clock tree|Branch)|CTS-0901
 OVERFLOW_MESSAGES := GRT-9010
 ROUTE_SUMMARY := DRT-0199
+ROUTE_CLEAN := DRT-0199.*= 0\.$$
 
 # SYNTHESIS
 # Slow-corner libraries, registers kept, clock gates kept, same polarity; the
