@@ -85,14 +85,15 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
 
 # ROUTING
 # Global and detailed routing and the fillers. The global route must end
-# without overflow.
+# without overflow, and the detailed route without violations.
 route: $(RESULTS)/5_3_fillcell.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
 	$(ORFS) 5_1_grt
 	! grep -E "$(OVERFLOW_MESSAGES)" $(ORFS_LOGS)/5_1_grt.log
-	$(ORFS) 5_2_route 5_3_fillcell
-	grep -E "$(ROUTE_SUMMARY)" $(ORFS_LOGS)/5_2_route.log | tail -1
+	$(ORFS) 5_2_route
+	grep -E "$(ROUTE_SUMMARY)" $(ORFS_LOGS)/5_2_route.log | tail -1 | grep -E "$(ROUTE_CLEAN)"
+	$(ORFS) 5_3_fillcell
 
 # ECO
 # A scripted round on the routed database: the last setup and hold misses on

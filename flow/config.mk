@@ -65,7 +65,10 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# Detailed routing has ended clean within six iterations; one that has not
+# after 24 is not converging, and the stage stops there.
 export PRE_GLOBAL_ROUTE_TCL = $(scripts)/global_route_setup.tcl
+export DETAILED_ROUTE_END_ITERATION = 24
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
 
