@@ -273,4 +273,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/ci/signoff
+	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
