@@ -175,9 +175,11 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 # even when one of them fails.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_ARGS ?=
+OWN_CHECKS := scan-check xcheck vt-check
+signoff: SCAN_STAGE = 6_final
 
 .PHONY: signoff signoff-timing
-signoff: $(RESULTS)/6_final.gds clock-check $(OWN_CHECKS)
+signoff: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Between layouts: slack and electrical limits only.
