@@ -882,18 +882,19 @@ package sf_bench_pkg;
       if (q.hi > horizon) return 0;
       foreach (ports[q.r.port][i]) begin
         sf_req z = ports[q.r.port][i];
-        if (z == q) break;
+        if (z.r.id >= q.r.id) break;
         if (!z.silent && !z.done && z.r.line[9:0] == q.r.line[9:0]) return 0;
       end
       return 1;
     endfunction
 
-    // Whether every older request of a CLEAN_EVICT's port that sends something has been seen
+    // Whether an eviction's port has shown every older request that sends something. A DIRTY_EVICT not yet
+    // seen may have sent nothing, so it does not hold the eviction back.
     function bit older_seen(sf_req c);
       foreach (ports[c.r.port][i]) begin
         sf_req z = ports[c.r.port][i];
-        if (z == c) return 1;
-        if (!z.silent && !z.observed) return 0;
+        if (z.r.id >= c.r.id) return 1;
+        if (!z.silent && !z.observed && z.r.op != DIRTY_EVICT) return 0;
       end
       return 1;
     endfunction
@@ -914,6 +915,63 @@ package sf_bench_pkg;
           if (h.alloc[w] >= 0 && model.allocs[h.alloc[w]].free_cycle > times[i]) held[w] = 1'b1;
         end
         if (!(held inside {list})) list.push_back(held);
+      end
+    endfunction
+
+    function bit listed(sf_req list [$], sf_req q);
+      foreach (list[i]) if (list[i] == q) return 1;
+      return 0;
+    endfunction
+
+    // Candidate states with the evictions that must have come first, and any choice of those that may have,
+    // applied in every order their ports and windows allow
+    function void extend(sf_set_state base, int set, sf_req musts [$], sf_req options [$], ref sf_set_state out [$]);
+      for (int subset = 0; subset < (1 << options.size()); subset++) begin
+        sf_req todo [$];
+        bit ok = 1;
+        foreach (musts[i]) if (!base.has_applied(musts[i].r.id)) todo.push_back(musts[i]);
+        foreach (options[j]) begin
+          if (subset[j]) begin
+            if (base.has_applied(options[j].r.id)) ok = 0;
+            else todo.push_back(options[j]);
+          end
+        end
+        foreach (todo[i]) begin
+          foreach (floating[set][f]) begin
+            sf_req older = floating[set][f];
+            if (older.r.port == todo[i].r.port && older.r.id < todo[i].r.id && !base.has_applied(older.r.id) &&
+                !listed(todo, older))
+              ok = 0;
+          end
+        end
+        if (ok) apply_orders(base, todo, out);
+      end
+    endfunction
+
+    // Candidate states with the given evictions applied, in every order that their ports and windows allow.
+    // Evictions do not commute, because each one that leaves its way valid sets the way's nru bit.
+    function void apply_orders(sf_set_state base, sf_req todo [$], ref sf_set_state out [$]);
+      if (todo.size() == 0) begin
+        foreach (out[n]) if (out[n].same(base)) return;
+        out.push_back(base);
+        return;
+      end
+      if (out.size() > 256) begin
+        fail("too many orders of evictions that sent nothing");
+        return;
+      end
+      foreach (todo[i]) begin
+        bit may_lead = 1;
+        foreach (todo[j]) begin
+          if (j != i && ((todo[j].r.port == todo[i].r.port && todo[j].r.id < todo[i].r.id) || todo[j].hi < todo[i].lo))
+            may_lead = 0;
+        end
+        if (may_lead) begin
+          sf_set_state next = base.copy();
+          sf_req rest [$] = todo;
+          rest.delete(i);
+          if (apply_floating(next, todo[i])) apply_orders(next, rest, out);
+        end
       end
     endfunction
 
@@ -949,6 +1007,7 @@ package sf_bench_pkg;
       outcome_t kept [$];
       sf_req musts [$];
       sf_req options [$];
+      sf_set_state firsts [$];
       sf_back_inv b = null;
       int b_index = -1;
       string tried = "";
@@ -957,7 +1016,7 @@ package sf_bench_pkg;
       // Requests of its own port that came first
       foreach (ports[q.r.port][i]) begin
         sf_req z = ports[q.r.port][i];
-        if (z == q) break;
+        if (z.r.id >= q.r.id) break;
         if (!z.silent && !z.observed && z.r.op != DIRTY_EVICT)
           fail($sformatf("%s sent nothing before %s", request_text(z), request_text(q)));
       end
@@ -992,7 +1051,7 @@ package sf_bench_pkg;
         end
       end
 
-      // CLEAN_EVICTs that came first or may have
+      // Evictions that sent nothing and came first, or may have
       if (floating.exists(set)) begin
         foreach (floating[set][i]) begin
           sf_req c = floating[set][i];
@@ -1000,42 +1059,20 @@ package sf_bench_pkg;
           else if (c.r.port != q.r.port && c.lo < q.hi && older_seen(c)) options.push_back(c);
         end
       end
-      if (options.size() > 6) fail("too many CLEAN_EVICTs in flight on one set");
+      if (options.size() > 6) fail("too many evictions in flight on one set");
       if (options.size() != 0) open_orders++;
 
       model.candidates(set, candidates);
       masks_between(q.lo, q.hi, masks);
       foreach (candidates[k]) begin
-        for (int subset = 0; subset < (1 << options.size()); subset++) begin
-          sf_set_state first = candidates[k].copy();
+        firsts.delete();
+        extend(candidates[k], set, musts, options, firsts);
+        foreach (firsts[f]) begin
           bit [3:0] helds [$];
-          bit order_ok = 1;
-          foreach (options[j]) begin
-            if (subset[j] && first.has_applied(options[j].r.id)) order_ok = 0;
-            if (subset[j]) begin
-              foreach (floating[set][i]) begin
-                sf_req c = floating[set][i];
-                if (c.r.port == options[j].r.port && c.r.id < options[j].r.id && !first.has_applied(c.r.id) &&
-                    !(c inside {musts})) begin
-                  bit chosen = 0;
-                  foreach (options[m]) if (options[m] == c && subset[m]) chosen = 1;
-                  if (!chosen) order_ok = 0;
-                end
-              end
-            end
-          end
-          if (!order_ok) continue;
-          if (options.size() != 0 || musts.size() != 0) foreach (floating[set][i]) begin
-            sf_req c = floating[set][i];
-            bit take = c inside {musts};
-            foreach (options[j]) if (options[j] == c && subset[j]) take = 1;
-            if (take && !first.has_applied(c.r.id) && !apply_floating(first, c)) order_ok = 0;
-          end
-          if (!order_ok) continue;
-          held_between(first, q.lo, q.hi, helds);
+          held_between(firsts[f], q.lo, q.hi, helds);
           foreach (masks[m]) begin
             foreach (helds[h]) begin
-              sf_set_state next = first.copy();
+              sf_set_state next = firsts[f].copy();
               env_t env = '{default: 0};
               outcome_t o;
               env.way_mask = masks[m];
@@ -1092,61 +1129,78 @@ package sf_bench_pkg;
       last_set_hi[set] = q.hi;
     endfunction
 
-    // Applies CLEAN_EVICTs known to have serialized and drops candidates that contradict their windows
+    // Applies evictions known to have serialized and sent nothing, and drops candidates that contradict their windows
     function void sweep(longint horizon);
       int sets [$];
       foreach (floating[set]) sets.push_back(set);
       foreach (sets[k]) begin
         int set = sets[k];
         sf_set_state candidates [$];
+        sf_set_state next [$];
         model.candidates(set, candidates);
-        for (int i = 0; i < floating[set].size(); i++) begin
-          sf_req c = floating[set][i];
-          sf_set_state kept [$];
-          bit all_applied = 1;
-          bit due = c.hi != NEVER && c.hi < horizon && older_done(c);
-          foreach (candidates[n]) begin
+        foreach (candidates[n]) begin
+          sf_req due [$];
+          sf_req options [$];
+          longint latest = 0;
+          bit dead = 0;
+          foreach (floating[set][i]) begin
+            sf_req c = floating[set][i];
             if (!candidates[n].has_applied(c.r.id)) begin
-              if (last_set_lo.exists(set) && c.hi <= last_set_lo[set]) continue;
-              if (due) begin
-                if (!apply_floating(candidates[n], c)) continue;
-              end else all_applied = 0;
-            end
-            kept.push_back(candidates[n]);
-          end
-          if (kept.size() == 0) begin
-            fail($sformatf("no order of %s fits the set's other requests", request_text(c)));
-            kept = candidates;
-          end
-          candidates = kept;
-          if (all_applied) begin
-            foreach (candidates[n]) begin
-              foreach (candidates[n].applied[m]) begin
-                if (candidates[n].applied[m] == c.r.id) begin
-                  candidates[n].applied.delete(m);
-                  break;
-                end
+              if (last_set_lo.exists(set) && c.hi <= last_set_lo[set]) dead = 1;
+              else if (c.hi != NEVER && c.hi < horizon && older_done(c)) begin
+                due.push_back(c);
+                if (c.hi > latest) latest = c.hi;
               end
             end
-            c.done = 1;
-            if (!c.observed) begin
-              if (c.r.op == DIRTY_EVICT) silent_write_backs++;
-              c.silent = 1;
-              c.observed = 1;
-              serialized_total++;
-              if (c.hi >= window_start && c.hi < window_end) window_serialized++;
-            end
-            clusters.finish(c.r.cluster, c.r.line);
-            floating[set].delete(i);
-            i--;
           end
+          foreach (floating[set][i]) begin
+            sf_req c = floating[set][i];
+            if (due.size() != 0 && !candidates[n].has_applied(c.r.id) && !listed(due, c) && c.lo < latest &&
+                older_seen(c))
+              options.push_back(c);
+          end
+          if (!dead) extend(candidates[n], set, due, options, next);
+        end
+        if (next.size() == 0) begin
+          fail($sformatf("no order of the evictions on set %03h fits its other requests", set));
+          foreach (floating[set][i]) $display("    %s", request_text(floating[set][i]));
+          foreach (candidates[n]) $display("    candidate %0d has applied %p", n, candidates[n].applied);
+          $display("    last lo %0d horizon %0d", last_set_lo.exists(set) ? last_set_lo[set] : -1, horizon);
+          next = candidates;
+        end
+
+        // Evictions that every candidate has applied are settled
+        for (int i = 0; i < floating[set].size(); i++) begin
+          sf_req c = floating[set][i];
+          bit all_applied = 1;
+          foreach (next[n]) if (!next[n].has_applied(c.r.id)) all_applied = 0;
+          if (!all_applied) continue;
+          foreach (next[n]) begin
+            foreach (next[n].applied[m]) begin
+              if (next[n].applied[m] == c.r.id) begin
+                next[n].applied.delete(m);
+                break;
+              end
+            end
+          end
+          c.done = 1;
+          if (!c.observed) begin
+            if (c.r.op == DIRTY_EVICT) silent_write_backs++;
+            c.silent = 1;
+            c.observed = 1;
+            serialized_total++;
+            if (c.hi >= window_start && c.hi < window_end) window_serialized++;
+          end
+          clusters.finish(c.r.cluster, c.r.line);
+          floating[set].delete(i);
+          i--;
         end
         begin
           sf_set_state unique_states [$];
-          foreach (candidates[n]) begin
+          foreach (next[n]) begin
             bit duplicate = 0;
-            foreach (unique_states[m]) if (unique_states[m].same(candidates[n])) duplicate = 1;
-            if (!duplicate) unique_states.push_back(candidates[n]);
+            foreach (unique_states[m]) if (unique_states[m].same(next[n])) duplicate = 1;
+            if (!duplicate) unique_states.push_back(next[n]);
           end
           model.sets[set] = unique_states;
         end
@@ -1175,7 +1229,7 @@ package sf_bench_pkg;
     function bit older_done(sf_req c);
       foreach (ports[c.r.port][i]) begin
         sf_req z = ports[c.r.port][i];
-        if (z == c) return 1;
+        if (z.r.id >= c.r.id) return 1;
         if (!z.silent && !z.done && z.r.line[9:0] == c.r.line[9:0]) return 0;
       end
       return 1;
