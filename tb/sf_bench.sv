@@ -275,7 +275,7 @@ package sf_bench_pkg;
     int window_serialized = 0;
     int window_evictions = 0;
     int messages = 0;
-    int open_orders = 0;                   // requests with a CLEAN_EVICT of another port that may have come first
+    int open_orders = 0;                   // requests with an eviction of another port that may have come first
     int split_states = 0;
     int silent_write_backs = 0;            // DIRTY_EVICTs from clusters that were no longer holders                  // requests after which more than one set state fitted
     longint last_message = 0;
@@ -855,9 +855,10 @@ package sf_bench_pkg;
 
     // ORDERING
     // Requests that send something are applied to the directory in serialization order as their messages
-    // show it. A CLEAN_EVICT sends nothing, so each candidate set state keeps a record of which of the
-    // CLEAN_EVICTs that could have come first it has applied, and observations drop the candidates
-    // that disagree.
+    // show it: exactly where a message could not have left earlier, otherwise within a window. A
+    // CLEAN_EVICT, and a DIRTY_EVICT from a cluster that is no longer a holder, send nothing. Each set
+    // therefore keeps candidate states, each with the evictions it has applied, and every observation
+    // drops the candidates that disagree with it. Runs that stall the outputs keep each set to one port.
 
     function void process();
       longint horizon = (ord_complete < home_complete) ? ord_complete : home_complete;
