@@ -4,6 +4,8 @@ sf_slice,bench_evict_bound_requests_per_kcycle_evict_permille,400
 sf_slice,bench_requests_per_kcycle,965
 sf_slice,bench_requests_per_kcycle_evict_permille,162
 sf_slice,bench_snoop_latency_cycles,7
+sf_slice,bench_workload_end_ns,30339
+sf_slice,bench_workload_start_ns,17839
 sf_slice,cell_area_um2,5100.45
 sf_slice,core_area_um2,28054.6
 sf_slice,die_area_um2,29496.2
