@@ -263,6 +263,10 @@ package sf_bench_pkg;
     longint home_first = 0;
     sf_req home_req;
     longint home_complete = -1;
+    bit [87:0] last_ord_data;              // payloads hold between messages
+    bit ord_data_known = 0;
+    bit [63:0] last_home_data;
+    bit home_data_known = 0;
 
     // RESPONDER STATE
     response_t responses [2][$];
@@ -450,6 +454,8 @@ package sf_bench_pkg;
       prev_ord_valid = 0;
       prev_ord_exact = 0;
       prev_home_exact = 0;
+      ord_data_known = 0;
+      home_data_known = 0;
     endfunction
 
     // ONE CYCLE
@@ -592,6 +598,12 @@ package sf_bench_pkg;
 
       // A message that could have left a cycle earlier was serialized two cycles ago
       exact = (!prev_ord_valid && prev_credit_ok) || (prev_ord_valid && prev_ord_exact);
+      if (!s.ord_valid && ord_data_known && s.ord_data != last_ord_data)
+        fail($sformatf("ord_data changed to %022h with no message", s.ord_data));
+      if (s.ord_valid) begin
+        last_ord_data = s.ord_data;
+        ord_data_known = 1;
+      end
       s_lo = exact ? s_hi : prev_ord_lo + 1;
       prev_credit_ok = credit_ok;
       prev_ord_valid = s.ord_valid;
@@ -674,6 +686,12 @@ package sf_bench_pkg;
         else if (s.home_data != prev_home_data) fail("home_data changed while waiting");
       end
       first = s.home_valid && (!prev_home_valid || prev_home_ready);
+      if (!s.home_valid && home_data_known && s.home_data != last_home_data)
+        fail($sformatf("home_data changed to %016h with no request", s.home_data));
+      if (s.home_valid) begin
+        last_home_data = s.home_data;
+        home_data_known = 1;
+      end
       exact = !prev_home_valid || (prev_home_exact && home_first == cyc - 1);
       prev_home_valid = s.home_valid;
       prev_home_ready = s.home_ready;

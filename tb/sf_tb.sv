@@ -165,6 +165,9 @@ module sf_tb;
   bit [1:0] prev_rresp;
   bit [1:0] prev_bresp;
   bit prev_rvalid = 1'b0;
+  bit [31:0] last_rdata;                   // read data holds between responses
+  bit [1:0] last_rresp;
+  bit read_known = 1'b0;
   bit prev_rready = 1'b0;
   bit prev_bvalid = 1'b0;
   bit prev_bready = 1'b0;
@@ -184,10 +187,18 @@ module sf_tb;
         if (prev_bvalid && !prev_bready && (!bvalid || bresp != prev_bresp)) bench.fail("bvalid or bresp changed before bready");
         if (prev_rvalid && !prev_rready && (!rvalid || rdata != prev_rdata || rresp != prev_rresp))
           bench.fail("rvalid, rdata or rresp changed before rready");
+        if (!rvalid && read_known && (rdata != last_rdata || rresp != last_rresp))
+          bench.fail("rdata or rresp changed with no read response");
       end
       prev_bvalid = bvalid === 1'b1;
       prev_bready = bready;
       prev_bresp = bresp;
+      if (rvalid === 1'b1) begin
+        last_rdata = rdata;
+        last_rresp = rresp;
+        read_known = 1'b1;
+      end
+      if (axi_edge >= axi_low_from && axi_edge <= axi_low_until) read_known = 1'b0;
       prev_rvalid = rvalid === 1'b1;
       prev_rready = rready;
       prev_rdata = rdata;
@@ -475,6 +486,17 @@ module sf_tb;
     bench.model.ctrl = 4'hF;
     bench.ctrl_seen = 4'hF;
     wait_cycles(2 + INIT_CYCLES + 4);
+    read_tracker_entries();
+  endtask
+
+  // The tracker size is a parameter of the design, so the bench takes it from ID and checks it against its range
+  task automatic read_tracker_entries();
+    bit [31:0] id;
+    bit [1:0] response;
+    axi_read(REG_ID, id, response);
+    if (id[31:8] != {16'h5F51, 8'(ORD_CREDITS)} || id[7:0] < 24 || id[7:0] > 32)
+      bench.fail($sformatf("ID reads %08h", id));
+    else bench.model.tracker_entries = id[7:0];
   endtask
 
   task automatic wait_cycles(input int n);
@@ -605,7 +627,8 @@ module sf_tb;
   // Waits until no message has left for the given number of cycles
   task automatic wait_quiet(input int cycles, input int limit = 20000);
     int waited = 0;
-    while (bench.cyc - bench.last_message < cycles && waited < limit) begin
+    longint start = bench.cyc;
+    while (bench.cyc - (bench.last_message > start ? bench.last_message : start) < cycles && waited < limit) begin
       wait_cycles(1);
       waited++;
     end
@@ -849,7 +872,26 @@ module sf_tb;
     axi_read(REG_ID, id, response);
     mixed_traffic(1, 1024);
     bench.pct_illegal = 0;
+
+    // Full tracker on a directory with free ways: misses to new lines with every response held
+    bench.hold_home_done = 1;
+    bench.hold_acks = 1;
+    bench.hold_back_inv_acks = 1;
+    bench.lines_per_set = 1;
+    bench.pct_evict = 0;
+    bench.pct_idle = 0;
+    bench.generate_on = 1;
+    wait_quiet(200);
+    entries = bench.in_use(0);
+    if (entries != id[7:0]) bench.fail($sformatf("%0d tracker entries in use when full, ID says %0d", entries, id[7:0]));
+    bench.generate_on = 0;
+    bench.hold_home_done = 0;
+    bench.hold_acks = 0;
+    bench.hold_back_inv_acks = 0;
+    settle_traffic();
     bench.lines_per_set = 5;
+    bench.pct_evict = 30;
+    bench.pct_idle = 20;
 
     // Responses cluster by cluster
     bench.split_responses = 1;
@@ -871,24 +913,6 @@ module sf_tb;
     wait_cycles(800);
     bench.pct_home_stall = 0;
     bench.generate_on = 0;
-    settle_traffic();
-
-    // Full tracker: misses to new lines with every response held
-    bench.hold_home_done = 1;
-    bench.hold_acks = 1;
-    bench.hold_back_inv_acks = 1;
-    bench.lines_per_set = 1;
-    bench.tag_base = 36'h0_7000_0000;
-    bench.pct_evict = 0;
-    bench.pct_idle = 0;
-    bench.generate_on = 1;
-    wait_quiet(200);
-    entries = bench.in_use(0);
-    if (entries != id[7:0]) bench.fail($sformatf("%0d tracker entries in use when full, ID says %0d", entries, id[7:0]));
-    bench.generate_on = 0;
-    bench.hold_home_done = 0;
-    bench.hold_acks = 0;
-    bench.hold_back_inv_acks = 0;
     settle_traffic();
 
     // Full eviction buffer: misses into full sets with back-invalidate acknowledgements held
