@@ -67,6 +67,8 @@ Records
 - *First route*: route_1 to route_3, through the ECO, fill, GDS and sign-off.
 - *Sign-off report*: the whole sign-off of route_3 from a clean checkout, its
   figures and open items.
+- *RTL freeze*: the commit, cell count, tracker size and outline frozen
+  after the first full pass.
 
 The pictures show place_6 (``sf_slice_place.png``): the macro band along the
 north edge, the channels kept free under soft blockages, the ordered output
