@@ -11,7 +11,7 @@ the 3.5 mW that the specification gives each macro, and are estimates.
 Verdict
 =======
 
-Two whole runs were made on the same layout. The first, with ``--record``,
+Three whole runs were made on the same layout. The first, with ``--record``,
 wrote ``runs/signoff.csv``; it failed only on pending rows of an earlier run
 under which nothing failed any longer, and left the two reset crossings open.
 Those entries were then dropped from the configuration, since both resets are
@@ -89,6 +89,16 @@ coverage and mutants included:
    PASS  drc          3 of 3 items passed
    PASS  goals        2 of 2 items passed
 
-Nothing stands in ``signoff/pending``. No whole run has yet been made after
-the record was completed, so the verdict of SIGNOFF PASS is expected and not
-yet seen.
+Nothing stands in ``signoff/pending``. A third whole run, ``make signoff`` in
+the clean checkout at the revision that completed the record, ran the hand-off
+views, the clock check and the own checks, then the sign-off:
+
+.. code-block:: text
+
+   CLOCK CHECK SS PASS
+   scan-check: 16 chains, 7336 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 3.30%, 6_final 4.30% of cells, limit 25%: PASS
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
