@@ -65,16 +65,16 @@ route_2
 Timing by mode and corner, from the sign-off with extracted parasitics, 5%
 derates and 35 ps of setup uncertainty; TNS is 0 at every corner:
 
-=======  =======  ==========  ==========
-mode     corner   worst setup worst hold
-=======  =======  ==========  ==========
-func     SS       +64.6       +20.2
-func     TT       +149.1      +10.3
-func     FF       +186.1      +4.3
-shift    SS       +4365       +20.2
-shift    TT       +4543       +10.3
-shift    FF       +4644       +4.3
-=======  =======  ==========  ==========
+=======  =======  ===========  ==========
+mode     corner   worst setup  worst hold
+=======  =======  ===========  ==========
+func     SS       +64.6        +20.2
+func     TT       +149.1       +10.3
+func     FF       +186.1       +4.3
+shift    SS       +4365        +20.2
+shift    TT       +4543        +10.3
+shift    FF       +4644        +4.3
+=======  =======  ===========  ==========
 
 .. code-block:: text
 
@@ -101,16 +101,16 @@ the layout's settings. This time the ECO had work: the extracted wires left
    ECO: 0 router markers
    ECO repaired: worst setup 75.6 ps, worst hold 4.9 ps
 
-=======  =======  ==========  ==========
-mode     corner   worst setup worst hold
-=======  =======  ==========  ==========
-func     SS       +78.9       +8.7
-func     TT       +153.1      +7.4
-func     FF       +191.5      +5.7
-shift    SS       +4409       +8.7
-shift    TT       +4579       +7.4
-shift    FF       +4669       +5.7
-=======  =======  ==========  ==========
+=======  =======  ===========  ==========
+mode     corner   worst setup  worst hold
+=======  =======  ===========  ==========
+func     SS       +78.9        +8.7
+func     TT       +153.1       +7.4
+func     FF       +191.5       +5.7
+shift    SS       +4409        +8.7
+shift    TT       +4579        +7.4
+shift    FF       +4669        +5.7
+=======  =======  ===========  ==========
 
 TNS is 0 at every corner. The clean checkout gave the same figures as the
 working build: the flow runs the same on 6 threads. The sign-off report's

@@ -10,17 +10,17 @@ any. These runs found the settings that give none.
 Runs
 ====
 
-=========  ================================================  ==========  =============  ============
-run        change                                            first route  after repair   hold buffers
-=========  ================================================  ==========  =============  ============
-grt_1      the flow's route after cts_3, a quarter held back  39         28             1,309
-grt_2      M2 and M6 at 15%, M4 at 20%                         11         3              1,325
-grt_3      hold repaired to just under zero after the route   1          1              492
-grt_4      placement aims at 90% of the tracks                 1          1              495
-grt_5      a fifth held back, 15% on M2 and M6                 0          0              384
-grt_6      grt_5 on the RTL with the AXI write channels apart  5          2              414
-grt_7      a soft blockage 5 um tall under the macro band      0          0              355
-=========  ================================================  ==========  =============  ============
+=========  ==================================================  ===========  =============  ============
+run        change                                              first route  after repair   hold buffers
+=========  ==================================================  ===========  =============  ============
+grt_1      the flow's route after cts_3, a quarter held back   39           28             1,309
+grt_2      M2 and M6 at 15%, M4 at 20%                         11           3              1,325
+grt_3      hold repaired to just under zero after the route    1            1              492
+grt_4      placement aims at 90% of the tracks                 1            1              495
+grt_5      a fifth held back, 15% on M2 and M6                 0            0              384
+grt_6      grt_5 on the RTL with the AXI write channels apart  5            2              414
+grt_7      a soft blockage 5 um tall under the macro band      0            0              355
+=========  ==================================================  ===========  =============  ============
 
 Overflow is in tracks over all gcell edges; the hold buffers are those of the
 repair after the global route. grt_1 and grt_2 ran on the RTL before the
