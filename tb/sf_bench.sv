@@ -192,6 +192,7 @@ package sf_bench_pkg;
     int pct_idle = 0;
     bit [35:0] tag_base = 36'h0_5A5A_0000;
     bit [3:0] port_enable = 4'hF;
+    int avoid_bank = -1;                   // generated requests keep out of this bank
 
     // RESPONDER SETTINGS
     int response_delay = 24;
@@ -201,6 +202,8 @@ package sf_bench_pkg;
     bit hold_acks = 0;
     bit hold_back_inv_acks = 0;
     bit hold_home_done = 0;
+    int hold_entry = -1;                   // responses to this entry are held
+    int last_entry = -1;                   // tracker entry named by the latest message
     int ring_delay = 2;
     bit ring_stall = 0;
     bit credit_probe = 0;
@@ -212,6 +215,7 @@ package sf_bench_pkg;
     // CHECKING SETTINGS
     bit check_latency = 0;
     bit check_wake = 0;                    // a parked request serializes four cycles after its wake at the latest
+    bit [45:0] wake_line = '1;             // only requests on this line, all lines when every bit is set
     bit trace = 0;                         // print every message and response
     int trace_set = -1;                    // print every serialization applied to this set
     int worst_snoop_latency = 0;
@@ -270,6 +274,7 @@ package sf_bench_pkg;
 
     // RESPONDER STATE
     response_t responses [2][$];
+    int offered [2];                       // index of the response on each channel
     longint ring [$];
     int next_channel = 0;
 
@@ -291,6 +296,7 @@ package sf_bench_pkg;
       clusters = new();
       rng = new(seed);
       foreach (idle[i]) idle[i] = 0;
+      foreach (offered[i]) offered[i] = 0;
       foreach (port_last_lo[i]) port_last_lo[i] = 0;
       drive = '{default: 0};
       drive.home_ready = 1;
@@ -324,6 +330,7 @@ package sf_bench_pkg;
     function int pick_set(int port);
       int set = rng.below(set_count);
       if (port_sets) set = {set[9:4], 2'(port), set[1:0]};
+      if (avoid_bank >= 0 && set[1:0] == avoid_bank) set = set ^ 1;
       return set;
     endfunction
 
@@ -353,7 +360,8 @@ package sf_bench_pkg;
           if (clusters.lines[c].size() != 0) begin
             bit [45:0] held = clusters.lines[c][rng.below(clusters.lines[c].size())];
             bit is_unique = clusters.holds[c][held] == 2;
-            if ((!port_sets || held[3:2] == 2'(port)) && !clusters.is_busy(c, held)) begin
+            if ((!port_sets || held[3:2] == 2'(port)) && (avoid_bank < 0 || held[1:0] != 2'(avoid_bank)) &&
+                !clusters.is_busy(c, held)) begin
               clusters.drop(c, held);
               clusters.start(c, held);
               return make_request(port, is_unique ? DIRTY_EVICT : CLEAN_EVICT, c, held);
@@ -577,6 +585,7 @@ package sf_bench_pkg;
                        last_of_entry[entry].free_cycle));
       a = model.allocate(entry, evict, home, pending, line, r, s_lo, s_hi);
       last_of_entry[entry] = a;
+      if (!evict) last_entry = entry;
       line_allocs[line].push_back(a);
       return a;
     endfunction
@@ -802,21 +811,28 @@ package sf_bench_pkg;
       end
     endfunction
 
+    // A channel offers its oldest response that is due and not held, and keeps offering it until taken
     function void drive_responses(sample_t s);
       for (int ch = 0; ch < 2; ch++) begin
-        if (drive.rsp_valid[ch] && s.rsp_ready[ch]) void'(responses[ch].pop_front());
-        drive.rsp_valid[ch] = 0;
-        drive.rsp_data[ch] = 24'(rng.next());
-        if (responses[ch].size() != 0 && responses[ch][0].due <= cyc + 1 && !held(responses[ch][0].data[23:22])) begin
-          drive.rsp_valid[ch] = 1;
-          drive.rsp_data[ch] = responses[ch][0].data;
+        if (drive.rsp_valid[ch] && s.rsp_ready[ch]) responses[ch].delete(offered[ch]);
+        if (!(drive.rsp_valid[ch] && !s.rsp_ready[ch])) begin
+          drive.rsp_valid[ch] = 0;
+          drive.rsp_data[ch] = 24'(rng.next());
+          foreach (responses[ch][i]) begin
+            if (responses[ch][i].due <= cyc + 1 && !held(responses[ch][i].data)) begin
+              drive.rsp_valid[ch] = 1;
+              drive.rsp_data[ch] = responses[ch][i].data;
+              offered[ch] = i;
+              break;
+            end
+          end
         end
       end
     endfunction
 
-    function bit held(bit [1:0] kind);
-      return (kind == SNOOP_ACK && hold_acks) || (kind == BACK_INV_ACK && hold_back_inv_acks) ||
-             (kind == HOME_DONE && hold_home_done);
+    function bit held(bit [23:0] data);
+      return (data[23:22] == SNOOP_ACK && hold_acks) || (data[23:22] == BACK_INV_ACK && hold_back_inv_acks) ||
+             (data[23:22] == HOME_DONE && hold_home_done) || int'(data[5:0]) == hold_entry;
     endfunction
 
     // A probe returns one credit during a stall and expects the next message exactly two cycles later
@@ -937,6 +953,19 @@ package sf_bench_pkg;
       end
     endfunction
 
+    // Whether every tracker entry was taken in some cycle of the window, which lets a woken request block again
+    function bit tracker_full_between(longint lo, longint hi);
+      for (longint t = lo; t <= hi; t++) begin
+        int busy = 0;
+        foreach (model.allocs[id]) begin
+          sf_alloc a = model.allocs[id];
+          if (!a.evict && a.s_hi < t && a.free_cycle > t) busy++;
+        end
+        if (busy >= model.tracker_entries) return 1;
+      end
+      return 0;
+    endfunction
+
     function bit listed(sf_req list [$], sf_req q);
       foreach (list[i]) if (list[i] == q) return 1;
       return 0;
@@ -1051,8 +1080,9 @@ package sf_bench_pkg;
           if (a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.hi)
             fail($sformatf("%s serialized while entry %0d held its line (free from cycle %0d)", request_text(q),
                            a.entry, a.free_cycle));
-          if (check_wake && a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.accept + 4 &&
-              q.hi > ((a.free_cycle > q.accept + 6) ? a.free_cycle : q.accept + 6) + 4)
+          if (check_wake && (wake_line == '1 || q.r.line == wake_line) && a != q.alloc && a.s_hi < q.lo &&
+              a.free_cycle > q.accept + 4 && q.hi > ((a.free_cycle > q.accept + 6) ? a.free_cycle : q.accept + 6) + 4 &&
+              !tracker_full_between(a.free_cycle, q.hi))
             fail($sformatf("%s serialized %0d cycles after entry %0d freed", request_text(q), q.hi - a.free_cycle,
                            a.entry));
           if (trace && a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.accept + 4)

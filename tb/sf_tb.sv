@@ -1400,6 +1400,33 @@ module sf_tb;
     end
     bench.check_wake = 0;
 
+    // The woken port is served first while the other three ports keep arbitration busy in other banks
+    mixed_traffic(0, 1024);
+    bench.pct_illegal = 0;
+    bench.pct_idle = 50;
+    bench.check_wake = 1;
+    for (int p = 0; p < 4; p++) begin
+      bit [45:0] line = line_at(780 + 4 * p, 0);
+      send(p, RD_UNIQUE, 1, line);
+      wait_entries(1);
+      bench.hold_entry = bench.last_entry;
+      wait_cycles(30);
+      send(p, RD_SHARED, 2, line);
+      bench.wake_line = line;
+      bench.avoid_bank = 0;
+      bench.port_enable = ~(4'd1 << p);
+      bench.generate_on = 1;
+      wait_cycles(60);
+      bench.hold_entry = -1;
+      wait_cycles(60);
+      bench.generate_on = 0;
+      settle_traffic();
+    end
+    bench.check_wake = 0;
+    bench.wake_line = '1;
+    bench.avoid_bank = -1;
+    bench.port_enable = 4'hF;
+
     // L6: allocations follow the way mask, and every enabled way that was used leaves the lowest as victim
     mask_valid_case(499);
     for (int m = 1; m < 16; m++) mask_case(500 + m, 4'(m));
