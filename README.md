@@ -54,13 +54,15 @@ Open and weak points:
 - The design has about half the planned 48,000 cells. The plan's figure was an
   estimate, and no value of `TRACKER_ENTRIES` in the accepted range comes
   nearer, so the outline follows the synthesized area.
-- Mutants pass the sign-off's bars, but some survive and still want a better
-  test: the round-robin pointer of the arbiter (`sf_arbiter.sv` line 67),
-  the clearing of a woken port's park state (`sf_req_port.sv` line 122), and
-  the injection way register taking other AXI writes (`sf_csr.sv` line 380).
-  They change order, replay timing or a register that the bench reads only
-  after its own writes. The bench's current commit adds checks aimed at some
-  of them; the sign-off record above predates those checks.
+- Mutants pass the sign-off's bars, but four survive and still want a better
+  test: two on the round-robin pointer of the arbiter (`sf_arbiter.sv` line
+  67) and two on the clearing of a woken port's park state (`sf_req_port.sv`
+  line 122). They change only the order among ports or when a parked port
+  replays, which the bench does not yet pin down (CI run at `d6b1d72`).
+- Bench commits after `d11016e` were run through CI's subset only (lock,
+  design, bench, coverage, mutants), not a whole sign-off. The eviction-bound
+  rate they print, 642 against the recorded 624, lies outside the record's 2%,
+  so the next whole run must be made with `--record`.
 - Coverage is 100% of lines and 99.1% of branches. The two branches not reached
   are the test-mode reset bypass in `sf_reset_pipe.sv`, which the functional
   bench never enters; the scan check runs with `test_mode` high, but on the
