@@ -285,8 +285,8 @@ package sf_bench_pkg;
     int window_evictions = 0;
     int messages = 0;
     int open_orders = 0;                   // requests with an eviction of another port that may have come first
-    int split_states = 0;
-    int silent_write_backs = 0;            // DIRTY_EVICTs from clusters that were no longer holders                  // requests after which more than one set state fitted
+    int split_states = 0;                  // requests after which more than one set state fitted
+    int silent_write_backs = 0;            // DIRTY_EVICTs from clusters that were no longer holders
     longint last_message = 0;
     int back_invs = 0;
     longint last_progress = 0;

@@ -466,7 +466,7 @@ module sf_tb;
     foreach (list[i]) reg_check(list[i], core_busy);
   endtask
 
-  // RESETS
+  // RESET SEQUENCES
 
   // Resets change at falling edges, away from every sampling edge
   task automatic power_on();
@@ -658,7 +658,7 @@ module sf_tb;
     bench.pct_extra_clusters = 20;
   endtask
 
-  // RESETS
+  // RESETS ALONE IN MID-TRAFFIC
   task automatic test_resets();
     longint release_axi;
     bit [31:0] data;
