@@ -23,6 +23,11 @@ module sf_tb;
     return longint'($floor($realtime / period_ns));
   endfunction
 
+  // Index of the next rising edge of axi_clk, which rises with every even-numbered clk edge
+  function automatic longint next_axi_edge();
+    return longint'($floor(($realtime / period_ns - 0.5) / 2.0)) + 1;
+  endfunction
+
   // DUT PORTS
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
@@ -479,10 +484,10 @@ module sf_tb;
     axi_low_from = edge_now() / 2 + 2;
     axi_low_until = NEVER;
     repeat (4) @(posedge clk);
-    @(negedge axi_clk);
+    @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    axi_low_until = edge_now() / 2 + 2;
+    axi_low_until = next_axi_edge() + 1;
     bench.model.ctrl = 4'hF;
     bench.ctrl_seen = 4'hF;
     wait_cycles(2 + INIT_CYCLES + 4);
@@ -522,7 +527,7 @@ module sf_tb;
     axi_low_until = NEVER;
     repeat (cycles) @(negedge axi_clk);
     axi_rst_n = 1'b1;
-    axi_low_until = edge_now() / 2 + 2;
+    axi_low_until = next_axi_edge() + 1;
     if (bench.model.way_mask != 4'hF) bench.way_mask_write(low_edge, edge_now() + 8, 4'hF);
     bench.model.reset_axi();
     bench.ctrl_seen = 4'hF;
