@@ -76,7 +76,7 @@ changed before the RTL was written. The last column names the bench run
      - A way-mask write of zero deadlocked, and a change between E and S allocated into a disabled way.
      - minor
      - A zero write is refused with an error bit, and S checks the victim against the current mask.
-     - ``registers`` (write of zero), ``review`` (mask change in mid-traffic)
+     - ``registers`` (write of zero, mask change in mid-traffic)
    * - B1
      - The north output budget is 381 ps, not 435 ps.
      - serious
