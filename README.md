@@ -58,7 +58,7 @@ Open and weak points:
   test: two on the round-robin pointer of the arbiter (`sf_arbiter.sv` line
   67) and two on the clearing of a woken port's park state (`sf_req_port.sv`
   line 122). They change only the order among ports or when a parked port
-  replays, which the bench does not yet pin down (CI run at `d6b1d72`).
+  replays, which the bench does not yet pin down (CI run at `63db11f`).
 - Bench commits after `d11016e` were run through CI's subset only (lock,
   design, bench, coverage, mutants), not a whole sign-off. The eviction-bound
   rate they print, 642 against the recorded 624, lies outside the record's 2%,
