@@ -93,10 +93,12 @@ Home request
 bits       field
 =========  =====================================================
 [45:0]     line address
-[51:46]    tracker entry that the completion must name
+[51:46]    entry that the completion must name: a tracker entry, or an
+           eviction entry (32 to 39) for a victim's write-back
 [53:52]    type: 0 READ_SHARED, 1 READ_UNIQUE, 2 WRITE_BACK
-[57:54]    requester cluster
-[61:58]    requester tag
+[57:54]    requester cluster, or for a write-back the cluster that holds
+           the data
+[61:58]    requester tag (zero for a write-back after an acknowledgement)
 [63:62]    zero
 =========  =====================================================
 
@@ -108,21 +110,48 @@ bits       field
 =========  =====================================================
 [5:0]      entry
 [21:6]     acknowledged clusters
-[23:22]    type: 0 SNOOP_ACK, 1 BACK_INV_ACK, 2 HOME_DONE
+[23:22]    type: 0 ACK, 1 ACK_NO_DATA, 2 HOME_DONE, 3 ACK_DIRTY
 =========  =====================================================
 
-A SNOOP_ACK or BACK_INV_ACK clears the named clusters from the entry's pending
-mask. Acknowledgements of one message may be combined in one response or split
-over several, on either channel, in any order. A HOME_DONE names a tracker entry
-that waits for the home agent, and its mask is ignored. A response is *stale*
-when its entry is not valid, is not implemented, or waits for another type. A
-stale response is dropped and logged as a protocol error. Clusters that are not
-pending in a valid entry are ignored.
+====  ===============  ============================================================
+code  type             the named clusters
+====  ===============  ============================================================
+0     ACK              held the line and, when snooped, passed their copy to the
+                       requester
+1     ACK_NO_DATA      no longer held the line and passed nothing
+2     HOME_DONE        none, the mask is ignored: the home agent completed the
+                       entry's home request
+3     ACK_DIRTY        held modified data, passed it to the requester when
+                       snooped, and keep it for the home agent's write-back
+====  ===============  ============================================================
+
+An acknowledgement (ACK, ACK_NO_DATA or ACK_DIRTY) clears the named clusters
+from the pending mask of a tracker entry that waits for snoop acknowledgements,
+or of an eviction entry. Acknowledgements of one message may be combined in one
+response or split over several, on either channel, in any order. A response is
+*stale* when its entry is not valid, is not implemented, or is in the other
+phase: an acknowledgement to an entry that waits for the home agent, or a
+HOME_DONE to an entry that waits for acknowledgements. A stale response is
+dropped and logged as a protocol error. Clusters that are not pending in a valid
+entry are ignored.
+
+When an entry's pending mask empties, it sends a home request of its own if its
+acknowledgements ask for one, and then waits for a HOME_DONE:
+
+- one ACK_DIRTY, from a snoop's or an eviction's clusters: a WRITE_BACK of the
+  entry's line that names the dirty cluster, with tag zero;
+- only ACK_NO_DATA, for a snoop: a READ_SHARED (RD_SHARED) or READ_UNIQUE
+  (RD_UNIQUE) for the requester, with its cluster and tag.
+
+Otherwise the entry frees. Only an exclusive owner can hold modified data, so at
+most one cluster of an entry sends ACK_DIRTY. If more do, the clusters break the
+protocol, and which of them the write-back names is not defined.
 
 The line of an entry is open to the next request once the entry frees. The home
-agent must therefore send a HOME_DONE, and the clusters the last SNOOP_ACK of an
-entry, only once the requester holds its data. A cluster writes back dirty data
-before it acknowledges a snoop or back-invalidate.
+agent must therefore send a HOME_DONE only once it has taken a write-back's data
+from the named cluster, or once the requester holds the data of a read. The
+clusters send the last acknowledgement of a snoop only once the requester holds
+the data that they passed.
 
 Transfers
 =========
@@ -167,6 +196,13 @@ Home port
 ``home_valid`` does not fall until the request is taken, except by a core
 reset.
 
+Requests of serializations leave in serialization order. Up to four of them
+wait in the slice, counting the one presented on the port, and a request that
+needs a fifth place is blocked. An entry's own request (a write-back or a read
+after its acknowledgements) is presented ahead of every waiting request of a
+serialization that has not yet been presented. Of several entries that want to
+send, the lowest-numbered goes first, tracker entries before eviction entries.
+
 Latency
 -------
 
@@ -191,7 +227,7 @@ bits read zero. Counters saturate at their maximum.
 offset   name                 access  reset        fields
 =======  ===================  ======  ===========  ===============================================
 0x000    ``ID``               RO      see fields   [31:16] 0x5F51, [15:8] ``ORD_CREDITS``, [7:0] ``TRACKER_ENTRIES``
-0x004    ``CTRL``             RW      0x0000000F   [3:0] request port enables
+0x004    ``CTRL``             RW      0            [3:0] request port enables
 0x008    ``WAY_MASK``         RW      0x0000000F   [3:0] ways that may be allocated
 0x00C    ``STATUS``           mixed   0            [0] FATAL (RO, sticky), [1] MASK_ERR (W1C), [2] CORE_BUSY (RO), [3] INJ_ARMED (RO)
 0x010    ``ECC_CORR``         RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``
@@ -205,8 +241,9 @@ offset   name                 access  reset        fields
 0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
 =======  ===================  ======  ===========  ===============================================
 
-- ``CTRL`` is cleared to 0 by a core reset alone, so the request ports stay
-  closed until software writes it. An AXI reset returns it to 0xF.
+- ``CTRL`` is 0 after either reset, so the request ports stay closed until
+  software writes it. A core reset alone clears it too, although it is an AXI
+  register.
 - ``WAY_MASK``: a write of zero leaves the mask unchanged and sets ``MASK_ERR``.
   A new mask applies to allocations from the fourth core cycle after the write
   response at the latest.
@@ -257,21 +294,34 @@ must therefore wait until the home agent and the ordered network have drained
 before it sets ``CTRL``. Credits of messages sent before the reset are absorbed
 by the saturating counter.
 
+The directory is empty after a core reset, while the clusters' caches are not.
+Before software sets ``CTRL``, every cluster must also have been reset, or have
+invalidated its copies of this slice's lines. Modified data that was not written
+back before the reset is lost. A request after the reset sees only what was
+serialized after it: a read of a line that a cluster still holds misses and
+sends no snoop, and an eviction from such a cluster changes nothing and sends
+nothing.
+
 AXI reset
 ---------
 
 Let edge ``k`` be the first ``axi_clk`` edge that samples ``axi_rst_n`` low.
 From cycle ``k`` the AXI readies and valids are low, and an AXI transfer in
 progress is abandoned. From edge ``k + 2`` the AXI registers hold their reset
-values, so ``CTRL`` and ``WAY_MASK`` are 0xF again and traffic continues. The
-slave accepts transfers again from the second ``axi_clk`` cycle after the first
-edge that samples ``axi_rst_n`` high.
+values: ``CTRL`` is 0, so the request readies are low from that edge on, and
+``WAY_MASK`` is 0xF. Requests already
+accepted still serialize, and the response channels and the home port go on.
+The slave accepts transfers again from the second ``axi_clk`` cycle after the
+first edge that samples ``axi_rst_n`` high, and the request ports open again once
+software has set ``CTRL``.
 
 Power-on
 --------
 
-Both resets are asserted together. The request ports open after ``sf_init``
-with the reset value of ``CTRL``, about 260 cycles after ``rst_n`` rises.
+Both resets are asserted, and they may be released in either order. The
+request ports open once ``sf_init`` has ended, about 260 cycles after ``rst_n``
+rises, and software has set ``CTRL``. A write of ``CTRL`` during ``sf_init``
+takes effect when it ends.
 
 Where requests meet
 ===================
@@ -308,6 +358,15 @@ a response and an allocation of the same    a response to a free entry is stale 
 entry                                       request takes that entry in the same cycle
 messages on the ordered network and the     each in serialization order. There is no order between
 home port                                   the two ports
+an entry's own home request and the         the entry's request goes ahead of every request of a
+requests of serializations                  serialization that is waiting when it is picked. Its
+                                            order against a serialization in the same few cycles is
+                                            free
+a snoop answered only with ACK_NO_DATA and  the request waits for the entry, which frees only after
+a later request for its line                the home read that the entry sends has completed
+a back-invalidate answered with ACK_DIRTY   the request waits for the eviction entry, which frees
+and a later request for the victim's line   only after its write-back has completed, so that
+                                            request's home read follows the write-back
 a way-mask write and allocations            order free for allocations in the four core cycles
                                             after the write response, and the new mask after that
 credits and messages                        a message waits for a credit. Messages keep their

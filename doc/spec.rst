@@ -128,27 +128,65 @@ illegal code  any                              unchanged, protocol error logged 
 A hit whose only holder is the requester means that the cluster dropped a clean
 copy without a CLEAN_EVICT, or that its CLEAN_EVICT is still queued behind this
 request. The data must then come from the home agent, so we treat it as a miss
-that needs no allocation (a refill). Home reads are sent only on misses and
-refills.
+that needs no allocation (a refill). Home reads are sent on misses and refills,
+and by a snoop's entry when no snooped cluster had the data (see below).
 
 An eviction that misses or comes from a cluster that is not a holder is a
 legal race with a snoop or back-invalidate that already removed the cluster, so
-it is not an error. A cluster gives up dirty data with its acknowledgement of
-that snoop or back-invalidate, so memory is current when the slice frees the
-entry. A DIRTY_EVICT in that case therefore sends no write-back, which could
-otherwise overwrite newer data of a later owner.
+it is not an error. Any modified data of that cluster was written back through
+the entry of that snoop or back-invalidate, so a DIRTY_EVICT in that case sends
+no write-back, which could otherwise overwrite newer data of a later owner.
 
-The slice does not carry data. It relies on the clusters and the home agent as
-follows, and the model check assumes the same:
+Data and acknowledgements
+-------------------------
 
-- A snooped or back-invalidated cluster that holds the line forwards or writes
-  back its data before it acknowledges. A cluster whose copy is already gone
-  acknowledges without data. When no snooped cluster had data, memory is
-  current, and the requester's data comes from memory before the last
-  acknowledgement is sent.
-- A home completion and the last snoop acknowledgement of an entry are sent only
-  once the requester holds its data, because the entry's line is open to the
-  next request as soon as the entry frees.
+The slice does not carry data, but it orders every movement of data to and from
+memory through its home port. A snooped or back-invalidated cluster answers with
+one of three acknowledgements, which the response channels may combine per type:
+
+- ACK: the cluster held the line. A snooped cluster passed its copy to the
+  requester, and keeps a clean shared copy after SNP_SHARED or invalidates after
+  SNP_INV. A back-invalidated cluster dropped a clean copy.
+- ACK_NO_DATA: the cluster no longer held the line, because it dropped a clean
+  copy silently or its CLEAN_EVICT is still waiting. It passed nothing.
+- ACK_DIRTY: the cluster held modified data, in its cache or in the write-back
+  buffer of its waiting DIRTY_EVICT. A snooped cluster also passed the data to
+  the requester. The cluster keeps the data until the home agent has taken it.
+  Only an exclusive owner can be dirty, so at most one cluster of an entry sends
+  it.
+
+When an entry's last pending cluster has acknowledged, the entry acts on what
+the acknowledgements said:
+
+==================  ===========================  ====================================================
+entry               acknowledgements             next
+==================  ===========================  ====================================================
+snoop (tracker)     one ACK_DIRTY                home WRITE_BACK naming the dirty cluster, then waits
+                                                 for the home completion
+snoop (tracker)     only ACK_NO_DATA             home READ_SHARED or READ_UNIQUE for the requester, as
+                                                 a miss would send, then waits for the home completion
+snoop (tracker)     any other mix                frees
+eviction            one ACK_DIRTY                home WRITE_BACK of the victim naming the dirty
+                                                 cluster, then waits for the home completion
+eviction            no ACK_DIRTY                 frees
+==================  ===========================  ====================================================
+
+The entry keeps its line blocked through the second wait, so a later request
+for that line reaches the home agent only after the write-back has completed,
+and a requester always has its data when its entry frees. A shared copy is
+always clean, which is why a modified owner's data is written back on
+SNP_SHARED as well. On SNP_INV the data passes to the new owner, and the
+write-back only refreshes memory.
+
+The slice relies on the clusters and the home agent as follows, and the model
+check assumes the same:
+
+- The home agent answers a WRITE_BACK by taking the data from the cluster that
+  the request names, and a read by sending memory's data to the requester. It
+  sends the home completion only after that, because the entry's line is open
+  to the next request as soon as the entry frees.
+- A snooped cluster sends its last acknowledgement only once the requester
+  holds the data that the cluster passed.
 - A cluster answers snoops and back-invalidates from its write-back buffer while
   its own DIRTY_EVICT waits.
 
@@ -173,23 +211,34 @@ taken first. Otherwise the victim is the lowest-numbered allocatable way with nr
 A valid victim always has holders. It takes an eviction entry, which holds its
 line and a pending mask equal to its sharers, and a back-invalidate (BACK_INV)
 goes to those sharers on the ordered network, in the same serialization as the
-miss. The eviction entry frees when every pending cluster has acknowledged. A
-victim with no holder can only follow a fault, and it is dropped without a
-message.
+miss. The eviction entry frees when every pending cluster has acknowledged, or,
+when one of them acknowledged modified data, once the write-back that the entry
+then sends has completed. A victim with no holder can only follow a fault, and
+it is dropped without a message.
 
 Tracker entries
 ---------------
 
-A tracker entry holds the line, the set and way it holds (if any), its kind
-(waiting for acknowledgements or for a home completion) and a pending cluster
-mask. An entry holds its way when the way still contains its line after the
-serialization: reads (hits and misses) always, and a DIRTY_EVICT only when
+A tracker entry holds the line, the set and way it holds (if any), its phase
+(waiting for acknowledgements or for a home completion), a pending cluster mask,
+and the requester's cluster, tag and opcode for a home read that a snoop may
+still need. An entry holds its way when the way still contains its line after
+the serialization: reads (hits and misses) always, and a DIRTY_EVICT only when
 other holders remain. A held way is never chosen as a victim, so a line is
 never back-invalidated while its own fill or snoop is in flight.
 
-An entry that waits for acknowledgements frees when its pending mask is empty.
-An entry that waits for the home agent frees on the home completion. Free
-entries are taken lowest number first.
+An entry that waits for acknowledgements frees when its pending mask is empty,
+unless its acknowledgements call for a write-back or a home read, in which case
+it sends that request and waits for the home completion. An entry that waits for
+the home agent frees on the home completion. Free entries are taken lowest
+number first.
+
+An entry's own home request goes to the home port ahead of the queued requests
+of serializations, so it never waits behind new serializations. Of several
+entries that want to send, the lowest number goes first, tracker entries before
+eviction entries. Serializations that need the home queue meanwhile block on it
+and park, as with any full queue. An entry can wait behind lower-numbered
+entries for as long as the home agent takes fewer requests than they make.
 
 Blocking
 --------
@@ -235,9 +284,12 @@ Ordering
 Requests from one port serialize in the order in which they were accepted.
 Requests from different ports serialize in the order that arbitration and
 blocking give. The ordered network carries snoops and back-invalidates in
-serialization order, and the home port carries home requests in serialization
-order. A miss that evicts sends its back-invalidate on the ordered network and
-its home read on the home port in the same serialization.
+serialization order, and the home port carries the home requests of
+serializations in serialization order. A miss that evicts sends its
+back-invalidate on the ordered network and its home read on the home port in the
+same serialization. An entry's own home request (a write-back or a read after
+its acknowledgements) may pass queued requests of serializations. Those are
+always for other lines, because the entry still blocks its own.
 
 Throughput
 ----------
@@ -250,6 +302,23 @@ entries are busy. Eight eviction entries, each also busy about 29 cycles, carry
 requests evict a held victim. The workload with 5 lines per set evicts on about
 one request in five. At 8,192 lines (8 per set) about 44% of requests evict, and
 the eviction buffer limits the rate to about 0.62.
+
+An entry with a second wait is busy about 57 cycles: about 27 to its last
+acknowledgement, one or two to the home port, the home completion 24 cycles
+after that, and two to free. With a share ``d`` of dirty victims, the eight
+eviction entries carry 8 / (29 + 28 d) evictions per cycle, so the rate of 0.75
+holds while at most 10.7 / (29 + 28 d) of requests evict:
+
+==============================  =====  =====  =====
+dirty share of victims ``d``    0      0.5    1
+==============================  =====  =====  =====
+evictions per cycle carried     0.28   0.19   0.14
+largest evicting share at 0.75  36.8%  24.6%  18.7%
+==============================  =====  =====  =====
+
+The workload evicts on about 16.5% of requests, so its rate holds at any dirty
+share. Tracker entries with a second wait cost the same, and 32 entries still
+carry 0.75 requests per cycle while up to two thirds of the entries wait twice.
 
 Pipeline
 ========
@@ -300,6 +369,10 @@ under the limit of 8. The interface specification counts the same path by edges.
   lowest holding entry even if it frees in that cycle, and wakes in the next one.
   Parked ports test the registered tables and queues without W's allocation, so
   a port can wake a cycle early and only replays.
+- The home queue holds four requests of serializations, its output register
+  included. An entry's own home request is picked from the registered entry
+  flags into a register of its own, in front of the output register, and takes
+  the output register first. None of this is on a path of stage S.
 
 Reset and initialization
 ========================
@@ -314,19 +387,34 @@ After the core reset ends, ``sf_init`` writes every row of every macro with four
 invalid ways and good check bits, one row per cycle in all eight macros, for
 256 cycles. The request ports stay not ready until it ends.
 
-- Power-on: both resets are asserted. The register reset values enable every port
-  and way, so traffic starts when ``sf_init`` ends.
+The request-port enables (``CTRL``) reset to 0 under either reset, power-on
+included, and software sets them after every reset. The ports then open once
+``sf_init`` has ended. A single rule for both resets means that no order or
+overlap of the two can open the ports while old responses may still arrive, or
+leave them closed after software has set them.
+
+- Power-on: both resets are asserted, in either order of release. Software sets
+  ``CTRL`` when it likes, since nothing is in flight.
 - Core reset alone: clears the pipeline, FIFOs, tracker, eviction buffer, queues
   and logs, reruns ``sf_init``, resets the credit counter to ``ORD_CREDITS`` and
-  clears the port enables. The ports stay closed until software enables them
-  again, once the home agent and the ordered network have drained. Responses to
-  entries that are not pending are dropped and logged. The credit counter
-  saturates at ``ORD_CREDITS``, so credits of messages sent before the reset are
-  absorbed.
-- AXI reset alone: the control registers return to their reset values, so
-  traffic continues with every port and way enabled. The AXI slave accepts no
-  transfer during it. The logs and counters belong to the core clock domain and
-  are kept.
+  clears ``CTRL``. Software sets ``CTRL`` again once the home agent and the
+  ordered network have drained. Responses to entries that are not pending are
+  dropped and logged. The credit counter saturates at ``ORD_CREDITS``, so
+  credits of messages sent before the reset are absorbed.
+- AXI reset alone: the control registers return to their reset values, so the
+  request ports close until software sets ``CTRL`` again, and every way is
+  enabled. Requests already accepted still serialize, and the response channels
+  and the home port go on. The AXI slave accepts no transfer during the reset.
+  The logs and counters belong to the core clock domain and are kept.
+
+After a core reset alone the directory is empty, but the clusters' caches are
+not touched by it. The filter would then miss lines that clusters still hold,
+and two clusters could own one line. Before software sets ``CTRL`` after a core
+reset, every cluster must therefore have been reset as well, or have invalidated
+its copies of this slice's lines. Modified data that was not written back before
+the reset is lost. A DIRTY_EVICT after the reset misses and writes nothing back,
+because its write-back could overwrite data of an owner that the new directory
+knows.
 
 The detailed timing of each reset at the ports is in the interface
 specification.
