@@ -7,7 +7,12 @@ const
   TRACKERS: 2;
   EVICTS: 1;
   ORDER_SLOTS: 2;                        -- ordered queue slots and credits together
-  HOME_SLOTS: 1;
+  HOME_SLOTS: 1;                         -- home requests of serializations
+
+-- A fault run sets one of these to 0, which removes the entry's own write-back or
+-- its read for the requester, as the protocol had it before.
+  ENTRY_WRITE_BACK: 1;
+  ENTRY_HOME_READ: 1;
 
 -- TYPES
 
@@ -27,6 +32,7 @@ type
   opcode_t: enum { RD_SHARED, RD_UNIQUE, CLEAN_EVICT, DIRTY_EVICT };
   order_kind_t: enum { SNP_SHARED, SNP_INV, BACK_INV };
   home_kind_t: enum { READ_SHARED, READ_UNIQUE, WRITE_BACK };
+  ack_t: enum { NO_ACK, ACK, ACK_NO_DATA, ACK_DIRTY };
   mask_t: array [cluster_t] of boolean;
 
   copy_t: record
@@ -39,7 +45,11 @@ type
     valid: boolean;
     opcode: opcode_t;
     line: line_t;
-    holds_data: boolean;                 -- write-back buffer not yet taken by a snoop
+  end;
+
+  -- Modified data that a cluster keeps until the home agent takes it
+  buffer_t: record
+    valid: boolean;
     fresh: boolean;
   end;
 
@@ -59,8 +69,12 @@ type
     requester: cluster_t;
     grant: cache_state_t;
     pending: mask_t;
-    home_pending: boolean;
-    supplied: boolean;
+    home_pending: boolean;               -- waits for the home agent
+    home_request: boolean;               -- its own request, not yet taken by the home agent
+    passed: boolean;                     -- an ACK or ACK_DIRTY arrived
+    dirty: boolean;                      -- an ACK_DIRTY arrived
+    dirty_cluster: cluster_t;
+    supplied: boolean;                   -- the requester has its data
     fresh: boolean;
   end;
 
@@ -68,6 +82,10 @@ type
     valid: boolean;
     line: line_t;
     pending: mask_t;
+    home_pending: boolean;
+    home_request: boolean;
+    dirty: boolean;
+    dirty_cluster: cluster_t;
   end;
 
   order_message_t: record
@@ -82,8 +100,6 @@ type
     kind: home_kind_t;
     line: line_t;
     tracker: tracker_t;
-    holds_data: boolean;
-    fresh: boolean;
   end;
 
 -- STATE
@@ -96,10 +112,12 @@ var
   order_count: order_count_t;
   home_queue: array [home_index_t] of home_message_t;
   home_count: home_count_t;
-  tracker_ack: array [tracker_t] of mask_t;  -- responses in flight, any order
-  evict_ack: array [evict_t] of mask_t;
-  home_done: array [tracker_t] of boolean;
+  tracker_ack: array [tracker_t] of array [cluster_t] of ack_t;  -- responses in flight, any order
+  evict_ack: array [evict_t] of array [cluster_t] of ack_t;
+  tracker_done: array [tracker_t] of boolean;  -- home completions in flight
+  evict_done: array [evict_t] of boolean;
   cache: array [cluster_t] of array [line_t] of copy_t;
+  buffer: array [cluster_t] of array [line_t] of buffer_t;
   request: array [cluster_t] of request_t;
   memory_fresh: array [line_t] of boolean;
 
@@ -172,6 +190,12 @@ begin
   return request[c].opcode = RD_SHARED | request[c].opcode = RD_UNIQUE;
 end;
 
+function entry_wants_home(): boolean;
+begin
+  return (exists t: tracker_t do tracker[t].valid & tracker[t].home_request end)
+       | (exists e: evict_t do evict[e].valid & evict[e].home_request end);
+end;
+
 -- MESSAGE SENDS
 
 procedure send_order(kind: order_kind_t; l: line_t; destination: mask_t);
@@ -205,7 +229,6 @@ begin
   home_queue[home_count].kind := kind;
   home_queue[home_count].line := l;
   home_queue[home_count].tracker := t;
-  home_queue[home_count].holds_data := false;
   home_count := home_count + 1;
 end;
 
@@ -226,6 +249,9 @@ begin
   end;
   tracker[index].valid := true;
   tracker[index].home_pending := false;
+  tracker[index].home_request := false;
+  tracker[index].passed := false;
+  tracker[index].dirty := false;
   tracker[index].supplied := false;
 end;
 
@@ -240,21 +266,21 @@ begin
     end;
   end;
   evict[index].valid := true;
+  evict[index].home_pending := false;
+  evict[index].home_request := false;
+  evict[index].dirty := false;
 end;
 
 procedure free_tracker(t: tracker_t);
 begin
   if tracker[t].reads then
+    if !tracker[t].supplied then
+      error "requester's entry freed before it had data";
+    end;
     alias copy: cache[tracker[t].requester][tracker[t].line] do
       copy.state := tracker[t].grant;
       copy.dirty := false;
-      -- A hit whose holders all dropped their copies is served from memory.
-      if tracker[t].supplied then
-        copy.fresh := tracker[t].fresh;
-      else
-        cover "hit served from memory" true;
-        copy.fresh := memory_fresh[tracker[t].line];
-      end;
+      copy.fresh := tracker[t].fresh;
     end;
   end;
   undefine tracker[t];
@@ -265,6 +291,39 @@ procedure free_evict(e: evict_t);
 begin
   undefine evict[e];
   evict[e].valid := false;
+end;
+
+-- LAST ACKNOWLEDGEMENT
+-- A dirty entry writes back from the dirty cluster, and a snoop that no cluster
+-- answered with data reads for the requester. The entry keeps its line blocked.
+
+procedure tracker_acknowledged(t: tracker_t);
+begin
+  alias entry: tracker[t] do
+    if entry.dirty & ENTRY_WRITE_BACK = 1 then
+      cover "SNP_SHARED of a modified owner writes back" entry.grant = CACHE_S;
+      cover "SNP_INV of a modified owner writes back" entry.grant = CACHE_E;
+      entry.home_pending := true;
+      entry.home_request := true;
+    elsif !entry.passed & ENTRY_HOME_READ = 1 then
+      cover "snoop answered without data reads from home" true;
+      entry.home_pending := true;
+      entry.home_request := true;
+    else
+      free_tracker(t);
+    end;
+  end;
+end;
+
+procedure evict_acknowledged(e: evict_t);
+begin
+  if evict[e].dirty & ENTRY_WRITE_BACK = 1 then
+    cover "eviction entry writes back a modified victim" true;
+    evict[e].home_pending := true;
+    evict[e].home_request := true;
+  else
+    free_evict(e);
+  end;
 end;
 
 -- SERIALIZATION
@@ -377,10 +436,12 @@ begin
     holder := is_holder(c, req.line);
     cover "CLEAN_EVICT from a cluster that is no longer a holder" req.opcode = CLEAN_EVICT & !holder;
     cover "DIRTY_EVICT from a cluster that is no longer a holder" req.opcode = DIRTY_EVICT & !holder;
-    cover "write-back whose data a snoop took" req.opcode = DIRTY_EVICT & holder & !req.holds_data;
+    cover "DIRTY_EVICT that misses" req.opcode = DIRTY_EVICT & !present(req.line);
+    cover "write-back whose data a snoop's write-back took"
+      req.opcode = DIRTY_EVICT & holder & !buffer[c][req.line].valid;
 
-    -- A non-holder gave up its data with the acknowledgement that removed it.
-    if req.opcode = DIRTY_EVICT & !holder & req.holds_data then
+    -- A non-holder answered with ACK_DIRTY, and the entry that removed it wrote the data back.
+    if req.opcode = DIRTY_EVICT & !holder & buffer[c][req.line].valid then
       error "DIRTY_EVICT from a non-holder still holds dirty data";
     end;
 
@@ -409,10 +470,6 @@ begin
       tracker[t].requester := c;
       tracker[t].home_pending := true;
       send_home(WRITE_BACK, req.line, t);
-      if req.holds_data then
-        home_queue[home_count - 1].holds_data := true;
-        home_queue[home_count - 1].fresh := req.fresh;
-      end;
     end;
   end;
 end;
@@ -427,35 +484,41 @@ end;
 
 procedure answer(c: cluster_t; i: order_index_t);
 var l: line_t;
+    ack: ack_t;
+    fresh: boolean;
 begin
   l := order_queue[i].line;
   if fill_in_flight(c, l) then
     error "snoop or back-invalidate reached a cluster whose fill is in flight";
   end;
 
-  alias copy: cache[c][l]; msg: order_queue[i] do
-    -- Dirty data goes to memory before the acknowledgement.
-    if copy.state != CACHE_I then
-      if msg.kind != BACK_INV then
-        tracker[msg.tracker].supplied := true;
-        tracker[msg.tracker].fresh := copy.fresh;
+  alias copy: cache[c][l]; kept: buffer[c][l]; msg: order_queue[i] do
+    -- Modified data stays with the cluster until the home agent takes it.
+    if copy.dirty then
+      if kept.valid then
+        error "write-back buffer of the line already in use";
       end;
-      if copy.dirty then
-        memory_fresh[l] := copy.fresh;
-        copy.dirty := false;
-      end;
-    elsif request[c].valid & request[c].opcode = DIRTY_EVICT & request[c].line = l then
-      if request[c].holds_data then
-        cover "snoop answered from a write-back buffer" msg.kind != BACK_INV;
-        cover "back-invalidate answered from a write-back buffer" msg.kind = BACK_INV;
-        if msg.kind != BACK_INV then
-          tracker[msg.tracker].supplied := true;
-          tracker[msg.tracker].fresh := request[c].fresh;
-        end;
-        memory_fresh[l] := request[c].fresh;
-        request[c].holds_data := false;
-        undefine request[c].fresh;
-      end;
+      ack := ACK_DIRTY;
+      fresh := copy.fresh;
+      kept.valid := true;
+      kept.fresh := copy.fresh;
+      copy.dirty := false;
+    elsif copy.state != CACHE_I then
+      ack := ACK;
+      fresh := copy.fresh;
+    elsif kept.valid then
+      cover "snoop answered from a write-back buffer" msg.kind != BACK_INV;
+      cover "back-invalidate answered from a write-back buffer" msg.kind = BACK_INV;
+      ack := ACK_DIRTY;
+      fresh := kept.fresh;
+    else
+      cover "snoop answered without data while the CLEAN_EVICT waits"
+        msg.kind != BACK_INV & request[c].valid & request[c].opcode = CLEAN_EVICT & request[c].line = l;
+      ack := ACK_NO_DATA;
+    end;
+    if msg.kind != BACK_INV & ack != ACK_NO_DATA then
+      tracker[msg.tracker].supplied := true;
+      tracker[msg.tracker].fresh := fresh;
     end;
 
     if msg.kind = SNP_SHARED then
@@ -469,9 +532,9 @@ begin
     end;
 
     if msg.kind = BACK_INV then
-      evict_ack[msg.evict][c] := true;
+      evict_ack[msg.evict][c] := ack;
     else
-      tracker_ack[msg.tracker][c] := true;
+      tracker_ack[msg.tracker][c] := ack;
     end;
     msg.destination[c] := false;
   end;
@@ -498,16 +561,17 @@ startstate "empty"
     for t: tracker_t do
       undefine tracker[t];
       tracker[t].valid := false;
-      home_done[t] := false;
+      tracker_done[t] := false;
       for c: cluster_t do
-        tracker_ack[t][c] := false;
+        tracker_ack[t][c] := NO_ACK;
       end;
     end;
     for e: evict_t do
       undefine evict[e];
       evict[e].valid := false;
+      evict_done[e] := false;
       for c: cluster_t do
-        evict_ack[e][c] := false;
+        evict_ack[e][c] := NO_ACK;
       end;
     end;
     undefine order_queue;
@@ -521,6 +585,8 @@ startstate "empty"
         undefine cache[c][l];
         cache[c][l].state := CACHE_I;
         cache[c][l].dirty := false;
+        undefine buffer[c][l];
+        buffer[c][l].valid := false;
       end;
     end;
     for l: line_t do
@@ -567,11 +633,14 @@ ruleset c: cluster_t; l: line_t do
       !busy(c) & copy.dirty
     ==>
     begin
+      if buffer[c][l].valid then
+        error "write-back buffer of the line already in use";
+      end;
+      buffer[c][l].valid := true;
+      buffer[c][l].fresh := copy.fresh;
       request[c].valid := true;
       request[c].opcode := DIRTY_EVICT;
       request[c].line := l;
-      request[c].holds_data := true;
-      request[c].fresh := copy.fresh;
       undefine copy;
       copy.state := CACHE_I;
       copy.dirty := false;
@@ -597,15 +666,8 @@ ruleset c: cluster_t; l: line_t do
         if d != c & cache[d][l].state != CACHE_I then
           cache[d][l].fresh := false;
         end;
-        if request[d].valid & request[d].opcode = DIRTY_EVICT & request[d].line = l & request[d].holds_data then
-          request[d].fresh := false;
-        end;
-      end;
-      for j: home_index_t do
-        if j < home_count then
-          if home_queue[j].line = l & home_queue[j].holds_data then
-            home_queue[j].fresh := false;
-          end;
+        if d != c & buffer[d][l].valid then
+          buffer[d][l].fresh := false;
         end;
       end;
       for t: tracker_t do
@@ -688,8 +750,34 @@ ruleset c: cluster_t do
 end;
 
 -- HOME AGENT
+-- It takes the entries' own requests and the queue's head in any order, which
+-- includes the port's priority for the entries.
 
-rule "home agent"
+procedure home_write_back(w: cluster_t; l: line_t);
+begin
+  if buffer[w][l].valid then
+    memory_fresh[l] := buffer[w][l].fresh;
+    undefine buffer[w][l];
+    buffer[w][l].valid := false;
+  else
+    -- A snoop's write-back already took the data that this DIRTY_EVICT held.
+    cover "write-back finds memory current" true;
+    if !memory_fresh[l] then
+      error "write-back names a cluster that holds no data";
+    end;
+  end;
+end;
+
+procedure home_read(t: tracker_t);
+begin
+  if !memory_fresh[tracker[t].line] then
+    error "home read finds memory stale";
+  end;
+  tracker[t].supplied := true;
+  tracker[t].fresh := true;
+end;
+
+rule "home agent takes a serialization's request"
   home_count > 0
 ==>
 begin
@@ -698,14 +786,11 @@ begin
       error "home request for an entry that does not wait for it";
     end;
     if msg.kind = WRITE_BACK then
-      if msg.holds_data then
-        memory_fresh[msg.line] := msg.fresh;
-      end;
+      home_write_back(tracker[msg.tracker].requester, msg.line);
     else
-      tracker[msg.tracker].supplied := true;
-      tracker[msg.tracker].fresh := memory_fresh[msg.line];
+      home_read(msg.tracker);
     end;
-    home_done[msg.tracker] := true;
+    tracker_done[msg.tracker] := true;
   end;
   for j: home_index_t do
     if j < home_count - 1 then
@@ -716,62 +801,128 @@ begin
   home_count := home_count - 1;
 end;
 
--- RESPONSE CHANNELS
-
-ruleset t: tracker_t; c: cluster_t do
-  rule "snoop response"
-    tracker_ack[t][c]
+ruleset t: tracker_t do
+  rule "home agent takes a tracker entry's request"
+    tracker[t].valid & tracker[t].home_request
   ==>
   begin
-    tracker_ack[t][c] := false;
-    if !tracker[t].valid then
-      error "snoop response to a free entry";
+    tracker[t].home_request := false;
+    if tracker[t].dirty then
+      home_write_back(tracker[t].dirty_cluster, tracker[t].line);
+    else
+      home_read(t);
     end;
-    if !tracker[t].pending[c] then
-      error "snoop response from a cluster that was not snooped";
-    end;
-    tracker[t].pending[c] := false;
-    if !tracker[t].home_pending & !(exists d: cluster_t do tracker[t].pending[d] end) then
-      free_tracker(t);
-    end;
+    tracker_done[t] := true;
   end;
 end;
 
-ruleset t: tracker_t do
-  rule "home completion"
-    home_done[t]
+ruleset e: evict_t do
+  rule "home agent takes an eviction entry's request"
+    evict[e].valid & evict[e].home_request
   ==>
   begin
-    home_done[t] := false;
+    evict[e].home_request := false;
+    home_write_back(evict[e].dirty_cluster, evict[e].line);
+    evict_done[e] := true;
+  end;
+end;
+
+-- RESPONSE CHANNELS
+
+ruleset t: tracker_t; c: cluster_t do
+  rule "acknowledgement to a tracker entry"
+    tracker_ack[t][c] != NO_ACK
+  ==>
+  var ack: ack_t;
+  begin
+    ack := tracker_ack[t][c];
+    tracker_ack[t][c] := NO_ACK;
     if !tracker[t].valid then
-      error "home completion to a free entry";
+      error "acknowledgement to a free entry";
     end;
-    if !tracker[t].home_pending then
-      error "home completion to an entry that does not wait for one";
+    if tracker[t].home_pending then
+      error "acknowledgement to an entry that waits for the home agent";
     end;
-    tracker[t].home_pending := false;
+    if !tracker[t].pending[c] then
+      error "acknowledgement from a cluster that was not snooped";
+    end;
+    tracker[t].pending[c] := false;
+    if ack = ACK_DIRTY then
+      if tracker[t].dirty then
+        error "second ACK_DIRTY for one entry";
+      end;
+      tracker[t].dirty := true;
+      tracker[t].dirty_cluster := c;
+    end;
+    if ack != ACK_NO_DATA then
+      tracker[t].passed := true;
+    end;
     if !(exists d: cluster_t do tracker[t].pending[d] end) then
-      free_tracker(t);
+      tracker_acknowledged(t);
     end;
   end;
 end;
 
 ruleset e: evict_t; c: cluster_t do
-  rule "back-invalidate response"
-    evict_ack[e][c]
+  rule "acknowledgement to an eviction entry"
+    evict_ack[e][c] != NO_ACK
   ==>
+  var ack: ack_t;
   begin
-    evict_ack[e][c] := false;
+    ack := evict_ack[e][c];
+    evict_ack[e][c] := NO_ACK;
     if !evict[e].valid then
       error "back-invalidate response to a free entry";
+    end;
+    if evict[e].home_pending then
+      error "acknowledgement to an entry that waits for the home agent";
     end;
     if !evict[e].pending[c] then
       error "back-invalidate response from a cluster that was not asked";
     end;
     evict[e].pending[c] := false;
-    if !(exists d: cluster_t do evict[e].pending[d] end) then
-      free_evict(e);
+    if ack = ACK_DIRTY then
+      if evict[e].dirty then
+        error "second ACK_DIRTY for one entry";
+      end;
+      evict[e].dirty := true;
+      evict[e].dirty_cluster := c;
     end;
+    if !(exists d: cluster_t do evict[e].pending[d] end) then
+      evict_acknowledged(e);
+    end;
+  end;
+end;
+
+ruleset t: tracker_t do
+  rule "home completion to a tracker entry"
+    tracker_done[t]
+  ==>
+  begin
+    tracker_done[t] := false;
+    if !tracker[t].valid then
+      error "home completion to a free entry";
+    end;
+    if !tracker[t].home_pending | tracker[t].home_request then
+      error "home completion to an entry that does not wait for one";
+    end;
+    free_tracker(t);
+  end;
+end;
+
+ruleset e: evict_t do
+  rule "home completion to an eviction entry"
+    evict_done[e]
+  ==>
+  begin
+    evict_done[e] := false;
+    if !evict[e].valid then
+      error "home completion to a free entry";
+    end;
+    if !evict[e].home_pending | evict[e].home_request then
+      error "home completion to an entry that does not wait for one";
+    end;
+    free_evict(e);
   end;
 end;
 
@@ -838,13 +989,7 @@ invariant "copies hold the latest data"
 
 invariant "memory holds the latest data when no cluster has it dirty"
   forall l: line_t do
-    ((forall c: cluster_t do !cache[c][l].dirty end)
-     & (forall c: cluster_t do
-          !(request[c].valid & request[c].opcode = DIRTY_EVICT & request[c].line = l & request[c].holds_data)
-        end)
-     & (forall j: home_index_t do
-          !(j < home_count & home_queue[j].line = l & home_queue[j].holds_data)
-        end))
+    (forall c: cluster_t do !cache[c][l].dirty & !buffer[c][l].valid end)
     -> memory_fresh[l]
   end;
 
@@ -877,13 +1022,24 @@ cover "miss waits for the eviction entry"
       & (forall w: way_t do directory[w].valid end) & !evict_free()
     end;
 
+-- A read of a modified victim's line waits until the write-back has completed.
+cover "read waits on an eviction entry's write-back"
+  exists c: cluster_t do
+    request[c].valid & is_read(c)
+    & exists e: evict_t do evict[e].valid & evict[e].home_pending & evict[e].line = request[c].line end
+  end;
+
+-- The home agent may then take the entry's request first.
+cover "entry's request waits beside a serialization's"
+  entry_wants_home() & home_count > 0;
+
 cover "ordered queue full" order_count = ORDER_SLOTS;
 
 cover "home queue full" home_count = HOME_SLOTS;
 
--- Every state can drain, so no request or entry waits forever.
+-- Every state can drain, so no request or entry waits forever and modified data reaches memory.
 liveness "drains"
   order_count = 0 & home_count = 0
-  & (forall c: cluster_t do !request[c].valid end)
+  & (forall c: cluster_t do !request[c].valid & forall l: line_t do !buffer[c][l].valid end end)
   & (forall t: tracker_t do !tracker[t].valid end)
   & (forall e: evict_t do !evict[e].valid end);
