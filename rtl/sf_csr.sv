@@ -183,14 +183,15 @@ module sf_csr
   end
 
   // CONTROL REGISTERS
-  // A rising core_busy seen while the AXI side runs is a core reset alone,
-  // which closes the request ports. The sample resets to 1, so a reset of
-  // both domains keeps the reset value.
+  // The request ports stay closed after either reset until software sets
+  // CTRL. A rising core_busy seen while the AXI side runs is a core reset
+  // alone, which closes them too. The sample resets to 1, so the end of an
+  // AXI reset during a core reset is not taken for the start of one.
   assign core_reset_begins = core_busy && !busy_seen_q;
 
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
-      ctrl_q <= 4'hF;
+      ctrl_q <= 4'h0;
       way_mask_q <= 4'hF;
       mask_err_q <= 1'b0;
       busy_seen_q <= 1'b1;
