@@ -40,9 +40,10 @@ package sf_pkg;
   localparam logic [1:0] HOME_WRITE_BACK = 2'd2;
 
   // RESPONSE TYPES, rspN_data[23:22]
-  localparam logic [1:0] RSP_SNOOP_ACK = 2'd0;
-  localparam logic [1:0] RSP_BACK_INV_ACK = 2'd1;
+  localparam logic [1:0] RSP_ACK = 2'd0;
+  localparam logic [1:0] RSP_ACK_NO_DATA = 2'd1;
   localparam logic [1:0] RSP_HOME_DONE = 2'd2;
+  localparam logic [1:0] RSP_ACK_DIRTY = 2'd3;
 
   // ORDERED NETWORK CREDITS
   localparam int ORD_CREDITS = 4;

@@ -18,11 +18,14 @@ module sf_rsp_in
 
   // ENTRY STATE
   input  logic [MATCH_BITS-1:0]         entry_valid,
-  input  logic [TRACKER_MAX-1:0]        tracker_home,
+  input  logic [MATCH_BITS-1:0]         entry_home,    // waits for a home completion
 
   // RESPONSES TO APPLY
   output logic [1:0][MATCH_BITS-1:0]    target,        // one-hot entry that the response applies to, or zero
   output logic [1:0][CLUSTERS-1:0]      clusters,
+  output logic [1:0]                    passed,        // ACK or ACK_DIRTY: the clusters passed data
+  output logic [1:0]                    dirty,         // ACK_DIRTY
+  output logic [1:0][3:0]               dirty_cluster, // lowest cluster named
 
   // STALE RESPONSES
   output logic [1:0]                    stale,
@@ -30,7 +33,17 @@ module sf_rsp_in
   output logic [ENTRY_ID_BITS-1:0]      stale_entry1
 );
 
-  localparam logic [TRACKER_MAX-1:0] IMPLEMENTED = TRACKER_MAX'((64'd1 << TRACKER_ENTRIES) - 64'd1);
+  localparam logic [MATCH_BITS-1:0] IMPLEMENTED = {{EVICT_ENTRIES{1'b1}}, TRACKER_MAX'((64'd1 << TRACKER_ENTRIES) - 64'd1)};
+
+  // LOWEST SET BIT
+  function automatic logic [3:0] lowest_cluster(logic [CLUSTERS-1:0] bits);
+    lowest_cluster = '0;
+    for (int i = CLUSTERS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_cluster = 4'(i);
+      end
+    end
+  endfunction
 
   // READY
   // Low from the first cycle that shows the reset, and high again from the
@@ -49,15 +62,19 @@ module sf_rsp_in
   assign rsp1_ready = ready_q && !rst_early;
 
   // PIN REGISTERS
-  // The entry is decoded and checked against the entry's state and kind as the
-  // response is taken, so a response to an entry that is free in that cycle
-  // stays stale even if the entry is taken in the same cycle.
+  // The entry is decoded and checked against the entry's state and phase as
+  // the response is taken, so a response to an entry that is free in that
+  // cycle stays stale even if the entry is taken in the same cycle.
   logic [1:0]                    taken;
   logic [1:0][23:0]              data;
   logic [1:0]                    valid_q;
   logic [1:0][MATCH_BITS-1:0]    target_q;
   logic [1:0][ENTRY_ID_BITS-1:0] entry_q;
   logic [1:0][CLUSTERS-1:0]      clusters_q;
+  logic [1:0]                    ack_q;           // decoded here, since every entry reads them
+  logic [1:0]                    passed_q;
+  logic [1:0]                    dirty_q;
+  logic [1:0]                    stale_now;
 
   assign taken[0] = rsp0_valid && rsp0_ready;
   assign taken[1] = rsp1_valid && rsp1_ready;
@@ -65,13 +82,15 @@ module sf_rsp_in
   assign data[1] = rsp1_data;
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic [MATCH_BITS-1:0]  named;
-    logic [TRACKER_MAX-1:0] tracker_waits;
-    logic [MATCH_BITS-1:0]  waits;
+    logic [MATCH_BITS-1:0] named;
+    logic [MATCH_BITS-1:0] waits;
+    logic [MATCH_BITS-1:0] waits_now;
+    logic [MATCH_BITS-1:0] applied;
 
+    // An acknowledgement names an entry that waits for acknowledgements, and
+    // a home completion one that waits for the home agent.
     assign named = MATCH_BITS'(64'd1 << data[c][5:0]);
-    assign tracker_waits = IMPLEMENTED & (data[c][23:22] == RSP_HOME_DONE ? tracker_home : data[c][23:22] == RSP_SNOOP_ACK ? ~tracker_home : '0);
-    assign waits = {{EVICT_ENTRIES{data[c][23:22] == RSP_BACK_INV_ACK}}, tracker_waits};
+    assign waits = IMPLEMENTED & (data[c][23:22] == RSP_HOME_DONE ? entry_home : ~entry_home);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -86,16 +105,47 @@ module sf_rsp_in
     always_ff @(posedge clk) begin
       entry_q[c] <= data[c][5:0];
       clusters_q[c] <= data[c][21:6];
+      ack_q[c] <= data[c][23:22] != RSP_HOME_DONE;
+      passed_q[c] <= data[c][23:22] == RSP_ACK || data[c][23:22] == RSP_ACK_DIRTY;
+      dirty_q[c] <= data[c][23:22] == RSP_ACK_DIRTY;
     end
 
     // STALE CHECK
-    // An entry that freed since the response was taken makes it stale too.
-    assign stale[c] = valid_q[c] && (target_q[c] & entry_valid) == '0;
+    // The entry is checked again as the response applies, so an entry that
+    // freed since it was taken, or began to wait for the home agent after its
+    // last acknowledgement, makes it stale too.
+    assign waits_now = ack_q[c] ? ~entry_home : entry_home;
+    assign applied = target_q[c] & entry_valid & waits_now;
+    assign stale_now[c] = valid_q[c] && applied == '0;
+
+    assign target[c] = applied;
+    assign passed[c] = passed_q[c];
+    assign dirty[c] = dirty_q[c];
+    assign dirty_cluster[c] = lowest_cluster(clusters_q[c]);
   end
 
-  assign target = target_q;
   assign clusters = clusters_q;
-  assign stale_entry0 = entry_q[0];
-  assign stale_entry1 = entry_q[1];
+
+  // STALE RESPONSES
+  // Logged a cycle after the check, which keeps the log's counter off the
+  // entry check's path.
+  logic [1:0]                    stale_q;
+  logic [1:0][ENTRY_ID_BITS-1:0] stale_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_q <= '0;
+    end else begin
+      stale_q <= stale_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stale_entry_q <= entry_q;
+  end
+
+  assign stale = stale_q;
+  assign stale_entry0 = stale_entry_q[0];
+  assign stale_entry1 = stale_entry_q[1];
 
 endmodule

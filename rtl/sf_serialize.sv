@@ -63,6 +63,9 @@ module sf_serialize
   output logic                     tracker_holds,
   output logic                     tracker_home,
   output logic [CLUSTERS-1:0]      tracker_pending,
+  output logic [3:0]               tracker_cluster,
+  output logic [3:0]               tracker_rtag,
+  output logic                     tracker_unique,
   output logic                     evict_alloc,
   output logic [2:0]               evict_entry,
   output logic [LINE_BITS-1:0]     evict_line,
@@ -455,6 +458,9 @@ module sf_serialize
   assign tracker_holds = w_holds_q;
   assign tracker_home = !w_snoop_q;
   assign tracker_pending = w_others_q;
+  assign tracker_cluster = w_request_q.cluster;
+  assign tracker_rtag = w_request_q.rtag;
+  assign tracker_unique = w_request_q.opcode == OP_RD_UNIQUE;
   assign evict_alloc = w_evict_q;
   assign evict_entry = w_evict_entry_q;
   assign evict_line = w_victim_line_q;

@@ -153,6 +153,9 @@ module sf_slice
   logic                                 tracker_holds;
   logic                                 tracker_home;
   logic [CLUSTERS-1:0]                  tracker_pending;
+  logic [3:0]                           tracker_cluster;
+  logic [3:0]                           tracker_rtag;
+  logic                                 tracker_unique;
   logic                                 evict_alloc;
   logic [2:0]                           evict_entry;
   logic [LINE_BITS-1:0]                 evict_line;
@@ -171,6 +174,9 @@ module sf_slice
   logic [1:0]                           proto_port;
   logic [1:0][MATCH_BITS-1:0]           rsp_target;
   logic [1:0][CLUSTERS-1:0]             rsp_clusters;
+  logic [1:0]                           rsp_passed;
+  logic [1:0]                           rsp_dirty;
+  logic [1:0][3:0]                      rsp_dirty_cluster;
   logic [1:0]                           rsp_stale;
   logic [ENTRY_ID_BITS-1:0]             stale_entry0;
   logic [ENTRY_ID_BITS-1:0]             stale_entry1;
@@ -183,7 +189,13 @@ module sf_slice
   logic [EVICT_ENTRIES-1:0]             evict_valid;
   logic [EVICT_ENTRIES-1:0]             evict_free;
   logic [EVICT_ENTRIES-1:0][LINE_BITS-1:0] evict_lines;
+  logic [EVICT_ENTRIES-1:0]             evict_homes;
   logic [MATCH_BITS-1:0]                entry_valid;
+  logic [TRACKER_MAX-1:0]               tracker_want;
+  logic [TRACKER_MAX-1:0][63:0]         tracker_request;
+  logic [EVICT_ENTRIES-1:0]             evict_want;
+  logic [EVICT_ENTRIES-1:0][63:0]       evict_request;
+  logic [MATCH_BITS-1:0]                entry_taken;
   logic [BANKS-1:0]                     bank_ce;
   logic [BANKS-1:0]                     bank_we;
   logic [BANKS-1:0][ROW_BITS-1:0]       bank_row;
@@ -453,6 +465,9 @@ module sf_slice
     .tracker_holds(tracker_holds),
     .tracker_home(tracker_home),
     .tracker_pending(tracker_pending),
+    .tracker_cluster(tracker_cluster),
+    .tracker_rtag(tracker_rtag),
+    .tracker_unique(tracker_unique),
     .evict_alloc(evict_alloc),
     .evict_entry(evict_entry),
     .evict_line(evict_line),
@@ -483,8 +498,17 @@ module sf_slice
     .alloc_holds(tracker_holds),
     .alloc_home(tracker_home),
     .alloc_pending(tracker_pending),
+    .alloc_cluster(tracker_cluster),
+    .alloc_rtag(tracker_rtag),
+    .alloc_unique(tracker_unique),
     .rsp_target({rsp_target[1][TRACKER_MAX-1:0], rsp_target[0][TRACKER_MAX-1:0]}),
     .rsp_clusters(rsp_clusters),
+    .rsp_passed(rsp_passed),
+    .rsp_dirty(rsp_dirty),
+    .rsp_dirty_cluster(rsp_dirty_cluster),
+    .home_want(tracker_want),
+    .home_request(tracker_request),
+    .home_taken(entry_taken[TRACKER_MAX-1:0]),
     .valid(tracker_valid),
     .free(tracker_free),
     .line(tracker_lines),
@@ -503,9 +527,15 @@ module sf_slice
     .alloc_pending(evict_pending),
     .rsp_target({rsp_target[1][MATCH_BITS-1:TRACKER_MAX], rsp_target[0][MATCH_BITS-1:TRACKER_MAX]}),
     .rsp_clusters(rsp_clusters),
+    .rsp_dirty(rsp_dirty),
+    .rsp_dirty_cluster(rsp_dirty_cluster),
+    .home_want(evict_want),
+    .home_request(evict_request),
+    .home_taken(entry_taken[MATCH_BITS-1:TRACKER_MAX]),
     .valid(evict_valid),
     .free(evict_free),
-    .line(evict_lines)
+    .line(evict_lines),
+    .home(evict_homes)
   );
 
   // RESPONSE CHANNELS
@@ -522,9 +552,12 @@ module sf_slice
     .rsp1_ready(rsp1_ready),
     .rsp1_data(rsp1_data),
     .entry_valid(entry_valid),
-    .tracker_home(tracker_homes),
+    .entry_home({evict_homes, tracker_homes}),
     .target(rsp_target),
     .clusters(rsp_clusters),
+    .passed(rsp_passed),
+    .dirty(rsp_dirty),
+    .dirty_cluster(rsp_dirty_cluster),
     .stale(rsp_stale),
     .stale_entry0(stale_entry0),
     .stale_entry1(stale_entry1)
@@ -550,6 +583,9 @@ module sf_slice
     .push(home_push),
     .push_data(home_push_data),
     .free_slots(home_free_slots),
+    .entry_want({evict_want, tracker_want}),
+    .entry_request({evict_request, tracker_request}),
+    .entry_taken(entry_taken),
     .home_valid(home_valid),
     .home_ready(home_ready),
     .home_data(home_data)
