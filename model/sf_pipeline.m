@@ -14,7 +14,8 @@ const
   ENTRIES: TRACKERS + EVICTS;            -- trackers first
   ORDER_SLOTS: 1;
   CREDITS: 1;
-  HOME_SLOTS: 1;
+  HOME_SLOTS: 1;                         -- home requests of serializations, output register included
+  SECOND_WAIT: 1;                        -- 0: no acknowledgement asks for the home agent
 
 -- TYPES
 
@@ -43,6 +44,7 @@ type
   order_kind_t: enum { SNP_SHARED, SNP_INV, BACK_INV };
   home_kind_t: enum { READ_SHARED, READ_UNIQUE, WRITE_BACK };
   park_kind_t: enum { PARK_ENTRY, PARK_TRACKER, PARK_EVICT, PARK_ORDER, PARK_HOME };
+  answer_t: enum { NO_ANSWER, ANSWER_FREES, ANSWER_ASKS_HOME };
   mask_t: array [port_t] of boolean;
   entry_mask_t: array [entry_t] of boolean;
 
@@ -92,8 +94,10 @@ type
     line: line_t;
     holds_way: boolean;
     way: way_t;
+    waits_acks: boolean;                 -- else waits for the home agent
+    wants_home: boolean;                 -- its own home request, not yet picked
     sent: boolean;                       -- its message has left, so it may be answered
-    answered: boolean;                   -- response taken, applied in the next cycle
+    answer: answer_t;                    -- response taken, applied in the next cycle
     freeing: boolean;                    -- frees at the end of this cycle
   end;
 
@@ -106,6 +110,7 @@ type
     tracker_line: line_t;
     tracker_holds_way: boolean;
     tracker_way: way_t;
+    tracker_waits_acks: boolean;
     evict_alloc: boolean;
     evict: entry_t;
     evict_line: line_t;
@@ -153,6 +158,11 @@ var
   credits: credit_count_t;
   home_queue: array [home_index_t] of home_message_t;
   home_count: home_count_t;
+  home_entry_held: boolean;                 -- an entry's request in its own register
+  home_entry: home_message_t;
+  home_out_valid: boolean;                  -- the output register, presented to the home agent
+  home_out_from_entry: boolean;
+  home_out: home_message_t;
 
   -- Sequential model, applied in serialization order
   reference_directory: array [set_t] of set_view_t;
@@ -395,6 +405,12 @@ begin
   return a.kind = b.kind & a.line = b.line & a.entry = b.entry;
 end;
 
+-- Requests of serializations count in the queue and in the output register.
+function serialization_home_count(): home_count_t;
+begin
+  return home_count + (home_out_valid & !home_out_from_entry ? 1 : 0);
+end;
+
 -- STAGE S: SERIALIZATION
 -- Fills next_w and reports the park cause of a blocked request.
 
@@ -465,7 +481,7 @@ begin
       end;
     end;
     order_free := order_count + (stage_w.valid & stage_w.order_push ? 1 : 0) < ORDER_SLOTS;
-    home_free := home_count + (stage_w.valid & stage_w.home_push ? 1 : 0) < HOME_SLOTS;
+    home_free := serialization_home_count() + (stage_w.valid & stage_w.home_push ? 1 : 0) < HOME_SLOTS;
 
     need_tracker := reads | dirty_writes;
     need_order := snoop | evicts;
@@ -599,6 +615,7 @@ begin
         next_w.tracker_alloc := true;
         next_w.tracker := tracker;
         next_w.tracker_line := l;
+        next_w.tracker_waits_acks := snoop;
         next_w.tracker_holds_way := false;
         if miss then
           next_w.tracker_holds_way := true;
@@ -684,7 +701,7 @@ begin
   case PARK_ORDER:
     return order_count = ORDER_SLOTS;
   case PARK_HOME:
-    return home_count = HOME_SLOTS;
+    return serialization_home_count() = HOME_SLOTS;
   end;
   return true;
 end;
@@ -720,6 +737,9 @@ var next_r: stage_t;
     blocked: boolean;
     cause: park_t;
     woken_any: boolean;
+    home_bypass: boolean;
+    home_taken: boolean;
+    home_passes: boolean;
 begin
   -- PARKED PORTS, tested as a level every cycle
   for p: port_t do
@@ -807,8 +827,12 @@ begin
       -- The eviction in flight and the waiting miss need two sets with two lines each.
       cover "port parks on the eviction buffer" LINES < 2 * SETS | cause.kind = PARK_EVICT;
       cover "port parks on the ordered queue" cause.kind = PARK_ORDER;
-      -- Each home request holds a tracker entry, so the queue fills only when it is the smaller.
+      -- Each home request of a serialization holds a tracker entry, so the queue fills only when
+      -- it is the smaller.
       cover "port parks on the home queue" HOME_SLOTS >= TRACKERS | cause.kind = PARK_HOME;
+      cover "port parks on the home queue while an entry's request goes first"
+        HOME_SLOTS >= TRACKERS | SECOND_WAIT = 0
+        | (cause.kind = PARK_HOME & home_out_valid & home_out_from_entry & home_count > 0);
       park[stage_s.port] := cause;
       woken[stage_s.port] := false;
       issued[stage_s.port] := 0;
@@ -857,19 +881,74 @@ begin
     credits := credits - 1;
   end;
 
+  -- HOME PORT
+  -- The output register takes an entry's request first, then the queue's head, and
+  -- W's request goes straight to it when neither waits. The lowest entry that wants
+  -- the port is picked into the entry's register as it empties.
+  home_bypass := false;
+  home_taken := false;
+  home_passes := false;
+  if !home_out_valid then
+    if home_entry_held then
+      home_passes := home_count > 0 | (stage_w.valid & stage_w.home_push);
+      home_out := home_entry;
+      home_out_from_entry := true;
+      home_out_valid := true;
+      home_taken := true;
+    elsif home_count > 0 then
+      home_out := home_queue[0];
+      home_out_from_entry := false;
+      home_out_valid := true;
+      for j: home_index_t do
+        if j < home_count - 1 then
+          home_queue[j] := home_queue[j + 1];
+        end;
+      end;
+      undefine home_queue[home_count - 1];
+      home_count := home_count - 1;
+    elsif stage_w.valid & stage_w.home_push then
+      home_out := stage_w.home_message;
+      home_out_from_entry := false;
+      home_out_valid := true;
+      home_bypass := true;
+    end;
+  end;
+  cover "entry's request passes a queued request of a serialization" SECOND_WAIT = 0 | home_passes;
+  if !home_entry_held | home_taken then
+    undefine home_entry;
+    home_entry_held := false;
+    for k: entry_t do
+      if !home_entry_held & entries[k].wants_home then
+        entries[k].wants_home := false;
+        home_entry.kind := WRITE_BACK;
+        home_entry.line := entries[k].line;
+        home_entry.entry := k;
+        home_entry_held := true;
+      end;
+    end;
+  end;
+
   -- ENTRIES: free, apply responses
+  -- An entry whose acknowledgements ask for the home agent wants the port from the next cycle.
   for k: entry_t do
     if entries[k].freeing then
       undefine entries[k];
       entries[k].valid := false;
+      entries[k].waits_acks := false;
+      entries[k].wants_home := false;
       entries[k].sent := false;
-      entries[k].answered := false;
+      entries[k].answer := NO_ANSWER;
       entries[k].freeing := false;
       undefine reference_entries[k];
       reference_entries[k].valid := false;
-    elsif entries[k].answered then
-      entries[k].answered := false;
+    elsif entries[k].answer = ANSWER_FREES then
+      entries[k].answer := NO_ANSWER;
       entries[k].freeing := true;
+    elsif entries[k].answer = ANSWER_ASKS_HOME then
+      entries[k].answer := NO_ANSWER;
+      entries[k].waits_acks := false;
+      entries[k].sent := false;
+      entries[k].wants_home := true;
     end;
   end;
 
@@ -883,6 +962,7 @@ begin
         end;
         entry.valid := true;
         entry.line := stage_w.tracker_line;
+        entry.waits_acks := stage_w.tracker_waits_acks;
         entry.holds_way := stage_w.tracker_holds_way;
         if stage_w.tracker_holds_way then
           entry.way := stage_w.tracker_way;
@@ -896,6 +976,7 @@ begin
         end;
         entry.valid := true;
         entry.line := stage_w.evict_line;
+        entry.waits_acks := true;
         entry.holds_way := false;
       end;
     end;
@@ -903,7 +984,7 @@ begin
       order_queue[order_count] := stage_w.order_message;
       order_count := order_count + 1;
     end;
-    if stage_w.home_push then
+    if stage_w.home_push & !home_bypass then
       home_queue[home_count] := stage_w.home_message;
       home_count := home_count + 1;
     end;
@@ -945,8 +1026,10 @@ begin
   for k: entry_t do
     undefine entries[k];
     entries[k].valid := false;
+    entries[k].waits_acks := false;
+    entries[k].wants_home := false;
     entries[k].sent := false;
-    entries[k].answered := false;
+    entries[k].answer := NO_ANSWER;
     entries[k].freeing := false;
     undefine reference_entries[k];
     reference_entries[k].valid := false;
@@ -956,6 +1039,11 @@ begin
   credits := CREDITS;
   undefine home_queue;
   home_count := 0;
+  undefine home_entry;
+  home_entry_held := false;
+  undefine home_out;
+  home_out_valid := false;
+  home_out_from_entry := false;
   undefine reference_order;
   reference_order_count := 0;
   undefine reference_home;
@@ -985,21 +1073,25 @@ end;
 
 procedure home_agent_takes();
 begin
-  if reference_home_count = 0 then
-    error "a home request left that no serialization sent";
-  end;
-  if !same_home_message(home_queue[0], reference_home[0]) then
-    error "home port order differs from serialization order";
-  end;
-  pop_reference_home();
-  entries[home_queue[0].entry].sent := true;
-  for j: home_index_t do
-    if j < home_count - 1 then
-      home_queue[j] := home_queue[j + 1];
+  if home_out_from_entry then
+    alias entry: entries[home_out.entry] do
+      if !entry.valid | entry.waits_acks | entry.sent | entry.line != home_out.line then
+        error "an entry's home request for an entry that does not wait for it";
+      end;
     end;
+  else
+    if reference_home_count = 0 then
+      error "a home request left that no serialization sent";
+    end;
+    if !same_home_message(home_out, reference_home[0]) then
+      error "home port order differs from serialization order";
+    end;
+    pop_reference_home();
   end;
-  undefine home_queue[home_count - 1];
-  home_count := home_count - 1;
+  entries[home_out.entry].sent := true;
+  undefine home_out;
+  home_out_valid := false;
+  home_out_from_entry := false;
 end;
 
 -- RULES
@@ -1026,10 +1118,19 @@ end;
 
 ruleset k: entry_t do
   rule "response"
-    entries[k].valid & entries[k].sent & !entries[k].answered & !entries[k].freeing
+    entries[k].valid & entries[k].sent & entries[k].answer = NO_ANSWER & !entries[k].freeing
   ==>
   begin
-    entries[k].answered := true;
+    entries[k].answer := ANSWER_FREES;
+  end;
+
+  -- An ACK_DIRTY, or ACK_NO_DATA alone on a snoop
+  rule "acknowledgements that ask for the home agent"
+    SECOND_WAIT = 1 & entries[k].valid & entries[k].waits_acks & entries[k].sent
+    & entries[k].answer = NO_ANSWER & !entries[k].freeing
+  ==>
+  begin
+    entries[k].answer := ANSWER_ASKS_HOME;
   end;
 end;
 
@@ -1041,7 +1142,7 @@ begin
 end;
 
 rule "home agent takes a request"
-  home_count > 0
+  home_out_valid
 ==>
 begin
   home_agent_takes();
