@@ -143,9 +143,12 @@ acknowledgements ask for one, and then waits for a HOME_DONE:
 - only ACK_NO_DATA, for a snoop: a READ_SHARED (RD_SHARED) or READ_UNIQUE
   (RD_UNIQUE) for the requester, with its cluster and tag.
 
-Otherwise the entry frees. Only an exclusive owner can hold modified data, so at
-most one cluster of an entry sends ACK_DIRTY. If more do, the clusters break the
-protocol, and which of them the write-back names is not defined.
+Otherwise the entry frees. An acknowledgement to an entry in its acknowledgement
+phase counts towards these choices whichever clusters it names, pending or not,
+and the write-back names the lowest cluster of the ACK_DIRTY response. Only an
+exclusive owner can hold modified data, so at most one cluster of an entry sends
+ACK_DIRTY. If more do, the clusters break the protocol, and which of them the
+write-back names is not defined.
 
 The line of an entry is open to the next request once the entry frees. The home
 agent must therefore send a HOME_DONE only once it has taken a write-back's data
@@ -202,6 +205,8 @@ needs a fifth place is blocked. An entry's own request (a write-back or a read
 after its acknowledgements) is presented ahead of every waiting request of a
 serialization that has not yet been presented. Of several entries that want to
 send, the lowest-numbered goes first, tracker entries before eviction entries.
+With the port free, an entry's request is presented in cycle ``e + 3`` when its
+last acknowledgement is taken at edge ``e``.
 
 Latency
 -------

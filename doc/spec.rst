@@ -303,17 +303,17 @@ requests evict a held victim. The workload with 5 lines per set evicts on about
 one request in five. At 8,192 lines (8 per set) about 44% of requests evict, and
 the eviction buffer limits the rate to about 0.62.
 
-An entry with a second wait is busy about 57 cycles: about 27 to its last
-acknowledgement, one or two to the home port, the home completion 24 cycles
-after that, and two to free. With a share ``d`` of dirty victims, the eight
-eviction entries carry 8 / (29 + 28 d) evictions per cycle, so the rate of 0.75
-holds while at most 10.7 / (29 + 28 d) of requests evict:
+An entry with a second wait is busy about 58 cycles: about 27 to its last
+acknowledgement, three to the home port, the home completion 24 cycles after
+that, and two to free. With a share ``d`` of dirty victims, the eight eviction
+entries carry 8 / (29 + 29 d) evictions per cycle, so the rate of 0.75 holds
+while at most 10.7 / (29 + 29 d) of requests evict:
 
 ==============================  =====  =====  =====
 dirty share of victims ``d``    0      0.5    1
 ==============================  =====  =====  =====
-evictions per cycle carried     0.28   0.19   0.14
-largest evicting share at 0.75  36.8%  24.6%  18.7%
+evictions per cycle carried     0.28   0.18   0.14
+largest evicting share at 0.75  36.8%  24.5%  18.4%
 ==============================  =====  =====  =====
 
 The workload evicts on about 16.5% of requests, so its rate holds at any dirty
