@@ -1163,6 +1163,9 @@ invariant "macros hold the sequential directory"
     (stage_w.valid & stage_w.set = s) | same_set(directory[s], reference_directory[s])
   end;
 
+invariant "home queue never exceeds its size"
+  home_count + (home_out_valid & !home_out_from_entry ? 1 : 0) <= HOME_SLOTS;
+
 invariant "a line is in one way"
   forall s: set_t do
     forall w: way_t do
