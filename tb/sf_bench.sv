@@ -63,19 +63,33 @@ package sf_bench_pkg;
     endfunction
   endclass
 
-  // CLUSTER CACHES
-  // Which lines each cluster holds as the responses show it, independent of the reference model
+  // CLUSTER CACHES AND DATA
+  // Which lines each cluster holds as the messages show it, independent of the reference model. Every store makes
+  // a new version of its line, so the bench knows where the latest data is: in memory, in a cluster's modified
+  // copy, in the write-back buffer of a waiting DIRTY_EVICT, or kept by a cluster after ACK_DIRTY until the
+  // slice's write-back of it completes.
   class sf_clusters;
     int holds [CLUSTERS][bit [45:0]];      // 1 shared, 2 unique
     bit [45:0] lines [CLUSTERS][$];
     int busy [CLUSTERS][bit [45:0]];       // requests of the cluster on the line not yet finished
+    int version [CLUSTERS][bit [45:0]];    // version of each copy held
+    int buffer [CLUSTERS][bit [45:0]];     // write-back buffer of a waiting DIRTY_EVICT
+    int kept [CLUSTERS][bit [45:0]];       // answered ACK_DIRTY, kept for the slice's write-back
+    int memory [bit [45:0]];
+    int latest [bit [45:0]];
+    int next_version = 1;
 
     function void clear();
       foreach (holds[c]) begin
         holds[c].delete();
         lines[c].delete();
         busy[c].delete();
+        version[c].delete();
+        buffer[c].delete();
+        kept[c].delete();
       end
+      memory.delete();
+      latest.delete();
     endfunction
 
     function bit [15:0] holders(bit [45:0] line);
@@ -90,20 +104,65 @@ package sf_bench_pkg;
       return mask;
     endfunction
 
-    function void gain(int c, bit [45:0] line, bit is_unique);
+    function int memory_version(bit [45:0] line);
+      return memory.exists(line) ? memory[line] : 0;
+    endfunction
+
+    function int latest_version(bit [45:0] line);
+      return latest.exists(line) ? latest[line] : 0;
+    endfunction
+
+    function bit current(bit [45:0] line);
+      return memory_version(line) == latest_version(line);
+    endfunction
+
+    function bit modified(int c, bit [45:0] line);
+      return holds[c].exists(line) && version[c][line] > memory_version(line);
+    endfunction
+
+    // Version the cluster could pass on: its copy, else its write-back buffer; -1 when it has neither
+    function int copy_version(int c, bit [45:0] line);
+      if (holds[c].exists(line)) return version[c][line];
+      if (buffer[c].exists(line)) return buffer[c][line];
+      return -1;
+    endfunction
+
+    // Answer to a snoop or back-invalidate, by what the cluster holds when the message reaches it
+    function bit [1:0] answer(int c, bit [45:0] line);
+      int v = copy_version(c, line);
+      if (v < 0) return ACK_NO_DATA;
+      return (v > memory_version(line)) ? ACK_DIRTY : ACK;
+    endfunction
+
+    function void gain(int c, bit [45:0] line, bit is_unique, int data_version);
       if (!holds[c].exists(line)) lines[c].push_back(line);
       holds[c][line] = is_unique ? 2 : 1;
+      version[c][line] = data_version;
+    endfunction
+
+    function void store(int c, bit [45:0] line);
+      if (!holds[c].exists(line) || holds[c][line] != 2) return;
+      version[c][line] = next_version;
+      latest[line] = next_version;
+      next_version++;
     endfunction
 
     function void drop(int c, bit [45:0] line);
       if (!holds[c].exists(line)) return;
       holds[c].delete(line);
+      version[c].delete(line);
       foreach (lines[c][i]) begin
         if (lines[c][i] == line) begin
           lines[c].delete(i);
           break;
         end
       end
+    endfunction
+
+    // A DIRTY_EVICT moves the copy into the write-back buffer, where it stays until the eviction is done
+    function void evict(int c, bit [45:0] line, bit [3:0] op);
+      if (op == DIRTY_EVICT && holds[c].exists(line)) buffer[c][line] = version[c][line];
+      drop(c, line);
     endfunction
 
     function void downgrade(int c, bit [45:0] line);
@@ -126,8 +185,14 @@ package sf_bench_pkg;
       end
     endfunction
 
+    // A line whose directory record is lost: its holders and their data are given up, and memory counts as current
     function void forget(bit [45:0] line);
-      for (int c = 0; c < CLUSTERS; c++) drop(c, line);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        drop(c, line);
+        buffer[c].delete(line);
+        kept[c].delete(line);
+      end
+      memory[line] = latest_version(line);
     endfunction
   endclass
 
@@ -165,6 +230,23 @@ package sf_bench_pkg;
     bit [23:0] data;
   } response_t;
 
+  // Messages and responses as the ports showed them, for directed tests
+  typedef struct {
+    longint cycle;
+    bit [63:0] data;
+    bit from_entry;
+  } home_event_t;
+
+  typedef struct {
+    longint cycle;
+    bit [87:0] data;
+  } ord_event_t;
+
+  typedef struct {
+    longint taken;                         // edge that took it
+    bit [23:0] data;
+  } response_event_t;
+
   typedef struct {
     longint from_cycle;                    // the new mask may apply from here
     longint until_cycle;                   // and applies from here
@@ -193,6 +275,8 @@ package sf_bench_pkg;
     bit [35:0] tag_base = 36'h0_5A5A_0000;
     bit [3:0] port_enable = 4'hF;
     int avoid_bank = -1;                   // generated requests keep out of this bank
+    int pct_store = 100;                   // a cluster given a line unique stores to it at once
+    int pct_silent_drop = 0;               // a cluster drops a clean line without an eviction
 
     // RESPONDER SETTINGS
     int response_delay = 24;
@@ -203,6 +287,7 @@ package sf_bench_pkg;
     bit hold_back_inv_acks = 0;
     bit hold_home_done = 0;
     int hold_entry = -1;                   // responses to this entry are held
+    bit hold_list [int];                   // and to these
     int last_entry = -1;                   // tracker entry named by the latest message
     int ring_delay = 2;
     bit ring_stall = 0;
@@ -211,6 +296,7 @@ package sf_bench_pkg;
     int pct_home_stall = 0;
     bit home_stall = 0;
     int pct_extra_clusters = 0;
+    bit fault_ack_for_dirty = 0;           // answers ACK where ACK_DIRTY is due, to show the data check fail
 
     // CHECKING SETTINGS
     bit check_latency = 0;
@@ -246,6 +332,9 @@ package sf_bench_pkg;
     longint last_set_lo [int];
     int last_set_port [int];
     longint last_set_hi [int];
+    longint last_set_exact [int];          // cycle of the set's last serialization, when exact
+    bit last_set_on_ord [int];             // and the channel and cycle of its message
+    longint last_set_message [int];
     sf_alloc line_allocs [bit [45:0]][$];
     sf_alloc last_of_entry [64];
     mask_change_t mask_changes [$];
@@ -263,14 +352,28 @@ package sf_bench_pkg;
     bit prev_home_ready = 0;
     bit [63:0] prev_home_data;
     bit prev_home_exact = 0;
-    longint prev_home_lo = 0;
     longint home_first = 0;
-    sf_req home_req;
+    longint home_idle = 0;                 // last cycle with home_valid low
+    int home_entry = -1;                   // entry of the home request on the port, until it is taken
+    bit prev_first_entry = 0;              // the request first shown at home_first came from an entry
+    longint prev_ser_lo = 0;
     longint home_complete = -1;
     bit [87:0] last_ord_data;              // payloads hold between messages
     bit ord_data_known = 0;
     bit [63:0] last_home_data;
     bit home_data_known = 0;
+
+    // ENTRY HOME REQUESTS
+    // With the port free, an entry's request is presented three cycles after the edge that took its last
+    // acknowledgement, and nothing of a serialization is loaded ahead of it from then on.
+    int entry_home_min = 3;
+    int entry_home_max = 3;
+    int worst_entry_home = 0;
+    int second_reads = 0;
+    int second_write_backs = 0;
+    home_event_t home_log [$];
+    ord_event_t ord_log [$];
+    response_event_t response_log [$];
 
     // RESPONDER STATE
     response_t responses [2][$];
@@ -283,6 +386,8 @@ package sf_bench_pkg;
     longint window_end = NEVER;
     int window_serialized = 0;
     int window_evictions = 0;
+    int window_dirty_victims = 0;          // back-invalidates answered ACK_DIRTY
+    int window_second_waits = 0;           // entries that send a home request after their acknowledgements
     int messages = 0;
     int open_orders = 0;                   // requests with an eviction of another port that may have come first
     int split_states = 0;                  // requests after which more than one set state fitted
@@ -345,12 +450,17 @@ package sf_bench_pkg;
       return r;
     endfunction
 
-    // A cluster never has two requests on one line in flight, as a cache would not
+    // A cluster never has two requests on one line in flight, nor reads a line it holds modified, as a cache would
+    // not. Modified lines leave by DIRTY_EVICT, clean ones by CLEAN_EVICT or, in some runs, silently.
     function request_t random_request(int port);
       int roll = rng.below(100);
       int cluster = rng.below(CLUSTERS);
       int set = pick_set(port);
       bit [45:0] line = line_of(set, rng.below(lines_per_set));
+      if (rng.chance(pct_silent_drop) && clusters.lines[cluster].size() != 0) begin
+        bit [45:0] held = clusters.lines[cluster][rng.below(clusters.lines[cluster].size())];
+        if (!clusters.modified(cluster, held) && !clusters.is_busy(cluster, held)) clusters.drop(cluster, held);
+      end
       if (roll < pct_illegal) return make_request(port, 4'(rng.range(4, 15)), cluster, line);
       roll = rng.below(100);
       if (roll < pct_evict) begin
@@ -359,17 +469,18 @@ package sf_bench_pkg;
           int c = (holder + k) % CLUSTERS;
           if (clusters.lines[c].size() != 0) begin
             bit [45:0] held = clusters.lines[c][rng.below(clusters.lines[c].size())];
-            bit is_unique = clusters.holds[c][held] == 2;
+            bit [3:0] op = clusters.modified(c, held) ? DIRTY_EVICT : CLEAN_EVICT;
             if ((!port_sets || held[3:2] == 2'(port)) && (avoid_bank < 0 || held[1:0] != 2'(avoid_bank)) &&
                 !clusters.is_busy(c, held)) begin
-              clusters.drop(c, held);
+              clusters.evict(c, held, op);
               clusters.start(c, held);
-              return make_request(port, is_unique ? DIRTY_EVICT : CLEAN_EVICT, c, held);
+              return make_request(port, op, c, held);
             end
           end
         end
       end
-      for (int k = 0; k < CLUSTERS && clusters.is_busy(cluster, line); k++) cluster = (cluster + 1) % CLUSTERS;
+      for (int k = 0; k < CLUSTERS && (clusters.is_busy(cluster, line) || clusters.modified(cluster, line)); k++)
+        cluster = (cluster + 1) % CLUSTERS;
       clusters.start(cluster, line);
       if (roll < pct_evict + pct_unique) return make_request(port, RD_UNIQUE, cluster, line);
       return make_request(port, RD_SHARED, cluster, line);
@@ -381,6 +492,11 @@ package sf_bench_pkg;
 
     function bit ports_idle();
       foreach (pending[p]) if (pending[p].size() != 0) return 0;
+      return accepted_idle();
+    endfunction
+
+    // Every accepted request has finished, whatever still waits to be offered
+    function bit accepted_idle();
       foreach (ports[p]) foreach (ports[p][i]) begin
         sf_req q = ports[p][i];
         if (!q.done && ((!q.silent && q.r.op != DIRTY_EVICT) || q.accept > cyc - 20)) return 0;
@@ -450,6 +566,9 @@ package sf_bench_pkg;
       last_set_lo.delete();
       last_set_port.delete();
       last_set_hi.delete();
+      last_set_exact.delete();
+      last_set_on_ord.delete();
+      last_set_message.delete();
       line_allocs.delete();
       foreach (last_of_entry[i]) last_of_entry[i] = null;
       mask_changes.delete();
@@ -457,7 +576,8 @@ package sf_bench_pkg;
       credits = ORD_CREDITS;
       ord_complete = cyc;
       home_complete = cyc;
-      home_req = null;
+      home_entry = -1;
+      prev_first_entry = 0;
       prev_home_valid = 0;
       prev_ord_valid = 0;
       prev_ord_exact = 0;
@@ -561,12 +681,17 @@ package sf_bench_pkg;
       if (q.lo > s_hi) fail($sformatf("message too early for %s, serialized by cycle %0d", request_text(q), s_hi));
       if (s_lo > q.lo) q.lo = s_lo;
       if (s_hi < q.hi) q.hi = s_hi;
-      if (exact) begin
-        if (exact_owner.exists(s_hi) && exact_owner[s_hi] != q.r.id)
-          fail($sformatf("two requests serialized in cycle %0d", s_hi));
-        exact_owner[s_hi] = q.r.id;
-      end
+
+      // One serialization per cycle, so a window loses the cycles of exactly placed ones
+      while (q.lo < q.hi && exact_owner.exists(q.lo) && exact_owner[q.lo] != q.r.id) q.lo++;
+      while (q.lo < q.hi && exact_owner.exists(q.hi) && exact_owner[q.hi] != q.r.id) q.hi--;
       propagate(q.r.port);
+      if (q.lo == q.hi) q.exact = 1;
+      if (q.exact) begin
+        if (exact_owner.exists(q.hi) && exact_owner[q.hi] != q.r.id)
+          fail($sformatf("two requests serialized in cycle %0d", q.hi));
+        exact_owner[q.hi] = q.r.id;
+      end
       waiting.push_back(q);
       serialized_total++;
       if (s_hi >= window_start && s_hi < window_end) window_serialized++;
@@ -626,6 +751,7 @@ package sf_bench_pkg;
       prev_ord_lo = s_lo;
       if (exact) ord_complete = cyc - 2;
       if (trace) $display("%0d ord %022h exact %0d", cyc, d, exact);
+      ord_log.push_back('{cycle: cyc, data: d});
       messages++;
       last_message = cyc;
 
@@ -651,8 +777,7 @@ package sf_bench_pkg;
         if ((clusters.holders(d[51:6]) & ~d[87:72]) != 0)
           fail($sformatf("back-invalidate of line %012h misses holders %04h", d[51:6], clusters.holders(d[51:6])));
         none.op = d[55:52];
-        void'(new_entry(int'(d[69:64]), 1, 0, d[87:72], d[51:6], none, s_lo, s_hi));
-        respond_later(BACK_INV_ACK, int'(d[69:64]), d[87:72], cyc);
+        answer_message(new_entry(int'(d[69:64]), 1, 0, d[87:72], d[51:6], none, s_lo, s_hi), BACK_INV);
       end else if (d[71:70] == 2'd3) begin
         fail($sformatf("unknown ordered-network type: %022h", d));
       end else begin
@@ -675,7 +800,33 @@ package sf_bench_pkg;
           fail($sformatf("snoop of line %012h misses holders %04h", d[51:6], clusters.holders(d[51:6])));
         if (d[87:72] & requester) fail($sformatf("snoop sent to its own requester: %022h", d));
         q.alloc = new_entry(int'(d[69:64]), 0, 0, d[87:72], d[51:6], q.r, q.lo, q.hi);
-        respond_later(SNOOP_ACK, int'(d[69:64]), d[87:72], cyc);
+        answer_message(q.alloc, d[71:70]);
+      end
+    endfunction
+
+    // Each named cluster answers by what it holds as the message reaches it, and acts on the message at once.
+    // A cluster that answers ACK_DIRTY keeps its data until the slice's write-back of it completes.
+    function void answer_message(sf_alloc a, bit [1:0] kind);
+      bit [15:0] groups [4];
+      foreach (groups[k]) groups[k] = '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (a.pending[c]) begin
+          bit [1:0] answer = clusters.answer(c, a.line);
+          a.answer[c] = answer;
+          a.answer_version[c] = clusters.copy_version(c, a.line);
+          if (answer == ACK_DIRTY) clusters.kept[c][a.line] = a.answer_version[c];
+          if (kind == SNP_SHARED) clusters.downgrade(c, a.line);
+          else clusters.drop(c, a.line);
+          if (answer == ACK_DIRTY && fault_ack_for_dirty) answer = ACK;
+          groups[answer][c] = 1'b1;
+        end
+      end
+      if (trace) $display("%0d answers to entry %0d: ack %04h no data %04h dirty %04h", cyc, a.entry, groups[ACK],
+                          groups[ACK_NO_DATA], groups[ACK_DIRTY]);
+      foreach (groups[k]) if (groups[k] != 0) respond_later(2'(k), a.entry, groups[k], cyc);
+      if (a.s_hi >= window_start && a.s_hi < window_end) begin
+        if (kind == BACK_INV && groups[ACK_DIRTY] != 0) window_dirty_victims++;
+        if (groups[ACK_DIRTY] != 0 || (kind != BACK_INV && groups[ACK] == 0)) window_second_waits++;
       end
     endfunction
 
@@ -701,25 +852,29 @@ package sf_bench_pkg;
         last_home_data = s.home_data;
         home_data_known = 1;
       end
-      exact = !prev_home_valid || (prev_home_exact && home_first == cyc - 1);
+      exact = !prev_home_valid || (prev_home_exact && home_first == cyc - 1 && !prev_first_entry);
+      if (!s.home_valid) home_idle = cyc;
       prev_home_valid = s.home_valid;
       prev_home_ready = s.home_ready;
       prev_home_data = s.home_data;
-      if (!s.home_valid) home_complete = cyc - 2;
+      if (!s.home_valid) begin
+        home_complete = cyc - 2;
+        foreach (model.entries[e]) begin
+          sf_alloc w = model.entries[e];
+          if (w != null && w.second && !w.home_sent && cyc >= w.want_edge + entry_home_max)
+            fail($sformatf("entry %0d has wanted the idle home port since edge %0d", e, w.want_edge));
+        end
+      end
       if (!first) begin
-        if (s.home_valid && s.home_ready && home_req != null) begin
-          respond_later(HOME_DONE, int'(home_req.home_data[51:46]), 16'(rng.next()), cyc);
-          home_req = null;
+        if (s.home_valid && s.home_ready && home_entry >= 0) begin
+          respond_later(HOME_DONE, home_entry, 16'(rng.next()), cyc);
+          home_entry = -1;
         end
         return;
       end
 
-      s_lo = exact ? s_hi : prev_home_lo + 1;
-      prev_home_exact = exact;
-      prev_home_lo = s_lo;
       home_first = cyc;
-      home_req = null;
-      if (exact) home_complete = cyc - 2;
+      home_entry = -1;
       messages++;
       last_message = cyc;
       if (d[63:62] != 0) fail($sformatf("home_data[63:62] not zero: %016h", d));
@@ -732,6 +887,38 @@ package sf_bench_pkg;
           return;
         end
       endcase
+      home_log.push_back('{cycle: cyc, data: d, from_entry: 0});
+      if (op != DIRTY_EVICT && !clusters.current(d[45:0]))
+        fail($sformatf("home read of line %012h while its latest data is not in memory (%s)", d[45:0],
+                       data_text(d[45:0])));
+
+      // A request from an entry after its acknowledgements
+      begin
+        sf_alloc w = model.entries[int'(d[51:46])];
+        if (w != null && w.second && !w.home_sent) begin
+          take_entry_home(w, d);
+          home_log[$].from_entry = 1;
+          prev_first_entry = 1;
+          if (s.home_ready) respond_later(HOME_DONE, w.entry, 16'(rng.next()), cyc);
+          else home_entry = w.entry;
+          return;
+        end
+      end
+
+      // A request from a serialization: every entry that wanted the port long enough goes first
+      prev_first_entry = 0;
+      foreach (model.entries[e]) begin
+        sf_alloc w = model.entries[e];
+        if (w != null && w.second && !w.home_sent && cyc >= w.want_edge + entry_home_max)
+          fail($sformatf("home request %016h went ahead of entry %0d, which has wanted the port since edge %0d", d,
+                         e, w.want_edge));
+      end
+      // Nothing waited while the port was idle, so a request was not yet loadable then
+      s_lo = exact ? s_hi : prev_ser_lo + 1;
+      if (s_lo < home_idle - 1) s_lo = home_idle - 1;
+      prev_home_exact = exact;
+      prev_ser_lo = s_lo;
+      if (exact) home_complete = cyc - 2;
       q = identify(int'(d[59:58]), op, d[57:54], d[61:58], d[45:0]);
       if (trace) $display("%0d home %016h exact %0d", cyc, d, exact);
       if (q == null) begin
@@ -751,8 +938,36 @@ package sf_bench_pkg;
       if (op != DIRTY_EVICT && (clusters.holders(d[45:0]) & ~(16'd1 << d[57:54])) != 0)
         fail($sformatf("home read of line %012h while clusters %04h hold it", d[45:0], clusters.holders(d[45:0])));
       q.alloc = new_entry(int'(d[51:46]), 0, 1, '0, d[45:0], q.r, q.lo, q.hi);
+      q.alloc.home_sent = 1;
+      q.alloc.home_cycle = cyc;
+      q.alloc.home_type = d[53:52];
+      q.alloc.home_cluster = d[57:54];
+      q.alloc.home_tag = d[61:58];
       if (s.home_ready) respond_later(HOME_DONE, int'(d[51:46]), 16'(rng.next()), cyc);
-      else home_req = q;
+      else home_entry = int'(d[51:46]);
+    endfunction
+
+    // The request an entry sends once its acknowledgements are in: the fields the reference model expects, not
+    // before the last acknowledgement, and no lower entry that wanted the port as long is left behind.
+    function void take_entry_home(sf_alloc w, bit [63:0] d);
+      bit [63:0] want = {2'b00, w.home_tag, w.home_cluster, w.home_type, 6'(w.entry), w.line};
+      if (trace) $display("%0d home %016h from entry %0d, %0d cycles after its last acknowledgement", cyc, d, w.entry,
+                          cyc - w.want_edge);
+      if (d != want) fail($sformatf("entry %0d sent home request %016h, expected %016h", w.entry, d, want));
+      if (cyc < w.want_edge + entry_home_min)
+        fail($sformatf("entry %0d sent its home request in cycle %0d, after its last acknowledgement at edge %0d",
+                       w.entry, cyc, w.want_edge));
+      if (cyc - w.want_edge > worst_entry_home) worst_entry_home = int'(cyc - w.want_edge);
+      foreach (model.entries[e]) begin
+        sf_alloc o = model.entries[e];
+        if (o != null && o != w && o.second && !o.home_sent && e < w.entry && o.want_edge <= w.want_edge)
+          fail($sformatf("entry %0d sent its home request before entry %0d, which wanted the port as long", w.entry,
+                         e));
+      end
+      w.home_sent = 1;
+      w.home_cycle = cyc;
+      if (w.home_type == READ_SHARED || w.home_type == READ_UNIQUE) second_reads++;
+      else second_write_backs++;
     endfunction
 
     // RESPONSES
@@ -773,7 +988,9 @@ package sf_bench_pkg;
       end else begin
         response_t whole;
         whole.due = due;
-        if (kind != HOME_DONE && rng.chance(pct_extra_clusters)) mask = mask | 16'(rng.next());
+        // Extra clusters never name one that answers otherwise, and an ACK_DIRTY names its cluster alone
+        if ((kind == ACK || kind == ACK_NO_DATA) && model.entries[entry] != null && rng.chance(pct_extra_clusters))
+          mask = mask | (16'(rng.next()) & ~model.entries[entry].pending);
         whole.data = {kind, mask, 6'(entry)};
         responses[next_channel].push_back(whole);
         next_channel = 1 - next_channel;
@@ -788,11 +1005,13 @@ package sf_bench_pkg;
           bit [15:0] pending_mask = (a != null) ? a.pending : '0;
           int freed = model.respond(d[23:22], int'(d[5:0]), d[21:6], cyc + 1);
           if (trace) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
-          if (a != null && freed != -2 && d[23:22] != HOME_DONE) begin
-            for (int c = 0; c < CLUSTERS; c++) begin
-              if (d[6 + c] && pending_mask[c]) begin
-                if (a.evict || a.request.op == RD_UNIQUE) clusters.drop(c, a.line);
-                else clusters.downgrade(c, a.line);
+          response_log.push_back('{taken: cyc + 1, data: d});
+          if (a != null && freed != -2) begin
+            if (d[23:22] == HOME_DONE) home_done(a);
+            else begin
+              for (int c = 0; c < CLUSTERS; c++) begin
+                if (d[6 + c] && pending_mask[c] && a.answer[c] != ACK_NO_DATA && a.answer_version[c] > a.data_version)
+                  a.data_version = a.answer_version[c];
               end
             end
           end
@@ -804,10 +1023,79 @@ package sf_bench_pkg;
             if (a.request.op == RD_SHARED && (clusters.unique_holders(a.line) & ~(16'd1 << a.request.cluster)) != 0)
               fail($sformatf("line %012h shared while cluster %04h holds it unique", a.line,
                              clusters.unique_holders(a.line)));
-            clusters.gain(a.request.cluster, a.line, a.request.op == RD_UNIQUE);
+            if (a.data_version < 0)
+              fail($sformatf("entry %0d freed before cluster %0d received line %012h from a copy or a home read",
+                             a.entry, a.request.cluster, a.line));
+            else if (a.data_version != clusters.latest_version(a.line))
+              fail($sformatf("entry %0d gave cluster %0d version %0d of line %012h, whose latest is %0d", a.entry,
+                             a.request.cluster, a.data_version, a.line, clusters.latest_version(a.line)));
+            clusters.gain(a.request.cluster, a.line, a.request.op == RD_UNIQUE, a.data_version);
+            if (a.request.op == RD_UNIQUE && rng.chance(pct_store)) clusters.store(a.request.cluster, a.line);
           end
           last_progress = cyc;
         end
+      end
+    endfunction
+
+    // A home completion: a read delivers memory's data, a write-back takes the named cluster's data into memory
+    function void home_done(sf_alloc a);
+      int c = a.home_cluster;
+      bit [45:0] line = a.line;
+      int source;
+      if (!a.home_sent) begin
+        fail($sformatf("completion of entry %0d before its home request", a.entry));
+        return;
+      end
+      if (a.home_type != WRITE_BACK) begin
+        a.data_version = clusters.memory_version(line);
+        return;
+      end
+      if (clusters.kept[c].exists(line)) source = clusters.kept[c][line];
+      else if (clusters.buffer[c].exists(line)) source = clusters.buffer[c][line];
+      else if (clusters.holds[c].exists(line)) source = clusters.version[c][line];
+      else begin
+        fail($sformatf("write-back of line %012h by entry %0d names cluster %0d, which has no data of it", line,
+                       a.entry, c));
+        return;
+      end
+      if (source < clusters.memory_version(line))
+        fail($sformatf("write-back of line %012h from cluster %0d put version %0d over version %0d", line, c, source,
+                       clusters.memory_version(line)));
+      else clusters.memory[line] = source;
+      clusters.kept[c].delete(line);
+      if (!a.evict && !a.second && a.request.op == DIRTY_EVICT) clusters.buffer[c].delete(line);
+    endfunction
+
+    // A DIRTY_EVICT that sent nothing empties its buffer, whose data must have reached memory by another write-back
+    function void release_buffer(int c, bit [45:0] line);
+      if (!clusters.buffer[c].exists(line)) return;
+      if (clusters.buffer[c][line] > clusters.memory_version(line))
+        fail($sformatf("cluster %0d dropped version %0d of line %012h, which never reached memory (%s)", c,
+                       clusters.buffer[c][line], line, data_text(line)));
+      clusters.buffer[c].delete(line);
+    endfunction
+
+    function string data_text(bit [45:0] line);
+      string text = $sformatf("memory %0d, latest %0d", clusters.memory_version(line), clusters.latest_version(line));
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (clusters.holds[c].exists(line))
+          text = {text, $sformatf(", cluster %0d copy %0d", c, clusters.version[c][line])};
+        if (clusters.buffer[c].exists(line))
+          text = {text, $sformatf(", cluster %0d buffer %0d", c, clusters.buffer[c][line])};
+        if (clusters.kept[c].exists(line))
+          text = {text, $sformatf(", cluster %0d kept %0d", c, clusters.kept[c][line])};
+      end
+      return text;
+    endfunction
+
+    // Everything drained: no cluster still waits for a write-back of data it gave up
+    function void check_data();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        foreach (clusters.kept[c][line])
+          fail($sformatf("cluster %0d answered ACK_DIRTY for line %012h, and no write-back of it came (%s)", c, line,
+                         data_text(line)));
+        foreach (clusters.buffer[c][line])
+          fail($sformatf("cluster %0d still holds line %012h in its write-back buffer (%s)", c, line, data_text(line)));
       end
     endfunction
 
@@ -831,8 +1119,10 @@ package sf_bench_pkg;
     endfunction
 
     function bit held(bit [23:0] data);
-      return (data[23:22] == SNOOP_ACK && hold_acks) || (data[23:22] == BACK_INV_ACK && hold_back_inv_acks) ||
-             (data[23:22] == HOME_DONE && hold_home_done) || int'(data[5:0]) == hold_entry;
+      bit evict = data[5:0] >= EVICT_BASE;
+      bit ack = data[23:22] != HOME_DONE;
+      return (ack && !evict && hold_acks) || (ack && evict && hold_back_inv_acks) || (!ack && hold_home_done) ||
+             int'(data[5:0]) == hold_entry || hold_list.exists(int'(data[5:0]));
     endfunction
 
     // A probe returns one credit during a stall and expects the next message exactly two cycles later
@@ -897,20 +1187,33 @@ package sf_bench_pkg;
     function void process();
       longint horizon = (ord_complete < home_complete) ? ord_complete : home_complete;
       bit progress = 1;
+      // The earliest window goes first, because an entry's home request can delay a serialization's
       while (progress) begin
+        int best = -1;
         progress = 0;
         foreach (waiting[i]) begin
-          if (can_apply(waiting[i], horizon)) begin
-            sf_req q = waiting[i];
-            waiting.delete(i);
-            apply(q);
-            progress = 1;
-            break;
-          end
+          if (can_apply(waiting[i], horizon) && (best < 0 || waiting[i].lo < waiting[best].lo) &&
+              !channel_earlier(waiting[i]))
+            best = i;
+        end
+        if (best >= 0) begin
+          sf_req q = waiting[best];
+          waiting.delete(best);
+          apply(q);
+          progress = 1;
         end
       end
       sweep(horizon);
       retire_ports();
+    endfunction
+
+    // Whether a waiting request of q's set went out earlier on q's channel, and so serialized first
+    function bit channel_earlier(sf_req q);
+      foreach (waiting[i]) begin
+        sf_req r = waiting[i];
+        if (r != q && r.r.line[9:0] == q.r.line[9:0] && r.ord == q.ord && r.message_cycle < q.message_cycle) return 1;
+      end
+      return 0;
     endfunction
 
     function bit can_apply(sf_req q, longint horizon);
@@ -1069,8 +1372,39 @@ package sf_bench_pkg;
           fail($sformatf("%s sent nothing before %s", request_text(z), request_text(q)));
       end
 
-      // Two ports on one set need exact serialization cycles to be ordered
-      if (last_set_port.exists(set) && last_set_port[set] != q.r.port && last_set_hi[set] >= q.lo && !q.exact)
+      // Its back-invalidate, if it sent one. One placed exactly in its window, in a cycle that no other read of the
+      // set can have taken, places this request exactly too.
+      foreach (pool[i]) begin
+        if (pool[i].data[15:6] == q.r.line[9:0] && pool[i].s_lo <= q.hi && pool[i].s_hi >= q.lo) begin
+          b = pool[i];
+          b_index = i;
+          break;
+        end
+      end
+      if (b != null && b.exact && !q.exact && !other_owner(q, b.s_hi)) begin
+        q.lo = b.s_hi;
+        q.hi = b.s_hi;
+        q.exact = 1;
+        exact_owner[q.hi] = q.r.id;
+        propagate(q.r.port);
+      end
+
+      // Two serializations of one set are at least two cycles apart, because the arbiter skips the set in stage R
+      if (!q.exact && last_set_exact.exists(set)) begin
+        longint t = last_set_exact[set];
+        if (q.lo >= t - 1 && q.lo < t + 2) q.lo = t + 2;
+        if (q.hi <= t + 1 && q.hi > t - 2) q.hi = t - 2;
+        propagate(q.r.port);
+        if (q.lo == q.hi) begin
+          q.exact = 1;
+          exact_owner[q.hi] = q.r.id;
+        end
+      end
+
+      // Two ports on one set need exact serialization cycles to be ordered, unless both messages went out on one
+      // channel, which keeps serialization order. Serializations of one set are at least two cycles apart.
+      if (last_set_port.exists(set) && last_set_port[set] != q.r.port && last_set_hi[set] >= q.lo + 2 && !q.exact &&
+          !(last_set_on_ord[set] == q.ord && last_set_message[set] < q.message_cycle))
         fail($sformatf("bench cannot order %s against port %0d on set %03h", request_text(q), last_set_port[set], set));
 
       // Entries on its line that serialized earlier must have freed
@@ -1088,15 +1422,6 @@ package sf_bench_pkg;
           if (trace && a != q.alloc && a.s_hi < q.lo && a.free_cycle > q.accept + 4)
             $display("%0d wake: %s serialized %0d cycles after entry %0d freed", cyc, request_text(q),
                      q.hi - a.free_cycle, a.entry);
-        end
-      end
-
-      // Its back-invalidate, if it sent one
-      foreach (pool[i]) begin
-        if (pool[i].data[15:6] == q.r.line[9:0] && pool[i].s_lo <= q.hi && pool[i].s_hi >= q.lo) begin
-          b = pool[i];
-          b_index = i;
-          break;
         end
       end
 
@@ -1176,6 +1501,24 @@ package sf_bench_pkg;
       if (!last_set_lo.exists(set) || q.lo > last_set_lo[set]) last_set_lo[set] = q.lo;
       last_set_port[set] = q.r.port;
       last_set_hi[set] = q.hi;
+      if (q.exact) last_set_exact[set] = q.hi;
+      else last_set_exact.delete(set);
+      last_set_on_ord[set] = q.ord;
+      last_set_message[set] = q.message_cycle;
+    endfunction
+
+    // Whether a request other than q may have serialized in cycle t as a read of q's set. Every read serialized by
+    // then has shown its message, so only those seen and not yet applied count.
+    function bit other_owner(sf_req q, longint t);
+      if (exact_owner.exists(t) && exact_owner[t] != q.r.id) return 1;
+      foreach (ports[p]) foreach (ports[p][i]) begin
+        sf_req z = ports[p][i];
+        if (z != q && z.observed && !z.done && (z.r.op == RD_SHARED || z.r.op == RD_UNIQUE) &&
+            z.r.line[9:0] == q.r.line[9:0] &&
+            z.lo <= t && z.hi >= t)
+          return 1;
+      end
+      return 0;
     endfunction
 
     // Applies evictions known to have serialized and sent nothing, and drops candidates that contradict their windows
@@ -1234,7 +1577,10 @@ package sf_bench_pkg;
           end
           c.done = 1;
           if (!c.observed) begin
-            if (c.r.op == DIRTY_EVICT) silent_write_backs++;
+            if (c.r.op == DIRTY_EVICT) begin
+              silent_write_backs++;
+              release_buffer(c.r.cluster, c.r.line);
+            end
             c.silent = 1;
             c.observed = 1;
             serialized_total++;
@@ -1338,6 +1684,137 @@ package sf_bench_pkg;
           end
         end
       end
+    endfunction
+
+    // REGISTER COPIES
+
+    // A new enable or way mask may act from the moment its write is offered. Returns whether the mask moves.
+    function bit register_write_start(bit [11:0] address, bit [31:0] data, bit [3:0] strobes, longint now);
+      bit [31:0] bytes = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+      bit [3:0] new_mask = 4'((32'(model.way_mask) & ~bytes) | (data & bytes));
+      bit mask_moves = {address[11:2], 2'b00} == REG_WAY_MASK && new_mask != 0 && new_mask != model.way_mask;
+      if ({address[11:2], 2'b00} == REG_CTRL) ctrl_settle = NEVER;
+      if (mask_moves) way_mask_write(now, NEVER, new_mask);
+      return mask_moves;
+    endfunction
+
+    function void register_write_done(bit [11:0] address, bit [31:0] data, bit [3:0] strobes, bit mask_moves,
+                                      bit [1:0] response, longint response_edge, longint data_edge);
+      bit [31:0] bytes = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+      bit [31:0] current;
+      if (mask_moves) mask_changes[$].until_cycle = response_edge + 4;
+      if (response != (model.mapped(address) ? 2'b00 : 2'b10))
+        fail($sformatf("write to %03h answered %0d", address, response));
+      if (!model.mapped(address)) return;
+      case ({address[11:2], 2'b00})
+        REG_CTRL: begin
+          current = (32'(model.ctrl) & ~bytes) | (data & bytes);
+          model.ctrl = current[3:0];
+          ctrl_seen = current[3:0];
+          ctrl_settle = response_edge + 8;
+          if (trace) $display("%0d CTRL write %h response edge %0d", cyc, current[3:0], response_edge);
+        end
+        REG_WAY_MASK: begin
+          current = (32'(model.way_mask) & ~bytes) | (data & bytes);
+          if (current[3:0] == 0) model.mask_err = 1;
+          if (trace) $display("%0d WAY_MASK write %h data edge %0d response edge %0d", cyc, current[3:0], data_edge,
+                              response_edge);
+        end
+        REG_STATUS: if (strobes[0] && data[1]) model.mask_err = 0;
+        REG_ECC_CORR: begin
+          model.ecc_corr = 0;
+          model.ecc_corr_info = '0;
+        end
+        REG_ECC_UNCORR: begin
+          model.ecc_uncorr = 0;
+          model.ecc_uncorr_info = '0;
+        end
+        REG_PROTO_ERR: begin
+          model.proto_err = 0;
+          model.proto_err_info = '0;
+        end
+        REG_INJ_LO: model.inj_lo = (model.inj_lo & ~bytes) | (data & bytes);
+        REG_INJ_HI: model.inj_hi = (model.inj_hi & ~bytes) | (data & bytes);
+        REG_INJ_CTRL: begin
+          if (strobes[0]) model.inj_way = data[1:0];
+          if (strobes[1] && data[8]) model.inj_armed = 1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Expected register value as the model holds it
+    function bit [31:0] expected_register(bit [11:0] address, bit core_busy);
+      case ({address[11:2], 2'b00})
+        REG_ID: return model.id_value();
+        REG_CTRL: return 32'(model.ctrl);
+        REG_WAY_MASK: return 32'(model.way_mask);
+        REG_STATUS: return model.status(core_busy);
+        REG_ECC_CORR: return 32'(model.ecc_corr > 65535 ? 65535 : model.ecc_corr);
+        REG_ECC_CORR_INFO: return model.ecc_corr_info;
+        REG_ECC_UNCORR: return 32'(model.ecc_uncorr > 65535 ? 65535 : model.ecc_uncorr);
+        REG_ECC_UNCORR_INFO: return model.ecc_uncorr_info;
+        REG_PROTO_ERR: return 32'(model.proto_err > 65535 ? 65535 : model.proto_err);
+        REG_PROTO_ERR_INFO: return model.proto_err_info;
+        REG_INJ_LO: return model.inj_lo;
+        REG_INJ_HI: return model.inj_hi;
+        REG_INJ_CTRL: return {23'd0, model.inj_armed, 6'd0, model.inj_way};
+        default: return '0;
+      endcase
+    endfunction
+
+    function void register_read(bit [11:0] address, bit core_busy, bit [31:0] care, bit [31:0] data,
+                                bit [1:0] response);
+      bit [31:0] want = expected_register(address, core_busy);
+      if (response != (model.mapped(address) ? 2'b00 : 2'b10))
+        fail($sformatf("read of %03h answered %0d", address, response));
+      else if (model.mapped(address) && ((data ^ want) & care) != 0)
+        fail($sformatf("register %03h reads %08h, expected %08h", address, data, want));
+    endfunction
+
+    // LOOK-UPS FOR DIRECTED TESTS
+
+    // First logged home request of a line and type shown in or after a cycle, -1 when none
+    function int find_home(bit [45:0] line, bit [1:0] kind, longint after);
+      foreach (home_log[i]) begin
+        bit [63:0] d = home_log[i].data;
+        if (home_log[i].cycle >= after && d[45:0] == line && d[53:52] == kind) return i;
+      end
+      return -1;
+    endfunction
+
+    function int find_ord(bit [45:0] line, bit [1:0] kind, longint after);
+      foreach (ord_log[i]) begin
+        bit [87:0] d = ord_log[i].data;
+        if (ord_log[i].cycle >= after && d[51:6] == line && d[71:70] == kind) return i;
+      end
+      return -1;
+    endfunction
+
+    // Messages of either port on a line in or after a cycle
+    function int count_messages(bit [45:0] line, longint after);
+      int count = 0;
+      foreach (home_log[i]) if (home_log[i].cycle >= after && home_log[i].data[45:0] == line) count++;
+      foreach (ord_log[i]) if (ord_log[i].cycle >= after && ord_log[i].data[51:6] == line) count++;
+      return count;
+    endfunction
+
+    // Edge of the first response of a type to an entry at or after an edge, NEVER when none
+    function longint find_response(int entry, bit [1:0] kind, longint after);
+      foreach (response_log[i]) begin
+        bit [23:0] d = response_log[i].data;
+        if (response_log[i].taken >= after && int'(d[5:0]) == entry && d[23:22] == kind) return response_log[i].taken;
+      end
+      return NEVER;
+    endfunction
+
+    // Valid entry of a line, and with second set only once it has sent its own home request; -1 when none
+    function int entry_of(bit [45:0] line, bit evict, bit second = 0);
+      foreach (model.entries[e]) begin
+        sf_alloc a = model.entries[e];
+        if (a != null && a.line == line && a.evict == evict && (!second || (a.second && a.home_sent))) return e;
+      end
+      return -1;
     endfunction
 
     // READIES

@@ -31,9 +31,10 @@ package sf_ref_model_pkg;
   localparam bit [1:0] READ_SHARED = 2'd0;
   localparam bit [1:0] READ_UNIQUE = 2'd1;
   localparam bit [1:0] WRITE_BACK = 2'd2;
-  localparam bit [1:0] SNOOP_ACK = 2'd0;
-  localparam bit [1:0] BACK_INV_ACK = 2'd1;
+  localparam bit [1:0] ACK = 2'd0;
+  localparam bit [1:0] ACK_NO_DATA = 2'd1;
   localparam bit [1:0] HOME_DONE = 2'd2;
+  localparam bit [1:0] ACK_DIRTY = 2'd3;
 
   // REGISTER OFFSETS
   localparam bit [11:0] REG_ID = 12'h000;
@@ -368,6 +369,25 @@ package sf_ref_model_pkg;
     longint s_lo;                          // serialization cycle window
     longint s_hi;
     longint free_cycle = NEVER;            // first cycle in which the entry is free
+
+    // Acknowledgements
+    bit dirty;                             // a cluster answered ACK_DIRTY
+    int dirty_cluster = -1;
+    bit passed;                            // a cluster answered ACK or ACK_DIRTY
+
+    // Home request, from the serialization or after the acknowledgements
+    bit second;                            // waits for the home agent after its acknowledgements
+    longint want_edge = NEVER;             // edge of the last acknowledgement
+    bit home_sent;
+    longint home_cycle = NEVER;
+    bit [1:0] home_type;
+    bit [3:0] home_cluster;
+    bit [3:0] home_tag;
+
+    // Data, kept by the bench
+    bit [1:0] answer [CLUSTERS];
+    int answer_version [CLUSTERS];
+    int data_version = -1;                 // version the requester receives, -1 none yet
   endclass
 
   // REGISTERS, LOGS AND ENTRIES
@@ -379,7 +399,7 @@ package sf_ref_model_pkg;
     int next_alloc = 0;
 
     // axi_clk domain
-    bit [3:0] ctrl = 4'hF;
+    bit [3:0] ctrl = 4'h0;
     bit [3:0] way_mask = 4'hF;
     bit mask_err = 0;
 
@@ -414,7 +434,7 @@ package sf_ref_model_pkg;
     endfunction
 
     function void reset_axi();
-      ctrl = 4'hF;
+      ctrl = 4'h0;
       way_mask = 4'hF;
       mask_err = 0;
     endfunction
@@ -450,30 +470,50 @@ package sf_ref_model_pkg;
       return entry >= 0 && entry < tracker_entries;
     endfunction
 
-    // Applies one response accepted in cycle t. Returns the entry freed, -1 for none, -2 for a stale response.
+    // Applies one response accepted at edge t. Returns the entry freed, -1 for none, -2 for a stale response and
+    // -3 when the entry now wants the home port.
     function int respond(bit [1:0] kind, int entry, bit [15:0] mask, longint t);
       sf_alloc a = entries[entry];
       bit stale = (a == null);
-      if (!stale) begin
-        case (kind)
-          SNOOP_ACK: stale = a.evict || a.home;
-          BACK_INV_ACK: stale = !a.evict;
-          HOME_DONE: stale = !a.home;
-          default: stale = 1;
-        endcase
-      end
+      if (!stale) stale = (kind == HOME_DONE) ? !a.home : a.home;
       if (stale) begin
         proto_err++;
         proto_err_info = {1'b1, 13'd0, 2'd2, 2'd0, 6'(entry), 8'd0};
         return -2;
       end
-      if (kind != HOME_DONE) a.pending = a.pending & ~mask;
-      if (kind == HOME_DONE || a.pending == 0) begin
+      if (kind == HOME_DONE) begin
         a.free_cycle = t + 2;
         entries[entry] = null;
         return entry;
       end
-      return -1;
+
+      // The type counts whichever clusters the response names, and a write-back names the lowest of an ACK_DIRTY
+      if (kind != ACK_NO_DATA) a.passed = 1;
+      if (kind == ACK_DIRTY && !a.dirty) begin
+        a.dirty = 1;
+        for (int c = CLUSTERS - 1; c >= 0; c--) if (mask[c]) a.dirty_cluster = c;
+      end
+      a.pending = a.pending & ~mask;
+      if (a.pending != 0) return -1;
+
+      // Last acknowledgement: a write-back of dirty data, a read for a requester that got no copy, or free
+      if (a.dirty) begin
+        a.home_type = WRITE_BACK;
+        a.home_cluster = 4'(a.dirty_cluster);
+        a.home_tag = 4'd0;
+      end else if (!a.evict && !a.passed) begin
+        a.home_type = (a.request.op == RD_UNIQUE) ? READ_UNIQUE : READ_SHARED;
+        a.home_cluster = a.request.cluster;
+        a.home_tag = a.request.tag;
+      end else begin
+        a.free_cycle = t + 2;
+        entries[entry] = null;
+        return entry;
+      end
+      a.home = 1;
+      a.second = 1;
+      a.want_edge = t;
+      return -3;
     endfunction
 
     function void log_illegal(int port);

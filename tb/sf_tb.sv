@@ -378,90 +378,21 @@ module sf_tb;
     response = result.response;
   endtask
 
-  // Register write that keeps the bench's copy of the registers in step
+  // Register access, with the bench's copy of the registers kept in step by the bench's own methods
   task automatic reg_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobes = 4'hF);
     bit [1:0] response;
     longint response_edge;
     longint data_edge;
-    bit [31:0] bytes = {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
-    bit [31:0] current;
-    bit [3:0] new_mask = 4'((32'(bench.model.way_mask) & ~bytes) | (data & bytes));
-    bit mask_moves = {address[11:2], 2'b00} == REG_WAY_MASK && new_mask != 0 && new_mask != bench.model.way_mask;
-
-    // The new enables and mask may act from the moment the write is offered
-    if ({address[11:2], 2'b00} == REG_CTRL) bench.ctrl_settle = NEVER;
-    if (mask_moves) bench.way_mask_write(edge_now(), NEVER, new_mask);
+    bit mask_moves = bench.register_write_start(address, data, strobes, edge_now());
     axi_write(address, data, strobes, response, response_edge, data_edge);
-    if (mask_moves) bench.mask_changes[$].until_cycle = response_edge + 4;
-    if (response != (bench.model.mapped(address) ? 2'b00 : 2'b10))
-      bench.fail($sformatf("write to %03h answered %0d", address, response));
-    if (!bench.model.mapped(address)) return;
-    case ({address[11:2], 2'b00})
-      REG_CTRL: begin
-        current = (32'(bench.model.ctrl) & ~bytes) | (data & bytes);
-        bench.model.ctrl = current[3:0];
-        bench.ctrl_seen = current[3:0];
-        bench.ctrl_settle = response_edge + 8;
-        if (bench.trace) $display("%0d CTRL write %h response edge %0d", bench.cyc, current[3:0], response_edge);
-      end
-      REG_WAY_MASK: begin
-        current = (32'(bench.model.way_mask) & ~bytes) | (data & bytes);
-        if (current[3:0] == 0) bench.model.mask_err = 1;
-        if (bench.trace) $display("%0d WAY_MASK write %h data edge %0d response edge %0d", bench.cyc, current[3:0], data_edge, response_edge);
-      end
-      REG_STATUS: if (strobes[0] && data[1]) bench.model.mask_err = 0;
-      REG_ECC_CORR: begin
-        bench.model.ecc_corr = 0;
-        bench.model.ecc_corr_info = '0;
-      end
-      REG_ECC_UNCORR: begin
-        bench.model.ecc_uncorr = 0;
-        bench.model.ecc_uncorr_info = '0;
-      end
-      REG_PROTO_ERR: begin
-        bench.model.proto_err = 0;
-        bench.model.proto_err_info = '0;
-      end
-      REG_INJ_LO: bench.model.inj_lo = (bench.model.inj_lo & ~bytes) | (data & bytes);
-      REG_INJ_HI: bench.model.inj_hi = (bench.model.inj_hi & ~bytes) | (data & bytes);
-      REG_INJ_CTRL: begin
-        if (strobes[0]) bench.model.inj_way = data[1:0];
-        if (strobes[1] && data[8]) bench.model.inj_armed = 1;
-      end
-      default: ;
-    endcase
+    bench.register_write_done(address, data, strobes, mask_moves, response, response_edge, data_edge);
   endtask
-
-  // Expected register value as the model holds it
-  function automatic bit [31:0] expected(bit [11:0] address, bit core_busy);
-    case ({address[11:2], 2'b00})
-      REG_ID: return bench.model.id_value();
-      REG_CTRL: return 32'(bench.model.ctrl);
-      REG_WAY_MASK: return 32'(bench.model.way_mask);
-      REG_STATUS: return bench.model.status(core_busy);
-      REG_ECC_CORR: return 32'(bench.model.ecc_corr > 65535 ? 65535 : bench.model.ecc_corr);
-      REG_ECC_CORR_INFO: return bench.model.ecc_corr_info;
-      REG_ECC_UNCORR: return 32'(bench.model.ecc_uncorr > 65535 ? 65535 : bench.model.ecc_uncorr);
-      REG_ECC_UNCORR_INFO: return bench.model.ecc_uncorr_info;
-      REG_PROTO_ERR: return 32'(bench.model.proto_err > 65535 ? 65535 : bench.model.proto_err);
-      REG_PROTO_ERR_INFO: return bench.model.proto_err_info;
-      REG_INJ_LO: return bench.model.inj_lo;
-      REG_INJ_HI: return bench.model.inj_hi;
-      REG_INJ_CTRL: return {23'd0, bench.model.inj_armed, 6'd0, bench.model.inj_way};
-      default: return '0;
-    endcase
-  endfunction
 
   task automatic reg_check(input bit [11:0] address, input bit core_busy = 0, input bit [31:0] care = '1);
     bit [31:0] data;
     bit [1:0] response;
-    bit [31:0] want;
     axi_read(address, data, response);
-    want = expected(address, core_busy);
-    if (response != (bench.model.mapped(address) ? 2'b00 : 2'b10))
-      bench.fail($sformatf("read of %03h answered %0d", address, response));
-    else if (bench.model.mapped(address) && ((data ^ want) & care) != 0)
-      bench.fail($sformatf("register %03h reads %08h, expected %08h", address, data, want));
+    bench.register_read(address, core_busy, care, data, response);
   endtask
 
   task automatic check_all_registers(input bit core_busy = 0);
@@ -473,8 +404,9 @@ module sf_tb;
 
   // RESET SEQUENCES
 
-  // Resets change at falling edges, away from every sampling edge
-  task automatic power_on();
+  // Resets change at falling edges, away from every sampling edge. The order is 0 for both released together,
+  // 1 for axi_rst_n first and 2 for rst_n first. CTRL is written during sf_init or after it.
+  task automatic power_on(input int order, input bit ctrl_in_init);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -483,15 +415,45 @@ module sf_tb;
     running = 1'b1;
     axi_low_from = edge_now() / 2 + 2;
     axi_low_until = NEVER;
+    bench.model.ctrl = 4'h0;
+    bench.ctrl_seen = 4'h0;
+    bench.ctrl_settle = 0;
     repeat (4) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    axi_low_until = next_axi_edge() + 1;
-    bench.model.ctrl = 4'hF;
-    bench.ctrl_seen = 4'hF;
-    wait_cycles(2 + INIT_CYCLES + 4);
+    release_resets(order, 7);
     read_tracker_entries();
+    open_ports(ctrl_in_init);
+  endtask
+
+  task automatic release_resets(input int order, input int gap);
+    @(negedge clk);
+    if (order != 2) begin
+      axi_rst_n = 1'b1;
+      axi_low_until = next_axi_edge() + 1;
+      if (order == 1) repeat (gap) @(negedge clk);
+    end
+    rst_n = 1'b1;
+    if (order == 2) begin
+      repeat (gap) @(negedge clk);
+      axi_rst_n = 1'b1;
+      axi_low_until = next_axi_edge() + 1;
+    end
+  endtask
+
+  // The ports stay closed until CTRL is written; written during sf_init, they open as it ends
+  task automatic open_ports(input bit in_init);
+    if (in_init) begin
+      wait_cycles(60);
+      if (!bench.in_reset) bench.fail("sf_init over before the CTRL write");
+      for (int p = 0; p < 4; p++) send(p, RD_SHARED, 12 + p, line_at(16 * p + 11, bench.rng.below(4)));
+      reg_write(REG_CTRL, 32'hF);
+      while (bench.in_reset) wait_cycles(1);
+      settle_traffic();
+    end else begin
+      while (bench.in_reset) wait_cycles(1);
+      wait_cycles(30);
+      reg_check(REG_CTRL);
+      reg_write(REG_CTRL, 32'hF);
+    end
   endtask
 
   // The tracker size is a parameter of the design, so the bench takes it from ID and checks it against its range
@@ -530,7 +492,7 @@ module sf_tb;
     axi_low_until = next_axi_edge() + 1;
     if (bench.model.way_mask != 4'hF) bench.way_mask_write(low_edge, edge_now() + 8, 4'hF);
     bench.model.reset_axi();
-    bench.ctrl_seen = 4'hF;
+    bench.ctrl_seen = 4'h0;
     bench.ctrl_settle = edge_now() + 12;
     repeat (2) @(posedge axi_clk);
   endtask
@@ -541,6 +503,7 @@ module sf_tb;
     wait_cycles(20);
     bench.settle();
     bench.check_inclusion();
+    bench.check_data();
   endtask
 
   task automatic finish();
@@ -549,6 +512,8 @@ module sf_tb;
     reg_check(REG_STATUS);
     $display("%0d requests, %0d messages, %0d orders left open by an eviction, %0d with more than one set state, %0d silent DIRTY_EVICTs",
              bench.accepted_total, bench.messages, bench.open_orders, bench.split_states, bench.silent_write_backs);
+    $display("%0d write-backs and %0d reads sent by entries after their acknowledgements, at most %0d cycles after the last",
+             bench.second_write_backs, bench.second_reads, bench.worst_entry_home);
     if (bench.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", bench.errors);
     $finish;
@@ -562,7 +527,7 @@ module sf_tb;
 
   // An eviction drops the line from its cluster's cache as it is sent
   task automatic send(input int port, input bit [3:0] op, input int cluster, input bit [45:0] line);
-    if (op == CLEAN_EVICT || op == DIRTY_EVICT) bench.clusters.drop(cluster, line);
+    if (op == CLEAN_EVICT || op == DIRTY_EVICT) bench.clusters.evict(cluster, line, op);
     bench.offer(bench.make_request(port, op, cluster, line));
   endtask
 
@@ -602,8 +567,8 @@ module sf_tb;
     rate = (bench.window_serialized * 1000 + 5000) / 10000;
     $display("FIGURE %s %0d", figure, rate);
     $display("FIGURE %s_evict_permille %0d", figure, bench.window_evictions * 1000 / bench.window_serialized);
-    $display("serialized %0d requests in 10000 cycles, %0d evicted a held line", bench.window_serialized,
-             bench.window_evictions);
+    $display("serialized %0d requests in 10000 cycles, %0d evicted a held line, %0d of them dirty, %0d entries waited twice",
+             bench.window_serialized, bench.window_evictions, bench.window_dirty_victims, bench.window_second_waits);
   endtask
 
   // UNCONTENDED LATENCY
@@ -661,6 +626,21 @@ module sf_tb;
     bench.pct_idle = 20;
     bench.response_jitter = 30;
     bench.pct_extra_clusters = 20;
+    bench.pct_store = 60;
+    bench.pct_silent_drop = 5;
+  endtask
+
+  // Waits until every accepted request has finished, while the ports are closed
+  task automatic wait_accepted(input int limit = 5000);
+    int waited = 0;
+    while (!(bench.accepted_idle() && bench.network_drained()) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      bench.fail("accepted requests did not complete while the ports were closed");
+      bench.dump_state();
+    end
   endtask
 
   // RESETS ALONE IN MID-TRAFFIC
@@ -670,6 +650,7 @@ module sf_tb;
     bit [1:0] response;
     axi_op_t op;
     axi_result_t result;
+    int accepted;
 
     check_all_registers();
     mixed_traffic(1, 1024);
@@ -695,6 +676,11 @@ module sf_tb;
     reg_check(REG_STATUS, 0);
     reg_check(REG_CTRL, 0);
     if (bench.network_drained()) bench.fail("every response came back before initialization ended");
+
+    // R6: an AXI reset during the drain leaves the ports closed
+    axi_reset(2);
+    reg_check(REG_CTRL);
+    reg_check(REG_WAY_MASK);
     while (!bench.network_drained()) wait_cycles(1);
     wait_cycles(4);
     if (bench.model.proto_err == 0) bench.fail("no stale response reached the slice after the core reset");
@@ -706,20 +692,25 @@ module sf_tb;
     // A request waits on each port and is taken in the first cycle its port opens
     bench.response_jitter = 0;
     bench.ring_delay = 2;
+    accepted = bench.accepted_total;
     for (int p = 0; p < 4; p++) send(p, RD_SHARED, p, line_at(16 * p + 3, 0));
+    wait_cycles(40);
+    if (bench.accepted_total != accepted) bench.fail("a request was accepted before CTRL was written");
     reg_write(REG_CTRL, 32'hF);
     settle_traffic();
     reg_write(REG_PROTO_ERR, 0);
     bench.generate_on = 1;
     wait_cycles(800);
 
-    // AXI reset alone: the registers return to their reset values and the core keeps its logs
+    // R6: an AXI reset alone in mid-traffic closes the ports, accepted requests complete, the registers return to
+    // their reset values and the core keeps its logs
     reg_write(REG_CTRL, 32'h5);
     reg_write(REG_WAY_MASK, 32'h3);
     reg_write(REG_WAY_MASK, 32'h0);
     reg_write(REG_INJ_LO, 32'h0000_0300);
     reg_write(REG_INJ_CTRL, 32'h2);
     wait_cycles(100);
+    if (bench.accepted_idle()) bench.fail("nothing in flight at the AXI reset");
     axi_reset(3);
     release_axi = axi_low_until - 1;
     op = '{write: 0, address: REG_CTRL, data: 0, strobes: 0, not_before: release_axi};
@@ -727,10 +718,14 @@ module sf_tb;
     if (result.address_edge != release_axi + 2)
       bench.fail($sformatf("first AXI read after reset taken at AXI edge %0d, expected %0d", result.address_edge,
                            release_axi + 2));
-    if (result.data != 32'hF) bench.fail($sformatf("CTRL reads %08h after an AXI reset", result.data));
-    wait_cycles(400);
+    if (result.data != 32'h0) bench.fail($sformatf("CTRL reads %08h after an AXI reset", result.data));
+    accepted = bench.accepted_total;
+    wait_accepted();
+    wait_cycles(100);
+    if (bench.accepted_total != accepted) bench.fail("a request was accepted after an AXI reset");
     check_all_registers();
-    bench.generate_on = 1;
+    reg_write(REG_CTRL, 32'hF);
+    wait_cycles(400);
 
     // The first write after an AXI reset takes effect
     axi_reset(2);
@@ -741,10 +736,34 @@ module sf_tb;
       bench.fail($sformatf("first AXI write after reset taken at AXI edge %0d, expected %0d", result.address_edge,
                            release_axi + 2));
     bench.model.inj_hi = 32'h0000_0011;
+    wait_accepted();
+    reg_write(REG_CTRL, 32'hF);
     wait_cycles(600);
     bench.generate_on = 0;
     settle_traffic();
     check_all_registers();
+
+    // R6: both resets again, each released first in turn, with CTRL written during sf_init
+    for (int order = 1; order <= 2; order++) begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      bench.ctrl_settle = NEVER;
+      axi_low_from = edge_now() / 2 + 2;
+      axi_low_until = NEVER;
+      repeat (6) @(negedge clk);
+      if (bench.model.way_mask != 4'hF) bench.way_mask_write(edge_now(), edge_now() + 8, 4'hF);
+      bench.model.reset_axi();
+      bench.ctrl_seen = 4'h0;
+      release_resets(order, 5 + 4 * order);
+      bench.ctrl_settle = edge_now() + 12;
+      open_ports(1);
+      check_all_registers();
+      bench.generate_on = 1;
+      wait_cycles(300);
+      bench.generate_on = 0;
+      settle_traffic();
+    end
   endtask
 
   // ERROR INJECTION
@@ -1028,20 +1047,24 @@ module sf_tb;
       bench.push_response(ch, HOME_DONE, 5 + ch, 16'h0, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR_INFO);
-      bench.push_response(ch, SNOOP_ACK, 45 - ch, 16'h1, bench.cyc);
+      bench.push_response(ch, ACK, 45 - ch, 16'h1, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR_INFO);
-      bench.push_response(ch, BACK_INV_ACK, 12 + ch, 16'h3, bench.cyc);
+      bench.push_response(ch, ACK_NO_DATA, 12 + ch, 16'h3, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR_INFO);
       bench.push_response(ch, HOME_DONE, 34 + ch, 16'h0, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR_INFO);
-      bench.push_response(ch, SNOOP_ACK, 63 - ch, 16'h8, bench.cyc);
+      bench.push_response(ch, ACK_DIRTY, 36 + ch, 16'h4, bench.cyc);
+      wait_cycles(10);
+      reg_check(REG_PROTO_ERR_INFO);
+      bench.push_response(ch, ACK, 63 - ch, 16'h8, bench.cyc);
       wait_cycles(10);
       reg_check(REG_PROTO_ERR);
       reg_check(REG_PROTO_ERR_INFO);
     end
+    stale_by_phase();
     bench.push_response(0, HOME_DONE, 9, 16'h0, bench.cyc + 2);
     bench.push_response(1, HOME_DONE, 9, 16'h0, bench.cyc + 2);
     wait_cycles(10);
@@ -1059,6 +1082,81 @@ module sf_tb;
     reg_write(REG_PROTO_ERR, 32'h0);
     reg_check(REG_PROTO_ERR);
     reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // A response the bench sends to an entry of the other phase is dropped and logged, and the entry goes on
+  task automatic stale_to(input int entry, input bit [1:0] kind);
+    int errors = bench.model.proto_err;
+    bench.push_response(bench.rng.below(2), kind, entry, 16'hFFFF, bench.cyc);
+    wait_cycles(8);
+    if (bench.model.proto_err != errors + 1)
+      bench.fail($sformatf("response type %0d to entry %0d not stale", kind, entry));
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // Waits for an entry of the line, and for its home request when second is set
+  task automatic wait_entry(input bit [45:0] line, input bit evict, input bit second, output int entry);
+    for (int i = 0; i < 200; i++) begin
+      entry = bench.entry_of(line, evict, second);
+      if (entry >= 0) return;
+      wait_cycles(1);
+    end
+    bench.fail($sformatf("no %s entry of line %012h%s", evict ? "eviction" : "tracker", line,
+                         second ? " sent its home request" : ""));
+  endtask
+
+  task automatic stale_by_phase();
+    bit [45:0] line = line_at(210, 0);
+    bit [45:0] victim = line_at(211, 0);
+    int entry;
+
+    // A miss waiting for its completion
+    bench.hold_home_done = 1;
+    send(0, RD_SHARED, 1, line);
+    wait_entry(line, 0, 0, entry);
+    stale_to(entry, ACK);
+    stale_to(entry, ACK_NO_DATA);
+    stale_to(entry, ACK_DIRTY);
+    bench.hold_home_done = 0;
+    settle_traffic();
+
+    // A snoop waiting for its acknowledgements
+    bench.hold_acks = 1;
+    send(1, RD_UNIQUE, 2, line);
+    wait_entry(line, 0, 0, entry);
+    stale_to(entry, HOME_DONE);
+    bench.hold_acks = 0;
+    settle_traffic();
+
+    // A snoop in its second wait, after ACK_DIRTY
+    bench.clusters.store(2, line);
+    bench.hold_home_done = 1;
+    send(2, RD_SHARED, 3, line);
+    wait_entry(line, 0, 1, entry);
+    stale_to(entry, ACK);
+    stale_to(entry, ACK_DIRTY);
+    bench.hold_home_done = 0;
+    settle_traffic();
+
+    // An eviction entry waiting for its acknowledgements, and then in its second wait
+    reg_write(REG_WAY_MASK, 32'h1);
+    wait_cycles(8);
+    send(3, RD_UNIQUE, 4, victim);
+    settle_traffic();
+    bench.clusters.store(4, victim);
+    bench.hold_back_inv_acks = 1;
+    send(0, RD_SHARED, 5, line_at(211, 1));
+    wait_entry(victim, 1, 0, entry);
+    stale_to(entry, HOME_DONE);
+    bench.hold_home_done = 1;
+    bench.hold_back_inv_acks = 0;
+    wait_entry(victim, 1, 1, entry);
+    stale_to(entry, ACK_NO_DATA);
+    stale_to(entry, ACK);
+    bench.hold_home_done = 0;
+    settle_traffic();
+    reg_write(REG_WAY_MASK, 32'hF);
   endtask
 
   // MODEL-CHECK CASES
@@ -1461,8 +1559,13 @@ module sf_tb;
     bench = new(seed);
     bench.test = test;
     bench.trace = $test$plusargs("trace");
+    bench.fault_ack_for_dirty = $test$plusargs("fault_ack_for_dirty");
     void'($value$plusargs("trace_set=%d", bench.trace_set));
-    power_on();
+    case (test)
+      "resets": power_on(1, 1);
+      "registers": power_on(0, 1);
+      default: power_on(0, 0);
+    endcase
     run_test(test);
     finish();
   end
