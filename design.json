@@ -69,6 +69,7 @@
       "+test=registers",
       "+test=review",
       "+test=model_cases",
+      "+test=cases",
       "+test=random +seed=1",
       "+test=random_pressure +seed=2"
     ]

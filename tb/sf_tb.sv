@@ -1311,6 +1311,353 @@ module sf_tb;
     end
   endtask
 
+  // PROTOCOL CASES
+
+  // Waits for the line's tracker entry to be taken and to free again
+  task automatic wait_line(input bit [45:0] line);
+    int entry;
+    wait_entry(line, 0, 0, entry);
+    for (int i = 0; i < 400 && bench.entry_of(line, 0) >= 0; i++) wait_cycles(1);
+    if (bench.entry_of(line, 0) >= 0) bench.fail($sformatf("entry of line %012h did not free", line));
+    wait_cycles(4);
+  endtask
+
+  // A port parks behind a read whose completion is held, so that what is sent to it next waits
+  task automatic park_port(input int port, input bit [45:0] line);
+    int entry;
+    send(port, RD_SHARED, 14, line);
+    wait_entry(line, 0, 0, entry);
+    bench.hold_entry = entry;
+    send(port, RD_SHARED, 15, line);
+    wait_cycles(8);
+  endtask
+
+  // R1: a read of the same set two cycles behind a miss sees the miss's way as held from its W stage. With
+  // all ways enabled, three are held by misses whose completions are held, and X takes the lowest entry.
+  task automatic held_way_case(input int set, input int spacing, input bit all_ways);
+    bit [45:0] x = line_at(set, 0);
+    bit [45:0] y = line_at(set, 1);
+    bit [45:0] dummy = line_at(set + 1, 0);
+    longint start = bench.cyc;
+    longint freed;
+    int entry;
+    int x_entry;
+    int i;
+
+    if (all_ways) begin
+      send(3, RD_SHARED, 9, dummy);
+      wait_entry(dummy, 0, 0, entry);
+      bench.hold_list[entry] = 1;
+      for (int w = 0; w < 3; w++) begin
+        send(w + 1, RD_SHARED, 4 + w, line_at(set, 2 + w));
+        wait_entry(line_at(set, 2 + w), 0, 0, entry);
+        bench.hold_list[entry] = 1;
+      end
+      bench.hold_list.delete(bench.entry_of(dummy, 0));
+      wait_line(dummy);
+    end else begin
+      reg_write(REG_WAY_MASK, 32'h1);
+      wait_cycles(8);
+    end
+
+    send(0, RD_SHARED, 1, x);
+    wait_cycles(spacing);
+    send(1, RD_SHARED, 2, y);
+    wait_entry(x, 0, 0, x_entry);
+    bench.hold_list[x_entry] = 1;
+    foreach (bench.hold_list[e])
+      if (e < x_entry) bench.fail($sformatf("miss took entry %0d above held entry %0d", x_entry, e));
+    wait_cycles(80);
+    if (bench.entry_of(y, 0) >= 0)
+      bench.fail($sformatf("read of %012h serialized while every allocatable way was held", y));
+
+    // X frees, and Y evicts it
+    bench.hold_list.delete(x_entry);
+    wait_entry(y, 0, 0, entry);
+    freed = bench.find_response(x_entry, HOME_DONE, start);
+    i = bench.find_ord(x, BACK_INV, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0002)
+      bench.fail($sformatf("no back-invalidate of line %012h to cluster 1", x));
+    else if (bench.ord_log[i].cycle < freed + 4)
+      bench.fail($sformatf("back-invalidate in cycle %0d, before entry %0d freed at edge %0d", bench.ord_log[i].cycle,
+                           x_entry, freed));
+    bench.hold_list.delete();
+    settle_traffic();
+    if (!all_ways) reg_write(REG_WAY_MASK, 32'hF);
+  endtask
+
+  // R2: a modified victim is answered ACK_DIRTY, from the cache or from the write-back buffer of a DIRTY_EVICT
+  // that waits, and another cluster's read of the line goes home only after the write-back has completed
+  task automatic dirty_victim_case(input int set, input bit buffered);
+    bit [45:0] v = line_at(set, 0);
+    longint start;
+    longint done;
+    int i;
+    int j;
+
+    send(0, RD_UNIQUE, 3, v);
+    settle_traffic();
+    bench.clusters.store(3, v);
+    for (int w = 1; w < 4; w++) begin
+      send(w, RD_SHARED, 3 + w, line_at(set, w));
+      settle_traffic();
+    end
+    start = bench.cyc;
+    if (buffered) begin
+      park_port(0, line_at(set + 1, 0));
+      send(0, DIRTY_EVICT, 3, v);
+      wait_cycles(4);
+    end
+    send(1, RD_SHARED, 7, line_at(set, 4));
+    wait_cycles(2);
+    send(2, RD_SHARED, 5, v);
+    wait_line(v);
+    bench.hold_entry = -1;
+    settle_traffic();
+
+    i = bench.find_ord(v, BACK_INV, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0008)
+      bench.fail($sformatf("no back-invalidate of line %012h to cluster 3", v));
+    j = bench.find_home(v, WRITE_BACK, start);
+    if (j < 0 || !bench.home_log[j].from_entry || bench.home_log[j].data[57:54] != 3 ||
+        bench.home_log[j].data[51:46] < EVICT_BASE) begin
+      bench.fail($sformatf("no write-back of line %012h from an eviction entry naming cluster 3", v));
+      return;
+    end
+    done = bench.find_response(int'(bench.home_log[j].data[51:46]), HOME_DONE, bench.home_log[j].cycle);
+    i = bench.find_home(v, READ_SHARED, start);
+    if (i < 0 || bench.home_log[i].data[57:54] != 5)
+      bench.fail($sformatf("no home read of line %012h for cluster 5", v));
+    else if (bench.home_log[i].cycle < done + 4)
+      bench.fail($sformatf("home read of line %012h in cycle %0d, before its write-back completed at edge %0d", v,
+                           bench.home_log[i].cycle, done));
+    if (bench.count_messages(v, bench.home_log[i].cycle + 1) != 0)
+      bench.fail($sformatf("message of line %012h after its read, the late DIRTY_EVICT included", v));
+  endtask
+
+  // R3: a read passes a waiting CLEAN_EVICT, the snoop is answered ACK_NO_DATA, and the entry reads from home.
+  // With a second holder answering ACK the entry frees as before.
+  task automatic clean_evict_pass_case(input int set, input bit [3:0] op, input bit second_holder);
+    bit [45:0] l = line_at(set, 0);
+    bit [1:0] snoop = (op == RD_SHARED) ? SNP_SHARED : SNP_INV;
+    bit [1:0] read = (op == RD_SHARED) ? READ_SHARED : READ_UNIQUE;
+    longint start;
+    longint ack;
+    int entry;
+    int i;
+
+    send(1, RD_SHARED, 3, l);
+    settle_traffic();
+    if (second_holder) begin
+      send(1, RD_SHARED, 4, l);
+      settle_traffic();
+    end
+    start = bench.cyc;
+    park_port(0, line_at(set + 1, 0));
+    send(0, CLEAN_EVICT, 3, l);
+    wait_cycles(6);
+    send(2, op, 5, l);
+    wait_line(l);
+
+    i = bench.find_ord(l, snoop, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != (second_holder ? 16'h0018 : 16'h0008)) begin
+      bench.fail($sformatf("no snoop of line %012h to the holders", l));
+      return;
+    end
+    entry = int'(bench.ord_log[i].data[69:64]);
+    ack = bench.find_response(entry, ACK_NO_DATA, start);
+    i = bench.find_home(l, read, start);
+    if (ack == NEVER) bench.fail($sformatf("cluster 3 did not answer ACK_NO_DATA to entry %0d", entry));
+    if (second_holder) begin
+      if (i >= 0) bench.fail($sformatf("home read of line %012h although cluster 4 passed its copy", l));
+    end else if (i < 0 || !bench.home_log[i].from_entry || int'(bench.home_log[i].data[51:46]) != entry ||
+                 bench.home_log[i].data[57:54] != 5) begin
+      bench.fail($sformatf("no home read of line %012h from entry %0d for cluster 5", l, entry));
+    end else if (bench.home_log[i].cycle <= ack) begin
+      bench.fail($sformatf("home read of line %012h before the last acknowledgement", l));
+    end
+    bench.hold_entry = -1;
+    settle_traffic();
+  endtask
+
+  // SNP_SHARED of a modified owner: ACK_DIRTY, a write-back naming the owner, and a clean shared copy left with it
+  task automatic dirty_shared_case(input int set);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    int entry;
+    int i;
+
+    send(0, RD_UNIQUE, 3, l);
+    settle_traffic();
+    bench.clusters.store(3, l);
+    start = bench.cyc;
+    send(1, RD_SHARED, 5, l);
+    settle_traffic();
+    i = bench.find_ord(l, SNP_SHARED, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0008) begin
+      bench.fail($sformatf("no SNP_SHARED of line %012h to cluster 3", l));
+      return;
+    end
+    entry = int'(bench.ord_log[i].data[69:64]);
+    i = bench.find_home(l, WRITE_BACK, start);
+    if (i < 0 || !bench.home_log[i].from_entry || int'(bench.home_log[i].data[51:46]) != entry ||
+        bench.home_log[i].data[57:54] != 3 || bench.home_log[i].data[61:58] != 0)
+      bench.fail($sformatf("no write-back of line %012h from entry %0d naming cluster 3", l, entry));
+    start = bench.cyc;
+    send(2, RD_UNIQUE, 7, l);
+    settle_traffic();
+    i = bench.find_ord(l, SNP_INV, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0028)
+      bench.fail($sformatf("no SNP_INV of line %012h to clusters 3 and 5", l));
+    if (bench.find_home(l, WRITE_BACK, start) >= 0) bench.fail($sformatf("write-back of clean line %012h", l));
+  endtask
+
+  // R4: cluster 3's DIRTY_EVICT waits while cluster 5's RD_UNIQUE takes the line, and later changes nothing.
+  // Either cluster 5 still owns the line and a later read snoops it alone, or it has written the line back first.
+  task automatic late_dirty_evict_case(input int set, input bit dirty, input bit owner_writes_back);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    longint mark;
+    int i;
+
+    send(1, RD_UNIQUE, 3, l);
+    settle_traffic();
+    if (dirty) bench.clusters.store(3, l);
+    start = bench.cyc;
+    park_port(0, line_at(set + 1, 0));
+    send(0, DIRTY_EVICT, 3, l);
+    wait_cycles(6);
+    send(1, RD_UNIQUE, 5, l);
+    wait_line(l);
+    i = bench.find_ord(l, SNP_INV, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0008)
+      bench.fail($sformatf("no SNP_INV of line %012h to cluster 3", l));
+    i = bench.find_home(l, WRITE_BACK, start);
+    if (dirty && (i < 0 || !bench.home_log[i].from_entry || bench.home_log[i].data[57:54] != 3))
+      bench.fail($sformatf("no write-back of line %012h naming cluster 3 after its ACK_DIRTY", l));
+    if (!dirty && i >= 0) bench.fail($sformatf("write-back of line %012h after a clean acknowledgement", l));
+    if (owner_writes_back) begin
+      bench.clusters.store(5, l);
+      mark = bench.cyc;
+      send(2, DIRTY_EVICT, 5, l);
+      wait_line(l);
+      i = bench.find_home(l, WRITE_BACK, mark);
+      if (i < 0 || bench.home_log[i].from_entry || bench.home_log[i].data[57:54] != 5)
+        bench.fail($sformatf("no write-back of line %012h for cluster 5's DIRTY_EVICT", l));
+    end
+
+    // The late DIRTY_EVICT serializes
+    mark = bench.cyc;
+    bench.hold_entry = -1;
+    settle_traffic();
+    if (bench.count_messages(l, mark) != 0) bench.fail($sformatf("late DIRTY_EVICT of line %012h sent a message", l));
+
+    // A later read finds the directory as cluster 5 left it
+    mark = bench.cyc;
+    send(3, RD_SHARED, 7, l);
+    settle_traffic();
+    i = bench.find_ord(l, SNP_SHARED, mark);
+    if (owner_writes_back) begin
+      if (i >= 0 || bench.find_home(l, READ_SHARED, mark) < 0)
+        bench.fail($sformatf("read of line %012h did not miss", l));
+    end else if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0020) begin
+      bench.fail($sformatf("read of line %012h did not snoop cluster 5 alone", l));
+    end
+  endtask
+
+  // R5: the clusters follow the rule for a core reset alone and drop their lines with it, so the modified
+  // line of cluster 3 is lost. A read after the reset misses, and cluster 3's later DIRTY_EVICT sends nothing.
+  task automatic core_reset_case(input int set);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    int i;
+
+    send(0, RD_UNIQUE, 3, l);
+    settle_traffic();
+    bench.clusters.store(3, l);
+    core_reset(4);
+    while (bench.in_reset) wait_cycles(1);
+    while (!bench.network_drained()) wait_cycles(1);
+    reg_check(REG_CTRL);
+    reg_write(REG_CTRL, 32'hF);
+    start = bench.cyc;
+    send(1, RD_UNIQUE, 5, l);
+    settle_traffic();
+    i = bench.find_home(l, READ_UNIQUE, start);
+    if (i < 0 || bench.home_log[i].data[57:54] != 5 || bench.find_ord(l, SNP_INV, start) >= 0)
+      bench.fail($sformatf("read of line %012h after a core reset did not miss", l));
+    start = bench.cyc;
+    send(2, DIRTY_EVICT, 3, l);
+    settle_traffic();
+    if (bench.count_messages(l, start) != 0)
+      bench.fail($sformatf("DIRTY_EVICT of line %012h after a core reset sent a message", l));
+  endtask
+
+  // Two entries want the home port in one cycle while it is held low with its queue full and a read parked on it.
+  // Once it opens, the request on the port goes first, then both entries' write-backs, lower entry first, then
+  // the queued reads.
+  task automatic home_order_case(input int set);
+    bit [45:0] a = line_at(set, 0);
+    bit [45:0] b = line_at(set + 1, 0);
+    int entry_a;
+    int entry_b;
+    longint start;
+    longint opened;
+    int order [$];
+
+    send(0, RD_UNIQUE, 3, a);
+    send(1, RD_UNIQUE, 4, b);
+    settle_traffic();
+    bench.clusters.store(3, a);
+    bench.clusters.store(4, b);
+    bench.hold_acks = 1;
+    start = bench.cyc;
+    send(0, RD_UNIQUE, 5, a);
+    send(1, RD_UNIQUE, 6, b);
+    wait_entry(a, 0, 0, entry_a);
+    wait_entry(b, 0, 0, entry_b);
+    bench.home_stall = 1;
+    for (int i = 0; i < 8; i++) send(i % 4, RD_SHARED, 8 + i, line_at(set + 2 + i, 0));
+    wait_cycles(60);
+    bench.hold_acks = 0;
+    wait_cycles(40);
+    if (bench.find_response(entry_a, ACK_DIRTY, start) != bench.find_response(entry_b, ACK_DIRTY, start))
+      bench.fail("the two ACK_DIRTY responses were not taken in one cycle");
+    opened = bench.cyc;
+    bench.home_stall = 0;
+    settle_traffic();
+    foreach (bench.home_log[i]) if (bench.home_log[i].cycle > opened) order.push_back(i);
+    if (order.size() != 9) bench.fail($sformatf("%0d home requests after the port opened, expected 9", order.size()));
+    else if (!bench.home_log[order[0]].from_entry || !bench.home_log[order[1]].from_entry ||
+             int'(bench.home_log[order[0]].data[51:46]) != (entry_a < entry_b ? entry_a : entry_b))
+      bench.fail($sformatf("home requests after the port opened: %016h %016h, expected entries %0d and %0d first",
+                           bench.home_log[order[0]].data, bench.home_log[order[1]].data, entry_a, entry_b));
+  endtask
+
+  // Each case task is called from one place, because the simulator copies a task into every place that calls it
+  task automatic test_cases();
+    int held_sets [6] = '{5, 21, 37, 66, 82, 98};
+    int spacings [6] = '{2, 1, 3, 1, 2, 3};
+    bit [3:0] pass_ops [3] = '{RD_SHARED, RD_UNIQUE, RD_UNIQUE};
+    bench.pct_store = 0;
+
+    // R1: WAY_MASK 0x1 with the read two cycles behind in set 5 and at the spacings around it, then all ways
+    for (int k = 0; k < 6; k++) held_way_case(held_sets[k], spacings[k], k >= 3);
+
+    // R2 and R3, and SNP_SHARED of a modified owner
+    for (int k = 0; k < 2; k++) dirty_victim_case(300 + 10 * k, k);
+    for (int k = 0; k < 3; k++) clean_evict_pass_case(320 + 10 * k, pass_ops[k], k == 2);
+    dirty_shared_case(350);
+
+    // R4, answered from a modified and from a clean write-back buffer, and with the new owner's write-back first
+    for (int k = 0; k < 3; k++) late_dirty_evict_case(360 + 10 * k, k != 1, k == 2);
+
+    home_order_case(400);
+
+    // R5
+    core_reset_case(500);
+  endtask
+
   // RANDOM MIX
   task automatic test_random(input bit own_sets);
     mixed_traffic(own_sets, 64);
@@ -1547,6 +1894,7 @@ module sf_tb;
       "registers": test_registers();
       "review": test_review();
       "model_cases": test_model_cases();
+      "cases": test_cases();
       "random": test_random(0);
       "random_pressure": test_random(1);
       default: bench.fail($sformatf("unknown test %s", name));
@@ -1563,6 +1911,7 @@ module sf_tb;
     void'($value$plusargs("trace_set=%d", bench.trace_set));
     case (test)
       "resets": power_on(1, 1);
+      "cases": power_on(2, 0);
       "registers": power_on(0, 1);
       default: power_on(0, 0);
     endcase
