@@ -6,9 +6,10 @@ Two Murphi models check the slice's protocol and pipeline at the smallest sizes
 at which requests collide. The message model holds one directory set with its
 clusters, networks and home agent, and serializes one request at a time. The
 pipeline model runs stages R to W cycle by cycle with the port FIFOs, the entry
-tables and both output queues, and compares every serialization with a
-sequential directory. Both follow *Snoop-filter slice: specification and
-floorplan* (sections "Protocol" and "Pipeline").
+tables, the ordered queue and the home port, and compares every serialization
+with a sequential directory. Both follow *Snoop-filter slice: specification and
+floorplan* (sections "Protocol" and "Pipeline") and *Snoop-filter slice:
+interface specification* (sections "Response" and "Home port").
 
 ``make model`` runs them outside CI. It needs the Debian package ``rumur`` and
 installs nothing itself. When rumur is missing, every run fails with a message
@@ -26,29 +27,35 @@ Results
 The figures below come from one ``make model`` run of the models as committed,
 each row from the run that it names. Times are wall-clock on two threads,
 including the liveness pass and excluding about 20 s of compilation per run. The
-machine was shared, and ``pipeline`` took 82 s and 95 s in two runs. The whole
-``make model`` took 6 min 33 s, and the longest single run 103 s.
+machine was shared. The whole ``make model`` took 10 min 2 s, and the longest
+single run 202 s.
 
 ========================  ============================================================  ==========  ======
 run                       size                                                          states      time
 ========================  ============================================================  ==========  ======
-protocol_two_ways         2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  817,637     63 s
+protocol_two_ways         2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  1,697,871   126 s
                           1 eviction entry, 2 ordered-network slots, 1 home slot
-protocol_one_way          as above with 3 lines in one way                              92,883      6 s
-protocol_three_clusters   as above with 3 clusters and 2 lines in one way               330,020     27 s
-pipeline                  2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    1,447,878   95 s
+protocol_one_way          as above with 3 lines in one way                              192,455     11 s
+protocol_three_clusters   as above with 3 clusters and 2 lines in one way               761,741     50 s
+pipeline                  2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    3,553,630   202 s
                           bank, RD_UNIQUE and DIRTY_EVICT, 2 tracker entries, 1
                           eviction entry, ordered queue of 1 with 1 credit, home
-                          queue of 1, 3 requests between two drained states
-pipeline_four_lines       as above with 4 lines (2 per set), RD_UNIQUE alone, and       1,570,069   103 s
-                          ordered and home queues of 2
+                          port of 1 request of a serialization and the entry's
+                          request register, 3 requests between two drained states
+pipeline_four_lines       as above with 4 lines (2 per set), RD_UNIQUE alone,           1,967,213   122 s
+                          ordered queue of 2, home port of 2, and no second wait
 ========================  ============================================================  ==========  ======
 
 All five runs pass, and every cover property of both models is hit. Before the
-specification settled the findings below, the message model had 1,635,269,
-164,116 and 517,506 states at its three sizes. A DIRTY_EVICT from a cluster that
-is not a holder now takes no entry, which removes between a third and a half of
-them. The pipeline model had 1,808,084 states in its one run.
+acknowledgement types, the message model had 817,637, 92,883 and 330,020 states
+at its three sizes, and the pipeline model 1,447,878 and 1,570,069. The data
+that clusters keep for the home agent and the entries' second wait about double
+the message model's states. Without the second wait, the three-line pipeline
+run has 1,709,686 states and takes 85 s.
+
+The pipeline run is the closest to the limit. On a heavily loaded machine it can
+run past five minutes and fail. It should then be run again on a quieter
+machine, not given a longer limit.
 
 Message model
 =============
@@ -57,12 +64,14 @@ Message model
 line, state (S or E) and sharer set, the tracker and eviction entries, the
 ordered network, the response channels and the home agent. Each cluster has a
 cache per line (I, S or E, with a dirty bit and one bit saying whether the copy
-holds the value of the last store), and a write-back buffer for its waiting
-DIRTY_EVICT.
+holds the value of the last store), a waiting request, and per line a buffer for
+modified data that it keeps for the home agent. Memory has the same bit per
+line.
 
 - A cluster in I may send RD_SHARED, a cluster in I or S may send RD_UNIQUE, and
-  a holder may send CLEAN_EVICT (clean) or DIRTY_EVICT (dirty). A clean copy may
-  also be dropped without a request. A cluster in E may store.
+  a holder may send CLEAN_EVICT (clean) or DIRTY_EVICT (dirty). A DIRTY_EVICT
+  moves the data into the buffer. A clean copy may also be dropped without a
+  request. A cluster in E may store.
 - Any waiting request may serialize next. Serialization is one atomic step that
   follows the specification's outcome table, and a request is not taken while
   any of the six blocking causes of the specification applies. A CLEAN_EVICT or
@@ -70,19 +79,34 @@ DIRTY_EVICT.
   no entry and sends nothing.
 - The ordered network keeps serialization order towards each cluster. A cluster
   answers snoops and back-invalidates in any state, also while its own request
-  to that line waits. A cluster that holds the line, in its cache or in its
-  write-back buffer, writes dirty data to memory and hands the data to the
-  requester of a snoop before it acknowledges, and then no longer holds the
-  dirty data.
+  to that line waits. It answers ACK_DIRTY when it holds modified data, in its
+  cache or in its buffer, ACK when it holds a clean copy, and ACK_NO_DATA
+  otherwise. With ACK or ACK_DIRTY a snooped cluster passes its data to the
+  requester. After ACK_DIRTY from its cache the data stays in the buffer. A
+  cluster never writes memory.
+- When its last acknowledgement arrives, a snoop's tracker entry sends its own
+  WRITE_BACK naming the cluster of an ACK_DIRTY, or its own read for the
+  requester when every acknowledgement was ACK_NO_DATA, and otherwise frees. An
+  eviction entry sends its own WRITE_BACK after an ACK_DIRTY, and otherwise
+  frees. An entry with a home request frees on its home completion and blocks
+  its line until then.
+- The home agent answers a WRITE_BACK by moving the data from the named
+  cluster's buffer into memory and a read by giving the requester memory's data,
+  and then sends the home completion. It takes the entries' own requests and the
+  head of the queue of serializations' requests in any order, which includes
+  the port's priority for the entries.
 - Responses are per cluster and arrive in any order, which includes every way of
-  combining them. The home agent serves its queue in order.
+  combining them.
 
-A message that no state expects is an error: a response to a free entry or from
-a cluster that was not asked, a home request or completion for an entry that
+A message that no state expects is an error: an acknowledgement to a free entry,
+to an entry that waits for the home agent or from a cluster that was not asked,
+a second ACK_DIRTY for one entry, a home request or completion for an entry that
 does not wait for one, an ordered message with an empty mask, a back-invalidate
 of a line whose fill is in flight, a snoop or back-invalidate that reaches a
-cluster whose fill of that line is in flight, and a DIRTY_EVICT from a cluster
-that is no longer a holder but still holds its dirty data.
+cluster whose fill of that line is in flight, a DIRTY_EVICT from a cluster that
+is no longer a holder but still holds its dirty data, a WRITE_BACK that finds no
+data at the named cluster while memory is stale, and modified data that meets a
+full buffer of the same line.
 
 ======================================  ==================================================================
 property                                meaning
@@ -95,43 +119,60 @@ valid way has a holder                  design-review finding O4
 exclusive way has one holder            a way in E has exactly one sharer
 line in one way                         no line is in two ways of the set
 copies hold the latest data             every S or E copy holds the value of the last store
-memory holds the latest data            when no cluster, write-back buffer or home queue holds dirty data
-drains (liveness)                       from every state, a state with no request, entry or message is
-                                        reachable, so nothing waits forever
+memory holds the latest data            when no cluster holds the line dirty in its cache or buffer
+requester has data when its entry       a read's entry frees only after a snooped cluster or the home
+frees                                   agent gave the requester data
+home reads find memory current          a home read never finds memory older than the last store
+drains (liveness)                       from every state, a state with no request, entry, message or
+                                        buffered data is reachable, so nothing waits forever and every
+                                        modified line reaches memory
 deadlock (rumur)                        no state has only transitions that lead back to itself
 ======================================  ==================================================================
 
 The model runs at three sizes. Two ways let the victim choice pick between
 ways, one way with three lines lets a second miss wait for the eviction entry,
 and three clusters let a snoop and a back-invalidate go to two clusters.
-Three clusters with three lines in one way had not finished after five minutes,
-with about 4.9 million states explored.
+Three clusters with three lines in one way had not finished after five minutes
+before the acknowledgement types, with about 4.9 million states explored, and we
+did not try that size again.
 
-Cover properties show that each size reaches a refill, a hit served from memory,
-a back-invalidate to two clusters, a CLEAN_EVICT and a DIRTY_EVICT from clusters
-that are no longer holders, snoops and back-invalidates answered from a
-write-back buffer, a holder's write-back whose data a snoop took from that
-buffer, a write-back entry that holds its way, and requests waiting on a
-matching entry and on both queues. A cover that the size cannot reach is
-written as true for that size: a snoop to two clusters needs three clusters, a
-wait on every way held needs more clusters than ways, a wait for the tracker
-needs more lines than tracker entries, and a wait for the eviction entry needs
-two more lines than ways.
+Cover properties show that each size reaches a refill, a back-invalidate to two
+clusters, a CLEAN_EVICT and a DIRTY_EVICT from clusters that are no longer
+holders, a DIRTY_EVICT that misses, snoops and back-invalidates answered from a
+write-back buffer, a write-back entry that holds its way, and requests waiting
+on a matching entry and on both queues. For the new acknowledgements they show:
+
+- a snoop answered with ACK_NO_DATA while the snooped cluster's CLEAN_EVICT
+  waits, and the entry's home read for the requester that follows;
+- the entry's WRITE_BACK after SNP_SHARED and after SNP_INV of a modified owner;
+- an eviction entry's WRITE_BACK of a modified victim, and a read of the
+  victim's line that waits for it;
+- a holder's WRITE_BACK that finds its data already in memory, because a
+  snoop's write-back took it from the buffer;
+- an entry's own request waiting beside a queued request of a serialization.
+
+A cover that the size cannot reach is written as true for that size: a snoop to
+two clusters needs three clusters, a wait on every way held needs more clusters
+than ways, a wait for the tracker needs more lines than tracker entries, and a
+wait for the eviction entry needs two more lines than ways.
 
 What the message model leaves out:
 
 - The pipeline, the ports and their order, and all timing. The pipeline model
   covers them.
-- The way mask, poisoned ways, error correction, illegal opcodes, AXI and both
-  resets.
+- The way mask, poisoned ways, error correction, illegal opcodes, AXI, both
+  resets and stale responses.
 - The deterministic victim choice. Any invalid way is taken first, and
   otherwise any allocatable way may be the victim, which includes the
   specification's NRU rule.
 - More than one request in flight per cluster. A cluster waits for its fill
   before it sends the next request, but not for the completion of its
   write-back.
-- Data beyond one bit per copy. A store makes every other copy stale, which finds
-  a stale read but not a value written twice.
+- Data beyond one bit per copy, per buffer and per line of memory. A store makes
+  every other copy stale, which finds a stale read but not a value written
+  twice.
+- Requester tags and the fields of home requests other than kind, line, entry
+  and named cluster.
 
 Pipeline model
 ==============
@@ -161,6 +202,19 @@ at the next edge.
 - W writes the macro, the tracker and eviction entries and the queues. A
   response taken at an edge is applied in the next cycle, and the entry frees at
   the end of the cycle after that.
+- An entry that waits for acknowledgements (a snoop's tracker entry or an
+  eviction entry) may be answered in two ways: acknowledgements that free it, or
+  acknowledgements that ask for the home agent (an ACK_DIRTY, or ACK_NO_DATA
+  alone on a snoop). The model does not tell the acknowledgement types apart.
+  Applied in the next cycle, the second kind leaves the entry valid and wanting
+  the home port, and the entry then waits for its home completion.
+- The home port has a queue of serializations' requests, an output register that
+  the home agent takes, and a one-request register for the entries. The lowest
+  entry that wants the port is picked into that register from the registered
+  flags. The output register takes the entry's request first, then the queue's
+  head, and W's request directly when neither waits. The home queue's size
+  counts the serializations' requests in the queue and in the output register,
+  as the specification does.
 
 A sequential model stands beside the pipeline. At every serialization it takes
 the directory, the entries and the expected messages in serialization order.
@@ -176,8 +230,12 @@ no entry taken twice                        S takes no tracker or eviction entry
                                             holds
 victim not held                             the victim is not held by a sequential entry (finding O6)
 one bank access per cycle                   R never reads a bank that W writes in the same cycle
-output order                                each ordered message and home request leaves in serialization
-                                            order
+output order                                each ordered message, and each home request of a serialization,
+                                            leaves in serialization order
+entry's home request                        an entry's own request reaches the home agent only while its
+                                            entry is valid and waits for it
+home queue never exceeds its size           the requests of serializations in the queue and in the output
+                                            register never outnumber the queue's size
 macros hold the sequential directory        every set not in W equals the sequential directory
 single owner, line in one way, valid way    as in the message model, on the directory
 has a holder
@@ -193,38 +251,60 @@ eviction entry. With two slots in both queues, two misses with victims also
 serialize in consecutive cycles, so S must take W's eviction entry off what is
 free.
 
+The three-line run is also the smallest that shows a serialization blocked on
+the home queue while an entry's request goes first. The home port then holds
+one request of a serialization, so two tracker entries suffice. In the shortest
+trace (32 rules on one thread), port 0's miss of L2 evicts its own L0 and takes
+the home port. Its completion frees its tracker entry, and the eviction
+entry's acknowledgements ask for the home agent. The eviction entry's
+WRITE_BACK enters the output register in the cycle in which the READ_UNIQUE of
+port 0's next miss (L1) enters the queue, and port 0's refill of L2 then parks
+on the full home queue.
+
 Cover properties show merges from W in C and in E, a W of another set in the
 same bank, skips for the set in R and the bank in S, a woken port served first,
 rewinds that cancel younger requests, vectors losing a freed entry and gaining a
 W allocation on their line, a victim with holders, a DIRTY_EVICT from a port
 that is not a holder, and parks on a line match, on every way held, on a
 matching entry and on a held entry that free in the blocking cycle, and on each
-of the four resources. A cover that the size cannot reach is written as true
+of the four resources. They also show an entry's request taken into the output
+register while a serialization's request waits, and a port parked on the home
+queue while an entry's request holds the output register and a serialization's
+request waits behind it. A cover that the size cannot reach is written as true
 for that size: a wait for the eviction entry needs two sets with two lines each,
-a park on the tracker and a non-holder's DIRTY_EVICT need DIRTY_EVICT, and a
-park on the home queue needs fewer home slots than tracker entries, because each
-home request holds an entry.
+a park on the tracker and a non-holder's DIRTY_EVICT need DIRTY_EVICT, a park on
+the home queue needs fewer home slots than tracker entries, because each
+serialization's home request holds an entry, and the covers of the entries'
+requests need the second wait.
 
 What the pipeline model leaves out:
 
 - RD_SHARED and CLEAN_EVICT. The environment sends RD_UNIQUE and DIRTY_EVICT,
   which reach every outcome path (miss with and without victim, snoop, refill,
   eviction that clears and invalidates, write-back entry, eviction from a port
-  that is not a holder). With all four opcodes the earlier model had not
+  that is not a holder). With all four opcodes an earlier model had not
   finished after ten minutes.
 - A second way per set, so the NRU choice among ways is not exercised here. The
   message model covers victim choice among two ways.
-- Clusters' caches and data. The message model covers them.
+- Clusters' caches and data, and the kind of an entry's home request. Every
+  entry's request is a WRITE_BACK here, which is the same to the port. The
+  message model covers the kinds.
 - Ports beyond two, FIFOs beyond two requests, and more than three requests
   between two drained states. The rounds repeat without limit, so the
   directory's history is unbounded.
 - Four lines with DIRTY_EVICT. That run had not finished within five minutes,
   so the four-line run sends RD_UNIQUE alone.
+- The second wait in the four-line run. With it, that run had explored about
+  5.9 million states after 91 s and had not finished its liveness pass after
+  five minutes, so it runs with ``SECOND_WAIT=0``. Two evictions back to back and
+  the wait for the eviction entry are therefore checked only with entries that
+  free at their acknowledgements.
 - The port stage before A. A request that arrives is arbitrated in the next
   clock rule.
-- Split responses. Each message is answered by one response.
+- Split responses. Each message is answered by one response, and each second
+  wait by one completion.
 - Message fields beyond kind, line and entry, the way mask, poisoned ways, error
-  correction, illegal opcodes, AXI and both resets.
+  correction, illegal opcodes, AXI, both resets and stale responses.
 
 Decisions
 =========
@@ -235,11 +315,17 @@ Message model:
 
 - The requester takes its data at the moment its entry frees, as one atomic
   step. This is the latest point that the specification allows (finding 2).
-- After SNP_SHARED a cluster keeps a clean copy in S.
+- After SNP_SHARED a cluster keeps a clean copy in S, also after it answered
+  ACK_DIRTY. The modified data then waits in its buffer for the entry's
+  WRITE_BACK.
+- A cluster's buffer empties when the home agent takes its data, and at no
+  other time.
 - A cluster whose DIRTY_EVICT waits and that answers a SNP_SHARED from its
-  write-back buffer stays a holder. Its DIRTY_EVICT then still sends WRITE_BACK
-  and takes its entry, and the home agent writes nothing new, because memory is
-  already current.
+  write-back buffer stays a holder. The snoop's entry writes the data back, so
+  the buffer is empty when the DIRTY_EVICT serializes. Its WRITE_BACK still
+  takes its entry, and the home agent finds no data at the named cluster and
+  writes nothing, because memory is already current. The specification does not
+  say what the named cluster gives the home agent in this case.
 - A refill of RD_SHARED grants the way's state, so a way in E stays E.
 - Inclusion is checked up to invalidations in flight, because the directory
   drops a holder at serialization while its SNP_INV or BACK_INV is still on the
@@ -249,6 +335,10 @@ Pipeline model:
 
 - W writes the macro whenever it holds a serialization, where the specification
   writes only on a change, so the bank rule is checked against every write.
+- An entry wants the home port from the cycle after its acknowledgements are
+  applied, is picked into its register at the next edge and reaches the output
+  register at the edge after that when the output register is free. This gives
+  the one or two cycles to the home port that the specification counts.
 
 Findings
 ========
@@ -256,7 +346,10 @@ Findings
 Each finding below was found as a counterexample, and the specification now
 settles it. The traces are shortened to the steps that matter. The models
 follow the settled specification and pass, and each model fails again when the
-fault is put back (see "Deliberate faults").
+fault is put back (see "Deliberate faults"). Findings 1 and 4 were first settled
+by clusters that wrote memory themselves. The specification has since moved
+every write-back and every read for a requester onto the slice's home port, and
+finding 7 shows what fails without it.
 
 1. A hit with other holders can have no data source
 ---------------------------------------------------
@@ -274,11 +367,13 @@ A queued CLEAN_EVICT or a dropped clean copy leaves the others set without a
 copy. The outcome table sends no home read for a hit with others set, so
 nothing supplied the data.
 
-The specification now states that a cluster whose copy is already gone
-acknowledges without data, that memory is then current, and that the
-requester's data comes from memory before the last acknowledgement is sent
-(*Snoop-filter slice: specification and floorplan*, section "Outcome table").
-The outcome table is unchanged. The model serves such a hit from memory.
+The specification first let the requester's data come from memory before the
+last acknowledgement, through no defined path. It now has such a cluster answer
+ACK_NO_DATA, and a snoop's entry whose acknowledgements are all ACK_NO_DATA
+sends a home read for the requester and frees on its completion
+(*Snoop-filter slice: specification and floorplan*, section "Data and
+acknowledgements"). The outcome table is unchanged. The model fails when a
+requester's entry frees before the requester has data.
 
 2. A completion that overtakes the fill lets a snoop reach the requester first
 ------------------------------------------------------------------------------
@@ -294,10 +389,11 @@ With a back-invalidate in place of the snoop, the same window brings back
 design-review finding O6, because the held way is released as the entry frees.
 
 The specification now states that the home agent sends a HOME_DONE, and the
-clusters the last SNOOP_ACK of an entry, only once the requester holds its data,
-because the entry's line is open to the next request as soon as the entry frees
-(*Snoop-filter slice: specification and floorplan*, section "Outcome table", and
-*Snoop-filter slice: interface specification*, section "Response").
+clusters the last acknowledgement of a snoop, only once the requester holds its
+data, because the entry's line is open to the next request as soon as the entry
+frees (*Snoop-filter slice: specification and floorplan*, section "Data and
+acknowledgements", and *Snoop-filter slice: interface specification*, section
+"Response").
 
 3. A write-back whose data a snoop took overwrites newer data
 -------------------------------------------------------------
@@ -313,14 +409,15 @@ because the entry's line is open to the next request as soon as the entry frees
 
 The trace follows the earlier outcome table, which sent WRITE_BACK for a
 DIRTY_EVICT that misses or comes from a cluster that is not a holder. The
-cluster had already given its data to memory with its acknowledgement, so the
-late write-back could only overwrite newer data.
+cluster's data had already reached memory through the snoop, so the late
+write-back could only overwrite newer data.
 
 The specification now sends nothing for such a DIRTY_EVICT and takes no entry
 for it, like a CLEAN_EVICT in the same case (section "Outcome table"). The RTL
-of serialization was changed to match. In the model, a DIRTY_EVICT from a
-non-holder that still holds its data is an error, and the earlier rule fails on
-"memory holds the latest data".
+of serialization was changed to match. Now the cluster answers ACK_DIRTY, and
+the snoop's entry writes the buffer back before it frees. In the model, a
+DIRTY_EVICT from a non-holder that still holds its data is an error, and the
+earlier rule now fails on a WRITE_BACK that finds no data while memory is stale.
 
 4. A back-invalidate answered without the dirty data lets a miss read stale memory
 ----------------------------------------------------------------------------------
@@ -337,13 +434,15 @@ non-holder that still holds its data is an error, and the earlier rule fails on
 The data must reach memory with the acknowledgement, not with the later
 write-back.
 
-The specification now states that a snooped or back-invalidated cluster that
-holds the line forwards or writes back its data before it acknowledges, and that
-a cluster answers snoops and back-invalidates from its write-back buffer while
-its own DIRTY_EVICT waits (section "Outcome table", and the interface
+The specification first had the cluster write its data back before it
+acknowledged. It now has the cluster answer ACK_DIRTY and keep the data, also
+from the write-back buffer of its waiting DIRTY_EVICT, and the eviction entry
+sends a WRITE_BACK naming that cluster and blocks the victim's line until the
+home completion (section "Data and acknowledgements", and the interface
 specification, section "Response"). With finding 3 this makes memory current
-whenever an entry frees. Under the new rule the fault loses the data outright,
-because the later DIRTY_EVICT comes from a non-holder and sends nothing.
+whenever an entry frees. Without the eviction entry's write-back the fault
+loses the data outright, because the later DIRTY_EVICT comes from a non-holder
+and sends nothing.
 
 5. Stage S must count the allocations in W
 ------------------------------------------
@@ -393,82 +492,170 @@ entry had been dropped. The earlier model, with that cover restricted to
 requests that match no freeing entry, never hit it. We added the four-line run,
 in which the wait is reached with the settled rule.
 
+7. Acknowledgements without the entry's own home request lose data
+-------------------------------------------------------------------
+
+Once clusters no longer write memory, the entries' own home requests carry
+every modified line to memory and every read that no cluster supplied. We ran
+the message model once with each of them removed (``ENTRY_WRITE_BACK=0`` and
+``ENTRY_HOME_READ=0`` on the command line of ``run_model.sh``, so the committed
+model is never changed) and with each of two narrower faults.
+
+Without the home read for the requester, at size ``protocol_two_ways``, the run
+fails on "requester's entry freed before it had data" after 731 states, with a
+trace of 9 steps:
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 1 = E {1}, READ_SHARED, completion
+  cluster 1  CLEAN_EVICT L1    copy dropped, request waits in its port
+  cluster 0  RD_SHARED L1      serializes first: hit, others {1}, SNP_SHARED to {1}
+  cluster 1  answers           ACK_NO_DATA, the last acknowledgement
+                               -> the entry frees, cluster 0 has no data
+
+Without the write-back, at the same size, the run fails after 3,007 states,
+with a trace of 11 steps. The error is "DIRTY_EVICT from a non-holder still
+holds dirty data", which stands for data that no request will ever take to
+memory:
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 1 = E {1}, READ_SHARED, completion
+  cluster 1  store, DIRTY_EVICT L1   data in the write-back buffer, request waits
+  cluster 0  RD_UNIQUE L1      serializes first: hit, SNP_INV to {1}, way 1 = E {0}
+  cluster 1  answers           ACK_DIRTY from its buffer, data passed to cluster 0
+                               -> the entry frees, memory is stale
+  cluster 1  DIRTY_EVICT L1    not a holder, sends nothing, buffer still full
+
+When the late DIRTY_EVICT also drops its buffer, the same trace fails on the
+invariant "memory holds the latest data" after 2,347 states.
+
+Without the eviction entry's write-back alone, one run on one thread fails after
+12,657 states with a trace of 15 steps, again on "DIRTY_EVICT from a non-holder
+still holds dirty data":
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 1 = E {1}, completion
+  cluster 0  RD_SHARED L0      miss, way 0 = E {0}, completion
+  cluster 0  store, DIRTY_EVICT L0   data in the write-back buffer, request waits
+  cluster 1  RD_SHARED L2      miss, victim way 0, BACK_INV L0 to {0}
+  cluster 0  answers           ACK_DIRTY from its buffer
+                               -> the eviction entry frees, memory is stale
+  cluster 0  DIRTY_EVICT L0    not a holder, sends nothing, buffer still full
+
+An earlier run of the same fault on two threads found the modified victim in
+the cache instead, and failed on "home read finds memory stale" after a trace of
+17 steps: cluster 1 holds L1 modified in E, a miss of L2 evicts it, cluster 1
+answers ACK_DIRTY and keeps the data, the eviction entry frees, and cluster 0's
+RD_UNIQUE L1 then misses and reads memory.
+
+The specification now has both requests (section "Data and acknowledgements"),
+and the committed model passes with them.
+
 Deliberate faults
 =================
 
 Each fault was put into a copy of the model under ``build/model/`` and run at
-the size named. The copies are not committed. Every fault fails. The states are
-those explored until the failure, on two threads.
+the size named, except the first two, which set a constant of the committed
+model on the command line. The copies are not committed. Every fault fails. The
+states are those explored until the failure, on two threads, so a second run can
+stop at another state or on another error.
 
 =========  ===========================================================  ===================  ====================================================  =========
 model      fault                                                        run                  result                                                states
 =========  ===========================================================  ===================  ====================================================  =========
-message    a miss with a held victim sends no BACK_INV                  protocol_two_ways    invariant "inclusion" failed                          298
-message    victim choice ignores held ways (finding O6)                 protocol_two_ways    back-invalidate of a line whose fill is in flight     127
-message    DIRTY_EVICT leaves a way with no holder (finding O4)         protocol_two_ways    invariant "valid way has a holder" failed             396
-message    read completes with no data source (finding 1)               protocol_two_ways    error at the free of the entry                        685
-message    HOME_DONE before the fill (finding 2)                        protocol_two_ways    snoop reached a cluster whose fill is in flight       135
-message    non-holder's DIRTY_EVICT sends WRITE_BACK with the data it   protocol_two_ways    invariant "memory holds the latest data" failed       31,903
-           gave up, the earlier rule (finding 3)
-message    write-back buffer keeps the data that a snoop took           protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  1,531
+message    no entry's write-back after ACK_DIRTY (``ENTRY_WRITE_BACK``  protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  3,007
+           0, finding 7)
+message    no snoop entry's home read after ACK_NO_DATA alone           protocol_two_ways    requester's entry freed before it had data            731
+           (``ENTRY_HOME_READ`` 0, findings 1 and 7)
+message    no eviction entry's write-back (finding 7)                   protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  10,371
+message    no snoop entry's write-back, and a late DIRTY_EVICT drops    protocol_two_ways    invariant "memory holds the latest data" failed       2,347
+           its buffer (finding 7)
+message    a cluster that answers from its write-back buffer drops      protocol_two_ways    invariant "memory holds the latest data" failed       667
+           the data (finding 4)
+message    non-holder's DIRTY_EVICT sends WRITE_BACK, the earlier rule  protocol_two_ways    WRITE_BACK finds no data while memory is stale        25,126
            (finding 3)
-message    BACK_INV answered without the dirty data (finding 4)         protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  17,984
-message    non-holder's DIRTY_EVICT takes an entry and sends nothing    protocol_two_ways    deadlock                                              14,127
-pipeline   no merge from W in C and E                                   pipeline             S sees a set that differs from the sequential one     5,238
-pipeline   no merge from W in E                                         pipeline             S sees a set that differs from the sequential one     6,073
-pipeline   arbiter without the set rule (finding O1)                    pipeline             S sees a set that differs from the sequential one     4,155
-pipeline   arbiter without the bank rule                                pipeline             one bank read and written in the same cycle           715
-pipeline   vectors do not gain allocations in W (finding O2)            pipeline             match vector differs from the entries                 816
-pipeline   S does not count W's tracker entry (finding 5)               pipeline             tracker entry taken while still in use                81,747
-pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines  eviction entry taken while still in use               60,536
-pipeline   S does not count W's ordered-queue write (finding 5)         pipeline_four_lines  ordered queue written past its last slot              16,900
-pipeline   S does not count W's home-queue write (finding 5)            pipeline             home queue written past its last slot                 1,223,353
-pipeline   S clears held bits of freeing entries (finding 6)            pipeline             read of an undefined park entry                       1,369
-pipeline   victim choice ignores held ways (finding O6)                 pipeline             victim way held by an entry                           1,735
-pipeline   a parked port waits for a free event (finding L1)            pipeline             deadlock                                              1,395
+message    non-holder's DIRTY_EVICT takes an entry and sends nothing    protocol_two_ways    deadlock                                              609
+message    a miss with a held victim sends no BACK_INV                  protocol_two_ways    invariant "inclusion" failed                          119
+message    victim choice ignores held ways (finding O6)                 protocol_two_ways    back-invalidate of a line whose fill is in flight     508
+message    DIRTY_EVICT leaves a way with no holder (finding O4)         protocol_two_ways    invariant "valid way has a holder" failed             92
+message    HOME_DONE before the fill (finding 2)                        protocol_two_ways    snoop reached a cluster whose fill is in flight       55
+pipeline   no merge from W in C and E                                   pipeline             S sees a set that differs from the sequential one     317
+pipeline   no merge from W in E                                         pipeline             S sees a set that differs from the sequential one     6,676
+pipeline   arbiter without the set rule (finding O1)                    pipeline             S sees a set that differs from the sequential one     212
+pipeline   arbiter without the bank rule                                pipeline             one bank read and written in the same cycle           4,019
+pipeline   vectors do not gain allocations in W (finding O2)            pipeline             match vector differs from the entries                 6,904
+pipeline   S does not count W's tracker entry (finding 5)               pipeline             tracker entry taken while still in use                30,831
+pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines  eviction entry taken while still in use               39,736
+pipeline   S does not count W's ordered-queue write (finding 5)         pipeline_four_lines  ordered queue written past its last slot              1,360,591
+pipeline   S does not count W's home-queue write (finding 5)            pipeline             invariant "home queue never exceeds its size" failed  25,046
+pipeline   S clears held bits of freeing entries (finding 6)            pipeline             read of an undefined park entry                       23,900
+pipeline   victim choice ignores held ways (finding O6)                 pipeline             victim way held by an entry                           3,373
+pipeline   a parked port waits for a free event (finding L1)            pipeline             deadlock                                              29,677
+pipeline   home queue counted without its output register               pipeline             invariant "home queue never exceeds its size" failed  940
+pipeline   an entry frees at acknowledgements that ask for the home     pipeline             entry's home request for an entry that does not wait  54,568
+           agent
+pipeline   an entry's request waits behind queued serialization         pipeline             cover "entry's request passes a queued request" not   3,538,350
+           requests                                                                          hit
 =========  ===========================================================  ===================  ====================================================  =========
 
-The eviction-entry fault passes at the four-line size with queues of one slot,
-because a miss with a victim then always finds the queue slots taken by the miss
-ahead of it. The ordered-queue fault also fails at the three-line size, after
-1,034,074 states. The home-queue fault passes at the four-line size,
-where the home queue never fills. Both therefore run at the size that reaches
-them.
+Before the acknowledgement types, the eviction-entry fault passed at the
+four-line size with queues of one slot, because a miss with a victim then always
+found the queue slots taken by the miss ahead of it. The ordered-queue fault
+also failed at the three-line size, and the home-queue fault passed at the
+four-line size, where the home queue never fills. We did not repeat these three
+observations, and we run each fault at the size that reaches it.
+
+The last fault shows that nothing in the model's checks depends on the home
+port's priority. Without it only the cover fails, because entries' requests
+then wait behind at most the queued requests of serializations, which the home
+agent always takes.
 
 Cases for the testbench
 =======================
 
-Each counterexample above becomes a directed case. The first six come from the
-findings, the others from the deliberate faults.
+Each counterexample above becomes a directed case. Cases 1 to 6 come from
+findings 1 to 6, cases 12 and 13 from finding 7, case 15 from the decisions, and
+the others from the deliberate faults. The responder answers as each case says
+and otherwise with ACK.
 
 1. Hit after the other holder's CLEAN_EVICT. Cluster 1 reads line X (miss,
    READ_SHARED, completion). Cluster 1 then offers CLEAN_EVICT X on one port a
-   few cycles after cluster 0 offers RD_SHARED X on another. Expect SNP_SHARED to
-   {1} and no home request for the read, then the CLEAN_EVICT clearing cluster 1,
-   so that a later RD_UNIQUE X from cluster 2 snoops {0} alone.
+   few cycles after cluster 0 offers RD_SHARED X on another. Expect SNP_SHARED
+   to {1}. The responder answers ACK_NO_DATA for cluster 1. Expect a home
+   READ_SHARED of X for cluster 0, with its tag, from the snoop's entry, and the
+   entry to free only a cycle after its HOME_DONE. The CLEAN_EVICT then clears
+   cluster 1, so that a later RD_UNIQUE X from cluster 2 snoops {0} alone.
 2. Completion held back. Cluster 1 reads X (miss, entry e), and the responder
    holds HOME_DONE for e. Cluster 0 reads X, and other clusters miss in X's set
    until every other way is held. Expect no snoop or BACK_INV of X before
    HOME_DONE of e is taken, the same-line read parked on e, and its SNP_SHARED to
    {1} from cycle e + 2 after the completion.
 3. DIRTY_EVICT after a snoop took the line. Cluster 1 gets X in E. Cluster 0's
-   RD_UNIQUE X serializes before cluster 1's DIRTY_EVICT X (SNP_INV to {1}).
-   Expect cluster 1's DIRTY_EVICT to send no WRITE_BACK and leave the directory
-   as it is, cluster 0's later DIRTY_EVICT X to send its own WRITE_BACK and
-   invalidate the way, and a later read of X to wait for that completion alone.
+   RD_UNIQUE X serializes before cluster 1's DIRTY_EVICT X (SNP_INV to {1}), and
+   the responder answers ACK_DIRTY for cluster 1. Expect a home WRITE_BACK of X
+   naming cluster 1 and the snoop's entry, with tag zero, and the entry to free a
+   cycle after its HOME_DONE. Expect cluster 1's DIRTY_EVICT to send nothing and
+   leave the directory as it is, cluster 0's later DIRTY_EVICT X to send its own
+   WRITE_BACK and invalidate the way, and a later read of X to wait for that
+   completion alone. Repeat with ACK in place of ACK_DIRTY, where the entry frees
+   at the acknowledgement and sends no home request.
 4. DIRTY_EVICT behind a back-invalidate of its line. A miss evicts X held by
-   cluster 1, and cluster 1's DIRTY_EVICT X arrives after the BACK_INV. Expect no
-   WRITE_BACK and no change to the directory, and a read of X from another
-   cluster, once the eviction entry has freed, to miss and send its READ. Repeat
-   with every tracker entry pending and the home queue held full. The
-   DIRTY_EVICT must then still serialize, which shows as a younger illegal
-   opcode on its port being logged before any entry frees.
+   cluster 1, and cluster 1's DIRTY_EVICT X arrives after the BACK_INV. The
+   responder answers ACK_DIRTY. Expect a home WRITE_BACK of X naming cluster 1
+   and eviction entry 32 + i, with tag zero, and then no WRITE_BACK and no change
+   to the directory for the DIRTY_EVICT. A read of X from another cluster must
+   park on the eviction entry until a cycle after its HOME_DONE, then miss and
+   send its READ. Repeat with every tracker entry pending and the home queue held
+   full. The DIRTY_EVICT must then still serialize, which shows as a younger
+   illegal opcode on its port being logged before any entry frees.
 5. Last tracker entry taken back to back. With all tracker entries but one
    pending, two reads to different sets serialize in consecutive cycles. Expect
    the second to park on the tracker rather than reuse the entry, then to take
    the first entry that frees. Repeat with the eviction buffer (misses whose
-   victims have holders, in two sets of one bank, one cycle apart) and with the ordered and
-   home queues (credits and home ready held back).
+   victims have holders, in two sets of one bank, one cycle apart) and with the
+   ordered and home queues (credits and home ready held back).
 6. Held entry freeing in the blocking cycle. All four ways of one set are held by
    outstanding reads. A fifth read to that set is timed, over a sweep of the
    completion delay, so that the lowest held entry frees in the cycle in which
@@ -486,3 +673,39 @@ findings, the others from the deliberate faults.
     never send a BACK_INV with an empty mask (finding O4).
 11. A single active port whose request blocks on an entry in the cycle in which
     that entry frees (finding L1).
+12. Modified victim in a cache. Cluster 1 holds X modified in E, and a miss of
+    another line in X's set evicts X. The responder answers ACK_DIRTY. Expect a
+    home WRITE_BACK of X naming cluster 1 and entry 32 + i. A RD_UNIQUE X from
+    cluster 0, offered just after the BACK_INV, must park on the eviction entry
+    and send its READ_UNIQUE only after the write-back's HOME_DONE (finding 7).
+13. Modified victim in a write-back buffer. As case 12, but cluster 1's
+    DIRTY_EVICT X waits in its port, parked behind another request, when the
+    BACK_INV arrives. Expect the eviction entry's WRITE_BACK naming cluster 1,
+    and nothing for the DIRTY_EVICT when it serializes after the entry frees
+    (finding 7).
+14. SNP_SHARED of a modified owner. Cluster 1 holds X in E, and cluster 0's
+    RD_SHARED X snoops {1}. The responder answers ACK_DIRTY. Expect the snoop's
+    WRITE_BACK naming cluster 1 with tag zero, the entry to free a cycle after
+    its HOME_DONE, and the way in S with {0, 1}. A read of X from cluster 2
+    offered meanwhile parks until then.
+15. SNP_SHARED while the owner's DIRTY_EVICT waits. As case 14, but cluster 1's
+    DIRTY_EVICT X waits in its port when the snoop arrives. Expect the snoop's
+    WRITE_BACK naming cluster 1, then, when the DIRTY_EVICT serializes, cluster
+    1 cleared, the way still valid in S with {0}, and a second WRITE_BACK of X
+    naming cluster 1 with a tracker entry of its own.
+16. Entry's request ahead of the queue. Hold home ready low while one request of
+    a serialization is presented and another waits, and let an eviction entry's
+    ACK_DIRTY arrive. Expect the entry's WRITE_BACK to be presented next, ahead
+    of the waiting request, and a request that needs the home port to park on
+    the home queue (cause 6) until a request of a serialization is taken. The
+    smallest trace is a refill by the cluster that has just been given the line
+    (pipeline fault "an entry's request waits behind queued serialization
+    requests").
+17. Home queue size. With home ready low and an entry's request presented, four
+    requests of serializations wait and a fifth parks. With the output register
+    holding a request of a serialization, three more wait and the next parks
+    (pipeline fault "home queue counted without its output register").
+18. Line blocked through the second wait. After an eviction entry's or a
+    snoop's ACK_DIRTY, a request to that entry's line parks on the entry until a
+    cycle after its HOME_DONE, over a sweep of the completion delay (pipeline
+    fault "an entry frees at acknowledgements that ask for the home agent").
