@@ -212,7 +212,9 @@ at the next edge.
   the home agent takes, and a one-request register for the entries. The lowest
   entry that wants the port is picked into that register from the registered
   flags. The output register takes the entry's request first, then the queue's
-  head, and W's request directly when neither waits. The home queue's size
+  head, and W's request directly when neither waits. An entry whose last
+  acknowledgement is taken at edge e, with the port free, is thus presented in
+  cycle e + 3, as the interface specification states. The home queue's size
   counts the serializations' requests in the queue and in the output register,
   as the specification does.
 
@@ -303,6 +305,9 @@ What the pipeline model leaves out:
   clock rule.
 - Split responses. Each message is answered by one response, and each second
   wait by one completion.
+- Acknowledgements that name clusters which are not pending. The specification
+  counts them towards the entry's choice, and the message model treats them as
+  an error of the clusters.
 - Message fields beyond kind, line and entry, the way mask, poisoned ways, error
   correction, illegal opcodes, AXI, both resets and stale responses.
 
@@ -335,10 +340,6 @@ Pipeline model:
 
 - W writes the macro whenever it holds a serialization, where the specification
   writes only on a change, so the bank rule is checked against every write.
-- An entry wants the home port from the cycle after its acknowledgements are
-  applied, is picked into its register at the next edge and reaches the output
-  register at the edge after that when the output register is free. This gives
-  the one or two cycles to the home port that the specification counts.
 
 Findings
 ========
