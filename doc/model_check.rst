@@ -173,6 +173,9 @@ What the message model leaves out:
   twice.
 - Requester tags and the fields of home requests other than kind, line, entry
   and named cluster.
+- Acknowledgements that name clusters which are not pending. The specification
+  counts them towards the entry's choice, and the model treats them as an error
+  of the clusters.
 
 Pipeline model
 ==============
@@ -305,9 +308,6 @@ What the pipeline model leaves out:
   clock rule.
 - Split responses. Each message is answered by one response, and each second
   wait by one completion.
-- Acknowledgements that name clusters which are not pending. The specification
-  counts them towards the entry's choice, and the message model treats them as
-  an error of the clusters.
 - Message fields beyond kind, line and entry, the way mask, poisoned ways, error
   correction, illegal opcodes, AXI, both resets and stale responses.
 
