@@ -188,10 +188,11 @@ check assumes the same:
 - A snooped cluster sends its last acknowledgement only once the requester
   holds the data that the cluster passed.
 - A cluster answers snoops and back-invalidates from its write-back buffer while
-  its own DIRTY_EVICT waits. It keeps the buffer until that DIRTY_EVICT has been
-  serialized, even when a snoop's write-back has already taken the data. If the
-  DIRTY_EVICT then still finds the cluster a holder (after SNP_SHARED), its own
-  write-back sends memory the same data a second time.
+  its own DIRTY_EVICT waits. It keeps the buffer until that DIRTY_EVICT has
+  been serialized and any write-back of it has completed, even when a snoop's
+  write-back has already taken the data. If the DIRTY_EVICT still finds the
+  cluster a holder (after SNP_SHARED), its own write-back sends memory the same
+  data a second time.
 
 Every serialized hit of a legal request that leaves the way valid sets its nru
 bit, evictions from a cluster that is not a holder included, and so does an
