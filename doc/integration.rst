@@ -68,6 +68,16 @@ flip-flop has only an inverted output.
 Software
 ========
 
-After a core reset alone the request ports stay closed. Software must wait
-until the home agent and the ordered network have drained, then set ``CTRL``.
-The register map is in *Snoop-filter slice: interface specification*.
+The request ports stay closed after every reset, power-on included, until
+software sets ``CTRL``. After a core reset alone, software must first wait until
+the home agent and the ordered network have drained, and every cluster must
+have been reset or have invalidated its copies of the slice's lines, because the
+directory comes out of the reset empty. Modified data not written back before a
+core reset is lost. An AXI reset alone also closes the ports until ``CTRL`` is
+set again. The register map is in *Snoop-filter slice: interface
+specification*.
+
+The home agent must take the data of a WRITE_BACK from the cluster that the
+request names, and send the completion only after it has. The clusters answer
+snoops and back-invalidates with ACK, ACK_NO_DATA or ACK_DIRTY as the
+specification defines them.
