@@ -1594,13 +1594,14 @@ module sf_tb;
   endtask
 
   // Two entries want the home port in one cycle while it is held low with its queue full and a read parked on it.
-  // Once it opens, the request on the port goes first, then both entries' write-backs, lower entry first, then
-  // the queued reads.
+  // Four reads serialize, counting the one on the port, and eight more fill the port's FIFO. Once the port opens,
+  // the request on it goes first, then both entries' write-backs, lower entry first, then the queued reads.
   task automatic home_order_case(input int set);
     bit [45:0] a = line_at(set, 0);
     bit [45:0] b = line_at(set + 1, 0);
     int entry_a;
     int entry_b;
+    int accepted;
     longint start;
     longint opened;
     int order [$];
@@ -1617,8 +1618,12 @@ module sf_tb;
     wait_entry(a, 0, 0, entry_a);
     wait_entry(b, 0, 0, entry_b);
     bench.home_stall = 1;
-    for (int i = 0; i < 8; i++) send(i % 4, RD_SHARED, 8 + i, line_at(set + 2 + i, 0));
+    accepted = bench.accepted_total;
+    for (int i = 0; i < 4 + FIFO_DEPTH + 1; i++) send(2, RD_SHARED, 8 + i % 8, line_at(set + 2 + i, 0));
     wait_cycles(60);
+    if (bench.accepted_total - accepted != 4 + FIFO_DEPTH)
+      bench.fail($sformatf("%0d reads accepted while the home port was held low, expected %0d",
+                           bench.accepted_total - accepted, 4 + FIFO_DEPTH));
     bench.hold_acks = 0;
     wait_cycles(40);
     if (bench.find_response(entry_a, ACK_DIRTY, start) != bench.find_response(entry_b, ACK_DIRTY, start))
@@ -1627,7 +1632,8 @@ module sf_tb;
     bench.home_stall = 0;
     settle_traffic();
     foreach (bench.home_log[i]) if (bench.home_log[i].cycle > opened) order.push_back(i);
-    if (order.size() != 9) bench.fail($sformatf("%0d home requests after the port opened, expected 9", order.size()));
+    if (order.size() != 4 + FIFO_DEPTH + 2)
+      bench.fail($sformatf("%0d home requests after the port opened, expected %0d", order.size(), 4 + FIFO_DEPTH + 2));
     else if (!bench.home_log[order[0]].from_entry || !bench.home_log[order[1]].from_entry ||
              int'(bench.home_log[order[0]].data[51:46]) != (entry_a < entry_b ? entry_a : entry_b))
       bench.fail($sformatf("home requests after the port opened: %016h %016h, expected entries %0d and %0d first",
