@@ -296,7 +296,10 @@ package sf_bench_pkg;
     int pct_home_stall = 0;
     bit home_stall = 0;
     int pct_extra_clusters = 0;
-    bit fault_ack_for_dirty = 0;           // answers ACK where ACK_DIRTY is due, to show the data check fail
+
+    // Responder faults that show the data check fail: ACK where ACK_DIRTY or ACK_NO_DATA is due
+    bit fault_ack_for_dirty = 0;
+    bit fault_ack_for_no_data = 0;
 
     // CHECKING SETTINGS
     bit check_latency = 0;
@@ -817,7 +820,8 @@ package sf_bench_pkg;
           if (answer == ACK_DIRTY) clusters.kept[c][a.line] = a.answer_version[c];
           if (kind == SNP_SHARED) clusters.downgrade(c, a.line);
           else clusters.drop(c, a.line);
-          if (answer == ACK_DIRTY && fault_ack_for_dirty) answer = ACK;
+          if ((answer == ACK_DIRTY && fault_ack_for_dirty) || (answer == ACK_NO_DATA && fault_ack_for_no_data))
+            answer = ACK;
           groups[answer][c] = 1'b1;
         end
       end

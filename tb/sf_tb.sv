@@ -1386,6 +1386,34 @@ module sf_tb;
     if (!all_ways) reg_write(REG_WAY_MASK, 32'hF);
   endtask
 
+  // Every tracker entry in turn holds the only enabled way of a set, and a second miss of that set waits for it.
+  // Lower entries are taken by refills elsewhere, so the miss gets the entry under test. The last entry is left
+  // out, because with every entry taken the second miss would wait for a free entry anyway.
+  task automatic held_way_sweep();
+    int tracker = bench.model.tracker_entries;
+    int entry;
+    for (int w = 0; w < WAYS; w++) begin
+      reg_write(REG_WAY_MASK, 32'(1 << w));
+      wait_cycles(8);
+      for (int i = 0; i < tracker - 1; i++) begin
+        bit [45:0] target = line_at(600 + 32 * w + i, 0);
+        bench.hold_home_done = 1;
+        for (int d = 0; d < i; d++) send(d % 3, RD_SHARED, 1, line_at(800 + d, 0));
+        wait_entries(i);
+        send(3, RD_SHARED, 2, target);
+        wait_entry(target, 0, 0, entry);
+        if (entry != i) bench.fail($sformatf("miss of line %012h took entry %0d, expected %0d", target, entry, i));
+        send(0, RD_SHARED, 3, line_at(600 + 32 * w + i, 1));
+        wait_cycles(30);
+        if (bench.entry_of(line_at(600 + 32 * w + i, 1), 0) >= 0)
+          bench.fail($sformatf("second miss of set %03h passed entry %0d, which holds way %0d", 600 + 32 * w + i, i, w));
+        bench.hold_home_done = 0;
+        settle_traffic();
+      end
+    end
+    reg_write(REG_WAY_MASK, 32'hF);
+  endtask
+
   // R2: a modified victim is answered ACK_DIRTY, from the cache or from the write-back buffer of a DIRTY_EVICT
   // that waits, and another cluster's read of the line goes home only after the write-back has completed
   task automatic dirty_victim_case(input int set, input bit buffered);
@@ -1649,6 +1677,7 @@ module sf_tb;
 
     // R1: WAY_MASK 0x1 with the read two cycles behind in set 5 and at the spacings around it, then all ways
     for (int k = 0; k < 6; k++) held_way_case(held_sets[k], spacings[k], k >= 3);
+    held_way_sweep();
 
     // R2 and R3, and SNP_SHARED of a modified owner
     for (int k = 0; k < 2; k++) dirty_victim_case(300 + 10 * k, k);
@@ -1914,6 +1943,7 @@ module sf_tb;
     bench.test = test;
     bench.trace = $test$plusargs("trace");
     bench.fault_ack_for_dirty = $test$plusargs("fault_ack_for_dirty");
+    bench.fault_ack_for_no_data = $test$plusargs("fault_ack_for_no_data");
     void'($value$plusargs("trace_set=%d", bench.trace_set));
     case (test)
       "resets": power_on(1, 1);
