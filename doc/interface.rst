@@ -173,6 +173,18 @@ ended, the port's enable bit is set and its FIFO has room. The FIFO holds 8
 requests. ``reqN_ready`` never depends on ``reqN_valid`` in the same cycle. An
 accepted request is never lost, except by a core reset.
 
+Arbitration takes one request per cycle from the heads of the FIFOs, in turn
+from the port after the last one granted, as the specification's pipeline
+section gives it. The turn moves only on a grant and starts at port 0 after a
+core reset. A request accepted at edge ``a`` into an empty FIFO can be granted in
+cycle ``a``. Two rules skip a head for a cycle: its bank equals that of the
+request granted four cycles before, when that one was not cancelled, or its set
+equals that of the request granted the cycle before. A port that is parked on a blocked request takes no
+turn until it is woken, and a woken port is served ahead of the others. So
+when every head is ready, none is skipped and none is parked, the ports are
+granted strictly in turn, and the requests serialize in that order four cycles
+later.
+
 Ordered network
 ---------------
 

@@ -351,6 +351,13 @@ under the limit of 8. The interface specification counts the same path by edges.
   pointer rewinds to it, and the younger requests of the same port in A to E
   are cancelled. The port's FIFO keeps every entry until its request
   serializes.
+- Stage A grants one port head per cycle among the *eligible* heads: a head
+  that is not parked, whose bank is not the bank in stage S and whose set is
+  not the set in stage R. Woken ports go first. Within that group the search
+  starts at the port after the last one granted and goes up in port number,
+  wrapping from 3 to 0. The pointer moves only on a grant and starts at port 0
+  after a core reset. A parked port is not eligible, so it takes no arbitration
+  slot while it waits.
 - The arbiter never issues a request whose bank equals the bank in stage S,
   because that bank is written in W while the new request would read it in R.
 - The arbiter never issues a request whose set equals the set in stage R. Two
