@@ -102,3 +102,61 @@ changed before the RTL was written. The last column names the bench run
      - minor
      - Bumps at most 50 um apart per rail with points spread over each bump, stated in the integration notes.
      - sign-off's drop check with those sources
+
+Second review
+=============
+
+A second review worked six cases through the plan, again from the requirements
+and the plan alone, after the first pass of the layout. Every case held for the
+plan as written. The first and the fourth were already closed by the
+specification and the RTL, and the others changed the specification and the
+RTL as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A held-way mask formed in R missed an allocation of the same set still in S, so with one way enabled a second
+       miss evicted a line whose fill was in flight.
+     - serious
+     - Already in the specification: the held-way mask gains the allocation in W of the same set in every stage, as
+       the match vector does. No change.
+     - ``cases`` (one enabled way at spacings of one to three cycles, and all four ways with three held), pipeline model
+   * - R2
+     - A modified victim had no ordered write-back, so a later read of that line could get memory's old data, or the
+       owner's DIRTY_EVICT deadlocked on the line's own eviction entry.
+     - serious
+     - ACK_DIRTY: the eviction entry sends the write-back and keeps the line blocked until its completion. The rate
+       is recomputed with that second wait.
+     - ``cases`` (victim answering ACK_DIRTY from its cache and from a waiting DIRTY_EVICT, then a read of that line), message model, data check in every run
+   * - R3
+     - A read that passed a waiting CLEAN_EVICT hit, snooped a cluster that had no copy left, and never got data.
+     - serious
+     - ACK_NO_DATA: the snoop's entry sends the home read and waits for its completion. Entries' home requests go
+       ahead of queued requests of serializations.
+     - ``cases`` (reads passing a waiting CLEAN_EVICT, answered ACK_NO_DATA), message model, data check in every run
+   * - R4
+     - A late DIRTY_EVICT removed the new owner or wrote old data over new.
+     - serious
+     - Already in the specification: an eviction acts only when the requester's sharer bit is set, and otherwise
+       sends nothing. No change.
+     - ``cases`` (late DIRTY_EVICT after a new owner, and after that owner's write-back), message model
+   * - R5
+     - A core reset alone emptied the directory while clusters still held lines, so two clusters came to own one
+       line.
+     - serious
+     - The specification requires every cluster to be reset, or to drop this slice's lines, before the ports are
+       enabled again, and states that unwritten modified data is lost.
+     - ``cases`` (a line held across a core reset, then read by another cluster)
+   * - R6
+     - The port enables came out wrong when the two resets overlapped: cleared at power-on, or set again by an AXI
+       reset while old responses were still due.
+     - serious
+     - ``CTRL`` resets to 0 under either reset, and software sets it after every reset.
+     - ``resets`` (both release orders at power-on, an AXI reset during the drain after a core reset and in mid-traffic, a ``CTRL`` write during ``sf_init``)
