@@ -1017,6 +1017,11 @@ package sf_bench_pkg;
                 if (d[6 + c] && pending_mask[c] && a.answer[c] != ACK_NO_DATA && a.answer_version[c] > a.data_version)
                   a.data_version = a.answer_version[c];
               end
+
+              // An ACK that names no pending cluster claims a copy that the bench never gave, so the requester
+              // is taken to hold the latest data
+              if (d[23:22] != ACK_NO_DATA && (d[21:6] & pending_mask) == 0)
+                a.data_version = clusters.latest_version(a.line);
             end
           end
           if (freed >= 0 && !a.evict) clusters.finish(a.request.cluster, a.line);

@@ -1668,6 +1668,74 @@ module sf_tb;
                            bench.home_log[order[0]].data, bench.home_log[order[1]].data, entry_a, entry_b));
   endtask
 
+  // ACKNOWLEDGEMENTS THAT NAME OTHER CLUSTERS
+
+  // Removes the bench's own answers to an entry, so that a case can send its own
+  function automatic void drop_answers(int entry);
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int i = bench.responses[ch].size() - 1; i >= 0; i--)
+        if (int'(bench.responses[ch][i].data[5:0]) == entry) bench.responses[ch].delete(i);
+    end
+  endfunction
+
+  // An ACK naming only cluster 9, which is not pending, comes before the ACK_NO_DATA of both snooped clusters. It
+  // counts, so the entry frees without a home read.
+  task automatic stray_ack_case(input int set);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    int entry;
+
+    send(0, RD_SHARED, 3, l);
+    settle_traffic();
+    send(1, RD_SHARED, 4, l);
+    settle_traffic();
+    bench.clusters.drop(3, l);
+    bench.clusters.drop(4, l);
+    bench.hold_acks = 1;
+    start = bench.cyc;
+    send(2, RD_UNIQUE, 5, l);
+    wait_entry(l, 0, 0, entry);
+    @(negedge clk);
+    drop_answers(entry);
+    bench.push_response(0, ACK, entry, 16'h0200, bench.cyc);
+    bench.push_response(1, ACK_NO_DATA, entry, 16'h0008, bench.cyc + 4);
+    bench.push_response(0, ACK_NO_DATA, entry, 16'h0010, bench.cyc + 6);
+    bench.hold_acks = 0;
+    wait_line(l);
+    if (bench.find_response(entry, ACK, start) > bench.find_response(entry, ACK_NO_DATA, start))
+      bench.fail($sformatf("the ACK to entry %0d was not taken before the ACK_NO_DATA", entry));
+    if (bench.find_home(l, READ_UNIQUE, start) >= 0)
+      bench.fail($sformatf("home read of line %012h after an ACK that named a cluster that was not pending", l));
+    settle_traffic();
+  endtask
+
+  // An ACK_DIRTY names the owner, cluster 3, and cluster 9, which is not pending. The write-back names the lower.
+  task automatic dirty_pair_case(input int set);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    int entry;
+    int i;
+
+    send(0, RD_UNIQUE, 3, l);
+    settle_traffic();
+    bench.clusters.store(3, l);
+    bench.hold_acks = 1;
+    start = bench.cyc;
+    send(1, RD_SHARED, 7, l);
+    wait_entry(l, 0, 0, entry);
+    @(negedge clk);
+    drop_answers(entry);
+    bench.push_response(1, ACK_DIRTY, entry, 16'h0208, bench.cyc);
+    bench.hold_acks = 0;
+    wait_line(l);
+    i = bench.find_home(l, WRITE_BACK, start);
+    if (i < 0 || !bench.home_log[i].from_entry || int'(bench.home_log[i].data[51:46]) != entry ||
+        bench.home_log[i].data[57:54] != 3)
+      bench.fail($sformatf("no write-back of line %012h from entry %0d naming cluster 3, the lower of the ACK_DIRTY", l,
+                           entry));
+    settle_traffic();
+  endtask
+
   // Each case task is called from one place, because the simulator copies a task into every place that calls it
   task automatic test_cases();
     int held_sets [6] = '{5, 21, 37, 66, 82, 98};
@@ -1688,6 +1756,10 @@ module sf_tb;
     for (int k = 0; k < 3; k++) late_dirty_evict_case(360 + 10 * k, k != 1, k == 2);
 
     home_order_case(400);
+
+    // Acknowledgements that name clusters that are not pending
+    stray_ack_case(440);
+    dirty_pair_case(450);
 
     // R5
     core_reset_case(500);
