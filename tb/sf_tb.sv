@@ -1736,6 +1736,170 @@ module sf_tb;
     settle_traffic();
   endtask
 
+  // ARBITRATION TURN
+
+  int turn_set = 0;                        // sets of the turn cases, one per request
+
+  // A miss to a set of its own in the given bank
+  function automatic bit [45:0] turn_line(int bank);
+    bit [45:0] line = line_at(4 * turn_set + bank, 24);
+    turn_set++;
+    return line;
+  endfunction
+
+  // Each request gets a bank other than that of the request granted four cycles before it, and a set of its own, so
+  // that no head is ever skipped
+  function automatic void turn_banks(input int offsets [$], output int banks [$]);
+    banks.delete();
+    foreach (offsets[i]) begin
+      int bank = i % 4;
+      for (int j = 0; j < i; j++) if (offsets[j] == offsets[i] - 4) bank = (banks[j] + 1) % 4;
+      banks.push_back(bank);
+    end
+  endfunction
+
+  // The home reads of the lines, listed in grant order, leave in the cycles of the offsets from the first one
+  task automatic check_turns(input string what, input bit [45:0] lines [$], input int ports [$],
+                             input int offsets [$], input longint start);
+    string expected = "";
+    string seen = "";
+    longint base = 0;
+    bit wrong = 0;
+    foreach (lines[i]) begin
+      int k = bench.find_home(lines[i], READ_SHARED, start);
+      expected = {expected, $sformatf(" %0d@%0d", ports[i], offsets[i])};
+      if (k < 0) begin
+        wrong = 1;
+        seen = {seen, $sformatf(" %0d@none", ports[i])};
+        continue;
+      end
+      if (i == 0) base = bench.home_log[k].cycle;
+      if (bench.home_log[k].cycle != base + offsets[i]) wrong = 1;
+      seen = {seen, $sformatf(" %0d@%0d", ports[i], bench.home_log[k].cycle - base)};
+    end
+    if (wrong) bench.fail($sformatf("%s: home reads by port and cycle%s, expected%s", what, seen, expected));
+  endtask
+
+  // After a core reset the turn starts at port 0. Then a single request on port q moves the turn to the port after
+  // it, and a burst of two requests per port that follows an idle gap starts there, because the turn moves only on
+  // a grant.
+  task automatic turn_case();
+    int leads [8] = '{0, 1, 2, 3, 0, 2, 3, 1};
+    int gaps [8] = '{1, 2, 3, 1, 3, 2, 3, 1};
+    bit [45:0] lines [$];
+    int ports [$];
+    int offsets [$];
+    int banks [$];
+    longint start;
+
+    bench.pct_idle = 0;
+    core_reset(4);
+    while (bench.in_reset) wait_cycles(1);
+    while (!bench.network_drained()) wait_cycles(1);
+    reg_check(REG_CTRL);
+    turn_set = 0;
+
+    // Two requests per port wait for CTRL and are granted from port 0 on
+    for (int k = 0; k < 8; k++) begin
+      ports.push_back(k % 4);
+      offsets.push_back(k);
+    end
+    turn_banks(offsets, banks);
+    foreach (ports[k]) lines.push_back(turn_line(banks[k]));
+    start = bench.cyc;
+    foreach (ports[k]) send(ports[k], RD_SHARED, k, lines[k]);
+    reg_write(REG_CTRL, 32'hF);
+    settle_traffic();
+    check_turns("first requests after a core reset", lines, ports, offsets, start);
+
+    // A single request, an idle gap of one to three cycles, and a burst
+    foreach (leads[n]) begin
+      int q = leads[n];
+      lines.delete();
+      ports.delete();
+      offsets.delete();
+      ports.push_back(q);
+      offsets.push_back(0);
+      for (int k = 0; k < 8; k++) begin
+        ports.push_back((q + 1 + k) % 4);
+        offsets.push_back(1 + gaps[n] + k);
+      end
+      turn_banks(offsets, banks);
+      foreach (ports[k]) lines.push_back(turn_line(banks[k]));
+      start = bench.cyc;
+      @(negedge clk);
+      send(q, RD_SHARED, 15, lines[0]);
+      repeat (1 + gaps[n]) @(negedge clk);
+      for (int k = 1; k < 9; k++) send(ports[k], RD_SHARED, k, lines[k]);
+      settle_traffic();
+      check_turns($sformatf("burst %0d cycles after a request on port %0d", gaps[n], q), lines, ports, offsets, start);
+    end
+  endtask
+
+  // A port parked on an entry whose completion is held takes no turn, so another port streams one request per cycle.
+  // Once the entry frees, the parked request takes exactly one cycle of that stream and serializes within four
+  // cycles of the free.
+  task automatic parked_turn_case(input int parked, input int stream);
+    bit [45:0] held = turn_line(3);
+    bit [45:0] lines [$];
+    int banks [$];
+    longint cycles [$];
+    longint read_cycle;
+    longint start;
+    longint done;
+    int entry;
+    int k;
+
+    // The refill of cluster 14 waits for its own first read's entry
+    send(parked, RD_SHARED, 14, held);
+    wait_entry(held, 0, 0, entry);
+    bench.hold_entry = entry;
+    read_cycle = bench.home_log[bench.find_home(held, READ_SHARED, 0)].cycle;
+    send(parked, RD_SHARED, 14, held);
+    while (bench.cyc < read_cycle + 44) wait_cycles(1);
+
+    // Twenty misses in banks 0 to 2, none in the bank of the request three or four grants before
+    for (int j = 0; j < 20; j++) begin
+      int bank = 0;
+      while ((j >= 3 && bank == banks[j - 3]) || (j >= 4 && bank == banks[j - 4])) bank++;
+      banks.push_back(bank);
+      lines.push_back(turn_line(bank));
+    end
+    start = bench.cyc;
+    @(negedge clk);
+    foreach (lines[j]) send(stream, RD_SHARED, 1 + j % 8, lines[j]);
+    wait_cycles(12);
+    bench.hold_entry = -1;
+    settle_traffic();
+
+    done = bench.find_response(entry, HOME_DONE, start);
+    if (done < read_cycle + 24 + 30)
+      bench.fail($sformatf("completion of entry %0d taken at edge %0d, held less than 30 cycles", entry, done));
+    k = bench.find_home(held, READ_SHARED, start);
+    if (k < 0) begin
+      bench.fail($sformatf("no refill of line %012h after entry %0d freed", held, entry));
+      return;
+    end
+    if (bench.home_log[k].cycle - 2 < done + 2 || bench.home_log[k].cycle - 2 > done + 6)
+      bench.fail($sformatf("parked refill serialized in cycle %0d, entry %0d free from cycle %0d",
+                           bench.home_log[k].cycle - 2, entry, done + 2));
+    foreach (lines[j]) begin
+      int m = bench.find_home(lines[j], READ_SHARED, start);
+      cycles.push_back(m < 0 ? NEVER : bench.home_log[m].cycle);
+    end
+    cycles.push_back(bench.home_log[k].cycle);
+    cycles.sort();
+    foreach (cycles[j]) begin
+      if (cycles[j] != cycles[0] + j) begin
+        bench.fail($sformatf("port %0d's stream and the parked refill left home reads with a gap before cycle %0d",
+                             stream, cycles[j]));
+        break;
+      end
+    end
+    if (bench.home_log[k].cycle == cycles[0] || bench.home_log[k].cycle == cycles[$])
+      bench.fail("the parked refill did not take a cycle inside the stream");
+  endtask
+
   // Each case task is called from one place, because the simulator copies a task into every place that calls it
   task automatic test_cases();
     int held_sets [6] = '{5, 21, 37, 66, 82, 98};
@@ -1763,6 +1927,10 @@ module sf_tb;
 
     // R5
     core_reset_case(500);
+
+    // Arbitration turn, from a core reset, and a parked port's lost turn
+    turn_case();
+    for (int p = 0; p < 4; p++) parked_turn_case(p, (p + 1) % 4);
   endtask
 
   // RANDOM MIX
