@@ -13,21 +13,21 @@ gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
 # flow/scripts/bump_sources.tcl (make bump-sources).
 [power]
 sources.VDD = [
-  ["M9", 9.760, 3.760], ["M9", 9.760, 6.760], ["M9", 9.760, 9.760], ["M9", 9.760, 12.760], ["M9", 9.760, 15.760],
-  ["M9", 9.760, 46.960], ["M9", 9.760, 49.960], ["M9", 9.760, 52.960], ["M9", 9.760, 55.960], ["M9", 9.760, 58.960],
-  ["M9", 9.760, 90.160], ["M9", 9.760, 93.160], ["M9", 9.760, 96.160], ["M9", 9.760, 99.160], ["M9", 9.760, 102.160],
-  ["M9", 52.960, 3.760], ["M9", 52.960, 6.760], ["M9", 52.960, 9.760], ["M9", 52.960, 12.760], ["M9", 52.960, 15.760],
-  ["M9", 52.960, 46.960], ["M9", 52.960, 49.960], ["M9", 52.960, 52.960], ["M9", 52.960, 55.960], ["M9", 52.960, 58.960],
-  ["M9", 52.960, 90.160], ["M9", 52.960, 93.160], ["M9", 52.960, 96.160], ["M9", 52.960, 99.160], ["M9", 52.960, 102.160],
-  ["M9", 96.160, 3.760], ["M9", 96.160, 6.760], ["M9", 96.160, 9.760], ["M9", 96.160, 12.760], ["M9", 96.160, 15.760],
-  ["M9", 96.160, 46.960], ["M9", 96.160, 49.960], ["M9", 96.160, 52.960], ["M9", 96.160, 55.960], ["M9", 96.160, 58.960],
-  ["M9", 96.160, 90.160], ["M9", 96.160, 93.160], ["M9", 96.160, 96.160], ["M9", 96.160, 99.160], ["M9", 96.160, 102.160],
-  ["M9", 139.360, 3.760], ["M9", 139.360, 6.760], ["M9", 139.360, 9.760], ["M9", 139.360, 12.760], ["M9", 139.360, 15.760],
-  ["M9", 139.360, 46.960], ["M9", 139.360, 49.960], ["M9", 139.360, 52.960], ["M9", 139.360, 55.960], ["M9", 139.360, 58.960],
-  ["M9", 139.360, 90.160], ["M9", 139.360, 93.160], ["M9", 139.360, 96.160], ["M9", 139.360, 99.160], ["M9", 139.360, 102.160],
-  ["M9", 182.560, 3.760], ["M9", 182.560, 6.760], ["M9", 182.560, 9.760], ["M9", 182.560, 12.760], ["M9", 182.560, 15.760],
-  ["M9", 182.560, 46.960], ["M9", 182.560, 49.960], ["M9", 182.560, 52.960], ["M9", 182.560, 55.960], ["M9", 182.560, 58.960],
-  ["M9", 182.560, 90.160], ["M9", 182.560, 93.160], ["M9", 182.560, 96.160], ["M9", 182.560, 99.160], ["M9", 182.560, 102.160],
+  ["M9", 10.160, 4.160], ["M9", 10.160, 7.160], ["M9", 10.160, 10.160], ["M9", 10.160, 13.160], ["M9", 10.160, 16.160],
+  ["M9", 10.160, 47.360], ["M9", 10.160, 50.360], ["M9", 10.160, 53.360], ["M9", 10.160, 56.360], ["M9", 10.160, 59.360],
+  ["M9", 10.160, 90.560], ["M9", 10.160, 93.560], ["M9", 10.160, 96.560], ["M9", 10.160, 99.560], ["M9", 10.160, 102.560],
+  ["M9", 53.360, 4.160], ["M9", 53.360, 7.160], ["M9", 53.360, 10.160], ["M9", 53.360, 13.160], ["M9", 53.360, 16.160],
+  ["M9", 53.360, 47.360], ["M9", 53.360, 50.360], ["M9", 53.360, 53.360], ["M9", 53.360, 56.360], ["M9", 53.360, 59.360],
+  ["M9", 53.360, 90.560], ["M9", 53.360, 93.560], ["M9", 53.360, 96.560], ["M9", 53.360, 99.560], ["M9", 53.360, 102.560],
+  ["M9", 96.560, 4.160], ["M9", 96.560, 7.160], ["M9", 96.560, 10.160], ["M9", 96.560, 13.160], ["M9", 96.560, 16.160],
+  ["M9", 96.560, 47.360], ["M9", 96.560, 50.360], ["M9", 96.560, 53.360], ["M9", 96.560, 56.360], ["M9", 96.560, 59.360],
+  ["M9", 96.560, 90.560], ["M9", 96.560, 93.560], ["M9", 96.560, 96.560], ["M9", 96.560, 99.560], ["M9", 96.560, 102.560],
+  ["M9", 139.760, 4.160], ["M9", 139.760, 7.160], ["M9", 139.760, 10.160], ["M9", 139.760, 13.160], ["M9", 139.760, 16.160],
+  ["M9", 139.760, 47.360], ["M9", 139.760, 50.360], ["M9", 139.760, 53.360], ["M9", 139.760, 56.360], ["M9", 139.760, 59.360],
+  ["M9", 139.760, 90.560], ["M9", 139.760, 93.560], ["M9", 139.760, 96.560], ["M9", 139.760, 99.560], ["M9", 139.760, 102.560],
+  ["M9", 182.960, 4.160], ["M9", 182.960, 7.160], ["M9", 182.960, 10.160], ["M9", 182.960, 13.160], ["M9", 182.960, 16.160],
+  ["M9", 182.960, 47.360], ["M9", 182.960, 50.360], ["M9", 182.960, 53.360], ["M9", 182.960, 56.360], ["M9", 182.960, 59.360],
+  ["M9", 182.960, 90.560], ["M9", 182.960, 93.560], ["M9", 182.960, 96.560], ["M9", 182.960, 99.560], ["M9", 182.960, 102.560],
 ]
 sources.VSS = [
   ["M9", 28.760, 22.760], ["M9", 28.760, 25.760], ["M9", 28.760, 28.760], ["M9", 28.760, 31.760], ["M9", 28.760, 34.760],
