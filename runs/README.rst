@@ -39,6 +39,10 @@ route_2         sign-off      +64.6    met         0       +4.3   0         0   
 grt_6           global route  met      met         0       met    2         n/a     n/a         n/a
 grt_7           global route  met      met         0       met    0         n/a     n/a         n/a
 route_3         sign-off      +78.9    met         0       +5.7   0         0       16,464      30,151 placed
+synth_cases     synthesis     met      met         n/a     n/a    n/a       n/a     15,389      26,580
+route_4         sign-off      +52.5    met         0       +4.9   0         0       17,034      33,719 placed
+grt_8           global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+route_5         sign-off      +69.3    met         0       +4.0   0         0       17,024      33,584 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -49,8 +53,10 @@ them). Runs up to place_5 are on the first integrated RTL; synth_sweep,
 place_6, the clock tree trials and cts_1 to grt_2 on the RTL after the stage E
 and entry-free changes; grt_3 to route_2 on the RTL with the request FIFO
 written straight from the pins, and grt_6 on after the AXI write channels were
-taken apart. The clock-tree rows give the repair's own slack after
-its 10 ps setup margin, on estimated wires.
+taken apart. synth_cases to route_5 are on the RTL with the new
+acknowledgement types, and route_5 also has the wider mesh straps. The
+clock-tree rows give the repair's own slack after its 10 ps setup margin, on
+estimated wires.
 
 Records
 =======
@@ -65,13 +71,15 @@ Records
   and corner.
 - *Global route*: grt_1 to grt_7, the overflow and the settings that ended it.
 - *First route*: route_1 to route_3, through the ECO, fill, GDS and sign-off.
-- *Sign-off report*: the whole sign-off of route_3 from a clean checkout, its
+- *Sign-off report*: the whole sign-off of route_5 from a clean checkout, its
   figures and open items.
 - *RTL freeze*: the commit, cell count, tracker size and outline frozen
   after the first full pass.
+- *Protocol change*: synth_cases, route_4, grt_8 and route_5, the RTL change
+  after the second review, the new freeze and outline, and the static drop.
 
 The pictures show place_6 (``sf_slice_place.png``): the macro band along the
 north edge, the channels kept free under soft blockages, the ordered output
 queue in the central gap with its output registers in the strip under the
-north pins, and the logic band below; and the routed layout of route_3
+north pins, and the logic band below; and the routed layout of route_5
 (``sf_slice_route.png``).

@@ -2,10 +2,17 @@
 RTL freeze
 ==========
 
-We declare the RTL frozen at commit ``28f7e34``, the last change to ``rtl/``.
-From here on an RTL change needs a reason from a report, a review or a failing
-test, given in its commit message, and a fix on the routed layout is made as an
-ECO.
+We declared the RTL frozen at commit ``28f7e34``, the last change to ``rtl/``
+after the first full pass. From then on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message, and a fix on
+the routed layout is made as an ECO.
+
+A second review of the plan then found two protocol faults that need new entry
+state and a second home request path, about 3,400 cells, which no ECO on the
+routed layout can carry. The freeze therefore moved to ``c0c5cea``, and the
+outline was derived again from the new synthesized area at the same 54%
+(*Protocol change*). The figures below are those of the first freeze, and the
+new ones are in that record.
 
 What the first full pass asked of the RTL
 =========================================

@@ -2,33 +2,35 @@
 Sign-off report
 ===============
 
-The whole sign-off of route_3: ``make signoff`` in a clean checkout of the
-repository, which built the design from its RTL to GDS, ECO included, ran the
-clock check and then every check of the sign-off, in both modes at SS, TT and
-FF. Figures that touch the macro rest on its typical-only timing view and on
-the 3.5 mW that the specification gives each macro, and are estimates.
+The whole sign-off of route_5: ``make signoff SIGNOFF_ARGS=--record`` in a
+clean checkout of commit ``db4f050``, with the project's lock folder beside it.
+The run built the design from its RTL to GDS, ECO included, wrote the hand-off
+views, ran the clock check and the project's own checks, and then every check
+of the sign-off in both modes at SS, TT and FF. It took 26 minutes on six
+threads for the flow and eight for the sign-off. Figures that touch the macro
+rest on its typical-only timing view and on the 3.5 mW that the specification
+gives each macro, and are estimates.
 
 Verdict
 =======
 
-Three whole runs were made on the same layout. The first, with ``--record``,
-wrote ``runs/signoff.csv``; it failed only on pending rows of an earlier run
-under which nothing failed any longer, and left the two reset crossings open.
-Those entries were then dropped from the configuration, since both resets are
-synchronous inputs timed by the SDC. The second run:
-
 .. code-block:: text
 
-   SIGNOFF FAIL sf_slice (not signed off): 27 passed; failed: record; not
-   applicable: lock, frozen, antenna, rebuilt, levels, faults
-   FAIL  record       18 of 19 items passed
-           fail listed: 2 figures are not in runs/signoff.csv (--record writes them):
-           bench_workload_end_ns, bench_workload_start_ns
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7862 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 2.48%, 6_final 4.00% of cells, limit 25%: PASS
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
 
-The bench had begun to print its workload window; a run of the bench alone
-with ``--record`` added the two figures, and every other figure lay within 2% of
-the record. ``lock`` is not applicable in a checkout with no shared folder
-beside it; in the working tree it passes.
+``--record`` wrote the figures to ``runs/signoff.csv``, so this run compared
+none. The RTL, the bench and the outline had changed since route_3
+(*Protocol change*), and every recorded figure then moved. Nothing stands in
+``signoff/pending``. The earlier whole sign-off of route_3, at ``d11016e`` on
+the first freeze, also passed.
 
 Main figures
 ============
@@ -36,69 +38,83 @@ Main figures
 =================================  ===================================
 figure                             value
 =================================  ===================================
-worst setup slack, func            +78.9 ps SS, +153.1 TT, +191.5 FF
-worst hold slack, func and shift   +8.7 ps SS, +7.4 TT, +5.7 FF
-worst setup slack, shift           +4,409 ps SS
-clock latency, clk, SS             236 ps (mean arrival at registers)
-clock skew over all registers      57 ps, the north branches included
-port-register skew                 42 ps
-clock slew at registers            28.9 ps
-power, workload at TT              55.4 mW, of which macros 46.4 mW
-static drop                        2.73% on VDD, 2.44% on VSS
-die, core                          217.242 x 135.776 um, 212.922 x 131.760 um
-utilization                        58.7%, cells 5,100 um2 without fill
-placed cells                       30,151 without fill and taps
-wire length                        383,319 um on M2 to M7, 334,268 vias
-router violations, DRC             0, 0 (32,711 markers of the stock rules)
-throughput, latency (bench)        965 requests per 1,000 cycles, 7 cycles
+worst setup slack, func            +69.3 ps SS, +138.6 TT, +174.5 FF
+worst hold slack, func and shift   +22.6 ps SS, +11.1 TT, +4.0 FF
+worst setup slack, shift           +4,421 ps SS
+clock insertion, clk, SS           204 to 235 ps, mean 223 ps
+clock skew over all registers      28 ps, the north branches included
+port-register skew                 16 ps
+clock slew at registers            35.2 ps
+power, workload at TT              56.3 mW, of which macros 46.4 mW
+static drop                        2.99% on VDD, 2.26% on VSS
+die, core                          220.266 x 137.666 um, 215.946 x 133.920 um
+utilization                        58.9%, cells 5,659 um2 without fill
+placed cells                       33,584 without fill and taps
+wire length                        407,313 um on M2 to M7, 381,645 vias
+router violations, DRC             0, 0
+throughput, latency (bench)        924 requests per 1,000 cycles, 7 cycles
+eviction-bound rate (bench)        519 requests per 1,000 cycles
+coverage                           100% of lines, 99.2% of branches
+mutants                            30 of 30 caught, 20 of 20 in control
 =================================  ===================================
 
 Checks
 ======
 
-Every check that ran passed in the second run, the bench, gate-level runs,
-coverage and mutants included:
+Every check that ran passed, the bench, gate-level runs, coverage and mutants
+included:
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
    PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
    PASS  design       14 of 14 items passed
-   PASS  macros       7 of 7 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
-   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
    PASS  corners      11 of 11 items passed
    PASS  slack        36 of 36 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  crossings    2 of 2 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
    PASS  routing      6 of 6 items passed
-   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
    PASS  power        4 of 4 items passed
    PASS  exceptions   3 of 3 items passed
+   PASS  bench        16 of 16 items passed
    PASS  constrained  19 of 19 items passed
    PASS  clocks       16 of 16 items passed
    PASS  sdc          21 of 21 items passed
-   PASS  gatesim      22 of 22 items passed
-   PASS  rtl          7 of 7 items passed
    PASS  ir           2 of 2 items passed
-   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  goals        2 of 2 items passed
 
-Nothing stands in ``signoff/pending``. A third whole run, ``make signoff`` in
-the clean checkout at the revision that completed the record, ran the hand-off
-views, the clock check and the own checks, then the sign-off:
+What was not checked
+====================
 
-.. code-block:: text
+- ``antenna``: ASAP7 has no antenna rules. ``frozen``, ``rebuilt``, ``levels``
+  and ``faults`` do not apply to a flat block without an ECO configuration.
+- The DRC deck ran on 65 of the die's 322 windows, as the sign-off draws them at
+  this size. 35,157 markers lie in 14 rules that stock blocks also break, and
+  those are not judged.
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and the macros were taken as their LEF pins.
+- Equivalence was proved with ``scan_en`` held at 0. The scan path is covered by
+  the project's scan shift simulation through all 16 chains.
+- The two branches of the test-mode reset bypass are not reached by the bench.
 
-   CLOCK CHECK SS PASS
-   scan-check: 16 chains, 7336 flops: PASS
-   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
-   vt-check: SLVT 3_place 3.30%, 6_final 4.30% of cells, limit 25%: PASS
-   PASS  record       21 of 21 items passed
-   SIGNOFF PASS sf_slice: 28 passed; not applicable: lock, frozen, antenna,
-   rebuilt, levels, faults
+Weak points
+===========
+
+- Hold at FF is +4.0 ps.
+- The static drop on VDD is 2.99% against 3%, at bank 3's high macro.
+- In the clock check the macros of banks 2 and 3 are clocked about 115 ps
+  before the registers' mean at SS, and those of banks 0 and 1 about 50 ps
+  before it. Timing meets at every corner, but the spread between the two
+  halves of the macro band is larger than the tree's aim.
