@@ -11,71 +11,85 @@ ASAP7 at 800 MHz with eight 256x128 SRAM macros, two per directory bank.
 
 ## Targets and results
 
-Figures are from route_3: `make signoff` in a clean checkout of commit
-`d11016e`, which rebuilt the block from RTL to GDS, ran the project's own checks
-and gave **SIGNOFF PASS** (see [runs/signoff_report.rst](runs/signoff_report.rst)).
-Timing that touches the SRAM macros rests on their typical-only view and is an
-estimate.
+Figures are from route_5: `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout of commit `db4f050`, which rebuilt the block from RTL to GDS, ran the
+project's own checks and gave **SIGNOFF PASS** (see
+[runs/signoff_report.rst](runs/signoff_report.rst)). Later commits change only
+documents and run records. Timing that touches the SRAM macros rests on their
+typical-only view and is an estimate.
 
 | target (the specification's) | limit | result |
 |---|---|---|
-| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 11 runs, and from four random starts on both netlists |
+| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 12 runs, and from four random starts on both netlists |
 | request accepted to snoop issued, uncontended | at most 8 cycles | 7 cycles |
-| sustained rate, 5,120-line workload, 32 entries | at least 750 requests per 1,000 cycles | 965 (16% of requests evict) |
-| rate at 8,192 lines (eviction-bound, reported) | none | 624 (40% evict) |
-| core clock 800 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup slack at least 0 | +78.9 ps |
-| hold, 8 ps uncertainty, SS, TT and FF | at least 0 | +5.7 ps (FF) |
-| shift mode, 100 MHz | setup and hold at least 0 | +4,409 ps setup, hold as above |
+| sustained rate, 5,120-line workload, 32 entries | at least 750 requests per 1,000 cycles | 924 (16% of requests evict, 21% of victims dirty) |
+| rate at 8,192 lines (eviction-bound, reported) | none | 519 (41% evict) |
+| core clock 800 MHz at SS, 35 ps setup uncertainty, 5% OCV | setup slack at least 0 | +69.3 ps |
+| hold, 8 ps uncertainty, SS, TT and FF | at least 0 | +4.0 ps (FF) |
+| shift mode, 100 MHz | setup and hold at least 0 | +4,421 ps setup, hold as above |
 | port budgets (ord 815 ps at the pin, req/rsp 560, home 500, AXI 1,000 of 2,500) | met | met in every mode and corner |
-| clock insertion at SS for the north budget | under 270 ps | 246 ps worst, 231 ps mean |
-| outline | rectangle 1.6:1, 54% starting utilization | 217.242 x 135.776 um (1.600), 54.0% |
+| clock insertion at SS for the north budget | under 270 ps | 235 ps worst, 223 ps mean |
+| outline | rectangle 1.6:1, 54% starting utilization | 220.266 x 137.666 um (1.600), 54.0% |
 | layers | M1 to M7 signals, M8 and M9 power only | met |
-| SLVT share | at most 25% of cells | 3.3% placed, 4.3% routed (`vt-check`) |
-| static IR drop, 3.5 mW per macro | at most 3% per rail | 2.73% VDD, 2.44% VSS |
+| SLVT share | at most 25% of cells | 2.5% placed, 4.0% routed (`vt-check`) |
+| static IR drop, 3.5 mW per macro | at most 3% per rail | 2.99% VDD, 2.26% VSS |
 | 256x256 macro | none in netlist or DEF | none; the platform copy has no such view |
-| size | 48,000 cells planned (96,000 ceiling) | 23,198 synthesized at `TRACKER_ENTRIES` 32 |
+| size | 48,000 cells planned (96,000 ceiling) | 26,580 synthesized at `TRACKER_ENTRIES` 32 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass |
 
 ## Status
 
 - **Signed off.** The whole sign-off (function, logic, timing in `func` and
   `shift` at SS, TT and FF, layout, DRC, LVS, power and drop) gave SIGNOFF PASS
-  on route_3 at `d11016e`, with `signoff/pending` empty. The project's own checks
-  (scan shift through all 16 chains, four-state reset check, SLVT share, clock
-  insertion and skew) pass in the same `make signoff`.
-- **RTL frozen** at `28f7e34` with `TRACKER_ENTRIES` = 32, 23,198 synthesized
-  cells and a die of 217.242 x 135.776 um (29,496 um2), see
+  on route_5 at `db4f050`, with `signoff/pending` empty. The project's own
+  checks (scan shift through all 16 chains, four-state reset check, SLVT share,
+  clock insertion and skew) pass in the same `make signoff`.
+- **Protocol change.** A second review of the plan found six cases (design
+  review R1 to R6). The specification now has three acknowledgement types, so
+  that a tracker or eviction entry sends the write-back of modified data, or
+  the home read that a snoop without data needs, and holds its line until that
+  completes. `CTRL` resets to 0 under either reset, and a core reset requires
+  the clusters to drop the slice's lines. The RTL, the bench, both Murphi models
+  and the documents follow, see [runs/protocol_change.rst](runs/protocol_change.rst).
+- **RTL frozen** at `c0c5cea` with `TRACKER_ENTRIES` = 32, 26,580 synthesized
+  cells and a die of 220.266 x 137.666 um (30,323 um2). The first freeze, at
+  `28f7e34`, moved because the protocol change is too large for an ECO, see
   [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+- **Verification.** The bench's 12 runs pass on the RTL and on both
+  netlists, with 100% of lines covered and every mutant of the sign-off's
+  draw caught (30 of 30, and 20 of 20 in control logic). The data check in
+  every run fails when a write-back or a no-data home read is left out.
 - **Hand-off views** (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
   for `func` and `shift`) are built by `make handoff` and by `make signoff`.
 
 Open and weak points:
 
-- The design has about half the planned 48,000 cells. The plan's figure was an
-  estimate, and no value of `TRACKER_ENTRIES` in the accepted range comes
+- The design has about 55% of the planned 48,000 cells. The plan's figure was
+  an estimate, and no value of `TRACKER_ENTRIES` in the accepted range comes
   nearer, so the outline follows the synthesized area.
-- Mutants pass the sign-off's bars, but four survive and still want a better
-  test: two on the round-robin pointer of the arbiter (`sf_arbiter.sv` line
-  67) and two on the clearing of a woken port's park state (`sf_req_port.sv`
-  line 122). They change only the order among ports or when a parked port
-  replays, which the bench does not yet pin down (CI run at `63db11f`).
-- Bench commits after `d11016e` were run through CI's subset only (lock,
-  design, bench, coverage, mutants), not a whole sign-off. The eviction-bound
-  rate they print, 642 against the recorded 624, lies outside the record's 2%,
-  so the next whole run must be made with `--record`.
-- Coverage is 100% of lines and 99.1% of branches. The two branches not reached
+- The outline grew from 217.242 x 135.776 um at the first freeze to
+  220.266 x 137.666 um with the protocol change, so the integrator's floorplan
+  must take the new LEF.
+- The static drop on VDD is 2.99% against 3%, at bank 3's high macro, with the
+  mesh straps already at the deck's largest width. Hold at FF is +4.0 ps.
+- Coverage is 100% of lines and 99.2% of branches. The two branches not reached
   are the test-mode reset bypass in `sf_reset_pipe.sv`, which the functional
   bench never enters; the scan check runs with `test_mode` high, but on the
   netlist.
+- The bench's responder never sends an acknowledgement that names only
+  clusters that are not pending except in one directed case, and never two
+  ACK_DIRTY to one entry, which the specification leaves undefined. Its
+  serialization order is inferred from the outputs, and a rare false failure on
+  other random seeds cannot be ruled out.
+- An entry's own home request can wait behind lower-numbered entries for as
+  long as the home agent takes fewer requests than they make.
 - The SRAM macro has only a typical timing view, so every path into or out of
   it is an estimate, derated by 10%.
-- The model check runs at two or three clusters and three or four lines. Larger
-  sizes and all four opcodes in the pipeline model did not finish within five
-  minutes (see [doc/model_check.rst](doc/model_check.rst)).
+- The model check runs at two or three clusters and three or four lines, and
+  the four-line pipeline run leaves out the entries' second wait to finish in
+  five minutes (see [doc/model_check.rst](doc/model_check.rst)).
 - The kit's DRC deck ran on a sample of the die's windows, as the sign-off does
   at this size, and ASAP7 has no antenna rules and no device-level LVS.
-- `lock` is judged only where the project's lock folder sits beside the
-  checkout, as in CI; in the clean checkout of route_3 it was not applicable.
 
 ## Building and testing
 
