@@ -59,7 +59,7 @@ $(EQ_DIR)/ref/sf_slice.ref.v: $(RTL_FILES) | $(PLATFORM_COPY)/copied
 	$(SYNTHESIS) ref --top sf_slice --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt \
 	  $(addprefix --lib ,$(EQ_LIBS)) -o $@ $(RTL_FILES) > $(EQ_DIR)/ref/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref/ref.log; exit 1)
 
-eqcheck-run: $(EQ_DIR)/ref/sf_slice.ref.v $(EQ_DIR)/net/sf_slice.v
+equivalence-run: $(EQ_DIR)/ref/sf_slice.ref.v $(EQ_DIR)/net/sf_slice.v
 	rm -rf $(EQ_DIR)/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/stages
 	sed -e 's#@LIBS@#$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))#' -e 's#@THREADS@#$(THREADS)#' \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
