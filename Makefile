@@ -24,7 +24,7 @@ ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
 ECO_INPUTS := flow/scripts/eco_routed.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
-.PHONY: platform synth floorplan place cts route eco finish ci-flow ci-flow-faults eqcheck early fpcheck \
+.PHONY: platform synth floorplan place cts route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
   fpcheck-faults picture model FORCE
 
 # STAMPS
@@ -225,7 +225,7 @@ $(EQ_DIR)/net/sf_slice.v: $(RESULTS)/3_place.odb flow/scripts/equivalence_netlis
 	PLACED=$(RESULTS)/3_place.odb NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(call layout,flow/scripts/equivalence_netlist.tcl,$(EQ_DIR)/net/netlist.log)
 
-eqcheck: eqcheck-run
+equivalence: equivalence-run
 
 # EARLY SIGN-OFF
 early: $(RESULTS)/3_place.odb
@@ -261,7 +261,7 @@ model:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-flow-faults eqcheck early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
 
 .PHONY: ci ci-signoff
 ci:
