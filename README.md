@@ -15,7 +15,8 @@ Figures are from route_5: `make signoff SIGNOFF_ARGS=--record` in a clean
 checkout of commit `db4f050`, which rebuilt the block from RTL to GDS, ran the
 project's own checks and gave **SIGNOFF PASS** (see
 [runs/signoff_report.rst](runs/signoff_report.rst)). Later commits change only
-documents and run records. Timing that touches the SRAM macros rests on their
+documents, run records and the make target name of the equivalence step, and
+CI passed on them at `706c5bf`. Timing that touches the SRAM macros rests on their
 typical-only view and is an estimate.
 
 | target (the specification's) | limit | result |
