@@ -320,8 +320,10 @@ evictions per cycle carried     0.28   0.18   0.14
 largest evicting share at 0.75  36.8%  24.5%  18.4%
 ==============================  =====  =====  =====
 
-The workload evicts on about 16.5% of requests, so its rate holds at any dirty
-share. Tracker entries with a second wait cost the same, and 32 entries still
+The workload evicts on about 16% of requests, so its rate holds at any dirty
+share. At 8,192 lines, with about 41% of requests evicting and a fifth of the
+victims dirty, the eviction buffer limits the rate to about 0.55 by this count,
+and the bench measures 0.52. Tracker entries with a second wait cost the same, and 32 entries still
 carry 0.75 requests per cycle while up to two thirds of the entries wait twice.
 
 Pipeline
@@ -564,7 +566,13 @@ Verification
   addresses drawn uniformly from 5,120 lines, five per set, with 70% RD_SHARED,
   20% RD_UNIQUE and 10% evictions by a holder. Snoops, back-invalidates and home
   requests are answered 24 cycles after issue, and credits return after a fixed
-  delay. The rate is counted over at least 10,000 cycles after warm-up, with the
-  share of requests that evict printed beside it. A second run uses 8,192 lines.
+  delay. Each snooped or back-invalidated cluster answers by what it holds at
+  that moment (ACK, ACK_DIRTY or ACK_NO_DATA), and an owner from RD_UNIQUE
+  modifies its copy. The rate is counted over at least 10,000 cycles after
+  warm-up, with the share of requests that evict printed beside it. A second run
+  uses 8,192 lines.
+- Every run follows where the latest data of each line is (memory, a cluster's
+  modified copy or a write-back in flight). It fails when a home read finds
+  memory stale, and when a read's entry frees before its requester has data.
 - Errors are injected through an AXI register that flips chosen bits of the next
   directory write.
