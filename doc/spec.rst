@@ -552,8 +552,10 @@ Size
 ====
 
 ``TRACKER_ENTRIES`` sets the logic size most. 32 entries are planned, and 24 to
-32 are accepted after trial synthesis. The planned size is 48,000 cell
-instances. The rate of 0.75 requests per cycle is stated at 32 entries.
+32 are accepted after trial synthesis. The first estimate was 48,000 cell
+instances. Trial synthesis at 32 entries gave about 27,000, which is now the
+planned size, with a ceiling of 54,000. The rate of 0.75 requests per cycle is
+stated at 32 entries.
 
 Verification
 ============

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000  # ceiling, twice the planned 48,000 instances
+cells = 54000  # ceiling, twice the 27,000 instances that trial synthesis gave at 32 entries
 
 [limits]
 ir_drop_pct = 3
@@ -100,3 +100,17 @@ min = 750
 [[goal]]
 figure = "bench_snoop_latency_cycles"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze: 220.266 um x 137.666 um (1.6:1), from 54% starting
+# utilization of the synthesized cells and macros.
+
+[[goal]]
+figure = "die_area_um2"
+min = 30322
+max = 30325
+
+[[goal]]
+figure = "die_width_um"
+min = 220.26
+max = 220.27

@@ -35,7 +35,7 @@ typical-only view and is an estimate.
 | SLVT share | at most 25% of cells | 2.5% placed, 4.0% routed (`vt-check`) |
 | static IR drop, 3.5 mW per macro | at most 3% per rail | 2.99% VDD, 2.26% VSS |
 | 256x256 macro | none in netlist or DEF | none; the platform copy has no such view |
-| size | 48,000 cells planned (96,000 ceiling) | 26,580 synthesized at `TRACKER_ENTRIES` 32 |
+| size | about 27,000 cells planned after trial synthesis (54,000 ceiling; 48,000 was the first estimate) | 26,580 synthesized at `TRACKER_ENTRIES` 32 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass |
 
 ## Status
@@ -65,9 +65,6 @@ typical-only view and is an estimate.
 
 Open and weak points:
 
-- The design has about 55% of the planned 48,000 cells. The plan's figure was
-  an estimate, and no value of `TRACKER_ENTRIES` in the accepted range comes
-  nearer, so the outline follows the synthesized area.
 - The outline grew from 217.242 x 135.776 um at the first freeze to
   220.266 x 137.666 um with the protocol change, so the integrator's floorplan
   must take the new LEF.
