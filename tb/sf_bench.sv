@@ -278,6 +278,12 @@ package sf_bench_pkg;
     int pct_store = 100;                   // a cluster given a line unique stores to it at once
     int pct_silent_drop = 0;               // a cluster drops a clean line without an eviction
 
+    // CLUSTER PORTS
+    // The chip's mesh brings every request of a cluster through one port, so port order keeps a cluster's eviction
+    // ahead of its later read. Directed runs use cluster mod 4, random runs a mapping drawn from the seed.
+    int cluster_port [CLUSTERS];
+    bit fault_port = 0;                    // one generated request enters through another port
+
     // RESPONDER SETTINGS
     int response_delay = 24;
     int response_jitter = 0;
@@ -406,6 +412,7 @@ package sf_bench_pkg;
       foreach (idle[i]) idle[i] = 0;
       foreach (offered[i]) offered[i] = 0;
       foreach (port_last_lo[i]) port_last_lo[i] = 0;
+      foreach (cluster_port[c]) cluster_port[c] = c % 4;
       drive = '{default: 0};
       drive.home_ready = 1;
     endfunction
@@ -428,6 +435,31 @@ package sf_bench_pkg;
     endfunction
 
     // STIMULUS
+
+    // Four clusters per port, in a random order
+    function void shuffle_cluster_ports();
+      int order [CLUSTERS];
+      foreach (order[i]) order[i] = i;
+      for (int i = CLUSTERS - 1; i > 0; i--) begin
+        int j = rng.below(i + 1);
+        int swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      foreach (order[i]) cluster_port[order[i]] = i / 4;
+    endfunction
+
+    // The k-th cluster, by number, that enters through a port
+    function int port_cluster(int port, int k);
+      int n = 0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (cluster_port[c] == port) begin
+          if (n == k % 4) return c;
+          n++;
+        end
+      end
+      return 0;
+    endfunction
 
     // Line 0 of a set has tag zero, as an invalid way does, so a lookup that ignored the state would hit it
     function bit [45:0] line_of(int set, int index);
@@ -457,9 +489,13 @@ package sf_bench_pkg;
     // not. Modified lines leave by DIRTY_EVICT, clean ones by CLEAN_EVICT or, in some runs, silently.
     function request_t random_request(int port);
       int roll = rng.below(100);
-      int cluster = rng.below(CLUSTERS);
-      int set = pick_set(port);
-      bit [45:0] line = line_of(set, rng.below(lines_per_set));
+      int pick = rng.below(4);
+      int cluster = port_cluster(port, pick);
+      bit [45:0] line = line_of(pick_set(port), rng.below(lines_per_set));
+      if (fault_port && accepted_total >= 100) begin
+        fault_port = 0;
+        return make_request(port, RD_SHARED, port_cluster((port + 1) % 4, pick), line);
+      end
       if (rng.chance(pct_silent_drop) && clusters.lines[cluster].size() != 0) begin
         bit [45:0] held = clusters.lines[cluster][rng.below(clusters.lines[cluster].size())];
         if (!clusters.modified(cluster, held) && !clusters.is_busy(cluster, held)) clusters.drop(cluster, held);
@@ -467,9 +503,8 @@ package sf_bench_pkg;
       if (roll < pct_illegal) return make_request(port, 4'(rng.range(4, 15)), cluster, line);
       roll = rng.below(100);
       if (roll < pct_evict) begin
-        int holder = rng.below(CLUSTERS);
-        for (int k = 0; k < CLUSTERS; k++) begin
-          int c = (holder + k) % CLUSTERS;
+        for (int k = 0; k < 4; k++) begin
+          int c = port_cluster(port, pick + k);
           if (clusters.lines[c].size() != 0) begin
             bit [45:0] held = clusters.lines[c][rng.below(clusters.lines[c].size())];
             bit [3:0] op = clusters.modified(c, held) ? DIRTY_EVICT : CLEAN_EVICT;
@@ -482,8 +517,17 @@ package sf_bench_pkg;
           end
         end
       end
-      for (int k = 0; k < CLUSTERS && (clusters.is_busy(cluster, line) || clusters.modified(cluster, line)); k++)
-        cluster = (cluster + 1) % CLUSTERS;
+
+      // Another cluster of the port, or another line when all four are busy with this one
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        bit found = 0;
+        for (int k = 0; k < 4 && !found; k++) begin
+          cluster = port_cluster(port, pick + k);
+          found = !clusters.is_busy(cluster, line) && !clusters.modified(cluster, line);
+        end
+        if (found) break;
+        line = line_of(pick_set(port), rng.below(lines_per_set));
+      end
       clusters.start(cluster, line);
       if (roll < pct_evict + pct_unique) return make_request(port, RD_UNIQUE, cluster, line);
       return make_request(port, RD_SHARED, cluster, line);
@@ -646,6 +690,9 @@ package sf_bench_pkg;
           if (ports[p].size() != 0 && ports[p][$].lo + 1 > q.lo) q.lo = ports[p][$].lo + 1;
           if (ports[p].size() == 0 && port_last_lo[p] + 1 > q.lo) q.lo = port_last_lo[p] + 1;
           q.silent = (q.r.op != RD_SHARED && q.r.op != RD_UNIQUE && q.r.op != DIRTY_EVICT);
+          if (cluster_port[q.r.cluster] != p)
+            fail($sformatf("%s: cluster %0d enters through port %0d", request_text(q), q.r.cluster,
+                           cluster_port[q.r.cluster]));
           ports[p].push_back(q);
           if (q.r.op == CLEAN_EVICT || q.r.op == DIRTY_EVICT) floating[int'(q.r.line[9:0])].push_back(q);
           last_progress = cyc;

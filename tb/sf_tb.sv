@@ -580,11 +580,13 @@ module sf_tb;
         bit [45:0] line = line_at(set, p);
         send(p, RD_SHARED, p, line);
         settle_traffic();
-        send((p + 1) % 4, RD_SHARED, p + 4, line);
+        send((p + 1) % 4, RD_SHARED, 4 + (p + 1) % 4, line);
         settle_traffic();
-        send((p + 2) % 4, RD_UNIQUE, p + 8, line);
+        send((p + 2) % 4, RD_UNIQUE, 8 + (p + 2) % 4, line);
         settle_traffic();
-        send((p + 3) % 4, DIRTY_EVICT, p + 8, line);
+        send((p + 3) % 4, RD_UNIQUE, 12 + (p + 3) % 4, line);
+        settle_traffic();
+        send((p + 3) % 4, DIRTY_EVICT, 12 + (p + 3) % 4, line);
         settle_traffic();
       end
     end
@@ -780,7 +782,7 @@ module sf_tb;
     for (int w = 0; w < 4; w++) begin
       send(w, RD_SHARED, base + w, line_at(set, w));
       settle_traffic();
-      send(w, RD_SHARED, (base + w + 1) % 16, line_at(set, w));
+      send(w, RD_SHARED, (base + w + 4) % 16, line_at(set, w));
       settle_traffic();
     end
   endtask
@@ -791,8 +793,9 @@ module sf_tb;
 
   // A request from a cluster that does not hold the line, so that it always rewrites the set
   task automatic send_new_holder(input int port, input bit [3:0] op, input bit [45:0] line);
-    int cluster = bench.rng.below(CLUSTERS);
-    for (int i = 0; i < CLUSTERS && bench.clusters.holders(line)[cluster]; i++) cluster = (cluster + 1) % CLUSTERS;
+    int pick = bench.rng.below(4);
+    int cluster = bench.port_cluster(port, pick);
+    for (int i = 1; i < 4 && bench.clusters.holders(line)[cluster]; i++) cluster = bench.port_cluster(port, pick + i);
     send(port, op, cluster, line);
     settle_traffic();
   endtask
@@ -800,6 +803,7 @@ module sf_tb;
   task automatic test_ecc();
     int set;
     bit [63:0] flips [3];
+    int new_readers [4] = '{8, 13, 2, 7};
 
     // Single, double and check-bit errors in the hit way, its partner and the victim
     for (int kind = 0; kind < 3; kind++) begin
@@ -820,7 +824,7 @@ module sf_tb;
 
         // The read that finds it: a hit on way 1, or a miss whose victim is way 0
         if (target == 2) send(1, RD_UNIQUE, 13, line_at(set, 4));
-        else send(1, RD_SHARED, 14, line_at(set, 1));
+        else send(2, RD_SHARED, 14, line_at(set, 1));
         settle_traffic();
         reg_check(REG_ECC_CORR);
         reg_check(REG_ECC_CORR_INFO);
@@ -860,10 +864,10 @@ module sf_tb;
     for (int b = 0; b < 4; b++) begin
       fill_set(200 + b, 4 * b);
       inject(b, one_bit(3 + 11 * b));
-      send(b, RD_SHARED, 15, line_at(200 + b, 3 - b));
+      send(b, RD_SHARED, 12 + b, line_at(200 + b, 3 - b));
       settle_traffic();
     end
-    for (int b = 0; b < 4; b++) send(b, RD_SHARED, 11, line_at(200 + b, b));
+    for (int b = 0; b < 4; b++) send(b, RD_SHARED, new_readers[b], line_at(200 + b, b));
     settle_traffic();
     reg_check(REG_ECC_CORR);
     reg_check(REG_ECC_CORR_INFO, 0, 32'h8000_0000);
@@ -871,14 +875,14 @@ module sf_tb;
     // A blocked request corrects nothing
     fill_set(300, 0);
     bench.hold_acks = 1;
-    send(0, RD_UNIQUE, 9, line_at(300, 2));
+    send(0, RD_UNIQUE, 8, line_at(300, 2));
     wait_quiet(10);
     inject(1, one_bit(20));
-    send(1, RD_SHARED, 10, line_at(300, 3));
+    send(1, RD_SHARED, 13, line_at(300, 3));
     wait_quiet(10);
     status_wait(3, 0);
     reg_write(REG_ECC_CORR, 0);
-    send(2, RD_SHARED, 11, line_at(300, 2));
+    send(2, RD_SHARED, 10, line_at(300, 2));
     wait_cycles(200);
     reg_check(REG_ECC_CORR);
     bench.hold_acks = 0;
@@ -941,11 +945,11 @@ module sf_tb;
 
     // Full eviction buffer: misses into full sets with back-invalidate acknowledgements held
     for (int set = 0; set < 16; set++) begin
-      for (int w = 0; w < 4; w++) send(set[3:2], RD_SHARED, w, line_at(set, w + 8));
+      for (int w = 0; w < 4; w++) send(set[3:2], RD_SHARED, 4 * w + set[3:2], line_at(set, w + 8));
     end
     settle_traffic();
     bench.hold_back_inv_acks = 1;
-    for (int set = 0; set < 16; set++) send(set[3:2], RD_SHARED, 5, line_at(set, 12));
+    for (int set = 0; set < 16; set++) send(set[3:2], RD_SHARED, 4 + set[3:2], line_at(set, 12));
     wait_quiet(200);
     entries = bench.in_use(1);
     if (entries != EVICT_ENTRIES) bench.fail($sformatf("%0d eviction entries in use when full", entries));
@@ -954,11 +958,11 @@ module sf_tb;
 
     // Every credit is used, and each one returned carries a waiting snoop two cycles later
     for (int k = 0; k < 8; k++) begin
-      send(k % 4, RD_SHARED, 1, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
+      send(k % 4, RD_SHARED, k % 4, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
       settle_traffic();
     end
     bench.ring_stall = 1;
-    for (int k = 0; k < 8; k++) send(k % 4, RD_SHARED, 2, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
+    for (int k = 0; k < 8; k++) send(k % 4, RD_SHARED, 4 + k % 4, line_at(64 * (k / 4) + 4 * (k % 4) + 512, 0));
     wait_cycles(60);
     if (bench.ring.size() != ORD_CREDITS)
       bench.fail($sformatf("%0d messages sent on %0d credits while more waited", bench.ring.size(), ORD_CREDITS));
@@ -1042,7 +1046,7 @@ module sf_tb;
     settle_traffic();
     reg_write(REG_PROTO_ERR, 0);
     for (int ch = 0; ch < 2; ch++) begin
-      send(ch + 2, 4'hF, 3, line_at(8, ch));
+      send(ch + 2, 4'hF, ch + 2, line_at(8, ch));
       settle_traffic();
       bench.push_response(ch, HOME_DONE, 5 + ch, 16'h0, bench.cyc);
       wait_cycles(10);
@@ -1113,7 +1117,7 @@ module sf_tb;
 
     // A miss waiting for its completion
     bench.hold_home_done = 1;
-    send(0, RD_SHARED, 1, line);
+    send(0, RD_SHARED, 4, line);
     wait_entry(line, 0, 0, entry);
     stale_to(entry, ACK);
     stale_to(entry, ACK_NO_DATA);
@@ -1123,16 +1127,16 @@ module sf_tb;
 
     // A snoop waiting for its acknowledgements
     bench.hold_acks = 1;
-    send(1, RD_UNIQUE, 2, line);
+    send(1, RD_UNIQUE, 5, line);
     wait_entry(line, 0, 0, entry);
     stale_to(entry, HOME_DONE);
     bench.hold_acks = 0;
     settle_traffic();
 
     // A snoop in its second wait, after ACK_DIRTY
-    bench.clusters.store(2, line);
+    bench.clusters.store(5, line);
     bench.hold_home_done = 1;
-    send(2, RD_SHARED, 3, line);
+    send(2, RD_SHARED, 6, line);
     wait_entry(line, 0, 1, entry);
     stale_to(entry, ACK);
     stale_to(entry, ACK_DIRTY);
@@ -1142,11 +1146,11 @@ module sf_tb;
     // An eviction entry waiting for its acknowledgements, and then in its second wait
     reg_write(REG_WAY_MASK, 32'h1);
     wait_cycles(8);
-    send(3, RD_UNIQUE, 4, victim);
+    send(3, RD_UNIQUE, 7, victim);
     settle_traffic();
-    bench.clusters.store(4, victim);
+    bench.clusters.store(7, victim);
     bench.hold_back_inv_acks = 1;
-    send(0, RD_SHARED, 5, line_at(211, 1));
+    send(0, RD_SHARED, 8, line_at(211, 1));
     wait_entry(victim, 1, 0, entry);
     stale_to(entry, HOME_DONE);
     bench.hold_home_done = 1;
@@ -1171,7 +1175,7 @@ module sf_tb;
     // 1: a hit after the other holder's CLEAN_EVICT, the eviction a few cycles behind and ahead of the read
     for (int spacing = -3; spacing <= 3; spacing++) begin
       bit [45:0] x = line_at(800 + spacing + 3, 0);
-      send(0, RD_SHARED, 1, x);
+      send(1, RD_SHARED, 1, x);
       settle_traffic();
       if (spacing < 0) begin
         send(1, CLEAN_EVICT, 1, x);
@@ -1189,12 +1193,12 @@ module sf_tb;
 
     // 2: a completion held back while a read of its line and misses that hold every other way wait
     bench.hold_home_done = 1;
-    send(0, RD_SHARED, 1, line_at(810, 0));
+    send(0, RD_SHARED, 4, line_at(810, 0));
     wait_entries(1);
-    send(1, RD_SHARED, 0, line_at(810, 0));
-    for (int i = 1; i < 4; i++) send(2, RD_SHARED, 4 + i, line_at(810, i));
+    send(1, RD_SHARED, 1, line_at(810, 0));
+    for (int i = 1; i < 4; i++) send(2, RD_SHARED, 4 * i + 2, line_at(810, i));
     wait_entries(4);
-    send(3, RD_SHARED, 9, line_at(810, 4));
+    send(3, RD_SHARED, 11, line_at(810, 4));
     wait_cycles(80);
     if (bench.in_use(0) != 4 || bench.in_use(1) != 0) bench.fail("a request passed a held completion or a set whose ways were all held");
     bench.hold_home_done = 0;
@@ -1203,13 +1207,13 @@ module sf_tb;
     // 3: a DIRTY_EVICT that a snoop overtook sends nothing, and the new owner's write-back follows
     for (int spacing = 1; spacing <= 3; spacing++) begin
       bit [45:0] x = line_at(820 + spacing, 0);
-      send(0, RD_UNIQUE, 1, x);
+      send(1, RD_UNIQUE, 1, x);
       settle_traffic();
       send(0, RD_UNIQUE, 0, x);
       wait_cycles(spacing);
       send(1, DIRTY_EVICT, 1, x);
       settle_traffic();
-      send(2, DIRTY_EVICT, 0, x);
+      send(0, DIRTY_EVICT, 0, x);
       settle_traffic();
       send(3, RD_SHARED, 3, x);
       settle_traffic();
@@ -1217,13 +1221,13 @@ module sf_tb;
 
     // 4: a DIRTY_EVICT behind a back-invalidate of its line sends nothing, and a later read misses
     for (int w = 0; w < 4; w++) begin
-      send(w, RD_UNIQUE, 1 + w, line_at(830, w));
+      send(w, RD_UNIQUE, 4 + w, line_at(830, w));
       settle_traffic();
     end
     bench.hold_back_inv_acks = 1;
-    send(0, RD_SHARED, 9, line_at(830, 4));
+    send(1, RD_SHARED, 9, line_at(830, 4));
     wait_quiet(10);
-    send(1, DIRTY_EVICT, 1, line_at(830, 0));
+    send(0, DIRTY_EVICT, 4, line_at(830, 0));
     wait_cycles(40);
     bench.hold_back_inv_acks = 0;
     settle_traffic();
@@ -1232,10 +1236,10 @@ module sf_tb;
 
     // 5: the last tracker entry, eviction entry and credit taken by requests in consecutive cycles
     bench.hold_home_done = 1;
-    for (int i = 0; i < tracker - 1; i++) send(i % 4, RD_SHARED, 1, line_at(840 + i, 0));
+    for (int i = 0; i < tracker - 1; i++) send(i % 4, RD_SHARED, i % 4, line_at(840 + i, 0));
     wait_entries(tracker - 1);
-    send(0, RD_SHARED, 2, line_at(900, 0));
-    send(1, RD_SHARED, 2, line_at(901, 0));
+    send(0, RD_SHARED, 8, line_at(900, 0));
+    send(1, RD_SHARED, 9, line_at(901, 0));
     wait_cycles(40);
     if (bench.in_use(0) != tracker) bench.fail("the last tracker entry was not taken exactly once");
     bench.hold_home_done = 0;
@@ -1245,19 +1249,19 @@ module sf_tb;
     end
     settle_traffic();
     bench.hold_back_inv_acks = 1;
-    for (int set = 0; set < 7; set++) send(set % 4, RD_SHARED, 5, line_at(910 + set, 4));
+    for (int set = 0; set < 7; set++) send(set % 4, RD_SHARED, 4 + set % 4, line_at(910 + set, 4));
     wait_quiet(20);
     send(2, RD_SHARED, 6, line_at(917, 4));
-    send(3, RD_SHARED, 6, line_at(918, 4));
+    send(3, RD_SHARED, 7, line_at(918, 4));
     wait_cycles(40);
     if (bench.in_use(1) != EVICT_ENTRIES) bench.fail("the last eviction entry was not taken exactly once");
     bench.hold_back_inv_acks = 0;
     settle_traffic();
     bench.ring_stall = 1;
-    for (int i = 0; i < 7; i++) send(i % 4, RD_SHARED, 7, line_at(910 + i, 1));
+    for (int i = 0; i < 7; i++) send(i % 4, RD_SHARED, 8 + i % 4, line_at(910 + i, 1));
     wait_quiet(20);
     send(0, RD_SHARED, 8, line_at(910, 2));
-    send(1, RD_SHARED, 8, line_at(911, 2));
+    send(1, RD_SHARED, 9, line_at(911, 2));
     wait_cycles(40);
     bench.ring_stall = 0;
     settle_traffic();
@@ -1273,9 +1277,9 @@ module sf_tb;
       if (offset < 0) begin
         bench.hold_home_done = 0;
         wait_cycles(-offset);
-        send(0, RD_SHARED, 9, line_at(set, 4));
+        send(0, RD_SHARED, 8, line_at(set, 4));
       end else begin
-        send(0, RD_SHARED, 9, line_at(set, 4));
+        send(0, RD_SHARED, 8, line_at(set, 4));
         wait_cycles(offset);
         bench.hold_home_done = 0;
       end
@@ -1290,23 +1294,23 @@ module sf_tb;
         send(w, RD_UNIQUE, w, line_at(set, w));
         settle_traffic();
       end
-      send(0, DIRTY_EVICT, 2, line_at(set, 2));
+      send(2, DIRTY_EVICT, 2, line_at(set, 2));
       wait_cycles(spacing);
       send(1, RD_SHARED, 9, line_at(set, 5));
       settle_traffic();
-      for (int i = 0; i < 6; i++) send(i % 4, RD_SHARED, 10 + i % 4, line_at(set, i));
+      for (int i = 0; i < 6; i++) send(i % 4, RD_SHARED, 12 + i % 4, line_at(set, i));
       settle_traffic();
     end
 
     // 8: two sets of one bank from two ports in the same cycle and one apart
     for (int spacing = 0; spacing <= 2; spacing++) begin
       int set = 960 + 8 * spacing;
-      send(0, RD_SHARED, 1, line_at(set, 0));
+      send(0, RD_SHARED, 4, line_at(set, 0));
       wait_cycles(spacing);
-      send(1, RD_SHARED, 2, line_at(set + 4, 0));
+      send(1, RD_SHARED, 5, line_at(set + 4, 0));
       settle_traffic();
-      send(2, RD_UNIQUE, 3, line_at(set, 0));
-      send(3, RD_UNIQUE, 4, line_at(set + 4, 0));
+      send(2, RD_UNIQUE, 6, line_at(set, 0));
+      send(3, RD_UNIQUE, 7, line_at(set + 4, 0));
       settle_traffic();
     end
   endtask
@@ -1325,10 +1329,10 @@ module sf_tb;
   // A port parks behind a read whose completion is held, so that what is sent to it next waits
   task automatic park_port(input int port, input bit [45:0] line);
     int entry;
-    send(port, RD_SHARED, 14, line);
+    send(port, RD_SHARED, 8 + port, line);
     wait_entry(line, 0, 0, entry);
     bench.hold_entry = entry;
-    send(port, RD_SHARED, 15, line);
+    send(port, RD_SHARED, 12 + port, line);
     wait_cycles(8);
   endtask
 
@@ -1345,11 +1349,11 @@ module sf_tb;
     int i;
 
     if (all_ways) begin
-      send(3, RD_SHARED, 9, dummy);
+      send(3, RD_SHARED, 11, dummy);
       wait_entry(dummy, 0, 0, entry);
       bench.hold_list[entry] = 1;
       for (int w = 0; w < 3; w++) begin
-        send(w + 1, RD_SHARED, 4 + w, line_at(set, 2 + w));
+        send(w + 1, RD_SHARED, 5 + w, line_at(set, 2 + w));
         wait_entry(line_at(set, 2 + w), 0, 0, entry);
         bench.hold_list[entry] = 1;
       end
@@ -1360,9 +1364,9 @@ module sf_tb;
       wait_cycles(8);
     end
 
-    send(0, RD_SHARED, 1, x);
+    send(1, RD_SHARED, 1, x);
     wait_cycles(spacing);
-    send(1, RD_SHARED, 2, y);
+    send(2, RD_SHARED, 2, y);
     wait_entry(x, 0, 0, x_entry);
     bench.hold_list[x_entry] = 1;
     foreach (bench.hold_list[e])
@@ -1398,12 +1402,12 @@ module sf_tb;
       for (int i = 0; i < tracker - 1; i++) begin
         bit [45:0] target = line_at(600 + 32 * w + i, 0);
         bench.hold_home_done = 1;
-        for (int d = 0; d < i; d++) send(d % 3, RD_SHARED, 1, line_at(800 + d, 0));
+        for (int d = 0; d < i; d++) send(d % 3, RD_SHARED, d % 3, line_at(800 + d, 0));
         wait_entries(i);
-        send(3, RD_SHARED, 2, target);
+        send(3, RD_SHARED, 3, target);
         wait_entry(target, 0, 0, entry);
         if (entry != i) bench.fail($sformatf("miss of line %012h took entry %0d, expected %0d", target, entry, i));
-        send(0, RD_SHARED, 3, line_at(600 + 32 * w + i, 1));
+        send(0, RD_SHARED, 4, line_at(600 + 32 * w + i, 1));
         wait_cycles(30);
         if (bench.entry_of(line_at(600 + 32 * w + i, 1), 0) >= 0)
           bench.fail($sformatf("second miss of set %03h passed entry %0d, which holds way %0d", 600 + 32 * w + i, i, w));
@@ -1423,22 +1427,22 @@ module sf_tb;
     int i;
     int j;
 
-    send(0, RD_UNIQUE, 3, v);
+    send(3, RD_UNIQUE, 3, v);
     settle_traffic();
     bench.clusters.store(3, v);
     for (int w = 1; w < 4; w++) begin
-      send(w, RD_SHARED, 3 + w, line_at(set, w));
+      send(w, RD_SHARED, 4 + w, line_at(set, w));
       settle_traffic();
     end
     start = bench.cyc;
     if (buffered) begin
-      park_port(0, line_at(set + 1, 0));
-      send(0, DIRTY_EVICT, 3, v);
+      park_port(3, line_at(set + 1, 0));
+      send(3, DIRTY_EVICT, 3, v);
       wait_cycles(4);
     end
-    send(1, RD_SHARED, 7, line_at(set, 4));
+    send(2, RD_SHARED, 10, line_at(set, 4));
     wait_cycles(2);
-    send(2, RD_SHARED, 5, v);
+    send(1, RD_SHARED, 5, v);
     wait_line(v);
     bench.hold_entry = -1;
     settle_traffic();
@@ -1474,17 +1478,17 @@ module sf_tb;
     int entry;
     int i;
 
-    send(1, RD_SHARED, 3, l);
+    send(3, RD_SHARED, 3, l);
     settle_traffic();
     if (second_holder) begin
-      send(1, RD_SHARED, 4, l);
+      send(0, RD_SHARED, 4, l);
       settle_traffic();
     end
     start = bench.cyc;
-    park_port(0, line_at(set + 1, 0));
-    send(0, CLEAN_EVICT, 3, l);
+    park_port(3, line_at(set + 1, 0));
+    send(3, CLEAN_EVICT, 3, l);
     wait_cycles(6);
-    send(2, op, 5, l);
+    send(1, op, 5, l);
     wait_line(l);
 
     i = bench.find_ord(l, snoop, start);
@@ -1515,7 +1519,7 @@ module sf_tb;
     int entry;
     int i;
 
-    send(0, RD_UNIQUE, 3, l);
+    send(3, RD_UNIQUE, 3, l);
     settle_traffic();
     bench.clusters.store(3, l);
     start = bench.cyc;
@@ -1532,7 +1536,7 @@ module sf_tb;
         bench.home_log[i].data[57:54] != 3 || bench.home_log[i].data[61:58] != 0)
       bench.fail($sformatf("no write-back of line %012h from entry %0d naming cluster 3", l, entry));
     start = bench.cyc;
-    send(2, RD_UNIQUE, 7, l);
+    send(3, RD_UNIQUE, 7, l);
     settle_traffic();
     i = bench.find_ord(l, SNP_INV, start);
     if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0028)
@@ -1548,12 +1552,12 @@ module sf_tb;
     longint mark;
     int i;
 
-    send(1, RD_UNIQUE, 3, l);
+    send(3, RD_UNIQUE, 3, l);
     settle_traffic();
     if (dirty) bench.clusters.store(3, l);
     start = bench.cyc;
-    park_port(0, line_at(set + 1, 0));
-    send(0, DIRTY_EVICT, 3, l);
+    park_port(3, line_at(set + 1, 0));
+    send(3, DIRTY_EVICT, 3, l);
     wait_cycles(6);
     send(1, RD_UNIQUE, 5, l);
     wait_line(l);
@@ -1567,7 +1571,7 @@ module sf_tb;
     if (owner_writes_back) begin
       bench.clusters.store(5, l);
       mark = bench.cyc;
-      send(2, DIRTY_EVICT, 5, l);
+      send(1, DIRTY_EVICT, 5, l);
       wait_line(l);
       i = bench.find_home(l, WRITE_BACK, mark);
       if (i < 0 || bench.home_log[i].from_entry || bench.home_log[i].data[57:54] != 5)
@@ -1600,7 +1604,7 @@ module sf_tb;
     longint start;
     int i;
 
-    send(0, RD_UNIQUE, 3, l);
+    send(3, RD_UNIQUE, 3, l);
     settle_traffic();
     bench.clusters.store(3, l);
     core_reset(4);
@@ -1615,7 +1619,7 @@ module sf_tb;
     if (i < 0 || bench.home_log[i].data[57:54] != 5 || bench.find_ord(l, SNP_INV, start) >= 0)
       bench.fail($sformatf("read of line %012h after a core reset did not miss", l));
     start = bench.cyc;
-    send(2, DIRTY_EVICT, 3, l);
+    send(3, DIRTY_EVICT, 3, l);
     settle_traffic();
     if (bench.count_messages(l, start) != 0)
       bench.fail($sformatf("DIRTY_EVICT of line %012h after a core reset sent a message", l));
@@ -1634,20 +1638,20 @@ module sf_tb;
     longint opened;
     int order [$];
 
-    send(0, RD_UNIQUE, 3, a);
-    send(1, RD_UNIQUE, 4, b);
+    send(3, RD_UNIQUE, 3, a);
+    send(0, RD_UNIQUE, 4, b);
     settle_traffic();
     bench.clusters.store(3, a);
     bench.clusters.store(4, b);
     bench.hold_acks = 1;
     start = bench.cyc;
-    send(0, RD_UNIQUE, 5, a);
-    send(1, RD_UNIQUE, 6, b);
+    send(1, RD_UNIQUE, 5, a);
+    send(2, RD_UNIQUE, 6, b);
     wait_entry(a, 0, 0, entry_a);
     wait_entry(b, 0, 0, entry_b);
     bench.home_stall = 1;
     accepted = bench.accepted_total;
-    for (int i = 0; i < 4 + FIFO_DEPTH + 1; i++) send(2, RD_SHARED, 8 + i % 8, line_at(set + 2 + i, 0));
+    for (int i = 0; i < 4 + FIFO_DEPTH + 1; i++) send(3, RD_SHARED, 3 + 4 * (i % 4), line_at(set + 2 + i, 0));
     wait_cycles(60);
     if (bench.accepted_total - accepted != 4 + FIFO_DEPTH)
       bench.fail($sformatf("%0d reads accepted while the home port was held low, expected %0d",
@@ -1685,15 +1689,15 @@ module sf_tb;
     longint start;
     int entry;
 
-    send(0, RD_SHARED, 3, l);
+    send(3, RD_SHARED, 3, l);
     settle_traffic();
-    send(1, RD_SHARED, 4, l);
+    send(0, RD_SHARED, 4, l);
     settle_traffic();
     bench.clusters.drop(3, l);
     bench.clusters.drop(4, l);
     bench.hold_acks = 1;
     start = bench.cyc;
-    send(2, RD_UNIQUE, 5, l);
+    send(1, RD_UNIQUE, 5, l);
     wait_entry(l, 0, 0, entry);
     @(negedge clk);
     drop_answers(entry);
@@ -1716,12 +1720,12 @@ module sf_tb;
     int entry;
     int i;
 
-    send(0, RD_UNIQUE, 3, l);
+    send(3, RD_UNIQUE, 3, l);
     settle_traffic();
     bench.clusters.store(3, l);
     bench.hold_acks = 1;
     start = bench.cyc;
-    send(1, RD_SHARED, 7, l);
+    send(3, RD_SHARED, 7, l);
     wait_entry(l, 0, 0, entry);
     @(negedge clk);
     drop_answers(entry);
@@ -1828,9 +1832,9 @@ module sf_tb;
       foreach (ports[k]) lines.push_back(turn_line(banks[k]));
       start = bench.cyc;
       @(negedge clk);
-      send(q, RD_SHARED, 15, lines[0]);
+      send(q, RD_SHARED, 12 + q, lines[0]);
       repeat (1 + gaps[n]) @(negedge clk);
-      for (int k = 1; k < 9; k++) send(ports[k], RD_SHARED, k, lines[k]);
+      for (int k = 1; k < 9; k++) send(ports[k], RD_SHARED, ports[k] + 4 * (k / 4), lines[k]);
       settle_traffic();
       check_turns($sformatf("burst %0d cycles after a request on port %0d", gaps[n], q), lines, ports, offsets, start);
     end
@@ -1851,11 +1855,11 @@ module sf_tb;
     int k;
 
     // The refill of cluster 14 waits for its own first read's entry
-    send(parked, RD_SHARED, 14, held);
+    send(parked, RD_SHARED, 12 + parked, held);
     wait_entry(held, 0, 0, entry);
     bench.hold_entry = entry;
     read_cycle = bench.home_log[bench.find_home(held, READ_SHARED, 0)].cycle;
-    send(parked, RD_SHARED, 14, held);
+    send(parked, RD_SHARED, 12 + parked, held);
     while (bench.cyc < read_cycle + 44) wait_cycles(1);
 
     // Twenty misses in banks 0 to 2, none in the bank of the request three or four grants before
@@ -1867,7 +1871,7 @@ module sf_tb;
     end
     start = bench.cyc;
     @(negedge clk);
-    foreach (lines[j]) send(stream, RD_SHARED, 1 + j % 8, lines[j]);
+    foreach (lines[j]) send(stream, RD_SHARED, stream + 4 * (j % 3), lines[j]);
     wait_cycles(12);
     bench.hold_entry = -1;
     settle_traffic();
@@ -1935,6 +1939,7 @@ module sf_tb;
 
   // RANDOM MIX
   task automatic test_random(input bit own_sets);
+    bench.shuffle_cluster_ports();
     mixed_traffic(own_sets, 64);
     if (own_sets) begin
       bench.pct_home_stall = 30;
@@ -1961,7 +1966,7 @@ module sf_tb;
       settle_traffic();
     end
     for (int i = 0; i <= $countones(mask) + 2; i++) begin
-      send((i + 1) % 4, RD_SHARED, 8 + i, line_at(set, i));
+      send((i + 1) % 4, RD_SHARED, 8 + (i + 1) % 4, line_at(set, i));
       settle_traffic();
     end
   endtask
@@ -1994,39 +1999,39 @@ module sf_tb;
     // O1: same-set pairs accepted one to four cycles apart, miss and miss, eviction and read of the victim
     for (int spacing = 1; spacing <= 4; spacing++) begin
       int set = 600 + 16 * spacing;
-      send(0, RD_SHARED, 1, line_at(set, 0));
+      send(0, RD_SHARED, 4, line_at(set, 0));
       wait_cycles(spacing);
-      send(1, RD_SHARED, 2, line_at(set, 1));
+      send(1, RD_SHARED, 5, line_at(set, 1));
       settle_traffic();
-      send(2, RD_SHARED, 3, line_at(set, 0));
-      send(3, RD_SHARED, 4, line_at(set, 1));
+      send(2, RD_SHARED, 6, line_at(set, 0));
+      send(3, RD_SHARED, 7, line_at(set, 1));
       settle_traffic();
       set = set + 1;
       for (int w = 0; w < 4; w++) begin
         send(w, RD_SHARED, w, line_at(set, w));
         settle_traffic();
       end
-      send(0, RD_UNIQUE, 5, line_at(set, 4));
+      send(0, RD_UNIQUE, 8, line_at(set, 4));
       wait_cycles(spacing);
-      send(1, RD_SHARED, 6, line_at(set, 0));
+      send(1, RD_SHARED, 9, line_at(set, 0));
       settle_traffic();
-      for (int i = 0; i < 5; i++) send(i % 4, RD_SHARED, 10 + i % 4, line_at(set, i));
+      for (int i = 0; i < 5; i++) send(i % 4, RD_SHARED, 12 + i % 4, line_at(set, i));
       settle_traffic();
     end
 
     // O2: an entry frees and is taken again by one request on a line while another on that line is in flight
     for (int offset = -6; offset <= 6; offset++) begin
       bench.hold_home_done = 1;
-      send(0, RD_SHARED, 1, line_at(700, offset + 6));
+      send(0, RD_SHARED, 4, line_at(700, offset + 6));
       wait_entries(1);
       wait_cycles(30);
       if (offset < 0) begin
         bench.hold_home_done = 0;
         wait_cycles(-offset);
       end
-      send(1, RD_UNIQUE, 2, line_at(701, offset + 6));
+      send(1, RD_UNIQUE, 5, line_at(701, offset + 6));
       wait_cycles(1);
-      send(2, RD_SHARED, 3, line_at(701, offset + 6));
+      send(2, RD_SHARED, 6, line_at(701, offset + 6));
       if (offset >= 0) begin
         wait_cycles(offset);
         bench.hold_home_done = 0;
@@ -2035,11 +2040,11 @@ module sf_tb;
     end
 
     // O3: a read of a shared line snoops its holders
-    send(0, RD_SHARED, 1, line_at(710, 0));
+    send(0, RD_SHARED, 4, line_at(710, 0));
     settle_traffic();
-    send(1, RD_SHARED, 2, line_at(710, 0));
+    send(1, RD_SHARED, 5, line_at(710, 0));
     settle_traffic();
-    send(2, RD_SHARED, 3, line_at(710, 0));
+    send(2, RD_SHARED, 6, line_at(710, 0));
     settle_traffic();
 
     // O4: a dirty eviction by the only holder frees its way for the next miss, and later victims have holders
@@ -2047,7 +2052,7 @@ module sf_tb;
       send(w, RD_UNIQUE, w, line_at(720, w));
       settle_traffic();
     end
-    send(0, DIRTY_EVICT, 2, line_at(720, 2));
+    send(2, DIRTY_EVICT, 2, line_at(720, 2));
     settle_traffic();
     for (int i = 4; i < 9; i++) begin
       send(i % 4, RD_SHARED, i, line_at(720, i));
@@ -2058,7 +2063,7 @@ module sf_tb;
     bench.hold_home_done = 1;
     for (int w = 0; w < 4; w++) send(w, RD_SHARED, w, line_at(730, w));
     wait_entries(4);
-    send(0, RD_SHARED, 9, line_at(730, 4));
+    send(0, RD_SHARED, 8, line_at(730, 4));
     wait_cycles(100);
     if (bench.in_use(0) != 4) bench.fail("a miss took a way of a set whose ways were all held");
     bench.hold_home_done = 0;
@@ -2068,7 +2073,7 @@ module sf_tb;
       settle_traffic();
     end
     bench.hold_acks = 1;
-    send(0, RD_UNIQUE, 5, line_at(731, 0));
+    send(0, RD_UNIQUE, 4, line_at(731, 0));
     wait_entries(1);
     send(1, RD_SHARED, 1, line_at(731, 1));
     send(2, RD_SHARED, 2, line_at(731, 2));
@@ -2086,13 +2091,13 @@ module sf_tb;
         settle_traffic();
       end
       if (spacing < 0) begin
-        send(1, CLEAN_EVICT, 0, line_at(set, 0));
+        send(0, CLEAN_EVICT, 0, line_at(set, 0));
         wait_cycles(-spacing);
       end
-      send(0, RD_SHARED, 9, line_at(set, 4));
+      send(1, RD_SHARED, 9, line_at(set, 4));
       if (spacing >= 0) begin
         wait_cycles(spacing);
-        send(1, CLEAN_EVICT, 0, line_at(set, 0));
+        send(0, CLEAN_EVICT, 0, line_at(set, 0));
       end
       settle_traffic();
     end
@@ -2100,11 +2105,11 @@ module sf_tb;
     // Both channels acknowledge one snoop in the same cycle
     bench.split_responses = 1;
     bench.split_spread = 0;
-    send(0, RD_SHARED, 1, line_at(760, 0));
+    send(0, RD_SHARED, 4, line_at(760, 0));
     settle_traffic();
-    send(1, RD_SHARED, 2, line_at(760, 0));
+    send(1, RD_SHARED, 5, line_at(760, 0));
     settle_traffic();
-    send(2, RD_UNIQUE, 3, line_at(760, 0));
+    send(2, RD_UNIQUE, 6, line_at(760, 0));
     settle_traffic();
     bench.split_responses = 0;
     bench.split_spread = 7;
@@ -2114,10 +2119,10 @@ module sf_tb;
     for (int p = 0; p < 4; p++) begin
       for (int delay = 0; delay < 10; delay++) begin
         bench.hold_home_done = 1;
-        send(p, RD_SHARED, 1, line_at(740 + p, delay));
+        send(p, RD_SHARED, p, line_at(740 + p, delay));
         wait_entries(1);
         wait_cycles(30);
-        send(p, RD_SHARED, 2, line_at(740 + p, delay));
+        send(p, RD_SHARED, 4 + p, line_at(740 + p, delay));
         wait_cycles(delay);
         bench.hold_home_done = 0;
         settle_traffic();
@@ -2132,11 +2137,11 @@ module sf_tb;
     bench.check_wake = 1;
     for (int p = 0; p < 4; p++) begin
       bit [45:0] line = line_at(780 + 4 * p, 0);
-      send(p, RD_UNIQUE, 1, line);
+      send(p, RD_UNIQUE, 8 + p, line);
       wait_entries(1);
       bench.hold_entry = bench.last_entry;
       wait_cycles(30);
-      send(p, RD_SHARED, 2, line);
+      send(p, RD_SHARED, 12 + p, line);
       bench.wake_line = line;
       bench.avoid_bank = 0;
       bench.port_enable = ~(4'd1 << p);
@@ -2184,6 +2189,7 @@ module sf_tb;
     bench.trace = $test$plusargs("trace");
     bench.fault_ack_for_dirty = $test$plusargs("fault_ack_for_dirty");
     bench.fault_ack_for_no_data = $test$plusargs("fault_ack_for_no_data");
+    bench.fault_port = $test$plusargs("fault_port");
     void'($value$plusargs("trace_set=%d", bench.trace_set));
     case (test)
       "resets": power_on(1, 1);
