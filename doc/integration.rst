@@ -65,6 +65,17 @@ location. The ``axi_clk`` flip-flops form a chain of their own. ``scan_en`` and
 both clocks run at 100 MHz. The chains invert data, because the kit's scan
 flip-flop has only an inverted output.
 
+Request ports
+=============
+
+Every request of one cluster must reach the slice through one request port, so
+the chip's mesh must route each cluster's requests to a fixed port of every
+slice. The slice keeps the order of one port's requests, and the directory
+relies on a cluster's eviction serializing before its own later read of the
+line. A read that passed its own cluster's eviction on another port would leave
+that cluster's new copy out of the directory, and a later writer would not
+snoop it.
+
 Software
 ========
 
@@ -74,10 +85,19 @@ the home agent and the ordered network have drained, and every cluster must
 have been reset or have invalidated its copies of the slice's lines, because the
 directory comes out of the reset empty. Modified data not written back before a
 core reset is lost. An AXI reset alone also closes the ports until ``CTRL`` is
-set again. The register map is in *Snoop-filter slice: interface
-specification*.
+set again. During a core reset the slave holds accesses to the core-domain
+registers (the error logs and the injection registers) and answers them after
+it, while ``ID``, ``CTRL``, ``WAY_MASK`` and ``STATUS`` stay readable. The
+register map is in *Snoop-filter slice: interface specification*.
 
 The home agent must take the data of a WRITE_BACK from the cluster that the
-request names, and send the completion only after it has. The clusters answer
-snoops and back-invalidates with ACK, ACK_NO_DATA or ACK_DIRTY as the
-specification defines them.
+request names, and send the completion only after it has. When an SNP_SHARED
+reaches a cluster whose DIRTY_EVICT is waiting, the home agent takes the same
+data from that cluster twice, and the cluster keeps its write-back buffer for
+both. The clusters answer snoops and back-invalidates with ACK, ACK_NO_DATA or
+ACK_DIRTY as the specification defines them.
+
+The slice alternates at the home port between entries' own requests and those of
+serializations while both wait, so a slow home agent delays each request by a
+bounded number of its own transfers: 8 for a serialization's request and 81 for
+an entry's at 40 entries.

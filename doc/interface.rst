@@ -156,6 +156,13 @@ from the named cluster, or once the requester holds the data of a read. The
 clusters send the last acknowledgement of a snoop only once the requester holds
 the data that they passed.
 
+A cluster whose DIRTY_EVICT waits answers snoops and back-invalidates of that
+line from its write-back buffer. It keeps the buffer until the home agent has
+taken the data of every WRITE_BACK that names the cluster for the line: one from
+the entry of each message that it answered with ACK_DIRTY, and one from the
+DIRTY_EVICT itself unless it answered an SNP_INV or BACK_INV of the line first.
+After an SNP_SHARED the home agent therefore takes the same data twice.
+
 Transfers
 =========
 
@@ -172,6 +179,13 @@ Request ports
 ended, the port's enable bit is set and its FIFO has room. The FIFO holds 8
 requests. ``reqN_ready`` never depends on ``reqN_valid`` in the same cycle. An
 accepted request is never lost, except by a core reset.
+
+Every request of one cluster must enter through one port. The chip's mesh fixes
+that port for each cluster, and a testbench must keep the same rule. The slice
+does not check it. Because one port's requests serialize in the order accepted,
+a cluster's eviction always serializes before its own later read of the line.
+If a cluster's requests came through two ports, a read could pass the cluster's
+own eviction, which would then clear the cluster's new copy from the directory.
 
 Arbitration takes one request per cycle from the heads of the FIFOs, in turn
 from the port after the last one granted, as the specification's pipeline
@@ -213,12 +227,27 @@ reset.
 
 Requests of serializations leave in serialization order. Up to four of them
 wait in the slice, counting the one presented on the port, and a request that
-needs a fifth place is blocked. An entry's own request (a write-back or a read
-after its acknowledgements) is presented ahead of every waiting request of a
-serialization that has not yet been presented. Of several entries that want to
-send, the lowest-numbered goes first, tracker entries before eviction entries.
-With the port free, an entry's request is presented in cycle ``e + 3`` when its
-last acknowledgement is taken at edge ``e``.
+needs a fifth place is blocked. A serialization in stage S in cycle ``s`` has
+its request waiting from cycle ``s + 1``, and with the port free it is presented
+in cycle ``s + 2``.
+
+An entry's own request (a write-back or a read after its acknowledgements)
+waits from cycle ``e + 1`` when its last acknowledgement is taken at edge ``e``.
+It passes through a one-request register in front of the port. The waiting
+entries are chosen into that register one at a time, round robin over the entry
+numbers 0 to 39 from the entry after the one chosen last, and from entry 0
+after a core reset. With the port and the register free, an entry's request is
+presented in cycle ``e + 3``.
+
+Whenever a request is presented while both an entry's request (in that
+register) and a serialization's request wait, it is of the kind that was not
+presented the time before, so the port alternates between entries and
+serializations while both wait. Counted in transfers from the cycle in which a
+request starts to wait, the one presented then included, a serialization's
+request is taken by one of the first 8 transfers, and an entry's by one of the
+first 2 ``T`` + 1, where ``T`` is ``TRACKER_ENTRIES`` + 8. The specification
+(*Home port*) derives these bounds and gives them in cycles for a slow home
+agent.
 
 Latency
 -------
@@ -304,6 +333,30 @@ readies are high from cycle ``m + 2``. ``sf_init`` runs in cycles ``m + 2`` to
 set their ``CTRL`` bits. ``rst_n`` must be held low for at least two ``clk``
 cycles.
 
+The registers at offsets 0x010 to 0x024 (``ECC_*`` and ``PROTO_ERR*``) and
+0x030 to 0x038 (``INJ_*``) belong to the core domain. For an access to them:
+
+- No AW, W or AR handshake happens at an ``axi_clk`` edge from ``k + 2`` to
+  ``m + 1``. An access offered then waits with its valid high and can be taken
+  from the first ``axi_clk`` edge at or after ``m + 2``.
+- A read taken at edge ``t`` returns the register as it was in cycle ``t - 1``
+  with ``rresp`` OKAY. A read taken at ``m + 2`` or later returns its value
+  after the reset.
+- A write takes effect at the edge after the cycle in which its write response
+  is first presented, and is answered OKAY. No such response is first presented
+  in cycles ``k + 1`` to ``m``. A write answered in cycle ``k`` or earlier took
+  effect before the reset, which then clears the register. A write whose
+  address and data were taken but which was not answered by cycle ``k`` is
+  answered in cycle ``m + 1`` or later and takes effect after the reset. No
+  write is lost or applied twice, the first core cycle after the reset included.
+
+The other offsets (``ID``, ``CTRL``, ``WAY_MASK``, ``STATUS`` and unmapped
+ones) are answered throughout the core reset, so software can poll
+``CORE_BUSY``. In ``axi_clk`` cycles that begin at an edge from ``k`` to
+``m - 1``, the slave looks at the offset before it raises a ready. A transfer to
+these offsets is then taken one ``axi_clk`` cycle later than at other times, and
+``WREADY`` also waits for the write's address.
+
 After a core reset alone, responses to entries of the old serializations may
 still arrive. Such a response is dropped and logged while its entry is free, but
 it would release a new request's entry once that entry is taken again. Software
@@ -351,6 +404,9 @@ testbench must accept every order that the table calls free.
 meeting                                     outcome
 ==========================================  ======================================================
 two requests from one port                  serialize in the order accepted, whatever blocks them
+requests of one cluster                     enter through one port, so they serialize in the order
+                                            accepted, and an eviction serializes before the
+                                            cluster's later read of the line
 same line, different ports                  order free. The second waits for the first's tracker
                                             entry, if any, to free, and then takes its outcome
                                             from the directory as the first left it
@@ -361,11 +417,19 @@ same bank                                   no effect on outcomes, only on when 
 a request and a response to its line's      the request serializes only after the entry has freed,
 entry                                       in cycle ``e + 2`` or later for a last acknowledgement
                                             transferred at edge ``e``
-an eviction and a snoop or BACK_INV of its   order free. Either the eviction (CLEAN_EVICT or
-line                                        DIRTY_EVICT) clears the cluster first and the message
+an eviction and an SNP_INV or BACK_INV of   order free. Either the eviction (CLEAN_EVICT or
+its line                                    DIRTY_EVICT) clears the cluster first and the message
                                             is not sent to it, or the message is sent and the later
                                             eviction (blocked until the entry frees) changes
                                             nothing and sends nothing
+an eviction and an SNP_SHARED of its line   order free. Either the eviction clears the cluster first
+                                            and the snoop is not sent to it, or the snoop is sent,
+                                            the cluster stays a holder, and the later eviction
+                                            (blocked until the entry frees) clears it, the way
+                                            becoming invalid when no holder is left. A DIRTY_EVICT
+                                            then takes a tracker entry and sends a WRITE_BACK naming
+                                            the cluster, which follows the snoop entry's own
+                                            write-back when the cluster answered ACK_DIRTY
 two requests needing the last free entry,   the one that serializes first takes it, and the other
 eviction slot or queue slot                 is blocked and parked on that resource
 tracker entry numbers                       the lowest free entry is taken. A testbench should not
@@ -375,10 +439,10 @@ a response and an allocation of the same    a response to a free entry is stale 
 entry                                       request takes that entry in the same cycle
 messages on the ordered network and the     each in serialization order. There is no order between
 home port                                   the two ports
-an entry's own home request and the         the entry's request goes ahead of every request of a
-requests of serializations                  serialization that is waiting when it is picked. Its
-                                            order against a serialization in the same few cycles is
-                                            free
+an entry's own home request and the         the port alternates between the two kinds while both
+requests of serializations                  wait. Entries take their turns round robin, and
+                                            serializations keep their order. Each wait is bounded,
+                                            as the home port section states
 a snoop answered only with ACK_NO_DATA and  the request waits for the entry, which frees only after
 a later request for its line                the home read that the entry sends has completed
 a back-invalidate answered with ACK_DIRTY   the request waits for the eviction entry, which frees

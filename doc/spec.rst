@@ -126,16 +126,30 @@ illegal code  any                              unchanged, protocol error logged 
 ============  ===============================  =================================================  ====================  ==========================
 
 A hit whose only holder is the requester means that the cluster dropped a clean
-copy without a CLEAN_EVICT, or that its CLEAN_EVICT is still queued behind this
-request. The data must then come from the home agent, so we treat it as a miss
-that needs no allocation (a refill). Home reads are sent on misses and refills,
-and by a snoop's entry when no snooped cluster had the data (see below).
+copy without a CLEAN_EVICT. The data must then come from the home agent, so we
+treat it as a miss that needs no allocation (a refill). An eviction that the
+cluster sent before the read cannot still be waiting at that point, because all
+requests of one cluster enter through one port and serialize in the order
+accepted (see *Ordering*). Home reads are sent on misses and refills, and by a
+snoop's entry when no snooped cluster had the data (see below).
 
 An eviction that misses or comes from a cluster that is not a holder is a
-legal race with a snoop or back-invalidate that already removed the cluster, so
-it is not an error. Any modified data of that cluster was written back through
-the entry of that snoop or back-invalidate, so a DIRTY_EVICT in that case sends
-no write-back, which could otherwise overwrite newer data of a later owner.
+legal race with an SNP_INV or BACK_INV that already removed the cluster, so it
+is not an error. Any modified data of that cluster was written back through the
+entry of that message, so a DIRTY_EVICT in that case sends no write-back, which
+could otherwise overwrite newer data of a later owner.
+
+An SNP_SHARED leaves the snooped cluster a holder. If that cluster's eviction
+was already waiting, it serializes once the snoop's entry has freed, still finds
+the cluster a holder and acts as the outcome table says: the cluster is cleared,
+and a DIRTY_EVICT takes a tracker entry and sends a WRITE_BACK naming the
+cluster. The directory keeps no dirty state, so the slice cannot tell this
+eviction from one sent after the snoop, and we keep the write-back. The home
+agent then takes the same data from the cluster twice, once for the snoop's
+entry and once for the eviction. The second copy is never stale. Another
+cluster can only become owner through an SNP_INV to this cluster, after which
+the eviction changes nothing, and the eviction's own entry blocks the line until
+its write-back has completed.
 
 Data and acknowledgements
 -------------------------
@@ -188,11 +202,11 @@ check assumes the same:
 - A snooped cluster sends its last acknowledgement only once the requester
   holds the data that the cluster passed.
 - A cluster answers snoops and back-invalidates from its write-back buffer while
-  its own DIRTY_EVICT waits. It keeps the buffer until that DIRTY_EVICT has
-  been serialized and any write-back of it has completed, even when a snoop's
-  write-back has already taken the data. If the DIRTY_EVICT still finds the
-  cluster a holder (after SNP_SHARED), its own write-back sends memory the same
-  data a second time.
+  its own DIRTY_EVICT waits. It keeps the buffer until the home agent has taken
+  the data for every WRITE_BACK that names it for that line: one for each entry
+  that it answered with ACK_DIRTY, and one for the DIRTY_EVICT itself unless it
+  answered an SNP_INV or BACK_INV of the line first. After an SNP_SHARED that
+  makes two write-backs of the same data.
 
 Every serialized hit of a legal request that leaves the way valid sets its nru
 bit, evictions from a cluster that is not a holder included, and so does an
@@ -237,12 +251,41 @@ it sends that request and waits for the home completion. An entry that waits for
 the home agent frees on the home completion. Free entries are taken lowest
 number first.
 
-An entry's own home request goes to the home port ahead of the queued requests
-of serializations, so it never waits behind new serializations. Of several
-entries that want to send, the lowest number goes first, tracker entries before
-eviction entries. Serializations that need the home queue meanwhile block on it
-and park, as with any full queue. An entry can wait behind lower-numbered
-entries for as long as the home agent takes fewer requests than they make.
+Home port
+---------
+
+Two kinds of request share the home port: those of serializations, which wait in
+the home queue in serialization order, and an entry's own request after its
+acknowledgements. Entries that want to send are chosen one at a time into a
+register of their own, round robin over the entry numbers 0 to 39 from the one
+after the entry chosen last, tracker and eviction entries alike. Whenever the
+port's output register is loaded while both that register and the queue hold a
+request, the kind that was not loaded the time before goes. While both wait,
+the port therefore alternates between entries and serializations.
+Serializations that need a place in a full queue block on it and park, as with
+any full resource.
+
+Both waits are bounded in home-port transfers, whatever the traffic. We count
+the transfers from the cycle in which the request starts to wait, including the
+one already presented then. With ``T`` entries (``TRACKER_ENTRIES`` + 8, so 40):
+
+- A request of a serialization has at most three others of serializations ahead
+  of it, because the queue has four places. At most one entry's request goes
+  before each of those and before its own, so it is taken by one of the first 8
+  transfers.
+- An entry meets at most ``T`` - 1 other entries in the round before its turn,
+  the one already in the entry register included. A request of a serialization
+  can go before each of them and before its own, so it is taken by one of the
+  first 2 ``T`` + 1 transfers, 81 at 40 entries.
+
+While a request waits, the output register is never left empty, so every cycle
+with ``home_ready`` high takes one. For a home agent that raises ``home_ready``
+at least once in every ``N`` cycles, a serialization in stage S in cycle ``s``
+therefore has its home request taken by edge ``s`` + 8 ``N`` + 2, and an entry
+whose last acknowledgement is taken at edge ``e`` has its request taken by edge
+``e`` + (2 ``T`` + 1) ``N`` + 3, which is ``e`` + 81 ``N`` + 3 at 40 entries.
+With ``home_ready`` one cycle in four, that is 34 cycles after S and 327 cycles
+after the last acknowledgement.
 
 Blocking
 --------
@@ -285,9 +328,13 @@ Why each block is needed:
 Ordering
 --------
 
-Requests from one port serialize in the order in which they were accepted.
-Requests from different ports serialize in the order that arbitration and
-blocking give. The ordered network carries snoops and back-invalidates in
+Every request of one cluster must enter through one port, which the chip's
+mesh fixes for each cluster (*Integration notes*). Requests from one port
+serialize in the order in which they were accepted, whatever blocks them: a
+blocked head parks with every later request of its port behind it. A cluster's
+eviction therefore serializes before its own later read of the line, and the
+outcome table relies on that. Requests from different ports, and so from
+different clusters, serialize in the order that arbitration and blocking give. The ordered network carries snoops and back-invalidates in
 serialization order, and the home port carries the home requests of
 serializations in serialization order. A miss that evicts sends its
 back-invalidate on the ordered network and its home read on the home port in the
@@ -300,18 +347,17 @@ Throughput
 
 Tracker occupancy is about 29 cycles: issue two cycles after S, the response
 24 cycles later, and two cycles to apply it and free the entry. At 0.75 requests
-per cycle, with about nine in ten requests taking an entry, about 20 of the 32
-entries are busy. Eight eviction entries, each also busy about 29 cycles, carry
-0.28 evictions per cycle, so the rate of 0.75 holds while at most 37% of
-requests evict a held victim. The workload with 5 lines per set evicts on about
-one request in five. At 8,192 lines (8 per set) about 44% of requests evict, and
-the eviction buffer limits the rate to about 0.62.
+per cycle, with about nine in ten requests taking an entry, 0.675 entries are
+taken per cycle and about 0.675 x 29 = 19.6 of the 32 entries are busy. Eight
+eviction entries, each also busy about 29 cycles, carry 8 / 29 = 0.28 evictions
+per cycle, so the rate of 0.75 holds while at most 37% of requests evict a held
+victim.
 
 An entry with a second wait is busy about 58 cycles: about 27 to its last
-acknowledgement, three to the home port, the home completion 24 cycles after
-that, and two to free. With a share ``d`` of dirty victims, the eight eviction
-entries carry 8 / (29 + 29 d) evictions per cycle, so the rate of 0.75 holds
-while at most 10.7 / (29 + 29 d) of requests evict:
+acknowledgement, three to the home port when it is free, the home completion 24
+cycles after that, and two to free. With a share ``d`` of dirty victims, the
+eight eviction entries carry 8 / (29 + 29 d) evictions per cycle, so the rate of
+0.75 holds while at most 10.7 / (29 + 29 d) of requests evict:
 
 ==============================  =====  =====  =====
 dirty share of victims ``d``    0      0.5    1
@@ -320,11 +366,24 @@ evictions per cycle carried     0.28   0.18   0.14
 largest evicting share at 0.75  36.8%  24.5%  18.4%
 ==============================  =====  =====  =====
 
-The workload evicts on about 16% of requests, so its rate holds at any dirty
-share. At 8,192 lines, with about 41% of requests evicting and a fifth of the
-victims dirty, the eviction buffer limits the rate to about 0.55 by this count,
-and the bench measures 0.52. Tracker entries with a second wait cost the same, and 32 entries still
-carry 0.75 requests per cycle while up to two thirds of the entries wait twice.
+Tracker entries with a second wait cost the same. With a share ``f`` of tracker
+entries waiting twice, 0.675 x 29 x (1 + f) entries are busy, which stays
+within 32 while ``f`` is at most 63%. Two thirds would need 0.675 x 48.3 = 32.6.
+
+The bench figures below are those of route_5, the last whole sign-off. Its
+``FIGURE`` lines give the rate and the evicting share. The number of victims and
+of dirty ones come from the summary line that each run prints, taken from the
+same runs repeated on route_5's RTL and bench.
+
+- The sustained workload (``workload``) serializes 924 requests per 1,000
+  cycles, with 16% of requests evicting and 311 of its 1,450 victims (21%)
+  dirty. That is under the 18.4% that holds even with every victim dirty, so
+  its rate holds at any dirty share.
+- The 8,192-line run (``evict_bound``) serializes 519 requests per 1,000 cycles,
+  with 41% of requests evicting and 470 of its 2,114 victims (22%) dirty. By
+  the count above the eight eviction entries then carry 8 / (29 + 29 x 0.22) =
+  0.226 evictions per cycle, which limits the rate to 0.226 / 0.41 = 0.55,
+  against the 0.52 measured.
 
 Pipeline
 ========
@@ -384,8 +443,10 @@ under the limit of 8. The interface specification counts the same path by edges.
   a port can wake a cycle early and only replays.
 - The home queue holds four requests of serializations, its output register
   included. An entry's own home request is picked from the registered entry
-  flags into a register of its own, in front of the output register, and takes
-  the output register first. None of this is on a path of stage S.
+  flags into a register of its own, in front of the output register. The round
+  robin starts from a registered mask of the entries after the one chosen last,
+  and the output register alternates between that register and the queue head.
+  None of this is on a path of stage S.
 
 Reset and initialization
 ========================
@@ -413,12 +474,22 @@ leave them closed after software has set them.
   clears ``CTRL``. Software sets ``CTRL`` again once the home agent and the
   ordered network have drained. Responses to entries that are not pending are
   dropped and logged. The credit counter saturates at ``ORD_CREDITS``, so
-  credits of messages sent before the reset are absorbed.
+  credits of messages sent before the reset are absorbed. The AXI-domain
+  registers go on answering.
 - AXI reset alone: the control registers return to their reset values, so the
   request ports close until software sets ``CTRL`` again, and every way is
   enabled. Requests already accepted still serialize, and the response channels
   and the home port go on. The AXI slave accepts no transfer during the reset.
   The logs and counters belong to the core clock domain and are kept.
+
+The AXI slave takes no access to a core-domain register while the core reset
+lasts. It samples ``rst_n`` at its own clock edges and holds the handshakes of
+core-domain offsets while that sample is low. A write to a core-domain register
+reaches the core as a one-cycle pulse, and the slave sends it only when the core
+reset pipeline's first stage is low in the cycle before the pulse. The pulse
+then falls in a cycle in which the core registers are out of reset, so a write
+that the reset would drop waits and acts after it, and its write response waits
+with it. The exact cycles are in the interface specification.
 
 After a core reset alone the directory is empty, but the clusters' caches are
 not touched by it. The filter would then miss lines that clusters still hold,
@@ -578,3 +649,5 @@ Verification
   memory stale, and when a read's entry frees before its requester has data.
 - Errors are injected through an AXI register that flips chosen bits of the next
   directory write.
+- A run with a slow home agent measures the longest wait of a serialization's
+  home request and of each entry's against the bounds of *Home port*.
