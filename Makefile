@@ -205,7 +205,8 @@ ci-flow: $(RESULTS)/3_place.odb
 	  grep -E "^(FAIL|Flow checks)" $(BUILD)/flow_checks_$$mode.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
-# The checks must fail on each kind of fault.
+# The checks must fail on each kind of fault, and the floorplan's outline step
+# on a synthesized area that overfills the frozen core.
 ci-flow-faults: $(RESULTS)/3_place.odb
 	for fault in unmatched unconstrained; do \
 	  ! MODE_SDC=constraints/func.sdc EXTRA_SDC=tests/cases/flow_checks/$$fault.sdc $(FLOW_CHECKS) \
@@ -217,6 +218,10 @@ ci-flow-faults: $(RESULTS)/3_place.odb
 	    > $(BUILD)/flow_checks_$$fault.log 2>&1 || exit 1; \
 	  grep -E "^(FAIL|Flow checks)" $(BUILD)/flow_checks_$$fault.log; \
 	done
+	mkdir -p $(BUILD)/outline_fault
+	! SYNTHESIZED=$(RESULTS)/1_synth.odb CONFIG=flow/config.mk REPORTS_DIR=$(BUILD)/outline_fault \
+	  $(LAYOUT_SCRIPT) tests/cases/outline/oversize.tcl > $(BUILD)/outline_fault/outline.log 2>&1
+	grep -E "^added|over the limit" $(BUILD)/outline_fault/outline.log
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL.

@@ -24,11 +24,18 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export POST_SYNTH_TCL = $(scripts)/flow_sdc.tcl
 
 # FLOORPLAN
+# The outline is frozen with the RTL. It was derived at 54% utilization of the
+# synthesized cells and macros. The routed block closed at 59% after the tree
+# and repairs, with its global route clearing the last overflow only in the
+# extra iterations, so the synthesized share may grow to 55% (about 7% more
+# standard-cell area) before the floorplan stops.
+export DIE_AREA = 0 0 220.266 137.666
+export CORE_AREA = 2.16 2.16 218.106 136.08
+export CORE_UTILIZATION_LIMIT = 0.55
 export PRE_FLOORPLAN_TCL = $(scripts)/outline.tcl
 export FOOTPRINT_TCL = $(scripts)/pins.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 1
-export CORE_UTILIZATION_TARGET = 0.54
 export SCAN_EXCLUDE = u_core_reset.first_q* u_axi_reset.first_q*
 
 # MACROS, TAPS AND GRID

@@ -1,9 +1,8 @@
-# OUTLINE FROM THE SYNTHESIZED AREA
-# The core holds the synthesized cells and macros at CORE_UTILIZATION_TARGET.
-# Its lower left corner and its height are multiples of 2.16 um, on the row
-# (0.27 um) and M4 track (0.048 um) grids at once, so that the macros' pins
-# meet tracks when the macros sit against its top. The die is 1.6 times as
-# wide as it is high, which the margin above the core makes exact.
+# OUTLINE FROZEN WITH THE RTL
+# The die and core are fixed in the flow's settings, so that an RTL patch, a
+# synthesis setting or an ECO moves no pin, supply entry site or LEF edge. The
+# floorplan stops when the synthesized cells and macros would fill more of the
+# frozen core than CORE_UTILIZATION_LIMIT, a share that no layout has closed at.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set synthesized_area 0.0
@@ -12,38 +11,23 @@ foreach inst [$block getInsts] {
   set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set utilization $::env(CORE_UTILIZATION_TARGET)
-set aspect 1.6
-set margin 2.16
-set least_top_margin 1.0
-set height_step 2.16
-set site_width 0.054
-
-set core_area [expr {$synthesized_area / $utilization}]
-set slope [expr {($aspect - 1.0) * 2.0 * $margin}]
-set ideal_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set best ""
-foreach steps [list [expr {floor($ideal_height / $height_step)}] [expr {ceil($ideal_height / $height_step)}]] {
-  set height [expr {$steps * $height_step}]
-  set width [expr {round($core_area / $height / $site_width) * $site_width}]
-  set die_width [expr {$width + 2.0 * $margin}]
-  set die_height [expr {round($die_width / $aspect * 1000.0) / 1000.0}]
-  set top_margin [expr {$die_height - $margin - $height}]
-  if {$top_margin < $least_top_margin} continue
-  if {$best eq "" || abs($top_margin - $margin) < abs([lindex $best 4] - $margin)} {
-    set best [list $width $height $die_width $die_height $top_margin]
-  }
-}
-lassign $best core_width core_height die_width die_height top_margin
-
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set utilization [expr {$synthesized_area / ($core_width * $core_height)}]
+set limit $::env(CORE_UTILIZATION_LIMIT)
 
 set record [open $::env(REPORTS_DIR)/outline.txt w]
 puts $record [format "synthesized_area_um2 %.1f" $synthesized_area]
 puts $record [format "core_um %.3f %.3f" $core_width $core_height]
-puts $record [format "die_um %.3f %.3f" $die_width $die_height]
-puts $record [format "aspect %.4f" [expr {$die_width / $die_height}]]
-puts $record [format "utilization %.4f" [expr {$synthesized_area / ($core_width * $core_height)}]]
+puts $record [format "die_um %.3f %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts $record [format "aspect %.4f" [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]]
+puts $record [format "utilization %.4f" $utilization]
 close $record
-puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
+
+if {$utilization > $limit} {
+  error [format "the synthesized cells and macros (%.1f um2) fill %.1f%% of the frozen core, over the limit of %.1f%%" \
+    $synthesized_area [expr {100.0 * $utilization}] [expr {100.0 * $limit}]]
+}
+puts [format "Outline: die %s, core %s, %.1f%% filled at the floorplan" $::env(DIE_AREA) $::env(CORE_AREA) [expr {100.0 * $utilization}]]

@@ -28,10 +28,29 @@ set die [$block getDieArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x0 core_y0 core_x1 core_y1
 
 # OUTLINE AND UTILIZATION
+# The die and core are the frozen figures of the flow's settings, and the
+# synthesized cells and macros stay within the settings' share of the core.
+foreach {variable box} [list DIE_AREA $die CORE_AREA $core] {
+  if {![regexp -line "^export $variable *= *(\\S+) +(\\S+) +(\\S+) +(\\S+)\\s*$" $settings -> x0 y0 x1 y1]} {
+    fail "the flow sets no frozen $variable"
+    continue
+  }
+  set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach want [list $x0 $y0 $x1 $y1] have $found {
+    if {abs($want - $have) > 0.0005} {
+      fail [format "%s is %.3f %.3f %.3f %.3f, not the frozen %s %s %s %s" $variable {*}$found $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.6) > 0.005} { fail [format "die aspect %.4f, not 1.6" $aspect] }
 set utilization [expr {$synthesized_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-if {abs($utilization - 0.54) > 0.005} { fail [format "floorplan utilization %.2f%%, not 54%%" [expr {100 * $utilization}]] }
+if {![regexp -line {^export CORE_UTILIZATION_LIMIT *= *(\S+)} $settings -> limit]} {
+  fail "the flow sets no CORE_UTILIZATION_LIMIT"
+} elseif {$utilization > $limit} {
+  fail [format "floorplan utilization %.2f%%, over the limit of %.1f%%" [expr {100 * $utilization}] [expr {100 * $limit}]]
+}
 
 # MACROS
 set tolerance 0.05
