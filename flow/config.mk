@@ -69,7 +69,9 @@ export PRE_CTS_TCL = $(scripts)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_done.tcl
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 12 ps, so that about 10 ps stay at FF on the routed
+# block for the 4 to 6 ps that flat timing in the chip takes from it.
+export HOLD_SLACK_MARGIN = 12
 
 # ROUTING
 # Detailed routing has ended clean within six iterations; one that has not

@@ -22,9 +22,10 @@ proc extracted_slacks {stage spef} {
 # BEFORE
 # The flow's last repair judged wires estimated from the global routes; the
 # routed wires, extracted, can leave ends short of the margins. Sign-off's hold
-# slack came within 1 ps of this extraction's, so 3 ps of hold are kept here.
+# slack came up to 2 ps below this extraction's, so 12 ps of hold are kept
+# here for the 10 ps that the block leaves for flat timing in the chip.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin 3.0
+set hold_margin 12.0
 lassign [extracted_slacks routed $spef] setup hold
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: nothing to repair"
