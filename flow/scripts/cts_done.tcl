@@ -48,9 +48,11 @@ proc mean_arrival {pins} {
 
 # Hangs a group of pins on a new buffer at (x, y) in um. The buffer is fed in
 # turn by the tree buffers whose arrival, with an estimate of the new buffer
-# and its wire, comes nearest to the target, until one brings the pins within
-# 10 ps of it; else the nearest of twelve is kept.
-proc hang_branch {tree master name pins x y target} {
+# and its wire, comes nearest to the target, directly or through up to
+# max_stages more buffers beside it, since the tree's levels stand 60 to 80 ps
+# apart. The first feed that brings the pins within 5 ps of the target is
+# kept, else the nearest of all tried.
+proc hang_branch {tree master name pins x y target max_stages} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x_dbu [expr {round($x * $dbu)}]
@@ -65,29 +67,63 @@ proc hang_branch {tree master name pins x y target} {
     $pin connect $net
   }
 
-  # 35 ps for the new buffer, 0.3 ps per um of wire to it
+  # 35 ps for each new buffer, 0.3 ps per um of wire to the first
   set candidates {}
   foreach buffer $tree {
     set output [$buffer findITerm Y]
-    set expected [expr {[mean_arrival [list $output]] + 35.0 + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
-    lappend candidates [list $output [expr {abs($expected - $target)}]]
+    set source_arrival [mean_arrival [list $output]]
+    for {set stages 0} {$stages <= $max_stages} {incr stages} {
+      set expected [expr {$source_arrival + 35.0 * (1 + $stages) + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
+      lappend candidates [list $output $stages [expr {abs($expected - $target)}]]
+    }
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 11] {
-    set source [lindex $candidate 0]
-    [$inst findITerm A] connect [$source getNet]
+  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 15] {
+    lassign $candidate source stages
+    set chain [branch_chain $inst $source $stages $name $master]
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
-    [$inst findITerm A] disconnect
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $source $arrival]
+    unbranch_chain $inst $chain
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+      set best [list $source $stages $arrival]
     }
-    if {abs($arrival - $target) < 10.0} break
+    if {abs($arrival - $target) < 5.0} break
   }
-  lassign $best source arrival
-  [$inst findITerm A] connect [$source getNet]
-  puts [format "Branch %s: %d pins behind %s at %.1f ps, aiming at %.1f ps" $name [llength $pins] \
-    [[$source getInst] getName] $arrival $target]
+  lassign $best source stages arrival
+  branch_chain $inst $source $stages $name $master
+  puts [format "Branch %s: %d pins behind %s and %d more buffers at %.1f ps, aiming at %.1f ps" $name [llength $pins] \
+    [[$source getInst] getName] $stages $arrival $target]
+}
+
+# Feeds a branch buffer from a source pin through a chain of buffers placed
+# beside it, and returns the chain's buffers
+proc branch_chain {inst source stages name master} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set driver $source
+  set chain {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_delay$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$driver getNet]
+    set net [odb::dbNet_create $block ${name}_delay${stage}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set driver [$buffer findITerm Y]
+    lappend chain $buffer
+  }
+  [$inst findITerm A] connect [$driver getNet]
+  return $chain
+}
+
+proc unbranch_chain {inst chain} {
+  [$inst findITerm A] disconnect
+  foreach buffer [lreverse $chain] {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
 }
 
 # MEAN ARRIVAL AT THE REGISTERS
@@ -118,14 +154,15 @@ foreach entry $::detached_sinks {
 }
 dict for {quarter pins} $quarters {
   set x [expr {$strip_x0 + ($quarter + 0.5) * $strip_width / 4}]
-  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 40.0}]
+  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 40.0}] 0
 }
 
 # MACROS
 # Both macros of a bank take one buffer at the top of their channel, beside
-# their clock pins. They are clocked 80 ps before the registers, which spares
-# most hold buffers at their inputs, whose setup paths have over 300 ps to
-# spare.
+# their clock pins. They are clocked 80 ps before the registers' mean, which
+# keeps the macros' 50 ps input hold without buffers in the channels, since
+# their address and write-data paths have over 300 ps of setup to give. The
+# read data pay the same 80 ps in hold, of which they have over 90.
 for {set bank 0} {$bank < 4} {incr bank} {
   set pins {}
   foreach entry $::detached_sinks {
@@ -135,7 +172,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
   }
   set channel_middle [expr {[lindex $pair_x $bank] + $macro_width + $channel_width / 2}]
-  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}]
+  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}] 3
 }
 foreach entry $::detached_sinks {
   lassign $entry pin kept
