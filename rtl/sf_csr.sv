@@ -33,6 +33,8 @@ module sf_csr
   // CORE SIDE
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,              // first stage of the core reset pipeline
+  input  logic        rst_n,                  // core reset pin
   input  logic        core_busy,
   output logic [3:0]  port_enable,
   output logic [3:0]  way_mask,
@@ -83,6 +85,11 @@ module sf_csr
     return word <= WORD_PROTO_ERR_INFO || (word >= WORD_INJ_LO && word <= WORD_INJ_CTRL);
   endfunction
 
+  // WORDS HELD IN THE CORE DOMAIN
+  function automatic logic core_word(logic [9:0] word);
+    return (word >= WORD_ECC_CORR && word <= WORD_PROTO_ERR_INFO) || (word >= WORD_INJ_LO && word <= WORD_INJ_CTRL);
+  endfunction
+
   // COUNTER ADD, SATURATING AT 0xFFFF
   function automatic logic [15:0] saturating_add(logic [15:0] count, logic [2:0] increment);
     logic [16:0] sum;
@@ -111,6 +118,13 @@ module sf_csr
   logic        mask_err_q;
   logic        busy_seen_q;
   logic        core_reset_begins;
+  logic        core_closed_q;                    // rst_n sampled low at the last AXI edge
+  logic        aw_offered_q;                     // awvalid waited at the last edge, aw_word_q holds its word
+  logic        ar_offered_q;
+  logic [9:0]  ar_word_q;
+  logic        aw_open;
+  logic        w_open;
+  logic        ar_open;
 
   // Core-domain state read by the AXI side
   logic [15:0] ecc_corr_q;
@@ -131,20 +145,41 @@ module sf_csr
   logic [1:0]  inj_way_q;
   logic        inj_armed_q;
 
+  // CORE RESET SEEN FROM THE AXI SIDE
+  // rst_n is sampled at every AXI edge, and while the sample is low no
+  // core-domain offset is taken, which covers every edge at which the core
+  // registers are in reset. The readies then wait a cycle for the offset
+  // offered, which keeps them off the address pins.
+  always_ff @(posedge axi_clk) begin
+    core_closed_q <= !rst_n;
+    aw_offered_q <= s_axi_awvalid && !s_axi_awready && !aw_held_q;
+    ar_offered_q <= s_axi_arvalid && !s_axi_arready;
+    if (s_axi_arvalid) begin
+      ar_word_q <= s_axi_araddr[11:2];
+    end
+  end
+
+  assign aw_open = !core_closed_q || (aw_offered_q && !core_word(aw_word_q));
+  assign w_open = !core_closed_q || ((aw_held_q || aw_offered_q) && !core_word(aw_word_q));
+  assign ar_open = !core_closed_q || (ar_offered_q && !core_word(ar_word_q));
+
   // HANDSHAKES
   // Readies and valids drop in the cycle that the first reset stage shows the
   // reset, a cycle before the registers see it.
   assign axi_block = axi_rst_early || axi_rst;
-  assign s_axi_awready = !aw_held_q && !bvalid_q && !axi_block;
-  assign s_axi_wready = !w_held_q && !bvalid_q && !axi_block;
+  assign s_axi_awready = !aw_held_q && !bvalid_q && !axi_block && aw_open;
+  assign s_axi_wready = !w_held_q && !bvalid_q && !axi_block && w_open;
   assign s_axi_bvalid = bvalid_q && !axi_block;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_arready = !rvalid_q && !axi_block;
+  assign s_axi_arready = !rvalid_q && !axi_block && ar_open;
   assign s_axi_rvalid = rvalid_q && !axi_block;
   assign s_axi_rresp = rresp_q;
   assign s_axi_rdata = rdata_q;
 
-  assign write_go = aw_held_q && w_held_q && !axi_block;
+  // A core-domain write waits while the core's first reset stage is high,
+  // because its strobe in the next core cycle would meet the registers' reset
+  // and be lost. It goes on in the first cycle that the strobe can act.
+  assign write_go = aw_held_q && w_held_q && !axi_block && !(core_word(aw_word_q) && rst_early);
 
   // WRITE ADDRESS AND DATA
   always_ff @(posedge axi_clk) begin
@@ -158,7 +193,7 @@ module sf_csr
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awvalid && s_axi_awready) begin
+    if (s_axi_awvalid && !aw_held_q) begin
       aw_word_q <= s_axi_awaddr[11:2];
     end
     if (s_axi_wvalid && s_axi_wready) begin

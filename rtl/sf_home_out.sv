@@ -41,30 +41,41 @@ module sf_home_out
   logic [63:0]           home_data_q;
 
   // ENTRY PICK
-  // The lowest entry that wants the port is taken into a one-request register,
-  // from registered flags and fields only.
+  // Entries take turns from the one after the entry chosen last, tracker and
+  // eviction entries alike, into a one-request register. The turn is a mask of
+  // the entries above the last choice, so the pick is two priority encoders
+  // from registered flags. The register keeps the chosen entry as a one-hot
+  // vector, and its request is read as the output register loads. That is safe
+  // because an entry's request fields do not change from its last
+  // acknowledgement until it frees, which needs the home completion of this
+  // very request.
+  logic [MATCH_BITS-1:0] after_last_q;
+  logic [MATCH_BITS-1:0] want_after;
+  logic [MATCH_BITS-1:0] after_below;           // some entry below wants, among those after the last choice
+  logic [MATCH_BITS-1:0] all_below;             // some entry below wants
+  logic                  wrap;
   logic [MATCH_BITS-1:0] pick;
-  logic [63:0]           pick_request;
   logic                  pick_load;
   logic                  entry_held_q;
   logic                  entry_clk;
-  logic [63:0]           entry_request_q;
+  logic [MATCH_BITS-1:0] entry_pick_q;
+  logic [63:0]           held_request;
 
-  always_comb begin
-    pick = '0;
-    for (int i = MATCH_BITS - 1; i >= 0; i--) begin
-      if (entry_want[i]) begin
-        pick = MATCH_BITS'(1) << i;
-      end
+  // Each bit is the OR of the bits below it.
+  function automatic logic [MATCH_BITS-1:0] below_any(logic [MATCH_BITS-1:0] bits);
+    logic [MATCH_BITS-1:0] seen;
+    seen = bits << 1;
+    for (int shift = 1; shift < MATCH_BITS; shift = shift * 2) begin
+      seen |= seen << shift;
     end
-  end
+    return seen;
+  endfunction
 
-  always_comb begin
-    pick_request = '0;
-    for (int i = 0; i < MATCH_BITS; i++) begin
-      pick_request |= {64{pick[i]}} & entry_request[i];
-    end
-  end
+  assign want_after = entry_want & after_last_q;
+  assign after_below = below_any(want_after);
+  assign all_below = below_any(entry_want);
+  assign wrap = want_after == '0;
+  assign pick = wrap ? entry_want & ~all_below : want_after & ~after_below;
 
   assign pick_load = entry_want != '0 && (!entry_held_q || send_entry);
   assign entry_taken = {MATCH_BITS{pick_load}} & pick;
@@ -72,8 +83,16 @@ module sf_home_out
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_held_q <= 1'b0;
+      after_last_q <= '0;
     end else begin
       entry_held_q <= pick_load || (entry_held_q && !send_entry);
+
+      // The entries above the pick are those above the lowest wanting entry
+      // of the vector searched, so the next mask reuses the pick's prefix OR
+      // instead of a second one after it.
+      if (pick_load) begin
+        after_last_q <= wrap ? all_below : after_below;
+      end
     end
   end
 
@@ -85,18 +104,35 @@ module sf_home_out
   );
 
   always_ff @(posedge entry_clk) begin
-    entry_request_q <= pick_request;
+    entry_pick_q <= pick;
+  end
+
+  always_comb begin
+    held_request = '0;
+    for (int i = 0; i < MATCH_BITS; i++) begin
+      held_request |= {64{entry_pick_q[i]}} & entry_request[i];
+    end
   end
 
   // LOAD, QUEUE OR BOTH
-  // The output register takes an entry's request first, then the queue head,
-  // and a push goes straight to it only when neither is waiting.
+  // An entry's request goes first, but once one has gone while the queue
+  // waited, the queue has the next turn. Under a slow home agent the two kinds
+  // then alternate, so neither can hold the port for good. A push goes
+  // straight to the output register when the queue is empty.
+  logic queue_waiting;
+  logic serve_entry;
+  logic serve_queue;
+  logic queue_turn_q;
+
   assign queue_empty = head_q == tail_q;
+  assign queue_waiting = push || !queue_empty;
   assign output_free = !home_valid_q || home_ready;
-  assign send_entry = output_free && entry_held_q;
-  assign load = output_free && (entry_held_q || push || !queue_empty);
-  assign enqueue = push && !(load && !entry_held_q && queue_empty);
-  assign dequeue = load && !entry_held_q && !queue_empty;
+  assign serve_entry = entry_held_q && (!queue_waiting || !queue_turn_q);
+  assign serve_queue = queue_waiting && !serve_entry;
+  assign send_entry = output_free && serve_entry;
+  assign load = output_free && (serve_entry || serve_queue);
+  assign enqueue = push && !(output_free && serve_queue && queue_empty);
+  assign dequeue = output_free && serve_queue && !queue_empty;
 
   // QUEUE SLOTS
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
@@ -144,17 +180,19 @@ module sf_home_out
     if (rst) begin
       home_valid_q <= 1'b0;
       from_entry_q <= 1'b0;
+      queue_turn_q <= 1'b0;
     end else begin
       home_valid_q <= load || !output_free;
       if (load) begin
-        from_entry_q <= entry_held_q;
+        from_entry_q <= serve_entry;
+        queue_turn_q <= serve_entry && queue_waiting;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      home_data_q <= entry_held_q ? entry_request_q : queue_empty ? push_data : slot_data[head_q[POINTER_BITS-1:0]];
+      home_data_q <= serve_entry ? held_request : queue_empty ? push_data : slot_data[head_q[POINTER_BITS-1:0]];
     end
   end
 

@@ -617,6 +617,8 @@ module sf_slice
     .s_axi_rresp(s_axi_rresp),
     .clk(clk),
     .rst(rst),
+    .rst_early(rst_early),
+    .rst_n(rst_n),
     .core_busy(rst || init_busy),
     .port_enable(port_enable),
     .way_mask(way_mask),
