@@ -160,3 +160,62 @@ RTL as below.
      - serious
      - ``CTRL`` resets to 0 under either reset, and software sets it after every reset.
      - ``resets`` (both release orders at power-on, an AXI reset during the drain after a core reset and in mid-traffic, a ``CTRL`` write during ``sf_init``)
+
+Third review
+============
+
+The protocol change (three acknowledgement types and the entries' own home
+requests) was read once more against the requirements and the specification,
+with a failing case for each finding. The first and the third needed only the
+documents, because the RTL already behaved as they now state. The second and
+the fourth changed the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A cluster's read on one port passed its own eviction waiting on another port, and the eviction then
+       cleared the cluster's new copy from the directory, so a later writer did not snoop it.
+     - serious
+     - Every request of one cluster enters through one port, fixed by the chip's mesh, as the interface
+       specification and the integration notes require. One port's requests already serialize in order, a
+       parked head included, so the RTL is unchanged. The refill rule no longer relies on an eviction queued
+       behind the read.
+     - ``cases`` (an eviction and a later read of one cluster through its port)
+   * - P2
+     - With ``home_ready`` one cycle in four and migratory traffic answered ACK_DIRTY, the entries kept the
+       home port, so the queue was never served, and high-numbered and eviction entries waited without bound.
+     - serious
+     - The output register alternates between the entry register and the queue head while both wait, and
+       entries are chosen round robin from the one after the last chosen. The specification bounds the wait at
+       9 home-port transfers for a serialization's request and 81 for an entry's.
+     - ``slow_home`` (longest wait of a miss and of each entry)
+   * - P3
+     - After SNP_SHARED a waiting DIRTY_EVICT still found its cluster a holder and wrote back again, while the
+       interface specification said that the later eviction changed nothing.
+     - serious for verification
+     - The interface row is split by message type. After SNP_SHARED the eviction clears the cluster and a
+       DIRTY_EVICT sends a second write-back of the same data, which the specification keeps because the
+       directory holds no dirty state. The cluster keeps its write-back buffer for both. No RTL change.
+     - ``cases`` (CLEAN_EVICT and DIRTY_EVICT after SNP_SHARED, DIRTY_EVICT after SNP_INV)
+   * - P4
+     - An AXI write to ``INJ_LO`` or an arm of ``INJ_CTRL`` whose core-side strobe fell in the core reset, the
+       first cycle after it included, was answered OKAY and lost.
+     - minor
+     - The slave takes no AW, W or AR of a core-domain offset at the ``axi_clk`` edges from ``k + 2`` to
+       ``m + 1``, and sends a core-domain write to the core only when its strobe cannot meet the reset, so a
+       write taken before the reset acts after it.
+     - ``resets`` (accesses during a core reset and in the first cycle after it)
+   * - P5
+     - The entry budget for second waits was overstated (0.675 x 48.3 = 32.6 entries), and the 8,192-line run
+       had two sets of figures.
+     - minor
+     - Derived again: 32 entries carry 0.75 requests per cycle while at most 63% of the tracker entries wait
+       twice. One set of figures for each bench run, those of route_5.
+     - documents

@@ -99,5 +99,5 @@ ACK_DIRTY as the specification defines them.
 
 The slice alternates at the home port between entries' own requests and those of
 serializations while both wait, so a slow home agent delays each request by a
-bounded number of its own transfers: 8 for a serialization's request and 81 for
+bounded number of its own transfers: 9 for a serialization's request and 81 for
 an entry's at 40 entries.

@@ -236,18 +236,18 @@ waits from cycle ``e + 1`` when its last acknowledgement is taken at edge ``e``.
 It passes through a one-request register in front of the port. The waiting
 entries are chosen into that register one at a time, round robin over the entry
 numbers 0 to 39 from the entry after the one chosen last, and from entry 0
-after a core reset. With the port and the register free, an entry's request is
-presented in cycle ``e + 3``.
+after a core reset. When nothing else waits, an entry's request is presented in
+cycle ``e + 3``.
 
-Whenever a request is presented while both an entry's request (in that
-register) and a serialization's request wait, it is of the kind that was not
-presented the time before, so the port alternates between entries and
-serializations while both wait. Counted in transfers from the cycle in which a
-request starts to wait, the one presented then included, a serialization's
-request is taken by one of the first 8 transfers, and an entry's by one of the
-first 2 ``T`` + 1, where ``T`` is ``TRACKER_ENTRIES`` + 8. The specification
-(*Home port*) derives these bounds and gives them in cycles for a slow home
-agent.
+When both an entry's request (in that register) and a serialization's request
+wait, the entry's is presented first, unless the request presented last was an
+entry's that went while a serialization's waited. The port therefore alternates
+between entries and serializations while both wait. Counted in transfers from
+the cycle in which a request starts to wait, the one presented then included, a
+serialization's request is taken by one of the first 9 transfers, and an entry's
+by one of the first 2 ``T`` + 1, where ``T`` is ``TRACKER_ENTRIES`` + 8. The
+specification (*Home port*) derives these bounds and gives them in cycles for a
+slow home agent.
 
 Latency
 -------

@@ -258,12 +258,12 @@ Two kinds of request share the home port: those of serializations, which wait in
 the home queue in serialization order, and an entry's own request after its
 acknowledgements. Entries that want to send are chosen one at a time into a
 register of their own, round robin over the entry numbers 0 to 39 from the one
-after the entry chosen last, tracker and eviction entries alike. Whenever the
-port's output register is loaded while both that register and the queue hold a
-request, the kind that was not loaded the time before goes. While both wait,
-the port therefore alternates between entries and serializations.
-Serializations that need a place in a full queue block on it and park, as with
-any full resource.
+after the entry chosen last, tracker and eviction entries alike. The output
+register takes the entry's request first. Once it has done so while the queue
+held a request, the queue's head goes next if it still waits. While both wait,
+the port therefore alternates between entries and serializations. Serializations
+that need a place in a full queue block on it and park, as with any full
+resource.
 
 Both waits are bounded in home-port transfers, whatever the traffic. We count
 the transfers from the cycle in which the request starts to wait, including the
@@ -271,20 +271,21 @@ one already presented then. With ``T`` entries (``TRACKER_ENTRIES`` + 8, so 40):
 
 - A request of a serialization has at most three others of serializations ahead
   of it, because the queue has four places. At most one entry's request goes
-  before each of those and before its own, so it is taken by one of the first 8
-  transfers.
+  before each of those and before its own, and one may already be presented, so
+  it is taken by one of the first 9 transfers.
 - An entry meets at most ``T`` - 1 other entries in the round before its turn,
   the one already in the entry register included. A request of a serialization
   can go before each of them and before its own, so it is taken by one of the
   first 2 ``T`` + 1 transfers, 81 at 40 entries.
 
-While a request waits, the output register is never left empty, so every cycle
-with ``home_ready`` high takes one. For a home agent that raises ``home_ready``
+From the second cycle after a request starts to wait until it is taken, the
+output register is never left empty, so every cycle with ``home_ready`` high
+takes one request. For a home agent that raises ``home_ready``
 at least once in every ``N`` cycles, a serialization in stage S in cycle ``s``
-therefore has its home request taken by edge ``s`` + 8 ``N`` + 2, and an entry
+therefore has its home request taken by edge ``s`` + 9 ``N`` + 2, and an entry
 whose last acknowledgement is taken at edge ``e`` has its request taken by edge
 ``e`` + (2 ``T`` + 1) ``N`` + 3, which is ``e`` + 81 ``N`` + 3 at 40 entries.
-With ``home_ready`` one cycle in four, that is 34 cycles after S and 327 cycles
+With ``home_ready`` one cycle in four, that is 38 cycles after S and 327 cycles
 after the last acknowledgement.
 
 Blocking
