@@ -164,10 +164,14 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 	ls $(HANDOFF)
 
 # BUMP SOURCES
-# The sign-off's power sources, printed for its configuration.
+# The sign-off's power sources, printed for its configuration, with each rail's
+# bump count and the distance from the farthest macro to a bump.
 .PHONY: bump-sources
 bump-sources: $(RESULTS)/2_floorplan.odb
-	LAYOUT=$(RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) flow/scripts/bump_sources.tcl 2>&1 | grep -E "^(sources|VDD|VSS)"
+	LAYOUT=$(RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) flow/scripts/bump_sources.tcl \
+	  > $(BUILD)/bump_sources.txt 2> $(BUILD)/bump_sources.log || (tail -20 $(BUILD)/bump_sources.log; exit 1)
+	grep -E "^(VDD|VSS):" $(BUILD)/bump_sources.log
+	sed -n '/^sources/,/^\]/p' $(BUILD)/bump_sources.txt
 
 # SIGN-OFF
 # The project's own checks, then the whole sign-off on the final layout.

@@ -8,43 +8,45 @@ def = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
 
 # POWER
-# Bump sites 43.2 um apart for each rail, the two rails' sites alternating, and
-# five points along the M9 strap under each 16 um bump; written by
+# Bump sites 43.2 um apart for each rail, the two rails' sites alternating:
+# columns on every second M9 strap pair, mirror images about the die's centre
+# line, and rows 10.8 and 32.4 um either side of the macro band's centre. Five
+# points along the M9 strap under each 16 um bump. Written by
 # flow/scripts/bump_sources.tcl (make bump-sources).
 [power]
 sources.VDD = [
-  ["M9", 10.160, 4.160], ["M9", 10.160, 7.160], ["M9", 10.160, 10.160], ["M9", 10.160, 13.160], ["M9", 10.160, 16.160],
-  ["M9", 10.160, 47.360], ["M9", 10.160, 50.360], ["M9", 10.160, 53.360], ["M9", 10.160, 56.360], ["M9", 10.160, 59.360],
-  ["M9", 10.160, 90.560], ["M9", 10.160, 93.560], ["M9", 10.160, 96.560], ["M9", 10.160, 99.560], ["M9", 10.160, 102.560],
-  ["M9", 53.360, 4.160], ["M9", 53.360, 7.160], ["M9", 53.360, 10.160], ["M9", 53.360, 13.160], ["M9", 53.360, 16.160],
-  ["M9", 53.360, 47.360], ["M9", 53.360, 50.360], ["M9", 53.360, 53.360], ["M9", 53.360, 56.360], ["M9", 53.360, 59.360],
-  ["M9", 53.360, 90.560], ["M9", 53.360, 93.560], ["M9", 53.360, 96.560], ["M9", 53.360, 99.560], ["M9", 53.360, 102.560],
-  ["M9", 96.560, 4.160], ["M9", 96.560, 7.160], ["M9", 96.560, 10.160], ["M9", 96.560, 13.160], ["M9", 96.560, 16.160],
-  ["M9", 96.560, 47.360], ["M9", 96.560, 50.360], ["M9", 96.560, 53.360], ["M9", 96.560, 56.360], ["M9", 96.560, 59.360],
-  ["M9", 96.560, 90.560], ["M9", 96.560, 93.560], ["M9", 96.560, 96.560], ["M9", 96.560, 99.560], ["M9", 96.560, 102.560],
-  ["M9", 139.760, 4.160], ["M9", 139.760, 7.160], ["M9", 139.760, 10.160], ["M9", 139.760, 13.160], ["M9", 139.760, 16.160],
-  ["M9", 139.760, 47.360], ["M9", 139.760, 50.360], ["M9", 139.760, 53.360], ["M9", 139.760, 56.360], ["M9", 139.760, 59.360],
-  ["M9", 139.760, 90.560], ["M9", 139.760, 93.560], ["M9", 139.760, 96.560], ["M9", 139.760, 99.560], ["M9", 139.760, 102.560],
-  ["M9", 182.960, 4.160], ["M9", 182.960, 7.160], ["M9", 182.960, 10.160], ["M9", 182.960, 13.160], ["M9", 182.960, 16.160],
-  ["M9", 182.960, 47.360], ["M9", 182.960, 50.360], ["M9", 182.960, 53.360], ["M9", 182.960, 56.360], ["M9", 182.960, 59.360],
-  ["M9", 182.960, 90.560], ["M9", 182.960, 93.560], ["M9", 182.960, 96.560], ["M9", 182.960, 99.560], ["M9", 182.960, 102.560],
+  ["M9", 14.433, 12.480], ["M9", 14.433, 15.480], ["M9", 14.433, 18.480], ["M9", 14.433, 21.480], ["M9", 14.433, 24.480],
+  ["M9", 14.433, 55.680], ["M9", 14.433, 58.680], ["M9", 14.433, 61.680], ["M9", 14.433, 64.680], ["M9", 14.433, 67.680],
+  ["M9", 14.433, 98.880], ["M9", 14.433, 101.880], ["M9", 14.433, 104.880], ["M9", 14.433, 107.880], ["M9", 14.433, 110.880],
+  ["M9", 57.633, 12.480], ["M9", 57.633, 15.480], ["M9", 57.633, 18.480], ["M9", 57.633, 21.480], ["M9", 57.633, 24.480],
+  ["M9", 57.633, 55.680], ["M9", 57.633, 58.680], ["M9", 57.633, 61.680], ["M9", 57.633, 64.680], ["M9", 57.633, 67.680],
+  ["M9", 57.633, 98.880], ["M9", 57.633, 101.880], ["M9", 57.633, 104.880], ["M9", 57.633, 107.880], ["M9", 57.633, 110.880],
+  ["M9", 100.833, 12.480], ["M9", 100.833, 15.480], ["M9", 100.833, 18.480], ["M9", 100.833, 21.480], ["M9", 100.833, 24.480],
+  ["M9", 100.833, 55.680], ["M9", 100.833, 58.680], ["M9", 100.833, 61.680], ["M9", 100.833, 64.680], ["M9", 100.833, 67.680],
+  ["M9", 100.833, 98.880], ["M9", 100.833, 101.880], ["M9", 100.833, 104.880], ["M9", 100.833, 107.880], ["M9", 100.833, 110.880],
+  ["M9", 144.033, 12.480], ["M9", 144.033, 15.480], ["M9", 144.033, 18.480], ["M9", 144.033, 21.480], ["M9", 144.033, 24.480],
+  ["M9", 144.033, 55.680], ["M9", 144.033, 58.680], ["M9", 144.033, 61.680], ["M9", 144.033, 64.680], ["M9", 144.033, 67.680],
+  ["M9", 144.033, 98.880], ["M9", 144.033, 101.880], ["M9", 144.033, 104.880], ["M9", 144.033, 107.880], ["M9", 144.033, 110.880],
+  ["M9", 187.233, 12.480], ["M9", 187.233, 15.480], ["M9", 187.233, 18.480], ["M9", 187.233, 21.480], ["M9", 187.233, 24.480],
+  ["M9", 187.233, 55.680], ["M9", 187.233, 58.680], ["M9", 187.233, 61.680], ["M9", 187.233, 64.680], ["M9", 187.233, 67.680],
+  ["M9", 187.233, 98.880], ["M9", 187.233, 101.880], ["M9", 187.233, 104.880], ["M9", 187.233, 107.880], ["M9", 187.233, 110.880],
 ]
 sources.VSS = [
-  ["M9", 28.760, 22.760], ["M9", 28.760, 25.760], ["M9", 28.760, 28.760], ["M9", 28.760, 31.760], ["M9", 28.760, 34.760],
-  ["M9", 28.760, 65.960], ["M9", 28.760, 68.960], ["M9", 28.760, 71.960], ["M9", 28.760, 74.960], ["M9", 28.760, 77.960],
-  ["M9", 28.760, 109.160], ["M9", 28.760, 112.160], ["M9", 28.760, 115.160], ["M9", 28.760, 118.160], ["M9", 28.760, 121.160],
-  ["M9", 71.960, 22.760], ["M9", 71.960, 25.760], ["M9", 71.960, 28.760], ["M9", 71.960, 31.760], ["M9", 71.960, 34.760],
-  ["M9", 71.960, 65.960], ["M9", 71.960, 68.960], ["M9", 71.960, 71.960], ["M9", 71.960, 74.960], ["M9", 71.960, 77.960],
-  ["M9", 71.960, 109.160], ["M9", 71.960, 112.160], ["M9", 71.960, 115.160], ["M9", 71.960, 118.160], ["M9", 71.960, 121.160],
-  ["M9", 115.160, 22.760], ["M9", 115.160, 25.760], ["M9", 115.160, 28.760], ["M9", 115.160, 31.760], ["M9", 115.160, 34.760],
-  ["M9", 115.160, 65.960], ["M9", 115.160, 68.960], ["M9", 115.160, 71.960], ["M9", 115.160, 74.960], ["M9", 115.160, 77.960],
-  ["M9", 115.160, 109.160], ["M9", 115.160, 112.160], ["M9", 115.160, 115.160], ["M9", 115.160, 118.160], ["M9", 115.160, 121.160],
-  ["M9", 158.360, 22.760], ["M9", 158.360, 25.760], ["M9", 158.360, 28.760], ["M9", 158.360, 31.760], ["M9", 158.360, 34.760],
-  ["M9", 158.360, 65.960], ["M9", 158.360, 68.960], ["M9", 158.360, 71.960], ["M9", 158.360, 74.960], ["M9", 158.360, 77.960],
-  ["M9", 158.360, 109.160], ["M9", 158.360, 112.160], ["M9", 158.360, 115.160], ["M9", 158.360, 118.160], ["M9", 158.360, 121.160],
-  ["M9", 201.560, 22.760], ["M9", 201.560, 25.760], ["M9", 201.560, 28.760], ["M9", 201.560, 31.760], ["M9", 201.560, 34.760],
-  ["M9", 201.560, 65.960], ["M9", 201.560, 68.960], ["M9", 201.560, 71.960], ["M9", 201.560, 74.960], ["M9", 201.560, 77.960],
-  ["M9", 201.560, 109.160], ["M9", 201.560, 112.160], ["M9", 201.560, 115.160], ["M9", 201.560, 118.160], ["M9", 201.560, 121.160],
+  ["M9", 33.033, 34.080], ["M9", 33.033, 37.080], ["M9", 33.033, 40.080], ["M9", 33.033, 43.080], ["M9", 33.033, 46.080],
+  ["M9", 33.033, 77.280], ["M9", 33.033, 80.280], ["M9", 33.033, 83.280], ["M9", 33.033, 86.280], ["M9", 33.033, 89.280],
+  ["M9", 33.033, 120.480], ["M9", 33.033, 123.480], ["M9", 33.033, 126.480], ["M9", 33.033, 129.480], ["M9", 33.033, 132.480],
+  ["M9", 76.233, 34.080], ["M9", 76.233, 37.080], ["M9", 76.233, 40.080], ["M9", 76.233, 43.080], ["M9", 76.233, 46.080],
+  ["M9", 76.233, 77.280], ["M9", 76.233, 80.280], ["M9", 76.233, 83.280], ["M9", 76.233, 86.280], ["M9", 76.233, 89.280],
+  ["M9", 76.233, 120.480], ["M9", 76.233, 123.480], ["M9", 76.233, 126.480], ["M9", 76.233, 129.480], ["M9", 76.233, 132.480],
+  ["M9", 119.433, 34.080], ["M9", 119.433, 37.080], ["M9", 119.433, 40.080], ["M9", 119.433, 43.080], ["M9", 119.433, 46.080],
+  ["M9", 119.433, 77.280], ["M9", 119.433, 80.280], ["M9", 119.433, 83.280], ["M9", 119.433, 86.280], ["M9", 119.433, 89.280],
+  ["M9", 119.433, 120.480], ["M9", 119.433, 123.480], ["M9", 119.433, 126.480], ["M9", 119.433, 129.480], ["M9", 119.433, 132.480],
+  ["M9", 162.633, 34.080], ["M9", 162.633, 37.080], ["M9", 162.633, 40.080], ["M9", 162.633, 43.080], ["M9", 162.633, 46.080],
+  ["M9", 162.633, 77.280], ["M9", 162.633, 80.280], ["M9", 162.633, 83.280], ["M9", 162.633, 86.280], ["M9", 162.633, 89.280],
+  ["M9", 162.633, 120.480], ["M9", 162.633, 123.480], ["M9", 162.633, 126.480], ["M9", 162.633, 129.480], ["M9", 162.633, 132.480],
+  ["M9", 205.833, 34.080], ["M9", 205.833, 37.080], ["M9", 205.833, 40.080], ["M9", 205.833, 43.080], ["M9", 205.833, 46.080],
+  ["M9", 205.833, 77.280], ["M9", 205.833, 80.280], ["M9", 205.833, 83.280], ["M9", 205.833, 86.280], ["M9", 205.833, 89.280],
+  ["M9", 205.833, 120.480], ["M9", 205.833, 123.480], ["M9", 205.833, 126.480], ["M9", 205.833, 129.480], ["M9", 205.833, 132.480],
 ]
 
 # MODES

@@ -15,9 +15,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.0
 # The mesh straps are as wide as the deck allows (2 um), because their
-# resistance decides the drop at the macros farthest from a bump.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 5.0
+# resistance decides the drop at the macros farthest from a bump. The VSS and
+# VDD pairs stand symmetric about the die's centre lines, so that every macro
+# has an M9 pair over it and the bump sites can mirror.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 11.173
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 9.273
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,8 +30,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # M5 straps cross the macro's M4 rails and meet the core's M6 straps above it.
+# Narrow M7 straps 5.4 um apart over each macro take the current off those M6
+# straps within a few microns. The core's M7 pitch of 21.6 um leaves some
+# macros without an M7 strap of a rail, and M6 then carried their current
+# sideways. Straps as wide as the core's overflowed the global route.
 define_pdn_grid -name directory -macro -cells fakeram_256x128 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid directory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid directory -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid directory -layers {M4 M5}
 add_pdn_connect -grid directory -layers {M5 M6}
+add_pdn_connect -grid directory -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid directory -layers {M7 M8}
