@@ -239,10 +239,12 @@ numbers 0 to 39 from the entry after the one chosen last, and from entry 0
 after a core reset. When nothing else waits, an entry's request is presented in
 cycle ``e + 3``.
 
-When both an entry's request (in that register) and a serialization's request
-wait, the entry's is presented first, unless the request presented last was an
-entry's that went while a serialization's waited. The port therefore alternates
-between entries and serializations while both wait. Counted in transfers from
+A request presented in cycle ``t`` is chosen from those waiting in cycle
+``t - 1``. When both an entry's request (in that register) and a
+serialization's request wait then, the entry's is presented, unless the request
+presented last was an entry's that was itself chosen while a serialization's
+waited. The port therefore alternates between entries and serializations while
+both wait. Counted in transfers from
 the cycle in which a request starts to wait, the one presented then included, a
 serialization's request is taken by one of the first 9 transfers, and an entry's
 by one of the first 2 ``T`` + 1, where ``T`` is ``TRACKER_ENTRIES`` + 8. The
