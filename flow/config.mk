@@ -53,7 +53,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The logic fills about a third of the core outside the macro band. At a target
+# density of 0.62 the placer packed the bank select's wide AO and OA cells into
+# the lower part of the central gap, where the global route overflowed by one
+# track; at 0.50 they spread.
+export PLACE_DENSITY = 0.50
 # The placer swells cells where the routes would fill more than 90% of the
 # tracks, not 100%, which keeps the mouths of the channels and of the gap clear.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9

@@ -42,6 +42,9 @@ foreach x $pair_x {
 foreach x $pair_x {
   create_blockage -region [list $x [expr {$band_y0 - 5.0}] [expr {$x + $pair_width}] $band_y0] -soft
 }
+# Banks 0 and 1's data cross the central gap on that strip, where the global
+# route was tightest.
+create_blockage -region [list $gap_x0 [expr {$band_y0 - 5.0}] $gap_x1 $band_y0] -soft
 
 # ORDERED OUTPUT IN THE GAP
 # The ordered output queue and credit counter sit in the gap beside the north
