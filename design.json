@@ -68,8 +68,8 @@
       "+test=pressure",
       "+test=registers",
       "+test=review",
-      "+test=model_cases",
       "+test=cases",
+      "+test=slow_home",
       "+test=random +seed=1",
       "+test=random_pressure +seed=2"
     ]

@@ -212,6 +212,11 @@ package sf_bench_pkg;
     longint message_cycle;
     bit home;
     bit [63:0] home_data;
+    longint home_taken = NEVER;            // edge that took its home request
+    bit entry_waited;                      // shown after an entry's request while another entry's waited
+    longint entry_before;                  // cycle in which that entry's request was shown
+    bit measured;                          // its wait counts towards the slow home agent's figures
+    bit wait_checked;
     sf_alloc alloc;
   endclass
 
@@ -260,6 +265,7 @@ package sf_bench_pkg;
     sf_random rng;
     longint cyc = -1;                      // cycle of the values being checked
     int errors = 0;
+    int max_errors = 20;                   // a run stops at this many
     string test = "";
 
     // STIMULUS SETTINGS
@@ -302,6 +308,16 @@ package sf_bench_pkg;
     int pct_home_stall = 0;
     bit home_stall = 0;
     int pct_extra_clusters = 0;
+    int home_period = 0;                   // home_ready high one cycle in this many, when not zero
+
+    // SLOW HOME AGENT TRAFFIC
+    // Port 3 takes migratory lines from each other's clusters, port 0 misses on new lines, and ports 1 and 2 read
+    // and evict lines of their own sets held modified. Every miss finds its set full and evicts.
+    bit slow_home_mix = 0;
+    bit [45:0] migratory [$];
+    int fresh_lines = 0;
+    int band_sets = 64;
+    int band_lines = 6;
 
     // Responder faults that show the data check fail: ACK where ACK_DIRTY or ACK_NO_DATA is due
     bit fault_ack_for_dirty = 0;
@@ -365,6 +381,10 @@ package sf_bench_pkg;
     longint home_idle = 0;                 // last cycle with home_valid low
     int home_entry = -1;                   // entry of the home request on the port, until it is taken
     bit prev_first_entry = 0;              // the request first shown at home_first came from an entry
+    int home_shown = 0;                    // home requests shown since the core reset
+    longint home_takes [$];                // edges that took a home request
+    int last_chosen = EVICT_BASE + EVICT_ENTRIES - 1;
+    longint last_entry_shown = 0;          // cycle in which the last entry's request was first shown
     longint prev_ser_lo = 0;
     longint home_complete = -1;
     bit [87:0] last_ord_data;              // payloads hold between messages
@@ -374,7 +394,7 @@ package sf_bench_pkg;
 
     // ENTRY HOME REQUESTS
     // With the port free, an entry's request is presented three cycles after the edge that took its last
-    // acknowledgement, and nothing of a serialization is loaded ahead of it from then on.
+    // acknowledgement.
     int entry_home_min = 3;
     int entry_home_max = 3;
     int worst_entry_home = 0;
@@ -389,6 +409,23 @@ package sf_bench_pkg;
     int offered [2];                       // index of the response on each channel
     longint ring [$];
     int next_channel = 0;
+
+    // HOME PORT WAITS
+    // From the serialization, or from an entry's last acknowledgement, to the edge that takes the home request.
+    // A serialization's cycle is known exactly once a message of the same serialization pins it, and is otherwise
+    // taken as the last cycle its window allows, which makes the wait a lower estimate.
+    bit measure_home = 0;
+    longint queue_bound = NEVER;
+    longint entry_bound = NEVER;
+    sf_req home_request_of [64];
+    int worst_queue_wait = 0;
+    int worst_exact_queue_wait = 0;
+    int exact_queue_waits = 0;
+    int worst_read_wait = 0;               // acceptance edge of a read to the edge that takes its home request
+    int worst_entry_wait [64];
+    int entry_home_requests [64];
+    longint wait_sum = 0;
+    int waits_counted = 0;
 
     // MEASUREMENT
     longint window_start = NEVER;
@@ -413,6 +450,10 @@ package sf_bench_pkg;
       foreach (offered[i]) offered[i] = 0;
       foreach (port_last_lo[i]) port_last_lo[i] = 0;
       foreach (cluster_port[c]) cluster_port[c] = c % 4;
+      foreach (worst_entry_wait[e]) begin
+        worst_entry_wait[e] = 0;
+        entry_home_requests[e] = 0;
+      end
       drive = '{default: 0};
       drive.home_ready = 1;
     endfunction
@@ -422,7 +463,7 @@ package sf_bench_pkg;
     function void fail(string text);
       errors++;
       $display("BENCH FAIL cycle %0d: %s", cyc, text);
-      if (errors >= 20) begin
+      if (errors >= max_errors) begin
         $display("BENCH FAIL too many errors");
         $finish;
       end
@@ -533,6 +574,61 @@ package sf_bench_pkg;
       return make_request(port, RD_SHARED, cluster, line);
     endfunction
 
+    function bit slow_home_request(int port, output request_t r);
+      int pick = rng.below(4);
+
+      // An RD_UNIQUE of a migratory line with no request in flight, by a cluster of port 3 that does not hold it, so
+      // that the port's head seldom waits for a line
+      if (port == 3) begin
+        int first = rng.below(migratory.size());
+        for (int i = 0; i < migratory.size(); i++) begin
+          bit [45:0] line = migratory[(first + i) % migratory.size()];
+          bit free = 1;
+          for (int k = 0; k < 4; k++) if (clusters.is_busy(port_cluster(3, k), line)) free = 0;
+          for (int k = 0; k < 4 && free; k++) begin
+            int c = port_cluster(3, pick + k);
+            if (!clusters.holds[c].exists(line)) begin
+              clusters.start(c, line);
+              r = make_request(3, RD_UNIQUE, c, line);
+              return 1;
+            end
+          end
+        end
+        return 0;
+      end
+
+      // A new line in one of port 0's sets
+      if (port == 0) begin
+        bit [45:0] line = {36'h7_0000_0000 + 36'(fresh_lines / band_sets), 10'(fresh_lines % band_sets)};
+        int c = port_cluster(0, pick);
+        fresh_lines++;
+        clusters.start(c, line);
+        r = make_request(0, RD_SHARED, c, line);
+        return 1;
+      end
+
+      // A DIRTY_EVICT of a modified line, or an RD_UNIQUE in the port's own sets
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int c = port_cluster(port, pick + attempt);
+        bit [45:0] line = line_of(512 + 64 * (port - 1) + rng.below(band_sets), rng.range(1, band_lines));
+        if (rng.chance(15) && clusters.lines[c].size() != 0) begin
+          bit [45:0] held = clusters.lines[c][rng.below(clusters.lines[c].size())];
+          if (clusters.modified(c, held) && !clusters.is_busy(c, held)) begin
+            clusters.evict(c, held, DIRTY_EVICT);
+            clusters.start(c, held);
+            r = make_request(port, DIRTY_EVICT, c, held);
+            return 1;
+          end
+        end
+        if (!clusters.holds[c].exists(line) && !clusters.is_busy(c, line)) begin
+          clusters.start(c, line);
+          r = make_request(port, RD_UNIQUE, c, line);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function void offer(request_t r);
       pending[r.port].push_back(r);
     endfunction
@@ -625,6 +721,9 @@ package sf_bench_pkg;
       home_complete = cyc;
       home_entry = -1;
       prev_first_entry = 0;
+      home_shown = 0;
+      last_chosen = EVICT_BASE + EVICT_ENTRIES - 1;
+      foreach (home_request_of[e]) home_request_of[e] = null;
       prev_home_valid = 0;
       prev_ord_valid = 0;
       prev_ord_exact = 0;
@@ -891,7 +990,17 @@ package sf_bench_pkg;
       sf_req q;
       longint s_hi = cyc - 2;
       longint s_lo;
+      bit entry_waited;
+      bit after_entry;
 
+      // A serialization's request is taken by the ninth transfer from two cycles after it, so every serialization
+      // up to two cycles before the ninth latest transfer has shown its request
+      if (s.home_valid && s.home_ready) begin
+        home_takes.push_back(cyc + 1);
+        if (home_takes.size() >= 9 && home_takes[home_takes.size() - 9] - 2 > home_complete &&
+            home_takes[home_takes.size() - 9] > reset_edge + 2)
+          home_complete = home_takes[home_takes.size() - 9] - 2;
+      end
       if (prev_home_valid && !prev_home_ready) begin
         if (!s.home_valid) fail("home_valid fell before the request was taken");
         else if (s.home_data != prev_home_data) fail("home_data changed while waiting");
@@ -918,6 +1027,7 @@ package sf_bench_pkg;
       end
       if (!first) begin
         if (s.home_valid && s.home_ready && home_entry >= 0) begin
+          home_taken(home_entry, cyc + 1);
           respond_later(HOME_DONE, home_entry, 16'(rng.next()), cyc);
           home_entry = -1;
         end
@@ -926,6 +1036,7 @@ package sf_bench_pkg;
 
       home_first = cyc;
       home_entry = -1;
+      home_shown++;
       messages++;
       last_message = cyc;
       if (d[63:62] != 0) fail($sformatf("home_data[63:62] not zero: %016h", d));
@@ -950,20 +1061,30 @@ package sf_bench_pkg;
           take_entry_home(w, d);
           home_log[$].from_entry = 1;
           prev_first_entry = 1;
-          if (s.home_ready) respond_later(HOME_DONE, w.entry, 16'(rng.next()), cyc);
-          else home_entry = w.entry;
+          if (s.home_ready) begin
+            home_taken(w.entry, cyc + 1);
+            respond_later(HOME_DONE, w.entry, 16'(rng.next()), cyc);
+          end else home_entry = w.entry;
           return;
         end
       end
 
-      // A request from a serialization: every entry that wanted the port long enough goes first
-      prev_first_entry = 0;
+      // A request from a serialization. An entry's request in its register goes first, unless the last request
+      // shown was an entry's that went while a serialization's waited. The register holds one from two cycles after
+      // the last acknowledgement once the previous entry's request has left it.
+      entry_waited = 0;
       foreach (model.entries[e]) begin
         sf_alloc w = model.entries[e];
-        if (w != null && w.second && !w.home_sent && cyc >= w.want_edge + entry_home_max)
-          fail($sformatf("home request %016h went ahead of entry %0d, which has wanted the port since edge %0d", d,
-                         e, w.want_edge));
+        if (w != null && w.second && !w.home_sent && w.want_edge <= cyc - 4 && last_entry_shown <= cyc - 3) begin
+          if (home_shown > 1 && !prev_first_entry)
+            fail($sformatf("home request %016h followed another of a serialization while entry %0d waited since edge %0d",
+                           d, e, w.want_edge));
+          entry_waited = 1;
+        end
       end
+      after_entry = prev_first_entry && home_shown > 1;
+      prev_first_entry = 0;
+
       // Nothing waited while the port was idle, so a request was not yet loadable then
       s_lo = exact ? s_hi : prev_ser_lo + 1;
       if (s_lo < home_idle - 1) s_lo = home_idle - 1;
@@ -979,6 +1100,8 @@ package sf_bench_pkg;
       q.home = 1;
       q.home_data = d;
       q.message_cycle = cyc;
+      q.entry_waited = entry_waited && after_entry;
+      q.entry_before = last_entry_shown;
       observed(q, s_lo, s_hi, exact);
       if (op == DIRTY_EVICT) unfloat(q);
       if (check_latency) begin
@@ -994,14 +1117,20 @@ package sf_bench_pkg;
       q.alloc.home_type = d[53:52];
       q.alloc.home_cluster = d[57:54];
       q.alloc.home_tag = d[61:58];
-      if (s.home_ready) respond_later(HOME_DONE, int'(d[51:46]), 16'(rng.next()), cyc);
-      else home_entry = int'(d[51:46]);
+      home_request_of[int'(d[51:46])] = q;
+      if (s.home_ready) begin
+        home_taken(int'(d[51:46]), cyc + 1);
+        respond_later(HOME_DONE, int'(d[51:46]), 16'(rng.next()), cyc);
+      end else home_entry = int'(d[51:46]);
     endfunction
 
     // The request an entry sends once its acknowledgements are in: the fields the reference model expects, not
-    // before the last acknowledgement, and no lower entry that wanted the port as long is left behind.
+    // before the last acknowledgement, and in its round-robin turn. An entry between the one chosen last and this
+    // one that already waited when this one could first be chosen would have gone first.
     function void take_entry_home(sf_alloc w, bit [63:0] d);
       bit [63:0] want = {2'b00, w.home_tag, w.home_cluster, w.home_type, 6'(w.entry), w.line};
+      int span = EVICT_BASE + EVICT_ENTRIES;
+      longint chosen_from = (home_shown > 1 && last_entry_shown > w.want_edge + 2) ? last_entry_shown : w.want_edge + 2;
       if (trace) $display("%0d home %016h from entry %0d, %0d cycles after its last acknowledgement", cyc, d, w.entry,
                           cyc - w.want_edge);
       if (d != want) fail($sformatf("entry %0d sent home request %016h, expected %016h", w.entry, d, want));
@@ -1011,14 +1140,92 @@ package sf_bench_pkg;
       if (cyc - w.want_edge > worst_entry_home) worst_entry_home = int'(cyc - w.want_edge);
       foreach (model.entries[e]) begin
         sf_alloc o = model.entries[e];
-        if (o != null && o != w && o.second && !o.home_sent && e < w.entry && o.want_edge <= w.want_edge)
-          fail($sformatf("entry %0d sent its home request before entry %0d, which wanted the port as long", w.entry,
-                         e));
+        if (o != null && o != w && o.second && !o.home_sent && o.want_edge <= chosen_from - 3 &&
+            (e - last_chosen - 1 + span) % span < (w.entry - last_chosen - 1 + span) % span)
+          fail($sformatf("entry %0d sent its home request before entry %0d, which waited since edge %0d and comes first after entry %0d",
+                         w.entry, e, o.want_edge, last_chosen));
       end
+      last_chosen = w.entry;
+      last_entry_shown = cyc;
       w.home_sent = 1;
       w.home_cycle = cyc;
       if (w.home_type == READ_SHARED || w.home_type == READ_UNIQUE) second_reads++;
       else second_write_backs++;
+    endfunction
+
+    // Transfers at edges from one edge to another, both included
+    function int takes_between(longint from, longint to);
+      int count = 0;
+      for (int i = home_takes.size() - 1; i >= 0 && home_takes[i] >= from; i--) if (home_takes[i] <= to) count++;
+      return count;
+    endfunction
+
+    // The home request of an entry is taken at an edge. An entry's own request waits from the cycle after its last
+    // acknowledgement, and a serialization's from the cycle after it, and each is taken within a bounded number of
+    // transfers counted from then, whatever the home agent does.
+    function void home_taken(int entry, longint taken);
+      sf_alloc a = model.entries[entry];
+      if (a == null) return;
+      if (a.second) begin
+        int waited = int'(taken - a.want_edge);
+        int bound = 2 * (model.tracker_entries + EVICT_ENTRIES) + 1;
+        int transfers = takes_between(a.want_edge + 2, taken);
+        if (transfers > bound)
+          fail($sformatf("home request of entry %0d taken by transfer %0d after its last acknowledgement at edge %0d, over %0d",
+                         entry, transfers, a.want_edge, bound));
+        if (taken > a.want_edge + entry_bound)
+          fail($sformatf("home request of entry %0d taken at edge %0d, %0d cycles after its last acknowledgement",
+                         entry, taken, waited));
+        if (!measure_home) return;
+        entry_home_requests[entry]++;
+        if (waited > worst_entry_wait[entry]) worst_entry_wait[entry] = waited;
+        wait_sum += waited;
+        waits_counted++;
+      end else if (home_request_of[entry] != null) begin
+        sf_req q = home_request_of[entry];
+        home_request_of[entry] = null;
+        q.home_taken = taken;
+        q.measured = measure_home;
+        if (q.done) queue_wait(q);
+      end
+    endfunction
+
+    // Once both its home request is taken and its serialization placed. The window's last cycle gives a lower
+    // estimate of the wait, exact when the serialization's cycle is known.
+    function void queue_wait(sf_req q);
+      int waited = int'(q.home_taken - q.hi);
+      int transfers = takes_between(q.hi + 2, q.home_taken);
+      if (q.wait_checked) return;
+      q.wait_checked = 1;
+      if (transfers > 9)
+        fail($sformatf("home request of %s taken by transfer %0d after it serialized", request_text(q), transfers));
+      if (q.home_taken > q.hi + queue_bound)
+        fail($sformatf("home request of %s taken at edge %0d, %0d cycles after it serialized", request_text(q),
+                       q.home_taken, waited));
+
+      // While it waited, an entry's request that went was followed by a serialization's. And when it followed an
+      // entry's that went before it waited, the other entry's request should have gone first.
+      if (q.exact) begin
+        for (int i = home_log.size() - 1; i > 0 && home_log[i - 1].cycle >= q.hi + 3; i--) begin
+          if (home_log[i].cycle < q.message_cycle && home_log[i].from_entry && home_log[i - 1].from_entry)
+            fail($sformatf("entry requests in cycles %0d and %0d in a row while %s waited from cycle %0d",
+                           home_log[i - 1].cycle, home_log[i].cycle, request_text(q), q.hi + 1));
+        end
+        if (q.entry_waited && q.hi >= q.entry_before)
+          fail($sformatf("%s went ahead of a waiting entry's request after the entry request of cycle %0d, which went before it waited",
+                         request_text(q), q.entry_before));
+      end
+
+      if (!q.measured) return;
+      if (q.r.op != DIRTY_EVICT && q.home_taken - q.accept > worst_read_wait)
+        worst_read_wait = int'(q.home_taken - q.accept);
+      if (waited > worst_queue_wait) worst_queue_wait = waited;
+      if (q.exact) begin
+        exact_queue_waits++;
+        if (waited > worst_exact_queue_wait) worst_exact_queue_wait = waited;
+      end
+      wait_sum += waited;
+      waits_counted++;
     endfunction
 
     // RESPONSES
@@ -1193,13 +1400,18 @@ package sf_bench_pkg;
     endfunction
 
     function void drive_home(sample_t s);
-      drive.home_ready = !home_stall && !rng.chance(pct_home_stall);
+      if (home_period != 0) drive.home_ready = (cyc + 1) % home_period == 0;
+      else drive.home_ready = !home_stall && !rng.chance(pct_home_stall);
     endfunction
 
     function void drive_ports(sample_t s);
       for (int p = 0; p < 4; p++) begin
         if (drive.req_valid[p] && s.req_ready[p]) void'(pending[p].pop_front());
-        if (generate_on && port_enable[p] && pending[p].size() == 0) pending[p].push_back(random_request(p));
+        if (generate_on && port_enable[p] && pending[p].size() == 0) begin
+          request_t r;
+          if (!slow_home_mix) pending[p].push_back(random_request(p));
+          else if (slow_home_request(p, r)) pending[p].push_back(r);
+        end
         drive.req_valid[p] = 0;
         drive.req_data[p] = rng.next();
         if (idle[p] > 0) idle[p]--;
@@ -1554,6 +1766,7 @@ package sf_bench_pkg;
         for (int w = 0; w < WAYS; w++) $display("    way %0d: %s", w, way_text(survivors[0].way(w)));
       end
       q.done = 1;
+      if (q.home && q.home_taken != NEVER) queue_wait(q);
       if (!last_set_lo.exists(set) || q.lo > last_set_lo[set]) last_set_lo[set] = q.lo;
       last_set_port[set] = q.r.port;
       last_set_hi[set] = q.hi;

@@ -1544,6 +1544,131 @@ module sf_tb;
     if (bench.find_home(l, WRITE_BACK, start) >= 0) bench.fail($sformatf("write-back of clean line %012h", l));
   endtask
 
+  // P1: cluster 5 alone holds L (line address 0x12340, set 0x08D), shared or modified. It drops L and reads it
+  // again, both through its own port behind a parked head. The eviction serializes first and the read misses, so
+  // the directory keeps the new copy and cluster 9's later RD_UNIQUE snoops cluster 5. After a DIRTY_EVICT the read
+  // waits for the write-back to complete.
+  task automatic own_port_case(input bit dirty);
+    bit [45:0] l = dirty ? 46'h48E : 46'h48D;
+    longint start;
+    longint done;
+    int i;
+    int j;
+
+    if (dirty) begin
+      send(1, RD_UNIQUE, 5, l);
+      settle_traffic();
+      bench.clusters.store(5, l);
+    end else begin
+      send(1, RD_SHARED, 5, l);
+      settle_traffic();
+      send(2, RD_SHARED, 6, l);
+      settle_traffic();
+      send(2, CLEAN_EVICT, 6, l);
+      settle_traffic();
+    end
+
+    // With +fault_port the read goes through port 0 and passes the eviction, which the port check flags
+    start = bench.cyc;
+    park_port(1, line_at(160 + dirty, 0));
+    send(1, dirty ? DIRTY_EVICT : CLEAN_EVICT, 5, l);
+    send(bench.fault_port ? 0 : 1, RD_SHARED, 5, l);
+    wait_cycles(20);
+    bench.hold_entry = -1;
+    settle_traffic();
+    i = bench.find_home(l, READ_SHARED, start);
+    if (i < 0 || bench.home_log[i].from_entry || bench.home_log[i].data[57:54] != 5) begin
+      bench.fail($sformatf("no home read of line %012h for cluster 5 after its eviction", l));
+      return;
+    end
+    if (bench.count_messages(l, start) != (dirty ? 2 : 1))
+      bench.fail($sformatf("line %012h sent %0d messages for cluster 5's eviction and read", l,
+                           bench.count_messages(l, start)));
+    if (dirty) begin
+      j = bench.find_home(l, WRITE_BACK, start);
+      if (j < 0 || bench.home_log[j].from_entry || bench.home_log[j].data[57:54] != 5) begin
+        bench.fail($sformatf("no write-back of line %012h for cluster 5's DIRTY_EVICT", l));
+        return;
+      end
+      done = bench.find_response(int'(bench.home_log[j].data[51:46]), HOME_DONE, bench.home_log[j].cycle);
+      if (bench.home_log[i].cycle < done + 4)
+        bench.fail($sformatf("home read of line %012h in cycle %0d, before the write-back completed at edge %0d", l,
+                             bench.home_log[i].cycle, done));
+    end
+
+    start = bench.cyc;
+    send(1, RD_UNIQUE, 9, l);
+    settle_traffic();
+    i = bench.find_ord(l, SNP_INV, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0020)
+      bench.fail($sformatf("RD_UNIQUE of line %012h by cluster 9 did not snoop cluster 5 alone", l));
+  endtask
+
+  // P3: cluster 2 holds L modified and cluster 7's RD_SHARED snoops it. Cluster 2's eviction waits on its port behind
+  // a parked head: a DIRTY_EVICT sent before the snoop, answered from its buffer, or a CLEAN_EVICT of the shared
+  // copy that the snoop left it. Once the snoop's entry has written back and freed, the eviction still finds
+  // cluster 2 a holder and clears it, and a DIRTY_EVICT writes the same data back a second time from a tracker
+  // entry. A later RD_UNIQUE snoops cluster 7 alone.
+  task automatic shared_then_evict_case(input int set, input bit dirty);
+    bit [45:0] l = line_at(set, 0);
+    longint start;
+    longint mark;
+    longint done;
+    int entry;
+    int i;
+    int j;
+
+    send(2, RD_UNIQUE, 2, l);
+    settle_traffic();
+    bench.clusters.store(2, l);
+    start = bench.cyc;
+    park_port(2, line_at(set + 1, 0));
+    if (dirty) send(2, DIRTY_EVICT, 2, l);
+    send(3, RD_SHARED, 7, l);
+    wait_entry(l, 0, 0, entry);
+    if (!dirty) send(2, CLEAN_EVICT, 2, l);
+    wait_line(l);
+    i = bench.find_ord(l, SNP_SHARED, start);
+    j = bench.find_home(l, WRITE_BACK, start);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0004 || int'(bench.ord_log[i].data[69:64]) != entry) begin
+      bench.fail($sformatf("no SNP_SHARED of line %012h to cluster 2 from entry %0d", l, entry));
+      return;
+    end
+    if (j < 0 || !bench.home_log[j].from_entry || int'(bench.home_log[j].data[51:46]) != entry ||
+        bench.home_log[j].data[57:54] != 2) begin
+      bench.fail($sformatf("no write-back of line %012h from entry %0d naming cluster 2", l, entry));
+      return;
+    end
+    done = bench.find_response(entry, HOME_DONE, bench.home_log[j].cycle);
+
+    // The eviction serializes
+    mark = bench.cyc;
+    bench.hold_entry = -1;
+    settle_traffic();
+    i = bench.find_home(l, WRITE_BACK, bench.home_log[j].cycle + 1);
+    if (!dirty && bench.count_messages(l, mark) != 0)
+      bench.fail($sformatf("CLEAN_EVICT of line %012h after SNP_SHARED sent a message", l));
+    if (dirty) begin
+      if (i < 0 || bench.home_log[i].from_entry || bench.home_log[i].data[57:54] != 2 ||
+          bench.home_log[i].data[51:46] >= bench.model.tracker_entries)
+        bench.fail($sformatf("no second write-back of line %012h naming cluster 2 from a tracker entry", l));
+      else if (bench.home_log[i].cycle < done + 4)
+        bench.fail($sformatf("second write-back of line %012h in cycle %0d, before entry %0d freed at edge %0d", l,
+                             bench.home_log[i].cycle, entry, done));
+      if (bench.count_messages(l, mark) != 1)
+        bench.fail($sformatf("DIRTY_EVICT of line %012h after SNP_SHARED sent %0d messages", l,
+                             bench.count_messages(l, mark)));
+    end
+
+    // Cluster 7 is the only holder left
+    mark = bench.cyc;
+    send(3, RD_UNIQUE, 11, l);
+    settle_traffic();
+    i = bench.find_ord(l, SNP_INV, mark);
+    if (i < 0 || bench.ord_log[i].data[87:72] != 16'h0080)
+      bench.fail($sformatf("RD_UNIQUE of line %012h did not snoop cluster 7 alone", l));
+  endtask
+
   // R4: cluster 3's DIRTY_EVICT waits while cluster 5's RD_UNIQUE takes the line, and later changes nothing.
   // Either cluster 5 still owns the line and a later read snoops it alone, or it has written the line back first.
   task automatic late_dirty_evict_case(input int set, input bit dirty, input bit owner_writes_back);
@@ -1627,12 +1752,15 @@ module sf_tb;
 
   // Two entries want the home port in one cycle while it is held low with its queue full and a read parked on it.
   // Four reads serialize, counting the one on the port, and eight more fill the port's FIFO. Once the port opens,
-  // the request on it goes first, then both entries' write-backs, lower entry first, then the queued reads.
+  // the read on it goes first, and then the port alternates: the entry that comes first round robin after the one
+  // chosen last, a read, the other entry, and the remaining reads.
   task automatic home_order_case(input int set);
     bit [45:0] a = line_at(set, 0);
     bit [45:0] b = line_at(set + 1, 0);
     int entry_a;
     int entry_b;
+    int first;
+    int span;
     int accepted;
     longint start;
     longint opened;
@@ -1660,16 +1788,22 @@ module sf_tb;
     wait_cycles(40);
     if (bench.find_response(entry_a, ACK_DIRTY, start) != bench.find_response(entry_b, ACK_DIRTY, start))
       bench.fail("the two ACK_DIRTY responses were not taken in one cycle");
+    span = EVICT_BASE + EVICT_ENTRIES;
+    first = (entry_a - bench.last_chosen - 1 + span) % span < (entry_b - bench.last_chosen - 1 + span) % span ?
+            entry_a : entry_b;
     opened = bench.cyc;
     bench.home_stall = 0;
     settle_traffic();
     foreach (bench.home_log[i]) if (bench.home_log[i].cycle > opened) order.push_back(i);
     if (order.size() != 4 + FIFO_DEPTH + 2)
       bench.fail($sformatf("%0d home requests after the port opened, expected %0d", order.size(), 4 + FIFO_DEPTH + 2));
-    else if (!bench.home_log[order[0]].from_entry || !bench.home_log[order[1]].from_entry ||
-             int'(bench.home_log[order[0]].data[51:46]) != (entry_a < entry_b ? entry_a : entry_b))
-      bench.fail($sformatf("home requests after the port opened: %016h %016h, expected entries %0d and %0d first",
-                           bench.home_log[order[0]].data, bench.home_log[order[1]].data, entry_a, entry_b));
+    else if (!bench.home_log[order[0]].from_entry || bench.home_log[order[1]].from_entry ||
+             !bench.home_log[order[2]].from_entry || bench.home_log[order[3]].from_entry ||
+             int'(bench.home_log[order[0]].data[51:46]) != first ||
+             int'(bench.home_log[order[2]].data[51:46]) != (first == entry_a ? entry_b : entry_a))
+      bench.fail($sformatf("home requests after the port opened: %016h %016h %016h %016h, expected entry %0d, a read, entry %0d and a read",
+                           bench.home_log[order[0]].data, bench.home_log[order[1]].data, bench.home_log[order[2]].data,
+                           bench.home_log[order[3]].data, first, first == entry_a ? entry_b : entry_a));
   endtask
 
   // ACKNOWLEDGEMENTS THAT NAME OTHER CLUSTERS
@@ -1923,6 +2057,12 @@ module sf_tb;
     // R4, answered from a modified and from a clean write-back buffer, and with the new owner's write-back first
     for (int k = 0; k < 3; k++) late_dirty_evict_case(360 + 10 * k, k != 1, k == 2);
 
+    // P1: an eviction and a later read of one cluster, both on its own port, in CLEAN_EVICT and DIRTY_EVICT forms
+    for (int k = 0; k < 2; k++) own_port_case(k);
+
+    // P3: a CLEAN_EVICT and a DIRTY_EVICT that serialize after SNP_SHARED to a modified owner
+    for (int k = 0; k < 2; k++) shared_then_evict_case(170 + 10 * k, k);
+
     home_order_case(400);
 
     // Acknowledgements that name clusters that are not pending
@@ -1953,6 +2093,59 @@ module sf_tb;
       wait_cycles(400);
       bench.ring_stall = 0;
     end
+  endtask
+
+  // SLOW HOME AGENT
+  // The home agent takes one request in four cycles while entries want the port faster than that. The longest wait
+  // of a serialization's home request and of each entry's own request are measured against their bounds, which for
+  // a home agent that is ready once in every N cycles are 9 N + 2 cycles after the serialization and (2 T + 1) N + 3
+  // after the last acknowledgement, with T tracker and eviction entries.
+  task automatic test_slow_home();
+    int period = 4;
+    int entries = bench.model.tracker_entries + EVICT_ENTRIES;
+    int worst_tracker = 0;
+    int worst_evict = 0;
+    int fair;
+    string listing = "";
+
+    // 64 migratory lines, each owned and modified by a cluster of port 3
+    for (int i = 0; i < 64; i++) begin
+      bit [45:0] line = line_at(256 + i, 0);
+      bench.migratory.push_back(line);
+      send(3, RD_UNIQUE, bench.port_cluster(3, i), line);
+    end
+    settle_traffic();
+
+    // Warm-up at full speed fills every set of ports 0 to 2
+    bench.slow_home_mix = 1;
+    bench.generate_on = 1;
+    wait_cycles(3000);
+
+    bench.home_period = period;
+    bench.queue_bound = 9 * period + 2;
+    bench.entry_bound = (2 * entries + 1) * period + 3;
+    bench.measure_home = 1;
+    wait_cycles(8000);
+    bench.generate_on = 0;
+    settle_traffic();
+    bench.home_period = 0;
+
+    for (int e = 0; e < EVICT_BASE + EVICT_ENTRIES; e++) begin
+      if (bench.entry_home_requests[e] == 0) continue;
+      listing = {listing, $sformatf(" %0d:%0d", e, bench.worst_entry_wait[e])};
+      if (e < EVICT_BASE && bench.worst_entry_wait[e] > worst_tracker) worst_tracker = bench.worst_entry_wait[e];
+      if (e >= EVICT_BASE && bench.worst_entry_wait[e] > worst_evict) worst_evict = bench.worst_entry_wait[e];
+    end
+    fair = bench.waits_counted == 0 ? 0 : int'(bench.wait_sum / bench.waits_counted);
+    $display("longest wait of each entry's own home request, entry:cycles%s", listing);
+    $display("%0d home requests waited %0d cycles on average, %0d serializations with an exact cycle, longest %0d",
+             bench.waits_counted, fair, bench.exact_queue_waits, bench.worst_exact_queue_wait);
+    $display("FIGURE slow_home_queue_wait_cycles %0d", bench.worst_queue_wait);
+    $display("FIGURE slow_home_read_wait_cycles %0d", bench.worst_read_wait);
+    $display("FIGURE slow_home_tracker_wait_cycles %0d", worst_tracker);
+    $display("FIGURE slow_home_evict_wait_cycles %0d", worst_evict);
+    if (worst_tracker == 0 || worst_evict == 0 || bench.exact_queue_waits == 0)
+      bench.fail("the slow home agent run measured no tracker entry, no eviction entry or no serialization placed exactly");
   endtask
 
   // DESIGN-REVIEW CASES
@@ -2172,11 +2365,15 @@ module sf_tb;
       "ecc": test_ecc();
       "pressure": test_pressure();
       "registers": test_registers();
-      "review": test_review();
+      "review": begin
+        test_model_cases();
+        test_review();
+      end
       "model_cases": test_model_cases();
       "cases": test_cases();
       "random": test_random(0);
       "random_pressure": test_random(1);
+      "slow_home": test_slow_home();
       default: bench.fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2191,6 +2388,7 @@ module sf_tb;
     bench.fault_ack_for_no_data = $test$plusargs("fault_ack_for_no_data");
     bench.fault_port = $test$plusargs("fault_port");
     void'($value$plusargs("trace_set=%d", bench.trace_set));
+    void'($value$plusargs("max_errors=%d", bench.max_errors));
     case (test)
       "resets": power_on(1, 1);
       "cases": power_on(2, 0);
