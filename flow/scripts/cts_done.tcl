@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 source [file dirname [info script]]/band.tcl
 
 # Buffers and register clock pins of the tree behind a clock port, through
@@ -49,8 +50,8 @@ proc mean_arrival {pins} {
 # Hangs a group of pins on a new buffer at (x, y) in um. The buffer is fed in
 # turn by the tree buffers whose arrival, with an estimate of the new buffer
 # and its wire, comes nearest to the target, directly or through up to
-# max_stages more buffers beside it, since the tree's levels stand 60 to 80 ps
-# apart. The first feed that brings the pins within 5 ps of the target is
+# max_stages small buffers beside it, since the tree's levels stand 60 to 80
+# ps apart. The first feed that brings the pins within 5 ps of the target is
 # kept, else the nearest of all tried.
 proc hang_branch {tree master name pins x y target max_stages} {
   set block [ord::get_db_block]
@@ -67,20 +68,22 @@ proc hang_branch {tree master name pins x y target max_stages} {
     $pin connect $net
   }
 
-  # 35 ps for each new buffer, 0.3 ps per um of wire to the first
+  # 35 ps for each new buffer, 0.3 ps per um of wire to the first. The six
+  # nearest estimates of each chain length are tried.
   set candidates {}
-  foreach buffer $tree {
-    set output [$buffer findITerm Y]
-    set source_arrival [mean_arrival [list $output]]
-    for {set stages 0} {$stages <= $max_stages} {incr stages} {
-      set expected [expr {$source_arrival + 35.0 * (1 + $stages) + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
-      lappend candidates [list $output $stages [expr {abs($expected - $target)}]]
+  for {set stages 0} {$stages <= $max_stages} {incr stages} {
+    set estimates {}
+    foreach buffer $tree {
+      set output [$buffer findITerm Y]
+      set expected [expr {[mean_arrival [list $output]] + 35.0 * (1 + $stages) + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
+      lappend estimates [list $output $stages [expr {abs($expected - $target)}]]
     }
+    lappend candidates {*}[lrange [lsort -real -index 2 $estimates] 0 5]
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 15] {
+  foreach candidate [lsort -real -index 2 $candidates] {
     lassign $candidate source stages
-    set chain [branch_chain $inst $source $stages $name $master]
+    set chain [branch_chain $inst $source $stages $name $::delay_master]
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
     unbranch_chain $inst $chain
@@ -90,7 +93,7 @@ proc hang_branch {tree master name pins x y target max_stages} {
     if {abs($arrival - $target) < 5.0} break
   }
   lassign $best source stages arrival
-  branch_chain $inst $source $stages $name $master
+  branch_chain $inst $source $stages $name $::delay_master
   puts [format "Branch %s: %d pins behind %s and %d more buffers at %.1f ps, aiming at %.1f ps" $name [llength $pins] \
     [[$source getInst] getName] $stages $arrival $target]
 }
@@ -172,7 +175,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
   }
   set channel_middle [expr {[lindex $pair_x $bank] + $macro_width + $channel_width / 2}]
-  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}] 3
+  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}] 5
 }
 foreach entry $::detached_sinks {
   lassign $entry pin kept
