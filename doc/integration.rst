@@ -44,13 +44,23 @@ Power
 
 - The block's supply mesh is on M8 and M9, which carry no signals. Signals use
   M2 to M7. The chip's grid connects to the block's M9 straps.
-- The block is signed off with its supplies fed at bump sites 43.2 um apart
-  for each rail, within the specification's limit of 50 um. Each rail's sites
-  stand over every second M9 strap of that rail and every second M8 strap, and
-  the VSS sites are offset from the VDD sites by one strap pitch (21.6 um) in
-  both directions, so the two rails' bumps alternate. Each bump is taken as a
-  16 um pad that feeds the M9 strap under it at five points 3 um apart. The
-  chip's bump map must give the block a pitch of 50 um or finer for each rail.
+- The block is signed off with each rail fed at bump sites 43.2 um apart both
+  ways, the two rails' sites alternating. The chip must feed the block at
+  exactly these sites, as offsets from the die's lower left corner:
+
+  ======  =====================================  ==========================
+  rail    x (um)                                 y (um)
+  ======  =====================================  ==========================
+  VDD     14.433 + 43.2 i, i = 0 to 4            18.48 + 43.2 j, j = 0 to 2
+  VSS     33.033 + 43.2 i, i = 0 to 4            40.08 + 43.2 j, j = 0 to 2
+  ======  =====================================  ==========================
+
+  Each site lies on an M9 strap of its rail and is taken as a 16 um pad that
+  feeds the strap under it at five points 3 um apart along it. The columns of
+  the two rails are mirror images about the die's vertical centre line, and the
+  rows stand 10.8 and 32.4 um either side of the macro band's centre, where
+  most of the current is drawn. No other bump grid, coarser or offset, has been
+  analysed for drop.
 - The static drop limit of 3% per rail is the block's own share. Drops in the
   chip's grid above the block add to it, so the chip's budget must leave the
   block its 3%.

@@ -536,6 +536,19 @@ Clock gates are the kit's ICG cell behind ``sf_clock_gate``, with its test
 enable on ``scan_en``. The port FIFOs, the tracker and eviction entries and the
 queues are written through clock gates.
 
+The registers of ``clk`` hang on one balanced tree, built to 30 ps of skew. The
+macros and the north-edge registers are taken off it and hung on branches of
+their own. The ``ord_*`` registers are clocked 40 ps before the registers'
+mean, for the north budget below. The eight macros are clocked 80 ps before
+the mean at SS, all four banks alike, within 20 ps once routed. The address
+and write data reach a macro from registers of the tree, and with the macro's
+50 ps of hold at every corner they would need about five hold buffers per input
+in the channels, where the pins are. They have over 300 ps of setup slack, so
+the early clock takes 80 ps of it and leaves their hold met without buffers.
+The read data run from the macro to the lookup's code registers ahead of the
+tag compare. The early clock gives them 80 ps more setup and takes 80 ps of
+their hold, of which they keep over 90 ps at every corner.
+
 Timing budgets
 ==============
 
@@ -579,17 +592,23 @@ Macros
 
 The macro's clock to output is 218 ps and its setup and hold 50 ps, from the
 kit's typical view only. It is derated by 10% as a typical-only view, and all
-figures that rest on it are estimates. The 50 ps of hold at every corner needs
-about five hold buffers per input at the fast corner, which sit in the channel
-in front of the macro pins.
+figures that rest on it are estimates. The 50 ps of hold at every corner is
+met by the macros' early clock (*Clocks and modes*), without hold buffers in
+the channels.
 
 Floorplan
 =========
 
 The outline is a rectangle whose width is 1.6 times its height, sized for 54%
 utilization of cells and macros after the first synthesis. With 11,240 um2 of
-macros and about 6,500 um2 of cells that is about 229 um by 143 um. The first
-synthesis fixes the figure, which is recorded with the runs.
+macros and about 6,500 um2 of cells that is about 229 um by 143 um. At the RTL
+freeze the synthesized cells and macros took 15,618 um2, which gave a die of
+220.266 by 137.666 um and a core of 215.946 by 133.920 um, 2.16 um inside it.
+That outline is now fixed in the flow's settings, so that an RTL patch or an
+ECO moves no pin, supply site or LEF edge. The floorplan stops when the
+synthesized area would fill more than 55% of the core, one point over the
+freeze, because the routed block closed at 59% of the core after the tree and
+the repairs, with little routing margin left under the central gap.
 
 - The macros form a band along the north edge, flush with the core's west, east
   and north edges, one bank per pair. In each pair the low macro is mirrored
@@ -609,16 +628,22 @@ synthesis fixes the figure, which is recorded with the runs.
   Response pins use the east edge below the band. Home, AXI, reset and test pins
   are on the south edge.
 - Signals route on M2 to M7. M8 and M9 carry only the power mesh. The macros
-  connect through M5 straps over their M4 supply pins.
+  connect through M5 straps over their M4 supply pins, and narrow M7 straps
+  5.4 um apart over each macro join the core's M6 straps to the mesh, since
+  the core's M7 pitch of 21.6 um leaves some macros without an M7 strap of a
+  rail.
 
 Power
 =====
 
 The block draws about 45 mW at 800 MHz, 3.5 mW per macro included, which is
 about 1.4 W/mm2 over the outline. The limit is 3% static drop per rail. The
-mesh on M8 and M9 is fed at bump sites of at most 50 um pitch per rail, with
-source points spread over each bump, which gives about 2.7% at one point per
-bump and less with spread points. The integration notes state that pitch.
+mesh on M8 and M9 is fed at bump sites 43.2 um apart for each rail, the two
+rails alternating, with source points spread along the M9 strap under each
+bump. The bump columns are mirror images about the die's vertical centre line,
+and the rows are set by the macro band, so that no macro centre lies farther
+than the site array's half-diagonal (30.5 um) from a bump of either rail. The
+integration notes give the grid exactly, as the chip must build it.
 
 Size
 ====
