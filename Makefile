@@ -228,13 +228,19 @@ ci-flow-faults: $(RESULTS)/3_place.odb
 	grep -E "^added|over the limit" $(BUILD)/outline_fault/outline.log
 
 # EQUIVALENCE
-# The last netlist of the CI flow against the RTL.
-$(EQ_DIR)/net/sf_slice.v: $(RESULTS)/3_place.odb flow/scripts/equivalence_netlist.tcl
+# The last netlist of the CI flow against the RTL; make equivalence-final
+# proves the routed netlist of the hand-off the same way.
+EQ_LAYOUT ?= $(RESULTS)/3_place.odb
+$(EQ_DIR)/net/sf_slice.v: $(EQ_LAYOUT) flow/scripts/equivalence_netlist.tcl
 	mkdir -p $(EQ_DIR)/net
-	PLACED=$(RESULTS)/3_place.odb NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
+	PLACED=$(EQ_LAYOUT) NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
 	  $(call layout,flow/scripts/equivalence_netlist.tcl,$(EQ_DIR)/net/netlist.log)
 
 equivalence: equivalence-run
+
+.PHONY: equivalence-final
+equivalence-final: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory equivalence-run EQ_DIR=$(BUILD)/equivalence_final EQ_LAYOUT=$(RESULTS)/6_final.odb
 
 # EARLY SIGN-OFF
 early: $(RESULTS)/3_place.odb

@@ -1,6 +1,6 @@
 # NETLIST FOR THE EQUIVALENCE CHECK
-# The placed netlist, without taps and without the scan outputs, which the RTL
-# ties low and the layout drives from the chains.
+# The placed or routed netlist, without taps, fill and decaps and without the
+# scan outputs, which the RTL ties low and the layout drives from the chains.
 read_db $::env(PLACED)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -9,4 +9,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

@@ -18,6 +18,23 @@ switch $::env(VIEW) {
     write_sdc -no_timestamp $::env(OUT)/sf_slice_$::env(MODE).sdc
   }
   lef {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT)/sf_slice.lef
+    set lef $::env(OUT)/sf_slice.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # M9 holds only the supply straps, which are the block's pins, so the
+    # obstruction over all of M9 is taken out and the chip reaches them from
+    # above. M1 to M8 stay covered.
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    set start [string first "\n  OBS" $text]
+    set obstructions [string range $text $start end]
+    set removed [regsub {\n\s*LAYER M9 ;\n\s*RECT[^;]*;} $obstructions {} obstructions]
+    if {$removed != 1} {
+      error "the abstract has no single M9 obstruction to take out"
+    }
+    set file [open $lef w]
+    puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions"
+    close $file
   }
 }
