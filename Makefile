@@ -163,6 +163,35 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 	cp $(RESULTS)/6_final.gds $@
 	ls $(HANDOFF)
 
+# HAND-OFF READING
+# The views read against what they were made from: the abstract against the
+# routed DEF, the port timing of the routed block and of each Liberty view,
+# one corner a session, and each written SDC on its own with the netlist.
+HANDOFF_CHECK := $(BUILD)/handoff_check
+FROZEN_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF)/sf_slice.gds
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	python3 flow/scripts/handoff_compare.py lef $(HANDOFF)/sf_slice.lef $(RESULTS)/6_final.def \
+	  $(word 3,$(FROZEN_DIE)) $(word 4,$(FROZEN_DIE))
+	python3 flow/scripts/handoff_compare.py wrapper $(HANDOFF)/sf_slice.v $(HANDOFF_CHECK)/wrapper.v
+	for corner in SS TT FF; do \
+	  CORNER=$$corner VIEW=block LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(PORT_TIMING) \
+	    > $(HANDOFF_CHECK)/block_$$corner.log 2>&1 || exit 1; \
+	  CORNER=$$corner VIEW=model LIBERTY=$(HANDOFF)/sf_slice_$$corner.lib WRAPPER=$(HANDOFF_CHECK)/wrapper.v \
+	    $(PORT_TIMING) > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 flow/scripts/handoff_compare.py ports $(HANDOFF_CHECK)/block_*.log $(HANDOFF_CHECK)/model_*.log
+	for mode in func shift; do \
+	  NETLIST=$(HANDOFF)/sf_slice.v SDC=$(HANDOFF)/sf_slice_$$mode.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
+	    $(LAYOUT_SCRIPT) flow/scripts/sdc_read.tcl > $(HANDOFF_CHECK)/sdc_$$mode.log 2>&1 || exit 1; \
+	  grep -E "^SDC|Error|Warning" $(HANDOFF_CHECK)/sdc_$$mode.log; \
+	  grep -q "^SDC READ" $(HANDOFF_CHECK)/sdc_$$mode.log || exit 1; \
+	done
+	! grep -E "/(opt|var|work|tmp|root|home|usr)/" $(HANDOFF)/sf_slice_func.sdc $(HANDOFF)/sf_slice_shift.sdc
+
 # BUMP SOURCES
 # The sign-off's power sources, printed for its configuration, with each rail's
 # bump count and the distance from the farthest macro to a bump.
