@@ -334,6 +334,7 @@ package sf_bench_pkg;
     bit ready_checks = 1;
 
     // RESET STATE
+    int reset_lag = 2;                     // edges of the reset pipelines, none in test mode
     bit in_reset = 1;
     longint reset_edge = 0;                // first edge that sampled rst_n low
     longint release_edge = NEVER;          // first edge that sampled rst_n high
@@ -738,6 +739,10 @@ package sf_bench_pkg;
     function drive_t step(sample_t s);
       cyc++;
       track_reset(s);
+      if (in_reset && cyc >= reset_edge + reset_lag) begin
+        ord_data_known = 0;
+        home_data_known = 0;
+      end
       take_requests(s);
       take_responses(s);
       take_ord(s);
@@ -760,7 +765,7 @@ package sf_bench_pkg;
         release_edge = NEVER;
       end
       if (s.rst_n && !prev_rst_n) release_edge = cyc + 1;
-      if (release_edge != NEVER && cyc + 1 >= release_edge + 2 + INIT_CYCLES) begin
+      if (release_edge != NEVER && cyc + 1 >= release_edge + reset_lag + INIT_CYCLES) begin
         if (in_reset) begin
           in_reset = 0;
           ord_complete = cyc;
@@ -872,6 +877,11 @@ package sf_bench_pkg;
       longint s_lo;
       longint s_hi = cyc - 2;
       bit credit_ok = credits >= 1;
+
+      // In test mode the core reset acts at once, so no message of an earlier serialization follows it
+      if (in_reset && cyc >= reset_edge + reset_lag && cyc < reset_edge + 2 && (s.ord_valid || s.home_valid))
+        fail($sformatf("ord_valid %0d and home_valid %0d in cycle %0d, after the core reset acted at edge %0d",
+                       s.ord_valid, s.home_valid, cyc, reset_edge + reset_lag));
 
       // Credits
       if (s.ord_valid && !credit_ok) fail("ord_valid without a credit");
@@ -2087,11 +2097,14 @@ package sf_bench_pkg;
     endfunction
 
     // READIES
+    // In test mode the pin is the reset that the registers see, so the readies fall in the cycle in which the pin
+    // does, and the core leaves reset at the first edge that samples it high.
 
     function void check_readies(sample_t s);
       longint x = cyc;
-      bit core_down = x >= reset_edge && (release_edge == NEVER || x < release_edge + 2);
-      bit initializing = x >= reset_edge && (release_edge == NEVER || x < release_edge + 2 + INIT_CYCLES);
+      longint down_from = (reset_lag == 0) ? reset_edge - 1 : reset_edge;
+      bit core_down = x >= down_from && (release_edge == NEVER || x < release_edge + reset_lag);
+      bit initializing = x >= down_from && (release_edge == NEVER || x < release_edge + reset_lag + INIT_CYCLES);
       for (int ch = 0; ch < 2; ch++) begin
         if (s.rsp_ready[ch] == core_down)
           fail($sformatf("rsp%0d_ready is %0d %s", ch, s.rsp_ready[ch], core_down ? "in reset" : "out of reset"));

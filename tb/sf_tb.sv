@@ -61,6 +61,7 @@ module sf_tb;
   logic [31:0] rdata;
   logic [1:0] rresp;
   logic [15:0] scan_out;
+  logic test_mode = 1'b0;
 
   initial begin
     foreach (req_data[i]) req_data[i] = '0;
@@ -114,7 +115,7 @@ module sf_tb;
     .s_axi_rdata(rdata),
     .s_axi_rresp(rresp),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'd0),
     .scan_out(scan_out)
   );
@@ -128,7 +129,7 @@ module sf_tb;
   longint axi_low_until = 0;
 
   // CORE SIDE
-  logic [3:0] prev_req_ready = '0;
+  logic [7:0] prev_readies = '0;
   always @(posedge clk) begin
     if (running) begin
       sample_t s;
@@ -153,8 +154,10 @@ module sf_tb;
       s.home_valid = home_valid;
       s.home_ready = home_ready;
       s.home_data = home_data;
-      if (bench.trace && req_ready !== prev_req_ready) $display("%0d req_ready %b", bench.cyc + 1, req_ready);
-      prev_req_ready = req_ready;
+      if (bench.trace && {req_ready, rsp_ready, rst_n, axi_rst_n} !== prev_readies)
+        $display("%0d req_ready %b rsp_ready %b rst_n %b axi_rst_n %b", bench.cyc + 1, req_ready, rsp_ready, rst_n,
+                 axi_rst_n);
+      prev_readies = {req_ready, rsp_ready, rst_n, axi_rst_n};
       d = bench.step(s);
       req_valid <= d.req_valid;
       foreach (req_data[i]) req_data[i] <= d.req_data[i];
@@ -227,6 +230,7 @@ module sf_tb;
     longint data_edge;
     longint response_edge;
     longint address_edge;
+    longint response_first;                // core cycle in which bvalid was first high
   } axi_result_t;
 
   axi_op_t axi_ops [$];
@@ -313,6 +317,7 @@ module sf_tb;
           end
         end
         2: begin
+          if (bvalid && axi_result.response_first == 0) axi_result.response_first = edge_now() - 2;
           if (bready && bvalid) begin
             bready <= 1'b0;
             axi_result.response = bresp;
@@ -428,14 +433,14 @@ module sf_tb;
     @(negedge clk);
     if (order != 2) begin
       axi_rst_n = 1'b1;
-      axi_low_until = next_axi_edge() + 1;
+      axi_low_until = next_axi_edge() + bench.reset_lag - 1;
       if (order == 1) repeat (gap) @(negedge clk);
     end
     rst_n = 1'b1;
     if (order == 2) begin
       repeat (gap) @(negedge clk);
       axi_rst_n = 1'b1;
-      axi_low_until = next_axi_edge() + 1;
+      axi_low_until = next_axi_edge() + bench.reset_lag - 1;
     end
   endtask
 
@@ -489,7 +494,7 @@ module sf_tb;
     axi_low_until = NEVER;
     repeat (cycles) @(negedge axi_clk);
     axi_rst_n = 1'b1;
-    axi_low_until = next_axi_edge() + 1;
+    axi_low_until = next_axi_edge() + bench.reset_lag - 1;
     if (bench.model.way_mask != 4'hF) bench.way_mask_write(low_edge, edge_now() + 8, 4'hF);
     bench.model.reset_axi();
     bench.ctrl_seen = 4'h0;
@@ -745,8 +750,17 @@ module sf_tb;
     settle_traffic();
     check_all_registers();
 
+    // P4: core-domain registers around a core reset alone, each access a few cycles before to a few after it
+    bench.generate_on = 0;
+    settle_traffic();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = -5; offset <= 8; offset++) core_access_case(kind, offset, 2 + (offset & 1));
+    end
+    while (!bench.network_drained()) wait_cycles(1);
+    reg_write(REG_CTRL, 32'hF);
+
     // R6: both resets again, each released first in turn, with CTRL written during sf_init
-    for (int order = 1; order <= 2; order++) begin
+    for (int order = 1; order <= 3; order++) begin
       @(negedge clk);
       rst_n = 1'b0;
       axi_rst_n = 1'b0;
@@ -757,7 +771,12 @@ module sf_tb;
       if (bench.model.way_mask != 4'hF) bench.way_mask_write(edge_now(), edge_now() + 8, 4'hF);
       bench.model.reset_axi();
       bench.ctrl_seen = 4'h0;
-      release_resets(order, 5 + 4 * order);
+
+      // The third time in test mode, with scan_en low, where the pipelines are bypassed and the pins reset the
+      // registers directly. +fault_test_mode leaves test_mode low, which the bench then flags.
+      test_mode = order == 3 && !$test$plusargs("fault_test_mode");
+      bench.reset_lag = (order == 3) ? 0 : 2;
+      release_resets(order == 3 ? 0 : order, 5 + 4 * order);
       bench.ctrl_settle = edge_now() + 12;
       open_ports(1);
       check_all_registers();
@@ -766,6 +785,135 @@ module sf_tb;
       bench.generate_on = 0;
       settle_traffic();
     end
+
+    // Test mode: a core reset alone and an AXI reset alone in mid-traffic
+    bench.generate_on = 1;
+    wait_cycles(400);
+    bench.generate_on = 0;
+    foreach (bench.pending[p]) bench.pending[p].delete();
+    core_reset(3);
+    reg_check(REG_CTRL, 1);
+    reg_check(REG_STATUS, 1);
+    while (bench.in_reset) wait_cycles(1);
+    reg_check(REG_STATUS, 0);
+    while (!bench.network_drained()) wait_cycles(1);
+    reg_write(REG_CTRL, 32'hF);
+    bench.generate_on = 1;
+    wait_cycles(400);
+    // A read offered during the AXI reset is taken at the first edge that samples the pin high
+    @(negedge axi_clk);
+    axi_rst_n = 1'b0;
+    bench.ctrl_settle = NEVER;
+    axi_low_from = edge_now() / 2 + 2;
+    axi_low_until = NEVER;
+    axi_ops.push_back('{write: 0, address: REG_WAY_MASK, data: 0, strobes: 0, not_before: 0});
+    repeat (2) @(negedge axi_clk);
+    axi_rst_n = 1'b1;
+    release_axi = next_axi_edge();
+    axi_low_until = release_axi - 1;
+    if (bench.model.way_mask != 4'hF) bench.way_mask_write(edge_now(), edge_now() + 8, 4'hF);
+    bench.model.reset_axi();
+    bench.ctrl_seen = 4'h0;
+    bench.ctrl_settle = edge_now() + 12;
+    while (axi_results.size() == 0) @(posedge clk);
+    result = axi_results.pop_front();
+    if (result.address_edge != release_axi || result.data != 32'hF)
+      bench.fail($sformatf("read offered during an AXI reset in test mode taken at AXI edge %0d with %08h, expected edge %0d",
+                           result.address_edge, result.data, release_axi));
+    wait_accepted();
+    check_all_registers();
+    reg_write(REG_CTRL, 32'hF);
+    wait_cycles(400);
+    bench.generate_on = 0;
+    settle_traffic();
+
+    // Back to functional mode
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    bench.ctrl_settle = NEVER;
+    axi_low_from = edge_now() / 2 + 2;
+    axi_low_until = NEVER;
+    repeat (6) @(negedge clk);
+    bench.model.reset_axi();
+    bench.ctrl_seen = 4'h0;
+    test_mode = 1'b0;
+    bench.reset_lag = 2;
+    release_resets(0, 0);
+    bench.ctrl_settle = edge_now() + 12;
+    open_ports(0);
+    bench.generate_on = 1;
+    wait_cycles(300);
+    bench.generate_on = 0;
+    settle_traffic();
+  endtask
+
+  // P4: a write of INJ_LO (kind 0), an arm of INJ_CTRL (kind 1) or a read of INJ_LO (kind 2) is offered at an AXI
+  // edge, and the core reset's first edge k follows it by the given number of core cycles, lasting to edge m. No
+  // handshake of a core-domain offset happens at edges k + 2 to m + 1 and no write response is first shown in
+  // cycles k + 1 to m. A write answered later takes effect after the reset and reads back, and one answered
+  // earlier is cleared by it. A read returns the value before the reset or after it.
+  task automatic core_access_case(input int kind, input int offset, input int length);
+    bit [11:0] address = (kind == 1) ? REG_INJ_CTRL : REG_INJ_LO;
+    bit [31:0] old_value = 32'h5A00_0000 | 32'(256 * length + offset + 8);
+    bit [31:0] value = (kind == 1) ? 32'h0000_0100 : 32'hC0DE_0000 | 32'(256 * length + offset + 8);
+    bit [31:0] want;
+    bit [31:0] data;
+    bit [1:0] response;
+    axi_op_t op;
+    axi_result_t result;
+    longint k;
+    longint m;
+    longint taken;
+    bit after;
+    string what = $sformatf("%s %03h with a core reset from %0d cycles after its offer for %0d cycles",
+                            kind == 2 ? "read of" : "write of", address, offset, length);
+
+    // Injection with nothing to flip, so that an arm left over does no harm
+    reg_write(REG_INJ_HI, 32'h0);
+    reg_write(REG_INJ_LO, kind == 1 ? 32'h0 : old_value);
+    @(posedge axi_clk);
+    op = '{write: kind != 2, address: address, data: value, strobes: 4'hF, not_before: edge_now() / 2 + 2};
+    k = 2 * op.not_before + offset;
+    m = k + length;
+    fork
+      axi_transfer(op, result);
+      begin
+        @(negedge clk);
+        while (edge_now() < k) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    while (bench.in_reset) wait_cycles(1);
+
+    taken = 2 * result.address_edge;
+    if (taken >= k + 2 && taken <= m + 1)
+      bench.fail($sformatf("%s: address taken at edge %0d, within edges %0d to %0d", what, taken, k + 2, m + 1));
+    if (result.response != 2'b00) bench.fail($sformatf("%s: answered %0d", what, result.response));
+    if (kind == 2) begin
+      want = (taken <= k + 1) ? old_value : 32'h0;
+      if (result.data != want)
+        bench.fail($sformatf("%s: taken at edge %0d, reads %08h, expected %08h", what, taken, result.data, want));
+      return;
+    end
+    if (result.data_edge >= k + 2 && result.data_edge <= m + 1)
+      bench.fail($sformatf("%s: data taken at edge %0d, within edges %0d to %0d", what, result.data_edge, k + 2, m + 1));
+
+    // Read back after the reset. A write answered during the reset breaks the rule whatever it left.
+    after = result.response_first >= m + 1;
+    axi_read(address, data, response);
+    want = (kind == 1) ? {23'd0, after, 8'd0} : (after ? value : 32'h0);
+    if (result.response_first >= k + 1 && result.response_first <= m)
+      bench.fail($sformatf("%s: answered in cycle %0d, within cycles %0d to %0d, and then reads %08h", what,
+                           result.response_first, k + 1, m, data));
+    else if (data != want)
+      bench.fail($sformatf("%s: answered in cycle %0d, then reads %08h, expected %08h", what, result.response_first,
+                           data, want));
+    if (kind == 1) bench.model.inj_armed = after;
+    else bench.model.inj_lo = after ? value : 32'h0;
+    reg_check(REG_STATUS);
   endtask
 
   // ERROR INJECTION
