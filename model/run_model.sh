@@ -1,6 +1,14 @@
 #!/bin/bash
-# Usage: run_model.sh MODEL NAME BUILD_DIR [CONSTANT=VALUE ...]
+# Usage: run_model.sh [--expect-error PATTERN] MODEL NAME BUILD_DIR [CONSTANT=VALUE ...]
 set -u
+
+# A run with --expect-error passes only when the verifier stops on an error that matches
+# PATTERN (an extended regular expression).
+expected_error=""
+if [ "${1:-}" = "--expect-error" ]; then
+  expected_error=$2
+  shift 2
+fi
 
 model=$1
 name=$2
@@ -51,8 +59,24 @@ if [ $status -eq 124 ]; then
   echo "$name: FAIL, no result within $limit_seconds s (log $log)"
   exit 1
 fi
+reason=$(grep -A2 "error trace for" "$log" | tail -1 | sed 's/^[[:space:]]*//')
+
+# EXPECTED ERROR
+if [ -n "$expected_error" ]; then
+  if grep -q "No error found" "$log"; then
+    echo "$name: FAIL, no error found where one matching \"$expected_error\" is expected (log $log)"
+    exit 1
+  fi
+  if [ -z "$reason" ] || ! echo "$reason" | grep -qE "$expected_error"; then
+    echo "$name: FAIL, ${reason:-verifier exit $status} instead of the expected error (log $log)"
+    exit 1
+  fi
+  printf "%s: PASS, fails as expected with %s after %s states in %s s (%s)\n" \
+    "$name" "$reason" "${explored:-?}" "$seconds" "${*:-default size}"
+  exit 0
+fi
+
 if [ $status -ne 0 ] || ! grep -q "No error found" "$log" || [ -z "$explored" ]; then
-  reason=$(grep -A2 "error trace for" "$log" | tail -1 | sed 's/^[[:space:]]*//')
   [ -z "$reason" ] && reason=$(grep -E 'not hit|failed' "$log" | head -1 | sed 's/^[[:space:]]*//')
   echo "$name: FAIL, ${reason:-verifier exit $status} (log $log)"
   exit 1
