@@ -6,10 +6,16 @@ RUN := ./run_model.sh
 all: protocol pipeline
 
 # Victim choice over two ways, a full eviction buffer on one way, and snoops to two clusters.
+# RD_UNIQUE waits behind a cluster's eviction only on one way, the smallest size. The last
+# run takes a cluster's requests through two ports, where a read can pass the cluster's own
+# eviction, and it must fail.
 protocol:
 	$(RUN) sf_protocol.m protocol_two_ways $(BUILD)
-	$(RUN) sf_protocol.m protocol_one_way $(BUILD) WAYS=1
+	$(RUN) sf_protocol.m protocol_one_way $(BUILD) WAYS=1 LATER_READS=2
 	$(RUN) sf_protocol.m protocol_three_clusters $(BUILD) CLUSTERS=3 LINES=2 WAYS=1
+	$(RUN) --expect-error $(TWO_PORT_ERRORS) sf_protocol.m protocol_two_ports $(BUILD) CLUSTER_ORDER=0
+
+TWO_PORT_ERRORS := '"inclusion"|home read finds memory stale|"copies hold the latest data"'
 
 # Both opcodes on three lines with the entries' second wait, then reads on two lines per set
 # with two queue slots, where two evictions serialize back to back and a miss waits for the

@@ -14,6 +14,12 @@ const
   ENTRY_WRITE_BACK: 1;
   ENTRY_HOME_READ: 1;
 
+-- A cluster may read a line again while its eviction of that line waits: 1 with
+-- RD_SHARED, 2 also with RD_UNIQUE. With CLUSTER_ORDER 0 the two requests enter on
+-- two ports and either may serialize first, and that run is expected to fail.
+  LATER_READS: 1;
+  CLUSTER_ORDER: 1;
+
 -- TYPES
 
 type
@@ -26,6 +32,7 @@ type
   order_count_t: 0..ORDER_SLOTS;
   home_index_t: 0..HOME_SLOTS-1;
   home_count_t: 0..HOME_SLOTS;
+  slot_t: 0..1;                          -- a cluster's older and younger request
 
   cache_state_t: enum { CACHE_I, CACHE_S, CACHE_E };
   dir_state_t: enum { DIR_S, DIR_E };
@@ -51,6 +58,7 @@ type
   buffer_t: record
     valid: boolean;
     fresh: boolean;
+    taken: boolean;                      -- memory has a copy, kept for the waiting DIRTY_EVICT
   end;
 
   way_entry_t: record
@@ -118,7 +126,7 @@ var
   evict_done: array [evict_t] of boolean;
   cache: array [cluster_t] of array [line_t] of copy_t;
   buffer: array [cluster_t] of array [line_t] of buffer_t;
-  request: array [cluster_t] of request_t;
+  request: array [cluster_t] of array [slot_t] of request_t;
   memory_fresh: array [line_t] of boolean;
 
 -- QUERIES
@@ -136,10 +144,14 @@ begin
   end;
 end;
 
+function fill_pending(c: cluster_t): boolean;
+begin
+  return exists t: tracker_t do tracker[t].valid & tracker[t].reads & tracker[t].requester = c end;
+end;
+
 function busy(c: cluster_t): boolean;
 begin
-  return request[c].valid
-       | (exists t: tracker_t do tracker[t].valid & tracker[t].reads & tracker[t].requester = c end);
+  return request[c][0].valid | fill_pending(c);
 end;
 
 function way_held(w: way_t): boolean;
@@ -185,9 +197,14 @@ begin
   return directory[w].valid & has_holder(w);
 end;
 
-function is_read(c: cluster_t): boolean;
+function is_read(r: request_t): boolean;
 begin
-  return request[c].opcode = RD_SHARED | request[c].opcode = RD_UNIQUE;
+  return r.opcode = RD_SHARED | r.opcode = RD_UNIQUE;
+end;
+
+function dirty_evict_waits(c: cluster_t; l: line_t): boolean;
+begin
+  return request[c][0].valid & request[c][0].opcode = DIRTY_EVICT & request[c][0].line = l;
 end;
 
 function entry_wants_home(): boolean;
@@ -328,12 +345,12 @@ end;
 
 -- SERIALIZATION
 
-procedure serialize_hit(c: cluster_t; w: way_t);
+procedure serialize_hit(c: cluster_t; q: slot_t; w: way_t);
 var t: tracker_t;
     others: mask_t;
     any_other: boolean;
 begin
-  alias way: directory[w]; req: request[c] do
+  alias way: directory[w]; req: request[c][q] do
     any_other := false;
     for d: cluster_t do
       others[d] := way.sharers[d] & d != c;
@@ -386,11 +403,11 @@ begin
   end;
 end;
 
-procedure serialize_miss(c: cluster_t; w: way_t);
+procedure serialize_miss(c: cluster_t; q: slot_t; w: way_t);
 var t: tracker_t;
     e: evict_t;
 begin
-  alias way: directory[w]; req: request[c] do
+  alias way: directory[w]; req: request[c][q] do
     if way.valid then
       if has_holder(w) then
         take_evict(e);
@@ -428,17 +445,21 @@ begin
   end;
 end;
 
-procedure serialize_evict(c: cluster_t);
+procedure serialize_evict(c: cluster_t; q: slot_t);
 var t: tracker_t;
     holder: boolean;
 begin
-  alias req: request[c] do
+  alias req: request[c][q] do
     holder := is_holder(c, req.line);
     cover "CLEAN_EVICT from a cluster that is no longer a holder" req.opcode = CLEAN_EVICT & !holder;
     cover "DIRTY_EVICT from a cluster that is no longer a holder" req.opcode = DIRTY_EVICT & !holder;
     cover "DIRTY_EVICT that misses" req.opcode = DIRTY_EVICT & !present(req.line);
-    cover "write-back whose data a snoop's write-back took"
-      req.opcode = DIRTY_EVICT & holder & !buffer[c][req.line].valid;
+    cover "CLEAN_EVICT ahead of its cluster's read"
+      req.opcode = CLEAN_EVICT & holder & request[c][1].valid;
+    cover "DIRTY_EVICT ahead of its cluster's read"
+      req.opcode = DIRTY_EVICT & holder & request[c][1].valid;
+    cover "DIRTY_EVICT after SNP_SHARED writes the same data back again"
+      req.opcode = DIRTY_EVICT & holder & buffer[c][req.line].valid & buffer[c][req.line].taken;
 
     -- A non-holder answered with ACK_DIRTY, and the entry that removed it wrote the data back.
     if req.opcode = DIRTY_EVICT & !holder & buffer[c][req.line].valid then
@@ -474,10 +495,16 @@ begin
   end;
 end;
 
-procedure clear_request(c: cluster_t);
+procedure clear_request(c: cluster_t; q: slot_t);
 begin
-  undefine request[c];
-  request[c].valid := false;
+  if q = 0 & request[c][1].valid then
+    request[c][0] := request[c][1];
+  else
+    undefine request[c][q];
+    request[c][q].valid := false;
+  end;
+  undefine request[c][1];
+  request[c][1].valid := false;
 end;
 
 -- CLUSTER SIDE
@@ -502,6 +529,7 @@ begin
       fresh := copy.fresh;
       kept.valid := true;
       kept.fresh := copy.fresh;
+      kept.taken := false;
       copy.dirty := false;
     elsif copy.state != CACHE_I then
       ack := ACK;
@@ -513,7 +541,8 @@ begin
       fresh := kept.fresh;
     else
       cover "snoop answered without data while the CLEAN_EVICT waits"
-        msg.kind != BACK_INV & request[c].valid & request[c].opcode = CLEAN_EVICT & request[c].line = l;
+        msg.kind != BACK_INV & request[c][0].valid & request[c][0].opcode = CLEAN_EVICT
+        & request[c][0].line = l;
       ack := ACK_NO_DATA;
     end;
     if msg.kind != BACK_INV & ack != ACK_NO_DATA then
@@ -579,8 +608,10 @@ startstate "empty"
     undefine home_queue;
     home_count := 0;
     for c: cluster_t do
-      undefine request[c];
-      request[c].valid := false;
+      for q: slot_t do
+        undefine request[c][q];
+        request[c][q].valid := false;
+      end;
       for l: line_t do
         undefine cache[c][l];
         cache[c][l].state := CACHE_I;
@@ -603,18 +634,18 @@ ruleset c: cluster_t; l: line_t do
       !busy(c) & copy.state = CACHE_I
     ==>
     begin
-      request[c].valid := true;
-      request[c].opcode := RD_SHARED;
-      request[c].line := l;
+      request[c][0].valid := true;
+      request[c][0].opcode := RD_SHARED;
+      request[c][0].line := l;
     end;
 
     rule "issue RD_UNIQUE"
       !busy(c) & copy.state != CACHE_E
     ==>
     begin
-      request[c].valid := true;
-      request[c].opcode := RD_UNIQUE;
-      request[c].line := l;
+      request[c][0].valid := true;
+      request[c][0].opcode := RD_UNIQUE;
+      request[c][0].line := l;
     end;
 
     rule "issue CLEAN_EVICT"
@@ -624,9 +655,9 @@ ruleset c: cluster_t; l: line_t do
       undefine copy;
       copy.state := CACHE_I;
       copy.dirty := false;
-      request[c].valid := true;
-      request[c].opcode := CLEAN_EVICT;
-      request[c].line := l;
+      request[c][0].valid := true;
+      request[c][0].opcode := CLEAN_EVICT;
+      request[c][0].line := l;
     end;
 
     rule "issue DIRTY_EVICT"
@@ -638,12 +669,34 @@ ruleset c: cluster_t; l: line_t do
       end;
       buffer[c][l].valid := true;
       buffer[c][l].fresh := copy.fresh;
-      request[c].valid := true;
-      request[c].opcode := DIRTY_EVICT;
-      request[c].line := l;
+      buffer[c][l].taken := false;
+      request[c][0].valid := true;
+      request[c][0].opcode := DIRTY_EVICT;
+      request[c][0].line := l;
       undefine copy;
       copy.state := CACHE_I;
       copy.dirty := false;
+    end;
+
+    rule "issue RD_SHARED behind its eviction"
+      request[c][0].valid & !is_read(request[c][0]) & request[c][0].line = l
+      & !request[c][1].valid & !fill_pending(c) & copy.state = CACHE_I
+    ==>
+    begin
+      request[c][1].valid := true;
+      request[c][1].opcode := RD_SHARED;
+      request[c][1].line := l;
+    end;
+
+    rule "issue RD_UNIQUE behind its eviction"
+      LATER_READS = 2
+      & request[c][0].valid & !is_read(request[c][0]) & request[c][0].line = l
+      & !request[c][1].valid & !fill_pending(c) & copy.state = CACHE_I
+    ==>
+    begin
+      request[c][1].valid := true;
+      request[c][1].opcode := RD_UNIQUE;
+      request[c][1].line := l;
     end;
 
     rule "drop clean copy"
@@ -684,11 +737,14 @@ end;
 
 -- SERIALIZATION RULES
 
-ruleset c: cluster_t do
-  alias req: request[c] do
+-- A cluster's requests serialize in order, unless the order is switched off.
+
+ruleset c: cluster_t; q: slot_t do
+  alias req: request[c][q] do
 
     rule "serialize hit"
-      req.valid & is_read(c) & present(req.line) & !line_blocked(req.line)
+      req.valid & (q = 0 | CLUSTER_ORDER = 0)
+      & is_read(req) & present(req.line) & !line_blocked(req.line)
       & tracker_free()
       & (exists w: way_t do
            directory[w].valid & directory[w].line = req.line
@@ -699,31 +755,33 @@ ruleset c: cluster_t do
     begin
       for w: way_t do
         if directory[w].valid & directory[w].line = req.line then
-          serialize_hit(c, w);
+          serialize_hit(c, q, w);
         end;
       end;
-      clear_request(c);
+      clear_request(c, q);
     end;
 
     ruleset w: way_t do
       rule "serialize miss"
-        req.valid & is_read(c) & !present(req.line) & !line_blocked(req.line)
+        req.valid & (q = 0 | CLUSTER_ORDER = 0)
+        & is_read(req) & !present(req.line) & !line_blocked(req.line)
         & allocatable(w) & tracker_free() & home_count < HOME_SLOTS
         & (victim_needs_evict(w) -> (evict_free() & order_count < ORDER_SLOTS))
       ==>
       begin
-        serialize_miss(c, w);
-        clear_request(c);
+        serialize_miss(c, q, w);
+        clear_request(c, q);
       end;
     end;
 
     rule "serialize evict"
-      req.valid & !is_read(c) & !line_blocked(req.line)
+      req.valid & (q = 0 | CLUSTER_ORDER = 0)
+      & !is_read(req) & !line_blocked(req.line)
       & ((req.opcode = DIRTY_EVICT & is_holder(c, req.line)) -> (tracker_free() & home_count < HOME_SLOTS))
     ==>
     begin
-      serialize_evict(c);
-      clear_request(c);
+      serialize_evict(c, q);
+      clear_request(c, q);
     end;
 
   end;
@@ -753,18 +811,24 @@ end;
 -- It takes the entries' own requests and the queue's head in any order, which
 -- includes the port's priority for the entries.
 
-procedure home_write_back(w: cluster_t; l: line_t);
+-- After an SNP_SHARED the cluster stays a holder, and its waiting DIRTY_EVICT will write
+-- the same data back again. The snoop's write-back then leaves the buffer full.
+
+procedure home_write_back(w: cluster_t; l: line_t; own: boolean);
 begin
-  if buffer[w][l].valid then
-    memory_fresh[l] := buffer[w][l].fresh;
+  if !buffer[w][l].valid then
+    error "write-back names a cluster that holds no data";
+  end;
+  if memory_fresh[l] & !buffer[w][l].fresh then
+    error "write-back overwrites newer data in memory";
+  end;
+  cover "second write-back of the same data" own & buffer[w][l].taken;
+  memory_fresh[l] := buffer[w][l].fresh;
+  if own | !dirty_evict_waits(w, l) | !is_holder(w, l) then
     undefine buffer[w][l];
     buffer[w][l].valid := false;
   else
-    -- A snoop's write-back already took the data that this DIRTY_EVICT held.
-    cover "write-back finds memory current" true;
-    if !memory_fresh[l] then
-      error "write-back names a cluster that holds no data";
-    end;
+    buffer[w][l].taken := true;
   end;
 end;
 
@@ -786,7 +850,7 @@ begin
       error "home request for an entry that does not wait for it";
     end;
     if msg.kind = WRITE_BACK then
-      home_write_back(tracker[msg.tracker].requester, msg.line);
+      home_write_back(tracker[msg.tracker].requester, msg.line, true);
     else
       home_read(msg.tracker);
     end;
@@ -808,7 +872,7 @@ ruleset t: tracker_t do
   begin
     tracker[t].home_request := false;
     if tracker[t].dirty then
-      home_write_back(tracker[t].dirty_cluster, tracker[t].line);
+      home_write_back(tracker[t].dirty_cluster, tracker[t].line, false);
     else
       home_read(t);
     end;
@@ -822,7 +886,7 @@ ruleset e: evict_t do
   ==>
   begin
     evict[e].home_request := false;
-    home_write_back(evict[e].dirty_cluster, evict[e].line);
+    home_write_back(evict[e].dirty_cluster, evict[e].line, false);
     evict_done[e] := true;
   end;
 end;
@@ -989,20 +1053,21 @@ invariant "copies hold the latest data"
 
 invariant "memory holds the latest data when no cluster has it dirty"
   forall l: line_t do
-    (forall c: cluster_t do !cache[c][l].dirty & !buffer[c][l].valid end)
+    (forall c: cluster_t do !cache[c][l].dirty & (!buffer[c][l].valid | buffer[c][l].taken) end)
     -> memory_fresh[l]
   end;
 
 -- COVERAGE
 
 cover "request waits on a matching entry"
-  exists c: cluster_t do request[c].valid & line_blocked(request[c].line) end;
+  exists c: cluster_t do request[c][0].valid & line_blocked(request[c][0].line) end;
 
 -- Each held way has a cluster waiting for its fill, so this needs more clusters than ways.
 cover "miss waits with every way held"
   CLUSTERS <= WAYS
   | exists c: cluster_t do
-    request[c].valid & is_read(c) & !present(request[c].line) & !line_blocked(request[c].line)
+    request[c][0].valid & is_read(request[c][0]) & !present(request[c][0].line)
+    & !line_blocked(request[c][0].line)
     & (forall w: way_t do directory[w].valid & way_held(w) end)
   end;
 
@@ -1010,23 +1075,40 @@ cover "miss waits with every way held"
 cover "request waits for a tracker entry"
   LINES <= TRACKERS
   | exists c: cluster_t do
-    request[c].valid & (is_read(c) | (request[c].opcode = DIRTY_EVICT & is_holder(c, request[c].line)))
-    & !line_blocked(request[c].line) & !tracker_free()
+    request[c][0].valid
+    & (is_read(request[c][0]) | (request[c][0].opcode = DIRTY_EVICT & is_holder(c, request[c][0].line)))
+    & !line_blocked(request[c][0].line) & !tracker_free()
   end;
 
 -- A second miss with a valid victim needs two more lines than ways.
 cover "miss waits for the eviction entry"
   LINES <= WAYS + 1
   | exists c: cluster_t do
-      request[c].valid & is_read(c) & !present(request[c].line) & !line_blocked(request[c].line)
+      request[c][0].valid & is_read(request[c][0]) & !present(request[c][0].line)
+      & !line_blocked(request[c][0].line)
       & (forall w: way_t do directory[w].valid end) & !evict_free()
     end;
 
 -- A read of a modified victim's line waits until the write-back has completed.
 cover "read waits on an eviction entry's write-back"
   exists c: cluster_t do
-    request[c].valid & is_read(c)
-    & exists e: evict_t do evict[e].valid & evict[e].home_pending & evict[e].line = request[c].line end
+    request[c][0].valid & is_read(request[c][0])
+    & exists e: evict_t do
+        evict[e].valid & evict[e].home_pending & evict[e].line = request[c][0].line
+      end
+  end;
+
+-- A cluster's read behind its own eviction
+cover "read waits behind its cluster's eviction"
+  exists c: cluster_t do request[c][1].valid end;
+
+cover "read waits for its cluster's DIRTY_EVICT to write back"
+  exists c: cluster_t do
+    request[c][0].valid & is_read(request[c][0])
+    & exists t: tracker_t do
+        tracker[t].valid & !tracker[t].reads & tracker[t].requester = c
+        & tracker[t].line = request[c][0].line
+      end
   end;
 
 -- The home agent may then take the entry's request first.
@@ -1040,6 +1122,6 @@ cover "home queue full" home_count = HOME_SLOTS;
 -- Every state can drain, so no request or entry waits forever and modified data reaches memory.
 liveness "drains"
   order_count = 0 & home_count = 0
-  & (forall c: cluster_t do !request[c].valid & forall l: line_t do !buffer[c][l].valid end end)
+  & (forall c: cluster_t do !request[c][0].valid & forall l: line_t do !buffer[c][l].valid end end)
   & (forall t: tracker_t do !tracker[t].valid end)
   & (forall e: evict_t do !evict[e].valid end);
