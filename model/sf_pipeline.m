@@ -672,7 +672,6 @@ procedure cancel_port(var stage: stage_t; p: port_t);
 begin
   if stage.valid then
     if stage.port = p then
-      cover "rewind cancels a younger request" true;
       clear_stage(stage);
     end;
   end;
@@ -754,8 +753,11 @@ begin
 
   -- STAGE A: woken ports first, then round robin
   woken_any := exists p: port_t do woken[p] & eligible(p) end;
+  -- A round starts drained, so a port blocks only on another request of its round. A woken
+  -- port that meets a waiting one then needs three requests in the round.
   cover "woken port served before a waiting one"
-    woken_any & exists p: port_t do !woken[p] & eligible(p) end;
+    REQUESTS < 3
+    | (woken_any & exists p: port_t do !woken[p] & eligible(p) end);
   cover "head skipped for the set in R"
     exists p: port_t do
       !park[p].parked & issued[p] < fifo_count[p] & stage_r.valid
@@ -826,13 +828,22 @@ begin
       cover "port parks on the tracker" OPCODES < 2 | cause.kind = PARK_TRACKER;
       -- The eviction in flight and the waiting miss need two sets with two lines each.
       cover "port parks on the eviction buffer" LINES < 2 * SETS | cause.kind = PARK_EVICT;
-      cover "port parks on the ordered queue" cause.kind = PARK_ORDER;
+      cover "port parks on the eviction buffer while its entry waits for the home agent"
+        LINES < 2 * SETS | SECOND_WAIT = 0
+        | (cause.kind = PARK_EVICT
+           & exists k: entry_t do !is_tracker(k) & entries[k].valid & !entries[k].waits_acks end);
+      cover "port parks on the ordered queue" REQUESTS <= ORDER_SLOTS | cause.kind = PARK_ORDER;
       -- Each home request of a serialization holds a tracker entry, so the queue fills only when
       -- it is the smaller.
       cover "port parks on the home queue" HOME_SLOTS >= TRACKERS | cause.kind = PARK_HOME;
       cover "port parks on the home queue while an entry's request goes first"
         HOME_SLOTS >= TRACKERS | SECOND_WAIT = 0
         | (cause.kind = PARK_HOME & home_out_valid & home_out_from_entry & home_count > 0);
+      cover "rewind cancels a younger request"
+        REQUESTS < 3
+        | (next_c.valid & next_c.port = stage_s.port)
+        | (next_e.valid & next_e.port = stage_s.port)
+        | (next_s.valid & next_s.port = stage_s.port);
       park[stage_s.port] := cause;
       woken[stage_s.port] := false;
       issued[stage_s.port] := 0;
