@@ -17,9 +17,12 @@ that names the package, and ``make -C model deps`` installs it with
 ``apt-get``. Each model is turned into C by rumur, compiled with
 ``cc -O2 -mcx16`` and run on two threads. A run fails on an error statement, a
 failed invariant, a deadlock, a failed liveness property, a cover property that
-is never hit, or when it has not finished after five minutes. The C code, the
-verifiers and their logs, with the full trace of any failure, are written to
-``build/model/``.
+is never hit, or when it has not finished after five minutes. One run,
+``protocol_two_ports``, takes each cluster's requests through two ports and
+must fail. It passes only when the verifier stops on one of the errors that
+design-review finding P1 describes (see finding 8), and it fails when the
+verifier finds no error or another one. The C code, the verifiers and their
+logs, with the full trace of any failure, are written to ``build/model/``.
 
 Results
 =======
@@ -27,35 +30,43 @@ Results
 The figures below come from one ``make model`` run of the models as committed,
 each row from the run that it names. Times are wall-clock on two threads,
 including the liveness pass and excluding about 20 s of compilation per run. The
-machine was shared. The whole ``make model`` took 10 min 2 s, and the longest
-single run 202 s.
+machine was shared. The whole ``make model`` took 12 min 41 s, and the longest
+single run 194 s.
 
-========================  ============================================================  ==========  ======
-run                       size                                                          states      time
-========================  ============================================================  ==========  ======
-protocol_two_ways         2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  1,697,871   126 s
-                          1 eviction entry, 2 ordered-network slots, 1 home slot
-protocol_one_way          as above with 3 lines in one way                              192,455     11 s
-protocol_three_clusters   as above with 3 clusters and 2 lines in one way               761,741     50 s
-pipeline                  2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    3,553,630   202 s
-                          bank, RD_UNIQUE and DIRTY_EVICT, 2 tracker entries, 1
-                          eviction entry, ordered queue of 1 with 1 credit, home
-                          port of 1 request of a serialization and the entry's
-                          request register, 3 requests between two drained states
-pipeline_four_lines       as above with 4 lines (2 per set), RD_UNIQUE alone,           1,967,213   122 s
-                          ordered queue of 2, home port of 2, and no second wait
-========================  ============================================================  ==========  ======
+===============================  ============================================================  ==========  ======
+run                              size                                                          states      time
+===============================  ============================================================  ==========  ======
+protocol_two_ways                2 clusters, 3 lines in one set of 2 ways, 2 tracker entries,  2,420,530   181 s
+                                 1 eviction entry, 2 ordered-network slots, 1 home slot,
+                                 RD_SHARED behind a cluster's eviction
+protocol_one_way                 as above with 3 lines in one way, and RD_SHARED or            349,913     20 s
+                                 RD_UNIQUE behind a cluster's eviction
+protocol_three_clusters          as the first with 3 clusters and 2 lines in one way           1,454,951   110 s
+protocol_two_ports               as the first with each cluster's requests on two ports,       428         0 s
+                                 expected to fail
+pipeline                         2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    3,553,630   194 s
+                                 bank, RD_UNIQUE and DIRTY_EVICT, 2 tracker entries, 1
+                                 eviction entry, ordered queue of 1 with 1 credit, home
+                                 port of 1 request of a serialization and the entry's
+                                 request register, 3 requests between two drained states
+pipeline_four_lines              as above with 4 lines (2 per set), RD_UNIQUE alone,           1,967,213   117 s
+                                 ordered queue of 2, home port of 2, and no second wait
+pipeline_four_lines_second_wait  as above with the second wait and 2 requests between two      200,277     8 s
+                                 drained states
+===============================  ============================================================  ==========  ======
 
-All five runs pass, and every cover property of both models is hit. Before the
-acknowledgement types, the message model had 817,637, 92,883 and 330,020 states
-at its three sizes, and the pipeline model 1,447,878 and 1,570,069. The data
-that clusters keep for the home agent and the entries' second wait about double
-the message model's states. Without the second wait, the three-line pipeline
-run has 1,709,686 states and takes 85 s.
+All eight runs pass, and every cover property of both models is hit in every
+run but ``protocol_two_ports``, which stops on "home read finds memory stale" as
+expected. Its states are those explored until the error. Before a cluster's
+second request, the message model had 1,697,871, 192,455 and 761,741 states at
+its three sizes. The second request adds about 40% at the first size. Before
+the acknowledgement types, the message model had 817,637, 92,883 and 330,020
+states, and the pipeline model 1,447,878 and 1,570,069. Without the second
+wait, the three-line pipeline run has 1,709,686 states and takes 85 s.
 
-The pipeline run is the closest to the limit. On a heavily loaded machine it can
-run past five minutes and fail. It should then be run again on a quieter
-machine, not given a longer limit.
+The pipeline run and the message model's first run are the closest to the
+limit. On a heavily loaded machine either can run past five minutes and fail.
+It should then be run again on a quieter machine, not given a longer limit.
 
 Message model
 =============
@@ -64,17 +75,24 @@ Message model
 line, state (S or E) and sharer set, the tracker and eviction entries, the
 ordered network, the response channels and the home agent. Each cluster has a
 cache per line (I, S or E, with a dirty bit and one bit saying whether the copy
-holds the value of the last store), a waiting request, and per line a buffer for
-modified data that it keeps for the home agent. Memory has the same bit per
-line.
+holds the value of the last store), up to two waiting requests, and per line a
+buffer for modified data that it keeps for the home agent. Memory has the same
+bit per line.
 
 - A cluster in I may send RD_SHARED, a cluster in I or S may send RD_UNIQUE, and
   a holder may send CLEAN_EVICT (clean) or DIRTY_EVICT (dirty). A DIRTY_EVICT
   moves the data into the buffer. A clean copy may also be dropped without a
   request. A cluster in E may store.
-- Any waiting request may serialize next. Serialization is one atomic step that
-  follows the specification's outcome table, and a request is not taken while
-  any of the six blocking causes of the specification applies. A CLEAN_EVICT or
+- While its eviction of a line waits, a cluster may send a read of the same line
+  (RD_SHARED, and RD_UNIQUE as well in the one-way run), which waits behind the
+  eviction. Otherwise a cluster sends its next request only once the last one
+  has serialized and any fill has arrived.
+- Every request of one cluster enters through one port, so the older of a
+  cluster's two requests serializes first. The oldest waiting request of any
+  cluster may serialize next, which includes every order that arbitration can
+  give between ports. Serialization is one atomic step that follows the
+  specification's outcome table, and a request is not taken while any of the
+  six blocking causes of the specification applies. A CLEAN_EVICT or
   DIRTY_EVICT from a cluster that is no longer a holder changes nothing, takes
   no entry and sends nothing.
 - The ordered network keeps serialization order towards each cluster. A cluster
@@ -90,11 +108,15 @@ line.
   eviction entry sends its own WRITE_BACK after an ACK_DIRTY, and otherwise
   frees. An entry with a home request frees on its home completion and blocks
   its line until then.
-- The home agent answers a WRITE_BACK by moving the data from the named
-  cluster's buffer into memory and a read by giving the requester memory's data,
-  and then sends the home completion. It takes the entries' own requests and the
-  head of the queue of serializations' requests in any order, which includes
-  the port's priority for the entries.
+- The home agent answers a WRITE_BACK by copying the named cluster's buffer
+  into memory and a read by giving the requester memory's data, and then sends
+  the home completion. It takes the entries' own requests and the head of the
+  queue of serializations' requests in any order, which includes any priority
+  of the port.
+- A buffer empties when the home agent copies it, except while its cluster is
+  still a holder and its DIRTY_EVICT of the line waits, which is the case after
+  an SNP_SHARED. The buffer then stays full for the DIRTY_EVICT's own
+  WRITE_BACK, which copies the same data a second time.
 - Responses are per cluster and arrive in any order, which includes every way of
   combining them.
 
@@ -105,8 +127,8 @@ does not wait for one, an ordered message with an empty mask, a back-invalidate
 of a line whose fill is in flight, a snoop or back-invalidate that reaches a
 cluster whose fill of that line is in flight, a DIRTY_EVICT from a cluster that
 is no longer a holder but still holds its dirty data, a WRITE_BACK that finds no
-data at the named cluster while memory is stale, and modified data that meets a
-full buffer of the same line.
+data at the named cluster, a WRITE_BACK that would replace newer data in memory,
+and modified data that meets a full buffer of the same line.
 
 ======================================  ==================================================================
 property                                meaning
@@ -119,7 +141,8 @@ valid way has a holder                  design-review finding O4
 exclusive way has one holder            a way in E has exactly one sharer
 line in one way                         no line is in two ways of the set
 copies hold the latest data             every S or E copy holds the value of the last store
-memory holds the latest data            when no cluster holds the line dirty in its cache or buffer
+memory holds the latest data            when no cluster holds the line dirty in its cache, or in a
+                                        buffer that memory has not copied yet
 requester has data when its entry       a read's entry frees only after a snooped cluster or the home
 frees                                   agent gave the requester data
 home reads find memory current          a home read never finds memory older than the last store
@@ -147,9 +170,15 @@ on a matching entry and on both queues. For the new acknowledgements they show:
 - the entry's WRITE_BACK after SNP_SHARED and after SNP_INV of a modified owner;
 - an eviction entry's WRITE_BACK of a modified victim, and a read of the
   victim's line that waits for it;
-- a holder's WRITE_BACK that finds its data already in memory, because a
-  snoop's write-back took it from the buffer;
+- a DIRTY_EVICT that still finds its cluster a holder after SNP_SHARED, and
+  its WRITE_BACK of the data that the snoop's entry has already written back
+  (design-review finding P3);
 - an entry's own request waiting beside a queued request of a serialization.
+
+For a cluster's two requests they show a read waiting behind its cluster's
+eviction, a CLEAN_EVICT and a DIRTY_EVICT of a holder serializing ahead of the
+cluster's read, and that read waiting on the DIRTY_EVICT's tracker entry until
+its write-back has completed.
 
 A cover that the size cannot reach is written as true for that size: a snoop to
 two clusters needs three clusters, a wait on every way held needs more clusters
@@ -158,16 +187,19 @@ wait for the eviction entry needs two more lines than ways.
 
 What the message model leaves out:
 
-- The pipeline, the ports and their order, and all timing. The pipeline model
-  covers them.
+- The pipeline, the number of ports and all timing. The pipeline model covers
+  them. The message model keeps only the order of each cluster's requests.
 - The way mask, poisoned ways, error correction, illegal opcodes, AXI, both
   resets and stale responses.
 - The deterministic victim choice. Any invalid way is taken first, and
   otherwise any allocatable way may be the victim, which includes the
   specification's NRU rule.
-- More than one request in flight per cluster. A cluster waits for its fill
-  before it sends the next request, but not for the completion of its
-  write-back.
+- More than two requests per cluster, and a second request other than a read of
+  the line that the cluster's waiting eviction drops. A cluster waits for its
+  fill before it sends the next request, but not for the completion of its
+  write-back. RD_UNIQUE waits behind an eviction only in the one-way run,
+  because with it the two-way run had 3.4 million states and had not finished
+  its liveness pass after five minutes.
 - Data beyond one bit per copy, per buffer and per line of memory. A store makes
   every other copy stale, which finds a stale read but not a value written
   twice.
@@ -219,7 +251,8 @@ at the next edge.
   acknowledgement is taken at edge e, with the port free, is thus presented in
   cycle e + 3, as the interface specification states. The home queue's size
   counts the serializations' requests in the queue and in the output register,
-  as the specification does.
+  as the specification does. This is the home port as it was before
+  design-review finding P2 (see below).
 
 A sequential model stands beside the pipeline. At every serialization it takes
 the directory, the entries and the expected messages in serialization order.
@@ -254,7 +287,10 @@ every outcome path and every park cause but one. Four lines, two in each set,
 let an eviction in one set be in flight while a miss in the other set needs the
 eviction entry. With two slots in both queues, two misses with victims also
 serialize in consecutive cycles, so S must take W's eviction entry off what is
-free.
+free. The four-line size runs twice: with three requests a round and no second
+wait, and with two requests a round and the second wait. The second run
+reaches a miss parked on the eviction buffer while the eviction entry waits for
+its write-back's completion.
 
 The three-line run is also the smallest that shows a serialization blocked on
 the home queue while an entry's request goes first. The home port then holds
@@ -280,7 +316,10 @@ for that size: a wait for the eviction entry needs two sets with two lines each,
 a park on the tracker and a non-holder's DIRTY_EVICT need DIRTY_EVICT, a park on
 the home queue needs fewer home slots than tracker entries, because each
 serialization's home request holds an entry, and the covers of the entries'
-requests need the second wait.
+requests need the second wait. Because a round starts drained, a port blocks
+only on another request of its own round, so a woken port served first and a
+rewind that cancels a younger request need three requests a round, and a park
+on the ordered queue needs more requests a round than queue slots.
 
 What the pipeline model leaves out:
 
@@ -298,12 +337,18 @@ What the pipeline model leaves out:
   between two drained states. The rounds repeat without limit, so the
   directory's history is unbounded.
 - Four lines with DIRTY_EVICT. That run had not finished within five minutes,
-  so the four-line run sends RD_UNIQUE alone.
-- The second wait in the four-line run. With it, that run had explored about
-  5.9 million states after 91 s and had not finished its liveness pass after
-  five minutes, so it runs with ``SECOND_WAIT=0``. Two evictions back to back and
-  the wait for the eviction entry are therefore checked only with entries that
-  free at their acknowledgements.
+  so the four-line runs send RD_UNIQUE alone.
+- The second wait with three requests a round at four lines. That run explored
+  5,182,471 states in 88 s and had not finished its liveness pass after five
+  minutes. With the second wait for eviction entries alone it passed with
+  4,142,381 states in 259 s, and with FIFOs of one place in 242 s, both too
+  close to the limit. The second wait at four lines is therefore checked with
+  two requests a round.
+- The home port of design-review finding P2. The specification now alternates
+  between entries' requests and serializations' requests while both wait, and
+  picks entries round robin. The model keeps the entries first and the lowest
+  entry first, as before. None of its checks depends on that priority (see the
+  last deliberate fault), and no model checks the bound on either wait.
 - The port stage before A. A request that arrives is arbitrated in the next
   clock rule.
 - Split responses. Each message is answered by one response, and each second
@@ -323,14 +368,9 @@ Message model:
 - After SNP_SHARED a cluster keeps a clean copy in S, also after it answered
   ACK_DIRTY. The modified data then waits in its buffer for the entry's
   WRITE_BACK.
-- A cluster's buffer empties when the home agent takes its data, and at no
-  other time.
-- A cluster whose DIRTY_EVICT waits and that answers a SNP_SHARED from its
-  write-back buffer stays a holder. The snoop's entry writes the data back, so
-  the buffer is empty when the DIRTY_EVICT serializes. Its WRITE_BACK still
-  takes its entry, and the home agent finds no data at the named cluster and
-  writes nothing, because memory is already current. The specification does not
-  say what the named cluster gives the home agent in this case.
+- A cluster whose buffer memory has already copied, after an SNP_SHARED, still
+  answers a later SNP_INV of the line with ACK_DIRTY. The snoop's entry then
+  writes the same data back once more, and the buffer empties.
 - A refill of RD_SHARED grants the way's state, so a way in E stays E.
 - Inclusion is checked up to invalidations in flight, because the directory
   drops a holder at serialization while its SNP_INV or BACK_INV is still on the
@@ -344,13 +384,15 @@ Pipeline model:
 Findings
 ========
 
-Each finding below was found as a counterexample, and the specification now
-settles it. The traces are shortened to the steps that matter. The models
-follow the settled specification and pass, and each model fails again when the
-fault is put back (see "Deliberate faults"). Findings 1 and 4 were first settled
-by clusters that wrote memory themselves. The specification has since moved
-every write-back and every read for a requester onto the slice's home port, and
-finding 7 shows what fails without it.
+Each finding below was shown as a counterexample or a reachable case, and the
+specification now settles it. The traces are shortened to the steps that matter.
+The models follow the settled specification and pass, and each model fails again
+when the fault is put back (see "Deliberate faults"). Findings 1 and 4 were
+first settled by clusters that wrote memory themselves. The specification has
+since moved every write-back and every read for a requester onto the slice's
+home port, and finding 7 shows what fails without it. Findings 8 and 9 were
+first found by reading, as design-review findings P1 and P3, and the message
+model was then extended to reach them.
 
 1. A hit with other holders can have no data source
 ---------------------------------------------------
@@ -554,52 +596,138 @@ RD_UNIQUE L1 then misses and reads memory.
 The specification now has both requests (section "Data and acknowledgements"),
 and the committed model passes with them.
 
+8. A read that passes its cluster's own eviction loses the cluster's new copy
+-----------------------------------------------------------------------------
+
+Design-review finding P1 was found by reading, with the specification's
+refill paragraph allowing a cluster's CLEAN_EVICT to wait behind its own later
+read. The message model then gave each cluster one request at a time, so it
+could not reach the case. It now lets a cluster send a read of a line while its
+eviction of that line waits. With ``CLUSTER_ORDER=0`` the two requests act as if
+they entered on two ports, and either may serialize first. That run stops on
+"home read finds memory stale" after a trace of 9 steps:
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 0 = E {1}, READ_SHARED, completion
+  cluster 1  store, DIRTY_EVICT L1   data in the write-back buffer, request waits
+  cluster 1  RD_SHARED L1      on the other port, serializes first: hit,
+                               requester the only holder, refill READ_SHARED
+  home       takes READ_SHARED -> memory is stale
+
+With DIRTY_EVICT switched off in a copy, the same run fails on the invariant
+"inclusion" after a trace of 10 steps:
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 0 = E {1}, READ_SHARED, completion
+  cluster 1  CLEAN_EVICT L1    copy dropped, request waits
+  cluster 1  RD_SHARED L1      on the other port, serializes first: refill,
+                               READ_SHARED, completion, cluster 1 holds L1 in E
+  cluster 1  CLEAN_EVICT L1    serializes, cluster 1 still a holder: cleared,
+                               way 0 invalid
+                               -> cluster 1 holds L1, the directory does not list it
+
+A later RD_UNIQUE of L1 from another cluster would then miss and send no
+snoop, as the review's case has it.
+
+The specification now requires every request of one cluster to enter through
+one port (section "Ordering", and the interface specification, section
+"Request ports"), and the refill no longer assumes a queued eviction. The
+committed model keeps each cluster's requests in order and passes at all three
+sizes with a read behind every kind of eviction. ``make model`` also runs
+``protocol_two_ports``, which must stop on one of the three errors above, so
+the model is seen to find the failure whenever it runs.
+
+9. A DIRTY_EVICT after SNP_SHARED writes back a second time
+-----------------------------------------------------------
+
+Design-review finding P3 was also found by reading. An SNP_SHARED leaves its
+cluster a holder, so a DIRTY_EVICT that waited behind it still clears the
+cluster and sends its own WRITE_BACK. The earlier model already did so, but its
+home agent had emptied the buffer at the snoop's write-back and wrote nothing
+for the second one. The specification now has the cluster keep the buffer for
+both write-backs (section "Outcome table" and section "Data and
+acknowledgements"), and the model follows it. Covers show that every size
+reaches the second write-back, and a copy that stops there gives the shortest
+way to it, 14 steps at size ``protocol_two_ways``:
+
+::
+
+  cluster 1  RD_SHARED L1      miss, way 1 = E {1}, READ_SHARED, completion
+  cluster 1  store, DIRTY_EVICT L1   data in the write-back buffer, request waits
+  cluster 0  RD_SHARED L1      serializes first: hit, SNP_SHARED to {1},
+                               way 1 = S {0, 1}
+  cluster 1  answers           ACK_DIRTY from its buffer
+  home       takes the entry's WRITE_BACK, memory current, buffer kept
+                               -> completion, the entry frees
+  cluster 1  DIRTY_EVICT L1    still a holder: cleared, way 1 = S {0},
+                               WRITE_BACK naming cluster 1
+  home       takes it          the same data again, buffer empty
+
+Every invariant holds with the second write-back, and the home agent checks
+that no write-back replaces newer data in memory. Another cluster can own the
+line only after an SNP_INV to cluster 1, after which the DIRTY_EVICT sends
+nothing.
+
 Deliberate faults
 =================
 
-Each fault was put into a copy of the model under ``build/model/`` and run at
-the size named, except the first two, which set a constant of the committed
-model on the command line. The copies are not committed. Every fault fails. The
-states are those explored until the failure, on two threads, so a second run can
-stop at another state or on another error.
+Each fault was put into a copy of the model under ``build/`` and run at the
+size named, except the first two and the first of finding 8, which set a
+constant of the committed model on the command line. The copies are not
+committed. Every fault fails. The states are those explored until the failure,
+on two threads, so a second run can stop at another state or on another error.
+The first two rows, the rows of findings 8 and 9 and the two rows of
+``pipeline_four_lines_second_wait`` come from the committed models. The others
+were run on the models before a cluster's second request and the four-line run
+with the second wait, and we did not repeat them.
 
-=========  ===========================================================  ===================  ====================================================  =========
-model      fault                                                        run                  result                                                states
-=========  ===========================================================  ===================  ====================================================  =========
-message    no entry's write-back after ACK_DIRTY (``ENTRY_WRITE_BACK``  protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  3,007
+=========  ===========================================================  ===============================  ====================================================  =========
+model      fault                                                        run                              result                                                states
+=========  ===========================================================  ===============================  ====================================================  =========
+message    no entry's write-back after ACK_DIRTY (``ENTRY_WRITE_BACK``  protocol_two_ways                DIRTY_EVICT from a non-holder still holds dirty data  186
            0, finding 7)
-message    no snoop entry's home read after ACK_NO_DATA alone           protocol_two_ways    requester's entry freed before it had data            731
+message    no snoop entry's home read after ACK_NO_DATA alone           protocol_two_ways                requester's entry freed before it had data            691
            (``ENTRY_HOME_READ`` 0, findings 1 and 7)
-message    no eviction entry's write-back (finding 7)                   protocol_two_ways    DIRTY_EVICT from a non-holder still holds dirty data  10,371
-message    no snoop entry's write-back, and a late DIRTY_EVICT drops    protocol_two_ways    invariant "memory holds the latest data" failed       2,347
+message    no eviction entry's write-back (finding 7)                   protocol_two_ways                DIRTY_EVICT from a non-holder still holds dirty data  10,371
+message    no snoop entry's write-back, and a late DIRTY_EVICT drops    protocol_two_ways                invariant "memory holds the latest data" failed       2,347
            its buffer (finding 7)
-message    a cluster that answers from its write-back buffer drops      protocol_two_ways    invariant "memory holds the latest data" failed       667
+message    a cluster that answers from its write-back buffer drops      protocol_two_ways                invariant "memory holds the latest data" failed       667
            the data (finding 4)
-message    non-holder's DIRTY_EVICT sends WRITE_BACK, the earlier rule  protocol_two_ways    WRITE_BACK finds no data while memory is stale        25,126
+message    non-holder's DIRTY_EVICT sends WRITE_BACK, the earlier rule  protocol_two_ways                WRITE_BACK finds no data while memory is stale        25,126
            (finding 3)
-message    non-holder's DIRTY_EVICT takes an entry and sends nothing    protocol_two_ways    deadlock                                              609
-message    a miss with a held victim sends no BACK_INV                  protocol_two_ways    invariant "inclusion" failed                          119
-message    victim choice ignores held ways (finding O6)                 protocol_two_ways    back-invalidate of a line whose fill is in flight     508
-message    DIRTY_EVICT leaves a way with no holder (finding O4)         protocol_two_ways    invariant "valid way has a holder" failed             92
-message    HOME_DONE before the fill (finding 2)                        protocol_two_ways    snoop reached a cluster whose fill is in flight       55
-pipeline   no merge from W in C and E                                   pipeline             S sees a set that differs from the sequential one     317
-pipeline   no merge from W in E                                         pipeline             S sees a set that differs from the sequential one     6,676
-pipeline   arbiter without the set rule (finding O1)                    pipeline             S sees a set that differs from the sequential one     212
-pipeline   arbiter without the bank rule                                pipeline             one bank read and written in the same cycle           4,019
-pipeline   vectors do not gain allocations in W (finding O2)            pipeline             match vector differs from the entries                 6,904
-pipeline   S does not count W's tracker entry (finding 5)               pipeline             tracker entry taken while still in use                30,831
-pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines  eviction entry taken while still in use               39,736
-pipeline   S does not count W's ordered-queue write (finding 5)         pipeline_four_lines  ordered queue written past its last slot              1,360,591
-pipeline   S does not count W's home-queue write (finding 5)            pipeline             invariant "home queue never exceeds its size" failed  25,046
-pipeline   S clears held bits of freeing entries (finding 6)            pipeline             read of an undefined park entry                       23,900
-pipeline   victim choice ignores held ways (finding O6)                 pipeline             victim way held by an entry                           3,373
-pipeline   a parked port waits for a free event (finding L1)            pipeline             deadlock                                              29,677
-pipeline   home queue counted without its output register               pipeline             invariant "home queue never exceeds its size" failed  940
-pipeline   an entry frees at acknowledgements that ask for the home     pipeline             entry's home request for an entry that does not wait  54,568
+message    non-holder's DIRTY_EVICT takes an entry and sends nothing    protocol_two_ways                deadlock                                              609
+message    a miss with a held victim sends no BACK_INV                  protocol_two_ways                invariant "inclusion" failed                          119
+message    victim choice ignores held ways (finding O6)                 protocol_two_ways                back-invalidate of a line whose fill is in flight     508
+message    DIRTY_EVICT leaves a way with no holder (finding O4)         protocol_two_ways                invariant "valid way has a holder" failed             92
+message    HOME_DONE before the fill (finding 2)                        protocol_two_ways                snoop reached a cluster whose fill is in flight       55
+message    a cluster's eviction and its later read on two ports         protocol_two_ports               home read finds memory stale                          428
+           (``CLUSTER_ORDER`` 0, finding 8)
+message    as above, with DIRTY_EVICT switched off (finding 8)          protocol_two_ports               invariant "inclusion" failed                          1,336
+message    a snoop's write-back empties the buffer of a waiting         protocol_two_ways                write-back names a cluster that holds no data         13,135
+           DIRTY_EVICT, as the earlier model did (finding 9)
+pipeline   no merge from W in C and E                                   pipeline                         S sees a set that differs from the sequential one     317
+pipeline   no merge from W in E                                         pipeline                         S sees a set that differs from the sequential one     6,676
+pipeline   arbiter without the set rule (finding O1)                    pipeline                         S sees a set that differs from the sequential one     212
+pipeline   arbiter without the bank rule                                pipeline                         one bank read and written in the same cycle           4,019
+pipeline   vectors do not gain allocations in W (finding O2)            pipeline                         match vector differs from the entries                 6,904
+pipeline   S does not count W's tracker entry (finding 5)               pipeline                         tracker entry taken while still in use                30,831
+pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines              eviction entry taken while still in use               39,736
+pipeline   S does not count W's ordered-queue write (finding 5)         pipeline_four_lines              ordered queue written past its last slot              1,360,591
+pipeline   S does not count W's home-queue write (finding 5)            pipeline                         invariant "home queue never exceeds its size" failed  25,046
+pipeline   S clears held bits of freeing entries (finding 6)            pipeline                         read of an undefined park entry                       23,900
+pipeline   victim choice ignores held ways (finding O6)                 pipeline                         victim way held by an entry                           3,373
+pipeline   a parked port waits for a free event (finding L1)            pipeline                         deadlock                                              29,677
+pipeline   home queue counted without its output register               pipeline                         invariant "home queue never exceeds its size" failed  940
+pipeline   an entry frees at acknowledgements that ask for the home     pipeline                         entry's home request for an entry that does not wait  54,568
            agent
-pipeline   an entry's request waits behind queued serialization         pipeline             cover "entry's request passes a queued request" not   3,538,350
-           requests                                                                          hit
-=========  ===========================================================  ===================  ====================================================  =========
+pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines_second_wait  eviction entry taken while still in use               10,336
+pipeline   S takes an eviction entry that waits for its write-back's    pipeline_four_lines_second_wait  eviction entry taken while still in use               54,800
+           completion as free
+pipeline   an entry's request waits behind queued serialization         pipeline                         cover "entry's request passes a queued request" not   3,538,350
+           requests                                                                                      hit
+=========  ===========================================================  ===============================  ====================================================  =========
 
 Before the acknowledgement types, the eviction-entry fault passed at the
 four-line size with queues of one slot, because a miss with a victim then always
@@ -617,9 +745,9 @@ Cases for the testbench
 =======================
 
 Each counterexample above becomes a directed case. Cases 1 to 6 come from
-findings 1 to 6, cases 12 and 13 from finding 7, case 15 from the decisions, and
-the others from the deliberate faults. The responder answers as each case says
-and otherwise with ACK.
+findings 1 to 6, cases 12 and 13 from finding 7, case 19 from finding 8, case 15
+from finding 9, and the others from the deliberate faults. The responder answers
+as each case says and otherwise with ACK.
 
 1. Hit after the other holder's CLEAN_EVICT. Cluster 1 reads line X (miss,
    READ_SHARED, completion). Cluster 1 then offers CLEAN_EVICT X on one port a
@@ -693,7 +821,9 @@ and otherwise with ACK.
     DIRTY_EVICT X waits in its port when the snoop arrives. Expect the snoop's
     WRITE_BACK naming cluster 1, then, when the DIRTY_EVICT serializes, cluster
     1 cleared, the way still valid in S with {0}, and a second WRITE_BACK of X
-    naming cluster 1 with a tracker entry of its own.
+    naming cluster 1 with a tracker entry of its own (finding 9). A later
+    RD_UNIQUE X from cluster 2 must snoop {0} alone. Case 1 is the same
+    meeting with a CLEAN_EVICT, which clears cluster 1 and sends nothing.
 16. Entry's request ahead of the queue. Hold home ready low while one request of
     a serialization is presented and another waits, and let an eviction entry's
     ACK_DIRTY arrive. Expect the entry's WRITE_BACK to be presented next, ahead
@@ -710,3 +840,18 @@ and otherwise with ACK.
     snoop's ACK_DIRTY, a request to that entry's line parks on the entry until a
     cycle after its HOME_DONE, over a sweep of the completion delay (pipeline
     fault "an entry frees at acknowledgements that ask for the home agent").
+19. A cluster's eviction and its read on one port. Cluster 1 reads X (miss,
+    READ_SHARED, completion), so X is in E with {1}. Cluster 1 then offers
+    CLEAN_EVICT X and RD_SHARED X back to back on its port. Expect the
+    CLEAN_EVICT to serialize first and invalidate the way, and the read to miss
+    and send a READ_SHARED from a new allocation. A later RD_UNIQUE X from
+    cluster 2 must snoop {1}. Repeat after cluster 1 has modified X, with
+    DIRTY_EVICT X in place of the CLEAN_EVICT. Expect its WRITE_BACK, the read
+    parked on the DIRTY_EVICT's tracker entry until a cycle after its
+    HOME_DONE, and then the read's READ_SHARED (finding 8).
+20. Eviction entry in its second wait while a miss needs it. With all eviction
+    entries but one pending, a miss evicts a modified victim, answered
+    ACK_DIRTY, and a further miss whose victim has holders serializes while
+    that eviction entry waits for its write-back's HOME_DONE. Expect the second miss to park on the
+    eviction buffer until a cycle after that HOME_DONE (pipeline fault "S takes
+    an eviction entry that waits for its write-back's completion as free").
