@@ -262,7 +262,9 @@ package sf_bench_pkg;
   class sf_bench;
     sf_ref_model model;
     sf_clusters clusters;
-    sf_random rng;
+    sf_random rng;                         // drawn only by the cycle step
+    sf_random test_rng;                    // by the directed tests
+    sf_random axi_rng;                     // by the AXI master
     longint cyc = -1;                      // cycle of the values being checked
     int errors = 0;
     int max_errors = 20;                   // a run stops at this many
@@ -446,7 +448,11 @@ package sf_bench_pkg;
     function new(longint seed);
       model = new();
       clusters = new();
+      // The processes that draw run at the same instants in an order the simulator chooses, so each has a generator
+      // of its own and no draw of one shifts another's sequence
       rng = new(seed);
+      test_rng = new(seed ^ 64'h0000_7E57_0000_0001);
+      axi_rng = new(seed ^ 64'h0000_0A11_0000_0002);
       foreach (idle[i]) idle[i] = 0;
       foreach (offered[i]) offered[i] = 0;
       foreach (port_last_lo[i]) port_last_lo[i] = 0;
@@ -478,12 +484,12 @@ package sf_bench_pkg;
 
     // STIMULUS
 
-    // Four clusters per port, in a random order
+    // Four clusters per port, in a random order, drawn by the test that calls it
     function void shuffle_cluster_ports();
       int order [CLUSTERS];
       foreach (order[i]) order[i] = i;
       for (int i = CLUSTERS - 1; i > 0; i--) begin
-        int j = rng.below(i + 1);
+        int j = test_rng.below(i + 1);
         int swap = order[i];
         order[i] = order[j];
         order[j] = swap;
@@ -516,13 +522,14 @@ package sf_bench_pkg;
       return set;
     endfunction
 
-    function request_t make_request(int port, bit [3:0] op, int cluster, bit [45:0] line);
+    function request_t make_request(int port, bit [3:0] op, int cluster, bit [45:0] line, sf_random source = null);
       request_t r;
+      if (source == null) source = rng;
       r.id = 0;
       r.port = port;
       r.op = op;
       r.cluster = 4'(cluster);
-      r.tag = {2'(rng.below(4)), 2'(port)};
+      r.tag = {2'(source.below(4)), 2'(port)};
       r.line = line;
       return r;
     endfunction

@@ -247,23 +247,23 @@ module sf_tb;
 
   always @(posedge axi_clk) begin
     if (running) begin
-      if (!awvalid || awready) awaddr <= 12'(bench.rng.next());
+      if (!awvalid || awready) awaddr <= 12'(bench.axi_rng.next());
       if (!wvalid || wready) begin
-        wdata <= 32'(bench.rng.next());
-        wstrb <= 4'(bench.rng.next());
+        wdata <= 32'(bench.axi_rng.next());
+        wstrb <= 4'(bench.axi_rng.next());
       end
-      if (!arvalid || arready) araddr <= 12'(bench.rng.next());
+      if (!arvalid || arready) araddr <= 12'(bench.axi_rng.next());
       case (axi_state)
         0: begin
           if (axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) begin
             axi_op_t op;
             op = axi_ops.pop_front();
             axi_wait = 0;
-            axi_delay = bench.rng.below(3);
+            axi_delay = bench.axi_rng.below(3);
             axi_result = '{default: 0};
             if (op.write) begin
               int lag;
-              lag = (op.not_before != 0) ? 0 : bench.rng.range(-2, 2);
+              lag = (op.not_before != 0) ? 0 : bench.axi_rng.range(-2, 2);
               axi_op = op;
               address_wait = lag < 0 ? -lag : 0;
               data_wait = lag > 0 ? lag : 0;
@@ -449,7 +449,7 @@ module sf_tb;
     if (in_init) begin
       wait_cycles(60);
       if (!bench.in_reset) bench.fail("sf_init over before the CTRL write");
-      for (int p = 0; p < 4; p++) send(p, RD_SHARED, 12 + p, line_at(16 * p + 11, bench.rng.below(4)));
+      for (int p = 0; p < 4; p++) send(p, RD_SHARED, 12 + p, line_at(16 * p + 11, bench.test_rng.below(4)));
       reg_write(REG_CTRL, 32'hF);
       while (bench.in_reset) wait_cycles(1);
       settle_traffic();
@@ -533,7 +533,7 @@ module sf_tb;
   // An eviction drops the line from its cluster's cache as it is sent
   task automatic send(input int port, input bit [3:0] op, input int cluster, input bit [45:0] line);
     if (op == CLEAN_EVICT || op == DIRTY_EVICT) bench.clusters.evict(cluster, line, op);
-    bench.offer(bench.make_request(port, op, cluster, line));
+    bench.offer(bench.make_request(port, op, cluster, line, bench.test_rng));
   endtask
 
   task automatic settle_traffic(input int limit = 20000);
@@ -941,7 +941,7 @@ module sf_tb;
 
   // A request from a cluster that does not hold the line, so that it always rewrites the set
   task automatic send_new_holder(input int port, input bit [3:0] op, input bit [45:0] line);
-    int pick = bench.rng.below(4);
+    int pick = bench.test_rng.below(4);
     int cluster = bench.port_cluster(port, pick);
     for (int i = 1; i < 4 && bench.clusters.holders(line)[cluster]; i++) cluster = bench.port_cluster(port, pick + i);
     send(port, op, cluster, line);
@@ -956,11 +956,11 @@ module sf_tb;
     // Single, double and check-bit errors in the hit way, its partner and the victim
     for (int kind = 0; kind < 3; kind++) begin
       for (int target = 0; target < 3; target++) begin
-        int position = bench.rng.below(57);
+        int position = bench.test_rng.below(57);
         set = 40 + 8 * kind + target;
         flips[0] = one_bit(position);
-        flips[1] = one_bit(position) | one_bit((position + 1 + bench.rng.below(62)) % 64);
-        flips[2] = one_bit(57 + bench.rng.below(7));
+        flips[1] = one_bit(position) | one_bit((position + 1 + bench.test_rng.below(62)) % 64);
+        flips[2] = one_bit(57 + bench.test_rng.below(7));
         fill_set(set, 4 * target);
 
         // The write that carries the flip is a new sharer of the line in way 1
@@ -996,9 +996,9 @@ module sf_tb;
       end
     end
     for (int way = 0; way < 4; way++) begin
-      int position = bench.rng.below(64);
+      int position = bench.test_rng.below(64);
       fill_set(104 + way, 4 * way);
-      inject(way, one_bit(position) | one_bit(position + 1 + bench.rng.below(63)));
+      inject(way, one_bit(position) | one_bit(position + 1 + bench.test_rng.below(63)));
       send_new_holder(0, RD_UNIQUE, line_at(104 + way, (way + 1) % 4));
       bench.clusters.forget(line_at(104 + way, way));
       send_new_holder(1, RD_SHARED, line_at(104 + way, way));
@@ -1175,12 +1175,12 @@ module sf_tb;
     bench.generate_on = 1;
     wait_cycles(500);
     for (int i = 0; i < 12; i++) begin
-      bit [3:0] mask = 4'(bench.rng.range(0, 15));
-      bit [3:0] enables = 4'(bench.rng.range(1, 15));
+      bit [3:0] mask = 4'(bench.test_rng.range(0, 15));
+      bit [3:0] enables = 4'(bench.test_rng.range(1, 15));
       reg_write(REG_WAY_MASK, {28'd0, mask});
-      wait_cycles(bench.rng.range(20, 200));
+      wait_cycles(bench.test_rng.range(20, 200));
       reg_write(REG_CTRL, {28'd0, enables});
-      wait_cycles(bench.rng.range(20, 200));
+      wait_cycles(bench.test_rng.range(20, 200));
       reg_check(REG_WAY_MASK);
       reg_check(REG_STATUS, 0, 32'h0000_0007);
       if (mask == 0) reg_write(REG_STATUS, 32'h2);
@@ -1239,7 +1239,7 @@ module sf_tb;
   // A response the bench sends to an entry of the other phase is dropped and logged, and the entry goes on
   task automatic stale_to(input int entry, input bit [1:0] kind);
     int errors = bench.model.proto_err;
-    bench.push_response(bench.rng.below(2), kind, entry, 16'hFFFF, bench.cyc);
+    bench.push_response(bench.test_rng.below(2), kind, entry, 16'hFFFF, bench.cyc);
     wait_cycles(8);
     if (bench.model.proto_err != errors + 1)
       bench.fail($sformatf("response type %0d to entry %0d not stale", kind, entry));
@@ -2231,13 +2231,13 @@ module sf_tb;
     mixed_traffic(own_sets, 64);
     if (own_sets) begin
       bench.pct_home_stall = 30;
-      bench.ring_delay = 1 + bench.rng.below(6);
+      bench.ring_delay = 1 + bench.test_rng.below(6);
     end
     bench.generate_on = 1;
     for (int phase = 0; phase < 10; phase++) begin
-      bench.split_responses = bench.rng.chance(30);
-      bench.response_delay = bench.rng.range(4, 40);
-      if (own_sets) bench.ring_stall = bench.rng.chance(30);
+      bench.split_responses = bench.test_rng.chance(30);
+      bench.response_delay = bench.test_rng.range(4, 40);
+      if (own_sets) bench.ring_stall = bench.test_rng.chance(30);
       wait_cycles(400);
       bench.ring_stall = 0;
     end
@@ -2471,8 +2471,9 @@ module sf_tb;
     end
     bench.check_wake = 0;
 
-    // The woken port is served first while the other three ports keep arbitration busy in other banks
-    mixed_traffic(0, 1024);
+    // The woken port is served first while the other three ports keep arbitration busy in other banks, in sets below
+    // 256 so that no random line is held in the sets of the cases that follow
+    mixed_traffic(0, 256);
     bench.pct_illegal = 0;
     bench.pct_idle = 50;
     bench.check_wake = 1;
