@@ -848,15 +848,15 @@ module sf_tb;
     settle_traffic();
   endtask
 
-  // P4: a write of INJ_LO (kind 0), an arm of INJ_CTRL (kind 1) or a read of INJ_LO (kind 2) is offered at an AXI
-  // edge, and the core reset's first edge k follows it by the given number of core cycles, lasting to edge m. No
-  // handshake of a core-domain offset happens at edges k + 2 to m + 1 and no write response is first shown in
-  // cycles k + 1 to m. A write answered later takes effect after the reset and reads back, and one answered
-  // earlier is cleared by it. A read returns the value before the reset or after it.
+  // P4: a write of INJ_LO (kind 0), an arm of INJ_CTRL with way 2 (kind 1) or a read of INJ_LO (kind 2) is
+  // offered at an AXI edge, and the core reset's first edge k follows it by the given number of core cycles, lasting
+  // to edge m. No handshake of a core-domain offset happens at edges k + 2 to m + 1 and no write response is first
+  // shown in cycles k + 1 to m. A write answered later takes effect after the reset and reads back, and one
+  // answered earlier is cleared by it. A read returns the value before the reset or after it.
   task automatic core_access_case(input int kind, input int offset, input int length);
     bit [11:0] address = (kind == 1) ? REG_INJ_CTRL : REG_INJ_LO;
     bit [31:0] old_value = 32'h5A00_0000 | 32'(256 * length + offset + 8);
-    bit [31:0] value = (kind == 1) ? 32'h0000_0100 : 32'hC0DE_0000 | 32'(256 * length + offset + 8);
+    bit [31:0] value = (kind == 1) ? 32'h0000_0102 : 32'hC0DE_0000 | 32'(256 * length + offset + 8);
     bit [31:0] want;
     bit [31:0] data;
     bit [1:0] response;
@@ -904,15 +904,17 @@ module sf_tb;
     // Read back after the reset. A write answered during the reset breaks the rule whatever it left.
     after = result.response_first >= m + 1;
     axi_read(address, data, response);
-    want = (kind == 1) ? {23'd0, after, 8'd0} : (after ? value : 32'h0);
+    want = after ? value : 32'h0;
     if (result.response_first >= k + 1 && result.response_first <= m)
       bench.fail($sformatf("%s: answered in cycle %0d, within cycles %0d to %0d, and then reads %08h", what,
                            result.response_first, k + 1, m, data));
     else if (data != want)
       bench.fail($sformatf("%s: answered in cycle %0d, then reads %08h, expected %08h", what, result.response_first,
                            data, want));
-    if (kind == 1) bench.model.inj_armed = after;
-    else bench.model.inj_lo = after ? value : 32'h0;
+    if (kind == 1) begin
+      bench.model.inj_armed = after;
+      bench.model.inj_way = after ? 2'd2 : 2'd0;
+    end else bench.model.inj_lo = after ? value : 32'h0;
     reg_check(REG_STATUS);
   endtask
 
@@ -2256,9 +2258,10 @@ module sf_tb;
     int fair;
     string listing = "";
 
-    // 64 migratory lines, each owned and modified by a cluster of port 3
+    // 64 migratory lines, each owned and modified by a cluster of port 3. Their tags are random, so that the
+    // entries' write-backs carry every address bit both ways.
     for (int i = 0; i < 64; i++) begin
-      bit [45:0] line = line_at(256 + i, 0);
+      bit [45:0] line = {36'(bench.test_rng.next()), 10'(256 + i)};
       bench.migratory.push_back(line);
       send(3, RD_UNIQUE, bench.port_cluster(3, i), line);
     end
