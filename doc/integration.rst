@@ -24,6 +24,61 @@ Clocks and resets
   add latency between the clock source and the ``clk`` pin beyond what the
   ring stop sees.
 
+Timing in the chip
+==================
+
+The block is timed flat in the chip, with the chip's clock slew and
+parasitics at its pins. Its own clock insertion, from the ``clk`` and
+``axi_clk`` pins to the clock pins of the flip-flops and macros, is the one
+that the chip's tree must balance against:
+
+======  ===========================  ===========  ================  ==================
+corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
+======  ===========================  ===========  ================  ==================
+SS      193.8 to 245.4               229.4        137.1 to 162.1    126.3 to 127.7
+TT      153.0 to 189.7               177.9        105.0 to 120.1    98.6 to 100.3
+FF      131.9 to 166.1               150.8        87.6 to 97.6      84.1 to 85.9
+======  ===========================  ===========  ================  ==================
+
+The macros are clocked about 80 ps before the registers' mean on purpose
+(*Snoop-filter slice: specification*, clocks and modes). The limit on hold
+stays the specification's 8 ps of uncertainty. The block is repaired to 12 ps
+of hold on the router's extraction and keeps about 10 ps at FF in its own
+sign-off, because flat timing in the chip has read hold inside a block 4 to
+6 ps worse than the block alone. A chip run that finds less than 4 ps inside
+the block should be reported back.
+
+The north ports carry the ring stop's budget of 815 ps against the ``clk`` pin
+in both directions. At SS the ``ord_*`` outputs are valid 300 ps after the
+``clk`` edge at the pin and stay until 246 ps after the next one, and
+``ord_credit`` must arrive 309 ps before the edge and may change 163 ps before
+it. The ring stop and its wires must therefore deliver ``ord_credit`` within
+815 ps of the edge and sample ``ord_*`` no later than 815 ps after it.
+
+Hand-off views
+==============
+
+All views are written from the routed layout, whose outline is fixed at
+220.266 by 137.666 um.
+
+=====================  ==========================================  =====================================
+view                   file                                        written at
+=====================  ==========================================  =====================================
+GDS                    ``sf_slice.gds``                            the routed layout with fill
+abstract               ``sf_slice.lef``                            pins as routed; M1 to M8 obstructed,
+                                                                   the M9 straps as supply pins
+Liberty                ``sf_slice_SS.lib``, ``_TT``, ``_FF``       ``func`` mode, one corner a session,
+                                                                   constraints without driving cells,
+                                                                   propagated clocks
+netlist                ``sf_slice.v``                              the routed netlist
+parasitics             ``sf_slice.spef``                           the router's extraction, one RC corner
+constraints            ``sf_slice_func.sdc``, ``sf_slice_shift``   each mode's own, written at SS
+=====================  ==========================================  =====================================
+
+The Liberty views state each output's clock-to-output within 1 ps of the
+routed block. Their setup and hold at the inputs are 9 to 33 ps larger than
+the routed block's own, both more pessimistic, which is recorded with the runs.
+
 Pins
 ====
 

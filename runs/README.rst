@@ -43,6 +43,19 @@ synth_cases     synthesis     met      met         n/a     n/a    n/a       n/a 
 route_4         sign-off      +52.5    met         0       +4.9   0         0       17,034      33,719 placed
 grt_8           global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
 route_5         sign-off      +69.3    met         0       +4.0   0         0       17,024      33,584 placed
+trial_1         sign-off      +81.3    met         0       +8.5   0         n/a     17,203      n/a
+grt_9           global route  n/a      n/a         n/a     n/a    2         n/a     n/a         n/a
+grt_10          global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+grt_11          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_12          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_13          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_14          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_15          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_16          global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+synth_review    synthesis     met      met         n/a     n/a    n/a       n/a     15,417      26,799
+grt_17          global route  +20.2    n/a         0       n/a    0         n/a     17,219      n/a
+grt_18          global route  +14.7    n/a         0       n/a    0         n/a     17,179      n/a
+route_6         sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -54,7 +67,12 @@ place_6, the clock tree trials and cts_1 to grt_2 on the RTL after the stage E
 and entry-free changes; grt_3 to route_2 on the RTL with the request FIFO
 written straight from the pins, and grt_6 on after the AXI write channels were
 taken apart. synth_cases to route_5 are on the RTL with the new
-acknowledgement types, and route_5 also has the wider mesh straps. The
+acknowledgement types, and route_5 also has the wider mesh straps. trial_1 to
+grt_16 keep route_5's RTL and try the closure's flow changes (trial_1 ran
+only slack, electrical, power and drop); synth_review to route_6 are on the RTL
+after the third review. grt_10 and grt_11 ran at four threads, the others at
+six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
 
@@ -71,15 +89,21 @@ Records
   and corner.
 - *Global route*: grt_1 to grt_7, the overflow and the settings that ended it.
 - *First route*: route_1 to route_3, through the ECO, fill, GDS and sign-off.
-- *Sign-off report*: the whole sign-off of route_5 from a clean checkout, its
+- *Sign-off report*: the whole sign-off of route_6 from a clean checkout, its
   figures and open items.
 - *RTL freeze*: the commit, cell count, tracker size and outline frozen
   after the first full pass.
 - *Protocol change*: synth_cases, route_4, grt_8 and route_5, the RTL change
   after the second review, the new freeze and outline, and the static drop.
+- *Closure*: trial_1, grt_9 to grt_18 and route_6, the frozen outline, the bump
+  sites and macro straps with the drop by layer, the hold margin with the
+  worst hold paths, and the macro clock by bank and corner.
+- *Hand-off views*: the views of route_6 read against the routed block.
+- *Seed regression*: the random runs on further seeds, on the RTL and on the
+  routed netlist.
 
 The pictures show place_6 (``sf_slice_place.png``): the macro band along the
 north edge, the channels kept free under soft blockages, the ordered output
 queue in the central gap with its output registers in the strip under the
-north pins, and the logic band below; and the routed layout of route_5
+north pins, and the logic band below; and the routed layout of route_6
 (``sf_slice_route.png``).

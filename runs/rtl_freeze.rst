@@ -14,6 +14,15 @@ outline was derived again from the new synthesized area at the same 54%
 (*Protocol change*). The figures below are those of the first freeze, and the
 new ones are in that record.
 
+A third review, of the protocol change, then found that the home port's fixed
+priority could starve a request without bound, and that core-domain register
+writes were answered and lost during a core reset (*Design review*, P2 and
+P4). Both were fixed in the RTL at ``9d87e40`` and ``5d737e0``, with the review
+as the reason: about 220 cells more (26,799). This time the outline stayed as
+frozen, since the flow now takes it as fixed figures, and the synthesized
+cells and macros fill 54.1% of the core (*Closure*). The RTL of route_6 is
+frozen at ``5d737e0``.
+
 What the first full pass asked of the RTL
 =========================================
 

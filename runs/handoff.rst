@@ -1,0 +1,124 @@
+==============
+Hand-off views
+==============
+
+The views of route_6 were read against what they were made from, in the clean
+checkout of ``1a7abe7`` after its whole sign-off: ``make handoff-check`` and
+``make equivalence-final``. The first reads the abstract against the routed
+DEF and the frozen die, times the routed block and each Liberty view at SS, TT
+and FF in sessions of their own, and reads each written SDC alone with the
+hand-off netlist. The second runs the project's equivalence step on the
+routed netlist against the RTL.
+
+Abstract
+========
+
+.. code-block:: text
+
+   LEF outline 220.266 x 137.666 um, frozen die 220.266 x 137.666 um
+   LEF signal pins 616, DEF signal pins 616
+   LEF pins on the east edge on M4: 52
+   LEF pins on the north edge on M5: 92
+   LEF pins on the south edge on M5: 208
+   LEF pins on the west edge on M4: 132
+   LEF pins on the west edge on M6: 132
+   LEF VDD: USE POWER, 10 shapes on ['M9']
+   LEF VSS: USE GROUND, 10 shapes on ['M9']
+   LEF obstructions on ['LVTN', 'LVTP', 'M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7', 'M8', 'SLVTN', 'SLVTP']
+   LEF COMPARE PASS
+
+Every signal pin has the same layer and shape in the abstract as in the routed
+DEF, to the nanometre, and lies on the edge that the floorplan gives it. The
+abstract as first written also covered M9 with an obstruction that lay over the
+supply straps, so the chip could not reach its pins; the M9 obstruction is now
+taken out. The comparison fails on that abstract, and on one with a pin moved
+by 1 um.
+
+Liberty
+=======
+
+Both sessions take each port against the ``clk`` pin with no outside delay, no
+uncertainty and no derate, and a propagated clock, since the view states the
+block's insertion as clock-tree paths. The view is read in a wrapper that
+instances it. The table gives the worst figure of each group of ports, in ps;
+for inputs the setup and hold asked at the pin, for outputs the latest and
+earliest clock to output.
+
+======  ===========  ====================  ========  ========  ======
+corner  ports        figure                block     view      diff
+======  ===========  ====================  ========  ========  ======
+SS      ord_*        clock to output, max  299.7     300.0     +0.3
+SS      ord_*        clock to output, min  246.0     245.9     -0.1
+SS      ord_credit   setup                 275.5     308.5     +33.0
+SS      ord_credit   hold                  -193.3    -162.9    +30.4
+SS      req*         setup                 110.5     126.0     +15.5
+SS      req*         hold                  155.8     169.3     +13.5
+SS      rsp*         setup                 164.4     191.3     +26.9
+SS      rsp*         hold                  95.0      111.4     +16.4
+SS      home_ready   setup                 273.3     305.4     +32.1
+SS      home_ready   hold                  93.3      111.2     +17.9
+SS      home_*       clock to output, max  375.9     376.3     +0.4
+TT      ord_*        clock to output, max  240.3     240.5     +0.2
+TT      ord_credit   setup                 157.2     181.4     +24.2
+TT      ord_credit   hold                  -119.7    -96.4     +23.3
+TT      req*         setup                 64.0      75.7      +11.7
+TT      req*         hold                  119.5     130.1     +10.6
+TT      rsp*         setup                 95.5      115.3     +19.8
+TT      home_ready   setup                 186.1     210.2     +24.1
+FF      ord_*        clock to output, max  209.6     209.8     +0.2
+FF      ord_*        clock to output, min  164.0     163.9     -0.1
+FF      ord_credit   setup                 93.7      113.1     +19.4
+FF      ord_credit   hold                  -66.9     -47.3     +19.6
+FF      req*         setup                 36.8      46.4      +9.6
+FF      req*         hold                  105.8     115.0     +9.2
+FF      rsp*         setup                 55.1      71.0      +15.9
+FF      rsp*         hold                  85.8      96.1      +10.3
+FF      home_ready   setup                 136.4     156.2     +19.8
+FF      home_ready   hold                  84.6      95.9      +11.3
+======  ===========  ====================  ========  ========  ======
+
+Every output, the ``req*_ready``, ``rsp*_ready`` and ``home_*`` outputs
+included, agrees within 0.7 ps at every corner; ``make handoff-check`` prints
+the whole table. The inputs' setup and hold in the
+view are both larger than the block's, by 9 to 33 ps, and the gap grows with
+the corner's delays. Both errors are on the safe side: the chip meets a
+larger window than the block needs. A clock-side offset of the same size in
+setup and hold would explain it, such as the view's arcs giving up the
+removal of common clock-path pessimism that the block's own timing makes, but
+we have not traced it.
+
+Constraints
+===========
+
+Each written SDC reads alone with the hand-off netlist and the kit's
+libraries, with no error and nothing reported by the timer's setup check, and
+holds no path of the build machine. The ``func`` view has the 1,250 and
+2,500 ps clocks with 35 and 8 ps of uncertainty, ``scan_en`` and ``test_mode``
+at 0, the 5% derates (10% on the macro), and the port budgets of the
+specification: 815 ps on the north ports, 560 on ``req*`` and ``rsp*``, 500 on
+the home ports, 625 on the core's other ports and 1,000 and 1,250 ps on the
+AXI ports, 1,048 of them against a reference register's clock pin. The
+``shift`` view has both clocks at 10,000 ps and ``scan_en``, ``test_mode`` and
+both resets at 1. Both views keep the driving cell of the inputs
+(``BUFx2_ASAP7_75t_L``).
+
+Netlist
+=======
+
+.. code-block:: text
+
+   [eqcheck] No difference was found.
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0
+
+The routed netlist, written from the routed database without fill, decaps,
+taps and the scan outputs, was proved equal to the RTL with ``scan_en`` held at
+0, the eight macros compared at their pins. The hand-off ``sf_slice.v`` is the
+flow's netlist of the same database.
+
+Not compared
+============
+
+- The GDS against the routed DEF beyond what sign-off's DRC and LVS read.
+- The SPEF, which is the router's extraction at one RC corner, against
+  sign-off's own extraction.
+- The Liberty views' power, capacitance and transition tables.
