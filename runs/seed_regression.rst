@@ -38,9 +38,10 @@ RTL ``9d87e40``, after it            ``c9d7cb7``   101 to 150  100     100     3
 routed netlist, flow of ``e94dc4b``  ``c9d7cb7``   101 to 110  20      20      5 min 17 s
 RTL ``9d87e40``                      ``9b11e17``   101 to 150  100     100     13 s
 RTL ``9d87e40``                      ``9b11e17``   151 to 250  200     200     25 s
+routed netlist, flow of ``e94dc4b``  ``78c9367``   101 to 110  20      20      5 min 31 s
 ===================================  ============  ==========  ======  ======  ==========
 
-The first three wall times include building the bench, which takes about 2
+The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
 
@@ -52,8 +53,9 @@ No random run failed. The first row is the design as the review found it, with
 the bench that follows the port rule but still expects the home port's old
 fixed priority. The later rows have the bench that checks the alternating home
 port, the round robin among entries and the bounds of 9 and 81 transfers in
-every run. The last two rows are the bench as it stands, after the fix below,
-which changes every run's stimulus.
+every run. The last three rows are the bench after the fix below, which changes
+every run's stimulus. The random runs are the same at ``9b11e17`` and
+``78c9367``, which changed only directed runs.
 
 One failure came from the bench's own runs in the four-state simulator, where
 ``review`` failed and the two-state simulator passed::
@@ -76,7 +78,7 @@ To see the target fail, we ran two seeds of each test with
 
 The netlist was the one in the build folder at the time, routed from the flow's
 inputs at ``e94dc4b`` and not yet signed off. On it we also ran ``resets``,
-``slow_home``, ``cases`` and ``review``, which pass.
+``slow_home``, ``cases`` and ``review`` of ``78c9367``, which pass.
 
 Not checked
 ===========
@@ -84,7 +86,6 @@ Not checked
 - The netlist runs start every flip-flop at 0, where the sign-off's gate
   simulation also starts from random values and from all ones.
 - The four-state simulator is not part of the regression.
-- Seeds beyond 250 on the RTL and beyond 110 on the netlist, and the netlist
-  with the bench at ``9b11e17``.
+- Seeds beyond 250 on the RTL and beyond 110 on the netlist.
 - The two simulators still see slightly different traffic, because a directed
   test that changes a setting runs at the same clock edge as the cycle step.
