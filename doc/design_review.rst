@@ -187,7 +187,8 @@ the fourth changed the RTL after the freeze.
        specification and the integration notes require. One port's requests already serialize in order, a
        parked head included, so the RTL is unchanged. The refill rule no longer relies on an eviction queued
        behind the read.
-     - ``cases`` (an eviction and a later read of one cluster through its port)
+     - ``cases`` (an eviction and a later read of one cluster through its port); the message model with two
+       requests per cluster, and its ``protocol_two_ports`` run, which must fail
    * - P2
      - With ``home_ready`` one cycle in four and migratory traffic answered ACK_DIRTY, the entries kept the
        home port, so the queue was never served, and high-numbered and eviction entries waited without bound.
@@ -203,7 +204,8 @@ the fourth changed the RTL after the freeze.
      - The interface row is split by message type. After SNP_SHARED the eviction clears the cluster and a
        DIRTY_EVICT sends a second write-back of the same data, which the specification keeps because the
        directory holds no dirty state. The cluster keeps its write-back buffer for both. No RTL change.
-     - ``cases`` (CLEAN_EVICT and DIRTY_EVICT after SNP_SHARED, DIRTY_EVICT after SNP_INV)
+     - ``cases`` (CLEAN_EVICT and DIRTY_EVICT after SNP_SHARED, DIRTY_EVICT after SNP_INV); the message model,
+       which keeps the buffer for the second write-back
    * - P4
      - An AXI write to ``INJ_LO`` or an arm of ``INJ_CTRL`` whose core-side strobe fell in the core reset, the
        first cycle after it included, was answered OKAY and lost.
@@ -217,5 +219,5 @@ the fourth changed the RTL after the freeze.
        had two sets of figures.
      - minor
      - Derived again: 32 entries carry 0.75 requests per cycle while at most 63% of the tracker entries wait
-       twice. One set of figures for each bench run, those of route_5.
+       twice. One set of figures for each bench run, those of the release run.
      - documents

@@ -387,6 +387,18 @@ The slave accepts transfers again from the second ``axi_clk`` cycle after the
 first edge that samples ``axi_rst_n`` high, and the request ports open again once
 software has set ``CTRL``.
 
+Test mode
+---------
+
+With ``test_mode`` at 1 the two-stage reset pipelines are bypassed, so that
+scan controls the resets from the pins. Let edge ``k`` be the first edge that
+samples ``rst_n`` low and ``m`` the first that samples it high again. The
+request and response readies fall in the same cycle as the pin, no message is
+sent from edge ``k``, and the core leaves reset at edge ``m``. An AXI access
+offered during an AXI reset is taken at the first ``axi_clk`` edge that samples
+``axi_rst_n`` high. Functional traffic in test mode is not otherwise
+specified.
+
 Power-on
 --------
 

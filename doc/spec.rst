@@ -371,20 +371,20 @@ Tracker entries with a second wait cost the same. With a share ``f`` of tracker
 entries waiting twice, 0.675 x 29 x (1 + f) entries are busy, which stays
 within 32 while ``f`` is at most 63%. Two thirds would need 0.675 x 48.3 = 32.6.
 
-The bench figures below are those of route_5, the last whole sign-off. Its
-``FIGURE`` lines give the rate and the evicting share. The number of victims and
-of dirty ones come from the summary line that each run prints, taken from the
-same runs repeated on route_5's RTL and bench.
+The bench figures below are those of the release run, the whole sign-off of
+the v1.0 commit. Its ``FIGURE`` lines give the rate and the evicting share. The
+number of victims and of dirty ones come from the summary line that each run
+prints.
 
-- The sustained workload (``workload``) serializes 924 requests per 1,000
-  cycles, with 16% of requests evicting and 311 of its 1,450 victims (21%)
+- The sustained workload (``workload``) serializes 913 requests per 1,000
+  cycles, with 17% of requests evicting and 349 of its 1,517 victims (23%)
   dirty. That is under the 18.4% that holds even with every victim dirty, so
   its rate holds at any dirty share.
-- The 8,192-line run (``evict_bound``) serializes 519 requests per 1,000 cycles,
-  with 41% of requests evicting and 470 of its 2,114 victims (22%) dirty. By
+- The 8,192-line run (``evict_bound``) serializes 533 requests per 1,000 cycles,
+  with 40% of requests evicting and 471 of its 2,107 victims (22%) dirty. By
   the count above the eight eviction entries then carry 8 / (29 + 29 x 0.22) =
-  0.226 evictions per cycle, which limits the rate to 0.226 / 0.41 = 0.55,
-  against the 0.52 measured.
+  0.226 evictions per cycle, which limits the rate to 0.226 / 0.395 = 0.57,
+  against the 0.53 measured.
 
 Pipeline
 ========

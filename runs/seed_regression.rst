@@ -39,8 +39,12 @@ routed netlist, flow of ``e94dc4b``  ``c9d7cb7``   101 to 110  20      20      5
 RTL ``9d87e40``                      ``9b11e17``   101 to 150  100     100     13 s
 RTL ``9d87e40``                      ``9b11e17``   151 to 250  200     200     25 s
 routed netlist, flow of ``e94dc4b``  ``78c9367``   101 to 110  20      20      5 min 31 s
+routed netlist of route_6            ``78c9367``   101 to 110  20      20      5 min 0 s
 ===================================  ============  ==========  ======  ======  ==========
 
+The netlist of the ``e94dc4b`` rows is a layout of the same RTL and flow
+settings made in a working tree, not a signed-off one. The last row runs the
+routed netlist of route_6, the whole sign-off of ``1a7abe7``.
 The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
@@ -48,6 +52,7 @@ minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
     SEEDS rtl: 100 runs, 100 passed, 0 failed
     SEEDS netlist: 20 runs, 20 passed, 0 failed
     SEEDS rtl: 200 runs, 200 passed, 0 failed
+    SEEDS netlist: 20 runs, 20 passed, 0 failed
 
 No random run failed. The first row is the design as the review found it, with
 the bench that follows the port rule but still expects the home port's old

@@ -1,15 +1,15 @@
 name,figure,value
-sf_slice,bench_evict_bound_requests_per_kcycle,540
-sf_slice,bench_evict_bound_requests_per_kcycle_evict_permille,390
-sf_slice,bench_requests_per_kcycle,923
-sf_slice,bench_requests_per_kcycle_evict_permille,154
-sf_slice,bench_slow_home_evict_wait_cycles,274
-sf_slice,bench_slow_home_queue_wait_cycles,33
-sf_slice,bench_slow_home_read_wait_cycles,459
-sf_slice,bench_slow_home_tracker_wait_cycles,287
+sf_slice,bench_evict_bound_requests_per_kcycle,533
+sf_slice,bench_evict_bound_requests_per_kcycle_evict_permille,395
+sf_slice,bench_requests_per_kcycle,913
+sf_slice,bench_requests_per_kcycle_evict_permille,166
+sf_slice,bench_slow_home_evict_wait_cycles,266
+sf_slice,bench_slow_home_queue_wait_cycles,32
+sf_slice,bench_slow_home_read_wait_cycles,451
+sf_slice,bench_slow_home_tracker_wait_cycles,271
 sf_slice,bench_snoop_latency_cycles,7
-sf_slice,bench_workload_end_ns,30397
-sf_slice,bench_workload_start_ns,17897
+sf_slice,bench_workload_end_ns,30399
+sf_slice,bench_workload_start_ns,17899
 sf_slice,cell_area_um2,5938
 sf_slice,core_area_um2,28919.5
 sf_slice,die_area_um2,30323.1
