@@ -56,6 +56,7 @@ synth_review    synthesis     met      met         n/a     n/a    n/a       n/a 
 grt_17          global route  +20.2    n/a         0       n/a    0         n/a     17,219      n/a
 grt_18          global route  +14.7    n/a         0       n/a    0         n/a     17,179      n/a
 route_6         sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+release_1       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -70,8 +71,8 @@ taken apart. synth_cases to route_5 are on the RTL with the new
 acknowledgement types, and route_5 also has the wider mesh straps. trial_1 to
 grt_16 keep route_5's RTL and try the closure's flow changes (trial_1 ran
 only slack, electrical, power and drop); synth_review to route_6 are on the RTL
-after the third review. grt_10 and grt_11 ran at four threads, the others at
-six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+after the third review, and release_1 rebuilt route_6's layout with the final
+bench. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
@@ -99,6 +100,7 @@ Records
   sites and macro straps with the drop by layer, the hold margin with the
   worst hold paths, and the macro clock by bank and corner.
 - *Hand-off views*: the views of route_6 read against the routed block.
+- *Release 1.0*: release_1, the whole sign-off of ``v1.0`` with ``--release``.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 

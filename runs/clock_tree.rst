@@ -120,8 +120,33 @@ the macros keep 353 ps of setup slack and 176 ps of hold slack, the macros' 50
 ps of hold included, and the read paths out of them 795 ps, so we left it
 there.
 
+Macro branches by bank
+======================
+
+route_5 still hung each bank's branch on the nearest level of the tree, and
+banks 2 and 3 came out about 115 ps early and banks 0 and 1 about 50 ps. Each
+branch may now take up to five small buffers beside it, so that all four banks
+aim at 80 ps before the registers' mean at SS, as the specification now states
+with its reason (*Closure*). Insertion per bank, the mean of its two macros,
+in ps, with the offset from the registers' mean in brackets:
+
+======  ========  ===============  ===============  ===============  ===============
+corner  run       bank 0           bank 1           bank 2           bank 3
+======  ========  ===============  ===============  ===============  ===============
+SS      route_5   172.7 (-50.3)    170.8 (-52.2)    106.1 (-116.9)   108.2 (-114.8)
+SS      route_6   149.6 (-79.9)    161.8 (-67.7)    149.3 (-80.1)    137.4 (-92.0)
+TT      route_5   138.0 (-33.6)    136.2 (-35.5)    81.6 (-90.0)     83.7 (-88.0)
+TT      route_6   111.0 (-67.0)    119.8 (-58.1)    113.9 (-64.0)    105.2 (-72.7)
+FF      route_5   120.2 (-24.8)    118.2 (-26.8)    68.5 (-76.4)     70.7 (-74.2)
+FF      route_6   90.2 (-60.6)     97.3 (-53.5)     94.7 (-56.1)     87.8 (-63.0)
+======  ========  ===============  ===============  ===============  ===============
+
+The registers' insertion at SS is 194 to 245 ps on route_6, mean 229 ps.
+
 What was not checked
 ====================
 
 The macros' clock arrival is an estimate, since their timing views are
-typical only. The 80 ps aim for the macros was not reached for banks 0 to 2.
+typical only. On route_6 the four banks stand 68 to 92 ps before the mean at
+SS, within 12 ps of the 80 ps aim; routing moved them from the tree step's
+estimate by up to 12 ps, which the branch search does not foresee.

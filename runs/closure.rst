@@ -25,7 +25,7 @@ shows the floorplan stopping on it:
 .. code-block:: text
 
    added 4677 cells, 1500.2 um2
-   Error: oversize.tcl, 25 the synthesized cells and macros (17117.9 um2) fill 59.2% of the frozen core, over the limit of 55.0%
+   Error: oversize.tcl, 25 the synthesized cells and macros (17145.5 um2) fill 59.3% of the frozen core, over the limit of 55.0%
 
 The RTL after the third review synthesized to 26,799 cells (26,580 before)
 and filled 54.1% of the frozen core. The floorplan check now holds the die and

@@ -117,7 +117,9 @@ Weak points
 ===========
 
 - One mutant of the draw survived: bit 44 of the held home request in
-  ``sf_home_out.sv`` stuck at 0. The bars allow it, but it wants a better test.
+  ``sf_home_out.sv`` stuck at 0. The bench's later commit ``78c9367`` gives the
+  migratory lines random tags, and the release run caught all 30 (*Release
+  1.0*).
 - The macros stand 68 to 92 ps before the registers' mean at SS, around the
   80 ps aimed at; routing moved the branches by up to 12 ps from the tree's
   estimate.

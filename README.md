@@ -11,13 +11,13 @@ ASAP7 at 800 MHz with eight 256x128 SRAM macros, two per directory bank.
 
 ## Targets and results
 
-Figures are from route_6: `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout of commit `1a7abe7`, which rebuilt the block from RTL to GDS, ran the
-project's own checks and gave **SIGNOFF PASS** (see
-[runs/signoff_report.rst](runs/signoff_report.rst)). Later commits changed only
-the bench, the documents and the run records; the bench figures were recorded
-again with the final bench (`signoff run --only bench --record`). Timing that
-touches the SRAM macros rests on their typical-only view and is an estimate.
+**Release 1.0** is commit `6fe49b8`, tagged `v1.0`. The figures below are from
+its release run: `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
+that commit, which rebuilt the block from RTL to GDS, ran the project's own
+checks and gave **SIGNOFF PASS** with nothing open (see
+[runs/release.rst](runs/release.rst)). Later commits change only run records and documents.
+Timing that touches the SRAM macros rests on their typical-only view and is an
+estimate.
 
 | target (the specification's) | limit | result |
 |---|---|---|
@@ -42,12 +42,14 @@ touches the SRAM macros rests on their typical-only view and is an estimate.
 
 ## Status
 
-- **Signed off.** The whole sign-off (function, logic, timing in `func` and
-  `shift` at SS, TT and FF, layout, DRC, LVS, power and drop) gave SIGNOFF PASS
-  on route_6 at `1a7abe7`, with `signoff/pending` empty and the outline goals
-  met. The project's own checks (scan shift through all 16 chains, four-state
-  reset check, SLVT share, clock insertion and skew) pass in the same
-  `make signoff`.
+- **Signed off and released.** The whole sign-off (function, logic, timing in
+  `func` and `shift` at SS, TT and FF, layout, DRC, LVS, power and drop) gave
+  SIGNOFF PASS with `--release` at `6fe49b8` (release_1), with the outline
+  goals met and every figure within 2% of `runs/signoff.csv`, and before that
+  with `--record` on route_6 at `1a7abe7`, the same layout. The project's own
+  checks (scan shift through all 16 chains, four-state reset check, SLVT
+  share, clock insertion and skew) pass in the same `make signoff`, and CI
+  passed on the release commit.
 - **Closure** ([runs/closure.rst](runs/closure.rst)). The outline is fixed in
   the flow's settings, and the floorplan stops above 55% of the frozen core.
   The static drop was cured at its cause: the bump rows now cover the macro
@@ -69,7 +71,8 @@ touches the SRAM macros rests on their typical-only view and is an estimate.
   `make equivalence-final`. The integration notes give the clock insertion at
   each corner, the hold margin, the bump grid and the north-edge timing.
 - **Verification.** The bench's 16 runs pass on the RTL and on both netlists
-  with 100% of lines and branches covered. The seed regression outside CI
+  with 100% of lines and branches covered, and every mutant of the sign-off's
+  draw is caught (30 of 30, and 20 of 20 in control logic). The seed regression outside CI
   (`make seeds`, `make seeds-netlist`) passed on 300 further seeds on the RTL
   and 20 on a routed netlist ([runs/seed_regression.rst](runs/seed_regression.rst)).
 
