@@ -303,6 +303,22 @@ $(BUILD)/place.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 model:
 	$(MAKE) -C model
 
+# ECO SOURCES
+# Release 1.1 is an ECO on the 1.0 routed database. The RTL and bench changes
+# stay as patches in eco/, applied here to a copy, so that rtl/ and tb/ still
+# rebuild the 1.0 database.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: design.json eco/design_json.py $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 eco/design_json.py design.json $(ECO_SRC) > $@
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
 CI_STEPS := ci-signoff ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults

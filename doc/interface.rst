@@ -145,10 +145,43 @@ acknowledgements ask for one, and then waits for a HOME_DONE:
 
 Otherwise the entry frees. An acknowledgement to an entry in its acknowledgement
 phase counts towards these choices whichever clusters it names, pending or not,
-and the write-back names the lowest cluster of the ACK_DIRTY response. Only an
-exclusive owner can hold modified data, so at most one cluster of an entry sends
-ACK_DIRTY. If more do, the clusters break the protocol, and which of them the
-write-back names is not defined.
+and the write-back names the lowest cluster of the ACK_DIRTY response.
+
+Second dirty acknowledgement
+----------------------------
+
+Only an exclusive owner can hold modified data, so at most one cluster of an
+entry sends ACK_DIRTY, once. An ACK_DIRTY that applies to an entry (one that is
+not stale) is a *second dirty acknowledgement* when:
+
+- it names more than one cluster,
+- its entry has already applied an ACK_DIRTY in an earlier cycle, or
+- it arrives on channel 1 while channel 0 applies an ACK_DIRTY to the same entry
+  in the same cycle.
+
+The rule is the same for tracker and eviction entries, and for the same cluster
+sent twice. Each second dirty acknowledgement is counted once in ``PROTO_ERR``,
+however many clusters it names, so a response naming three clusters counts 1,
+and an entry that receives three ACK_DIRTY responses counts 2. The entry itself
+acts as it does without the error. Its pending mask, its second wait and the
+cycle in which it frees follow the rules above, and its single WRITE_BACK names
+one cluster:
+
+================================================  ===========================================
+ACK_DIRTY received                                cluster named by the write-back
+================================================  ===========================================
+one response naming several clusters              the lowest of them
+responses in different cycles                     the lowest cluster of the last response
+channels 0 and 1 in one cycle                     the lowest cluster of channel 0's response
+================================================  ===========================================
+
+The error is logged with the stale responses, two cycles after the response is
+transferred (edge ``t + 2`` for a transfer at edge ``t``), with kind 3 and the
+response's entry in ``PROTO_ERR_INFO``. A stale response is never a second
+dirty acknowledgement, since it does not apply. Traffic goes on unchanged.
+
+This check was added in release 1.1. Release 1.0 treats such responses the same
+way but does not count or log them.
 
 The line of an entry is open to the next request once the entry frees. The home
 agent must therefore send a HOME_DONE only once it has taken a write-back's data
@@ -283,7 +316,7 @@ offset   name                 access  reset        fields
 0x018    ``ECC_UNCORR``       RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
 0x01C    ``ECC_UNCORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last poisoned way (the highest way of its cycle)
 0x020    ``PROTO_ERR``        RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
-0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response), [13:8] entry of a stale response, [1:0] port of an illegal opcode
+0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response, 3 second dirty acknowledgement), [13:8] entry of a stale response or a second dirty acknowledgement, [1:0] port of an illegal opcode
 0x030    ``INJ_LO``           RW      0            codeword bits [31:0] to flip
 0x034    ``INJ_HI``           RW      0            codeword bits [63:32] to flip
 0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
@@ -302,6 +335,13 @@ offset   name                 access  reset        fields
   corrected in one cycle count 2 and corrections in consecutive cycles are all
   counted. A blocked request corrects nothing. ``ECC_UNCORR`` counts ways
   poisoned.
+- ``PROTO_ERR`` counts every illegal opcode, stale response and second dirty
+  acknowledgement, so one cycle can add up to five. ``PROTO_ERR_INFO`` keeps one
+  event of the last cycle that had any. Of several in one cycle it keeps the
+  illegal opcode, then a stale response on channel 0, then one on channel 1,
+  then a second dirty acknowledgement on channel 0, then one on channel 1. A
+  write to ``PROTO_ERR`` clears both before the events of its own cycle, which
+  are counted and logged.
 - The injection applies to the next directory write made by a serialization
   (``sf_init`` writes are not counted). That write stores way ``INJ_CTRL[1:0]``
   of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, and the arm bit
@@ -449,6 +489,9 @@ eviction slot or queue slot                 is blocked and parked on that resour
 tracker entry numbers                       the lowest free entry is taken. A testbench should not
                                             rely on the number, only answer with it
 two responses to one entry in one cycle     both apply
+two ACK_DIRTY to one entry                  a protocol error, counted and logged. The entry acts as
+                                            with one, and its write-back names the cluster that the
+                                            second dirty acknowledgement section gives
 a response and an allocation of the same    a response to a free entry is stale even when a
 entry                                       request takes that entry in the same cycle
 messages on the ordered network and the     each in serialization order. There is no order between

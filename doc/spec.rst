@@ -167,7 +167,10 @@ one of three acknowledgements, which the response channels may combine per type:
   buffer of its waiting DIRTY_EVICT. A snooped cluster also passed the data to
   the requester. The cluster keeps the data until the home agent has taken it.
   Only an exclusive owner can be dirty, so at most one cluster of an entry sends
-  it.
+  it, once. From release 1.1 a second ACK_DIRTY to an entry is counted and
+  logged as a protocol error, and the entry acts as it would with one. The
+  *Snoop-filter slice: interface specification* (section "Second dirty
+  acknowledgement") gives the cases and the cluster that the write-back names.
 
 When an entry's last pending cluster has acknowledged, the entry acts on what
 the acknowledgements said:
