@@ -138,7 +138,8 @@ clock-check-faults: $(RESULTS)/6_final.gds
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
 # mode. Each Liberty view is written in a session with its corner alone, from
 # the functional SDC without its driving cells, which would count into every
-# arc.
+# arc. Its derates stay, because the view's setup and hold checks must carry
+# them for the paths inside the block, where the chip's own derate cannot reach.
 HANDOFF := build/handoff
 HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
   OUT=$(HANDOFF) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl
@@ -169,11 +170,12 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 # one corner a session, and each written SDC on its own with the netlist.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 FROZEN_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
-PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
+PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) DERATES=$(HANDOFF_CHECK)/derates.sdc $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
 
-.PHONY: handoff-check
+.PHONY: handoff-check handoff-check-faults
 handoff-check: $(HANDOFF)/sf_slice.gds
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	grep "^set_timing_derate" constraints/func.sdc > $(HANDOFF_CHECK)/derates.sdc
 	python3 flow/scripts/handoff_compare.py lef $(HANDOFF)/sf_slice.lef $(RESULTS)/6_final.def \
 	  $(word 3,$(FROZEN_DIE)) $(word 4,$(FROZEN_DIE))
 	python3 flow/scripts/handoff_compare.py wrapper $(HANDOFF)/sf_slice.v $(HANDOFF_CHECK)/wrapper.v
@@ -191,6 +193,24 @@ handoff-check: $(HANDOFF)/sf_slice.gds
 	  grep -q "^SDC READ" $(HANDOFF_CHECK)/sdc_$$mode.log || exit 1; \
 	done
 	! grep -E "/(opt|var|work|tmp|root|home|usr)/" $(HANDOFF)/sf_slice_func.sdc $(HANDOFF)/sf_slice_shift.sdc
+
+# The port timing must fail on a view written without the derates, at SS.
+handoff-check-faults: HANDOFF_CHECK := $(BUILD)/handoff_check_faults
+handoff-check-faults: $(HANDOFF)/sf_slice.gds
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	grep "^set_timing_derate" constraints/func.sdc > $(HANDOFF_CHECK)/derates.sdc
+	grep -v -E "set_driving_cell|set_timing_derate" constraints/func.sdc > $(HANDOFF_CHECK)/views.sdc
+	VIEW=liberty CORNER=SS MODE_SDC=$(HANDOFF_CHECK)/views.sdc PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb \
+	  SPEF=$(RESULTS)/6_final.spef OUT=$(HANDOFF_CHECK) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl \
+	  > $(HANDOFF_CHECK)/liberty_SS.log 2>&1 || { tail -20 $(HANDOFF_CHECK)/liberty_SS.log; exit 1; }
+	python3 flow/scripts/handoff_compare.py wrapper $(HANDOFF)/sf_slice.v $(HANDOFF_CHECK)/wrapper.v
+	CORNER=SS VIEW=block LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef $(PORT_TIMING) \
+	  > $(HANDOFF_CHECK)/block_SS.log 2>&1
+	CORNER=SS VIEW=model LIBERTY=$(HANDOFF_CHECK)/sf_slice_SS.lib WRAPPER=$(HANDOFF_CHECK)/wrapper.v $(PORT_TIMING) \
+	  > $(HANDOFF_CHECK)/model_SS.log 2>&1
+	! python3 flow/scripts/handoff_compare.py ports $(HANDOFF_CHECK)/block_SS.log $(HANDOFF_CHECK)/model_SS.log \
+	  > $(HANDOFF_CHECK)/compare.txt
+	grep -E "^FAIL SS ord_credit setup: the view differs" $(HANDOFF_CHECK)/compare.txt
 
 # BUMP SOURCES
 # The sign-off's power sources, printed for its configuration, with each rail's

@@ -144,6 +144,11 @@ def lef(lef_path, def_path, die_width, die_height):
 
 # PORT TIMING
 
+# A view may differ from the block by interpolation in its tables, well under
+# this, but not by a derate or an uncertainty.
+PORT_LIMIT = 2.0
+
+
 def ports(logs):
     figures = {}
     for path in logs:
@@ -175,6 +180,9 @@ def ports(logs):
                     failures += fail(f"{corner} {group} {name}: not in the view")
                     continue
                 print(f"{corner:6} {group:11} {name:20} {value:9.1f} {other:9.1f} {other - value:+8.1f}")
+                if abs(other - value) > PORT_LIMIT:
+                    failures += fail(f"{corner} {group} {name}: the view differs by {other - value:+.1f} ps")
+    print("PORTS COMPARE", "FAIL" if failures else "PASS")
     return 1 if failures else 0
 
 

@@ -1,8 +1,9 @@
 # Port timing of the routed block, or of its Liberty view in a wrapper, at one
 # corner, for the hand-off record. Both sessions take every port against the
-# clock pin with no outside delay, no uncertainty and no derate, so that each
-# figure is what the view states: the setup and hold of each input, and the
-# latest and earliest arrival at each output.
+# clock pin with no outside delay and no uncertainty, and with the functional
+# mode's derates, as the chip times the view: its own derate reaches the view's
+# clock-to-output arcs, while the view's setup and hold checks already hold the
+# block's derate on the paths inside it.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
@@ -28,6 +29,7 @@ set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_load 5 [all_outputs]
+read_sdc $::env(DERATES)
 
 set groups {
   ord_credit clk {ord_credit}
