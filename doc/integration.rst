@@ -75,9 +75,16 @@ parasitics             ``sf_slice.spef``                           the router's 
 constraints            ``sf_slice_func.sdc``, ``sf_slice_shift``   each mode's own, written at SS
 =====================  ==========================================  =====================================
 
-The Liberty views state each output's clock-to-output within 1 ps of the
-routed block. Their setup and hold at the inputs are 9 to 33 ps larger than
-the routed block's own, both more pessimistic, which is recorded with the runs.
+The Liberty views hold the block's derates (5% on cells and wires, 10% on the
+macros) in their setup, hold, minimum period and pulse width checks, where the
+chip's own derate cannot reach, and leave them off the clock-to-output arcs,
+which the chip derates itself. At the inputs this adds 9 to 33 ps to setup and
+hold against the block timed without a derate. Read with the chip's 5% derate
+on cell and net delays, the setup, hold and clock-to-output of the ``clk``
+ports agree within 1 ps with the routed block timed with the same derate. The
+chip must therefore not derate the views' checks again (``-cell_check``). The
+port checks hold no clock uncertainty, and only the minimum period of each
+clock pin holds the block's 35 ps.
 
 Pins
 ====

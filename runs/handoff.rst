@@ -87,6 +87,103 @@ setup and hold would explain it, such as the view's arcs giving up the
 removal of common clock-path pessimism that the block's own timing makes, but
 we have not traced it.
 
+Input pessimism of the Liberty views
+====================================
+
+The 9 to 33 ps at the inputs in the table above are the block's own 5% derate,
+and the views are right to hold it. The router's model writer keeps the
+derates of the functional SDC in every check that it writes (the inputs' setup
+and hold, and the clock pins' minimum period and pulse width) and leaves them
+off the clock-to-output arcs. The reading above took both sessions without a
+derate, so the outputs agreed and the inputs did not. The chip times the view
+with its own 5% derate on cell and net delays. That derate reaches the view's
+clock-to-output arcs but not its setup and hold checks, so every path is
+derated once. A view written without the derate would be optimistic in the
+chip by the same 9 to 33 ps.
+
+We traced ``ord_credit`` at SS in the router's reports, from the pin through
+its 16 hold buffers to ``u_ord.credit_return_q``, with the clock path
+expanded. Both readings set no transition at the data pin or at ``clk``, so
+both pins are at 0 ps and the view's tables are read at their first row and
+column (related pin and constrained pin transition 0 ps). Setup is the data
+arrival less the insertion plus the setup time, and hold is the insertion plus
+the hold time less the data arrival. Figures in ps:
+
+===========================================  ==========  ===========  =======
+term                                         block       block, 5%    view
+                                             no derate   derate
+===========================================  ==========  ===========  =======
+data arrival at D, latest (falling)          460.8       483.8
+insertion at CLK, early (slew 34.4 ps)       199.6       189.6
+library setup time                           14.3        14.3
+setup at the pin                             275.5       308.5        308.5
+data arrival at D, earliest (rising)         396.6       376.7
+insertion at CLK, late (slew 39.1 ps)        211.2       221.8
+library hold time                            -8.0        -8.0
+hold at the pin                              -193.3      -162.9       -162.9
+===========================================  ==========  ===========  =======
+
+The view's figures are the first entries of its ``setup_rising``
+fall constraint and ``hold_rising`` rise constraint for ``ord_credit``. The
+clock is propagated in the writer and in both readings, so the insertion is
+part of each check. Common-path pessimism removal gives nothing at an input
+port, since the launching clock is outside the block. Inside the block the
+derated timing credits 30.3 ps (hold) and 9.3 ps (setup) on the paths out of
+the same flip-flop, but no internal path is in the view. The clock uncertainty
+is in no port check. It enters only the minimum period of ``clk``, 1,198.4 ps
+at SS, which is 35 ps less when the view is written without it.
+
+The offset is 5% of the data arrival plus 5% of the insertion, which gives
+0.05 x (460.8 + 199.6) = 33.0 ps in setup and 0.05 x (396.6 + 211.2) = 30.4 ps
+in hold. The spread between ports follows the length of their paths.
+``ord_credit`` carries about 400 ps of hold delay for the clock insertion, and
+the slowest ``home_ready`` path is 446 ps long, while the request inputs reach
+their first flip-flop or clock gate in 60 to 190 ps. The offset also falls with
+the corner's delays.
+
+Two controlled changes confirm it:
+
+- Views written from the SDC without its ``set_timing_derate`` lines, read as
+  before without a derate, agree with the block within 0.1 ps on every input
+  at every corner. Their clock-to-output arcs are identical to those of the
+  release views, and only the checks at the inputs and the clock pins changed.
+- Both readings with the functional derates: the release views agree on every
+  input within 0.1 ps, and the views written without the derate come out 9.2
+  to 33.0 ps short.
+
+A further check, not part of ``make``, set a 30 ps transition on every input
+and on ``clk``, between two points of the tables. The release views at SS and
+FF then agree with the derated block within 1.3 ps.
+
+The views stay as they are. The comparison now reads the derates of the
+functional SDC in both sessions, as the chip will, and fails any figure more
+than 2 ps from the block. ``make handoff-check-faults`` writes an SS view
+without the derates and must see the comparison fail, which it does::
+
+   FAIL SS ord_credit setup: the view differs by -33.0 ps
+   PORTS COMPARE FAIL
+
+We wrote the views again with ``make handoff`` in a copy of the release build,
+one corner a session. All three Liberty files are identical to the release's,
+and ``make handoff-check`` ends with ``PORTS COMPARE PASS``. Worst difference
+of the inputs' setup and hold, view less block, in ps:
+
+======  ================  ================  ==============================
+corner  before, no        after, with       views without derate,
+        derate            derates           read with derates
+======  ================  ================  ==============================
+SS      +33.0, +30.4      0.0, 0.0          -33.0, -30.4
+TT      +24.2, +23.3      0.0, -0.1         -24.2, -23.3
+FF      +19.8, +19.6      0.0, 0.0          -19.8, -19.6
+======  ================  ================  ==============================
+
+With the derates the outputs agree within 0.7 ps, as before. A chip that also
+derates timing checks (``set_timing_derate -cell_check``) would count the
+block's derate twice, and the views hold 5% whatever derate the chip uses. The
+integration notes say so. Not checked: the transition tables beyond 0 and
+30 ps, and the ``axi_clk``, reset, scan and test ports, which the reading does
+not take.
+
 Constraints
 ===========
 
