@@ -47,6 +47,15 @@ bench-verilator: $(SIM_DIR)/obj/sf_tb $(SIM_DIR)/runs.txt
 	  printf '%-28s %s %6.1f s\n' "$$name" $$result $$(echo "$$end - $$start" | bc); \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
+# ONE RUN ON A COPY
+# $(call bench_copy_run,DESIGN,FOLDER,PLUSARGS) runs the bench once in four states on the sources that the
+# design.json DESIGN names, and leaves files.f and bench.log in FOLDER. The bench's own lines in the log give the
+# verdict, so the caller judges it.
+bench_copy_run = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+  $(1) > $(2)/files.f && echo $(SIM_CELLS) >> $(2)/files.f && \
+  poppy sim -f $(2)/files.f --top sf_tb --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(3) \
+  +period_ns=1.25 > $(2)/bench.log 2>&1
+
 # SEED REGRESSION
 # The random runs on further seeds, outside CI, four at a time with make -j4. seeds runs them on the RTL and
 # seeds-netlist on the routed netlist, whose cells are modelled from the platform's Liberty by Yosys, with the
