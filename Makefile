@@ -5,6 +5,9 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
 STAMPS := $(BUILD)/stamps
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -327,8 +330,6 @@ model:
 # Release 1.1 is an ECO on the 1.0 routed database. The RTL and bench changes
 # stay as patches in eco/, applied here to a copy, so that rtl/ and tb/ still
 # rebuild the 1.0 database.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 
 .PHONY: eco-src
@@ -374,6 +375,47 @@ eco-mutants: $(ECO_SRC)/design.json
 	done; \
 	echo "ECO MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(ECO_MUTANTS))"; \
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
+# ECO STAGE
+# The changed registers' fan-in cones from the patched RTL's netlist, brought
+# by name into a copy of the 1.0 final database, then placed, routed, repaired
+# and finished as the 1.0 flow does.
+ECO_RESULTS := $(ECO)/orfs/results/asap7/sf_slice/base
+ECO_LOGS := $(ECO)/orfs/logs/asap7/sf_slice/base
+ORFS_ECO = $(patsubst WORK_HOME=%,WORK_HOME=$(CURDIR)/$(ECO)/orfs,$(ORFS))
+
+$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
+$(ECO_STAMPS)/synth: $(STAMPS)/platform $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(ECO_STAMPS)/cones: $(ECO_SYNTH_DIR)/sf_slice.v $(RESULTS)/6_final.v eco/cones.py eco/registers.txt
+$(ECO_STAMPS)/route: $(ECO_STAMPS)/cones $(RESULTS)/6_final.odb eco/functional_eco.tcl flow/scripts/flow_sdc.tcl
+$(ECO_STAMPS)/%: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO stage $*: inputs changed"; fi
+
+.PHONY: eco-cones eco-route eco-finish
+eco-cones: $(ECO)/cones/cones.tcl
+$(ECO)/cones/cones.tcl: $(ECO_STAMPS)/cones
+	mkdir -p $(@D)
+	python3 eco/cones.py $(ECO_SYNTH_DIR)/sf_slice.v $(RESULTS)/6_final.v eco/registers.txt $(PLATFORM_COPY) $@ \
+	  | tee $(@D)/cones.txt
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route | $(ECO)/cones/cones.tcl $(RESULTS)/6_final.gds
+	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
+	  FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts ECO_CONES=$(CURDIR)/$(ECO)/cones/cones.tcl > /dev/null \
+	  || (tail -30 $(ECO_LOGS)/5_5_functional_eco.log; exit 1)
+	grep -E "^ECO" $(ECO_LOGS)/5_5_functional_eco.log | grep -v "^ECO swept"
+	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
+
+eco-finish: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) do-finish do-gds
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
