@@ -232,11 +232,25 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-check xcheck vt-check
-signoff: SCAN_STAGE = 6_final
+signoff-base: SCAN_STAGE = 6_final
 
-.PHONY: signoff signoff-timing
-signoff: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
+.PHONY: signoff signoff-base signoff-eco signoff-timing
+signoff: signoff-base signoff-eco
+
+# The rebuilt 1.0 block must give the recorded figures exactly.
+signoff-base: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
+
+# The ECO on it, with the same own checks on its database and patched RTL.
+ECO_SIGNOFF_OUT := build/signoff_eco
+signoff-eco: eco-handoff eco-checks
+	signoff run signoff/sf_slice_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# The check must fail on a record with one figure changed.
+.PHONY: record-equal-faults
+record-equal-faults:
+	! python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json tests/cases/checks/record_setup.csv sf_slice
 
 # Between layouts: slack and electrical limits only.
 signoff-timing: $(RESULTS)/6_final.gds
@@ -417,9 +431,26 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS_ECO) do-finish do-gds
 
+# ECO CHECKS AND VIEWS
+# The own checks and the hand-off views of the ECO's database, made by the
+# 1.0 targets with the ECO's results, RTL and folders. Its abstract must equal
+# 1.0's, since pins and outline did not move.
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) RTL_FILES="$(ECO_RTL_FILES)" \
+  -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds
+
+.PHONY: eco-checks eco-handoff
+eco-checks: $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) CHECK_DIR=$(ECO)/checks SCAN_STAGE=6_final VT_STAGES=6_final scan-check xcheck vt-check
+	$(ECO_MAKE) BUILD=$(ECO) clock-check
+
+eco-handoff: $(ECO_RESULTS)/6_final.gds handoff
+	$(ECO_MAKE) HANDOFF=$(ECO)/handoff HANDOFF_CHECK=$(ECO)/handoff_check handoff handoff-check
+	diff $(HANDOFF)/sf_slice.lef $(ECO)/handoff/sf_slice.lef > $(ECO)/handoff/lef.diff \
+	  && echo "ECO abstract: equal to 1.0's" || { echo "ECO abstract: differs from 1.0's: FAIL"; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff ci-eco ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
 
 .PHONY: ci ci-signoff
 ci:
@@ -434,3 +465,7 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+
+# The ECO's patched RTL and bench, as its sign-off configuration names them.
+ci-eco: $(ECO_SRC)/design.json
+	signoff run signoff/sf_slice_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_eco

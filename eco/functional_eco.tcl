@@ -142,6 +142,19 @@ foreach {inst beside} $new_registers {
 
 # SWEEP
 # Gates whose outputs drive nothing are removed, back through their inputs.
+# A cell with several outputs (a full adder) goes only when none of them
+# drives anything.
+proc dead_outputs {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} { return 0 }
+  }
+  return 1
+}
+
 set swept {}
 set queue [lmap net $sweep_roots { $net getName }]
 while {[llength $queue] > 0} {
@@ -156,6 +169,7 @@ while {[llength $queue] > 0} {
   if {$loads > 0} continue
   foreach inst $drivers {
     if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {![dead_outputs $inst]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend queue [[$iterm getNet] getName]

@@ -17,13 +17,13 @@ start = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
   "u_rsp.second_dirty_q*",
-  "_29858_", "_29861_", "_29863_", "_29864_", "_29879_", "_29880_", "_29881_", "_29882_", "_29883_",
-  "_29884_", "_29885_", "_29886_", "_29887_", "_29888_", "_29889_", "_29890_", "_29891_", "_29892_",
-  "_29893_", "_29894_", "_29895_", "_29896_", "_29897_", "_29898_", "_29899_", "_29900_", "_29901_",
-  "_29903_", "_30048_", "_30049_", "_30050_", "_30051_", "_30053_", "_30056_", "_30080_", "_30081_",
-  "_30082_", "_30083_", "_30084_", "_30085_", "_30086_", "_30087_", "_30088_", "_30089_", "_30090_",
-  "_30091_", "_30092_", "_30093_", "_30172_", "_30173_", "_30174_", "_45569_", "hold4259",
-  "hold4305", "hold4306", "hold4307", "rebuffer2947", "rebuffer2948", "rebuffer3623", "rebuffer3624"
+  "_29864_", "_29879_", "_29880_", "_29881_", "_29882_", "_29883_", "_29884_", "_29885_", "_29886_",
+  "_29887_", "_29888_", "_29889_", "_29890_", "_29891_", "_29892_", "_29893_", "_29894_", "_29895_",
+  "_29896_", "_29897_", "_29898_", "_29899_", "_29900_", "_29901_", "_29903_", "_30048_", "_30049_",
+  "_30050_", "_30051_", "_30053_", "_30056_", "_30080_", "_30081_", "_30082_", "_30083_", "_30084_",
+  "_30085_", "_30086_", "_30087_", "_30088_", "_30089_", "_30090_", "_30091_", "_30092_", "_30093_",
+  "_30172_", "_30173_", "_30174_", "_45569_", "hold4259", "hold4305", "hold4306", "hold4307",
+  "rebuffer2947", "rebuffer2948", "rebuffer3623", "rebuffer3624"
 ]
 reason = "the patch adds the second dirty acknowledgement registers, and its cones replace these gates"
 
