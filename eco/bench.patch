@@ -211,7 +211,7 @@
      function void log_ecc(int set, outcome_t outcome);
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
-@@ -2024,6 +2024,320 @@
+@@ -2024,6 +2024,357 @@
      settle_traffic();
    endtask
  
@@ -471,6 +471,43 @@
 +    reg_check(REG_PROTO_ERR_INFO);
 +  endtask
 +
++  // Second dirty acknowledgements to two entries in one cycle, the higher entry on channel 0: both count, and the log
++  // keeps channel 0's
++  task automatic dirty_two_entries_case(input int set);
++    bit [45:0] lines [2] = '{line_at(set, 0), line_at(set + 1, 0)};
++    int entries [2];
++    bit [31:0] data;
++    bit [1:0] response;
++    longint start = bench.cyc;
++    foreach (lines[n]) begin
++      send(3, RD_SHARED, 3, lines[n]);
++      send(0, RD_SHARED, 4, lines[n]);
++    end
++    settle_traffic();
++    reg_write(REG_PROTO_ERR, 32'h0);
++    bench.hold_acks = 1;
++    foreach (lines[n]) begin
++      send(3, RD_SHARED, 7, lines[n]);
++      wait_entry(lines[n], 0, 0, entries[n]);
++    end
++    @(negedge clk);
++    foreach (entries[n]) drop_answers(entries[n]);
++    bench.push_response(0, ACK_DIRTY, entries[1], 16'h0018, bench.cyc + 2);
++    bench.push_response(1, ACK_DIRTY, entries[0], 16'h0018, bench.cyc + 2);
++    bench.hold_acks = 0;
++    settle_traffic();
++    if (bench.find_response(entries[0], ACK_DIRTY, start) != bench.find_response(entries[1], ACK_DIRTY, start))
++      bench.fail("the two ACK_DIRTY responses were not taken in one cycle");
++    axi_read(REG_PROTO_ERR, data, response);
++    if (data != 2) bench.fail($sformatf("second dirty acknowledgements to two entries: PROTO_ERR reads %0d, expected 2", data));
++    axi_read(REG_PROTO_ERR_INFO, data, response);
++    if (data != {1'b1, 13'd0, 2'd3, 2'd0, 6'(entries[1]), 8'd0})
++      bench.fail($sformatf("second dirty acknowledgements to two entries: PROTO_ERR_INFO reads %08h, expected channel 0's entry %0d",
++                           data, entries[1]));
++    reg_check(REG_PROTO_ERR);
++    reg_check(REG_PROTO_ERR_INFO);
++  endtask
++
 +  // An illegal opcode on port 1 and a response logged in a cycle that moves, one cycle per trial, from before the
 +  // opcode's to after it. The interface does not give the opcode's cycle, so a stale response finds it: the log
 +  // keeps the opcode up to the trial in which the response's cycle passes the opcode's. A second dirty
@@ -532,12 +569,13 @@
    // ARBITRATION TURN
  
    int turn_set = 0;                        // sets of the turn cases, one per request
-@@ -2219,6 +2533,10 @@
+@@ -2219,6 +2570,11 @@
      stray_ack_case(440);
      dirty_pair_case(450);
  
 +    // Second dirty acknowledgements, to a snoop's and to a back-invalidate's entry
 +    for (int k = 0; k < 2 * DIRTY_FORMS; k++) second_dirty_case(730 + 3 * k, k % 2, k / 2);
++    dirty_two_entries_case(796);
 +    illegal_dirty_sweep();
 +
      // R5
