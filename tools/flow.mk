@@ -76,7 +76,9 @@ equivalence-run: $(EQ_DIR)/ref/sf_slice.ref.v $(EQ_DIR)/net/sf_slice.v
 	sed -e 's#@LIBS@#$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))#' -e 's#@THREADS@#$(THREADS)#' \
 	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -15 eqcheck.log; exit $$status
+	  status=$$?; tail -15 eqcheck.log; \
+	  if [ $$status -eq 0 ]; then echo "EQUIVALENCE PASS: $(EQ_LAYOUT) equals the RTL with scan_en at 0"; \
+	  else echo "EQUIVALENCE FAIL: $(EQ_LAYOUT) against the RTL, exit $$status"; fi; exit $$status
 
 space := $(subst ,, )
 comma := ,
