@@ -17,14 +17,17 @@ protocol:
 
 TWO_PORT_ERRORS := '"inclusion"|home read finds memory stale|"copies hold the latest data"'
 
-# Both opcodes on three lines with the entries' second wait, then reads on two lines per set
-# with two queue slots, where two evictions serialize back to back and a miss waits for the
-# eviction entry. Four lines with three requests a round finish within five minutes only
-# without the second wait, so the last run has the second wait and two requests a round.
+# Both opcodes on three lines, and RD_UNIQUE alone on three lines with the entries' second
+# wait, where two entries' requests meet a serialization's at the home port. Both opcodes with
+# the second wait pass only after about nine minutes. Then reads on two lines per set with two
+# queue slots, where two evictions serialize back to back and a miss waits for the eviction
+# entry. Four lines with three requests a round finish within five minutes only without the
+# second wait, so the last run has the second wait and two requests a round.
 FOUR_LINES := LINES=4 OPCODES=1 HOME_SLOTS=2 ORDER_SLOTS=2
 
 pipeline:
-	$(RUN) sf_pipeline.m pipeline $(BUILD)
+	$(RUN) sf_pipeline.m pipeline $(BUILD) SECOND_WAIT=0
+	$(RUN) sf_pipeline.m pipeline_second_wait $(BUILD) OPCODES=1
 	$(RUN) sf_pipeline.m pipeline_four_lines $(BUILD) $(FOUR_LINES) SECOND_WAIT=0
 	$(RUN) sf_pipeline.m pipeline_four_lines_second_wait $(BUILD) $(FOUR_LINES) REQUESTS=2
 

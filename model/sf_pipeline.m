@@ -160,6 +160,8 @@ var
   home_count: home_count_t;
   home_entry_held: boolean;                 -- an entry's request in its own register
   home_entry: home_message_t;
+  home_last_pick: entry_t;                  -- round robin starts after this entry
+  home_queue_turn: boolean;                 -- an entry's request went while the queue waited
   home_out_valid: boolean;                  -- the output register, presented to the home agent
   home_out_from_entry: boolean;
   home_out: home_message_t;
@@ -738,7 +740,13 @@ var next_r: stage_t;
     woken_any: boolean;
     home_bypass: boolean;
     home_taken: boolean;
-    home_passes: boolean;
+    queue_waiting: boolean;
+    serve_entry: boolean;
+    pick_found: boolean;
+    pick: entry_t;
+    entry_passes: boolean;
+    queue_turn_taken: boolean;
+    pick_passes: boolean;
 begin
   -- PARKED PORTS, tested as a level every cycle
   for p: port_t do
@@ -893,51 +901,76 @@ begin
   end;
 
   -- HOME PORT
-  -- The output register takes an entry's request first, then the queue's head, and
-  -- W's request goes straight to it when neither waits. The lowest entry that wants
-  -- the port is picked into the entry's register as it empties.
+  -- The output register takes the entry's request first, but after one that went while
+  -- the queue waited, the queue's head goes next. W's request counts as waiting, and goes
+  -- straight to the output register on the queue's turn when the queue is empty.
   home_bypass := false;
   home_taken := false;
-  home_passes := false;
+  entry_passes := false;
+  queue_turn_taken := false;
+  pick_passes := false;
+  queue_waiting := home_count > 0 | (stage_w.valid & stage_w.home_push);
+  serve_entry := home_entry_held & (!queue_waiting | !home_queue_turn);
   if !home_out_valid then
-    if home_entry_held then
-      home_passes := home_count > 0 | (stage_w.valid & stage_w.home_push);
+    if serve_entry then
+      entry_passes := queue_waiting;
       home_out := home_entry;
       home_out_from_entry := true;
       home_out_valid := true;
       home_taken := true;
-    elsif home_count > 0 then
-      home_out := home_queue[0];
+      home_queue_turn := queue_waiting;
+    elsif queue_waiting then
+      queue_turn_taken := home_entry_held;
       home_out_from_entry := false;
       home_out_valid := true;
-      for j: home_index_t do
-        if j < home_count - 1 then
-          home_queue[j] := home_queue[j + 1];
+      home_queue_turn := false;
+      if home_count > 0 then
+        home_out := home_queue[0];
+        for j: home_index_t do
+          if j < home_count - 1 then
+            home_queue[j] := home_queue[j + 1];
+          end;
         end;
+        undefine home_queue[home_count - 1];
+        home_count := home_count - 1;
+      else
+        home_out := stage_w.home_message;
+        home_bypass := true;
       end;
-      undefine home_queue[home_count - 1];
-      home_count := home_count - 1;
-    elsif stage_w.valid & stage_w.home_push then
-      home_out := stage_w.home_message;
-      home_out_from_entry := false;
-      home_out_valid := true;
-      home_bypass := true;
     end;
   end;
-  cover "entry's request passes a queued request of a serialization" SECOND_WAIT = 0 | home_passes;
+
+  -- ENTRY PICK, round robin from the entry after the one picked last
   if !home_entry_held | home_taken then
     undefine home_entry;
     home_entry_held := false;
+    pick_found := false;
     for k: entry_t do
-      if !home_entry_held & entries[k].wants_home then
-        entries[k].wants_home := false;
-        home_entry.kind := WRITE_BACK;
-        home_entry.line := entries[k].line;
-        home_entry.entry := k;
-        home_entry_held := true;
+      if !pick_found & k > home_last_pick & entries[k].wants_home then
+        pick_found := true;
+        pick := k;
       end;
     end;
+    for k: entry_t do
+      if !pick_found & entries[k].wants_home then
+        pick_found := true;
+        pick := k;
+      end;
+    end;
+    if pick_found then
+      pick_passes := exists k: entry_t do k < pick & entries[k].wants_home end;
+      entries[pick].wants_home := false;
+      home_entry.kind := WRITE_BACK;
+      home_entry.line := entries[pick].line;
+      home_entry.entry := pick;
+      home_entry_held := true;
+      home_last_pick := pick;
+    end;
   end;
+  cover "entry's request passes a queued request of a serialization" SECOND_WAIT = 0 | entry_passes;
+  cover "serialization's request takes its turn before a waiting entry's request"
+    SECOND_WAIT = 0 | queue_turn_taken;
+  cover "round robin passes a lower entry that wants the port" SECOND_WAIT = 0 | pick_passes;
 
   -- ENTRIES: free, apply responses
   -- An entry whose acknowledgements ask for the home agent wants the port from the next cycle.
@@ -1052,6 +1085,8 @@ begin
   home_count := 0;
   undefine home_entry;
   home_entry_held := false;
+  home_last_pick := ENTRIES - 1;
+  home_queue_turn := false;
   undefine home_out;
   home_out_valid := false;
   home_out_from_entry := false;
@@ -1176,6 +1211,9 @@ invariant "macros hold the sequential directory"
 
 invariant "home queue never exceeds its size"
   home_count + (home_out_valid & !home_out_from_entry ? 1 : 0) <= HOME_SLOTS;
+
+invariant "queue's turn only while the queue holds a request"
+  home_queue_turn -> home_count > 0;
 
 invariant "a line is in one way"
   forall s: set_t do
