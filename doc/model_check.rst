@@ -27,11 +27,13 @@ logs, with the full trace of any failure, are written to ``build/model/``.
 Results
 =======
 
-The figures below come from one ``make model`` run of the models as committed,
-each row from the run that it names. Times are wall-clock on two threads,
-including the liveness pass and excluding about 20 s of compilation per run. The
-machine was shared. The whole ``make model`` took 12 min 41 s, and the longest
-single run 194 s.
+The protocol rows come from one ``make model`` run of the models as committed,
+and the pipeline rows from a later ``make -C model pipeline`` run of the
+pipeline model with the home port of design-review finding P2. Each row is from
+the run that it names. Times are wall-clock on two threads, including the
+liveness pass and excluding about 20 s of compilation per run. The machine was
+shared in both runs. The whole ``make model`` took 12 min 41 s, the later
+``make -C model pipeline`` 8 min 52 s, and the longest single run 181 s.
 
 ===============================  ============================================================  ==========  ======
 run                              size                                                          states      time
@@ -44,29 +46,44 @@ protocol_one_way                 as above with 3 lines in one way, and RD_SHARED
 protocol_three_clusters          as the first with 3 clusters and 2 lines in one way           1,454,951   110 s
 protocol_two_ports               as the first with each cluster's requests on two ports,       428         0 s
                                  expected to fail
-pipeline                         2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    3,553,630   194 s
+pipeline                         2 ports with FIFOs of 2, 3 lines in 2 sets of 1 way in one    1,709,686   115 s
                                  bank, RD_UNIQUE and DIRTY_EVICT, 2 tracker entries, 1
                                  eviction entry, ordered queue of 1 with 1 credit, home
                                  port of 1 request of a serialization and the entry's
-                                 request register, 3 requests between two drained states
-pipeline_four_lines              as above with 4 lines (2 per set), RD_UNIQUE alone,           1,967,213   117 s
+                                 request register, 3 requests between two drained states,
+                                 no second wait
+pipeline_second_wait             as above with RD_UNIQUE alone and the second wait             2,323,597   157 s
+pipeline_four_lines              as the first with 4 lines (2 per set), RD_UNIQUE alone,       1,967,213   133 s
                                  ordered queue of 2, home port of 2, and no second wait
-pipeline_four_lines_second_wait  as above with the second wait and 2 requests between two      200,277     8 s
+pipeline_four_lines_second_wait  as above with the second wait and 2 requests between two      438,589     21 s
                                  drained states
 ===============================  ============================================================  ==========  ======
 
-All eight runs pass, and every cover property of both models is hit in every
+All nine runs pass, and every cover property of both models is hit in every
 run but ``protocol_two_ports``, which stops on "home read finds memory stale" as
 expected. Its states are those explored until the error. Before a cluster's
 second request, the message model had 1,697,871, 192,455 and 761,741 states at
 its three sizes. The second request adds about 40% at the first size. Before
 the acknowledgement types, the message model had 817,637, 92,883 and 330,020
-states, and the pipeline model 1,447,878 and 1,570,069. Without the second
-wait, the three-line pipeline run has 1,709,686 states and takes 85 s.
+states, and the pipeline model 1,447,878 and 1,570,069.
 
-The pipeline run and the message model's first run are the closest to the
-limit. On a heavily loaded machine either can run past five minutes and fail.
-It should then be run again on a quieter machine, not given a longer limit.
+The round-robin pointer of the home port more than doubles the pipeline model's
+states wherever entries' requests can meet. With the earlier home port, which
+had no pointer, the three-line run with both opcodes and the second wait had
+3,553,630 states and took 194 s, and the four-line run with the second wait
+200,277 states. With the home port of finding P2, the three-line run with both
+opcodes and the second wait has 8,334,726 states. Run once outside the limit,
+on two threads beside another run on two, it passed with every cover hit after
+546 s, of which the exploration took 132 s and the single-threaded liveness
+pass the rest. That size is
+therefore split into the runs ``pipeline`` (without the second wait, the same
+states as before, because the pointer only moves for entries' requests) and
+``pipeline_second_wait`` (RD_UNIQUE alone).
+
+``pipeline_second_wait`` and the message model's first run are the closest to
+the limit. On a heavily loaded machine either can run past five minutes and
+fail. It should then be run again on a quieter machine, not given a longer
+limit.
 
 Message model
 =============
@@ -244,15 +261,25 @@ at the next edge.
   Applied in the next cycle, the second kind leaves the entry valid and wanting
   the home port, and the entry then waits for its home completion.
 - The home port has a queue of serializations' requests, an output register that
-  the home agent takes, and a one-request register for the entries. The lowest
-  entry that wants the port is picked into that register from the registered
-  flags. The output register takes the entry's request first, then the queue's
-  head, and W's request directly when neither waits. An entry whose last
-  acknowledgement is taken at edge e, with the port free, is thus presented in
-  cycle e + 3, as the interface specification states. The home queue's size
-  counts the serializations' requests in the queue and in the output register,
-  as the specification does. This is the home port as it was before
-  design-review finding P2 (see below).
+  the home agent takes, and a one-request register for the entries, as in the
+  RTL after design-review finding P2. An entry that wants the port is picked
+  into that register from the registered flags, round robin over the tracker
+  entries and then the eviction entries, starting after the entry picked last
+  (after reset, at entry 0). A new pick is made as the register empties into the
+  output register, in the same edge. At three entries the pointer takes three
+  values.
+- The output register is loaded whenever it is free and a request waits. W's
+  request counts as waiting in its own cycle. The entry's request goes first,
+  unless the last load was an entry's request that went while a serialization's
+  waited, in which case the queue's head goes next. That turn is recorded at
+  each load and kept while the output register is full. When only one kind
+  waits it goes. When the output register takes a serialization's request and
+  the queue is empty, it takes W's request directly. While both kinds wait, the
+  port therefore alternates between them. An entry whose last acknowledgement is
+  taken at edge e, with the port free, is presented in cycle e + 3, as the
+  interface specification states. The home queue's size counts the
+  serializations' requests in the queue and in the output register, as the
+  specification does.
 
 A sequential model stands beside the pipeline. At every serialization it takes
 the directory, the entries and the expected messages in serialization order.
@@ -274,6 +301,8 @@ entry's home request                        an entry's own request reaches the h
                                             entry is valid and waits for it
 home queue never exceeds its size           the requests of serializations in the queue and in the output
                                             register never outnumber the queue's size
+queue's turn only while the queue holds a   the turn that an entry's request gives the queue is only recorded
+request                                     while a serialization's request waits in the queue
 macros hold the sequential directory        every set not in W equals the sequential directory
 single owner, line in one way, valid way    as in the message model, on the directory
 has a holder
@@ -283,24 +312,29 @@ deadlock (rumur)                            the environment stops after each rou
 ==========================================  ==================================================================
 
 The model runs at two sizes. Three lines with RD_UNIQUE and DIRTY_EVICT reach
-every outcome path and every park cause but one. Four lines, two in each set,
-let an eviction in one set be in flight while a miss in the other set needs the
-eviction entry. With two slots in both queues, two misses with victims also
-serialize in consecutive cycles, so S must take W's eviction entry off what is
-free. The four-line size runs twice: with three requests a round and no second
-wait, and with two requests a round and the second wait. The second run
-reaches a miss parked on the eviction buffer while the eviction entry waits for
-its write-back's completion.
+every outcome path and every park cause but one. That size runs twice: with both
+opcodes and no second wait, and with RD_UNIQUE alone and the second wait, where
+two entries' requests and a serialization's meet at the home port. Four lines,
+two in each set, let an eviction in one set be in flight while a miss in the
+other set needs the eviction entry. With two slots in both queues, two misses
+with victims also serialize in consecutive cycles, so S must take W's eviction
+entry off what is free. The four-line size runs twice: with three requests a
+round and no second wait, and with two requests a round and the second wait. The
+second run reaches a miss parked on the eviction buffer while the eviction entry
+waits for its write-back's completion.
 
-The three-line run is also the smallest that shows a serialization blocked on
-the home queue while an entry's request goes first. The home port then holds
-one request of a serialization, so two tracker entries suffice. In the shortest
-trace (32 rules on one thread), port 0's miss of L2 evicts its own L0 and takes
-the home port. Its completion frees its tracker entry, and the eviction
-entry's acknowledgements ask for the home agent. The eviction entry's
-WRITE_BACK enters the output register in the cycle in which the READ_UNIQUE of
-port 0's next miss (L1) enters the queue, and port 0's refill of L2 then parks
-on the full home queue.
+The three-line size with the second wait is also the smallest that shows a
+serialization blocked on the home queue while an entry's request goes first. The
+home port then holds one request of a serialization, so two tracker entries
+suffice. In the shortest trace (32 rules on one thread, found with the earlier
+home port and equally valid now, because the queue is owed no turn), port 0's
+miss of L2 evicts its own L0 and takes the home port. Its completion frees its
+tracker entry, and the eviction entry's acknowledgements ask for the home agent.
+The eviction entry's WRITE_BACK enters the output register in the cycle in which
+the READ_UNIQUE of port 0's next miss (L1) enters the queue, and port 0's refill
+of L2 then parks on the full home queue. The eviction entry's WRITE_BACK has
+thereby given the queue its turn, so the READ_UNIQUE goes next even if another
+entry's request waits by then.
 
 Cover properties show merges from W in C and in E, a W of another set in the
 same bank, skips for the set in R and the bank in S, a woken port served first,
@@ -308,18 +342,26 @@ rewinds that cancel younger requests, vectors losing a freed entry and gaining a
 W allocation on their line, a victim with holders, a DIRTY_EVICT from a port
 that is not a holder, and parks on a line match, on every way held, on a
 matching entry and on a held entry that free in the blocking cycle, and on each
-of the four resources. They also show an entry's request taken into the output
-register while a serialization's request waits, and a port parked on the home
-queue while an entry's request holds the output register and a serialization's
-request waits behind it. A cover that the size cannot reach is written as true
-for that size: a wait for the eviction entry needs two sets with two lines each,
-a park on the tracker and a non-holder's DIRTY_EVICT need DIRTY_EVICT, a park on
-the home queue needs fewer home slots than tracker entries, because each
-serialization's home request holds an entry, and the covers of the entries'
-requests need the second wait. Because a round starts drained, a port blocks
-only on another request of its own round, so a woken port served first and a
-rewind that cancels a younger request need three requests a round, and a park
-on the ordered queue needs more requests a round than queue slots.
+of the four resources. For the home port they show:
+
+- an entry's request taken into the output register while a serialization's
+  request waits;
+- a serialization's request taking its turn while an entry's request waits in
+  its register, so the port alternates;
+- a round-robin pick that passes a lower entry that wants the port;
+- a port parked on the home queue while an entry's request holds the output
+  register and a serialization's request waits behind it.
+
+Both second-wait sizes reach all four. A cover that the size cannot reach is
+written as true for that size: a wait for the eviction entry needs two sets with
+two lines each, a park on the tracker and a non-holder's DIRTY_EVICT need
+DIRTY_EVICT, a park on the home queue needs fewer home slots than tracker
+entries, because each serialization's home request holds an entry, and the
+covers of the entries' requests need the second wait. Because a round starts
+drained, a port blocks only on another request of its own round, so a woken port
+served first and a rewind that cancels a younger request need three requests a
+round, and a park on the ordered queue needs more requests a round than queue
+slots.
 
 What the pipeline model leaves out:
 
@@ -344,11 +386,17 @@ What the pipeline model leaves out:
   4,142,381 states in 259 s, and with FIFOs of one place in 242 s, both too
   close to the limit. The second wait at four lines is therefore checked with
   two requests a round.
-- The home port of design-review finding P2. The specification now alternates
-  between entries' requests and serializations' requests while both wait, and
-  picks entries round robin. The model keeps the entries first and the lowest
-  entry first, as before. None of its checks depends on that priority (see the
-  last deliberate fault), and no model checks the bound on either wait.
+- Both opcodes with the second wait at three lines. That size passed once in
+  546 s, over the limit (see "Results"), so DIRTY_EVICT is checked without the
+  second wait and the second wait with RD_UNIQUE alone. The DIRTY_EVICT's
+  write-back is a serialization's home request like a miss's read, which
+  RD_UNIQUE brings to the port as well.
+- The bounds on the home port's waits. The model has the port's rule, but its
+  home agent may hold off for ever, and the liveness property only asks that
+  every state can drain. No model counts a wait in transfers, and the home
+  port's deliberate faults fail only on covers and on the turn's invariant.
+  The bench checks both bounds in every run and measures them under a slow
+  home agent.
 - The port stage before A. A request that arrives is arbitrated in the next
   clock rule.
 - Split responses. Each message is answered by one response, and each second
@@ -678,10 +726,13 @@ size named, except the first two and the first of finding 8, which set a
 constant of the committed model on the command line. The copies are not
 committed. Every fault fails. The states are those explored until the failure,
 on two threads, so a second run can stop at another state or on another error.
-The first two rows, the rows of findings 8 and 9 and the two rows of
-``pipeline_four_lines_second_wait`` come from the committed models. The others
-were run on the models before a cluster's second request and the four-line run
-with the second wait, and we did not repeat them.
+The last three rows come from the pipeline model as committed. The first two
+rows, the rows of findings 8 and 9 and the two rows of
+``pipeline_four_lines_second_wait`` come from the models before the home port
+of design-review finding P2, and the others from the models before a cluster's
+second request and the four-line run with the second wait. We did not repeat
+them. Rows at ``pipeline`` were run at the three-line size with both opcodes
+and the second wait, which that run had until the home port changed.
 
 =========  ===========================================================  ===============================  ====================================================  =========
 model      fault                                                        run                              result                                                states
@@ -725,8 +776,12 @@ pipeline   an entry frees at acknowledgements that ask for the home     pipeline
 pipeline   S does not count W's eviction entry (finding 5)              pipeline_four_lines_second_wait  eviction entry taken while still in use               10,336
 pipeline   S takes an eviction entry that waits for its write-back's    pipeline_four_lines_second_wait  eviction entry taken while still in use               54,800
            completion as free
-pipeline   an entry's request waits behind queued serialization         pipeline                         cover "entry's request passes a queued request" not   3,538,350
+pipeline   an entry's request waits behind queued serialization         pipeline_second_wait             cover "entry's request passes a queued request" not   2,299,153
            requests                                                                                      hit
+pipeline   entries first and the lowest entry first, the home port      pipeline_second_wait             cover "serialization's request takes its turn" not    2,323,705
+           before finding P2                                                                             hit
+pipeline   the queue's turn kept after the queue's head goes            pipeline_second_wait             invariant "queue's turn only while the queue holds a  58,491
+                                                                                                         request" failed
 =========  ===========================================================  ===============================  ====================================================  =========
 
 Before the acknowledgement types, the eviction-entry fault passed at the
@@ -736,10 +791,11 @@ also failed at the three-line size, and the home-queue fault passed at the
 four-line size, where the home queue never fills. We did not repeat these three
 observations, and we run each fault at the size that reaches it.
 
-The last fault shows that nothing in the model's checks depends on the home
-port's priority. Without it only the cover fails, because entries' requests
-then wait behind at most the queued requests of serializations, which the home
-agent always takes.
+The home port's faults fail only on covers or on the turn's invariant. Entries
+first with the lowest entry first also leaves the cover of a round-robin pick
+that passes a lower entry unhit. No order of the port deadlocks the model or stops it from draining,
+because its home agent may take any request at any time, so the model shows
+that the rule is reached, not that the waits are bounded.
 
 Cases for the testbench
 =======================
@@ -855,3 +911,10 @@ as each case says and otherwise with ACK.
     that eviction entry waits for its write-back's HOME_DONE. Expect the second miss to park on the
     eviction buffer until a cycle after that HOME_DONE (pipeline fault "S takes
     an eviction entry that waits for its write-back's completion as free").
+21. Home port turns. Hold home ready low while a serialization's request is
+    presented, another waits in the queue, and two entries want the port, the
+    entry picked last lying between them. Once home ready rises, expect the
+    entry after the one picked last to be presented next, then the waiting
+    serialization's request, then the other entry (pipeline faults "entries
+    first and the lowest entry first" and "the queue's turn kept after the
+    queue's head goes").
