@@ -244,7 +244,7 @@ signoff-base: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
 
 # The ECO on it, with the same own checks on its database and patched RTL.
 ECO_SIGNOFF_OUT := build/signoff_eco
-signoff-eco: eco-handoff eco-checks
+signoff-eco: eco-handoff eco-checks eco-equivalence
 	signoff run signoff/sf_slice_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The check must fail on a record with one figure changed.
@@ -442,6 +442,12 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) RTL_FILES="$(ECO_
 eco-checks: $(ECO_RESULTS)/6_final.gds
 	$(ECO_MAKE) CHECK_DIR=$(ECO)/checks SCAN_STAGE=6_final VT_STAGES=6_final scan-check xcheck vt-check
 	$(ECO_MAKE) BUILD=$(ECO) clock-check
+
+# The ECO's routed netlist against the patched RTL, as for 1.0.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/sf_slice.v
+	rm -rf $(ECO)/equivalence/net
+	$(ECO_MAKE) equivalence-run EQ_DIR=$(ECO)/equivalence EQ_LAYOUT=$(ECO_RESULTS)/6_final.odb SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 eco-handoff: $(ECO_RESULTS)/6_final.gds handoff
 	$(ECO_MAKE) HANDOFF=$(ECO)/handoff HANDOFF_CHECK=$(ECO)/handoff_check handoff handoff-check

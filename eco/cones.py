@@ -1,15 +1,17 @@
 import glob
 import gzip
+import hashlib
 import os
-import random
 import re
 import sys
 from pathlib import Path
 
-PATTERNS = 1024
-ALL = (1 << PATTERNS) - 1
-HELD = {"scan_en": 0}  # the functional mode, in which the equivalence check compares
-BALANCE = 16  # a signal this close to constant over the patterns is not matched
+
+class Directions(dict):
+    """Pin directions, where a bit of a bus takes the bus's."""
+
+    def get(self, pin, default=None):
+        return super().get(pin.split("[")[0], default)
 
 
 # LIBERTY
@@ -33,7 +35,7 @@ def read_cells(platform):
         for index, match in enumerate(starts):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
             body = text[match.end():end]
-            pins, functions = {}, {}
+            pins, functions = Directions(), {}
             for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
                 rest = body[pin.end():]
                 direction = re.search(r"direction\s*:\s*\"?(\w+)\"?", rest)
@@ -68,7 +70,15 @@ def read_netlist(path):
     for master, name, body in re.findall(r"^\s+(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
         if master in ("module", "input", "output", "wire"):
             continue
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in net.strip("{} \n").split(",")]
+                for index, bit in enumerate(bits):
+                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            else:
+                pins[pin] = net
         insts[name] = (master, pins)
     aliases = {left.strip(): right.strip() for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+);", text, re.M)}
     return ports, insts, aliases
@@ -84,10 +94,16 @@ def database_name(name):
     return name
 
 
-# SIMULATION
-# Every register, macro and port output gets the same random patterns in both
-# netlists, keyed by its name, and each net's word of patterns follows.
-def simulate(cells, ports, insts, aliases):
+# STRUCTURE
+# A net's signature is its driver's function and drive-free cell name with its
+# inputs' signatures, down to registers, macros and ports, which keep their
+# names. Buffers pass their input's signature, and a symmetric gate's inputs
+# are taken in any order. Equal signatures are the same function of the same
+# leaves, whatever the drive strengths, buffers and pin swaps of the repair.
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d")
+
+
+def signatures(cells, ports, insts, aliases):
     driver = {}
     for name, (master, pins) in insts.items():
         for pin, net in pins.items():
@@ -95,57 +111,55 @@ def simulate(cells, ports, insts, aliases):
                 driver[net] = (name, pin)
     for left, right in aliases.items():
         driver.setdefault(left, ("=", right))
-    words = {}
+    memo = {}
 
-    def leaf(key):
-        return random.Random(key).getrandbits(PATTERNS)
-
-    def value(net):
+    def signature(net):
         stack = [net]
         while stack:
             net = stack[-1]
-            if net in words:
+            if net in memo:
                 stack.pop()
                 continue
             source = driver.get(net)
             if source is None:
                 name = plain(net)
-                words[net] = HELD[name] if name in HELD else leaf("port " + name) if name in ports else 0
+                memo[net] = ("port " + name) if name in ports else ("open " + net)
                 stack.pop()
                 continue
             inst, pin = source
             if inst == "=":
-                if pin not in words:
+                if pin not in memo:
                     stack.append(pin)
                     continue
-                words[net] = words[pin]
+                memo[net] = memo[pin]
                 stack.pop()
                 continue
             master, pins = insts[inst]
-            pin_types, state, functions = cells[master]
-            if state:
-                words[net] = leaf("register " + plain(inst) + "/" + pin)
+            if cells[master][1]:
+                memo[net] = "register " + plain(inst) + "/" + pin
                 stack.pop()
                 continue
-            if master.startswith("TIEHI"):
-                words[net] = ALL
-                stack.pop()
-                continue
-            if master.startswith("TIELO"):
-                words[net] = 0
-                stack.pop()
-                continue
-            inputs = {name: connected for name, connected in pins.items() if pin_types.get(name) == "input"}
-            missing = [connected for connected in inputs.values() if connected not in words]
+            inputs = [(name, connected) for name, connected in sorted(pins.items())
+                      if cells[master][0].get(name) == "input"]
+            missing = [connected for _, connected in inputs if connected not in memo]
             if missing:
                 stack.extend(missing)
                 continue
-            arguments = {name: words[connected] for name, connected in inputs.items()}
-            words[net] = eval(functions[pin], {}, {"pins": arguments}) & ALL
+            base = re.sub(r"x\d+(p\d+)?\w*?_ASAP7_75t_\w+$", "", master)
+            if re.match(r"^(BUF|HB)", base) and len(inputs) == 1:
+                memo[net] = memo[inputs[0][1]]
+                stack.pop()
+                continue
+            parts = [memo[connected] for _, connected in inputs]
+            if not SYMMETRIC.match(base):
+                parts = [name + "=" + part for (name, _), part in zip(inputs, parts)]
+            else:
+                parts = sorted(parts)
+            memo[net] = hashlib.sha1("|".join([base, pin] + parts).encode()).hexdigest()
             stack.pop()
-        return words[net]
+        return memo[net]
 
-    return driver, value
+    return driver, signature
 
 
 def tcl(word):
@@ -167,24 +181,17 @@ def main():
     cells = read_cells(platform)
     ports, insts, aliases = read_netlist(netlist)
     start_ports, start_insts, start_aliases = read_netlist(start_netlist)
-    driver, value = simulate(cells, ports, insts, aliases)
-    start_driver, start_value = simulate(cells, start_ports, start_insts, start_aliases)
+    driver, signature = signatures(cells, ports, insts, aliases)
+    start_driver, start_signature = signatures(cells, start_ports, start_insts, start_aliases)
 
     # SIGNALS OF THE START DATABASE
-    # Each driven net's patterns, with the first driver that is not a buffer
+    # Each driven net by its signature, the first driver that is not a buffer
     # preferred, so that a cone joins a signal ahead of its hold buffers.
     known = {}
     for net, (inst, pin) in sorted(start_driver.items()):
-        if inst == "=":
+        if inst == "=" or re.match(r"(BUF|HB)", start_insts[inst][0]) or cells[start_insts[inst][0]][1]:
             continue
-        master = start_insts[inst][0]
-        if re.match(r"(BUF|HB|CKINV|ICG)", master) or cells[master][1]:
-            continue
-        word = start_value(net)
-        ones = bin(word).count("1")
-        if ones < BALANCE or ones > PATTERNS - BALANCE:
-            continue
-        known.setdefault(word, net)
+        known.setdefault(start_signature(net), net)
 
     # CHANGED AND NEW REGISTERS
     # Each line of the list: a name pattern of the synthesized registers, and
@@ -229,8 +236,8 @@ def main():
         if cells[master][1]:
             leaves[net] = ("register", database_name(inst) + "/" + pin)
             continue
-        if value(net) in known:
-            leaves[net] = ("net", database_name(known[value(net)]))
+        if signature(net) in known:
+            leaves[net] = ("net", database_name(known[signature(net)]))
             continue
         nets.add(net)
         gates.add(inst)

@@ -111,12 +111,26 @@ foreach row $eco_cells {
 foreach name $eco_nets {
   [odb::dbNet_create $block $name] setSigType SIGNAL
 }
+# An input port's signal is taken behind its input buffer.
+proc port_signal {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+      }
+    }
+  }
+  return $net
+}
+
 foreach row $eco_connections {
   lassign $row owner pin kind value
   set inst [$block findInst $owner]
   switch $kind {
     net { set net [$block findNet $value] }
-    port { set net [[$block findBTerm $value] getNet] }
+    port { set net [port_signal [[$block findBTerm $value] getNet]] }
     register {
       lassign [split $value /] source source_pin
       set net [[[$block findInst $source] findITerm $source_pin] getNet]
