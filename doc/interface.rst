@@ -336,7 +336,10 @@ offset   name                 access  reset        fields
   counted. A blocked request corrects nothing. ``ECC_UNCORR`` counts ways
   poisoned.
 - ``PROTO_ERR`` counts every illegal opcode, stale response and second dirty
-  acknowledgement, so one cycle can add up to five. ``PROTO_ERR_INFO`` keeps one
+  acknowledgement. A channel's response is either stale or applies, so one
+  cycle can add up to three. An illegal opcode is logged at edge ``a + 6`` for
+  a request accepted at edge ``a`` that serializes without waiting, and the
+  response events two edges after their transfer. ``PROTO_ERR_INFO`` keeps one
   event of the last cycle that had any. Of several in one cycle it keeps the
   illegal opcode, then a stale response on channel 0, then one on channel 1,
   then a second dirty acknowledgement on channel 0, then one on channel 1. A

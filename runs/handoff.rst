@@ -80,12 +80,9 @@ FF      home_ready   hold                  84.6      95.9      +11.3
 Every output, the ``req*_ready``, ``rsp*_ready`` and ``home_*`` outputs
 included, agrees within 0.7 ps at every corner; ``make handoff-check`` prints
 the whole table. The inputs' setup and hold in the
-view are both larger than the block's, by 9 to 33 ps, and the gap grows with
-the corner's delays. Both errors are on the safe side: the chip meets a
-larger window than the block needs. A clock-side offset of the same size in
-setup and hold would explain it, such as the view's arcs giving up the
-removal of common clock-path pessimism that the block's own timing makes, but
-we have not traced it.
+view were both larger than the block's, by 9 to 33 ps, and the gap grew with
+the corner's delays. The next section traces the gap to the block's own
+derate, which the views keep and that first comparison left out.
 
 Input pessimism of the Liberty views
 ====================================
@@ -204,10 +201,10 @@ Netlist
 
 .. code-block:: text
 
-   [eqcheck] No difference was found.
-   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0
+   EQUIVALENCE PASS: build/flow/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with scan_en at 0
 
-The routed netlist, written from the routed database without fill, decaps,
+The line comes from ``make equivalence-final`` on the release database, run
+again once the step printed its own verdict. The routed netlist, written from the routed database without fill, decaps,
 taps and the scan outputs, was proved equal to the RTL with ``scan_en`` held at
 0, the eight macros compared at their pins. The hand-off ``sf_slice.v`` is the
 flow's netlist of the same database.
