@@ -401,7 +401,8 @@ ORFS_ECO = $(patsubst WORK_HOME=%,WORK_HOME=$(CURDIR)/$(ECO)/orfs,$(ORFS))
 $(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
 $(ECO_STAMPS)/synth: $(STAMPS)/platform $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl
 $(ECO_STAMPS)/cones: $(ECO_SYNTH_DIR)/sf_slice.v $(RESULTS)/6_final.v eco/cones.py eco/registers.txt
-$(ECO_STAMPS)/route: $(ECO_STAMPS)/cones $(RESULTS)/6_final.odb eco/functional_eco.tcl flow/scripts/flow_sdc.tcl
+$(ECO_STAMPS)/route: $(ECO_STAMPS)/cones $(RESULTS)/6_final.odb eco/functional_eco.tcl tools/eco_repair.tcl \
+  flow/scripts/flow_sdc.tcl
 $(ECO_STAMPS)/%: FORCE
 	@mkdir -p $(ECO_STAMPS)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -420,7 +421,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route | $(ECO)/cones/cones.tcl $(RESUL
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
-	  FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts ECO_CONES=$(CURDIR)/$(ECO)/cones/cones.tcl > /dev/null \
+	  FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts ECO_CONES=$(CURDIR)/$(ECO)/cones/cones.tcl \
+	  ECO_REPAIR=$(CURDIR)/tools/eco_repair.tcl > /dev/null \
 	  || (tail -30 $(ECO_LOGS)/5_5_functional_eco.log; exit 1)
 	grep -E "^ECO" $(ECO_LOGS)/5_5_functional_eco.log | grep -v "^ECO swept"
 	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc

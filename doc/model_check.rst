@@ -147,6 +147,12 @@ is no longer a holder but still holds its dirty data, a WRITE_BACK that finds no
 data at the named cluster, a WRITE_BACK that would replace newer data in memory,
 and modified data that meets a full buffer of the same line.
 
+The second ACK_DIRTY stays an error of the clusters in the model, since only the
+exclusive owner holds modified data and answers once. From release 1.1 the
+slice counts and logs it and otherwise acts as with one, which the bench's
+directed cases check. The model does not send it, because a cluster that does
+has already broken the protocol whose ownership the model checks.
+
 ======================================  ==================================================================
 property                                meaning
 ======================================  ==================================================================

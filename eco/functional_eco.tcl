@@ -266,7 +266,7 @@ extracted_slacks patched $spef
 global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+source $::env(ECO_REPAIR)
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
