@@ -7,6 +7,21 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
+Release 1.1 is a functional ECO on the routed database of release 1.0, and its
+views are the ones to integrate (``make eco-handoff``, in ``build/eco/handoff``).
+For the integrator:
+
+- Nothing changed at the pins. The abstract is the same file as 1.0's, and
+  outline, pin shapes, pin order and the clock tree were held by the ECO's
+  sign-off.
+- ``PROTO_ERR_INFO`` has a new kind, 3, for a second dirty acknowledgement to
+  one entry (*Snoop-filter slice: interface specification*, section "Second
+  dirty acknowledgement"). ``PROTO_ERR`` counts these too. Software that
+  decodes the kind must accept the new value.
+- The port timing of the Liberty views and the clock insertion below are those
+  of the ECO's database. They equal 1.0's within the figures' last digit, since
+  the ECO changed only logic between registers inside the block.
+
 Clocks and resets
 =================
 
@@ -160,7 +175,9 @@ core reset is lost. An AXI reset alone also closes the ports until ``CTRL`` is
 set again. During a core reset the slave holds accesses to the core-domain
 registers (the error logs and the injection registers) and answers them after
 it, while ``ID``, ``CTRL``, ``WAY_MASK`` and ``STATUS`` stay readable. The
-register map is in *Snoop-filter slice: interface specification*.
+register map is in *Snoop-filter slice: interface specification*. From release
+1.1, ``PROTO_ERR_INFO`` logs a second ACK_DIRTY to one entry as kind 3 with the
+entry, and the slice otherwise acts as with one.
 
 The home agent must take the data of a WRITE_BACK from the cluster that the
 request names, and send the completion only after it has. When an SNP_SHARED

@@ -375,9 +375,9 @@ entries waiting twice, 0.675 x 29 x (1 + f) entries are busy, which stays
 within 32 while ``f`` is at most 63%. Two thirds would need 0.675 x 48.3 = 32.6.
 
 The bench figures below are those of the release run, the whole sign-off of
-the v1.0 commit. Its ``FIGURE`` lines give the rate and the evicting share. The
-number of victims and of dirty ones come from the summary line that each run
-prints.
+release 1.0 (commit ``6fe49b8``). Its ``FIGURE`` lines give the rate and the
+evicting share. The number of victims and of dirty ones come from the summary
+line that each run prints.
 
 - The sustained workload (``workload``) serializes 913 requests per 1,000
   cycles, with 17% of requests evicting and 349 of its 1,517 victims (23%)
