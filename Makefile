@@ -458,7 +458,7 @@ eco-handoff: $(ECO_RESULTS)/6_final.gds handoff
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff ci-eco ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff ci-eco eco-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
 
 .PHONY: ci ci-signoff
 ci:
