@@ -261,11 +261,13 @@ detailed_route -output_drc $markers_report -verbose 0
 extracted_slacks patched $spef
 
 # REPAIR
-# Setup and hold at both corners on the extracted wires, with the 1.0 flow's
-# margins. Only new and resized cells may move.
+# Slew and load first, since the cones load some 1.0 nets with dozens of new
+# pins, then setup and hold at both corners on the extracted wires with the
+# 1.0 flow's margins. Only new and resized cells may move.
 global_route -start_incremental
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_design
 source $::env(ECO_REPAIR)
 set changed_cells {}
 foreach inst [$block getInsts] {
