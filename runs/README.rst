@@ -57,6 +57,10 @@ grt_17          global route  +20.2    n/a         0       n/a    0         n/a 
 grt_18          global route  +14.7    n/a         0       n/a    0         n/a     17,179      n/a
 route_6         sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
 release_1       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+eco_trial_1     ECO sign-off  n/a      n/a         n/a     n/a    n/a       n/a     n/a         259 added, 60 removed
+eco_1           ECO sign-off  +59.1    met         0       +11.8  0         0       17,211      36,971 placed
+release_2       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+release_eco_1   ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -72,7 +76,11 @@ acknowledgement types, and route_5 also has the wider mesh straps. trial_1 to
 grt_16 keep route_5's RTL and try the closure's flow changes (trial_1 ran
 only slack, electrical, power and drop); synth_review to route_6 are on the RTL
 after the third review, and release_1 rebuilt route_6's layout with the final
-bench. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+bench. eco_trial_1 and eco_1 are the ECO of release 1.1 on release_1's
+database: the first with cones joined to 1.0 nets by random patterns, which
+equiv and rtl failed, and eco_1 with the exact structural match, which failed
+only on slew; release_2 and release_eco_1 are the release 1.1 run from a clean
+checkout. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
@@ -100,12 +108,19 @@ Records
   sites and macro straps with the drop by layer, the hold margin with the
   worst hold paths, and the macro clock by bank and corner.
 - *Hand-off views*: the views of route_6 read against the routed block.
-- *Release 1.0*: release_1, the whole sign-off of ``v1.0`` with ``--release``.
+- *Release 1.0*: release_1, the whole sign-off of commit ``6fe49b8`` with
+  ``--release``.
+- *ECO: second dirty acknowledgement*: eco_trial_1 and eco_1, the patch's
+  cones, the ECO stage, its targets and the figures before and after.
+- *Release 1.1*: release_2 and release_eco_1, the 1.0 rebuild and the ECO
+  signed off together with ``--release``.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
 The pictures show place_6 (``sf_slice_place.png``): the macro band along the
 north edge, the channels kept free under soft blockages, the ordered output
 queue in the central gap with its output registers in the strip under the
-north pins, and the logic band below; and the routed layout of route_6
-(``sf_slice_route.png``).
+north pins, and the logic band below; the routed layout of route_6
+(``sf_slice_route.png``); and the routed layout of release 1.1 from
+release_eco_1 (``sf_slice_eco_route.png``), whose ECO cells lie in the logic
+band and do not show at this size.

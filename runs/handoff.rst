@@ -174,6 +174,13 @@ TT      +24.2, +23.3      0.0, -0.1         -24.2, -23.3
 FF      +19.8, +19.6      0.0, 0.0          -19.8, -19.6
 ======  ================  ================  ==============================
 
+The ECO's views of release 1.1 (``make eco-handoff`` in its release run,
+release_eco_1) give the same figures at the traced port: ``ord_credit`` needs
+308.5 ps of setup and -162.9 ps of hold at SS in the view, against 308.4 and
+-162.9 in the routed ECO, and every port agrees within the 2 ps bound
+(``PORTS COMPARE PASS``). Of the ports, the ECO's cones read only
+``test_mode``, which the views hold by case analysis.
+
 With the derates the outputs agree within 0.7 ps, as before. A chip that also
 derates timing checks (``set_timing_derate -cell_check``) would count the
 block's derate twice, and the views hold 5% whatever derate the chip uses. The

@@ -1,8 +1,115 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 is commit ``c90e74d``. It is the functional ECO of
+*ECO: second dirty acknowledgement* on the database of release 1.0, whose RTL,
+bench, constraints and flow it leaves as they are. Its release run was
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with
+the project's lock folder beside it, six threads for the flow and eight for
+each sign-off. It rebuilt release 1.0 from RTL to GDS, wrote its hand-off
+views, ran the clock check and the project's own checks and the whole 1.0
+sign-off, and compared the rebuilt block's figures with the record. It then
+applied the patches, synthesized the patched RTL, ran the ECO stage on the
+rebuilt database, wrote and read the ECO's hand-off views, ran the own checks
+and the equivalence step on the ECO, and its whole sign-off. It took
+56 minutes. CI passed on the same commit from a clean clone
+(``.ci/run`` with no HOME: 9 passed, 0 failed, in 11 minutes, beside the
+release run).
+
+Verdict
+-------
+
+.. code-block:: text
+
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7892 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 2.97%, 6_final 4.26% of cells, limit 25%: PASS
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+   ECO cells: 472 added, 104 removed, 0 moved, 1 resized
+   LEF COMPARE PASS
+   PORTS COMPARE PASS
+   ECO abstract: equal to 1.0's
+   scan-check: 16 chains, 7894 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 6_final 4.23% of cells, limit 25%: PASS
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   EQUIVALENCE PASS: build/eco/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with scan_en at 0
+   PASS  frozen       6 of 6 items passed, 303 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+Main figures
+------------
+
+The rebuilt 1.0 block gave release_1's layout again: every figure of
+``runs/signoff.csv`` read the same to its last recorded digit. The ECO's
+figures lie within 2% of eco_1's rows in ``runs/signoff.csv``, which the
+``record`` check compared. They differ from eco_1 only by the slew repair's 4
+buffers.
+
+=================================  ==================  ====================
+figure                             1.0 (release_2)     1.1 (release_eco_1)
+=================================  ==================  ====================
+worst setup slack, func            +59.1 ps SS,        +59.1 ps SS,
+                                   +130.1 TT, +167.0   +130.1 TT, +167.0
+                                   FF                  FF
+worst hold slack, func and shift   +23.0 ps SS, +19.2  +23.0 ps SS, +19.9
+                                   TT, +10.8 FF        TT, +11.8 FF
+worst setup slack, shift           +4,410 ps SS        +4,410 ps SS
+clock insertion, clk, SS           194 to 245 ps,      194 to 246 ps,
+                                   mean 229            mean 230
+macros' clock, SS                  67 to 92 ps before  67 to 92 ps before
+                                   the mean            the mean
+ECO cells added, removed, moved    n/a                 472, 104, 0 (targets
+                                                       918, 109, 0)
+ECO nets rerouted                  n/a                 1,023 (target 1,670)
+power, workload at TT              56.6 mW             56.7 mW
+static drop, worst rail            1.99%               1.99%
+placed cells                       36,607              36,975
+synthesized cells                  26,791              27,058
+router violations, DRC             0, 0                0, 0
+throughput, latency (bench)        913 per 1,000       913 per 1,000
+                                   cycles, 7 cycles    cycles, 7 cycles
+coverage, mutants                  100%, 30 and 20     100%, 30 and 20
+                                   caught              caught
+=================================  ==================  ====================
+
+What was not checked
+--------------------
+
+- ``antenna``: ASAP7 has no antenna rules. ``rebuilt``, ``levels`` and
+  ``faults`` do not apply to either configuration, and ``frozen`` not to 1.0's.
+- The DRC deck ran on a sample of the die's windows, as for 1.0, and ASAP7 has
+  no LVS deck: the GDS's metal and vias were traced to the cells' pins.
+- The ``rtl`` check rests 272 of about 25,000 compare points on random cycles
+  in both configurations. The ECO's netlist was also proved equal to the
+  patched RTL by the project's equivalence step.
+- Paths through the macros rest on their typical-only timing view.
+- The 1.0 block's hand-off views were written again but not read again; the
+  ECO's views were read (``PORTS COMPARE PASS``) and its abstract compared.
+- The ECO's ``record`` rows are eco_1's, taken before the slew repair; the
+  release run's ECO figures were not recorded.
+
 Release 1.0
 ===========
 
-Release 1.0 is commit ``6fe49b8``, tagged ``v1.0``. Its whole sign-off ran as
+Release 1.0 is commit ``6fe49b8``. A ``v1.0`` tag was made in the working
+repository but did not reach the landed one, and a fresh clone lists no tag, so
+releases are named by commit. Its whole sign-off ran as
 ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of that commit,
 with the project's lock folder beside it, on six threads for the flow and
 eight for the sign-off. It rebuilt the block from RTL to GDS, wrote the
@@ -12,7 +119,7 @@ commit passed CI from a clean clone (``.ci/run`` with no HOME: 7 passed, 0
 failed, in about 10 minutes).
 
 Verdict
-=======
+-------
 
 .. code-block:: text
 
@@ -34,7 +141,7 @@ change after ``1a7abe7``, and every layout figure equals route_6's. The
 bench figures had been recorded again with the final bench.
 
 Main figures
-============
+------------
 
 =================================  ===================================
 figure                             value
@@ -60,7 +167,7 @@ mutants                            30 of 30 caught, 20 of 20 in control
 =================================  ===================================
 
 What was not checked
-====================
+--------------------
 
 - ``antenna``: ASAP7 has no antenna rules. ``frozen``, ``rebuilt``, ``levels``
   and ``faults`` do not apply to this configuration.
