@@ -221,3 +221,52 @@ the fourth changed the RTL after the freeze.
      - Derived again: 32 entries carry 0.75 requests per cycle while at most 63% of the tracker entries wait
        twice. One set of figures for each bench run, those of the release run.
      - documents
+
+Release 1.0 review
+==================
+
+Release 1.0 listed one hole in the function among its open points, which
+release 1.1 closes as an ECO on the routed database (E1). Reading the release
+as an integrator receives it found four more points, in the hand-off and the
+records (R1 to R4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - Two clusters answer ACK_DIRTY to one snoop. The entry names one of them in its write-back and nothing
+       tells software, so a coherence fault of the clusters goes unseen.
+     - serious
+     - A second dirty acknowledgement is counted in ``PROTO_ERR`` and logged as kind 3 with its entry, in each
+       form the interface specification lists. The entry acts as with one ACK_DIRTY. RTL change as a patch in
+       ``eco/``, made on the 1.0 database.
+     - ``cases`` (each form, tracker and eviction entries), ``make eco-mutants``, release_eco_1
+   * - R1
+     - A fresh clone of the landed repository lists no ``v1.0`` tag, though the README named it.
+     - minor
+     - Releases are named by commit in the README and the release record.
+     - a fresh clone lists no tag, and the documents name none
+   * - R2
+     - The hand-off record quoted the equivalence tool's own message.
+     - minor
+     - The equivalence step prints the project's own verdict line, which the record quotes.
+     - ``make equivalence-final``, ``make eco-equivalence``
+   * - R3
+     - The Liberty views asked 9 to 33 ps more input setup and hold than the routed block needed, with no traced
+       cause: 2.6% of the period at ``ord_credit`` and ``home_ready``.
+     - serious for integration
+     - Traced to the block's own 5% derate, which the views keep in their checks. The views are right; the
+       comparison now reads the derates as the chip does and fails beyond 2 ps. The integration notes say that
+       the chip must not derate the views' checks again.
+     - ``make handoff-check``, ``make handoff-check-faults``
+   * - R4
+     - The pipeline Murphi model gave the home port to entries first, lowest first, as before the third review.
+     - minor
+     - The model follows the RTL's alternation and round robin, with covers and an invariant for both.
+     - ``make -C model pipeline``
