@@ -250,7 +250,10 @@ signoff-eco: eco-handoff eco-checks eco-equivalence
 # The check must fail on a record with one figure changed.
 .PHONY: record-equal-faults
 record-equal-faults:
-	! python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json tests/cases/checks/record_setup.csv sf_slice
+	! python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json tests/cases/checks/record_setup.csv sf_slice \
+	  > $(CHECK_DIR)/record_equal_fault.txt
+	cat $(CHECK_DIR)/record_equal_fault.txt
+	grep -q "^FAIL setup_slack_ns" $(CHECK_DIR)/record_equal_fault.txt
 
 # Between layouts: slack and electrical limits only.
 signoff-timing: $(RESULTS)/6_final.gds
