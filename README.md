@@ -26,8 +26,8 @@ The figures below are from release 1.1's release run:
 rebuilt release 1.0 from RTL to GDS with every recorded figure equal, applied
 the ECO to it, ran the project's own checks on both and gave **SIGNOFF PASS**
 for both configurations with nothing open, in 56 minutes
-([runs/release.rst](runs/release.rst)). Later commits change only run records
-and documents.
+([runs/release.rst](runs/release.rst)). Later commits change only run records,
+documents and the bad input of the record check.
 
 | ECO figure | target (written before the ECO ran) | result |
 |---|---|---|
@@ -98,8 +98,16 @@ rests on their typical-only view and is an estimate.
 
 Open and weak points:
 
-- The ECO adds no scan patterns: the new cones sit on the chains, but their
-  stuck-at faults are not tested by any pattern set.
+- Capture and stuck-at coverage are not checked for the block, the ECO's two
+  new scan flip-flops and their cones included; the scan check only shifts.
+- `runs/signoff.csv` holds the ECO figures of eco_1, taken before the slew
+  repair; the release run's ECO figures lie within 2% of them but were not
+  recorded.
+- The ECO's `frozen` table lists the 104 swept gates by name, as the ECO
+  stage prints them, so a change to the cones needs that list written again.
+- The new logic's worst setup path at SS (+71.5 ps, from
+  `u_rsp.second_dirty_q` across the die into the count) sits 12 ps behind
+  1.0's worst register path.
 - An ACK_DIRTY with an empty cluster mask is not defined, and `PROTO_ERR`'s
   saturation is not exercised by the bench.
 - The 1.0 flow's ECO adds about 1,400 hold buffers on the routed database,
