@@ -105,9 +105,9 @@ Open and weak points:
   recorded.
 - The ECO's `frozen` table lists the 104 swept gates by name, as the ECO
   stage prints them, so a change to the cones needs that list written again.
-- The new logic's worst setup path at SS (+71.5 ps, from
-  `u_rsp.second_dirty_q` across the die into the count) sits 12 ps behind
-  1.0's worst register path.
+- The new logic's worst setup path at SS runs from `u_rsp.second_dirty_q`
+  across the die into the count, at +71.5 ps, only 6 ps above 1.0's worst
+  register path (+65.1 ps).
 - An ACK_DIRTY with an empty cluster mask is not defined, and `PROTO_ERR`'s
   saturation is not exercised by the bench.
 - The 1.0 flow's ECO adds about 1,400 hold buffers on the routed database,
