@@ -61,6 +61,7 @@ eco_trial_1     ECO sign-off  n/a      n/a         n/a     n/a    n/a       n/a 
 eco_1           ECO sign-off  +59.1    met         0       +11.8  0         0       17,211      36,971 placed
 release_2       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
 release_eco_1   ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
+eco_2           ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -80,7 +81,8 @@ bench. eco_trial_1 and eco_1 are the ECO of release 1.1 on release_1's
 database: the first with cones joined to 1.0 nets by random patterns, which
 equiv and rtl failed, and eco_1 with the exact structural match, which failed
 only on slew; release_2 and release_eco_1 are the release 1.1 run from a clean
-checkout. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+checkout, and eco_2 recorded the ECO's figures again on a database identical to
+release_eco_1's. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.

@@ -57,9 +57,9 @@ Main figures
 
 The rebuilt 1.0 block gave release_1's layout again: every figure of
 ``runs/signoff.csv`` read the same to its last recorded digit. The ECO's
-figures lie within 2% of eco_1's rows in ``runs/signoff.csv``, which the
+figures lay within 2% of eco_1's rows in ``runs/signoff.csv``, which the
 ``record`` check compared. They differ from eco_1 only by the slew repair's 4
-buffers.
+buffers, and eco_2 has since recorded them.
 
 =================================  ==================  ====================
 figure                             1.0 (release_2)     1.1 (release_eco_1)
@@ -101,8 +101,11 @@ What was not checked
 - Paths through the macros rest on their typical-only timing view.
 - The 1.0 block's hand-off views were written again but not read again; the
   ECO's views were read (``PORTS COMPARE PASS``) and its abstract compared.
-- The ECO's ``record`` rows are eco_1's, taken before the slew repair; the
-  release run's ECO figures were not recorded.
+- The ECO's ``record`` rows at the release commit were eco_1's, taken before
+  the slew repair, and the release run's figures lay within 2% of them. They
+  were recorded again afterwards by eco_2, the ECO's whole sign-off with
+  ``--record`` on a database whose netlist and DEF are byte-identical to the
+  release run's. Every one of its 23 figures equals the release run's.
 
 Release 1.0
 ===========

@@ -100,9 +100,6 @@ Open and weak points:
 
 - Capture and stuck-at coverage are not checked for the block, the ECO's two
   new scan flip-flops and their cones included; the scan check only shifts.
-- `runs/signoff.csv` holds the ECO figures of eco_1, taken before the slew
-  repair; the release run's ECO figures lie within 2% of them but were not
-  recorded.
 - The ECO's `frozen` table lists the 104 swept gates by name, as the ECO
   stage prints them, so a change to the cones needs that list written again.
 - The new logic's worst setup path at SS runs from `u_rsp.second_dirty_q`
