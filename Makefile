@@ -5,9 +5,6 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
 STAMPS := $(BUILD)/stamps
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -234,18 +231,13 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-check xcheck vt-check
 signoff-base: SCAN_STAGE = 6_final
 
-.PHONY: signoff signoff-base signoff-eco signoff-timing
-signoff: signoff-base signoff-eco
+.PHONY: signoff signoff-timing
+signoff: signoff-base
 
-# The rebuilt 1.0 block must give the recorded figures exactly.
+# A rebuilt block must give the recorded figures exactly.
 signoff-base: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
-
-# The ECO on it, with the same own checks on its database and patched RTL.
-ECO_SIGNOFF_OUT := build/signoff_eco
-signoff-eco: eco-handoff eco-checks eco-equivalence
-	signoff run signoff/sf_slice_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # The check must fail on a record with one figure changed.
 .PHONY: record-equal-faults
@@ -343,45 +335,31 @@ $(BUILD)/place.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 model:
 	$(MAKE) -C model
 
-# ECO SOURCES
-# Release 1.1 is an ECO on the 1.0 routed database. The RTL and bench changes
-# stay as patches in eco/, applied here to a copy, so that rtl/ and tb/ still
-# rebuild the 1.0 database.
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+# HAND MUTANTS
+# Faults put by hand into the second dirty acknowledgement's logic, one patch
+# each in tests/cases/hand_mutants, applied to copies of rtl/ and tb/. The run
+# below must pass on the sources and fail on every mutant. A mutant that does
+# not apply, or a run that ends without a verdict, fails the target.
+HAND_MUTANTS := $(sort $(wildcard tests/cases/hand_mutants/*.patch))
+HAND_MUTANT_RUN := +test=cases
+HAND_MUTANT_DIR := build/hand_mutants
 
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/design.json
-$(ECO_SRC)/design.json: design.json eco/design_json.py $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 eco/design_json.py design.json $(ECO_SRC) > $@
-
-# ECO MUTANTS
-# Faults put by hand into the ECO's new logic, one patch each in
-# tests/cases/eco_mutants, applied to copies of the patched sources. The run
-# below must pass on the patched sources and fail on every mutant. A mutant
-# that does not apply, or a run that ends without a verdict, fails the target.
-ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_mutants/*.patch))
-ECO_MUTANT_RUN := +test=cases
-ECO_MUTANT_DIR := $(ECO)/mutants
-
-.PHONY: eco-mutants
-eco-mutants: $(ECO_SRC)/design.json
-	@rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR)/patched
-	@$(call bench_copy_run,$(ECO_SRC)/design.json,$(ECO_MUTANT_DIR)/patched,$(ECO_MUTANT_RUN)); \
-	if grep -q "^BENCH PASS" $(ECO_MUTANT_DIR)/patched/bench.log && ! grep -q "BENCH FAIL" $(ECO_MUTANT_DIR)/patched/bench.log; \
-	then echo "patched sources: pass"; else echo "patched sources: FAIL, so no mutant can be judged"; exit 1; fi
+.PHONY: hand-mutants
+hand-mutants:
+	@rm -rf $(HAND_MUTANT_DIR) && mkdir -p $(HAND_MUTANT_DIR)/sources
+	@$(call bench_copy_run,design.json,$(HAND_MUTANT_DIR)/sources,$(HAND_MUTANT_RUN)); \
+	if grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/bench.log; \
+	then echo "sources: pass"; else echo "sources: FAIL, so no mutant can be judged"; exit 1; fi
 	@caught=0; survived=0; broken=0; \
-	for patch in $(ECO_MUTANTS); do \
+	for patch in $(HAND_MUTANTS); do \
 	  name=$$(basename $$patch .patch); \
-	  work=$(ECO_MUTANT_DIR)/$$name; \
-	  mkdir -p $$work && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$work/; \
+	  work=$(HAND_MUTANT_DIR)/$$name; \
+	  mkdir -p $$work && cp -r rtl tb $$work/; \
 	  if ! patch -s -d $$work -p1 < $$patch > $$work/patch.log 2>&1; then \
 	    echo "$$name: did not apply, FAIL"; broken=$$((broken + 1)); continue; \
 	  fi; \
-	  python3 eco/design_json.py design.json $$work > $$work/design.json; \
-	  $(call bench_copy_run,$$work/design.json,$$work,$(ECO_MUTANT_RUN)); \
+	  python3 checks/design_copy.py design.json $$work > $$work/design.json; \
+	  $(call bench_copy_run,$$work/design.json,$$work,$(HAND_MUTANT_RUN)); \
 	  if grep -q "BENCH FAIL" $$work/bench.log; then \
 	    echo "$$name: caught ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
 	  elif grep -q "^BENCH PASS" $$work/bench.log; then \
@@ -390,78 +368,12 @@ eco-mutants: $(ECO_SRC)/design.json
 	    echo "$$name: no verdict, FAIL"; broken=$$((broken + 1)); \
 	  fi; \
 	done; \
-	echo "ECO MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(ECO_MUTANTS))"; \
+	echo "HAND MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(HAND_MUTANTS))"; \
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
-
-# ECO STAGE
-# The changed registers' fan-in cones from the patched RTL's netlist, brought
-# by name into a copy of the 1.0 final database, then placed, routed, repaired
-# and finished as the 1.0 flow does.
-ECO_RESULTS := $(ECO)/orfs/results/asap7/sf_slice/base
-ECO_LOGS := $(ECO)/orfs/logs/asap7/sf_slice/base
-ORFS_ECO = $(patsubst WORK_HOME=%,WORK_HOME=$(CURDIR)/$(ECO)/orfs,$(ORFS))
-
-$(ECO_RTL_FILES): $(ECO_SRC)/design.json ;
-$(ECO_STAMPS)/synth: $(STAMPS)/platform $(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl
-$(ECO_STAMPS)/cones: $(ECO_SYNTH_DIR)/sf_slice.v $(RESULTS)/6_final.v eco/cones.py eco/registers.txt
-$(ECO_STAMPS)/route: $(ECO_STAMPS)/cones $(RESULTS)/6_final.odb eco/functional_eco.tcl tools/eco_repair.tcl \
-  flow/scripts/flow_sdc.tcl
-$(ECO_STAMPS)/%: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO stage $*: inputs changed"; fi
-
-.PHONY: eco-cones eco-route eco-finish
-eco-cones: $(ECO)/cones/cones.tcl
-$(ECO)/cones/cones.tcl: $(ECO_STAMPS)/cones
-	mkdir -p $(@D)
-	python3 eco/cones.py $(ECO_SYNTH_DIR)/sf_slice.v $(RESULTS)/6_final.v eco/registers.txt $(PLATFORM_COPY) $@ \
-	  | tee $(@D)/cones.txt
-
-eco-route: $(ECO_RESULTS)/5_route.odb
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route | $(ECO)/cones/cones.tcl $(RESULTS)/6_final.gds
-	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
-	  FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts ECO_CONES=$(CURDIR)/$(ECO)/cones/cones.tcl \
-	  ECO_REPAIR=$(CURDIR)/tools/eco_repair.tcl > /dev/null \
-	  || (tail -30 $(ECO_LOGS)/5_5_functional_eco.log; exit 1)
-	grep -E "^ECO" $(ECO_LOGS)/5_5_functional_eco.log | grep -v "^ECO swept"
-	cp $(ECO_RESULTS)/eco_start.sdc $(ECO_RESULTS)/5_route.sdc
-
-eco-finish: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	rm -f $(ECO_RESULTS)/6_*
-	$(ORFS_ECO) do-finish do-gds
-
-# ECO CHECKS AND VIEWS
-# The own checks and the hand-off views of the ECO's database, made by the
-# 1.0 targets with the ECO's results, RTL and folders. Its abstract must equal
-# 1.0's, since pins and outline did not move.
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) RTL_FILES="$(ECO_RTL_FILES)" \
-  -o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_final.gds
-
-.PHONY: eco-checks eco-handoff
-eco-checks: $(ECO_RESULTS)/6_final.gds
-	$(ECO_MAKE) CHECK_DIR=$(ECO)/checks SCAN_STAGE=6_final VT_STAGES=6_final scan-check xcheck vt-check
-	$(ECO_MAKE) BUILD=$(ECO) clock-check
-
-# The ECO's routed netlist against the patched RTL, as for 1.0.
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/sf_slice.v
-	rm -rf $(ECO)/equivalence/net
-	$(ECO_MAKE) equivalence-run EQ_DIR=$(ECO)/equivalence EQ_LAYOUT=$(ECO_RESULTS)/6_final.odb SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-eco-handoff: $(ECO_RESULTS)/6_final.gds handoff
-	$(ECO_MAKE) HANDOFF=$(ECO)/handoff HANDOFF_CHECK=$(ECO)/handoff_check handoff handoff-check
-	diff $(HANDOFF)/sf_slice.lef $(ECO)/handoff/sf_slice.lef > $(ECO)/handoff/lef.diff \
-	  && echo "ECO abstract: equal to 1.0's" || { echo "ECO abstract: differs from 1.0's: FAIL"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff ci-eco eco-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff hand-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
 
 .PHONY: ci ci-signoff
 ci:
@@ -476,7 +388,3 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
-
-# The ECO's patched RTL and bench, as its sign-off configuration names them.
-ci-eco: $(ECO_SRC)/design.json
-	signoff run signoff/sf_slice_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_eco

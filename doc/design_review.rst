@@ -245,8 +245,9 @@ records (R1 to R4).
      - serious
      - A second dirty acknowledgement is counted in ``PROTO_ERR`` and logged as kind 3 with its entry, in each
        form the interface specification lists. The entry acts as with one ACK_DIRTY. RTL change as a patch in
-       ``eco/``, made on the 1.0 database.
-     - ``cases`` (each form, tracker and eviction entries), ``make eco-mutants``, release_eco_1
+       ``eco/``, made on the 1.0 database in release 1.1 and folded into ``rtl/`` after it.
+     - ``cases`` (each form, tracker and eviction entries), ``make eco-mutants`` in release 1.1 and
+       ``make hand-mutants`` after it, release_eco_1
    * - R1
      - A fresh clone of the landed repository lists no ``v1.0`` tag, though the README named it.
      - minor
@@ -256,7 +257,7 @@ records (R1 to R4).
      - The hand-off record quoted the equivalence tool's own message.
      - minor
      - The equivalence step prints the project's own verdict line, which the record quotes.
-     - ``make equivalence-final``, ``make eco-equivalence``
+     - ``make equivalence-final``, and ``make eco-equivalence`` in release 1.1
    * - R3
      - The Liberty views asked 9 to 33 ps more input setup and hold than the routed block needed, with no traced
        cause: 2.6% of the period at ``ord_credit`` and ``home_ready``.

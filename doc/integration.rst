@@ -7,9 +7,11 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 1.1 is a functional ECO on the routed database of release 1.0, and its
-views are the ones to integrate (``make eco-handoff``, in ``build/eco/handoff``).
-For the integrator:
+Release 1.1 is a functional ECO on the routed database of release 1.0. Its
+views are rebuilt from its commit, ``c90e74d`` (``make eco-handoff`` there, in
+``build/eco/handoff``). The RTL master on later commits carries the same change
+(*Snoop-filter slice: interface specification*, section "Second dirty
+acknowledgement"). For the integrator of release 1.1:
 
 - Nothing changed at the pins. The abstract is the same file as 1.0's, and
   outline, pin shapes, pin order and the clock tree were held by the ECO's

@@ -51,6 +51,7 @@ module sf_csr
   input  logic [1:0]  proto_stale,
   input  logic [5:0]  proto_entry0,
   input  logic [5:0]  proto_entry1,
+  input  logic [1:0]  proto_dirty,
 
   // ERROR INJECTION
   output logic        inj_armed,
@@ -79,6 +80,7 @@ module sf_csr
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] KIND_OPCODE = 2'd1;
   localparam logic [1:0] KIND_STALE = 2'd2;
+  localparam logic [1:0] KIND_DIRTY = 2'd3;
 
   // MAPPED WORDS
   function automatic logic word_mapped(logic [9:0] word);
@@ -363,7 +365,8 @@ module sf_csr
 
   // PROTOCOL ERRORS
   // Of several errors in one cycle the log keeps the illegal opcode, then
-  // the stale response on channel 0, then channel 1.
+  // the stale response on channel 0, then channel 1, then the second dirty
+  // acknowledgement on channel 0, then channel 1.
   always_ff @(posedge clk) begin
     if (rst) begin
       proto_err_q <= '0;
@@ -372,7 +375,7 @@ module sf_csr
       proto_entry_q <= '0;
       proto_port_q <= '0;
     end else begin
-      proto_err_q <= saturating_add(clear_proto_err ? 16'd0 : proto_err_q, 3'(proto_opcode) + 3'(proto_stale[0]) + 3'(proto_stale[1]));
+      proto_err_q <= saturating_add(clear_proto_err ? 16'd0 : proto_err_q, 3'(proto_opcode) + 3'(proto_stale[0]) + 3'(proto_stale[1]) + 3'(proto_dirty[0]) + 3'(proto_dirty[1]));
       if (proto_opcode) begin
         proto_valid_q <= 1'b1;
         proto_kind_q <= KIND_OPCODE;
@@ -386,6 +389,16 @@ module sf_csr
       end else if (proto_stale[1]) begin
         proto_valid_q <= 1'b1;
         proto_kind_q <= KIND_STALE;
+        proto_entry_q <= proto_entry1;
+        proto_port_q <= '0;
+      end else if (proto_dirty[0]) begin
+        proto_valid_q <= 1'b1;
+        proto_kind_q <= KIND_DIRTY;
+        proto_entry_q <= proto_entry0;
+        proto_port_q <= '0;
+      end else if (proto_dirty[1]) begin
+        proto_valid_q <= 1'b1;
+        proto_kind_q <= KIND_DIRTY;
         proto_entry_q <= proto_entry1;
         proto_port_q <= '0;
       end else if (clear_proto_err) begin

@@ -27,7 +27,8 @@ module sf_evict_buf
   output logic [EVICT_ENTRIES-1:0]               valid,
   output logic [EVICT_ENTRIES-1:0]               free,       // valid now, free from the next cycle
   output logic [EVICT_ENTRIES-1:0][LINE_BITS-1:0] line,
-  output logic [EVICT_ENTRIES-1:0]               home        // waits for a home completion
+  output logic [EVICT_ENTRIES-1:0]               home,       // waits for a home completion
+  output logic [EVICT_ENTRIES-1:0]               dirty       // an ACK_DIRTY has named the entry
 );
 
   for (genvar i = 0; i < EVICT_ENTRIES; i++) begin : g_entry
@@ -120,6 +121,7 @@ module sf_evict_buf
     assign valid[i] = valid_q;
     assign line[i] = line_q;
     assign home[i] = home_q;
+    assign dirty[i] = dirty_q;
   end
 
 endmodule

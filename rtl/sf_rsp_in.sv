@@ -19,6 +19,7 @@ module sf_rsp_in
   // ENTRY STATE
   input  logic [MATCH_BITS-1:0]         entry_valid,
   input  logic [MATCH_BITS-1:0]         entry_home,    // waits for a home completion
+  input  logic [MATCH_BITS-1:0]         entry_dirty,   // an ACK_DIRTY has named the entry
 
   // RESPONSES TO APPLY
   output logic [1:0][MATCH_BITS-1:0]    target,        // one-hot entry that the response applies to, or zero
@@ -30,7 +31,10 @@ module sf_rsp_in
   // STALE RESPONSES
   output logic [1:0]                    stale,
   output logic [ENTRY_ID_BITS-1:0]      stale_entry0,
-  output logic [ENTRY_ID_BITS-1:0]      stale_entry1
+  output logic [ENTRY_ID_BITS-1:0]      stale_entry1,
+
+  // SECOND DIRTY ACKNOWLEDGEMENTS
+  output logic [1:0]                    second_dirty   // logged with the stale responses' entries
 );
 
   localparam logic [MATCH_BITS-1:0] IMPLEMENTED = {{EVICT_ENTRIES{1'b1}}, TRACKER_MAX'((64'd1 << TRACKER_ENTRIES) - 64'd1)};
@@ -126,17 +130,39 @@ module sf_rsp_in
 
   assign clusters = clusters_q;
 
+  // SECOND DIRTY ACKNOWLEDGEMENT
+  // An applied ACK_DIRTY breaks the protocol when it names more than one
+  // cluster, when its entry already holds a dirty acknowledgement, or, on
+  // channel 1, when channel 0 applies an ACK_DIRTY to the same entry in the
+  // same cycle. The entry itself acts as before.
+  logic [1:0] multiple;
+  logic [1:0] earlier;
+  logic       same_cycle;
+  logic [1:0] second_now;
+
+  for (genvar c = 0; c < 2; c++) begin : g_second
+    assign multiple[c] = (clusters_q[c] & (clusters_q[c] - CLUSTERS'(1))) != '0;
+    assign earlier[c] = (target[c] & entry_dirty) != '0;
+  end
+
+  assign same_cycle = dirty_q[0] && (target[0] & target[1]) != '0;
+  assign second_now[0] = dirty_q[0] && target[0] != '0 && (multiple[0] || earlier[0]);
+  assign second_now[1] = dirty_q[1] && target[1] != '0 && (multiple[1] || earlier[1] || same_cycle);
+
   // STALE RESPONSES
   // Logged a cycle after the check, which keeps the log's counter off the
   // entry check's path.
   logic [1:0]                    stale_q;
   logic [1:0][ENTRY_ID_BITS-1:0] stale_entry_q;
+  logic [1:0]                    second_dirty_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stale_q <= '0;
+      second_dirty_q <= '0;
     end else begin
       stale_q <= stale_now;
+      second_dirty_q <= second_now;
     end
   end
 
@@ -147,5 +173,6 @@ module sf_rsp_in
   assign stale = stale_q;
   assign stale_entry0 = stale_entry_q[0];
   assign stale_entry1 = stale_entry_q[1];
+  assign second_dirty = second_dirty_q;
 
 endmodule

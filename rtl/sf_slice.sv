@@ -190,6 +190,9 @@ module sf_slice
   logic [EVICT_ENTRIES-1:0]             evict_free;
   logic [EVICT_ENTRIES-1:0][LINE_BITS-1:0] evict_lines;
   logic [EVICT_ENTRIES-1:0]             evict_homes;
+  logic [TRACKER_MAX-1:0]               tracker_dirty;
+  logic [EVICT_ENTRIES-1:0]             evict_dirty;
+  logic [1:0]                           rsp_second_dirty;
   logic [MATCH_BITS-1:0]                entry_valid;
   logic [TRACKER_MAX-1:0]               tracker_want;
   logic [TRACKER_MAX-1:0][63:0]         tracker_request;
@@ -514,7 +517,8 @@ module sf_slice
     .line(tracker_lines),
     .holds(tracker_holding),
     .way(tracker_ways),
-    .home(tracker_homes)
+    .home(tracker_homes),
+    .dirty(tracker_dirty)
   );
 
   sf_evict_buf u_evict (
@@ -535,7 +539,8 @@ module sf_slice
     .valid(evict_valid),
     .free(evict_free),
     .line(evict_lines),
-    .home(evict_homes)
+    .home(evict_homes),
+    .dirty(evict_dirty)
   );
 
   // RESPONSE CHANNELS
@@ -553,6 +558,7 @@ module sf_slice
     .rsp1_data(rsp1_data),
     .entry_valid(entry_valid),
     .entry_home({evict_homes, tracker_homes}),
+    .entry_dirty({evict_dirty, tracker_dirty}),
     .target(rsp_target),
     .clusters(rsp_clusters),
     .passed(rsp_passed),
@@ -560,7 +566,8 @@ module sf_slice
     .dirty_cluster(rsp_dirty_cluster),
     .stale(rsp_stale),
     .stale_entry0(stale_entry0),
-    .stale_entry1(stale_entry1)
+    .stale_entry1(stale_entry1),
+    .second_dirty(rsp_second_dirty)
   );
 
   // ORDERED NETWORK AND HOME PORT
@@ -633,6 +640,7 @@ module sf_slice
     .proto_stale(rsp_stale),
     .proto_entry0(stale_entry0),
     .proto_entry1(stale_entry1),
+    .proto_dirty(rsp_second_dirty),
     .inj_armed(inj_armed),
     .inj_mask(inj_mask),
     .inj_way(inj_way),

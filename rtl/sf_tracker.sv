@@ -38,7 +38,8 @@ module sf_tracker
   output logic [TRACKER_MAX-1:0][LINE_BITS-1:0] line,
   output logic [TRACKER_MAX-1:0]               holds,
   output logic [TRACKER_MAX-1:0][1:0]          way,
-  output logic [TRACKER_MAX-1:0]               home
+  output logic [TRACKER_MAX-1:0]               home,
+  output logic [TRACKER_MAX-1:0]               dirty           // an ACK_DIRTY has named the entry
 );
 
   for (genvar i = 0; i < TRACKER_MAX; i++) begin : g_entry
@@ -154,6 +155,7 @@ module sf_tracker
       assign holds[i] = holds_q;
       assign way[i] = way_q;
       assign home[i] = home_q;
+      assign dirty[i] = dirty_q;
     end else begin : g_absent
       assign home_want[i] = 1'b0;
       assign home_request[i] = '0;
@@ -163,6 +165,7 @@ module sf_tracker
       assign holds[i] = 1'b0;
       assign way[i] = '0;
       assign home[i] = 1'b0;
+      assign dirty[i] = 1'b0;
     end
   end
 

@@ -1273,17 +1273,30 @@ package sf_bench_pkg;
     endfunction
 
     function void take_responses(sample_t s);
+      bit [1:0] taken;
+      bit [23:0] data [2];
+      sf_alloc named [2];
+      bit [15:0] pending_masks [2];
+      int results [2];
       for (int ch = 0; ch < 2; ch++) begin
-        if (s.rsp_valid[ch] && s.rsp_ready[ch]) begin
-          bit [23:0] d = s.rsp_data[ch];
-          sf_alloc a = model.entries[int'(d[5:0])];
-          bit [15:0] pending_mask = (a != null) ? a.pending : '0;
-          int freed = model.respond(d[23:22], int'(d[5:0]), d[21:6], cyc + 1);
+        taken[ch] = s.rsp_valid[ch] && s.rsp_ready[ch];
+        data[ch] = s.rsp_data[ch];
+        named[ch] = taken[ch] ? model.entries[int'(data[ch][5:0])] : null;
+        pending_masks[ch] = (named[ch] != null) ? named[ch].pending : '0;
+      end
+      model.respond_cycle(taken, data, cyc + 1, results);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (taken[ch]) begin
+          bit [23:0] d = data[ch];
+          sf_alloc a = named[ch];
+          bit [15:0] pending_mask = pending_masks[ch];
+          int freed = results[ch];
           if (trace) $display("%0d response ch%0d %06h freed %0d", cyc, ch, d, freed);
           response_log.push_back('{taken: cyc + 1, data: d});
           if (a != null && freed != -2) begin
-            if (d[23:22] == HOME_DONE) home_done(a);
-            else begin
+            if (d[23:22] == HOME_DONE) begin
+              if (freed >= 0) home_done(a);
+            end else begin
               for (int c = 0; c < CLUSTERS; c++) begin
                 if (d[6 + c] && pending_mask[c] && a.answer[c] != ACK_NO_DATA && a.answer_version[c] > a.data_version)
                   a.data_version = a.answer_version[c];
@@ -2015,10 +2028,7 @@ package sf_bench_pkg;
           model.ecc_uncorr = 0;
           model.ecc_uncorr_info = '0;
         end
-        REG_PROTO_ERR: begin
-          model.proto_err = 0;
-          model.proto_err_info = '0;
-        end
+        REG_PROTO_ERR: model.clear_proto_err();
         REG_INJ_LO: model.inj_lo = (model.inj_lo & ~bytes) | (data & bytes);
         REG_INJ_HI: model.inj_hi = (model.inj_hi & ~bytes) | (data & bytes);
         REG_INJ_CTRL: begin

@@ -373,6 +373,7 @@ package sf_ref_model_pkg;
     // Acknowledgements
     bit dirty;                             // a cluster answered ACK_DIRTY
     int dirty_cluster = -1;
+    longint dirty_edge = -1;               // edge of the last ACK_DIRTY applied
     bit passed;                            // a cluster answered ACK or ACK_DIRTY
 
     // Home request, from the serialization or after the acknowledgements
@@ -411,6 +412,8 @@ package sf_ref_model_pkg;
     bit [31:0] ecc_uncorr_info = '0;
     int proto_err = 0;
     bit [31:0] proto_err_info = '0;
+    longint log_edge = -1;                 // edge whose events PROTO_ERR_INFO holds, -1 unknown
+    int log_rank = 0;
     bit [31:0] inj_lo = '0;
     bit [31:0] inj_hi = '0;
     bit [1:0] inj_way = '0;
@@ -424,8 +427,7 @@ package sf_ref_model_pkg;
       ecc_corr_info = '0;
       ecc_uncorr = 0;
       ecc_uncorr_info = '0;
-      proto_err = 0;
-      proto_err_info = '0;
+      clear_proto_err();
       inj_lo = '0;
       inj_hi = '0;
       inj_way = '0;
@@ -470,33 +472,69 @@ package sf_ref_model_pkg;
       return entry >= 0 && entry < tracker_entries;
     endfunction
 
-    // Applies one response accepted at edge t. Returns the entry freed, -1 for none, -2 for a stale response and
-    // -3 when the entry now wants the home port.
-    function int respond(bit [1:0] kind, int entry, bit [15:0] mask, longint t);
-      sf_alloc a = entries[entry];
-      bit stale = (a == null);
-      if (!stale) stale = (kind == HOME_DONE) ? !a.home : a.home;
-      if (stale) begin
-        proto_err++;
-        proto_err_info = {1'b1, 13'd0, 2'd2, 2'd0, 6'(entry), 8'd0};
-        return -2;
-      end
-      if (kind == HOME_DONE) begin
-        a.free_cycle = t + 2;
-        entries[entry] = null;
-        return entry;
+    // Applies the responses accepted at edge t, channel 0 first. Both see their entries as they were before the
+    // edge, so channel 0 emptying a pending mask does not make channel 1's response to that entry stale. Each result
+    // is the entry freed, -1 for none, -2 for a stale response and -3 when the entry now wants the home port. An
+    // entry named on both channels reports its change on channel 1.
+    function void respond_cycle(bit [1:0] valid, bit [23:0] data [2], longint t, output int result [2]);
+      sf_alloc named [2];
+
+      // Stale against the entries before the edge
+      for (int ch = 0; ch < 2; ch++) begin
+        bit [1:0] kind = data[ch][23:22];
+        int entry = int'(data[ch][5:0]);
+        sf_alloc a = entries[entry];
+        named[ch] = null;
+        result[ch] = -1;
+        if (!valid[ch]) continue;
+        if (a == null || ((kind == HOME_DONE) ? !a.home : a.home)) begin
+          result[ch] = -2;
+          log_event(1 + ch, 2'd2, entry, t);
+        end else named[ch] = a;
       end
 
-      // The type counts whichever clusters the response names, and a write-back names the lowest of an ACK_DIRTY
-      if (kind != ACK_NO_DATA) a.passed = 1;
-      if (kind == ACK_DIRTY && !a.dirty) begin
-        a.dirty = 1;
+      // Masks and types
+      for (int ch = 0; ch < 2; ch++) begin
+        sf_alloc a = named[ch];
+        bit [1:0] kind = data[ch][23:22];
+        bit [15:0] mask = data[ch][21:6];
+        if (a == null) continue;
+        if (kind == HOME_DONE) begin
+          if (a.free_cycle == NEVER) begin
+            a.free_cycle = t + 2;
+            entries[a.entry] = null;
+            result[ch] = a.entry;
+          end
+          continue;
+        end
+        if (kind != ACK_NO_DATA) a.passed = 1;
+        if (kind == ACK_DIRTY) dirty_ack(a, ch, mask, t);
+        a.pending = a.pending & ~mask;
+      end
+
+      // Last acknowledgements
+      for (int ch = 0; ch < 2; ch++) begin
+        sf_alloc a = named[ch];
+        if (a == null || data[ch][23:22] == HOME_DONE || a.pending != 0) continue;
+        if (ch == 0 && named[1] == a) continue;
+        result[ch] = last_ack(a, t);
+      end
+    endfunction
+
+    // An ACK_DIRTY that names several clusters, or follows one applied to the entry in an earlier cycle or on channel
+    // 0 in this one, is a second dirty acknowledgement. The write-back names the lowest cluster of the last one, of
+    // channel 0's in a cycle with both.
+    function void dirty_ack(sf_alloc a, int ch, bit [15:0] mask, longint t);
+      if (a.dirty || $countones(mask) > 1) log_event(3 + ch, 2'd3, a.entry, t);
+      if (!(a.dirty && a.dirty_edge == t)) begin
         for (int c = CLUSTERS - 1; c >= 0; c--) if (mask[c]) a.dirty_cluster = c;
       end
-      a.pending = a.pending & ~mask;
-      if (a.pending != 0) return -1;
+      a.dirty = 1;
+      a.dirty_edge = t;
+    endfunction
 
-      // Last acknowledgement: a write-back of dirty data, a read for a requester that got no copy, or free
+    // A write-back of dirty data, a read for a requester that got no copy, or free
+    function int last_ack(sf_alloc a, longint t);
       if (a.dirty) begin
         a.home_type = WRITE_BACK;
         a.home_cluster = 4'(a.dirty_cluster);
@@ -507,8 +545,8 @@ package sf_ref_model_pkg;
         a.home_tag = a.request.tag;
       end else begin
         a.free_cycle = t + 2;
-        entries[entry] = null;
-        return entry;
+        entries[a.entry] = null;
+        return a.entry;
       end
       a.home = 1;
       a.second = 1;
@@ -516,9 +554,27 @@ package sf_ref_model_pkg;
       return -3;
     endfunction
 
+    // One protocol error of a response accepted at edge t. PROTO_ERR_INFO keeps the first by rank of the latest
+    // edge: stale on channel 0, stale on channel 1, second dirty acknowledgement on channel 0, then on channel 1.
+    function void log_event(int rank, bit [1:0] kind, int entry, longint t);
+      proto_err++;
+      if (t == log_edge && rank >= log_rank) return;
+      proto_err_info = {1'b1, 13'd0, kind, 2'd0, 6'(entry), 8'd0};
+      log_edge = t;
+      log_rank = rank;
+    endfunction
+
+    function void clear_proto_err();
+      proto_err = 0;
+      proto_err_info = '0;
+      log_edge = -1;
+    endfunction
+
+    // The bench knows only a window for an illegal opcode's cycle, so a response logged later still replaces it
     function void log_illegal(int port);
       proto_err++;
       proto_err_info = {1'b1, 13'd0, 2'd1, 14'd0, 2'(port)};
+      log_edge = -1;
     endfunction
 
     function void log_ecc(int set, outcome_t outcome);

@@ -11,13 +11,18 @@ ASAP7 at 800 MHz with eight 256x128 SRAM macros, two per directory bank.
 
 ## Targets and results
 
+**Main is on its way to release 1.2**, a power and area recovery of the same
+function, pins, outline and macros. Its RTL master now carries release 1.1's
+change (the second dirty acknowledgement) in `rtl/` and `tb/`; the figures and
+status below are still those of release 1.1 until 1.2's release run.
+
 **Release 1.1** is a functional ECO on the routed database of release 1.0: a
-second dirty acknowledgement (ACK_DIRTY) to one entry is now counted in
-`PROTO_ERR` and logged in `PROTO_ERR_INFO` as kind 3. The RTL and bench
-changes are patches in `eco/`, so `rtl/`, `tb/`, `constraints/` and the flow
-still rebuild 1.0 exactly, and the ECO is a scripted stage on that database
-([runs/eco.rst](runs/eco.rst)). **The ECO's database is the one handed off**
-(`make eco-handoff`); its pins, outline and abstract are 1.0's.
+second dirty acknowledgement (ACK_DIRTY) to one entry is counted in
+`PROTO_ERR` and logged in `PROTO_ERR_INFO` as kind 3. It is rebuilt from its
+commit: in a clean clone of `c90e74d`, `make signoff SIGNOFF_ARGS=--release`
+rebuilds 1.0, applies the ECO and signs both off, and `make eco-handoff`
+writes the views that were handed off ([runs/eco.rst](runs/eco.rst)). Later
+commits no longer hold the ECO's patches, stage or configuration.
 
 Releases are named by commit, since tags do not reach the landed repository.
 Release 1.1 is commit `c90e74d`, and release 1.0 is commit `6fe49b8`.
@@ -26,8 +31,7 @@ The figures below are from release 1.1's release run:
 rebuilt release 1.0 from RTL to GDS with every recorded figure equal, applied
 the ECO to it, ran the project's own checks on both and gave **SIGNOFF PASS**
 for both configurations with nothing open, in 56 minutes
-([runs/release.rst](runs/release.rst)). Later commits change only run records,
-documents and the bad input of the record check.
+([runs/release.rst](runs/release.rst)).
 
 | ECO figure | target (written before the ECO ran) | result |
 |---|---|---|
@@ -85,7 +89,7 @@ rests on their typical-only view and is an estimate.
   one cycle, tracker and eviction entries) with the cluster that the
   write-back names. The bench's `cases` run checks each form, and the new
   cases fail on the 1.0 RTL. Ten hand mutants of the new logic are all caught
-  (`make eco-mutants`, also in CI).
+  (`make eco-mutants` in 1.1; on `rtl/` now `make hand-mutants`, also in CI).
 - **Release 1.0 review.** Releases are named by commit. The hand-off record
   quotes the project's own verdict lines. The Liberty views' extra 9 to 33 ps
   of input setup and hold is the block's own 5% derate, which the views keep
@@ -131,8 +135,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-ECO configuration's lock, design and bench on the patched copy, the ECO's
+It runs the sign-off command's lock, design, bench and mutant checks, the hand
 mutants, the flow through global placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed layout and the floorplan
 and scan check, and ends with a line counting the steps that passed and failed.
@@ -141,10 +144,8 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds 1.0 from synthesis to GDS and the ECO on it, and runs both sign-offs and the project's own checks on each |
-| `make eco-src`, `eco-cones`, `eco-route`, `eco-finish` | the ECO's patched copy, its cones, its stage on the 1.0 database, and its final views |
-| `make eco-handoff`, `eco-checks`, `eco-equivalence` | the ECO's hand-off views (abstract compared to 1.0's), own checks, and its netlist against the patched RTL |
-| `make eco-mutants` | the ten hand mutants of the ECO's new logic, each of which the bench must catch |
+| `make signoff` | rebuilds the block from synthesis to GDS, writes its hand-off views, runs the project's own checks and the whole sign-off, and compares the figures with the record |
+| `make hand-mutants` | the ten hand mutants of the second dirty acknowledgement, each of which the bench must catch |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode in `build/handoff/` |
 | `make handoff-check` | reads the views against the routed block (abstract, port timing by corner with the block's derates, SDC on its own) |
 | `make equivalence-final` | the equivalence step on the routed netlist against the RTL |
