@@ -29,18 +29,6 @@ $(SYNTH_DIR)/sf_slice.v: $(STAMPS)/synth | $(PLATFORM_COPY)/copied
 	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
 	cp constraints/func.sdc $(SYNTH_DIR)/sf_slice.sdc
 
-# ECO SYNTHESIS
-# The patched RTL of the ECO, with the same script and libraries, so that its
-# registers keep the 1.0 netlist's names.
-ECO_SYNTH_DIR = $(ECO)/synth
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_SYNTH_DIR)/sf_slice.v: $(ECO_STAMPS)/synth | $(ECO_SRC)/design.json $(PLATFORM_COPY)/copied
-	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTHESIS) tools/synth.tcl $(ECO_SYNTH_DIR) $(PLATFORM_COPY) constraints/func.sdc $(THREADS) $(ECO_RTL_FILES) \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-040|^cells|^area" $(ECO_SYNTH_DIR)/synth.log
-
 # CLOCK TREE
 # SLVT x12 buffers with an x16 root, no inverters, and skew held to 30 ps, of
 # which the tree keeps a share for legalizing and routing.
@@ -54,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*' \
-  CTS_ARGS='$(CTS_ARGS)' \
+  CTS_ARGS='$(CTS_ARGS)' HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # EQUIVALENCE
