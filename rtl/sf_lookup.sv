@@ -17,12 +17,13 @@ module sf_lookup
   input  logic                        init_we,
   input  logic [ROW_BITS-1:0]         init_row,
   input  logic                        dir_write,
+  input  logic [1:0]                  dir_macros,         // ways 0 and 1, ways 2 and 3
   input  logic [SET_BITS-1:0]         dir_set,
   input  logic [WAYS-1:0][63:0]       dir_codes,
 
   // BANKS
-  output logic [BANKS-1:0]            bank_ce,
-  output logic [BANKS-1:0]            bank_we,
+  output logic [BANKS-1:0][1:0]       macro_ce,
+  output logic [BANKS-1:0][1:0]       macro_we,
   output logic [BANKS-1:0][ROW_BITS-1:0] bank_row,
   output logic [WAYS-1:0][63:0]       bank_wdata,
   input  logic [BANKS-1:0][WAYS-1:0][63:0] bank_rdata,
@@ -43,15 +44,16 @@ module sf_lookup
 
   // BANK ACCESS
   // R reads and W writes never meet in one bank, because the arbiter skips
-  // the bank of stage S. Initialization runs alone.
+  // the bank of stage S. Initialization runs alone. A read takes both macros
+  // of its bank, and a write only those that W names.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read_here;
     logic write_here;
 
     assign read_here = r_valid && r_request.line[1:0] == 2'(b);
     assign write_here = dir_write && dir_set[1:0] == 2'(b);
-    assign bank_ce[b] = init_we || read_here || write_here;
-    assign bank_we[b] = init_we || write_here;
+    assign macro_ce[b] = {2{init_we || read_here}} | ({2{write_here}} & dir_macros);
+    assign macro_we[b] = {2{init_we}} | ({2{write_here}} & dir_macros);
     assign bank_row[b] = init_we ? init_row : write_here ? dir_set[SET_BITS-1:2] : r_request.line[SET_BITS-1:2];
   end
 

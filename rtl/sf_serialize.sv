@@ -48,6 +48,7 @@ module sf_serialize
 
   // DIRECTORY WRITE
   output logic                     dir_write,
+  output logic [1:0]               dir_macros,
   output logic [SET_BITS-1:0]      dir_set,
   output logic [WAYS-1:0][63:0]    dir_codes,
   input  logic                     inj_armed,
@@ -366,6 +367,7 @@ module sf_serialize
   logic                     w_serial_q;
   logic                     w_block_q;
   logic                     w_write_q;
+  logic [1:0]               w_macros_q;
   logic                     w_tracker_q;
   logic                     w_evict_q;
   logic                     w_ord_q;
@@ -392,6 +394,7 @@ module sf_serialize
       w_serial_q <= 1'b0;
       w_block_q <= 1'b0;
       w_write_q <= 1'b0;
+      w_macros_q <= '0;
       w_tracker_q <= 1'b0;
       w_evict_q <= 1'b0;
       w_ord_q <= 1'b0;
@@ -403,6 +406,8 @@ module sf_serialize
       w_serial_q <= serial;
       w_block_q <= live && block;
       w_write_q <= serial && legal && (way_changed != '0 || s_corrected_q != '0 || s_uncorrectable_q != '0);
+      w_macros_q[0] <= serial && legal && (way_changed[1:0] != '0 || s_corrected_q[1:0] != '0 || s_uncorrectable_q[1:0] != '0);
+      w_macros_q[1] <= serial && legal && (way_changed[3:2] != '0 || s_corrected_q[3:2] != '0 || s_uncorrectable_q[3:2] != '0);
       w_tracker_q <= serial && need_tracker;
       w_evict_q <= serial && evicts;
       w_ord_q <= serial && need_ord;
@@ -442,9 +447,13 @@ module sf_serialize
   assign pop_port = w_port_q;
 
   // DIRECTORY WRITE WITH INJECTION
+  // Each macro is written only when one of its ways changes, was corrected or
+  // was poisoned. An armed injection also writes the macro of its way, so that
+  // it is used up only where its flipped bits are stored.
   assign dir_write = w_write_q;
   assign dir_set = w_request_q.line[SET_BITS-1:0];
   assign inj_used = inj_armed && w_write_q;
+  assign dir_macros = w_macros_q | ({2{inj_used}} & {inj_way[1], !inj_way[1]});
 
   for (genvar w = 0; w < WAYS; w++) begin : g_inject
     assign dir_codes[w] = w_codes_q[w] ^ ({64{inj_used && inj_way == 2'(w)}} & inj_mask);

@@ -140,6 +140,7 @@ module sf_slice
   logic                                 ord_busy;
   logic                                 home_busy;
   logic                                 dir_write;
+  logic [1:0]                           dir_macros;
   logic [SET_BITS-1:0]                  dir_set;
   logic [WAYS-1:0][63:0]                dir_codes;
   logic                                 inj_armed;
@@ -199,8 +200,8 @@ module sf_slice
   logic [EVICT_ENTRIES-1:0]             evict_want;
   logic [EVICT_ENTRIES-1:0][63:0]       evict_request;
   logic [MATCH_BITS-1:0]                entry_taken;
-  logic [BANKS-1:0]                     bank_ce;
-  logic [BANKS-1:0]                     bank_we;
+  logic [BANKS-1:0][1:0]                macro_ce;
+  logic [BANKS-1:0][1:0]                macro_we;
   logic [BANKS-1:0][ROW_BITS-1:0]       bank_row;
   logic [WAYS-1:0][63:0]                bank_wdata;
   logic [BANKS-1:0][WAYS-1:0][63:0]     bank_rdata;
@@ -326,8 +327,9 @@ module sf_slice
   // DIRECTORY BANKS
   sf_dir_bank u_bank0 (
     .clk(clk),
-    .ce(bank_ce[0]),
-    .we(bank_we[0]),
+    .scan_en(scan_en),
+    .ce(macro_ce[0]),
+    .we(macro_we[0]),
     .row(bank_row[0]),
     .wdata(bank_wdata),
     .rdata(bank_rdata[0])
@@ -335,8 +337,9 @@ module sf_slice
 
   sf_dir_bank u_bank1 (
     .clk(clk),
-    .ce(bank_ce[1]),
-    .we(bank_we[1]),
+    .scan_en(scan_en),
+    .ce(macro_ce[1]),
+    .we(macro_we[1]),
     .row(bank_row[1]),
     .wdata(bank_wdata),
     .rdata(bank_rdata[1])
@@ -344,8 +347,9 @@ module sf_slice
 
   sf_dir_bank u_bank2 (
     .clk(clk),
-    .ce(bank_ce[2]),
-    .we(bank_we[2]),
+    .scan_en(scan_en),
+    .ce(macro_ce[2]),
+    .we(macro_we[2]),
     .row(bank_row[2]),
     .wdata(bank_wdata),
     .rdata(bank_rdata[2])
@@ -353,8 +357,9 @@ module sf_slice
 
   sf_dir_bank u_bank3 (
     .clk(clk),
-    .ce(bank_ce[3]),
-    .we(bank_we[3]),
+    .scan_en(scan_en),
+    .ce(macro_ce[3]),
+    .we(macro_we[3]),
     .row(bank_row[3]),
     .wdata(bank_wdata),
     .rdata(bank_rdata[3])
@@ -373,10 +378,11 @@ module sf_slice
     .init_we(init_we),
     .init_row(init_row),
     .dir_write(dir_write),
+    .dir_macros(dir_macros),
     .dir_set(dir_set),
     .dir_codes(dir_codes),
-    .bank_ce(bank_ce),
-    .bank_we(bank_we),
+    .macro_ce(macro_ce),
+    .macro_we(macro_we),
     .bank_row(bank_row),
     .bank_wdata(bank_wdata),
     .bank_rdata(bank_rdata),
@@ -455,6 +461,7 @@ module sf_slice
     .pop(pop),
     .pop_port(pop_port),
     .dir_write(dir_write),
+    .dir_macros(dir_macros),
     .dir_set(dir_set),
     .dir_codes(dir_codes),
     .inj_armed(inj_armed),
