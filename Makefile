@@ -19,9 +19,9 @@ include tools/checks.mk
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl scan_stitch.tcl place_done.tcl)
-CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl)
+CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl scan_order.tcl) tools/hold_repair.tcl
 ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
-ECO_INPUTS := flow/scripts/eco_routed.tcl
+ECO_INPUTS := flow/scripts/eco_routed.tcl tools/hold_repair.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
 .PHONY: platform synth floorplan place cts route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
@@ -228,7 +228,7 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 # even when one of them fails.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-check xcheck vt-check
+OWN_CHECKS := scan-check xcheck vt-check hold-cells
 signoff-base: SCAN_STAGE = 6_final
 
 .PHONY: signoff signoff-timing
@@ -237,6 +237,7 @@ signoff: signoff-base
 # A rebuilt block must give the recorded figures exactly.
 signoff-base: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory power-groups
 	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
 
 # The check must fail on a record with one figure changed.
@@ -246,6 +247,33 @@ record-equal-faults:
 	  > $(CHECK_DIR)/record_equal_fault.txt
 	cat $(CHECK_DIR)/record_equal_fault.txt
 	grep -q "^FAIL setup_slack_ns" $(CHECK_DIR)/record_equal_fault.txt
+
+# POWER BY GROUP
+# The sign-off's power of each instance in groups that add up to its total,
+# with the macros' clock pins taken from their Liberty view and the workload's
+# activity.
+.PHONY: power-groups power-groups-faults
+power-groups:
+	@mkdir -p $(CHECK_DIR)
+	@python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
+	  $(RESULTS)/6_final.v $(CHECK_DIR)/power_groups.rst \
+	  --macro-liberty $(SIGNOFF_OUT)/power/macro0.lib --activity $(SIGNOFF_OUT)/activity/activity.tcl
+
+# A small block that passes as it stands, then with one flip-flop's power
+# raised by 0.1 mW, and with its macro named as the withdrawn 256x256.
+POWER_CASES := tests/cases/checks/power_groups
+power_case = python3 checks/power_groups.py $(POWER_CASES)/$(1).tsv $(POWER_CASES)/report.json $(POWER_CASES)/block.v \
+  > $(CHECK_DIR)/power_$(1).txt
+
+power-groups-faults:
+	@mkdir -p $(CHECK_DIR)
+	@$(call power_case,instances) || { cat $(CHECK_DIR)/power_instances.txt; echo "power-groups failed on the good block"; exit 1; }
+	@! $(call power_case,wrong_total) || { echo "power-groups passed a wrong total"; exit 1; }
+	@grep -E "^(FAIL|power-groups)" $(CHECK_DIR)/power_wrong_total.txt
+	@grep -q "^FAIL the power file holds 2.431 mW" $(CHECK_DIR)/power_wrong_total.txt
+	@! $(call power_case,withdrawn) || { echo "power-groups passed the withdrawn macro"; exit 1; }
+	@grep -E "^(FAIL|power-groups)" $(CHECK_DIR)/power_withdrawn.txt
+	@grep -q "^FAIL u_bank.u_macro: cell fakeram_256x256 is in no group" $(CHECK_DIR)/power_withdrawn.txt
 
 # Between layouts: slack and electrical limits only.
 signoff-timing: $(RESULTS)/6_final.gds

@@ -271,3 +271,68 @@ records (R1 to R4).
      - minor
      - The model follows the RTL's alternation and round robin, with covers and an invariant for both.
      - ``make -C model pipeline``
+
+Release 1.2 review
+==================
+
+Release 1.2 gates each macro's clock to its accesses, which changes the clock
+architecture, so its plan had one independent review by reading, from the
+requirements, the plan and release 1.1's specification, RTL and clock scripts,
+before any RTL (G1 to G5). It also checked and found sound the enable's setup
+at SS and hold at FF, a read and then a write of one bank in successive
+cycles, the corrected-error write-back, initialization, each reset alone, and
+shift mode with the first functional cycle after it. Reading release 1.1 as an
+integrator found one more point (R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The wrapper's ICGx1 driving a macro's clock pin gives about 150 ps and a 310 ps slew at SS, over the
+       macro's 227 ps limit, and puts the macros about 30 ps after the registers' mean instead of 80 ps before.
+       ICG cells are barred from resizing.
+     - serious
+     - A clock buffer follows each gate at the top of the channel, and the gate's clock comes from a node near
+       the root, with the gate and buffer in the branch's delay.
+     - sign-off ``electrical`` and ``clocks`` at SS, ``make clock-check`` (macros against the mean)
+   * - G2
+     - A shift stage whose flip-flops share a leaf has 12 to 15 ps of hold at FF before any buffer, but chains
+       stitched by placement stripe cross leaves up to 50 ps apart, and the 12 ps margin pads every stage. The
+       target of 800 shift-path cells can't be met with either.
+     - serious
+     - Chains stitched again after the tree, leaf by leaf from the latest clock to the earliest; the routed
+       repair's margin derived from measurements (*Snoop-filter slice: specification*, hold margins).
+     - ``make hold-cells`` (cells by class against the targets), sign-off ``slack`` at FF, ``make scan-check``
+   * - G3
+     - With single-macro writes, a CLEAN_EVICT that changes way 0 while ``INJ_CTRL`` is armed for way 2 uses up
+       the injection without storing it. A later read of the set finds no error, while a request right behind
+       it takes the flipped code through the merge path and logs one.
+     - serious
+     - An armed injection also writes the macro of its way, and is used up only by that write.
+     - hand mutant ``injection_not_written`` and the extra bench ``macro_clocks``
+   * - G4
+     - The plan counted a saving from writing only changed ways that stage W already makes: it writes only
+       when a way changes or was corrected or poisoned.
+     - minor
+     - The plan and the specification name it as release 1.1's; the new saving is the macro of unchanged ways.
+     - the power table by group
+   * - G5
+     - The plan's access duty left out that a read in R is made for every request that reaches it, one killed
+       in W included, and that the 256 initialization cycles clock every macro within the workload.
+     - minor
+     - The specification states the duty with both, and the power target is derived from it.
+     - sign-off ``power`` on the workload
+   * - R5
+     - The integration notes said that flat timing in the chip reads hold inside a block 4 to 6 ps worse, and
+       the 12 ps hold margin rested on it; no run of the project measured it.
+     - serious for integration
+     - Measured: with CPPR the chip's clock moves no internal end by more than 0.6 ps, and sign-off's
+       extraction reads up to 2.6 ps worse than the router's. The routed margin is 4 ps, and the integration
+       notes say what the chip must check.
+     - ``flow/scripts/hold_margins`` on release 1.0 rebuilt, sign-off ``slack`` at FF

@@ -534,10 +534,11 @@ shift     1              1                100 MHz both
 ========  =============  ===============  ====================
 
 Every flip-flop but the reset pipelines' first stages is a scan flip-flop, in 16
-chains stitched by location, with the ``axi_clk`` flip-flops on their own chain.
-Clock gates are the kit's ICG cell behind ``sf_clock_gate``, with its test
-enable on ``scan_en``. The port FIFOs, the tracker and eviction entries and the
-queues are written through clock gates.
+chains, with the ``axi_clk`` flip-flops on their own chain. Clock gates are the
+kit's ICG cell behind ``sf_clock_gate``, with its test enable on ``scan_en``.
+The port FIFOs, the tracker and eviction entries and the queues are written
+through clock gates, and each directory macro is clocked through a gate of its
+own.
 
 The registers of ``clk`` hang on one balanced tree, built to 30 ps of skew. The
 macros and the north-edge registers are taken off it and hung on branches of
@@ -551,6 +552,59 @@ the early clock takes 80 ps of it and leaves their hold met without buffers.
 The read data run from the macro to the lookup's code registers ahead of the
 tag compare. The early clock gives them 80 ps more setup and takes 80 ps of
 their hold, of which they keep over 90 ps at every corner.
+
+Macro clock gates
+-----------------
+
+The macro's timing view charges the energy of its clock pin on every edge,
+whether ``ce_in`` is high or not, and in release 1.1 that was 17.2 of the
+block's 56.7 mW. Each macro's clock therefore runs only in the cycles in which
+that macro is read, written or initialized:
+
+- A read in stage R opens both macros of its bank.
+- A write in stage W opens only the macros whose ways change, were corrected
+  or were poisoned. Stage W already wrote a bank only when one of these held.
+- An armed error injection also opens the macro of its way (``INJ_CTRL``), so
+  that the injection is used up only by the write that stores its flipped
+  bits. Without that, a CLEAN_EVICT that changes way 0 while the injection is
+  armed for way 2 would use it up unstored. A later read of the set would find
+  no error, while a request right behind it, merged from W, would log one.
+- Initialization opens all eight macros for its 256 cycles.
+
+The gate's enable is the macro's chip enable, so the macro sees the same
+``ce_in``, ``we_in`` and address as before in every cycle in which it is
+clocked, and no cycle of the function changes. With ``scan_en`` high the gates
+are open, as for the other gates.
+
+The gate is the kit's x1 ICG, whose drive can't take a macro's clock pin
+(25 fF and the channel's wire give about 150 ps and a 310 ps slew at SS,
+over the macro's 227 ps limit). A clock buffer follows each gate, and both
+stand at the top of the bank's channel beside the clock pins. The gate's clock
+comes from a node near the root of the tree, through up to five small buffers,
+chosen so that the macro's pin stays 80 ps before the registers' mean at SS
+with the gate and its buffer in the branch. The enable is timed at SS against
+the gate's own setup, at the gate's early clock; it comes from stage R's and
+stage W's registers and from the initialization counter.
+
+Each macro is clocked in at most a quarter of the cycles for reads and, at the
+workload's 913 requests per 1,000 cycles over four banks, in about a quarter
+for writes, so the gates save at least half of the clock pins' energy. Most of
+that saving comes from the view's charge for a deselected clock edge: a macro
+whose deselected clock costs less would gain less.
+
+Scan chains
+-----------
+
+The chains are stitched twice. Placement stitches them by location in fifteen
+stripes of equal count, so that the placer sees their wires. Once the tree is
+built, each chain is stitched again within the same flip-flops' stripe, leaf
+by leaf, from the leaf whose clock arrives latest to the earliest, and within
+a leaf from the latest flip-flop to the earliest. A stage then never captures
+later than the stage before it launched, and a shift stage on one leaf keeps
+12 to 15 ps of hold at FF before any buffer: the SDFHx1 gives 29 to 36 ps from
+clock to QN, and its SI needs up to 7 ps of hold, 8 ps of uncertainty and the
+derate. Stitched by location, successive stages often sat on leaves up to
+50 ps apart, and release 1.1 carried 5,493 hold buffers on shift paths.
 
 Timing budgets
 ==============
@@ -598,6 +652,71 @@ kit's typical view only. It is derated by 10% as a typical-only view, and all
 figures that rest on it are estimates. The 50 ps of hold at every corner is
 met by the macros' early clock (*Clocks and modes*), without hold buffers in
 the channels.
+
+Hold margins
+------------
+
+Hold is padded only where it misses until the routed database, and there to a
+margin that covers what the later readings take from it: sign-off's
+extraction and flat timing in the chip. We measured both on release 1.0
+rebuilt at commit ``c90e74d``, at FF in the functional mode, with
+``flow/scripts/hold_margins/hold_slacks.tcl`` (the worst hold path of every
+end, on a SPEF, the router's extraction or placement estimates) and
+``compare.py`` beside it.
+
+=================================================  ==========  ==========
+reading at FF, ps                                  worst       per end
+=================================================  ==========  ==========
+router on its own extraction                       12.00
+sign-off                                           10.76
+sign-off less router, 2,000 worst ends                         mean -0.40,
+                                                               1% -1.36,
+                                                               worst -2.58
+router's timer on sign-off's SPEF, less sign-off               within 0.17
+=================================================  ==========  ==========
+
+The whole difference is in the extraction: sign-off's gives the nets a median
+16% less capacitance and 2% more resistance from the same rules. At SS
+sign-off reads up to 4.4 ps worse, but no SS end has less than 23 ps.
+
+Placement estimates against the routed wires (before the routed repair),
+estimate less routed, in ps:
+
+=============================  =====  ======  ======  ======
+ends under 30 ps               count  mean    99%     most
+=============================  =====  ======  ======  ======
+scan shift (``SI``)            7,611  -0.40   3.43    25.05
+other register to register     305    -0.84   3.59    23.28
+from input ports               2,029  5.47    21.88   24.64
+=============================  =====  ======  ======  ======
+
+The input ports read far better on estimates, because their long nets from
+the west pins run on upper layers that the estimate prices at the average
+layer RC. No margin at the tree fits them and the register ends alike, so the
+tree pads only misses and every end is read again on the routed database.
+
+Flat timing in the chip sees the chip's clock at the pins. We drove both clock
+pins through a BUFx12f with 0 to 130 fF of wire (7 to 80 ps of slew, against
+sign-off's 21.7 ps) and put 200 or 400 ps of chip insertion ahead of them at
+the 5% derate. With common-path pessimism removal (CPPR) no internal end moved
+by more than 0.6 ps, and the worst shift and other internal ends stayed at
+12.00 and 15.71 ps. Without CPPR they lose 23 to 27 ps, which no margin would
+cover. The 4 to 6 ps that release 1.1's margin of 12 ps allowed for flat timing
+was an estimate, and is not borne out.
+
+==========================================  ==========  ==================================
+repair                                      margin, ps  made of
+==========================================  ==========  ==================================
+clock tree, placement estimates             0           misses only
+global route                                -1          misses only
+routed database, router's extraction        4           2.6 from sign-off's extraction,
+                                                        0.6 for flat timing in the chip
+==========================================  ==========  ==================================
+
+With 4 ps on the router's extraction, sign-off at FF keeps at least 1.4 ps and
+flat timing in the chip at least 0.8 ps. Each further percent of derate in the
+chip takes about 2.1 ps. A shift stage on one leaf has 12 to 15 ps before any
+buffer (*Scan chains*), so it needs none at this margin.
 
 Floorplan
 =========

@@ -73,9 +73,18 @@ export PRE_CTS_TCL = $(scripts)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/cts_done.tcl
 export SETUP_SLACK_MARGIN = 10
-# Hold is repaired to 12 ps, so that about 10 ps stay at FF on the routed
-# block for the 4 to 6 ps that flat timing in the chip takes from it.
-export HOLD_SLACK_MARGIN = 12
+
+# HOLD MARGINS
+# Hold is padded only where it misses until the routed database, where every
+# end is read on the extracted wires. Placement estimates read shift and
+# register ends within 3.6 ps of the routed wires for 99% of them, but input
+# ports up to 25 ps better, so no margin at the tree fits every end: the tree
+# pads to none, and the global route to just under none (global_route_setup.tcl).
+# The routed margin covers the 2.6 ps by which sign-off's extraction reads hold
+# worse than the router's, and 0.6 ps that flat timing in the chip takes from an
+# internal end, as the specification derives them.
+export TREE_HOLD_MARGIN = 0
+export ROUTED_HOLD_MARGIN = 4
 
 # ROUTING
 # Detailed routing has ended clean within six iterations; one that has not

@@ -47,19 +47,13 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-# Hangs a group of pins on a new buffer at (x, y) in um. The buffer is fed in
-# turn by the tree buffers whose arrival, with an estimate of the new buffer
-# and its wire, comes nearest to the target, directly or through up to
-# max_stages small buffers beside it, since the tree's levels stand 60 to 80
-# ps apart. The first feed that brings the pins within 5 ps of the target is
-# kept, else the nearest of all tried.
+# Hangs a group of pins on a new buffer at (x, y) in um, and feeds it from the
+# tree.
 proc hang_branch {tree master name pins x y target max_stages} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set x_dbu [expr {round($x * $dbu)}]
-  set y_dbu [expr {round($y * $dbu)}]
   set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x_dbu $y_dbu
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
@@ -67,15 +61,25 @@ proc hang_branch {tree master name pins x y target max_stages} {
   foreach pin $pins {
     $pin connect $net
   }
+  feed_branch $tree $inst A $name $pins $target $max_stages 35.0
+}
 
-  # 35 ps for each new buffer, 0.3 ps per um of wire to the first. The six
-  # nearest estimates of each chain length are tried.
+# Feeds the input of a branch's first cell from the tree buffer whose arrival,
+# with an estimate of the branch and its wire, comes nearest to the target,
+# directly or through up to max_stages small buffers beside it, since the
+# tree's levels stand 60 to 80 ps apart. The branch's own delay is 35 ps for a
+# buffer, and more behind a clock gate; each added buffer takes 35 ps and each
+# um of wire to the first 0.3 ps. The six nearest estimates of each chain
+# length are tried, and the first feed that brings the pins within 5 ps of the
+# target is kept, else the nearest of all tried.
+proc feed_branch {tree inst input name pins target max_stages own_delay} {
+  lassign [$inst getLocation] x_dbu y_dbu
   set candidates {}
   for {set stages 0} {$stages <= $max_stages} {incr stages} {
     set estimates {}
     foreach buffer $tree {
       set output [$buffer findITerm Y]
-      set expected [expr {[mean_arrival [list $output]] + 35.0 * (1 + $stages) + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
+      set expected [expr {[mean_arrival [list $output]] + $own_delay + 35.0 * $stages + 0.3 * [distance_um $output $x_dbu $y_dbu]}]
       lappend estimates [list $output $stages [expr {abs($expected - $target)}]]
     }
     lappend candidates {*}[lrange [lsort -real -index 2 $estimates] 0 5]
@@ -83,24 +87,24 @@ proc hang_branch {tree master name pins x y target max_stages} {
   set best ""
   foreach candidate [lsort -real -index 2 $candidates] {
     lassign $candidate source stages
-    set chain [branch_chain $inst $source $stages $name $::delay_master]
+    set chain [branch_chain $inst $input $source $stages $name $::delay_master]
     estimate_parasitics -placement
     set arrival [mean_arrival $pins]
-    unbranch_chain $inst $chain
+    unbranch_chain $inst $input $chain
     if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
       set best [list $source $stages $arrival]
     }
     if {abs($arrival - $target) < 5.0} break
   }
   lassign $best source stages arrival
-  branch_chain $inst $source $stages $name $::delay_master
+  branch_chain $inst $input $source $stages $name $::delay_master
   puts [format "Branch %s: %d pins behind %s and %d more buffers at %.1f ps, aiming at %.1f ps" $name [llength $pins] \
     [[$source getInst] getName] $stages $arrival $target]
 }
 
-# Feeds a branch buffer from a source pin through a chain of buffers placed
-# beside it, and returns the chain's buffers
-proc branch_chain {inst source stages name master} {
+# Feeds a branch's input pin from a source pin through a chain of buffers
+# placed beside it, and returns the chain's buffers
+proc branch_chain {inst input source stages name master} {
   set block [ord::get_db_block]
   lassign [$inst getLocation] x y
   set driver $source
@@ -116,12 +120,12 @@ proc branch_chain {inst source stages name master} {
     set driver [$buffer findITerm Y]
     lappend chain $buffer
   }
-  [$inst findITerm A] connect [$driver getNet]
+  [$inst findITerm $input] connect [$driver getNet]
   return $chain
 }
 
-proc unbranch_chain {inst chain} {
-  [$inst findITerm A] disconnect
+proc unbranch_chain {inst input chain} {
+  [$inst findITerm $input] disconnect
   foreach buffer [lreverse $chain] {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
@@ -150,7 +154,7 @@ set strip_y [expr {[$strip_box yMin] / double($dbu) + 1.08}]
 set quarters {}
 foreach entry $::detached_sinks {
   lassign $entry pin kept
-  if {[[[$pin getInst] getMaster] isBlock]} continue
+  if {![string match SDFH* [[[$pin getInst] getMaster] getName]]} continue
   set x [lindex [[$pin getInst] getLocation] 0]
   set quarter [expr {min(3, int(4 * ($x / double($dbu) - $strip_x0) / $strip_width))}]
   dict lappend quarters $quarter $pin
@@ -161,27 +165,52 @@ dict for {quarter pins} $quarters {
 }
 
 # MACROS
-# Both macros of a bank take one buffer at the top of their channel, beside
-# their clock pins. They are clocked 80 ps before the registers' mean, which
-# keeps the macros' 50 ps input hold without buffers in the channels, since
-# their address and write-data paths have over 300 ps of setup to give. The
-# read data pay the same 80 ps in hold, of which they have over 90.
-for {set bank 0} {$bank < 4} {incr bank} {
-  set pins {}
-  foreach entry $::detached_sinks {
-    lassign $entry pin kept
-    if {[[[$pin getInst] getMaster] isBlock] && [string match "u_bank${bank}.*" [[$pin getInst] getName]]} {
-      lappend pins $pin
-    }
+# Each macro's clock gate opens only in the cycles in which that macro is read,
+# written or initialized. The gate's x1 drive can't take a macro's clock pin,
+# so a clock buffer follows it, and both stand at the top of the bank's
+# channel, beside the clock pins. The macros are clocked 80 ps before the
+# registers' mean, which keeps their 50 ps input hold without buffers in the
+# channels, since their address and write-data paths have over 300 ps of setup
+# to give. The read data pay the same 80 ps in hold, of which they have over
+# 90. With the gate and its buffer in the branch, the gate's clock comes from a
+# tree node near the root.
+foreach entry $::detached_sinks {
+  lassign $entry pin kept
+  set gate [$pin getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set macro_pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
   }
-  set channel_middle [expr {[lindex $pair_x $bank] + $macro_width + $channel_width / 2}]
-  hang_branch $tree $branch_master clkbuf_bank$bank $pins $channel_middle [expr {$core_y1 - 2.0}] [expr {$mean_arrival - 80.0}] 5
+  set macro_name [[$macro_pin getInst] getName]
+  if {![regexp {u_bank([0-3])\..*u_sram_(lo|hi)\.} $macro_name -> bank half]} {
+    error "macro $macro_name is in no bank and half"
+  }
+  set channel_x0 [expr {[lindex $pair_x $bank] + $macro_width}]
+  set x [expr {$channel_x0 + $channel_width * ($half eq "lo" ? 0.25 : 0.75)}]
+  set y [expr {$core_y1 - 2.0}]
+  set name clkbuf_bank${bank}_$half
+
+  set buffer [odb::dbInst_create $block $branch_master $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y - 1.0) * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set gated [[$gate findITerm GCLK] getNet]
+  $macro_pin disconnect
+  [$buffer findITerm A] connect $gated
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $macro_pin connect $net
+  feed_branch $tree $gate CLK $name [list $macro_pin] [expr {$mean_arrival - 80.0}] 5 75.0
 }
 foreach entry $::detached_sinks {
   lassign $entry pin kept
   [$pin getInst] setDoNotTouch $kept
 }
 detailed_placement
+source [file dirname [info script]]/scan_order.tcl
 
 # TREE KEPT
 # The tree stands from here on. Its buffers and nets are kept from the repairs,
@@ -202,6 +231,12 @@ set ::clock_tree_built 1
 source $::env(MODE_SDC_DIR)/func.sdc
 source [file dirname [info script]]/flow_sdc.tcl
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# HOLD ON PLACEMENT ESTIMATES
+# Only the ends that miss are padded here. The rest are left to the repair on
+# the routed database, which reads them exactly.
+set hold_margin $::env(TREE_HOLD_MARGIN)
+source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 check_placement -verbose

@@ -21,11 +21,11 @@ proc extracted_slacks {stage spef} {
 
 # BEFORE
 # The flow's last repair judged wires estimated from the global routes; the
-# routed wires, extracted, can leave ends short of the margins. Sign-off's hold
-# slack came up to 2 ps below this extraction's, so 12 ps of hold are kept
-# here for the 10 ps that the block leaves for flat timing in the chip.
+# routed wires, extracted, can leave ends short of the margins. The hold margin
+# is sign-off's difference from this extraction and what flat timing in the
+# chip takes, as the specification derives them.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set hold_margin 12.0
+set hold_margin $::env(ROUTED_HOLD_MARGIN)
 lassign [extracted_slacks routed $spef] setup hold
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: nothing to repair"
@@ -39,7 +39,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
 # route and are wired again by the detailed router.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 check_placement
 global_route -end_incremental
