@@ -87,3 +87,38 @@ vt-check-faults: $(VT_DATABASES)
 	@$(call vt_share,1,$(CHECK_DIR)/vt_limit.log); [ $$status -ne 0 ] || { echo "vt-check passed a 1% limit"; exit 1; }
 	@PATCH=tests/cases/checks/vt_slvt.tcl; export PATCH; $(call vt_share,$(SLVT_LIMIT),$(CHECK_DIR)/vt_patch.log); \
 	  [ $$status -ne 0 ] || { echo "vt-check passed a database over the limit"; exit 1; }
+
+# HOLD CELLS
+# The routed layout's hold cells by class, with those that the routed repair
+# added counted against the database before it, held to release 1.2's limits.
+HOLD_STAGE ?= 6_final
+HOLD_BEFORE ?= 5_3_fillcell
+HOLD_LIMIT_TOTAL ?= 2400
+HOLD_LIMIT_SHIFT ?= 800
+HOLD_DATABASES = $(RESULTS)/$(HOLD_STAGE).odb $(RESULTS)/$(HOLD_BEFORE).odb
+
+# $(call hold_cells,LOG,LIMITS) with PATCH set for a patched database
+hold_cells = DATABASE=$(RESULTS)/$(HOLD_STAGE).odb BEFORE=$(RESULTS)/$(HOLD_BEFORE).odb $(2) \
+  $(CHECK_LAYOUT) checks/hold_cells.tcl > $(1) 2>&1; \
+  status=$$?; grep -E "^(FAIL|hold|class|shift|register|port|total|routed repair)" $(1); \
+  [ $$status -eq 0 ] || grep -q "^hold-cells" $(1) || echo "hold-cells: the count stopped: FAIL"
+
+.PHONY: hold-cells hold-cells-faults
+hold-cells: $(HOLD_DATABASES)
+	@mkdir -p $(CHECK_DIR)
+	@$(call hold_cells,$(CHECK_DIR)/hold_cells.log,HOLD_LIMIT_TOTAL=$(HOLD_LIMIT_TOTAL) HOLD_LIMIT_SHIFT=$(HOLD_LIMIT_SHIFT)); \
+	  exit $$status
+
+# A limit of one cell, a hold cell whose net is removed, and a buffer of no
+# known origin in a shift link.
+hold-cells-faults: $(HOLD_DATABASES)
+	@mkdir -p $(CHECK_DIR)
+	@$(call hold_cells,$(CHECK_DIR)/hold_limit.log,HOLD_LIMIT_TOTAL=1); \
+	  [ $$status -ne 0 ] && grep -q "^FAIL [0-9]* total hold cells are over the limit of 1$$" $(CHECK_DIR)/hold_limit.log \
+	    || { echo "hold-cells passed a limit of one cell"; exit 1; }
+	@PATCH=tests/cases/checks/hold_cells_cut.tcl; export PATCH; $(call hold_cells,$(CHECK_DIR)/hold_cut.log,); \
+	  [ $$status -ne 0 ] && grep -q "^FAIL hold[0-9]* reaches no register or port" $(CHECK_DIR)/hold_cut.log \
+	    || { echo "hold-cells counted a hold cell whose net was removed"; exit 1; }
+	@PATCH=tests/cases/checks/hold_cells_stray.tcl; export PATCH; $(call hold_cells,$(CHECK_DIR)/hold_stray.log,); \
+	  [ $$status -ne 0 ] && grep -q "^FAIL extra_delay is a BUFx2_ASAP7_75t_L of no known origin" $(CHECK_DIR)/hold_stray.log \
+	    || { echo "hold-cells passed a buffer of no known origin"; exit 1; }
