@@ -90,3 +90,18 @@ reason = "the floorplan swaps the flip-flops for scan flip-flops and placement s
 synth = "build/flow/synth/sf_slice.v"
 def = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
+
+# RELEASE 1.2 TARGETS
+# Power: the macros' clock pins took 17.2 of release 1.1's 56.7 mW on the
+# workload, charged on every edge. Clocked only in their access cycles, at
+# most about 48% of them, they save at least 9.0 mW (the specification, section
+# "Macro clock gates"). Area: release 1.1's 5,975.7 um2 less most of its 590 um2 of hold
+# buffers. The hold cells by class are the own check make hold-cells.
+
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5650
