@@ -212,6 +212,23 @@ handoff-check-faults: $(HANDOFF)/sf_slice.gds
 	  > $(HANDOFF_CHECK)/compare.txt
 	grep -E "^FAIL SS ord_credit setup: the view differs" $(HANDOFF_CHECK)/compare.txt
 
+# ABSTRACT AGAINST RELEASE 1.1
+# Pins, outline and obstructions must not move between releases, so the
+# abstract must be byte for byte release 1.1's, whose hash is kept in
+# tests/cases/handoff. The check must fail on an abstract with one pin moved.
+ABSTRACT_HASH := tests/cases/handoff/release_1_1_abstract.sha256
+
+.PHONY: abstract-check abstract-check-faults
+abstract-check: $(HANDOFF)/sf_slice.gds
+	cd $(HANDOFF) && sha256sum -c $(CURDIR)/$(ABSTRACT_HASH)
+
+abstract-check-faults: $(HANDOFF)/sf_slice.gds
+	rm -rf $(BUILD)/abstract_fault && mkdir -p $(BUILD)/abstract_fault
+	awk '/PIN clk$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 = $$2 + 0.144; moved = 1 } { print }' \
+	  $(HANDOFF)/sf_slice.lef > $(BUILD)/abstract_fault/sf_slice.lef
+	! cmp -s $(HANDOFF)/sf_slice.lef $(BUILD)/abstract_fault/sf_slice.lef
+	! (cd $(BUILD)/abstract_fault && sha256sum -c $(CURDIR)/$(ABSTRACT_HASH))
+
 # BUMP SOURCES
 # The sign-off's power sources, printed for its configuration, with each rail's
 # bump count and the distance from the farthest macro to a bump.
@@ -235,7 +252,7 @@ signoff-base: SCAN_STAGE = 6_final
 signoff: signoff-base
 
 # A rebuilt block must give the recorded figures exactly.
-signoff-base: $(RESULTS)/6_final.gds handoff clock-check $(OWN_CHECKS)
+signoff-base: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory power-groups
 	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
