@@ -56,6 +56,12 @@ bench_copy_run = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); p
   poppy sim -f $(2)/files.f --top sf_tb --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(3) \
   +period_ns=1.25 > $(2)/bench.log 2>&1
 
+# RUN OF A FILE LIST
+# $(call sim_list_run,LIST,TOP,PLUSARGS,LOG) runs one four-state simulation of the files in LIST under TOP, and
+# leaves its output in LOG for the caller to judge.
+sim_list_run = poppy sim -f $(1) --top $(2) --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(3) \
+  +period_ns=1.25 > $(4) 2>&1
+
 # SEED REGRESSION
 # The random runs on further seeds, outside CI, four at a time with make -j4. seeds runs them on the RTL and
 # seeds-netlist on the routed netlist, whose cells are modelled from the platform's Liberty by Yosys, with the
