@@ -380,11 +380,54 @@ $(BUILD)/place.png: $(RESULTS)/3_place.odb flow/scripts/picture.tcl
 model:
 	$(MAKE) -C model
 
+# MACRO BENCH
+# The directed bench in tests/cases/bench drives the slice alone: an armed error
+# injection must be stored in the macro of its way, and corrected and poisoned
+# ways written back. It runs judged at the ports, and with +pins also at every
+# macro's pins, where a monitor bound into each bank checks that a macro is
+# clocked only in cycles with its chip enable, that a read takes both macros and
+# that no write leaves its row as it was. The monitor then watches the pins under
+# every run of the testbench, which passes only with all four banks watched.
+MACRO_BENCH := tests/cases/bench/sf_macro_pkg.sv tests/cases/bench/sf_macro_tb.sv
+MACRO_MONITOR := tests/cases/bench/sf_macro_pkg.sv tests/cases/bench/sf_macro_monitor.sv
+MACRO_BENCH_DIR := build/macro_bench
+
+# $(call macro_lists,DESIGN,FOLDER) writes the file lists of both benches for the sources that DESIGN names
+macro_lists = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); \
+  print("\n".join(d["files"] + [f for f in d["bench"]["files"] if f.endswith("fakeram_256x128.sv")]))' $(1) \
+  > $(2)/ports.f && printf '%s\n' $(SIM_CELLS) $(MACRO_BENCH) >> $(2)/ports.f && \
+  cp $(2)/ports.f $(2)/pins.f && echo tests/cases/bench/sf_macro_monitor.sv >> $(2)/pins.f && \
+  python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+  $(1) > $(2)/testbench.f && printf '%s\n' $(SIM_CELLS) $(MACRO_MONITOR) >> $(2)/testbench.f
+
+.PHONY: macro-bench
+macro-bench: $(SIM_DIR)/runs.txt
+	@rm -rf $(MACRO_BENCH_DIR) && mkdir -p $(MACRO_BENCH_DIR)
+	@$(call macro_lists,design.json,$(MACRO_BENCH_DIR))
+	@status=0; \
+	for run in ports pins; do \
+	  $(call sim_list_run,$(MACRO_BENCH_DIR)/$$run.f,sf_macro_tb,$$([ $$run = pins ] && echo +pins),$(MACRO_BENCH_DIR)/$$run.log); \
+	  if [ "$$(grep '^BENCH' $(MACRO_BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
+	    ! grep -q 'BENCH FAIL' $(MACRO_BENCH_DIR)/$$run.log; then result=pass; else result=FAIL; status=1; fi; \
+	  printf '%-28s %s\n' "macro bench, $$run" $$result; \
+	done; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(call sim_list_run,$(MACRO_BENCH_DIR)/testbench.f,sf_tb,$$args,$(MACRO_BENCH_DIR)/$$name.log); \
+	  if [ "$$(grep '^BENCH' $(MACRO_BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
+	    ! grep -q 'BENCH FAIL' $(MACRO_BENCH_DIR)/$$name.log && \
+	    grep -q '^MACRO PINS 4 of 4 banks watched' $(MACRO_BENCH_DIR)/$$name.log; then result=pass; \
+	  else result=FAIL; status=1; fi; \
+	  printf '%-28s %s  %s\n' "$$name" $$result "$$(grep -m1 '^MACRO PINS' $(MACRO_BENCH_DIR)/$$name.log)"; \
+	done < $(SIM_DIR)/runs.txt; exit $$status
+
 # HAND MUTANTS
-# Faults put by hand into the second dirty acknowledgement's logic, one patch
-# each in tests/cases/hand_mutants, applied to copies of rtl/ and tb/. The run
-# below must pass on the sources and fail on every mutant. A mutant that does
-# not apply, or a run that ends without a verdict, fails the target.
+# Faults put by hand into the second dirty acknowledgement's logic and into the
+# macro clock gates and stage W's macro writes, one patch each in
+# tests/cases/hand_mutants, applied to copies of rtl/ and tb/. The testbench's
+# run below and the macro bench with its pins judged must both pass on the
+# sources, and one of them must fail on every mutant. A mutant that does not
+# apply, or runs that end without a verdict, fail the target.
 HAND_MUTANTS := $(sort $(wildcard tests/cases/hand_mutants/*.patch))
 HAND_MUTANT_RUN := +test=cases
 HAND_MUTANT_DIR := build/hand_mutants
@@ -393,7 +436,10 @@ HAND_MUTANT_DIR := build/hand_mutants
 hand-mutants:
 	@rm -rf $(HAND_MUTANT_DIR) && mkdir -p $(HAND_MUTANT_DIR)/sources
 	@$(call bench_copy_run,design.json,$(HAND_MUTANT_DIR)/sources,$(HAND_MUTANT_RUN)); \
-	if grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/bench.log; \
+	$(call macro_lists,design.json,$(HAND_MUTANT_DIR)/sources) && \
+	$(call sim_list_run,$(HAND_MUTANT_DIR)/sources/pins.f,sf_macro_tb,+pins,$(HAND_MUTANT_DIR)/sources/macro.log); \
+	if grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/bench.log && \
+	  grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/macro.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/macro.log; \
 	then echo "sources: pass"; else echo "sources: FAIL, so no mutant can be judged"; exit 1; fi
 	@caught=0; survived=0; broken=0; \
 	for patch in $(HAND_MUTANTS); do \
@@ -405,9 +451,13 @@ hand-mutants:
 	  fi; \
 	  python3 checks/design_copy.py design.json $$work > $$work/design.json; \
 	  $(call bench_copy_run,$$work/design.json,$$work,$(HAND_MUTANT_RUN)); \
+	  $(call macro_lists,$$work/design.json,$$work) && \
+	  $(call sim_list_run,$$work/pins.f,sf_macro_tb,+pins,$$work/macro.log); \
 	  if grep -q "BENCH FAIL" $$work/bench.log; then \
-	    echo "$$name: caught ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
-	  elif grep -q "^BENCH PASS" $$work/bench.log; then \
+	    echo "$$name: caught by the testbench ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
+	  elif grep -q "BENCH FAIL" $$work/macro.log; then \
+	    echo "$$name: caught by the macro bench ($$(grep -m1 'BENCH FAIL' $$work/macro.log | cut -c 12-140))"; caught=$$((caught + 1)); \
+	  elif grep -q "^BENCH PASS" $$work/bench.log && grep -q "^BENCH PASS" $$work/macro.log; then \
 	    echo "$$name: SURVIVED"; survived=$$((survived + 1)); \
 	  else \
 	    echo "$$name: no verdict, FAIL"; broken=$$((broken + 1)); \
@@ -418,7 +468,7 @@ hand-mutants:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff hand-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff macro-bench hand-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
 
 .PHONY: ci ci-signoff
 ci:

@@ -315,7 +315,8 @@ integrator found one more point (R5).
        it takes the flipped code through the merge path and logs one.
      - serious
      - An armed injection also writes the macro of its way, and is used up only by that write.
-     - hand mutant ``injection_not_written`` and the extra bench ``macro_clocks``
+     - hand mutants ``injection_not_written`` and ``injection_other_macro``, caught by ``make macro-bench``; the
+       locked testbench catches both only in its ``ecc`` run
    * - G4
      - The plan counted a saving from writing only changed ways that stage W already makes: it writes only
        when a way changes or was corrected or poisoned.

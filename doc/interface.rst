@@ -347,8 +347,8 @@ offset   name                 access  reset        fields
   are counted and logged.
 - The injection applies to the next directory write made by a serialization
   (``sf_init`` writes are not counted). That write stores way ``INJ_CTRL[1:0]``
-  of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, and the arm bit
-  clears. One bit flipped is corrected on the next read of that set, and two
+  of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, also where that
+  way itself does not change, and the arm bit clears. One bit flipped is corrected on the next read of that set, and two
   bits flipped poison the way.
 - The core-domain logs (``FATAL``, ``ECC_*``, ``PROTO_ERR*``) and the injection
   registers are cleared by a core reset and kept through an AXI reset. ``CTRL``,

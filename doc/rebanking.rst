@@ -68,8 +68,9 @@ What changes in the design
 - A lookup reads both macros of the bank in the same cycle and joins their
   words in way order, so the four ways reach stage C together, as before.
 - The new macro has no write mask, like the old one. A write rewrites both ways
-  of a macro, and a serialization writes both macros of its bank with all four
-  ways of the set.
+  of a macro. Since release 1.2 a serialization writes only the macros that
+  hold a way which changes, was corrected or poisoned, or which an armed error
+  injection selects; before it, both macros of the bank were written.
 - The bank's two macros face each other across an 11 um channel, and tag
   compare gathers ways from both, so the channel carries 256 read bits per bank.
 - Eight macros of 16.72 um by 84 um take 11,240 um2. The technology set-up

@@ -81,8 +81,9 @@ parallel. Way ``w`` of bank ``b`` is in macro ``2b + (w >> 1)`` at bits
 replacement are unchanged, and the full map is in *Rebanking note*.
 
 The macro has no write mask, so a write rewrites both ways of a macro. A
-serialization that changes its set writes both macros of its bank with all
-four ways, which also scrubs any corrected way.
+serialization writes only the macros of its bank that hold a way which
+changes, was corrected or was poisoned, or the way that an armed error
+injection selects (*Macro clock gates*). A corrected way is thereby scrubbed.
 
 Protocol
 ========
