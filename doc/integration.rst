@@ -7,22 +7,28 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 1.1 is a functional ECO on the routed database of release 1.0. Its
-views are rebuilt from its commit, ``c90e74d`` (``make eco-handoff`` there, in
-``build/eco/handoff``). The RTL master on later commits carries the same change
-(*Snoop-filter slice: interface specification*, section "Second dirty
-acknowledgement"). For the integrator of release 1.1:
+Release 1.2 is the block's next implementation, with the same function, pins,
+outline, macros and limits, and its views are the ones to integrate
+(``make handoff``, in ``build/handoff``). For the integrator:
 
-- Nothing changed at the pins. The abstract is the same file as 1.0's, and
-  outline, pin shapes, pin order and the clock tree were held by the ECO's
-  sign-off.
-- ``PROTO_ERR_INFO`` has a new kind, 3, for a second dirty acknowledgement to
-  one entry (*Snoop-filter slice: interface specification*, section "Second
-  dirty acknowledgement"). ``PROTO_ERR`` counts these too. Software that
-  decodes the kind must accept the new value.
-- The port timing of the Liberty views and the clock insertion below are those
-  of the ECO's database. They equal 1.0's within the figures' last digit, since
-  the ECO changed only logic between registers inside the block.
+- Nothing changed at the pins. The abstract is byte for byte release 1.1's
+  (``make abstract-check``).
+- The block draws 45.6 mW on the workload at TT, against 56.7 mW in release
+  1.1, the specification's 3.5 mW for each macro included. Each macro's clock
+  now runs only in the cycles in which it is accessed. Most of the saving is
+  the macro view's charge for a clock edge with ``ce_in`` low, so a chip that
+  models the macros' power otherwise will see less of it.
+- Hold is repaired to 4 ps inside the block instead of 12 ps, and less is left
+  at the inputs (*Timing in the chip*). The margin is measured, and the chip
+  must time the block as that section lists.
+- The clock insertion below is release 1.2's. The registers' is within 4 ps
+  of release 1.1's, and the macros' earliest pin is 11 ps later.
+
+Release 1.1 was a functional ECO on the routed database of release 1.0, and
+is rebuilt from its commit, ``c90e74d`` (``make eco-handoff`` there). The RTL
+master carries its change since: ``PROTO_ERR_INFO`` kind 3 for a second dirty
+acknowledgement to one entry (*Snoop-filter slice: interface specification*,
+section "Second dirty acknowledgement"), which ``PROTO_ERR`` counts too.
 
 Clocks and resets
 =================
@@ -52,25 +58,63 @@ that the chip's tree must balance against:
 ======  ===========================  ===========  ================  ==================
 corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
 ======  ===========================  ===========  ================  ==================
-SS      193.8 to 245.4               229.4        137.1 to 162.1    126.3 to 127.7
-TT      153.0 to 189.7               177.9        105.0 to 120.1    98.6 to 100.3
-FF      131.9 to 166.1               150.8        87.6 to 97.6      84.1 to 85.9
+SS      191.0 to 243.8               232.9        148.3 to 160.5    118.3 to 119.9
+TT      151.0 to 189.6               179.7        113.2 to 121.7    91.2 to 92.5
+FF      130.6 to 161.5               152.0        91.1 to 100.8     76.5 to 77.9
 ======  ===========================  ===========  ================  ==================
 
 The macros are clocked about 80 ps before the registers' mean on purpose
 (*Snoop-filter slice: specification*, clocks and modes). The limit on hold
-stays the specification's 8 ps of uncertainty. The block is repaired to 12 ps
-of hold on the router's extraction and keeps about 10 ps at FF in its own
-sign-off, because flat timing in the chip has read hold inside a block 4 to
-6 ps worse than the block alone. A chip run that finds less than 4 ps inside
-the block should be reported back.
+stays the specification's 8 ps of uncertainty. The block is repaired to 4 ps
+of hold on the router's extraction and keeps 3.8 ps at FF in its own sign-off.
+We measured on the routed block (*Snoop-filter slice: specification*, hold
+margins) that the chip's clock slew and insertion move no internal end by
+more than 0.6 ps once common-path pessimism removal (CPPR) is on. The chip must
+time the block:
+
+- flat, with CPPR on. Without it, internal ends lose 23 to 27 ps and a further
+  10% of the chip's insertion;
+- at the block's 5% derate and 8 ps of hold uncertainty. Each further percent
+  of derate takes about 2.1 ps;
+- with ``clk`` no more than 25 ps after ``axi_clk`` at the pins and
+  ``axi_clk`` no more than 95 ps after ``clk``, counting 10% of the insertion
+  that the two clocks do not share in the chip;
+- with the north ports at the real slew of the ``clk`` pin, since they are
+  timed against the pin and the block's insertion grows with the slew.
+
+A chip run that finds an internal hold end of the block under 0 should be
+reported back.
+
+The hold left at the ports, at FF with sign-off's extraction and the block's
+derates, with the outside delays of the constraints (0 ps against the
+registers' mean, or the pin for ``ord_*``):
+
+===========================  ========  ===========================  ========
+input                        ps        output                       ps
+===========================  ========  ===========================  ========
+``s_axi_*``                  3.9       ``req*_ready``               18.0
+``axi_rst_n``                7.8       ``scan_out``                 26.6
+``scan_in``                  8.4       ``home_data``                29.9
+``req*_data``                9.9       ``s_axi_*``                  42.0
+``rsp*_data``                10.5      ``home_valid``               47.4
+``req*_valid``               15.2      ``rsp*_ready``               116.6
+``rsp*_valid``               18.8      ``ord_data``                 161.0
+``home_ready``               19.5      ``ord_valid``                168.2
+``rst_n``                    23.6
+``ord_credit``               35.3
+===========================  ========  ===========================  ========
+
+An input's launching clock is outside the block, so the chip removes no
+pessimism there, and each input loses 10% of the chip's insertion that the
+block and its neighbour do not share. The neighbour must hold its outputs
+that long past the edge, or pad them on its side.
 
 The north ports carry the ring stop's budget of 815 ps against the ``clk`` pin
-in both directions. At SS the ``ord_*`` outputs are valid 300 ps after the
-``clk`` edge at the pin and stay until 246 ps after the next one, and
-``ord_credit`` must arrive 309 ps before the edge and may change 163 ps before
-it. The ring stop and its wires must therefore deliver ``ord_credit`` within
-815 ps of the edge and sample ``ord_*`` no later than 815 ps after it.
+in both directions. At SS the ``ord_*`` outputs are valid 290 ps after the
+``clk`` edge at the pin and stay until 234 ps after the next one, and
+``ord_credit`` must arrive 273 ps before the edge and may change 143 ps before
+it (``make handoff-check``, the routed block at SS). The ring stop and its
+wires must therefore deliver ``ord_credit`` within 815 ps of the edge and sample ``ord_*`` no later than 815 ps after it.
 
 Hand-off views
 ==============

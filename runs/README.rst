@@ -62,6 +62,9 @@ eco_1           ECO sign-off  +59.1    met         0       +11.8  0         0   
 release_2       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
 release_eco_1   ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
 eco_2           ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
+gate_1          sign-off      n/a      n/a         n/a     +4.3   0         n/a     n/a         n/a
+gate_hb_1       route         n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+route_7         sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -82,7 +85,11 @@ database: the first with cones joined to 1.0 nets by random patterns, which
 equiv and rtl failed, and eco_1 with the exact structural match, which failed
 only on slew; release_2 and release_eco_1 are the release 1.1 run from a clean
 checkout, and eco_2 recorded the ECO's figures again on a database identical to
-release_eco_1's. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+release_eco_1's. gate_1 is release 1.2's first layout with the macro clock
+gates, the chains in clock order and the measured hold margins (sign-off ran
+only placement, slack, electrical and power to the end), gate_hb_1 the same
+with the kit's delay cells as hold cells (flow and hold-cell count only), and
+route_7 its whole sign-off with ``--record``. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
@@ -116,6 +123,13 @@ Records
   cones, the ECO stage, its targets and the figures before and after.
 - *Release 1.1*: release_2 and release_eco_1, the 1.0 rebuild and the ECO
   signed off together with ``--release``.
+- *Power: release 1.2*: the power by group before and after, the macros' clock
+  duty, and the savings judged.
+- *Hold and area: release 1.2*: gate_1, gate_hb_1 and route_7, the chains in
+  clock order, the hold cell choice, and the hold cells, area and hold before
+  and after.
+- *Release 1.2*: release_3, the whole sign-off of the 1.2 layout from a clean
+  checkout with ``--release``.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
@@ -125,4 +139,6 @@ queue in the central gap with its output registers in the strip under the
 north pins, and the logic band below; the routed layout of route_6
 (``sf_slice_route.png``); and the routed layout of release 1.1 from
 release_eco_1 (``sf_slice_eco_route.png``), whose ECO cells lie in the logic
-band and do not show at this size.
+band and do not show at this size; and the routed layout of release 1.2 from
+route_7 (``sf_slice_route_1_2.png``), whose gates and clock buffers at the top
+of each channel do not show at this size either.
