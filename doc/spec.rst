@@ -585,7 +585,9 @@ comes from a node near the root of the tree, through up to five small buffers,
 chosen so that the macro's pin stays 80 ps before the registers' mean at SS
 with the gate and its buffer in the branch. The enable is timed at SS against
 the gate's own setup, at the gate's early clock; it comes from stage R's and
-stage W's registers and from the initialization counter.
+stage W's registers and from the initialization counter. In route_7 it had
++421 ps of setup at SS and +196 ps of hold at FF, and the macros' address
++379 ps of setup and their inputs +92 ps of hold.
 
 Each macro is clocked in at most a quarter of the cycles for reads and, at the
 workload's 913 requests per 1,000 cycles over four banks, in about a quarter
@@ -742,6 +744,8 @@ the repairs, with little routing margin left under the central gap.
   of cells.
 - Rows in the channels are shorter than the tap spacing needs, so the floorplan
   places a tap in every short row segment.
+- The top of each channel holds the bank's two macro clock gates, each with
+  its clock buffer, beside the macros' clock pins (*Macro clock gates*).
 - The gap holds the ordered output queue, the credit counter, the north pins and
   the clock ports. Nothing else is on the north edge.
 - The logic band below holds, from west to east, the request FIFOs, arbiter,
