@@ -65,6 +65,8 @@ eco_2           ECO sign-off  +59.1    met         0       +11.8  0         0   
 gate_1          sign-off      n/a      n/a         n/a     +4.3   0         n/a     n/a         n/a
 gate_hb_1       route         n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
 route_7         sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+release_3       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+release_4       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -89,7 +91,9 @@ release_eco_1's. gate_1 is release 1.2's first layout with the macro clock
 gates, the chains in clock order and the measured hold margins (sign-off ran
 only placement, slack, electrical and power to the end), gate_hb_1 the same
 with the kit's delay cells as hold cells (flow and hold-cell count only), and
-route_7 its whole sign-off with ``--record``. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+route_7 its whole sign-off with ``--record``; release_3 and release_4 rebuilt
+it from clean checkouts of ``df233ea`` and of release 1.2's commit ``16ba25f``
+with ``--release``. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
@@ -128,8 +132,8 @@ Records
 - *Hold and area: release 1.2*: gate_1, gate_hb_1 and route_7, the chains in
   clock order, the hold cell choice, and the hold cells, area and hold before
   and after.
-- *Release 1.2*: release_3, the whole sign-off of the 1.2 layout from a clean
-  checkout with ``--release``.
+- *Release 1.2*: release_3 and release_4, the whole sign-off of the 1.2 layout
+  from clean checkouts with ``--release``.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 

@@ -71,8 +71,8 @@ Results
 =======
 
 Before is release 1.0 rebuilt in release 1.1's release run (release_2), whose
-hold cells the ECO of 1.1 kept. After is route_7, which release_3 rebuilt with
-every figure equal. The hold cells are counted by ``make hold-cells``; the
+hold cells the ECO of 1.1 kept. After is route_7, which release_3 and release_4
+rebuilt with every figure equal. The hold cells are counted by ``make hold-cells``; the
 rest is sign-off's.
 
 =============================  ==================  ==================
@@ -116,8 +116,8 @@ Runs
   hold-cells`` only).
 - route_7: the whole sign-off with ``--record`` on gate_hb_1's settings, SIGNOFF
   PASS.
-- release_3: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-  (*Releases*).
+- release_3 and release_4: ``make signoff SIGNOFF_ARGS=--release`` from clean
+  checkouts (*Releases*).
 
 Not checked: hold in the chip. The margin for flat timing rests on the
 measurements of the specification, on release 1.0's layout and a modelled

@@ -36,7 +36,7 @@ netlist, and their totals equal the sign-off's ``power_mw``. The macros' clock
 pins are priced from the macro's Liberty and the workload's activity of each
 clock pin. Before is release 1.0 rebuilt in release 1.1's release run
 (release_2); the ECO of release 1.1 adds under 0.1 mW. After is route_7, the
-1.2 layout that release_3 rebuilt with every figure equal.
+1.2 layout that release_3 and release_4 rebuilt with every figure equal.
 
 ===============================  =========  ========  =========  ========
 group                            1.0 cells  1.0 mW    1.2 cells  1.2 mW

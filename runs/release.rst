@@ -2,6 +2,111 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is commit ``16ba25f``. It is the block's next implementation of
+release 1.1's function, with the same pins, outline, macros and limits: the
+macro clocks gated to their accesses, writes to only the macros whose ways
+change, the scan chains stitched in clock order after the tree, hold padded
+to measured margins with the kit's delay cells (*Power: release 1.2*, *Hold
+and area: release 1.2*). Its release run, release_4, was
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of that commit, with
+the project's lock folder beside it, six threads for the flow and eight for
+the sign-off. It rebuilt the block from RTL to GDS, wrote the hand-off views,
+compared the abstract with release 1.1's, ran the clock check and the own
+checks, then the whole sign-off, the power by group and the comparison with
+the record of route_7. It took 30 minutes. release_3 ran the same on
+commit ``df233ea``, the last commit before the documents were brought up to
+date, in 33 minutes, with the same verdict and figures. The final DEF of both
+is byte for byte route_7's.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7896 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 4.22%, 6_final 3.30% of cells, limit 25%: PASS
+   hold-cells: 573 cells (shift 5, register 128, port 440; routed repair 46): PASS
+   PASS  mutants      2 of 2 items passed, 1438 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   power-groups: 45.64 mW in 6 groups, equal to the sign-off's total 45.64 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+
+Main figures
+------------
+
+Every figure of ``runs/signoff.csv`` read the same as route_7's to its last
+recorded digit.
+
+=================================  ===================  ====================
+figure                             1.1 (release_eco_1)   1.2 (release_4)
+=================================  ===================  ====================
+worst setup slack, func            +59.1 ps SS,         +77.8 ps SS,
+                                   +130.1 TT, +167.0    +147.0 TT, +183.2
+                                   FF                   FF
+worst hold slack, func and shift   +23.0 ps SS, +19.9   +21.9 ps SS, +10.1
+                                   TT, +11.8 FF         TT, +3.8 FF
+worst setup slack, shift           +4,410 ps SS         +4,421 ps SS
+clock insertion, clk, SS           194 to 246 ps,       191 to 244 ps,
+                                   mean 230             mean 233
+macros' clock, SS                  67 to 92 ps before   72 to 85 ps before
+                                   the mean             the mean
+power, workload at TT              56.7 mW              45.6 mW
+static drop, worst rail            1.99%                1.63%
+placed cells                       36,975               30,777
+cell area                          5,975.7 um2          5,447.7 um2
+hold cells (shift paths)           6,785 (5,354)        573 (5)
+synthesized cells                  27,058               27,011
+wire length                        441,610 um           459,052 um
+router violations, DRC             0, 0                 0, 0
+throughput, latency (bench)        913 per 1,000        913 per 1,000
+                                   cycles, 7 cycles     cycles, 7 cycles
+=================================  ===================  ====================
+
+After the release run, in the same clone, ``make handoff-check`` read the
+views (``LEF COMPARE PASS``, ``PORTS COMPARE PASS``, both SDCs read),
+``make equivalence-final`` printed ``EQUIVALENCE PASS:
+build/flow/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with
+scan_en at 0``, and the seed regression passed 20 runs of the random tests
+on the routed netlist (``make -j3 seeds-netlist``, seeds 101 to 110 of
+``random`` and ``random_pressure``). CI passed on commit ``c5b0f6a`` from a
+clean clone (``.ci/run`` with no HOME: 9 passed, 0 failed, in 15 minutes).
+
+What was not checked
+--------------------
+
+- ``antenna``: ASAP7 has no antenna rules. ``frozen``, ``rebuilt``,
+  ``levels`` and ``faults`` do not apply.
+- The DRC deck ran on a sample of the die's windows, and ASAP7 has no LVS
+  deck: the GDS's metal and vias were traced to the cells' pins.
+- The ``rtl`` check rests 272 of 25,015 compare points on random cycles, as
+  in earlier releases. The routed netlist was proved equal to the RTL by the
+  project's own equivalence step after the run.
+- Sign-off's mutant draw left two survivors within its bars, 29 of 30 and 19
+  of 20 caught. Survivor 27 (the high macro's corrected-way term inverted in
+  stage W's macro writes) is caught by the macro bench at the ports, which
+  does not count at a release; survivor 104 (``legal`` held at 1 in stage S's
+  eviction decode) changes no output by reading, since every use of that
+  decode for an illegal opcode is gated by ``legal`` again, but its proof did
+  not finish.
+- The macro bench counts as an extra bench, so the sign-off's coverage and
+  mutants at the release rest on the locked testbench alone. Three hand
+  mutants of the macro gates and writes are caught only by the macro bench.
+- Paths through the macros rest on their typical-only timing view, and power
+  and drop on the macro's Liberty and the specification's 3.5 mW.
+- The hold margin for flat timing in the chip rests on measurements of release
+  1.0's layout with a modelled chip clock; no chip netlist was timed.
+
 Release 1.1
 ===========
 

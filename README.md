@@ -21,11 +21,12 @@ hold cells are the kit's delay cells
 ([runs/power.rst](runs/power.rst), [runs/hold.rst](runs/hold.rst)).
 
 Releases are named by commit, since tags do not reach the landed repository.
-Release 1.2 is commit `@RELEASE@`, release 1.1 is commit `c90e74d` and release
+Release 1.2 is commit `16ba25f`, release 1.1 is commit `c90e74d` and release
 1.0 is commit `6fe49b8`. The figures below are from 1.2's release run,
 release_4: `make signoff SIGNOFF_ARGS=--release` in a clean clone of
-`@RELEASE@`, after the `--record` run route_7
-([runs/release.rst](runs/release.rst)). Release 1.1 is rebuilt from its
+`16ba25f`, after the `--record` run route_7
+([runs/release.rst](runs/release.rst)). Later commits change only tests,
+records and this README. Release 1.1 is rebuilt from its
 commit: in a clean clone of `c90e74d`, `make signoff SIGNOFF_ARGS=--release`
 rebuilds 1.0, applies the ECO and signs both off, and `make eco-handoff`
 writes its views ([runs/eco.rst](runs/eco.rst)). The RTL master carries 1.1's
@@ -67,12 +68,17 @@ typical-only view and is an estimate, and so are power and drop.
 
 ## Status
 
-- **Release 1.2, signed off.** @VERDICT@ The own checks pass on the release
+- **Release 1.2, signed off.** `make signoff SIGNOFF_ARGS=--release` in a clean
+  clone of `16ba25f` gave `SIGNOFF PASS sf_slice: 29 passed` with nothing
+  open, every locked limit and the release goals met, and every figure equal
+  to route_7's record, in 30 minutes. Its routed DEF is byte for byte
+  route_7's. The own checks pass on the release
   layout: scan shift through all 16 chains, the four-state reset check, the
   SLVT share, the clock insertion, the hold cells by class, the power by
   group, the abstract against 1.1's, and the record (`checks/record_equal.py`).
-  `make handoff-check` reads the views, and the seed regression passed 20 runs
-  on the routed netlist.
+  `make handoff-check` reads the views, `make equivalence-final` proves the
+  routed netlist equal to the RTL, and the seed regression passed 20 runs on
+  the routed netlist.
 - **Macro clock gates.** Each macro has its own gate behind `sf_clock_gate`
   and a clock buffer after it at the top of its channel, fed from a node near
   the root so that the macros stay about 80 ps before the registers' mean.
@@ -88,8 +94,8 @@ typical-only view and is an estimate, and so are power and drop.
 - **Verification.** The locked testbench passes unchanged with the same
   figures. A macro bench in `tests/cases/bench` checks the macro writes at the
   ports and, with a monitor at every macro's pins, the clocks and writes under
-  every testbench run. 19 hand mutants (the second dirty acknowledgement's ten
-  and nine of the macro gates and writes) are all caught (`make hand-mutants`,
+  every testbench run. 20 hand mutants (the second dirty acknowledgement's ten
+  and ten of the macro gates and writes) are all caught (`make hand-mutants`,
   in CI).
 - **Releases 1.1 and 1.0** stay signed off at their commits
   ([runs/release.rst](runs/release.rst)).
@@ -106,6 +112,14 @@ Open and weak points:
   pins, but it counts as an extra bench, which sign-off does not count at a
   release. The two injection mutants are caught by the locked testbench only
   in its `ecc` run.
+- Sign-off's mutant draw at the release has two survivors within its bars
+  (29 of 30 and 19 of 20 caught). Survivor 27 inverts the high macro's
+  corrected-way term in stage W's macro writes; the macro bench catches it at
+  the ports (hand mutant `corrected_high_inverted`), but an extra bench does
+  not count at a release. Survivor 104 holds `legal` at 1 in stage S's
+  eviction decode; every use of that decode for an illegal opcode is gated by
+  `legal` again, so by reading it changes no output, but the sign-off's proof
+  did not finish, and no test can catch it.
 - Most of the power saving is the macro view's charge for a clock edge with
   `ce_in` low; a macro whose deselected clock costs less would gain less.
 - Clock gates on the tracker entries' response state (0.83 mW) and on the
@@ -148,7 +162,7 @@ Other targets:
 |---|---|
 | `make signoff` | rebuilds the block from synthesis to GDS, writes its hand-off views, runs the project's own checks and the whole sign-off, and compares the figures with the record |
 | `make macro-bench` | the macro bench at the ports and at the macros' pins, and the pin monitor under every testbench run |
-| `make hand-mutants` | the 19 hand mutants, each of which the testbench or the macro bench must catch |
+| `make hand-mutants` | the 20 hand mutants, each of which the testbench or the macro bench must catch |
 | `make hold-cells`, `power-groups`, `abstract-check` | hold cells by class, power by group from the sign-off's output, and the abstract against release 1.1's (each with a `-faults` target) |
 | `make route-picture` | the routed layout's picture |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode in `build/handoff/` |
