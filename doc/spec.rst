@@ -607,7 +607,7 @@ later than the stage before it launched, and a shift stage on one leaf keeps
 12 to 15 ps of hold at FF before any buffer: the SDFHx1 gives 29 to 36 ps from
 clock to QN, and its SI needs up to 7 ps of hold, 8 ps of uncertainty and the
 derate. Stitched by location, successive stages often sat on leaves up to
-50 ps apart, and release 1.1 carried 5,493 hold buffers on shift paths.
+50 ps apart, and release 1.0 carried 5,354 hold buffers on shift paths.
 
 Timing budgets
 ==============

@@ -65,7 +65,7 @@ power, workload at TT              56.7 mW              45.6 mW
 static drop, worst rail            1.99%                1.63%
 placed cells                       36,975               30,777
 cell area                          5,975.7 um2          5,447.7 um2
-hold cells (shift paths)           6,785 (5,354)        573 (5)
+hold cells (shift paths)           6,781 (5,356)        573 (5)
 synthesized cells                  27,058               27,011
 wire length                        441,610 um           459,052 um
 router violations, DRC             0, 0                 0, 0

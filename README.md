@@ -36,8 +36,8 @@ change in `rtl/` and `tb/` since.
 |---|---|---|---|
 | power on the workload at TT, 3.5 mW per macro included | at most 48.0 mW | 56.7 mW | 45.6 mW |
 | cell area | at most 5,650 um2 | 5,975.7 um2 | 5,447.7 um2 |
-| hold cells | at most 2,400 | 6,785 | 573 (46.7 um2) |
-| hold cells on scan shift paths | at most 800 | 5,493 (5,354 by the class count) | 5 |
+| hold cells | at most 2,400 | 6,781 (1.0: 6,785) | 573 (46.7 um2) |
+| hold cells on scan shift paths | at most 800 | 5,356 by the class count (1.0: 5,354, or 5,493 walking back from each `SI`) | 5 |
 | bench figures | as 1.1's | 913 and 533 per 1,000 cycles, 7 cycles, waits 32, 271, 266, 451 | the same |
 | macros' clock at SS | about 80 ps before the registers' mean | 67 to 92 ps before it | 72 to 85 ps before it |
 | north insertion at SS | under 270 ps | 246 ps worst | 244 ps worst |
