@@ -18,7 +18,8 @@ include tools/checks.mk
 # STAGE INPUTS
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
-PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl scan_stitch.tcl place_done.tcl)
+PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl spares.tcl clock_port.tcl scan_stitch.tcl \
+  place_done.tcl)
 CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl scan_order.tcl) tools/hold_repair.tcl
 ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
 ECO_INPUTS := flow/scripts/eco_routed.tcl tools/hold_repair.tcl
