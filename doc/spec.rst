@@ -754,11 +754,163 @@ the repairs, with little routing margin left under the central gap.
 - Request pins use the west edge below the band on M4 and over it on M6.
   Response pins use the east edge below the band. Home, AXI, reset and test pins
   are on the south edge.
+- Spare cells stand in 28 clusters over the logic band and the gap, and none
+  in the channels or the strips under the band (*Spare cells*).
 - Signals route on M2 to M7. M8 and M9 carry only the power mesh. The macros
   connect through M5 straps over their M4 supply pins, and narrow M7 straps
   5.4 um apart over each macro join the core's M6 straps to the mesh, since
   the core's M7 pitch of 21.6 um leaves some macros without an M7 strap of a
   rail.
+
+Spare cells
+===========
+
+The base layers go to the mask shop ahead of the metal, so a fix found after
+that must be made in metal alone, from cells that are already placed. Spare
+cells stand in 28 clusters over the logic band and the central gap for that.
+The clusters are sized on the fixes that we think likely, and placed so that
+every logic cell has a spare of each kind within reach.
+
+Likely fixes
+------------
+
+Each sketch is written against the routed netlist, with the kit's cells. It
+names where it lands and the clusters within 42 um of that place, the row pitch
+of the lattice below, which is what we count as within reach of a fix.
+
+1. *ACK_DIRTY with an empty cluster mask, logged as a protocol error.* Today it
+   is undefined. The fix logs it as a second dirty acknowledgement of its
+   channel, with that kind and count. Per channel, a zero detect of the mask
+   (``rsp*_data[21:6]``) at the pins, in the cycle that the response is taken
+   (eight NOR2, four NAND2, two NOR2 and one NAND2), goes to a spare flip-flop
+   beside the channel's pin registers. The flip-flop's QN (mask empty) is ORed
+   into the channel's term for a mask of more than one cluster (one NOR2 and one
+   inverter). Both channels take 22 NOR2, 10 NAND2, 2 inverters, 2 flip-flops
+   and up to 4 delay cells for hold from the pins, since the pin registers
+   beside them need about one hold cell per input. Release 1.1's fix of the
+   same kind took two registers and, without resizing, missed setup by 56 ps
+   until the repair buffered it. A metal fix can't be buffered afterwards, so
+   this sketch registers the zero detect in the input cycle, where the mask
+   has 690 ps less four gates, and adds one OR to the logging path. It lands at
+   the response input at the east edge below the band, with four clusters
+   within reach (``spare_r0c10``, ``r1c9``, ``r1c11``, ``r2c10``).
+2. *A saturating ``PROTO_ERR``.* The count is specified to stop at its
+   maximum, and no test reaches it today. If one finds it wrapping, the fix
+   stops the increment once the count is all ones: an AND of the 16 bits (eight
+   NAND2, four NOR2, two NAND2 and one NOR2) gates the three increment bits
+   (three inverters and three NOR2). That is 10 NAND2, 8 NOR2 and 3 inverters,
+   with no flip-flop. A count that passes all ones from 0xFFFD or 0xFFFE in one
+   cycle would still wrap, and holding it there too needs an OR on each of the
+   16 bits, beyond the spares. It lands at the core-domain logs in the south,
+   with four clusters within reach.
+3. *A one-term change of a ready or an enable, with one more state bit.* For
+   example a request port's ready held low while a new bit is set. The bit's
+   D, set or (bit and not clear), is one AO22 with an input on the tie-high
+   cell and an inverter. Its QN goes into the ready through a NAND2 and an
+   inverter, and one more inverter gives the bit itself. That is 3 inverters,
+   1 NAND2, 1 AO22, 1 flip-flop and the tie-high. The other polarity takes the
+   OA22, and a pulse on the edge of a control bit, as the injection arm is
+   made, takes the XOR2 and a flip-flop. It lands anywhere in the band, and on
+   ``axi_clk`` in the AXI slave or the control registers.
+
+Cluster
+-------
+
+=======  =======================  =====  ==============================================
+kind     cell                     count  sized by
+=======  =======================  =====  ==============================================
+inv      ``INVx2``                3      fix 3, and fix 2 within four clusters
+nand2    ``NAND2x1``              4      fixes 1 and 2 within three clusters
+nor2     ``NOR2x1``               6      fix 1 within four clusters
+ao22     ``AO22x1``               1      fix 3
+oa22     ``OA22x2``               1      fix 3 on the other polarity
+xor2     ``XOR2x1``               1      an edge or a parity bit
+buf      ``BUFx4``                1      a new wire of up to 40 um
+delay    ``HB1xp67``              2      hold from the pins in fix 1
+dff      ``SDFHx1``, ``clk``      2      fix 1's two registers in one cluster
+tiehi    ``TIEHIx1``              1      a constant one, as in fix 3
+tielo    ``TIELOx1``              1      ties every input of the cluster
+axidff   ``SDFHx1``, ``axi_clk``  2      in the clusters near the ``axi_clk`` logic
+=======  =======================  =====  ==============================================
+
+All are LVT. The gates are x1 or larger and the buffer x4, because a metal fix
+can't resize a cell, and the 1.1 fix shows what a weak cell on a long new wire
+costs. A cluster takes 2.54 um2, and with the ``axi_clk`` flip-flops the 28
+clusters take 74.7 um2, about 1.4% of the cell area. ``SDFHx1`` and
+``HB1xp67`` are on the platform's stock dont-use list. The spare script places
+them by name, as the scan swap places the scan flip-flops and the hold repair
+frees the delay cells, and no other step may use them.
+
+A ``clk`` spare can't stand in for an ``axi_clk`` bit. Equivalence compares
+each register's clock, and the ``axi_clk`` flip-flops keep a chain of their
+own. The clusters that take ``axi_clk`` flip-flops are chosen by query after
+global placement: as few as needed, the one that reaches most first, so that
+every ``axi_clk`` flip-flop lies within 21 um of one, as near as the lattice
+brings a ``clk`` spare. In release 1.3 that gave five clusters and ten
+flip-flops.
+
+Lattice
+-------
+
+The targets are 25 um (Manhattan, between cell centres) from every logic cell
+to a spare of each combinational kind, and 40 um to a spare flip-flop on its
+own clock. A lattice whose clusters stand ``2p`` apart along a row, with rows
+``p`` apart and each row offset by ``p`` from the next, puts every point within
+``p`` of a cluster (a diamond lattice). A cluster is about 5 um by 2 um, and
+legalization moves its cells by up to about 1 um, so a kind's nearest cell
+lies up to about 3 um from the lattice point. We take ``p`` = 20 um, which
+leaves 25 - 20 - 3 = 2 um.
+
+- The band is 216 um wide and 45 um tall. Its rows stand at its lower edge
+  (0.84 um above the core), in its middle and 1.5 um under the strip, 21.3 um
+  apart, with 7, 6 and 7 clusters. A cluster that would fall up to 17 um
+  outside the core is pulled onto its edge. A square grid of the same reach
+  would take 11 by 3 = 33 clusters for the band, against 20.
+- The gap is 38 um wide and 80 um tall above the strip, too narrow for the
+  lattice. It takes five rows, 17.8 um apart, from 8 um above the band to
+  1.5 um under the north registers' strip, alternately two clusters at its
+  edges and one on its centre line. The lowest row stands at the edges, since
+  the band's top row has a cluster under the gap's centre but none under its
+  corners.
+- The channels between the macros of a pair and the strips under the band are
+  left free. They hold the block's tightest routing (the channels' mouths read
+  up to 105% in the global route), and nothing there is logic that a fix would
+  change: the channels hold the macros' pin drivers, and a macro gate's enable
+  is made in stages R and W. The 139 logic cells placed there are outside the
+  reach target.
+
+The lattice covers every point of its area, not only where the logic stands
+today, so it holds for any later placement. On release 1.3's placement the
+worst distance from a logic cell in scope to a spare of a kind was 21.4 um.
+Every logic cell has at least three clusters within 42 um, and the landing
+places of the three fixes four or more. Taking one interior cluster out of the
+band leaves cells 34 to 41 um from the nearest spare of its kinds.
+
+Clocks, scan and names
+----------------------
+
+- The spare flip-flops' clock pins are joined to the clock port's net when the
+  spares are made, so the tree builder hangs them on the tree and balances
+  them. A metal change then needs no new clock wire.
+- They are scan flip-flops in the chains of their clock. Placement stitches
+  them with the rest, and the chains are stitched again by leaf after the tree
+  (*Scan chains*). SE is on the scan-enable net of the nearest flip-flop of its
+  clock, and D on the cluster's tie-low cell. A fix joins D to its logic and
+  takes QN, which keeps driving the next stage's SI, so the chains and their
+  test survive a metal change. A fix that needs the true output adds an
+  inverter.
+- Every input of a combinational spare is on the cluster's tie-low cell, and
+  its output is open. The tie-high cell's output is open too.
+- The names are ``spare_r<row>c<column>_<kind>_<n>``, with the row counted
+  from the south and the lattice column from the west (the gap's centre line
+  is column 6), so that an ECO script finds a cluster by query. The tie-low
+  net is ``spare_r<row>c<column>_lo``.
+- The combinational spares and the tie-low nets are ``dont_touch``, so the
+  resizer, buffer removal and the hold repair leave them. The spare flip-flops
+  are left free, since the tree builder stops on a ``dont_touch`` flip-flop.
+- The spares are made after global placement, where the placer has left room,
+  and are legalized with the other cells. The clusters in the gap join its
+  region, since legalization keeps cells of no region out of it.
 
 Power
 =====
@@ -802,5 +954,14 @@ Verification
   memory stale, and when a read's entry frees before its requester has data.
 - Errors are injected through an AXI register that flips chosen bits of the next
   directory write.
+- The testbench judges the macro writes at the ports. Directed cases in its
+  ``cases`` run store an injection in one macro while only the other changes,
+  and have the way corrected or poisoned by a read that changes only the other
+  macro. A third read must find no error, since a way that was not written back
+  would be counted again.
+- A monitor bound into each directory bank judges the macros' pins under every
+  run of the testbench (``make macro-bench``): a macro is clocked only with its
+  chip enable, a read takes both macros, and no write leaves its row as it was.
+  It alone can see a fault that changes only the macros' clocks or writes.
 - A run with a slow home agent measures the longest wait of a serialization's
   home request and of each entry's against the bounds of *Home port*.
