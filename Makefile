@@ -240,13 +240,40 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 	grep -E "^(VDD|VSS):" $(BUILD)/bump_sources.log
 	sed -n '/^sources/,/^\]/p' $(BUILD)/bump_sources.txt
 
+# SPARE CELLS
+# Reach, share and wiring of the spare clusters on the final DEF, or on the DEF
+# that SPARE_DEF names.
+SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_FAULTS := $(CHECK_DIR)/spare_faults
+spare_check = python3 checks/spares.py $(1) $(PLATFORM_COPY)/lef > $(2)
+
+.PHONY: spare-check spare-check-faults
+spare-check: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
+	@mkdir -p $(CHECK_DIR)
+	@$(call spare_check,$(SPARE_DEF),$(CHECK_DIR)/spares.txt); status=$$?; \
+	  grep -E "^(FAIL|reach|share|inputs|spare-check)" $(CHECK_DIR)/spares.txt; \
+	  grep -q "^spare-check" $(CHECK_DIR)/spares.txt || echo "spare-check: stopped: FAIL"; exit $$status
+
+# Each bad DEF must fail with the line that tests/cases/spares/expected.tsv
+# gives it, which the good DEF must not print, whatever the good DEF's verdict.
+spare-check-faults: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
+	@rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	@$(call spare_check,$(SPARE_DEF),$(SPARE_FAULTS)/good.txt); grep -q "^spare-check" $(SPARE_FAULTS)/good.txt
+	@while read -r fault expected; do \
+	  python3 tests/cases/spares/spare_faults.py $$fault $(SPARE_DEF) $(SPARE_FAULTS)/$$fault.def > /dev/null || exit 1; \
+	  ! $(call spare_check,$(SPARE_FAULTS)/$$fault.def,$(SPARE_FAULTS)/$$fault.txt) || { echo "$$fault: passed"; exit 1; }; \
+	  grep -E -m1 "$$expected" $(SPARE_FAULTS)/$$fault.txt | sed "s/^/$$fault: /"; \
+	  grep -q -E "$$expected" $(SPARE_FAULTS)/$$fault.txt && ! grep -q -E "$$expected" $(SPARE_FAULTS)/good.txt \
+	    || { echo "$$fault: not failed with its own line"; exit 1; }; \
+	done < tests/cases/spares/expected.tsv
+
 # SIGN-OFF
 # The project's own checks, then the whole sign-off on the final layout.
 # OWN_CHECKS names the make targets of the own checks; make -k runs the sign-off
 # even when one of them fails.
 SIGNOFF_OUT := build/signoff_full
 SIGNOFF_ARGS ?=
-OWN_CHECKS := scan-check xcheck vt-check hold-cells
+OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
 signoff-base: SCAN_STAGE = 6_final
 
 .PHONY: signoff signoff-timing
@@ -358,14 +385,21 @@ FPCHECK = SYNTHESIZED=$(RESULTS)/1_synth.odb PLACED=$(RESULTS)/3_place.odb $(LAY
 
 fpcheck: $(RESULTS)/3_place.odb
 	CONFIG=flow/config.mk $(FPCHECK) > $(BUILD)/fpcheck.log 2>&1; status=$$?; \
-	  grep -E "^(chain|utilization|FAIL|FPCHECK)" $(BUILD)/fpcheck.log; exit $$status
+	  grep -E "^(chain|utilization|spares|FAIL|FPCHECK)" $(BUILD)/fpcheck.log; exit $$status
 
-# The check must fail on a turned macro and on a wrong routing layer.
+# The check must fail on a turned macro, on a wrong routing layer, on a spare
+# cluster moved off its lattice point and on a spare cluster deleted.
 fpcheck-faults: $(RESULTS)/3_place.odb
 	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/turned_macro.tcl $(FPCHECK) > $(BUILD)/fpcheck_turned.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_turned.log
 	! CONFIG=tests/cases/fpcheck/wrong_layer.mk $(FPCHECK) > $(BUILD)/fpcheck_layer.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_layer.log
+	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/moved_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_moved.log 2>&1
+	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_moved.log
+	grep -q "^FAIL spare cluster spare_r1c5 has its centre" $(BUILD)/fpcheck_moved.log
+	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/missing_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_missing.log 2>&1
+	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_missing.log
+	grep -q "^FAIL spare cluster spare_r2c4 is missing" $(BUILD)/fpcheck_missing.log
 
 # PICTURE
 # OpenROAD draws the placed DEF, since the router draws no pictures. Under

@@ -29,6 +29,41 @@ proc known_buffer {inst} {
     [$inst getName]
 }
 
+# SPARE CELLS
+# The spare clusters name their cells spare_r<row>c<column>_<kind>_<number>,
+# and each kind has its own cell. Spares are no hold cells and stay out of the
+# total, but a spare buffer or delay cell whose output is in use is counted in
+# the class of its paths. Repair may resize the spare flip-flops.
+set spare_cells {
+  inv    INVx2_ASAP7_75t_L
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  ao22   AO22x1_ASAP7_75t_L
+  oa22   OA22x2_ASAP7_75t_L
+  xor2   XOR2x1_ASAP7_75t_L
+  buf    BUFx4_ASAP7_75t_L
+  delay  HB1xp67_ASAP7_75t_L
+  dff    SDFH*
+  axidff SDFH*
+  tiehi  TIEHIx1_ASAP7_75t_L
+  tielo  TIELOx1_ASAP7_75t_L
+}
+
+proc spare_kind {inst} {
+  if {[regexp {^spare_r[0-9]+c[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} { return $kind }
+  return ""
+}
+
+proc output_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} { return 1 }
+  }
+  return 0
+}
+
 # EARLIER DATABASE
 # Hold cells whose names are not in it were added by the routed repair.
 set compared [expr {[info exists ::env(BEFORE)] && $::env(BEFORE) ne ""}]
@@ -139,16 +174,43 @@ foreach class $classes {
 foreach class {shift register port total} {
   dict set count routed_$class 0
 }
+set spare_count [dict create]
+set spare_area [dict create]
+set spare_used [dict create]
+set spare_notes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![hold_cell $inst]} {
+  set name [$inst getName]
+  set kind [spare_kind $inst]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {$kind ne ""} {
+    if {![dict exists $spare_cells $kind]} {
+      puts "FAIL $name is a [$master getName] named as a spare of no known kind"
+      incr failures
+      continue
+    }
+    if {![string match [dict get $spare_cells $kind] [$master getName]]} {
+      puts "FAIL $name is a [$master getName], not the [dict get $spare_cells $kind] of a spare $kind"
+      incr failures
+      continue
+    }
+    if {![dict exists $spare_count $kind]} {
+      dict set spare_count $kind 0
+      dict set spare_area $kind 0.0
+      dict set spare_used $kind 0
+    }
+    dict incr spare_count $kind
+    dict set spare_area $kind [expr {[dict get $spare_area $kind] + $cell_area}]
+    dict incr spare_masters($kind) [$master getName]
+    if {![regexp {^(BUF|HB)} [$master getName]] || ![output_in_use $inst]} continue
+    dict incr spare_used $kind
+  } elseif {![hold_cell $inst]} {
     if {[regexp {^(BUF|HB)} [$master getName]] && ![known_buffer $inst]} {
-      puts "FAIL [$inst getName] is a [$master getName] of no known origin"
+      puts "FAIL $name is a [$master getName] of no known origin"
       incr failures
     }
     continue
   }
-  set name [$inst getName]
   set inputs {}
   set outputs {}
   foreach iterm [$inst getITerms] {
@@ -187,9 +249,10 @@ foreach inst [$block getInsts] {
     set class register
   }
 
-  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set counted [list total $class]
-  if {$compared && ![dict exists $before_names $name]} {
+  if {$kind ne ""} {
+    lappend spare_notes "spare $name is in use, counted as a $class cell"
+  } elseif {$compared && ![dict exists $before_names $name]} {
     lappend counted routed
     dict incr count routed_$class
     dict incr count routed_total
@@ -214,6 +277,26 @@ foreach class $classes {
   puts [format "%-14s %6d %9.2f %7s  %s" $label [dict get $count $class] [dict get $area $class] $routed \
     [join [lsort -decreasing -integer -index 0 $by_master] {, }]]
 }
+
+# SPARES BY KIND
+if {[dict size $spare_count] == 0} {
+  puts "spare cells: none"
+} else {
+  puts [format "%-14s %6s %9s %7s  %s" "spare kind" cells "area um2" "in use" masters]
+  set spare_total 0
+  set spare_total_area 0.0
+  foreach {kind pattern} $spare_cells {
+    if {![dict exists $spare_count $kind]} continue
+    set used [expr {[regexp {^(BUF|HB)} $pattern] ? [dict get $spare_used $kind] : "-"}]
+    set by_master [lmap {master number} $spare_masters($kind) { string cat "$number $master" }]
+    puts [format "%-14s %6d %9.2f %7s  %s" "spare $kind" [dict get $spare_count $kind] [dict get $spare_area $kind] $used \
+      [join [lsort -decreasing -integer -index 0 $by_master] {, }]]
+    incr spare_total [dict get $spare_count $kind]
+    set spare_total_area [expr {$spare_total_area + [dict get $spare_area $kind]}]
+  }
+  puts [format "%-14s %6d %9.2f %7d" "spare total" $spare_total $spare_total_area [tcl::mathop::+ {*}[dict values $spare_used]]]
+}
+foreach note $spare_notes { puts $note }
 
 # VERDICT
 dict for {class limit} $limits {

@@ -7,12 +7,12 @@ import tomllib
 from collections import defaultdict
 
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-GROUPS = ["macros", "clock tree buffers", "clock gates", "flip-flops", "hold buffers", "other logic"]
+GROUPS = ["macros", "clock tree buffers", "clock gates", "flip-flops", "hold buffers", "spare cells", "other logic"]
 TOLERANCE_MW = 0.005
 SIGNOFF_SPLIT = [
     ("clock_power_mw", "clock", ["clock tree buffers", "clock gates"]),
-    ("sequential_power_mw", "sequential", ["flip-flops"]),
-    ("combinational_power_mw", "combinational", ["hold buffers", "other logic"]),
+    ("sequential_power_mw", "sequential", ["flip-flops", "spare flip-flops"]),
+    ("combinational_power_mw", "combinational", ["hold buffers", "spare logic", "other logic"]),
 ]
 LISTED_FAILURES = 10
 
@@ -23,6 +23,7 @@ FLIP_FLOP = re.compile(r"^(DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 CLOCK_BUFFER_NAME = re.compile(r"^clkbuf_")
+SPARE_NAME = re.compile(r"^spare_r\d+c\d+_")
 
 failures = []
 
@@ -463,6 +464,8 @@ def main():
         elif not STANDARD_CELL.search(cell):
             fail(f"{name}: cell {cell} is in no group")
             continue
+        elif SPARE_NAME.match(name):
+            group = "spare cells"
         elif CLOCK_GATE.match(cell):
             group = "clock gates"
         elif FLIP_FLOP.match(cell):
@@ -481,10 +484,12 @@ def main():
             group = "other logic"
         members[group].append(name)
 
-    for group in ("macros", "clock gates", "flip-flops"):
-        for name in members[group]:
-            if name not in sinks:
-                fail(f"{name} ({rows[name][0]}): clock pin not reached from a clock port through buffers and gates")
+    # The spare flip-flops are clocked and in the chains, so their clock and
+    # internal power count with the spares' leakage.
+    spare_flops = [name for name in members["spare cells"] if FLIP_FLOP.match(rows[name][0])]
+    for name in members["macros"] + members["clock gates"] + members["flip-flops"] + spare_flops:
+        if name not in sinks:
+            fail(f"{name} ({rows[name][0]}): clock pin not reached from a clock port through buffers and gates")
 
     def total_mw(names, column=4):
         return math.fsum(rows[name][column] for name in names) * 1e3
@@ -516,6 +521,8 @@ def main():
     total = listed + (0.0 if held else specified)
     groups_mw = {group: total_mw(members[group]) for group in GROUPS}
     groups_mw["macros"] += 0.0 if held else specified
+    groups_mw["spare flip-flops"] = total_mw(spare_flops)
+    groups_mw["spare logic"] = groups_mw["spare cells"] - groups_mw["spare flip-flops"]
 
     def line(label, cells, power):
         share = f"{100 * power / total:.1f}" if total else "-"
@@ -531,6 +538,8 @@ def main():
         table.append(line("macros: view's clock pins", "", clock_pin))
     for group in GROUPS[1:]:
         table.append(line(group, f"{len(members[group])}", groups_mw[group]))
+        if group == "spare cells":
+            table.append(line("spare cells: flip-flops", f"{len(spare_flops)}", groups_mw["spare flip-flops"]))
     physical = [name for name in members["other logic"] if PHYSICAL_ONLY.match(rows[name][0])]
     table.append(line("other logic: taps, fill, decaps", f"{len(physical)}", total_mw(physical)))
     table.append(line("total", f"{sum(len(names) for names in members.values())}", total))
@@ -550,7 +559,8 @@ def main():
     for figure, label, groups in SIGNOFF_SPLIT:
         if figure in figures:
             ours = math.fsum(groups_mw[group] for group in groups)
-            notes.append(f"sign-off's {label} power {float(figures[figure]):.3f} mW, {' and '.join(groups)} {ours:.3f} mW")
+            named = ", ".join(groups[:-1]) + " and " + groups[-1]
+            notes.append(f"sign-off's {label} power {float(figures[figure]):.3f} mW, {named} {ours:.3f} mW")
     if clock_pin is None:
         notes.append("macro clock pins: not separated, the power file gives each instance's internal power whole")
     print("\n".join(notes))

@@ -267,6 +267,187 @@ foreach inst [$block getInsts] {
 set enable_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$enable_loads > 64} { fail "scan_en drives $enable_loads pins straight, with no buffer tree" }
 
+# SPARE CELLS
+# Clusters named spare_r<row>c<column> on the lattice that the floorplan gives.
+# The logic band takes three rows: at its lower edge, in its middle and under
+# the strip whose soft blockages end at the band's lower edge. Along a row the
+# columns stand 20 um apart, every second one taken, centred on the gap (column
+# 6). The gap takes five rows from 8 um above the band's lower edge to under
+# the north registers' region, alternately one cluster at each of its edges
+# and one on its centre line, the edges first.
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_L   3
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2  NOR2x1_ASAP7_75t_L  6
+  ao22  AO22x1_ASAP7_75t_L  1
+  oa22  OA22x2_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  buf   BUFx4_ASAP7_75t_L   1
+  delay HB1xp67_ASAP7_75t_L 2
+  dff   SDFHx1_ASAP7_75t_L  2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set axi_spare {axidff SDFHx1_ASAP7_75t_L 2}
+set spare_pitch 20.0
+set spare_inset 1.5
+set spare_width 8.0
+set spare_height 3.0
+set spare_reach 3.0
+
+set strip_y0 ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && abs([um [$box yMax]] - $band_y0) < 0.001} {
+    if {$strip_y0 eq "" || [um [$box yMin]] < $strip_y0} { set strip_y0 [um [$box yMin]] }
+  }
+}
+set ord_pins [$block findRegion ord_pins]
+set lattice [dict create]
+if {$strip_y0 eq ""} {
+  fail "no soft blockage ends at the macro band's lower edge, so the spares' lattice is unknown"
+} elseif {$ord_pins eq "NULL"} {
+  fail "no region ord_pins, so the spares' lattice in the gap is unknown"
+} else {
+  set gap_centre [expr {($gap_x0 + $gap_x1) / 2}]
+  set row 0
+  foreach y [list [expr {$core_y0 + 0.84}] [expr {($core_y0 + 0.84 + $strip_y0 - $spare_inset) / 2}] \
+      [expr {$strip_y0 - $spare_inset}]] {
+    for {set column [expr {$row % 2}]} {$column <= 12} {incr column 2} {
+      set x [expr {$gap_centre + $spare_pitch * ($column - 6)}]
+      set x [expr {min(max($x, $core_x0 + $spare_inset), $core_x1 - $spare_inset)}]
+      dict set lattice "spare_r${row}c${column}" [list $x $y]
+    }
+    incr row
+  }
+  set gap_bottom [expr {$band_y0 + 8.0}]
+  set gap_top [expr {[um [[lindex [$ord_pins getBoundaries] 0] yMin]] - $spare_inset}]
+  for {set k 0} {$k < 5} {incr k} {
+    set y [expr {$gap_bottom + ($gap_top - $gap_bottom) * $k / 4.0}]
+    if {$k % 2 == 0} {
+      dict set lattice "spare_r${row}c5" [list [expr {$gap_x0 + $spare_inset}] $y]
+      dict set lattice "spare_r${row}c7" [list [expr {$gap_x1 - $spare_inset}] $y]
+    } else {
+      dict set lattice "spare_r${row}c6" [list $gap_centre $y]
+    }
+    incr row
+  }
+}
+
+# Cells of each cluster, by kind
+set clusters [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^(spare_r[0-9]+c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
+    fail "spare cell $name is named in no cluster and kind"
+    continue
+  }
+  set cells [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
+  dict lappend cells $kind $inst
+  dict set clusters $cluster $cells
+  incr spare_count
+}
+
+set axi_clusters 0
+set widest 0.0
+set tallest 0.0
+set farthest 0.0
+dict for {cluster point} $lattice {
+  if {![dict exists $clusters $cluster]} {
+    fail "spare cluster $cluster is missing"
+    continue
+  }
+  set cells [dict get $clusters $cluster]
+  set kinds $spare_kinds
+  if {[dict exists $cells axidff]} {
+    lappend kinds {*}$axi_spare
+    incr axi_clusters
+  }
+  set known [lmap {kind cell count} $kinds { set kind }]
+  dict for {kind insts} $cells {
+    if {$kind ni $known} { fail "spare cluster $cluster holds [llength $insts] cells of no spare kind ($kind)" }
+  }
+
+  # Kinds, counts, ties and clocks
+  set tie_low "${cluster}_lo"
+  foreach {kind cell count} $kinds {
+    set insts [expr {[dict exists $cells $kind] ? [dict get $cells $kind] : {}}]
+    if {[llength $insts] != $count} {
+      fail "spare cluster $cluster holds [llength $insts] $kind cells, not $count"
+    }
+    foreach inst $insts {
+      set name [$inst getName]
+      if {[[$inst getMaster] getName] ne $cell} {
+        fail "spare $name is a [[$inst getMaster] getName], not $cell"
+        continue
+      }
+      switch $kind {
+        dff - axidff {
+          set want [expr {$kind eq "dff" ? "clk" : "axi_clk"}]
+          if {[clock_port [$inst findITerm CLK]] ne $want} { fail "spare $name is not clocked by $want" }
+          set net [[$inst findITerm D] getNet]
+          if {$net eq "NULL" || [$net getName] ne $tie_low} { fail "spare $name has its D pin off $tie_low" }
+        }
+        tiehi - tielo {}
+        default {
+          if {![$inst isDoNotTouch]} { fail "spare $name is not dont_touch" }
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+              set net [$iterm getNet]
+              if {$net eq "NULL" || [$net getName] ne $tie_low} {
+                fail "spare $name has pin [[$iterm getMTerm] getName] off $tie_low"
+              }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+              fail "spare $name drives a load"
+            }
+          }
+        }
+      }
+    }
+  }
+  set net [$block findNet $tie_low]
+  set drivers [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}
+  }]}]
+  if {$drivers ne [list "${cluster}_tielo_0"]} { fail "spare net $tie_low is driven by [llength $drivers] cells, not its cluster's tie-low" }
+
+  # Extent and centre
+  set x0 ""
+  set sum_x 0.0
+  set sum_y 0.0
+  set number 0
+  dict for {kind insts} $cells {
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] bx0 by0 bx1 by1
+      if {$x0 eq ""} { lassign [list $bx0 $by0 $bx1 $by1] x0 y0 x1 y1 }
+      lassign [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($bx0 + $bx1) / 2}]
+      set sum_y [expr {$sum_y + ($by0 + $by1) / 2}]
+      incr number
+    }
+  }
+  if {$x1 - $x0 > $spare_width || $y1 - $y0 > $spare_height} {
+    fail [format "spare cluster %s spans %.2f by %.2f um, over %.0f by %.0f um" $cluster [expr {$x1 - $x0}] [expr {$y1 - $y0}] \
+      $spare_width $spare_height]
+  }
+  lassign $point px py
+  set distance [expr {hypot($sum_x / $number - $px, $sum_y / $number - $py)}]
+  if {$distance > $spare_reach} {
+    fail [format "spare cluster %s has its centre %.2f um from its lattice point (%.2f, %.2f)" $cluster $distance $px $py]
+  }
+  set widest [expr {max($widest, $x1 - $x0)}]
+  set tallest [expr {max($tallest, $y1 - $y0)}]
+  set farthest [expr {max($farthest, $distance)}]
+}
+dict for {cluster cells} $clusters {
+  if {![dict exists $lattice $cluster]} { fail "spare cluster $cluster is not on the lattice" }
+}
+if {[dict size $lattice] != 28} { fail "[dict size $lattice] points on the spares' lattice, not 28" }
+if {$axi_clusters == 0} { fail "no spare cluster holds axi_clk flip-flops" }
+
 # THRESHOLDS
 set cells 0
 set slvt 0
@@ -281,6 +462,8 @@ if {$slvt > 0.25 * $cells} { fail "$slvt of $cells cells are SLVT, over 25%" }
 # VERDICT
 puts [format "utilization at floorplan %.2f%%, aspect %.4f, gap %.2f um, SLVT %d of %d cells" \
   [expr {100 * $utilization}] $aspect [expr {$gap_x1 - $gap_x0}] $slvt $cells]
+puts [format "spares %d cells in %d clusters, axi_clk flip-flops in %d, at most %.2f by %.2f um, centres at most %.2f um off" \
+  $spare_count [dict size $clusters] $axi_clusters $widest $tallest $farthest]
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures] > 0} {
   puts "FPCHECK FAIL: [llength $failures] faults"

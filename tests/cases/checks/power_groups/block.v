@@ -35,6 +35,11 @@ module block (clk,
     .D(hold_data),
     .SE(scan_en),
     .SI(data));
+ SDFHx1_ASAP7_75t_L spare_r0c6_dff_0 (.CLK(clknet_0_clk),
+    .QN(),
+    .D(1'b0),
+    .SE(scan_en),
+    .SI(q_a));
  fakeram_256x128 \u_bank.u_macro  (.rd_out(),
     .we_in(q_a),
     .ce_in(q_b),
