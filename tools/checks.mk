@@ -100,7 +100,7 @@ HOLD_DATABASES = $(RESULTS)/$(HOLD_STAGE).odb $(RESULTS)/$(HOLD_BEFORE).odb
 # $(call hold_cells,LOG,LIMITS) with PATCH set for a patched database
 hold_cells = DATABASE=$(RESULTS)/$(HOLD_STAGE).odb BEFORE=$(RESULTS)/$(HOLD_BEFORE).odb $(2) \
   $(CHECK_LAYOUT) checks/hold_cells.tcl > $(1) 2>&1; \
-  status=$$?; grep -E "^(FAIL|hold|class|shift|register|port|total|routed repair)" $(1); \
+  status=$$?; grep -E "^(FAIL|hold|class|shift|register|port|total|routed repair|spare)" $(1); \
   [ $$status -eq 0 ] || grep -q "^hold-cells" $(1) || echo "hold-cells: the count stopped: FAIL"
 
 .PHONY: hold-cells hold-cells-faults
@@ -109,8 +109,10 @@ hold-cells: $(HOLD_DATABASES)
 	@$(call hold_cells,$(CHECK_DIR)/hold_cells.log,HOLD_LIMIT_TOTAL=$(HOLD_LIMIT_TOTAL) HOLD_LIMIT_SHIFT=$(HOLD_LIMIT_SHIFT)); \
 	  exit $$status
 
-# A limit of one cell, a hold cell whose net is removed, and a buffer of no
-# known origin in a shift link.
+# A limit of one cell, a hold cell whose net is removed, a buffer of no known
+# origin in a shift link, and a spare delay cell renamed out of the spare
+# prefix. A spare buffer put into a path between registers must pass, counted
+# as a register cell.
 hold-cells-faults: $(HOLD_DATABASES)
 	@mkdir -p $(CHECK_DIR)
 	@$(call hold_cells,$(CHECK_DIR)/hold_limit.log,HOLD_LIMIT_TOTAL=1); \
@@ -122,3 +124,9 @@ hold-cells-faults: $(HOLD_DATABASES)
 	@PATCH=tests/cases/checks/hold_cells_stray.tcl; export PATCH; $(call hold_cells,$(CHECK_DIR)/hold_stray.log,); \
 	  [ $$status -ne 0 ] && grep -q "^FAIL extra_delay is a BUFx2_ASAP7_75t_L of no known origin" $(CHECK_DIR)/hold_stray.log \
 	    || { echo "hold-cells passed a buffer of no known origin"; exit 1; }
+	@PATCH=tests/cases/checks/hold_cells_spare_renamed.tcl; export PATCH; $(call hold_cells,$(CHECK_DIR)/hold_spare_renamed.log,); \
+	  [ $$status -ne 0 ] && grep -q "^FAIL r[0-9]*c[0-9]*_delay_[0-9]* is a HB1xp67_ASAP7_75t_L of no known origin" \
+	    $(CHECK_DIR)/hold_spare_renamed.log || { echo "hold-cells did not fail on a spare delay cell renamed out of the prefix"; exit 1; }
+	@PATCH=tests/cases/checks/hold_cells_spare_used.tcl; export PATCH; $(call hold_cells,$(CHECK_DIR)/hold_spare_used.log,); \
+	  [ $$status -eq 0 ] && grep -q "^spare spare_r[0-9]*c[0-9]*_buf_[0-9]* is in use, counted as a register cell$$" \
+	    $(CHECK_DIR)/hold_spare_used.log || { echo "hold-cells did not count a spare buffer in use as a register cell"; exit 1; }
