@@ -416,53 +416,44 @@ model:
 	$(MAKE) -C model
 
 # MACRO BENCH
-# The directed bench in tests/cases/bench drives the slice alone: an armed error
-# injection must be stored in the macro of its way, and corrected and poisoned
-# ways written back. It runs judged at the ports, and with +pins also at every
-# macro's pins, where a monitor bound into each bank checks that a macro is
-# clocked only in cycles with its chip enable, that a read takes both macros and
-# that no write leaves its row as it was. The monitor then watches the pins under
-# every run of the testbench, which passes only with all four banks watched.
-MACRO_BENCH := tests/cases/bench/sf_macro_pkg.sv tests/cases/bench/sf_macro_tb.sv
+# The testbench judges the macro writes at the ports, in its cases run. The
+# monitor in tests/cases/bench judges them at the macros' pins under every run
+# of the testbench: bound into each bank, it checks that a macro is clocked only
+# in cycles with its chip enable, that a read takes both macros and that no
+# write leaves its row as it was. A run passes only with the testbench's own
+# verdict and all four banks watched without an error.
 MACRO_MONITOR := tests/cases/bench/sf_macro_pkg.sv tests/cases/bench/sf_macro_monitor.sv
 MACRO_BENCH_DIR := build/macro_bench
 
-# $(call macro_lists,DESIGN,FOLDER) writes the file lists of both benches for the sources that DESIGN names
-macro_lists = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); \
-  print("\n".join(d["files"] + [f for f in d["bench"]["files"] if f.endswith("fakeram_256x128.sv")]))' $(1) \
-  > $(2)/ports.f && printf '%s\n' $(SIM_CELLS) $(MACRO_BENCH) >> $(2)/ports.f && \
-  cp $(2)/ports.f $(2)/pins.f && echo tests/cases/bench/sf_macro_monitor.sv >> $(2)/pins.f && \
-  python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-  $(1) > $(2)/testbench.f && printf '%s\n' $(SIM_CELLS) $(MACRO_MONITOR) >> $(2)/testbench.f
+# $(call monitor_list,DESIGN,LIST) writes the testbench's file list with the monitor, for the sources that DESIGN names
+monitor_list = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+  $(1) > $(2) && printf '%s\n' $(SIM_CELLS) $(MACRO_MONITOR) >> $(2)
+
+# $(call monitor_passed,LOG)
+monitor_passed = [ "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1) && \
+  grep -q '^MACRO PINS 4 of 4 banks watched' $(1)
 
 .PHONY: macro-bench
 macro-bench: $(SIM_DIR)/runs.txt
 	@rm -rf $(MACRO_BENCH_DIR) && mkdir -p $(MACRO_BENCH_DIR)
-	@$(call macro_lists,design.json,$(MACRO_BENCH_DIR))
+	@$(call monitor_list,design.json,$(MACRO_BENCH_DIR)/pins.f)
 	@status=0; \
-	for run in ports pins; do \
-	  $(call sim_list_run,$(MACRO_BENCH_DIR)/$$run.f,sf_macro_tb,$$([ $$run = pins ] && echo +pins),$(MACRO_BENCH_DIR)/$$run.log); \
-	  if [ "$$(grep '^BENCH' $(MACRO_BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
-	    ! grep -q 'BENCH FAIL' $(MACRO_BENCH_DIR)/$$run.log; then result=pass; else result=FAIL; status=1; fi; \
-	  printf '%-28s %s\n' "macro bench, $$run" $$result; \
-	done; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  $(call sim_list_run,$(MACRO_BENCH_DIR)/testbench.f,sf_tb,$$args,$(MACRO_BENCH_DIR)/$$name.log); \
-	  if [ "$$(grep '^BENCH' $(MACRO_BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
-	    ! grep -q 'BENCH FAIL' $(MACRO_BENCH_DIR)/$$name.log && \
-	    grep -q '^MACRO PINS 4 of 4 banks watched' $(MACRO_BENCH_DIR)/$$name.log; then result=pass; \
-	  else result=FAIL; status=1; fi; \
+	  $(call sim_list_run,$(MACRO_BENCH_DIR)/pins.f,sf_tb,$$args,$(MACRO_BENCH_DIR)/$$name.log); \
+	  if $(call monitor_passed,$(MACRO_BENCH_DIR)/$$name.log); then result=pass; else result=FAIL; status=1; fi; \
 	  printf '%-28s %s  %s\n' "$$name" $$result "$$(grep -m1 '^MACRO PINS' $(MACRO_BENCH_DIR)/$$name.log)"; \
 	done < $(SIM_DIR)/runs.txt; exit $$status
 
 # HAND MUTANTS
 # Faults put by hand into the second dirty acknowledgement's logic and into the
 # macro clock gates and stage W's macro writes, one patch each in
-# tests/cases/hand_mutants, applied to copies of rtl/ and tb/. The testbench's
-# run below and the macro bench with its pins judged must both pass on the
-# sources, and one of them must fail on every mutant. A mutant that does not
-# apply, or runs that end without a verdict, fail the target.
+# tests/cases/hand_mutants, applied to copies of rtl/ and tb/. On the sources
+# the testbench's run below must pass alone and with the pin monitor. Every
+# mutant must fail the testbench alone, or else the monitor, and only one that
+# changes no port, but only the macros' clocks or writes, may be left to the
+# monitor. A mutant that does not apply, or runs that end without a verdict,
+# fail the target.
 HAND_MUTANTS := $(sort $(wildcard tests/cases/hand_mutants/*.patch))
 HAND_MUTANT_RUN := +test=cases
 HAND_MUTANT_DIR := build/hand_mutants
@@ -471,12 +462,12 @@ HAND_MUTANT_DIR := build/hand_mutants
 hand-mutants:
 	@rm -rf $(HAND_MUTANT_DIR) && mkdir -p $(HAND_MUTANT_DIR)/sources
 	@$(call bench_copy_run,design.json,$(HAND_MUTANT_DIR)/sources,$(HAND_MUTANT_RUN)); \
-	$(call macro_lists,design.json,$(HAND_MUTANT_DIR)/sources) && \
-	$(call sim_list_run,$(HAND_MUTANT_DIR)/sources/pins.f,sf_macro_tb,+pins,$(HAND_MUTANT_DIR)/sources/macro.log); \
+	$(call monitor_list,design.json,$(HAND_MUTANT_DIR)/sources/pins.f) && \
+	$(call sim_list_run,$(HAND_MUTANT_DIR)/sources/pins.f,sf_tb,$(HAND_MUTANT_RUN),$(HAND_MUTANT_DIR)/sources/pins.log); \
 	if grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/bench.log && \
-	  grep -q "^BENCH PASS" $(HAND_MUTANT_DIR)/sources/macro.log && ! grep -q "BENCH FAIL" $(HAND_MUTANT_DIR)/sources/macro.log; \
+	  $(call monitor_passed,$(HAND_MUTANT_DIR)/sources/pins.log); \
 	then echo "sources: pass"; else echo "sources: FAIL, so no mutant can be judged"; exit 1; fi
-	@caught=0; survived=0; broken=0; \
+	@ports=0; pins=0; survived=0; broken=0; \
 	for patch in $(HAND_MUTANTS); do \
 	  name=$$(basename $$patch .patch); \
 	  work=$(HAND_MUTANT_DIR)/$$name; \
@@ -486,20 +477,24 @@ hand-mutants:
 	  fi; \
 	  python3 checks/design_copy.py design.json $$work > $$work/design.json; \
 	  $(call bench_copy_run,$$work/design.json,$$work,$(HAND_MUTANT_RUN)); \
-	  $(call macro_lists,$$work/design.json,$$work) && \
-	  $(call sim_list_run,$$work/pins.f,sf_macro_tb,+pins,$$work/macro.log); \
 	  if grep -q "BENCH FAIL" $$work/bench.log; then \
-	    echo "$$name: caught by the testbench ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
-	  elif grep -q "BENCH FAIL" $$work/macro.log; then \
-	    echo "$$name: caught by the macro bench ($$(grep -m1 'BENCH FAIL' $$work/macro.log | cut -c 12-140))"; caught=$$((caught + 1)); \
-	  elif grep -q "^BENCH PASS" $$work/bench.log && grep -q "^BENCH PASS" $$work/macro.log; then \
+	    echo "$$name: caught by the testbench ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; ports=$$((ports + 1)); \
+	    continue; \
+	  elif ! grep -q "^BENCH PASS" $$work/bench.log; then \
+	    echo "$$name: no verdict from the testbench, FAIL"; broken=$$((broken + 1)); continue; \
+	  fi; \
+	  $(call monitor_list,$$work/design.json,$$work/pins.f) && \
+	  $(call sim_list_run,$$work/pins.f,sf_tb,$(HAND_MUTANT_RUN),$$work/pins.log); \
+	  if grep -q "BENCH FAIL" $$work/pins.log; then \
+	    echo "$$name: caught only by the pin monitor ($$(grep -m1 'BENCH FAIL' $$work/pins.log | cut -c 12-140))"; pins=$$((pins + 1)); \
+	  elif $(call monitor_passed,$$work/pins.log); then \
 	    echo "$$name: SURVIVED"; survived=$$((survived + 1)); \
 	  else \
-	    echo "$$name: no verdict, FAIL"; broken=$$((broken + 1)); \
+	    echo "$$name: no verdict from the pin monitor, FAIL"; broken=$$((broken + 1)); \
 	  fi; \
 	done; \
-	echo "HAND MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(HAND_MUTANTS))"; \
-	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+	echo "HAND MUTANTS: $$((ports + pins)) caught, $$ports by the testbench and $$pins only by the pin monitor, $$survived survived, $$broken without a verdict, of $(words $(HAND_MUTANTS))"; \
+	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$ports -gt 0 ]
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.

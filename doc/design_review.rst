@@ -282,7 +282,8 @@ before any RTL (G1 to G5). It also checked and found sound the enable's setup
 at SS and hold at FF, a read and then a write of one bank in successive
 cycles, the corrected-error write-back, initialization, each reset alone, and
 shift mode with the first functional cycle after it. Reading release 1.1 as an
-integrator found one more point (R5).
+integrator found one more point (R5), and sign-off's mutant draw at the release
+left a survivor that the testbench should have caught (R6).
 
 .. list-table::
    :header-rows: 1
@@ -315,8 +316,8 @@ integrator found one more point (R5).
        it takes the flipped code through the merge path and logs one.
      - serious
      - An armed injection also writes the macro of its way, and is used up only by that write.
-     - hand mutants ``injection_not_written`` and ``injection_other_macro``, caught by ``make macro-bench``; the
-       locked testbench catches both only in its ``ecc`` run
+     - hand mutants ``injection_not_written`` and ``injection_other_macro``, caught by the testbench's ``cases``
+       run since R6 (``make hand-mutants``)
    * - G4
      - The plan counted a saving from writing only changed ways that stage W already makes: it writes only
        when a way changes or was corrected or poisoned.
@@ -337,3 +338,16 @@ integrator found one more point (R5).
        extraction reads up to 2.6 ps worse than the router's. The routed margin is 4 ps, and the integration
        notes say what the chip must check.
      - ``flow/scripts/hold_margins`` on release 1.0 rebuilt, sign-off ``slack`` at FF
+   * - R6
+     - Survivor 27 of sign-off's mutant draw at the release inverts the high macro's corrected-way term in stage
+       W. A way corrected in the high macro while only the low macro changes is then not written back, so the
+       next read of the set corrects and counts it again, and a second error in that word would make it
+       uncorrectable. Only the macro bench caught it, and that extra bench does not count at a release.
+     - serious
+     - The macro bench's directed cases at the ports moved into the testbench's ``cases`` run
+       (``macro_write_case``). In each macro an injection is stored while only the other macro changes, a read
+       that also changes only the other macro corrects or poisons the way, and a third read must find no error.
+       The ports can't place a second error beside one left in a word, because an injection is stored on the
+       correct codeword, so the case sees the error counted again in ``ECC_CORR``. The pin monitor stays for
+       mutants that change only the macros' clocks and writes.
+     - ``cases`` (set 0x385 fails at the third read, ``ECC_CORR`` 2 for 1), ``make hand-mutants``

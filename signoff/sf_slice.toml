@@ -60,15 +60,6 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/fakeram_256x128.sv"]
 
-# EXTRA BENCH
-# Directed cases of the macro writes at the ports: an armed injection stored in
-# the macro of its way, and corrected and poisoned ways written back. It does
-# not count at a release, where the locked testbench alone counts.
-[[extra_bench]]
-top = "sf_macro_tb"
-files = ["tests/cases/bench/sf_macro_pkg.sv", "tests/cases/bench/sf_macro_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # STRUCTURE
 
 [[allow]]

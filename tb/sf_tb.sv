@@ -2375,6 +2375,50 @@ module sf_tb;
                            passed_at[1], passed_at[0]));
   endtask
 
+  // MACRO WRITES
+
+  task automatic ecc_log_check(input string what);
+    bit [11:0] list [5] = '{REG_ECC_CORR, REG_ECC_CORR_INFO, REG_ECC_UNCORR, REG_ECC_UNCORR_INFO, REG_STATUS};
+    bit [31:0] data;
+    bit [1:0] response;
+    foreach (list[i]) begin
+      bit [31:0] want = bench.expected_register(list[i], 0);
+      axi_read(list[i], data, response);
+      if (response != 2'b00 || data != want)
+        bench.fail($sformatf("%s: register %03h reads %08h, expected %08h", what, list[i], data, want));
+    end
+  endtask
+
+  // The carrier, a DIRTY_EVICT, changes one way of one macro while the injection is armed for a way of the other.
+  // The reader misses, takes a way of the carrier's macro and finds the flip, so only the scrub or the poisoning
+  // writes the other macro. The probe, a new sharer, must find no error, since a way left unwritten is counted
+  // again. With behind set the reader goes with the carrier, in either order, and the second of the two finds the
+  // flip in the first one's write in stage W.
+  task automatic macro_write_case(input int set, input int target, input bit [63:0] flip, input bit behind);
+    int carrier = target >= 2 ? 0 : 2;
+    bit [45:0] reader = line_at(set, 4);
+    string what = $sformatf("set %03h, injection in way %0d while way %0d changes", set, target, carrier);
+
+    reg_write(REG_ECC_CORR, 32'h0);
+    reg_write(REG_ECC_UNCORR, 32'h0);
+    for (int w = 0; w <= carrier; w++) begin
+      send(w, RD_UNIQUE, 4 + w, line_at(set, w));
+      settle_traffic();
+    end
+    inject(target, flip);
+    send(carrier, DIRTY_EVICT, 4 + carrier, line_at(set, carrier));
+    if (!behind) begin
+      settle_traffic();
+      ecc_log_check({what, ", after the carrier"});
+    end
+    send(1, RD_SHARED, 9, reader);
+    settle_traffic();
+    ecc_log_check({what, ", after the reader"});
+    send(2, RD_SHARED, 10, reader);
+    settle_traffic();
+    ecc_log_check({what, ", after the probe"});
+  endtask
+
   // ARBITRATION TURN
 
   int turn_set = 0;                        // sets of the turn cases, one per request
@@ -2544,6 +2588,12 @@ module sf_tb;
     int held_sets [6] = '{5, 21, 37, 66, 82, 98};
     int spacings [6] = '{2, 1, 3, 1, 2, 3};
     bit [3:0] pass_ops [3] = '{RD_SHARED, RD_UNIQUE, RD_UNIQUE};
+    int macro_targets [5] = '{2, 3, 1, 3, 2};
+
+    // The fourth flip sets an invalid way's state bits to the poisoned code and flips check bits 0 and 1, which
+    // leaves syndrome 4 with even parity. The poisoning then rewrites the same data bits, so only the uncorrectable
+    // error can make stage W write that macro.
+    bit [63:0] macro_flips [5] = '{64'd1 << 17, 64'd1 << 41, 64'd1 << 60, 64'h0600_0030_0000_0000, 64'd1 << 33};
     bench.pct_store = 0;
 
     // R1: WAY_MASK 0x1 with the read two cycles behind in set 5 and at the spacings around it, then all ways
@@ -2574,6 +2624,10 @@ module sf_tb;
     for (int k = 0; k < 2 * DIRTY_FORMS; k++) second_dirty_case(730 + 3 * k, k % 2, k / 2);
     dirty_two_entries_case(796);
     illegal_dirty_sweep();
+
+    // G3 and R6: an injection stored in the macro whose ways do not change, and a corrected or poisoned way written
+    // back where nothing else in its macro changes, in each macro, the last with the reader right behind
+    for (int k = 0; k < 5; k++) macro_write_case(901 + 5 * k, macro_targets[k], macro_flips[k], k == 4);
 
     // R5
     core_reset_case(500);
