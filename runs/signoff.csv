@@ -10,18 +10,18 @@ sf_slice,bench_slow_home_tracker_wait_cycles,271
 sf_slice,bench_snoop_latency_cycles,7
 sf_slice,bench_workload_end_ns,30399
 sf_slice,bench_workload_start_ns,17899
-sf_slice,cell_area_um2,5447.73
+sf_slice,cell_area_um2,5511.52
 sf_slice,core_area_um2,28919.5
 sf_slice,die_area_um2,30323.1
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,5
-sf_slice,hold_slack_ns,0.003811
+sf_slice,hold_slack_ns,0.001578
 sf_slice,period_ns,1.25
-sf_slice,power_mw,45.6405
-sf_slice,setup_slack_ns,0.077765
+sf_slice,power_mw,45.7613
+sf_slice,setup_slack_ns,0.071659
 sf_slice,synth_cells,27011
-sf_slice,timed_endpoints,34332
-sf_slice,wire_length_um,459052
+sf_slice,timed_endpoints,34464
+sf_slice,wire_length_um,457941
 sf_slice_eco,bench_evict_bound_requests_per_kcycle,533
 sf_slice_eco,bench_evict_bound_requests_per_kcycle_evict_permille,395
 sf_slice_eco,bench_requests_per_kcycle,913

@@ -91,16 +91,16 @@ synth = "build/flow/synth/sf_slice.v"
 def = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
 gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
 
-# RELEASE 1.2 TARGETS
-# Power: the macros' clock pins took 17.2 of release 1.1's 56.7 mW on the
-# workload, charged on every edge. Clocked only in their access cycles, at
-# most about 48% of them, they save at least 9.0 mW (the specification, section
-# "Macro clock gates"). Area: release 1.1's 5,975.7 um2 less most of its 590 um2 of hold
-# buffers. The hold cells by class are the own check make hold-cells.
+# RELEASE 1.3 TARGETS
+# Power: release 1.2's 45.64 mW plus the spares' own, their leakage and their
+# flip-flops' clock, about 0.1 mW (the specification, section "Spare cells").
+# Area: kept from release 1.2, with the spares' 75 um2 inside it. The hold
+# cells by class and the spares' reach, share and ties are the own checks
+# make hold-cells and make spare-check.
 
 [[goal]]
 figure = "power_mw"
-max = 48.0
+max = 46.0
 
 [[goal]]
 figure = "cell_area_um2"
