@@ -326,11 +326,14 @@ signoff-timing: $(RESULTS)/6_final.gds
 
 # ROUTED PICTURE
 route-picture: $(BUILD)/route.png
+# The spare clusters are outlined in white.
 $(BUILD)/route.png: $(RESULTS)/6_final.gds flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/route_full.png WIDTH=900 \
-	  PLATFORM_DIR=$(PLATFORM_COPY) openroad -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/route_picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/route_picture.log; exit 1)
-	convert $(BUILD)/route_full.png -colors 16 PNG8:$@
+	  MARKS=$(BUILD)/spare_marks.txt PLATFORM_DIR=$(PLATFORM_COPY) openroad -no_splash -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/route_picture.log 2>&1 || (tail -20 $(BUILD)/route_picture.log; exit 1)
+	test -s $(BUILD)/spare_marks.txt
+	convert $(BUILD)/route_full.png -fill none -stroke white -strokewidth 3 -draw "$$(tr '\n' ' ' < $(BUILD)/spare_marks.txt)" \
+	  -colors 16 PNG8:$@
 
 # CI FLOW
 # Through placement, then the checks that stop a landing: unconstrained
