@@ -7,22 +7,24 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 1.2 is the block's next implementation, with the same function, pins,
+Release 1.3 is the block's next implementation, with the same function, pins,
 outline, macros and limits, and its views are the ones to integrate
 (``make handoff``, in ``build/handoff``). For the integrator:
 
 - Nothing changed at the pins. The abstract is byte for byte release 1.1's
   (``make abstract-check``).
-- The block draws 45.6 mW on the workload at TT, against 56.7 mW in release
-  1.1, the specification's 3.5 mW for each macro included. Each macro's clock
-  now runs only in the cycles in which it is accessed. Most of the saving is
-  the macro view's charge for a clock edge with ``ce_in`` low, so a chip that
-  models the macros' power otherwise will see less of it.
-- Hold is repaired to 4 ps inside the block instead of 12 ps, and less is left
-  at the inputs (*Timing in the chip*). The margin is measured, and the chip
-  must time the block as that section lists.
-- The clock insertion below is release 1.2's. The registers' is within 4 ps
-  of release 1.1's, and the macros' earliest pin is 11 ps later.
+- The base layers hold 654 spare cells in 28 clusters, for fixes in metal
+  alone (*Spare cells*). They are in the netlist, the SPEF and the GDS, tied
+  off, and change nothing at the ports.
+- The block draws 45.8 mW on the workload at TT, against 45.6 mW in release
+  1.2. The spares take 0.06 mW of it.
+- Hold inside the block is +1.6 ps at FF in its own sign-off (release 1.2:
+  +3.8 ps), within the margin that the block is built to, and the inputs
+  keep from 1.9 ps (*Timing in the chip*).
+- The clock insertion below is release 1.3's.
+
+Release 1.2 gave each macro its own clock gate and padded hold to a measured
+4 ps. It is rebuilt from its commit, ``16ba25f``.
 
 Release 1.1 was a functional ECO on the routed database of release 1.0, and
 is rebuilt from its commit, ``c90e74d`` (``make eco-handoff`` there). The RTL
@@ -58,15 +60,15 @@ that the chip's tree must balance against:
 ======  ===========================  ===========  ================  ==================
 corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
 ======  ===========================  ===========  ================  ==================
-SS      191.0 to 243.8               232.9        148.3 to 160.5    118.3 to 119.9
-TT      151.0 to 189.6               179.7        113.2 to 121.7    91.2 to 92.5
-FF      130.6 to 161.5               152.0        91.1 to 100.8     76.5 to 77.9
+SS      188.7 to 249.6               228.2        132.1 to 159.2    129.0 to 131.3
+TT      151.8 to 193.1               176.3        100.8 to 117.6    100.0 to 102.3
+FF      132.8 to 167.1               149.1        83.9 to 94.9      84.4 to 86.9
 ======  ===========================  ===========  ================  ==================
 
 The macros are clocked about 80 ps before the registers' mean on purpose
 (*Snoop-filter slice: specification*, clocks and modes). The limit on hold
 stays the specification's 8 ps of uncertainty. The block is repaired to 4 ps
-of hold on the router's extraction and keeps 3.8 ps at FF in its own sign-off.
+of hold on the router's extraction and keeps 1.6 ps at FF in its own sign-off.
 We measured on the routed block (*Snoop-filter slice: specification*, hold
 margins) that the chip's clock slew and insertion move no internal end by
 more than 0.6 ps once common-path pessimism removal (CPPR) is on. The chip must
@@ -92,16 +94,16 @@ registers' mean, or the pin for ``ord_*``):
 ===========================  ========  ===========================  ========
 input                        ps        output                       ps
 ===========================  ========  ===========================  ========
-``s_axi_*``                  3.9       ``req*_ready``               18.0
-``axi_rst_n``                7.8       ``scan_out``                 26.6
-``scan_in``                  8.4       ``home_data``                29.9
-``req*_data``                9.9       ``s_axi_*``                  42.0
-``rsp*_data``                10.5      ``home_valid``               47.4
-``req*_valid``               15.2      ``rsp*_ready``               116.6
-``rsp*_valid``               18.8      ``ord_data``                 161.0
-``home_ready``               19.5      ``ord_valid``                168.2
-``rst_n``                    23.6
-``ord_credit``               35.3
+``req*_data``                1.9       ``req*_ready``               22.5
+``s_axi_*``                  4.0       ``home_data``                31.8
+``scan_in``                  5.0       ``scan_out``                 35.5
+``rsp*_data``                11.3      ``s_axi_*``                  42.0
+``home_ready``               12.0      ``home_valid``               42.4
+``axi_rst_n``                15.4      ``rsp*_ready``               94.1
+``req*_valid``               16.7      ``ord_valid``                160.7
+``rst_n``                    17.1      ``ord_data``                 162.2
+``rsp*_valid``               24.7
+``ord_credit``               37.9
 ===========================  ========  ===========================  ========
 
 An input's launching clock is outside the block, so the chip removes no
@@ -110,9 +112,9 @@ block and its neighbour do not share. The neighbour must hold its outputs
 that long past the edge, or pad them on its side.
 
 The north ports carry the ring stop's budget of 815 ps against the ``clk`` pin
-in both directions. At SS the ``ord_*`` outputs are valid 290 ps after the
-``clk`` edge at the pin and stay until 234 ps after the next one, and
-``ord_credit`` must arrive 273 ps before the edge and may change 143 ps before
+in both directions. At SS the ``ord_*`` outputs are valid 296 ps after the
+``clk`` edge at the pin and stay until 229 ps after the next one, and
+``ord_credit`` must arrive 295 ps before the edge and may change 151 ps before
 it (``make handoff-check``, the routed block at SS). The ring stop and its
 wires must therefore deliver ``ord_credit`` within 815 ps of the edge and sample ``ord_*`` no later than 815 ps after it.
 
@@ -193,10 +195,46 @@ Scan
 ====
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location. The ``axi_clk`` flip-flops form a chain of their own. ``scan_en`` and
+location and then in clock order, with the spare flip-flops in them (7,962
+flip-flops). The ``axi_clk`` flip-flops form a chain of their own. ``scan_en`` and
 ``test_mode`` are held at 0 in functional mode and at 1 in shift mode, where
 both clocks run at 100 MHz. The chains invert data, because the kit's scan
 flip-flop has only an inverted output.
+
+Spare cells
+===========
+
+The base layers hold spare cells for fixes in metal alone, in 28 clusters over
+the logic band and the central gap, none in the macros' channels (*Snoop-filter
+slice: specification*, spare cells). A fix is made on the block's routed
+database and handed off as new views of the block, with the same base layers.
+
+===========  ========================  =====================  =====
+kind         cell                      per cluster            all
+===========  ========================  =====================  =====
+inv          ``INVx2_ASAP7_75t_L``     3                      84
+nand2        ``NAND2x1_ASAP7_75t_L``   4                      112
+nor2         ``NOR2x1_ASAP7_75t_L``    6                      168
+ao22         ``AO22x1_ASAP7_75t_L``    1                      28
+oa22         ``OA22x2_ASAP7_75t_L``    1                      28
+xor2         ``XOR2x1_ASAP7_75t_L``    1                      28
+buf          ``BUFx4_ASAP7_75t_L``     1                      28
+delay        ``HB1xp67_ASAP7_75t_L``   2                      56
+dff          ``SDFHx1``, ``clk``       2                      56
+axidff       ``SDFHx1``, ``axi_clk``   2, in 5 clusters       10
+tiehi        ``TIEHIx1_ASAP7_75t_L``   1                      28
+tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
+===========  ========================  =====================  =====
+
+- Cells are named ``spare_r<row>c<column>_<kind>_<n>``, the row counted from
+  the south and the column from the west, and each cluster's tie net is
+  ``spare_r<row>c<column>_lo``.
+- Every input of a gate and every flip-flop's D is tied to the cluster's
+  tie-low cell, and the gates' outputs are open. The spare flip-flops are
+  clocked from the block's tree, with SE on the scan enable, and sit in the
+  scan chains, so a chip test pattern sees them as chain stages.
+- They take 74.7 um2, 1.35% of the cell area, and 0.06 mW, and they lie
+  inside the outline, so the abstract and the pins are unchanged.
 
 Request ports
 =============

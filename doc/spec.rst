@@ -836,7 +836,9 @@ axidff   ``SDFHx1``, ``axi_clk``  2      in the clusters near the ``axi_clk`` lo
 All are LVT. The gates are x1 or larger and the buffer x4, because a metal fix
 can't resize a cell, and the 1.1 fix shows what a weak cell on a long new wire
 costs. A cluster takes 2.54 um2, and with the ``axi_clk`` flip-flops the 28
-clusters take 74.7 um2, about 1.4% of the cell area. ``SDFHx1`` and
+clusters take 74.7 um2, about 1.4% of the cell area. Their own power is the
+flip-flops' clock and the cells' leakage, about 0.1 mW, within release 1.2's
+0.36 mW below the target of 46.0 mW. ``SDFHx1`` and
 ``HB1xp67`` are on the platform's stock dont-use list. The spare script places
 them by name, as the scan swap places the scan flip-flops and the hold repair
 frees the delay cells, and no other step may use them.
@@ -876,12 +878,13 @@ leaves 25 - 20 - 3 = 2 um.
   left free. They hold the block's tightest routing (the channels' mouths read
   up to 105% in the global route), and nothing there is logic that a fix would
   change: the channels hold the macros' pin drivers, and a macro gate's enable
-  is made in stages R and W. The 139 logic cells placed there are outside the
-  reach target.
+  is made in stages R and W. In release 1.3, 221 logic cells in the channels
+  and 22 in the strips lie outside the reach target.
 
 The lattice covers every point of its area, not only where the logic stands
-today, so it holds for any later placement. On release 1.3's placement the
-worst distance from a logic cell in scope to a spare of a kind was 21.4 um.
+today, so it holds for any later placement. In release 1.3 the worst distance
+from a logic cell in scope to a spare of a kind was 21.4 um on placement and
+21.9 um routed.
 Every logic cell has at least three clusters within 42 um, and the landing
 places of the three fixes four or more. Taking one interior cluster out of the
 band leaves cells 34 to 41 um from the nearest spare of its kinds.
@@ -910,7 +913,9 @@ Clocks, scan and names
   are left free, since the tree builder stops on a ``dont_touch`` flip-flop.
 - The spares are made after global placement, where the placer has left room,
   and are legalized with the other cells. The clusters in the gap join its
-  region, since legalization keeps cells of no region out of it.
+  region, since legalization keeps cells of no region out of it. The spare
+  flip-flops can be moved by later legalization, and in release 1.3 three
+  clusters' flip-flops stand up to 13 um from their gates.
 
 Power
 =====
