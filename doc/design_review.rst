@@ -351,3 +351,75 @@ left a survivor that the testbench should have caught (R6).
        correct codeword, so the case sees the error counted again in ``ECC_CORR``. The pin monitor stays for
        mutants that change only the macros' clocks and writes.
      - ``cases`` (set 0x385 fails at the third read, ``ECC_CORR`` 2 for 1), ``make hand-mutants``
+
+Release 1.3 review
+==================
+
+Release 1.3 puts spare cells into the base layers. Its plan had one
+independent review by reading, from the requirements, the plan and release
+1.2's specification, floorplan, flow scripts and own checks (S1 to S4 and two
+minor points). It also found sound the spares' power (about 0.1 mW against
+0.36 mW of headroom), the cell area and utilization, ``dont_touch`` spares
+through the resizer, buffer removal and the missed-only hold repair, free
+flip-flops through the tree builder, the scan reorder over every scan
+flip-flop on either clock, sign-off's structure and equivalence checks with
+tied or open spares, the abstract, the macros' early clock and the north
+branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The hold-cell count fails every buffer or delay cell of no known origin, so the spare buffers and delay
+       cells would fail the release's own checks, and a spare put to use later would be counted in no class.
+     - serious
+     - The count reports the spares by kind as a class of their own, counts a spare buffer or delay cell whose
+       output is in use by the class of its path, and still fails a buffer of no known origin.
+     - ``make hold-cells`` on route_8 (432 cells, 654 spares apart); ``make hold-cells-faults`` with a spare
+       renamed out of the prefix (fails) and a spare buffer put in use (counted as a register cell)
+   * - S2
+     - Reach over every placed cell would put clusters in the channels between the macros of a pair, whose
+       mouths are the block's tightest routing (104 to 105% in two global routes), for the macro gates at the
+       channel tops, which no fix changes.
+     - serious
+     - The lattice covers the logic band and the central gap, and the channels and the strips under the band
+       are left free. The reach check counts logic cells only, and reports the channels' and strips' cells as
+       out of scope.
+     - route_8's global route without overflow; ``make spare-check`` (221 cells in the channels and 22 in the
+       strips reported, not judged)
+   * - S3
+     - On a square grid of 21 um pitch each interior cluster is 21 um from four neighbours, so taking one out
+       leaves the worst reach at 21 um and the check's bad input passes.
+     - serious
+     - A diamond lattice, 40 um along a row with rows about 21 um apart and offset by 20 um, 20 clusters in
+       the band instead of 33, and a lattice of its own in the narrow gap.
+     - ``make spare-check-faults``: one interior cluster removed gives 39.5 um and fails
+   * - S4
+     - Spare flip-flops on ``clk`` alone pass the reach target, but the ``axi_clk`` flip-flops of the AXI
+       slave and the control registers would have no spare, and a ``clk`` spare fails equivalence's clock
+       comparison or lands in the wrong chain.
+     - serious
+     - The clusters nearest the ``axi_clk`` flip-flops also take ``axi_clk`` spare flip-flops, on that
+       clock's own chain, and the reach is judged by clock.
+     - ``make spare-check`` (``axidff`` reach 20.0 um over 112 flip-flops); ``make scan-check`` (the
+       ``axi_clk`` chain of 121 flip-flops, 10 of them spares)
+   * - S5
+     - The scan flip-flop and the delay cell are on the platform's stock dont-use list, and the four-state
+       reset check runs on the RTL and does not see the spares.
+     - minor
+     - The specification names both cells as exceptions placed by the spare script, and the check's record
+       says that it does not see the spares.
+     - *Snoop-filter slice: specification*, spare cells; the record of the own checks
+   * - S6
+     - A spare flip-flop that ends a chain drives the scan output's buffer, and the first sketched fix needs
+       two flip-flops within reach, as release 1.1's fix of the same kind did.
+     - minor
+     - The chain check accepts the scan output's buffer as a next stage, and each cluster holds two
+       ``clk`` flip-flops.
+     - ``make spare-check`` (inputs and outputs, 0 faults); ``make fpcheck`` (kinds and counts)
