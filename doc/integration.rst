@@ -18,9 +18,10 @@ outline, macros and limits, and its views are the ones to integrate
   off, and change nothing at the ports.
 - The block draws 45.8 mW on the workload at TT, against 45.6 mW in release
   1.2. The spares take 0.06 mW of it.
-- Hold inside the block is +1.6 ps at FF in its own sign-off (release 1.2:
-  +3.8 ps), within the margin that the block is built to, and the inputs
-  keep from 1.9 ps (*Timing in the chip*).
+- Hold at FF is +1.6 ps in the block's own sign-off (release 1.2: +3.8 ps),
+  at a request data input, within the margin that the block is built to.
+  Ends between the block's registers keep 4.3 ps and more (*Timing in the
+  chip*).
 - The clock insertion below is release 1.3's.
 
 Release 1.2 gave each macro its own clock gate and padded hold to a measured
@@ -68,7 +69,10 @@ FF      132.8 to 167.1               149.1        83.9 to 94.9      84.4 to 86.9
 The macros are clocked about 80 ps before the registers' mean on purpose
 (*Snoop-filter slice: specification*, clocks and modes). The limit on hold
 stays the specification's 8 ps of uncertainty. The block is repaired to 4 ps
-of hold on the router's extraction and keeps 1.6 ps at FF in its own sign-off.
+of hold on the router's extraction and keeps 1.6 ps at FF in its own sign-off,
+at an input. With sign-off's extraction at FF, its scan shift ends keep
+4.3 ps, its other internal ends 14.5 ps and its ends between the two clocks
+6.0 ps.
 We measured on the routed block (*Snoop-filter slice: specification*, hold
 margins) that the chip's clock slew and insertion move no internal end by
 more than 0.6 ps once common-path pessimism removal (CPPR) is on. The chip must

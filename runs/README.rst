@@ -67,6 +67,10 @@ gate_hb_1       route         n/a      n/a         n/a     n/a    0         n/a 
 route_7         sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
 release_3       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
 release_4       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+spare_1         placement     +80.7    met         0       n/a    0.10      n/a     16,715      n/a
+spare_2         placement     +82.0    met         0       n/a    0.10      n/a     16,715      30,544
+spare_3         placement     +77.6    met         0       n/a    0.10      n/a     16,718      30,567
+route_8         sign-off      +71.7    met         0       +1.6   0         0       16,747      31,250 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -93,7 +97,10 @@ only placement, slack, electrical and power to the end), gate_hb_1 the same
 with the kit's delay cells as hold cells (flow and hold-cell count only), and
 route_7 its whole sign-off with ``--record``; release_3 and release_4 rebuilt
 it from clean checkouts of ``df233ea`` and of release 1.2's commit ``16ba25f``
-with ``--release``. grt_10 and grt_11 ran at four threads, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
+with ``--release``. spare_1 to spare_3 are the placements with the spare
+cells, whose slack is the placement repair's own, and route_8 takes spare_3
+to its whole sign-off with ``--record``. grt_10 and grt_11 ran at four threads,
+route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
 estimated wires.
@@ -134,6 +141,8 @@ Records
   and after.
 - *Release 1.2*: release_3 and release_4, the whole sign-off of the 1.2 layout
   from clean checkouts with ``--release``.
+- *Spare cells: release 1.3*: spare_1 to spare_3 and route_8, the lattice's
+  trials, the own checks on the spares, and the cost before and after.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
@@ -145,4 +154,7 @@ north pins, and the logic band below; the routed layout of route_6
 release_eco_1 (``sf_slice_eco_route.png``), whose ECO cells lie in the logic
 band and do not show at this size; and the routed layout of release 1.2 from
 route_7 (``sf_slice_route_1_2.png``), whose gates and clock buffers at the top
-of each channel do not show at this size either.
+of each channel do not show at this size either; and the routed layout of
+release 1.3 from route_8 (``sf_slice_route_1_3.png``), with each spare
+cluster's gates and ties outlined in white, since a cluster is under a pixel's
+detail at this size.
