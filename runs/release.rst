@@ -2,6 +2,109 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 is commit ``5037845``. It is release 1.2's block with spare cells
+in its base layers, with the same function, pins, outline, macros and limits
+(*Spare cells: release 1.3*), and its testbench judges the macro writes at the
+ports. Its release run, release_5, was ``make signoff SIGNOFF_ARGS=--release``
+in a clean clone of that commit, with the project's lock folder beside it,
+six threads for the flow and eight for the sign-off, and no HOME. It rebuilt
+the block from RTL to GDS, wrote the hand-off views, compared the abstract with
+release 1.1's, ran the clock check and the own checks, then the whole sign-off,
+the power by group and the comparison with the record of route_8. It took
+33 minutes. Its final DEF and routed netlist are byte for byte route_8's.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7962 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 4.13%, 6_final 3.29% of cells, limit 25%: PASS
+   hold-cells: 432 cells (shift 16, register 84, port 332; routed repair 5): PASS
+   spare-check: 654 spares in 28 clusters, reach, share 1.35% and wiring met: PASS
+   PASS  mutants      2 of 2 items passed, 1712 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   power-groups: 45.76 mW in 7 groups, equal to the sign-off's total 45.76 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+
+Main figures
+------------
+
+Every figure of ``runs/signoff.csv`` read the same as route_8's to its last
+recorded digit.
+
+=================================  ====================  ====================
+figure                             1.2 (release_4)       1.3 (release_5)
+=================================  ====================  ====================
+worst setup slack, func            +77.8 ps SS,          +71.7 ps SS,
+                                   +147.0 TT, +183.2     +140.0 TT, +175.7
+                                   FF                    FF
+worst hold slack, func and shift   +21.9 ps SS, +10.1    +14.2 ps SS, +9.2
+                                   TT, +3.8 FF           TT, +1.6 FF
+worst setup slack, shift           +4,421 ps SS          +4,401 ps SS
+clock insertion, clk, SS           191 to 244 ps,        189 to 250 ps,
+                                   mean 233              mean 228
+macros' clock, SS                  72 to 85 ps before    69 to 96 ps before
+                                   the mean              the mean
+power, workload at TT              45.6 mW               45.8 mW
+static drop, worst rail            1.63%                 1.60%
+placed cells                       30,777                31,250
+spare cells                        none                  654 in 28 clusters
+cell area                          5,447.7 um2           5,511.5 um2
+hold cells (shift paths)           573 (5)               432 (16)
+synthesized cells                  27,011                27,011
+wire length                        459,052 um            457,941 um
+router violations, DRC             0, 0                  0, 0
+throughput, latency (bench)        913 per 1,000         913 per 1,000
+                                   cycles, 7 cycles      cycles, 7 cycles
+=================================  ====================  ====================
+
+Sign-off's mutant draw caught 30 of 30 in its ``all`` draw and 19 of 20 in its
+``control`` draw. Mutant 27, the survivor of release 1.2, is now caught by the
+``cases`` run. After the release run, in the same clone, ``make handoff-check``
+read the views (``LEF COMPARE PASS``, ``PORTS COMPARE PASS``, both SDCs read),
+and ``make equivalence-final`` printed ``EQUIVALENCE PASS:
+build/flow/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with
+scan_en at 0``. The seed regression passed 20 runs of the random tests on
+route_8's routed netlist, which is release_5's (``make -j4 seeds-netlist``,
+seeds 101 to 110 of ``random`` and ``random_pressure``). CI passed on commit
+``5037845`` from a clean clone (``.ci/run`` with no HOME: 9 passed, 0 failed,
+in 15 minutes).
+
+What was not checked
+--------------------
+
+- ``antenna``: ASAP7 has no antenna rules. ``frozen``, ``rebuilt``,
+  ``levels`` and ``faults`` do not apply.
+- The DRC deck ran on a sample of the die's windows, and ASAP7 has no LVS
+  deck: the GDS's metal and vias were traced to the cells' pins.
+- The ``rtl`` check rests 272 of 25,050 compare points on random cycles, as
+  in earlier releases. The routed netlist was proved equal to the RTL by the
+  project's own equivalence step after the run.
+- Survivor 104 of the ``control`` draw (``legal`` held at 1 in stage S's
+  eviction decode) changes no output by reading, since every use of that
+  decode for an illegal opcode is gated by ``legal`` again, but no proof of
+  that was finished.
+- Three hand mutants of the macro gates are caught only by the pin monitor,
+  which sign-off does not run.
+- No metal-only fix was made on the spares; the sketches in the
+  specification are by reading.
+- Paths through the macros rest on their typical-only timing view, and power
+  and drop on the macro's Liberty and the specification's 3.5 mW.
+- The hold margin for flat timing in the chip rests on measurements of release
+  1.0's layout with a modelled chip clock; no chip netlist was timed.
+
 Release 1.2
 ===========
 

@@ -72,8 +72,27 @@ Own checks on route_8
    scan-check: 16 chains, 7962 flops: PASS
    power-groups: 45.76 mW in 7 groups, equal to the sign-off's total 45.76 mW: PASS
 
-The combinational kinds reach 20.2 to 21.9 um. The spares' group in the power
-table takes 0.062 mW, all of it the 66 flip-flops' clock and internal power.
+The combinational kinds reach 20.2 to 21.9 um. The power by group
+(``make power-groups``, on the workload at TT) gives the spares a group of
+their own:
+
+===============================  =====  ======  =======
+group                            cells      mW  share %
+===============================  =====  ======  =======
+macros                               8  35.788     78.2
+clock tree buffers                 551   2.120      4.6
+clock gates                         89   0.042      0.1
+flip-flops                        7898   4.305      9.4
+hold buffers                       432   0.022      0.0
+spare cells                        654   0.062      0.1
+spare cells: flip-flops             66   0.062      0.1
+other logic                      88371   3.423      7.5
+other logic: taps, fill, decaps  66745   0.000      0.0
+total                            98003  45.761    100.0
+===============================  =====  ======  =======
+
+The spares' 0.062 mW is all the 66 flip-flops' clock and internal power; the
+tied gates' leakage rounds to nothing at TT.
 ``make spare-check-faults`` fails the check on one interior cluster removed
 (``reach inv: worst 39.5 um``), a spare input on another cluster's tie or on
 a logic net, a spare output in use and a spare flip-flop with two loads.
