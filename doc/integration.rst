@@ -232,7 +232,23 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
 
 - Cells are named ``spare_r<row>c<column>_<kind>_<n>``, the row counted from
   the south and the column from the west, and each cluster's tie net is
-  ``spare_r<row>c<column>_lo``.
+  ``spare_r<row>c<column>_lo``. The clusters are centred as below, in um from
+  the die's lower left corner, each about 5 by 2 um. The ``axi_clk``
+  flip-flops are in ``spare_r0c6``, ``r0c8``, ``r0c10``, ``r1c7`` and ``r1c9``.
+
+  =====  ======  ===============================================================
+  rows   y       columns at x
+  =====  ======  ===============================================================
+  0, 2   3.0,    c0 3.7, c2 30.1, c4 70.1, c6 110.1, c8 150.1, c10 190.1,
+         45.6    c12 216.6
+  1      24.3    c1 10.1, c3 50.1, c5 90.1, c7 130.1, c9 170.1, c11 210.1
+  3, 5,  60.1,   c5 92.5, c7 127.7
+  7      95.7,
+         131.3
+  4, 6   77.9,   c6 110.1
+         113.5
+  =====  ======  ===============================================================
+
 - Every input of a gate and every flip-flop's D is tied to the cluster's
   tie-low cell, and the gates' outputs are open. The spare flip-flops are
   clocked from the block's tree, with SE on the scan enable, and sit in the
