@@ -138,14 +138,16 @@ entry are ignored.
 When an entry's pending mask empties, it sends a home request of its own if its
 acknowledgements ask for one, and then waits for a HOME_DONE:
 
-- one ACK_DIRTY, from a snoop's or an eviction's clusters: a WRITE_BACK of the
-  entry's line that names the dirty cluster, with tag zero;
+- one ACK_DIRTY that names a cluster, from a snoop's or an eviction's clusters:
+  a WRITE_BACK of the entry's line that names the dirty cluster, with tag zero;
 - only ACK_NO_DATA, for a snoop: a READ_SHARED (RD_SHARED) or READ_UNIQUE
   (RD_UNIQUE) for the requester, with its cluster and tag.
 
 Otherwise the entry frees. An acknowledgement to an entry in its acknowledgement
 phase counts towards these choices whichever clusters it names, pending or not,
-and the write-back names the lowest cluster of the ACK_DIRTY response.
+and the write-back names the lowest cluster of the ACK_DIRTY response. An
+ACK_DIRTY that names no cluster counts as an ACK (section "ACK_DIRTY without a
+cluster").
 
 Second dirty acknowledgement
 ----------------------------
@@ -155,9 +157,10 @@ entry sends ACK_DIRTY, once. An ACK_DIRTY that applies to an entry (one that is
 not stale) is a *second dirty acknowledgement* when:
 
 - it names more than one cluster,
-- its entry has already applied an ACK_DIRTY in an earlier cycle, or
-- it arrives on channel 1 while channel 0 applies an ACK_DIRTY to the same entry
-  in the same cycle.
+- its entry has already applied an ACK_DIRTY that names a cluster in an earlier
+  cycle, or
+- it arrives on channel 1 while channel 0 applies an ACK_DIRTY that names a
+  cluster to the same entry in the same cycle.
 
 The rule is the same for tracker and eviction entries, and for the same cluster
 sent twice. Each second dirty acknowledgement is counted once in ``PROTO_ERR``,
@@ -171,8 +174,10 @@ one cluster:
 ACK_DIRTY received                                cluster named by the write-back
 ================================================  ===========================================
 one response naming several clusters              the lowest of them
-responses in different cycles                     the lowest cluster of the last response
-channels 0 and 1 in one cycle                     the lowest cluster of channel 0's response
+responses in different cycles                     the lowest cluster of the last response that
+                                                  names one
+channels 0 and 1 in one cycle                     the lowest cluster of channel 0's response, or
+                                                  of channel 1's when channel 0's names none
 ================================================  ===========================================
 
 The error is logged with the stale responses, two cycles after the response is
@@ -180,8 +185,12 @@ transferred (edge ``t + 2`` for a transfer at edge ``t``), with kind 3 and the
 response's entry in ``PROTO_ERR_INFO``. A stale response is never a second
 dirty acknowledgement, since it does not apply. Traffic goes on unchanged.
 
-This check was added in release 1.1. Release 1.0 treats such responses the same
-way but does not count or log them.
+This check was added in release 1.1, and the form without a cluster (next
+section) in release 1.4. Release 1.0 treats second dirty acknowledgements the
+same way but does not count or log them. Release 1.3 and earlier take an
+ACK_DIRTY without a cluster as a dirty acknowledgement of cluster 0: they mark
+the entry dirty and name cluster 0 in its write-back, and count it only when it
+is a second dirty acknowledgement by the rules above.
 
 The line of an entry is open to the next request once the entry frees. The home
 agent must therefore send a HOME_DONE only once it has taken a write-back's data
@@ -195,6 +204,76 @@ taken the data of every WRITE_BACK that names the cluster for the line: one from
 the entry of each message that it answered with ACK_DIRTY, and one from the
 DIRTY_EVICT itself unless it answered an SNP_INV or BACK_INV of the line first.
 After an SNP_SHARED the home agent therefore takes the same data twice.
+
+ACK_DIRTY without a cluster
+---------------------------
+
+An ACK_DIRTY must come from the one exclusive owner of the line and name it. A
+response whose cluster mask (bits [21:6]) is zero names no owner, which breaks
+the same rule as a response that names several. From release 1.4 an ACK_DIRTY
+without a cluster that applies to its entry is therefore counted once in
+``PROTO_ERR`` and logged in ``PROTO_ERR_INFO`` with kind 3 and the response's
+entry, on either channel and for tracker and eviction entries alike. It is
+logged exactly as a second dirty acknowledgement of its channel, at edge
+``t + 2`` for a transfer at edge ``t`` and in that channel's place in the order
+of one cycle's events (``PROTO_ERR_INFO`` in the register map). It takes kind 3
+and no kind of its own because release 1.4 is a metal-only change on the
+response path, which keeps the log's kinds. A response that is also a second
+dirty acknowledgement by the rules above, such as one to an entry that has
+already applied an ACK_DIRTY, counts once.
+
+The entry takes the response as an ACK with an empty mask:
+
+- It clears no pending cluster, so the entry's last pending cluster is
+  acknowledged in the same cycle as without the response, and the entry then
+  frees or sends its own home request in the same cycle as well.
+- A tracker entry counts it as passed data, as it counts ACK and ACK_DIRTY. A
+  snoop's entry whose other acknowledgements are all ACK_NO_DATA therefore
+  frees without a home read.
+- It is not a dirty acknowledgement for any rule. The entry is not marked dirty
+  by it and sends no WRITE_BACK for it, the cluster that the entry's write-back
+  names does not change, and a tracker entry keeps its requester's cluster. A
+  later ACK_DIRTY to the entry is not a second dirty acknowledgement because of
+  it, and on channel 0 it does not make channel 1's ACK_DIRTY to the same entry
+  in the same cycle a second one.
+
+In the table ``{}`` is an ACK_DIRTY without a cluster and ``{k}`` one that
+names cluster ``k`` alone. Each row is a valid entry in its acknowledgement
+phase with no other ACK_DIRTY, and every response applies.
+
+================================================  ===========  ===================  ================
+ACK_DIRTY responses to the entry                  count added  kind 3 logged for    write-back names
+================================================  ===========  ===================  ================
+``{}`` on either channel                          1            its channel          none
+``{}``, then ``{k}`` in a later cycle             1            ``{}``               ``k``
+``{k}``, then ``{}`` in a later cycle             1            ``{}``               ``k``
+one cycle, channel 0 ``{}``, channel 1 ``{k}``    1            channel 0            ``k``
+one cycle, channel 0 ``{k}``, channel 1 ``{}``    1            channel 1            ``k``
+one cycle, ``{}`` on both channels                2            both channels, and   none
+                                                               ``PROTO_ERR_INFO``
+                                                               keeps channel 0
+================================================  ===========  ===================  ================
+
+A stale ACK_DIRTY without a cluster is counted and logged as a stale response
+(kind 2) only, never as kind 3. Beside a stale response on the other channel in
+the same cycle both are counted, and ``PROTO_ERR_INFO`` keeps the stale one,
+which comes first in the order of one cycle's events, as an illegal opcode of
+that cycle comes before both.
+
+For example, an eviction entry holds cluster 5's clean victim. Channel 0 brings
+ACK_DIRTY with an empty mask, and a later response brings ACK naming cluster 5.
+Release 1.4 counts one error (kind 3, the entry), sends no WRITE_BACK and frees
+the entry after the ACK, as for any clean victim. Release 1.3 sends a WRITE_BACK
+naming cluster 0, which holds nothing, so no HOME_DONE comes and the line stays
+blocked.
+
+ACK and ACK_NO_DATA with an empty mask are unchanged and never counted. They
+clear no pending cluster, and an ACK with an empty mask still counts as passed
+data. HOME_DONE ignores the mask.
+
+The response may have stood for modified data. Since it names no cluster, the
+slice has nowhere to take that data from and makes no write-back for it. The
+log is how software learns of it.
 
 Transfers
 =========
@@ -316,7 +395,7 @@ offset   name                 access  reset        fields
 0x018    ``ECC_UNCORR``       RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
 0x01C    ``ECC_UNCORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last poisoned way (the highest way of its cycle)
 0x020    ``PROTO_ERR``        RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
-0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response, 3 second dirty acknowledgement), [13:8] entry of a stale response or a second dirty acknowledgement, [1:0] port of an illegal opcode
+0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response, 3 second dirty acknowledgement or ACK_DIRTY without a cluster), [13:8] entry of a stale response or of kind 3, [1:0] port of an illegal opcode
 0x030    ``INJ_LO``           RW      0            codeword bits [31:0] to flip
 0x034    ``INJ_HI``           RW      0            codeword bits [63:32] to flip
 0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
@@ -335,16 +414,17 @@ offset   name                 access  reset        fields
   corrected in one cycle count 2 and corrections in consecutive cycles are all
   counted. A blocked request corrects nothing. ``ECC_UNCORR`` counts ways
   poisoned.
-- ``PROTO_ERR`` counts every illegal opcode, stale response and second dirty
-  acknowledgement. A channel's response is either stale or applies, so one
-  cycle can add up to three. An illegal opcode is logged at edge ``a + 6`` for
-  a request accepted at edge ``a`` that serializes without waiting, and the
-  response events two edges after their transfer. ``PROTO_ERR_INFO`` keeps one
-  event of the last cycle that had any. Of several in one cycle it keeps the
-  illegal opcode, then a stale response on channel 0, then one on channel 1,
-  then a second dirty acknowledgement on channel 0, then one on channel 1. A
-  write to ``PROTO_ERR`` clears both before the events of its own cycle, which
-  are counted and logged.
+- ``PROTO_ERR`` counts every illegal opcode, stale response, second dirty
+  acknowledgement and ACK_DIRTY without a cluster. A response that is both of
+  the last two counts once, and a channel's response is either stale or
+  applies, so one cycle can add up to three. An illegal opcode is logged at
+  edge ``a + 6`` for a request accepted at edge ``a`` that serializes without
+  waiting, and the response events two edges after their transfer.
+  ``PROTO_ERR_INFO`` keeps one event of the last cycle that had any. Of several
+  in one cycle it keeps the illegal opcode, then a stale response on channel 0,
+  then one on channel 1, then a kind 3 event on channel 0, then one on
+  channel 1. A write to ``PROTO_ERR`` clears both before the events of its own
+  cycle, which are counted and logged.
 - The injection applies to the next directory write made by a serialization
   (``sf_init`` writes are not counted). That write stores way ``INJ_CTRL[1:0]``
   of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, also where that
@@ -495,6 +575,11 @@ two responses to one entry in one cycle     both apply
 two ACK_DIRTY to one entry                  a protocol error, counted and logged. The entry acts as
                                             with one, and its write-back names the cluster that the
                                             second dirty acknowledgement section gives
+an ACK_DIRTY without a cluster              a protocol error, counted once and logged. The entry
+                                            takes it as an ACK with an empty mask, whatever other
+                                            responses it meets, and any write-back names the
+                                            cluster that the section on ACK_DIRTY without a
+                                            cluster gives
 a response and an allocation of the same    a response to a free entry is stale even when a
 entry                                       request takes that entry in the same cycle
 messages on the ordered network and the     each in serialization order. There is no order between

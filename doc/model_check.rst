@@ -153,6 +153,13 @@ slice counts and logs it and otherwise acts as with one, which the bench's
 directed cases check. The model does not send it, because a cluster that does
 has already broken the protocol whose ownership the model checks.
 
+The model can't send an ACK_DIRTY without a cluster at all. Each
+acknowledgement in it is one cluster's answer, kept per entry and cluster, so it
+names exactly the cluster that sends it. An empty mask is a sender's fault
+outside the model, as a second ACK_DIRTY is. The model therefore does not check
+release 1.4's change, which logs such a response as kind 3 and applies it as
+an ACK with an empty mask. The testbench's directed cases check it.
+
 ======================================  ==================================================================
 property                                meaning
 ======================================  ==================================================================

@@ -168,10 +168,13 @@ one of three acknowledgements, which the response channels may combine per type:
   buffer of its waiting DIRTY_EVICT. A snooped cluster also passed the data to
   the requester. The cluster keeps the data until the home agent has taken it.
   Only an exclusive owner can be dirty, so at most one cluster of an entry sends
-  it, once. From release 1.1 a second ACK_DIRTY to an entry is counted and
-  logged as a protocol error, and the entry acts as it would with one. The
-  *Snoop-filter slice: interface specification* (section "Second dirty
-  acknowledgement") gives the cases and the cluster that the write-back names.
+  it, once, and names itself. From release 1.1 a second ACK_DIRTY to an entry is
+  counted and logged as a protocol error, and the entry acts as it would with
+  one. From release 1.4 an ACK_DIRTY that names no cluster is counted and logged
+  the same way, and the entry takes it as an ACK with an empty mask. The
+  *Snoop-filter slice: interface specification* (sections "Second dirty
+  acknowledgement" and "ACK_DIRTY without a cluster") gives the cases and the
+  cluster that the write-back names.
 
 When an entry's last pending cluster has acknowledged, the entry acts on what
 the acknowledgements said:
@@ -189,7 +192,8 @@ eviction            one ACK_DIRTY                home WRITE_BACK of the victim n
 eviction            no ACK_DIRTY                 frees
 ==================  ===========================  ====================================================
 
-The entry keeps its line blocked through the second wait, so a later request
+An ACK_DIRTY that names no cluster counts as an ACK in this table. The entry
+keeps its line blocked through the second wait, so a later request
 for that line reaches the home agent only after the write-back has completed,
 and a requester always has its data when its entry frees. A shared copy is
 always clean, which is why a modified owner's data is written back on
@@ -774,26 +778,90 @@ every logic cell has a spare of each kind within reach.
 Likely fixes
 ------------
 
-Each sketch is written against the routed netlist, with the kit's cells. It
-names where it lands and the clusters within 42 um of that place, the row pitch
-of the lattice below, which is what we count as within reach of a fix.
+Item 1 is the fix that release 1.4 made. Items 2 and 3 are sketches, written
+against the routed netlist with the kit's cells. Each names where it lands and
+the clusters within 42 um of that place, the row pitch of the lattice below,
+which is what we count as within reach of a fix.
 
-1. *ACK_DIRTY with an empty cluster mask, logged as a protocol error.* Today it
-   is undefined. The fix logs it as a second dirty acknowledgement of its
-   channel, with that kind and count. Per channel, a zero detect of the mask
-   (``rsp*_data[21:6]``) at the pins, in the cycle that the response is taken
-   (eight NOR2, four NAND2, two NOR2 and one NAND2), goes to a spare flip-flop
-   beside the channel's pin registers. The flip-flop's QN (mask empty) is ORed
-   into the channel's term for a mask of more than one cluster (one NOR2 and one
-   inverter). Both channels take 22 NOR2, 10 NAND2, 2 inverters, 2 flip-flops
-   and up to 4 delay cells for hold from the pins, since the pin registers
-   beside them need about one hold cell per input. Release 1.1's fix of the
-   same kind took two registers and, without resizing, missed setup by 56 ps
-   until the repair buffered it. A metal fix can't be buffered afterwards, so
-   this sketch registers the zero detect in the input cycle, where the mask
-   has 690 ps less four gates, and adds one OR to the logging path. It lands at
-   the response input at the east edge below the band, with four clusters
-   within reach (``spare_r0c10``, ``r1c9``, ``r1c11``, ``r2c10``).
+1. *ACK_DIRTY with an empty cluster mask, fixed in release 1.4.* Release 1.3
+   takes such a response as a dirty acknowledgement of cluster 0. An eviction
+   entry for a clean victim then sends a WRITE_BACK naming cluster 0, which
+   holds nothing, so no HOME_DONE comes and the line stays blocked. A tracker
+   entry loses its requester the same way (design-review finding E2). We chose
+   the outcome before the logic: the response is counted and logged as a second
+   dirty acknowledgement of its channel (kind 3), and it reaches its entry as an
+   ACK with an empty mask, so no entry waits on the error. The interface
+   specification (section "ACK_DIRTY without a cluster") gives every form.
+   Release 1.4 changes only wires and vias on M1 to M7 of release 1.3's
+   database, with the same cells in the same places, fill included.
+
+   Two logic choices were open: a zero detect at the pins, registered in a
+   spare flip-flop in the input cycle as release 1.3 sketched it, or a zero
+   detect of the pin registers' mask in the apply cycle. On release 1.3's routed
+   database at SS with sign-off's extraction, the apply cycle's second dirty
+   term has +519.6 ps (channel 0) and +439.8 ps (channel 1) at the
+   ``second_dirty_q`` registers, and the entries' dirty term has +700.7 ps and
+   +804.7 ps in the same order. The mask's pin registers have +473.9 ps at
+   their inputs, with the ports timed from the clock's mean arrival as sign-off
+   times them.
+
+   - The apply-cycle detect works from the pin registers' QN outputs, so it
+     starts with NAND2: 10 NAND2 and 5 NOR2 a channel, 20 NAND2 against the 16
+     in the four clusters nearest the response pins. It puts its four levels
+     ahead of the OR and the gate, and the mask's sixteen wires, on both
+     apply-cycle paths.
+   - The registered detect works on the true polarity at the pins, with 10 NOR2
+     and 5 NAND2 a channel, and leaves the apply-cycle paths with only the OR
+     into the logging term and the gate on the dirty term. Its taps sit on the
+     pin registers' D nets after their hold cells, so its register gets the
+     pins' hold delay, and the ports' loads do not change.
+
+   A metal fix can't be resized or buffered afterwards, and release 1.1's fix of
+   the same kind missed setup by 56 ps until the repair buffered it. We chose
+   the registered detect. Its cost is a register without reset
+   (``u_rsp.mask_named_q``), which loads every cycle and is read only with an
+   applied response.
+
+   Both channels take the cells below, and no delay cell is expected.
+
+   =========  =====  ======================================================
+   kind       count  use
+   =========  =====  ======================================================
+   NOR2       22     zero detect (10 a channel), OR into each logging term
+   NAND2      10     zero detect (5 a channel)
+   inverter   3      after each OR, and channel 1's ungated dirty value
+   OA22       2      dirty gate, one a channel
+   flip-flop  2      the zero detect's register, one a channel
+   =========  =====  ======================================================
+
+   The dirty gate is an OR of the dirty register's QN and the empty flag (the
+   new register's QN), made from the OA22 with each input pair joined. It
+   drives the inverter that took the dirty register's QN, so every entry sees
+   the gated value, and so does channel 1's check against channel 0 in the same
+   cycle. Both logging terms read the dirty register behind that inverter and
+   need the ungated value. Channel 0's reads it in the QN's polarity and takes
+   the register's QN directly. Channel 1's reads the true value through the
+   buffer that the gate now feeds, so it takes it from a new inverter on the
+   register's QN.
+
+   The spares are mapped in the order of design-review finding E4. The gates of
+   the second cycle go first, each to the free spare nearest the net that it
+   cuts, and then the zero detect level by level from the pins towards its
+   flip-flop, which is the free one nearest the channel's pin registers. Mapped
+   nearest first from the pins, the last gates, channel 1's OR among them,
+   would fall in the farthest cluster and cross about 40 um twice in the second
+   cycle. The mapping used clusters ... (runs/eco.rst has the table).
+
+   The response pins and the mask's pin registers sit at the east edge of the
+   logic band, at x about 215 um, channel 0 from y 11 to 23 um and channel 1
+   from 33 to 46 um. The clusters nearest them are ``spare_r1c11``, ``r0c12``
+   and ``r2c12``, then ``r0c10``, ``r2c10`` and ``r1c9``.
+
+   The reach targets (*Lattice*) are judged on release 1.3's database. On
+   release 1.4's database the free spares' reach is reported by kind and not
+   judged, because the fix takes most NOR2 gates of the clusters at the
+   response pins and the nearest free NOR2 then lies farther away
+   (design-review finding E6).
 2. *A saturating ``PROTO_ERR``.* The count is specified to stop at its
    maximum, and no test reaches it today. If one finds it wrapping, the fix
    stops the increment once the count is all ones: an AND of the 16 bits (eight
