@@ -477,11 +477,94 @@ def check_counts(spares):
           f"(in {with_axi} of {len(order)} clusters)")
 
 
+# MAPPING TABLE
+TABLE_HEADER = ["instance", "kind", "cluster", "cell", "gate", "pins"]
+
+
+def read_table(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unparsed(f"mapping table {path}: {error.strerror}") from None
+    if not lines or lines[0].split("\t") != TABLE_HEADER:
+        raise Unparsed(f"mapping table {path}: the first line is not the header {' '.join(TABLE_HEADER)}")
+    return [(number, line.split("\t")) for number, line in enumerate(lines[1:], 2) if line.strip()]
+
+
+# DEF names escape brackets and the table may not, so names compare without
+# the backslashes.
+def plain(name):
+    return None if name is None else name.replace("\\", "")
+
+
+def signal_pins(netlist, name):
+    return [pin for pin, data in netlist.master(name).pins.items() if data["use"] not in ("POWER", "GROUND")]
+
+
+# Each row must name a spare of the layout, agree with its name and cell, and
+# give every signal pin of that cell once. The rows that name a spare are
+# returned, faults or not, so that their spares are judged as used.
+def check_table(netlist, spares, rows):
+    before = len(failures)
+    used = {}
+    line_of = {}
+    for number, fields in rows:
+        where = f"mapping table line {number}"
+        if len(fields) != len(TABLE_HEADER):
+            fail(f"{where}: {len(fields)} fields, not {len(TABLE_HEADER)}")
+            continue
+        name, kind, cluster, cell, _, pin_text = fields
+        if name in line_of:
+            fail(f"{where}: {name} is also on line {line_of[name]}")
+            continue
+        line_of[name] = number
+        if name not in netlist.components:
+            fail(f"{where}: {name} is not in the layout")
+            continue
+        if name not in spares:
+            fail(f"{where}: {name} is not a placed spare cell")
+            continue
+        own_cluster, own_kind, _ = spares[name]
+        if kind != own_kind:
+            fail(f"{where}: {name} is of kind {own_kind}, not {kind}")
+        if cluster not in (own_cluster, own_cluster.removeprefix("spare_")):
+            fail(f"{where}: {name} is in cluster {own_cluster.removeprefix('spare_')}, not {cluster}")
+        master = netlist.components[name].master
+        if cell != master:
+            fail(f"{where}: {name} has cell {master}, not {cell}")
+
+        # The tie-low cell stays free, because the free spares of its cluster
+        # hang on its net.
+        if own_kind == "tielo":
+            fail(f"{where}: {name} is the tie-low cell of {own_cluster}, which cannot be used")
+        pins = {}
+        if pin_text != " ".join(pin_text.split()):
+            fail(f"{where}: the pins are not separated by single spaces")
+        for word in pin_text.split():
+            pin, equals, net = word.partition("=")
+            if not pin or not equals or not net:
+                fail(f"{where}: '{word}' is not PIN=NET")
+            elif pin in pins:
+                fail(f"{where}: pin {pin} twice")
+            else:
+                pins[pin] = None if net == "-" else net
+        expected = signal_pins(netlist, name)
+        for pin in expected:
+            if pin not in pins:
+                fail(f"{where}: no net for pin {pin} of {name}")
+        for pin in pins:
+            if pin not in expected:
+                fail(f"{where}: pin {pin}, which {master} lacks")
+        used[name] = pins
+    return used, len(failures) - before
+
+
 # INPUTS AND OUTPUTS
 # The tie-low cell of each cluster drives every combinational input and every
 # flip-flop's D of that cluster and nothing else. Outputs of combinational
-# spares and of the tie-high cell stay open.
-def check_wiring(netlist, spares, clock_of_net):
+# spares and of the tie-high cell stay open. A spare in the mapping table is
+# judged by its row instead.
+def check_wiring(netlist, spares, clock_of_net, used=None):
     before = len(failures)
     tie_net = {}
     for name, (cluster, kind, _) in spares.items():
@@ -516,6 +599,11 @@ def check_wiring(netlist, spares, clock_of_net):
             fail(f"{name} {pin}: on net {net}, not its cluster's tie net")
 
     for name, (cluster, kind, _) in sorted(spares.items()):
+        start = len(failures)
+        if used is not None and name in used:
+            check_used(netlist, name, kind, used[name], clock_of_net)
+            continue
+
         if kind in COMBINATIONAL:
             for pin in netlist.inputs(name):
                 tied_low(name, pin, cluster)
@@ -528,43 +616,100 @@ def check_wiring(netlist, spares, clock_of_net):
                         fail(f"{name} {pin}: drives {owner} {sink}")
                     if len(netlist.drivers(net)) > 1:
                         fail(f"{name} {pin}: shares net {net} with another driver")
-            continue
+        else:
+            check_flop_inputs(netlist, name, kind, clock_of_net, lambda: tied_low(name, "D", cluster))
+            for pin in netlist.outputs(name):
+                check_chain_output(netlist, name, pin)
 
-        # Flip-flops
-        clock = FLOPS[kind][0]
-        for pin in netlist.inputs(name):
-            net = netlist.pin_net.get((name, pin))
-            if pin == "D":
-                tied_low(name, pin, cluster)
-            elif net is None:
-                fail(f"{name} {pin}: unconnected")
-            elif pin == "CLK":
-                found = clock_of_net.get(net)
-                if found != clock:
-                    fail(f"{name} CLK: on the clock of {found or 'no port'}, not {clock}")
-            elif pin == "SE":
-                source, inversions, reason = trace_back(netlist, net)
-                if source is None:
-                    fail(f"{name} SE: {reason} on the way back from it")
-                elif source != ("PIN", "scan_en") or inversions % 2:
-                    fail(f"{name} SE: traced back to {' '.join(source)} through {inversions} inverters, "
-                         "not to the port scan_en")
-            elif pin == "SI":
-                source, _, reason = trace_back(netlist, net)
-                if source is None:
-                    fail(f"{name} SI: {reason} on the way back from it")
-                elif source[0] == "PIN":
-                    if not source[1].startswith("scan_in"):
-                        fail(f"{name} SI: from port {source[1]}, not a scan input")
-                elif not (is_flop(netlist, source[0]) and source[1] == "QN"):
-                    fail(f"{name} SI: from {source[0]} {source[1]}, not a scan flip-flop's QN")
-                elif source[0] == name:
-                    fail(f"{name} SI: from its own QN")
-            else:
-                fail(f"{name} {pin}: an input that a spare flip-flop should not have")
-        for pin in netlist.outputs(name):
-            check_chain_output(netlist, name, pin)
+        if used is not None and len(failures) > start:
+            fail(f"{name}: wired off the tie rules, so used but not in the mapping table")
     return len(failures) - before, len(tie_net)
+
+
+# The D pin is left to the caller, since a used flip-flop takes it from the
+# mapping table.
+def check_flop_inputs(netlist, name, kind, clock_of_net, check_data):
+    clock = FLOPS[kind][0]
+    for pin in netlist.inputs(name):
+        net = netlist.pin_net.get((name, pin))
+        if pin == "D":
+            check_data()
+        elif net is None:
+            fail(f"{name} {pin}: unconnected")
+        elif pin == "CLK":
+            found = clock_of_net.get(net)
+            if found != clock:
+                fail(f"{name} CLK: on the clock of {found or 'no port'}, not {clock}")
+        elif pin == "SE":
+            source, inversions, reason = trace_back(netlist, net)
+            if source is None:
+                fail(f"{name} SE: {reason} on the way back from it")
+            elif source != ("PIN", "scan_en") or inversions % 2:
+                fail(f"{name} SE: traced back to {' '.join(source)} through {inversions} inverters, "
+                     "not to the port scan_en")
+        elif pin == "SI":
+            source, _, reason = trace_back(netlist, net)
+            if source is None:
+                fail(f"{name} SI: {reason} on the way back from it")
+            elif source[0] == "PIN":
+                if not source[1].startswith("scan_in"):
+                    fail(f"{name} SI: from port {source[1]}, not a scan input")
+            elif not (is_flop(netlist, source[0]) and source[1] == "QN"):
+                fail(f"{name} SI: from {source[0]} {source[1]}, not a scan flip-flop's QN")
+            elif source[0] == name:
+                fail(f"{name} SI: from its own QN")
+        else:
+            fail(f"{name} {pin}: an input that a spare flip-flop should not have")
+
+
+# USED SPARES
+# A used spare is wired pin by pin as its row says, and each of its nets has
+# one driver. A used flip-flop keeps its clock, scan enable and scan input.
+def check_used(netlist, name, kind, pins, clock_of_net):
+    for pin in signal_pins(netlist, name):
+        if pin not in pins:
+            continue
+        net = netlist.pin_net.get((name, pin))
+        expected = pins[pin]
+        if plain(net) != plain(expected):
+            found = f"on net {net}" if net else "open"
+            wanted = f"net {expected}" if expected else "it open"
+            fail(f"{name} {pin}: {found}, the mapping table gives {wanted}")
+        elif net is not None and len(netlist.drivers(net)) != 1:
+            fail(f"{name} {pin}: net {net} has {len(netlist.drivers(net))} drivers")
+    if kind in FLOPS:
+        check_flop_inputs(netlist, name, kind, clock_of_net, lambda: None)
+        for pin in netlist.outputs(name):
+            check_used_chain(netlist, name, pin)
+
+
+# A used flip-flop's QN keeps driving its next scan stage and gains logic
+# loads beside it, so exactly one of its loads must lead on along the chain.
+def check_used_chain(netlist, name, pin):
+    net = netlist.pin_net.get((name, pin))
+    if net is None:
+        fail(f"{name} {pin}: drives nothing, so the chain is cut")
+        return
+    loads = netlist.sinks(net)
+    stages = [load for load in loads if leads_to_chain(netlist, *load)]
+    if len(stages) != 1:
+        fail(f"{name} {pin}: {len(stages)} of its {len(loads)} loads lead on along a scan chain, not one")
+
+
+def leads_to_chain(netlist, owner, sink):
+    for _ in range(64):
+        if owner == "PIN":
+            return sink.startswith("scan_out")
+        if sink == "SI" and is_flop(netlist, owner):
+            return True
+        if not (is_buffer(netlist, owner) or is_inverter(netlist, owner)):
+            return False
+        net = netlist.pin_net.get((owner, netlist.outputs(owner)[0]))
+        loads = netlist.sinks(net) if net else []
+        if len(loads) != 1:
+            return False
+        owner, sink = loads[0]
+    return False
 
 
 # A flip-flop's QN goes to exactly one next stage, the SI of a scan flip-flop
@@ -599,7 +744,9 @@ def check_chain_output(netlist, name, pin):
 
 
 # REACH
-def check_reach(netlist, spares, logic, axi_flops, areas):
+# With a mapping table only the free spares count, and their reach is
+# reported without a verdict.
+def check_reach(netlist, spares, logic, axi_flops, areas, used=None):
     places = collections.Counter(area_of(netlist.components[n].centre, areas) for n in logic)
     print()
     print(f"reach over {len(logic)} logic cells: " + ", ".join(
@@ -607,7 +754,8 @@ def check_reach(netlist, spares, logic, axi_flops, areas):
         + "; out of scope by design: " + ", ".join(f"{places[place]} in the {place}s" for place in ("channel", "strip")))
     by_kind = collections.defaultdict(list)
     for name, (cluster, kind, _) in spares.items():
-        by_kind[kind].append((name, netlist.components[name].centre))
+        if used is None or name not in used:
+            by_kind[kind].append((name, netlist.components[name].centre))
     groups = [(kind, COMBINATIONAL_REACH, logic) for kind in COMBINATIONAL]
     groups.append(("dff", FLOP_REACH, [n for n in logic if n not in axi_flops]))
     groups.append(("axidff", FLOP_REACH, [n for n in logic if n in axi_flops]))
@@ -630,15 +778,22 @@ def check_reach(netlist, spares, logic, axi_flops, areas):
         out = f"{worst_out[0]:13.1f}" if worst_out[0] >= 0 else f"{'-':>13}"
         print(f"{label:<18}{limit:6.0f}{len(cells):7d}{worst[0]:8.1f}  {worst[1]:<44}{worst[2]:<26}{out}")
         passed = 0 <= worst[0] <= limit and bool(cells)
+        if used is not None:
+            label = f"{kind} ({FLOPS[kind][0]}, free spares)" if kind in FLOPS else f"{kind} (free spares)"
         verdicts.append((label, worst, limit, passed, worst_out))
     for label, worst, limit, passed, worst_out in verdicts:
         where = "no cell"
         if worst[1]:
             x, y = netlist.components[worst[1]].centre
             where = f"{worst[1]} ({x:.1f}, {y:.1f})"
+        if used is not None:
+            print(f"reach {label}: worst {worst[0]:.1f} um at {where}, limit {limit:.0f} um: reported")
+            continue
         print(f"reach {label}: worst {worst[0]:.1f} um at {where}, limit {limit:.0f} um: {'PASS' if passed else 'FAIL'}")
         if not passed:
             failures.append(f"reach {label}")
+    if used is not None:
+        return []
     return [v[0] for v in verdicts if not v[3]]
 
 
@@ -646,6 +801,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("lef", nargs="+", help="LEF files or folders of them")
+    parser.add_argument("--used", metavar="TABLE", help="mapping table of the spares that an ECO uses")
     args = parser.parse_args()
 
     try:
@@ -655,6 +811,15 @@ def main():
         print(f"FAIL {error}")
         print("spare-check: the layout could not be read: FAIL")
         return 1
+
+    rows = None
+    if args.used:
+        try:
+            rows = read_table(args.used)
+        except Unparsed as error:
+            print(f"FAIL {error}")
+            print("spare-check: the mapping table could not be read: FAIL")
+            return 1
 
     # CELL CLASSES
     # The cell area is that of every standard cell but taps, fill and decaps,
@@ -697,6 +862,17 @@ def main():
     else:
         check_counts(spares)
 
+    # USED SPARES
+    used = None
+    table_faults = 0
+    if rows is not None:
+        used, table_faults = check_table(netlist, spares, rows)
+        kinds = collections.Counter(spares[name][1] for name in used)
+        by_kind = ", ".join(f"{kind} {kinds[kind]}" for kind in KINDS if kinds[kind])
+        clusters_used = len({spares[name][0] for name in used})
+        print(f"used: {len(used)} spares in {clusters_used} cluster{'' if clusters_used == 1 else 's'}"
+              + (f" ({by_kind})" if by_kind else "") + f", {table_faults} table faults")
+
     # SHARE
     total_area = sum(masters[components[n].master].width * masters[components[n].master].height for n in standard)
     spare_area = sum(masters[components[n].master].width * masters[components[n].master].height for n in spares)
@@ -716,18 +892,21 @@ def main():
     missed = []
     areas = scope_areas(netlist)
     if areas:
-        missed = check_reach(netlist, spares, logic, axi_flops, areas)
+        missed = check_reach(netlist, spares, logic, axi_flops, areas, used)
 
     # INPUTS AND OUTPUTS
     print()
-    wiring_faults, tie_nets = check_wiring(netlist, spares, clock_of_net)
-    print(f"inputs and outputs: {len(spares)} spares on {tie_nets} tie nets, {wiring_faults} faults: "
+    wiring_faults, tie_nets = check_wiring(netlist, spares, clock_of_net, used)
+    in_use = "" if used is None else f", {len(used)} of them used"
+    print(f"inputs and outputs: {len(spares)} spares on {tie_nets} tie nets{in_use}, {wiring_faults} faults: "
           f"{'FAIL' if wiring_faults else 'PASS'}")
 
     # VERDICT
     clusters = len({c for c, _, _ in spares.values()})
-    other_faults = len(failures) - len(missed) - wiring_faults - (0 if share_passed else 1)
+    other_faults = len(failures) - len(missed) - wiring_faults - table_faults - (0 if share_passed else 1)
     summary = []
+    if table_faults:
+        summary.append(f"{table_faults} mapping table faults")
     if missed:
         summary.append("reach missed for " + ", ".join(missed))
     if not share_passed:
@@ -736,10 +915,13 @@ def main():
         summary.append(f"{wiring_faults} wiring faults")
     if other_faults:
         summary.append(f"{other_faults} other faults")
+    if not summary and used is not None:
+        summary.append(f"share {share:.2f}% and wiring met, reach of the free spares reported")
     if not summary:
         summary.append(f"reach, share {share:.2f}% and wiring met")
+    in_use = "" if used is None else f", {len(used)} used"
     verdict = "FAIL" if failures else "PASS"
-    print(f"spare-check: {len(spares)} spares in {clusters} clusters, {'; '.join(summary)}: {verdict}")
+    print(f"spare-check: {len(spares)} spares in {clusters} clusters{in_use}, {'; '.join(summary)}: {verdict}")
     return 1 if failures else 0
 
 
