@@ -5,6 +5,9 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
 STAMPS := $(BUILD)/stamps
+ECO ?= build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -14,6 +17,9 @@ endif
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/eco_synth.mk
+include eco/bench.mk
+include eco/eco.mk
 
 # STAGE INPUTS
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
@@ -122,11 +128,14 @@ CLOCK_BOUNDS := clk {270 50} axi_clk {270 50}
 CLOCK_CHECK = LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE_SDC=constraints/func.sdc \
   PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
 
+CLOCK_DIR ?= $(BUILD)
+
 .PHONY: clock-check clock-check-faults
 clock-check: $(RESULTS)/6_final.gds
+	@mkdir -p $(CLOCK_DIR)
 	@status=0; for corner in SS TT FF; do \
-	  CORNER=$$corner $(CLOCK_CHECK) > $(BUILD)/clock_check_$$corner.log 2>&1 || status=1; \
-	  grep -E "^($$corner |FAIL|CLOCK CHECK)" $(BUILD)/clock_check_$$corner.log \
+	  CORNER=$$corner $(CLOCK_CHECK) > $(CLOCK_DIR)/clock_check_$$corner.log 2>&1 || status=1; \
+	  grep -E "^($$corner |FAIL|CLOCK CHECK)" $(CLOCK_DIR)/clock_check_$$corner.log \
 	    || { echo "clock check at $$corner did not run: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -141,12 +150,17 @@ clock-check-faults: $(RESULTS)/6_final.gds
 # the functional SDC without its driving cells, which would count into every
 # arc. Its derates stay, because the view's setup and hold checks must carry
 # them for the paths inside the block, where the chip's own derate cannot reach.
-HANDOFF := build/handoff
+#
+# make handoff writes release 1.4's views into build/handoff, from the fix's
+# database; handoff-base writes release 1.3's into build/flow/handoff, whose
+# abstract the fix's must equal.
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
   OUT=$(HANDOFF) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl
 
-.PHONY: handoff
-handoff: $(HANDOFF)/sf_slice.gds
+.PHONY: handoff handoff-base handoff-views
+handoff-base: handoff-views
+handoff-views: $(HANDOFF)/sf_slice.gds
 $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
 	grep -v "set_driving_cell" constraints/func.sdc > $(HANDOFF)/work/views.sdc
@@ -173,8 +187,8 @@ HANDOFF_CHECK := $(BUILD)/handoff_check
 FROZEN_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) DERATES=$(HANDOFF_CHECK)/derates.sdc $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
 
-.PHONY: handoff-check handoff-check-faults
-handoff-check: $(HANDOFF)/sf_slice.gds
+.PHONY: handoff-check handoff-check-faults handoff-check-views
+handoff-check-views: $(HANDOFF)/sf_slice.gds
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	grep "^set_timing_derate" constraints/func.sdc > $(HANDOFF_CHECK)/derates.sdc
 	python3 flow/scripts/handoff_compare.py lef $(HANDOFF)/sf_slice.lef $(RESULTS)/6_final.def \
@@ -242,16 +256,20 @@ bump-sources: $(RESULTS)/2_floorplan.odb
 
 # SPARE CELLS
 # Reach, share and wiring of the spare clusters on the final DEF, or on the DEF
-# that SPARE_DEF names.
+# that SPARE_DEF names. With SPARE_USED naming an ECO's mapping table, the
+# spares in it are judged by their rows and the reach of the free spares is
+# only reported.
 SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_USED ?=
 SPARE_FAULTS := $(CHECK_DIR)/spare_faults
-spare_check = python3 checks/spares.py $(1) $(PLATFORM_COPY)/lef > $(2)
+SPARE_USED_FAULTS := $(CHECK_DIR)/spare_used_faults
+spare_check = python3 checks/spares.py $(1) $(PLATFORM_COPY)/lef $(3) > $(2)
 
-.PHONY: spare-check spare-check-faults
-spare-check: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
+.PHONY: spare-check spare-check-faults spare-check-used-faults
+spare-check: $(SPARE_DEF) $(SPARE_USED) | $(PLATFORM_COPY)/copied
 	@mkdir -p $(CHECK_DIR)
-	@$(call spare_check,$(SPARE_DEF),$(CHECK_DIR)/spares.txt); status=$$?; \
-	  grep -E "^(FAIL|reach|share|inputs|spare-check)" $(CHECK_DIR)/spares.txt; \
+	@$(call spare_check,$(SPARE_DEF),$(CHECK_DIR)/spares.txt,$(if $(SPARE_USED),--used $(SPARE_USED))); status=$$?; \
+	  grep -E "^(FAIL|used|reach|share|inputs|spare-check)" $(CHECK_DIR)/spares.txt; \
 	  grep -q "^spare-check" $(CHECK_DIR)/spares.txt || echo "spare-check: stopped: FAIL"; exit $$status
 
 # Each bad DEF must fail with the line that tests/cases/spares/expected.tsv
@@ -267,6 +285,24 @@ spare-check-faults: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
 	    || { echo "$$fault: not failed with its own line"; exit 1; }; \
 	done < tests/cases/spares/expected.tsv
 
+# The mapping mode runs on a copy of SPARE_DEF with four spares of one cluster
+# wired into logic. With the good table the copy must pass. Each bad table must
+# fail with the line that tests/cases/spares/expected_used.tsv gives it, which
+# the good table must not print.
+spare-check-used-faults: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
+	@rm -rf $(SPARE_USED_FAULTS) && mkdir -p $(SPARE_USED_FAULTS)
+	@python3 tests/cases/spares/spare_used.py $(SPARE_DEF) $(SPARE_USED_FAULTS)
+	@$(call spare_check,$(SPARE_USED_FAULTS)/used.def,$(SPARE_USED_FAULTS)/good.txt,--used $(SPARE_USED_FAULTS)/good.tsv) \
+	  || { grep -E "^(FAIL|spare-check)" $(SPARE_USED_FAULTS)/good.txt; echo "good: failed"; exit 1; }
+	@grep -E "^(used|spare-check)" $(SPARE_USED_FAULTS)/good.txt | sed "s/^/good: /"
+	@while read -r fault expected; do \
+	  ! $(call spare_check,$(SPARE_USED_FAULTS)/used.def,$(SPARE_USED_FAULTS)/$$fault.txt,--used $(SPARE_USED_FAULTS)/$$fault.tsv) \
+	    || { echo "$$fault: passed"; exit 1; }; \
+	  grep -E -m1 "$$expected" $(SPARE_USED_FAULTS)/$$fault.txt | sed "s/^/$$fault: /"; \
+	  grep -q -E "$$expected" $(SPARE_USED_FAULTS)/$$fault.txt && ! grep -q -E "$$expected" $(SPARE_USED_FAULTS)/good.txt \
+	    || { echo "$$fault: not failed with its own line"; exit 1; }; \
+	done < tests/cases/spares/expected_used.tsv
+
 # SIGN-OFF
 # The project's own checks, then the whole sign-off on the final layout.
 # OWN_CHECKS names the make targets of the own checks; make -k runs the sign-off
@@ -276,11 +312,11 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
 signoff-base: SCAN_STAGE = 6_final
 
-.PHONY: signoff signoff-timing
-signoff: signoff-base
+.PHONY: signoff signoff-base signoff-timing
+signoff: signoff-base signoff-eco
 
-# A rebuilt block must give the recorded figures exactly.
-signoff-base: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
+# The rebuilt release 1.3 must give the recorded figures exactly.
+signoff-base: $(RESULTS)/6_final.gds handoff-base abstract-check clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory power-groups
 	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
@@ -368,9 +404,10 @@ ci-flow-faults: $(RESULTS)/3_place.odb
 # The last netlist of the CI flow against the RTL; make equivalence-final
 # proves the routed netlist of the hand-off the same way.
 EQ_LAYOUT ?= $(RESULTS)/3_place.odb
+RENAMES ?=
 $(EQ_DIR)/net/sf_slice.v: $(EQ_LAYOUT) flow/scripts/equivalence_netlist.tcl
 	mkdir -p $(EQ_DIR)/net
-	PLACED=$(EQ_LAYOUT) NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) \
+	PLACED=$(EQ_LAYOUT) NETLIST=$@ PLATFORM_DIR=$(PLATFORM_COPY) RENAMES=$(RENAMES) \
 	  $(call layout,flow/scripts/equivalence_netlist.tcl,$(EQ_DIR)/net/netlist.log)
 
 equivalence: equivalence-run
@@ -501,9 +538,10 @@ hand-mutants:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff macro-bench hand-mutants ci-flow ci-flow-faults equivalence early fpcheck fpcheck-faults
+CI_STEPS := ci-signoff ci-eco eco-mutants macro-bench hand-mutants ci-flow ci-flow-faults \
+  equivalence early fpcheck fpcheck-faults
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-eco
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -516,3 +554,7 @@ ci:
 
 ci-signoff:
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+
+# Release 1.4's patched RTL and bench
+ci-eco: $(ECO_SRC)/design.json
+	signoff run signoff/sf_slice_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_eco

@@ -9,4 +9,16 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
+# An ECO's spare flip-flops by the names of the RTL registers that they hold
+if {[info exists ::env(RENAMES)] && $::env(RENAMES) ne ""} {
+  set file [open $::env(RENAMES)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line spare register
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL"} { error "no instance $spare to rename" }
+    $inst rename $register
+    puts "renamed $spare to $register"
+  }
+  close $file
+}
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)

@@ -46,3 +46,25 @@ if {[info exists ::env(MARKS)]} {
   }
   close $file
 }
+
+# USED SPARES
+# With an ECO's mapping table, each spare that the fix uses is written out as
+# well, to be marked apart from its cluster.
+if {[info exists ::env(USED)] && [info exists ::env(USED_MARKS)]} {
+  set scale [expr {double($::env(WIDTH)) / [$die dx]}]
+  set height [expr {round([$die dy] * $scale)}]
+  set margin [expr {0.5 * $dbu}]
+  set table [open $::env(USED)]
+  gets $table
+  set file [open $::env(USED_MARKS) w]
+  while {[gets $table line] >= 0} {
+    set inst [$block findInst [lindex [split $line "\t"] 0]]
+    if {$inst eq "NULL"} { error "no instance for the mapping table's line: $line" }
+    set box [$inst getBBox]
+    puts $file [format "rectangle %d,%d %d,%d" [expr {round(([$box xMin] - $margin) * $scale)}] \
+      [expr {$height - round(([$box yMax] + $margin) * $scale)}] [expr {round(([$box xMax] + $margin) * $scale)}] \
+      [expr {$height - round(([$box yMin] - $margin) * $scale)}]]
+  }
+  close $file
+  close $table
+}

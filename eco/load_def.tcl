@@ -1,0 +1,8 @@
+# The spliced DEF as a database for the flow's final step
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+write_db $::env(ODB)
