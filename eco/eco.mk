@@ -10,7 +10,8 @@ ORFS_ECO = $(patsubst WORK_HOME=%,WORK_HOME=$(abspath $(ECO))/orfs,$(ORFS))
 # A make of the flow's targets with the patched RTL keeps its stage stamps in
 # a scratch folder and takes the platform copy as it stands, so that nothing
 # of release 1.3 is restamped or copied again.
-ECO_APART = STAMPS=$(ECO)/scratch_stamps -o $(PLATFORM_COPY)/copied
+ECO_APART = STAMPS=$(ECO)/scratch_stamps -o $(PLATFORM_COPY)/copied -o $(SYNTH_DIR)/sf_slice.v \
+  -o $(RESULTS)/6_final.gds -o $(RESULTS)/6_final.odb
 
 .PHONY: eco-map eco-route eco-finish eco-equivalence-mapped eco-equivalence
 
@@ -44,6 +45,18 @@ eco-equivalence-mapped: $(ECO_MAP)/mapped.odb $(ECO_SYNTH_DIR)/sf_slice.v
 	$(MAKE) --no-print-directory equivalence-run EQ_DIR=$(ECO)/equivalence_mapped EQ_LAYOUT=$(ECO_MAP)/mapped.odb \
 	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) RENAMES=$(ECO_MAP)/registers.txt $(ECO_APART) \
 	  -o $(ECO_MAP)/mapped.odb
+
+# The check must fail with the two registers' names swapped between the
+# channels' spare flip-flops.
+.PHONY: eco-equivalence-faults
+eco-equivalence-faults: $(ECO_MAP)/mapped.odb $(ECO_SYNTH_DIR)/sf_slice.v
+	rm -rf $(ECO)/equivalence_swapped && mkdir -p $(ECO)/equivalence_swapped
+	awk 'NR == FNR { name[FNR] = $$2; next } { print $$1, name[3 - FNR] }' $(ECO_MAP)/registers.txt $(ECO_MAP)/registers.txt \
+	  > $(ECO)/equivalence_swapped/registers.txt
+	! $(MAKE) --no-print-directory equivalence-run EQ_DIR=$(ECO)/equivalence_swapped EQ_LAYOUT=$(ECO_MAP)/mapped.odb \
+	  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) RENAMES=$(ECO)/equivalence_swapped/registers.txt $(ECO_APART) \
+	  -o $(ECO_MAP)/mapped.odb > $(ECO)/equivalence_swapped/run.log 2>&1
+	grep -E "^EQUIVALENCE" $(ECO)/equivalence_swapped/run.log
 
 # ROUTING
 # The changed nets alone, in a scratch session where every other net is
@@ -82,11 +95,16 @@ eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_DIR)/sf_slice.v
 # and every file of the fix's results is taken as it stands.
 ECO_CHECKS := $(ECO)/checks
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) RTL_FILES="$(ECO_RTL_FILES)" $(ECO_APART) \
-  $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 5_3_fillcell.odb,-o $(ECO_RESULTS)/$(file))
+  $(foreach file,6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef 5_3_fillcell.odb,-o $(ECO_RESULTS)/$(file)) \
+  $(foreach file,mapped.def mapped.odb mapping.tsv changed_nets.txt registers.txt,-o $(ECO_MAP)/$(file))
 
 .PHONY: handoff handoff-check eco-checks eco-masks signoff-eco eco-picture
 
-handoff: $(ECO_RESULTS)/6_final.gds
+# The sub-make takes the fix's results as old, so this rule decides whether
+# the views are due.
+handoff: build/handoff/sf_slice.gds
+build/handoff/sf_slice.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/handoff_views.tcl constraints/func.sdc constraints/shift.sdc
+	rm -rf build/handoff
 	$(ECO_MAKE) HANDOFF=build/handoff handoff-views
 
 # The fix's views are read as release 1.3's are, and its abstract must be byte
@@ -147,7 +165,8 @@ eco-timing: eco-estimate
 
 # SIGN-OFF OF THE FIX
 ECO_SIGNOFF_OUT := build/signoff_eco
-signoff-eco: eco-equivalence-mapped eco-equivalence handoff-check eco-checks eco-masks $(ECO_SYNTH_DIR)/sf_slice.v
+signoff-eco: eco-equivalence-mapped eco-equivalence-faults eco-equivalence handoff-check eco-checks eco-masks \
+  $(ECO_SYNTH_DIR)/sf_slice.v
 	signoff run signoff/sf_slice_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECK_DIR=$(ECO_CHECKS) power-groups
 	$(MAKE) --no-print-directory eco-timing

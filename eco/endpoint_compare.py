@@ -159,9 +159,12 @@ for check in ("setup", "hold"):
     worst_after = min(keys, key=lambda key: after[key])
     print(f"{corner} {check}: worst {before[worst_before]:.2f} ps before ({worst_before[0]}), "
           f"{after[worst_after]:.2f} ps after ({worst_after[0]})")
-    changes = [after[key] - before[key] for key in keys if key[0] in touched]
-    if changes:
-        print(f"{corner} {check}, touched ends: {len(changes)}, change from {min(changes):+.2f} to {max(changes):+.2f} ps")
+    touched_keys = [key for key in keys if key[0] in touched]
+    if touched_keys:
+        changes = [after[key] - before[key] for key in touched_keys]
+        worst = min(touched_keys, key=lambda key: after[key])
+        print(f"{corner} {check}, touched ends: {len(changes)}, change from {min(changes):+.2f} to {max(changes):+.2f} ps, "
+              f"worst {after[worst]:.2f} ps ({worst[0]})")
 
 coupled = read_coupling(spef_path, changed) if lost else {}
 print(f"{corner}: {len(lost)} untouched end checks lost more than {LOSS_LIMIT_PS} ps")

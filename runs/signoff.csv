@@ -33,15 +33,15 @@ sf_slice_eco,bench_slow_home_tracker_wait_cycles,271
 sf_slice_eco,bench_snoop_latency_cycles,7
 sf_slice_eco,bench_workload_end_ns,30399
 sf_slice_eco,bench_workload_start_ns,17899
-sf_slice_eco,cell_area_um2,5975.73
+sf_slice_eco,cell_area_um2,5511.52
 sf_slice_eco,core_area_um2,28919.5
 sf_slice_eco,die_area_um2,30323.1
 sf_slice_eco,excepted_endpoints,0
 sf_slice_eco,exceptions,5
-sf_slice_eco,hold_slack_ns,0.011843
+sf_slice_eco,hold_slack_ns,0.002059
 sf_slice_eco,period_ns,1.25
-sf_slice_eco,power_mw,56.6871
-sf_slice_eco,setup_slack_ns,0.059105
-sf_slice_eco,synth_cells,27058
-sf_slice_eco,timed_endpoints,34308
-sf_slice_eco,wire_length_um,441610
+sf_slice_eco,power_mw,45.7797
+sf_slice_eco,setup_slack_ns,0.071659
+sf_slice_eco,synth_cells,27144
+sf_slice_eco,timed_endpoints,34468
+sf_slice_eco,wire_length_um,458747
