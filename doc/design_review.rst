@@ -423,3 +423,92 @@ branches.
      - The chain check accepts the scan output's buffer as a next stage, and each cluster holds two
        ``clk`` flip-flops.
      - ``make spare-check`` (inputs and outputs, 0 faults); ``make fpcheck`` (kinds and counts)
+
+Release 1.4 review
+==================
+
+Release 1.4 is a metal-only fix on release 1.3's routed database: an
+ACK_DIRTY whose cluster mask is empty becomes a logged protocol error, from
+spare cells alone. Its plan had one independent review by reading, against
+the requirements, the plan, release 1.3's specification, response-input RTL,
+spare script and checks, with release 1.1's ECO as the precedent. Its
+findings are numbered E1 to E6 in this section; they are not the release 1.0
+review's. It also found sound the spares within reach by kind, setup of the
+pin side at SS, hold at FF on the new input paths, a spare flip-flop without
+reset, the scan check's trace through a used QN, the finishing steps, the
+bound on rerouted nets, the abstract and pin loads, the power and area goals
+and the CI time. R7 comes from the review of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - The spare script marks each cluster's tie-low net ``dont_touch``, and every spare input and spare D is
+       on it, so the first pin moved off ``spare_r1c11_lo`` is a disconnect from a ``dont_touch`` net, which
+       was refused in release 1.1's ECO.
+     - serious
+     - The mapping lifts ``dont_touch`` from each used spare and, while the pins move, from each used
+       cluster's tie-low net, then sets it on the net again.
+     - the mapping log (``ECO DONT_TOUCH`` and ``ECO TIE`` lines, 5 tie nets); ``make spare-check`` with the
+       mapping table (39 used spares wired as listed, 615 free and tied)
+   * - E2
+     - Both logic choices feed only the error term, and the channel's dirty term still reaches every entry
+       with the lowest bit of an empty mask, cluster 0. Cluster 5's clean victim, back-invalidated, gets
+       ACK_DIRTY with mask 0 on channel 0 and then ACK {5}: the eviction entry sends a WRITE_BACK naming
+       cluster 0, no HOME_DONE comes and the line stays blocked. A tracker entry loses its requester the
+       same way.
+     - serious
+     - The outcome was chosen first: the response reaches its entry as an ACK with an empty mask, so it is
+       not a dirty acknowledgement for any rule and no entry waits on the error. An OA22 per channel gates
+       the dirty term to the entries with the registered empty flag, mapped and timed with the rest.
+     - the testbench's ``cases`` run, forms 11 to 27 on tracker and eviction entries (fails on release
+       1.3's RTL, passes on the patched RTL); ``make eco-mutants`` (``dirty_ungated``,
+       ``channel_1_dirty_ungated`` and ``same_cycle_ungated`` caught)
+   * - E3
+     - About 74 new or rerouted nets of 20 to 45 um take free tracks beside held wires. With a quarter of
+       0.173 fF/um coupled, 5 um of shared track adds 0.2 fF, about 1 ps on a NOR2x1 at SS, so a bound of
+       1 ps on untouched ends breaks.
+     - serious
+     - Every end keeps the limits and the routed margins, and the record lists each untouched end that lost
+       more than 1 ps, with the changed nets that couple to its last stages or its clock.
+     - ``make eco-timing`` (every end at SS, TT and FF against release 1.3, port budgets held to release
+       1.3's reference registers); sign-off's slack at all corners
+   * - E4
+     - Mapped nearest first from the pins, the fix takes 22 of the 24 NOR2 gates of the clusters in reach,
+       and the last one, channel 1's OR into the logging term, lands in the farthest cluster; its second
+       cycle path then crosses about 40 um twice, about 70 ps at SS without resizing, against +71.7 ps.
+     - serious
+     - The second cycle's gates are mapped first, each to the free spare nearest the net that it cuts, then
+       the flip-flops nearest their pin registers, then the zero detect level by level towards them.
+     - the mapping table; setup at SS through the new nets, estimated before routing and measured after
+       (``make eco-estimate``, ``make eco-timing``)
+   * - E5
+     - ``nets_rerouted`` was bounded before the remedy that adds nets: a spare delay cell or buffer taken
+       after a measured miss adds its output net, and a tie net if it comes from a fresh cluster.
+     - minor
+     - The bound is the mapping table's 82 nets plus two for each of up to four delay cells or buffers,
+       90, under 120.
+     - sign-off's frozen check (``nets_rerouted`` against the goal in ``signoff/sf_slice_eco.toml``)
+   * - E6
+     - With most NOR2 gates of the clusters at the response pins used, the nearest free NOR2 lies 26.5 to
+       40 um from their sites, over the 25 um reach.
+     - minor
+     - The reach is judged on release 1.3's database and reported for the free spares on release 1.4's, and
+       the specification says so.
+     - ``make spare-check`` on release 1.3 (judged, 25 um) and on release 1.4 with the mapping table
+       (reported by kind)
+   * - R7
+     - Sign-off's ``control`` draw kept survivor 104 (``legal`` held at 1 in ``is_evict``), which the README
+       called equivalent by reading with no proof. A later release run of the same commit set the mutant
+       aside by rule and drew 20 of 20, and rested 253 rtl compare points on random cycles where the README
+       said 272.
+     - minor
+     - The mutant is proved equal to the RTL by the equivalence checker, from reset at every output, or the
+       input that tells them apart becomes a test. A proof that can't finish is listed, not counted.
+     - ``make mutant-proof`` (with ``make mutant-proof-faults`` failing on a mutant that changes an output)

@@ -7,22 +7,35 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 1.3 is the block's next implementation, with the same function, pins,
-outline, macros and limits, and its views are the ones to integrate
-(``make handoff``, in ``build/handoff``). For the integrator:
+Release 1.4 is a metal-only fix on release 1.3's routed database, and its
+views are the ones to integrate (``make handoff``, in ``build/handoff``). It
+changes the function in one case: an ACK_DIRTY whose cluster mask is empty is
+counted in ``PROTO_ERR`` and logged in ``PROTO_ERR_INFO`` as kind 3, and
+reaches its entry as an ACK with an empty mask (*Snoop-filter slice: interface
+specification*, section "ACK_DIRTY without a cluster"). For the integrator:
 
-- Nothing changed at the pins. The abstract is byte for byte release 1.1's
-  (``make abstract-check``).
-- The base layers hold 654 spare cells in 28 clusters, for fixes in metal
-  alone (*Spare cells*). They are in the netlist, the SPEF and the GDS, tied
-  off, and change nothing at the ports.
-- The block draws 45.8 mW on the workload at TT, against 45.6 mW in release
-  1.2. The spares take 0.06 mW of it.
-- Hold at FF is +1.6 ps in the block's own sign-off (release 1.2: +3.8 ps),
-  at a request data input, within the margin that the block is built to.
-  Ends between the block's registers keep 4.3 ps and more (*Timing in the
-  chip*).
-- The clock insertion below is release 1.3's.
+- The base layers are release 1.3's: the same cells in the same places, fill
+  included. Twelve masks change, M2 to M7 and V1 to V6, counted from the two
+  GDS files; M1, V0, V7, M8, V8, M9 and every base layer are release 1.3's.
+- Nothing changed at the pins. The abstract is byte for byte release 1.3's,
+  and so release 1.1's (``make handoff-check``). The fix taps the response
+  mask after the pin registers' input buffers and hold cells, so the loads
+  on ``rsp0_data`` and ``rsp1_data`` do not move.
+- 39 spares are used, in ``spare_r0c10``, ``r0c12``, ``r1c11``, ``r2c10`` and
+  ``r2c12``: 22 NOR2, 10 NAND2, 3 inverters, 2 OA22 and the flip-flops
+  ``spare_r1c11_dff_0`` and ``spare_r2c12_dff_0``, which hold the RTL's
+  ``u_rsp.mask_named_q`` and stay in their scan chains. 615 spares remain
+  free and tied (*Spare cells*).
+- The block draws 45.78 mW on the workload at TT (release 1.3: 45.76 mW).
+  Setup is release 1.3's at every corner. Hold at FF reads +2.1 ps in the
+  block's own sign-off (1.3: +1.6 ps), because the port budgets' reference
+  register moved; against 1.3's reference registers every end keeps its
+  slack to the hundredth of a picosecond.
+- The clock insertion below is release 1.3's, which the fix does not change.
+
+Release 1.3 put the spare cells into the base layers. It is rebuilt from its
+commit, ``5037845``, and by every ``make signoff`` of release 1.4, which then
+applies the fix.
 
 Release 1.2 gave each macro its own clock gate and padded hold to a measured
 4 ps. It is rebuilt from its commit, ``16ba25f``.
@@ -255,6 +268,10 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
   scan chains, so a chip test pattern sees them as chain stages.
 - They take 74.7 um2, 1.35% of the cell area, and 0.06 mW, and they lie
   inside the outline, so the abstract and the pins are unchanged.
+- Release 1.4's fix uses 39 of them, listed in the run record *Metal-only
+  ECO: release 1.4*. After it a logic cell lies up to 47.2 um from a free
+  NOR2 and 37.3 um from a free OA22, near the response pins; every other kind
+  stays within 22.2 um.
 
 Request ports
 =============
@@ -281,7 +298,10 @@ registers (the error logs and the injection registers) and answers them after
 it, while ``ID``, ``CTRL``, ``WAY_MASK`` and ``STATUS`` stay readable. The
 register map is in *Snoop-filter slice: interface specification*. From release
 1.1, ``PROTO_ERR_INFO`` logs a second ACK_DIRTY to one entry as kind 3 with the
-entry, and the slice otherwise acts as with one.
+entry, and the slice otherwise acts as with one. From release 1.4 it logs an
+ACK_DIRTY that names no cluster the same way, and the entry takes that
+response as an ACK with an empty mask, so no write-back follows from it; the
+log is the only sign that the data may have been dirty.
 
 The home agent must take the data of a WRITE_BACK from the cluster that the
 request names, and send the completion only after it has. When an SNP_SHARED

@@ -71,6 +71,8 @@ spare_1         placement     +80.7    met         0       n/a    0.10      n/a 
 spare_2         placement     +82.0    met         0       n/a    0.10      n/a     16,715      30,544
 spare_3         placement     +77.6    met         0       n/a    0.10      n/a     16,718      30,567
 route_8         sign-off      +71.7    met         0       +1.6   0         0       16,747      31,250 placed
+metal_1         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
+metal_2         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -99,7 +101,10 @@ route_7 its whole sign-off with ``--record``; release_3 and release_4 rebuilt
 it from clean checkouts of ``df233ea`` and of release 1.2's commit ``16ba25f``
 with ``--release``. spare_1 to spare_3 are the placements with the spare
 cells, whose slack is the placement repair's own, and route_8 takes spare_3
-to its whole sign-off with ``--record``. grt_10 and grt_11 ran at four threads,
+to its whole sign-off with ``--record``. metal_1 is release 1.4's fix on
+route_8's database with sign-off's layout checks alone, and metal_2 the same
+database's whole sign-off with ``--record``; their area is that of the cells
+and macros, as the other sign-off rows give it. grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -143,6 +148,9 @@ Records
   from clean checkouts with ``--release``.
 - *Spare cells: release 1.3*: spare_1 to spare_3 and route_8, the lattice's
   trials, the own checks on the spares, and the cost before and after.
+- *Metal-only ECO: release 1.4*: metal_1 and metal_2, the mapping table,
+  the changed nets, the slacks before and after by end, the masks changed and
+  the checks on the fix.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
@@ -157,4 +165,6 @@ route_7 (``sf_slice_route_1_2.png``), whose gates and clock buffers at the top
 of each channel do not show at this size either; and the routed layout of
 release 1.3 from route_8 (``sf_slice_route_1_3.png``), with each spare
 cluster's gates and ties outlined in white, since a cluster is under a pixel's
-detail at this size.
+detail at this size; and the routed layout of release 1.4 from metal_2
+(``sf_slice_route_1_4.png``), with the clusters in white and the 39 spares
+that the fix uses in yellow.
