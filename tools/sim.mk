@@ -126,8 +126,12 @@ seed-netlist-copy:
 
 $(SIM_DIR)/netlist/sf_slice.v: seed-netlist-copy
 
-$(SIM_DIR)/netlist/sf_tb: $(SIM_DIR)/netlist/cells.v $(SIM_DIR)/netlist/sf_slice.v design.json $(wildcard tb/*.sv) $(SIM_CELLS)
-	$(call SIM_JSON,d["bench"]["files"]) > $(@D)/files.f
+# SEED_DESIGN names the design.json whose bench runs on the netlist, such as
+# release 1.4's patched copy.
+SEED_DESIGN ?= design.json
+
+$(SIM_DIR)/netlist/sf_tb: $(SIM_DIR)/netlist/cells.v $(SIM_DIR)/netlist/sf_slice.v $(SEED_DESIGN) $(wildcard tb/*.sv) $(SIM_CELLS)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(SEED_DESIGN) > $(@D)/files.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sf_tb --timescale 1ns/1ps \
 	  $(@D)/cells.v $(SIM_CELLS) $(@D)/sf_slice.v -f $(@D)/files.f -o sf_tb --Mdir $(@D)/obj -j $(SIM_THREADS) \
 	  > $(@D)/verilator.log 2>&1
