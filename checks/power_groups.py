@@ -383,17 +383,22 @@ def clock_pin_power(liberty, activity, macros):
 
 # CONFIGURATION
 
+# The configuration and the files that it includes, in turn; the nearest
+# figure of a macro wins.
 def macro_figures(path):
+    figures = {}
+    name = path
+    read = set()
     try:
-        configuration = tomllib.load(open(path, "rb"))
-        figures = configuration.get("power", {}).get("macro_mw", {})
-        if "include" in configuration:
-            included = tomllib.load(open(configuration["include"], "rb"))
-            figures = {**included.get("power", {}).get("macro_mw", {}), **figures}
+        while name and name not in read:
+            read.add(name)
+            configuration = tomllib.load(open(name, "rb"))
+            figures = {**configuration.get("power", {}).get("macro_mw", {}), **figures}
+            name = configuration.get("include")
     except (OSError, tomllib.TOMLDecodeError) as error:
-        stop(f"configuration {path} not read ({error})")
+        stop(f"configuration {name} not read ({error})")
     if not figures:
-        stop(f"no power.macro_mw in {path}")
+        stop(f"no power.macro_mw in {path} or the files that it includes")
     return figures
 
 

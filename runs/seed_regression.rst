@@ -40,11 +40,16 @@ RTL ``9d87e40``                      ``9b11e17``   101 to 150  100     100     1
 RTL ``9d87e40``                      ``9b11e17``   151 to 250  200     200     25 s
 routed netlist, flow of ``e94dc4b``  ``78c9367``   101 to 110  20      20      5 min 31 s
 routed netlist of route_6            ``78c9367``   101 to 110  20      20      5 min 0 s
+release 1.4's routed netlist         patched       101 to 110  20      20      12 min 0 s
 ===================================  ============  ==========  ======  ======  ==========
 
 The netlist of the ``e94dc4b`` rows is a layout of the same RTL and flow
-settings made in a working tree, not a signed-off one. The last row runs the
-routed netlist of route_6, the whole sign-off of ``1a7abe7``.
+settings made in a working tree, not a signed-off one. The route_6 row runs the
+routed netlist of route_6, the whole sign-off of ``1a7abe7``. The last row runs
+the routed netlist of release 1.4's fix (metal_2, whose DEF the release run
+rebuilt byte for byte) with the patched bench of ``e9082b9``
+(``SEED_DESIGN=build/eco/src/design.json``), at two threads beside other runs,
+so its build took 12 minutes.
 The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
