@@ -787,13 +787,14 @@ which is what we count as within reach of a fix.
    takes such a response as a dirty acknowledgement of cluster 0. An eviction
    entry for a clean victim then sends a WRITE_BACK naming cluster 0, which
    holds nothing, so no HOME_DONE comes and the line stays blocked. A tracker
-   entry loses its requester the same way (finding E2 of the design review of release 1.4). We chose
-   the outcome before the logic: the response is counted and logged as a second
-   dirty acknowledgement of its channel (kind 3), and it reaches its entry as an
-   ACK with an empty mask, so no entry waits on the error. The interface
-   specification (section "ACK_DIRTY without a cluster") gives every form.
-   Release 1.4 changes only wires on M2 to M7 and vias V1 to V6 of release
-   1.3's database, with the same cells in the same places, fill included.
+   entry loses its requester the same way (finding E2 of the design review of
+   release 1.4). We chose the outcome before the logic: the response is counted
+   and logged as a second dirty acknowledgement of its channel (kind 3), and it
+   reaches its entry as an ACK with an empty mask, so no entry waits on the
+   error. The interface specification (section "ACK_DIRTY without a cluster")
+   gives every form. Release 1.4 changes only wires on M2 to M7 and vias V1 to
+   V6 of release 1.3's database, with the same cells in the same places, fill
+   included.
 
    Two logic choices were open: a zero detect at the pins, registered in a
    spare flip-flop in the input cycle as release 1.3 sketched it, or a zero
@@ -847,16 +848,16 @@ which is what we count as within reach of a fix.
    buffer that the gate now feeds, so it takes it from a new inverter on the
    register's QN.
 
-   The spares are mapped in the order of finding E4 of the design review of release 1.4. The gates of
-   the second cycle go first, each to the free spare nearest the net that it
-   cuts, and then the zero detect level by level from the pins towards its
-   flip-flop, which is the free one nearest the channel's pin registers. Mapped
-   nearest first from the pins, the last gates, channel 1's OR among them,
-   would fall in the farthest cluster and cross about 40 um twice in the second
-   cycle. The mapping used 39 spares in five clusters, ``spare_r0c10``,
-   ``r0c12``, ``r1c11``, ``r2c10`` and ``r2c12``, each gate from 0.2 to 32 um
-   from its target. The run record *Metal-only ECO: release 1.4* has the
-   table.
+   The spares are mapped in the order of finding E4 of the design review of
+   release 1.4. The gates of the second cycle go first, each to the free spare
+   nearest the net that it cuts, and then the zero detect level by level from
+   the pins towards its flip-flop, which is the free one nearest the channel's
+   pin registers. Mapped nearest first from the pins, the last gates, channel
+   1's OR among them, would fall in the farthest cluster and cross about 40 um
+   twice in the second cycle. The mapping used 39 spares in five clusters,
+   ``spare_r0c10``, ``r0c12``, ``r1c11``, ``r2c10`` and ``r2c12``, each gate
+   from 0.2 to 32 um from its target. The run record *Metal-only ECO: release
+   1.4* has the table.
 
    The response pins and the mask's pin registers sit at the east edge of the
    logic band, at x about 215 um, channel 0 from y 11 to 23 um and channel 1
@@ -866,10 +867,10 @@ which is what we count as within reach of a fix.
    The reach targets (*Lattice*) are judged on release 1.3's database. On
    release 1.4's database the free spares' reach is reported by kind and not
    judged, because the fix takes most NOR2 gates of the clusters at the
-   response pins and the nearest free NOR2 then lies farther away
-   (finding E6 of the design review of release 1.4). On release 1.4's database a logic cell lies up
-   to 47.2 um from a free NOR2 and 37.3 um from a free OA22, and within 22.2 um
-   of every other kind.
+   response pins and the nearest free NOR2 then lies farther away (finding E6
+   of the design review of release 1.4). There a logic cell lies up to 47.2 um
+   from a free NOR2 and 37.3 um from a free OA22, and within 22.2 um of every
+   other kind.
 2. *A saturating ``PROTO_ERR``.* The count is specified to stop at its
    maximum, and no test reaches it today. If one finds it wrapping, the fix
    stops the increment once the count is all ones: an AND of the 16 bits (eight

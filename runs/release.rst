@@ -2,6 +2,101 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 is commit ``6864418``. It is release 1.3's routed database
+with a metal-only fix made of spare cells (*Metal-only ECO: release 1.4*).
+Its release run, release_6, was ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of that commit, with the project's lock folder beside it, six
+threads for the flow and eight for the sign-off, and no HOME. It rebuilt
+release 1.3 from RTL to GDS and signed it off as release_5 did, then mapped
+the fix onto the spares, proved the mapped netlist equal to the patched RTL,
+routed and spliced the changed nets, finished the database, proved the routed
+netlist, wrote and read the fix's views, ran the own checks and the masks on
+the fix, signed it off, and compared every timing end with release 1.3 and
+the figures with the record of metal_2. It took 64 minutes. Release 1.3's
+final DEF is byte for byte release_5's, and the fix's is metal_2's.
+
+Verdict
+-------
+
+The first group is release 1.3's rebuild and the second the fix. The
+equivalence that fails is the bad input of ``make eco-equivalence-faults``,
+the two registers' names swapped, and must fail.
+
+.. code-block:: text
+
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7962 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 4.13%, 6_final 3.29% of cells, limit 25%: PASS
+   hold-cells: 432 cells (shift 16, register 84, port 332; routed repair 5): PASS
+   spare-check: 654 spares in 28 clusters, reach, share 1.35% and wiring met: PASS
+   PASS  mutants      2 of 2 items passed, 1672 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+   power-groups: 45.76 mW in 7 groups, equal to the sign-off's total 45.76 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+   ECO MAP 39 spares used, 82 nets with changed pins
+   EQUIVALENCE PASS: build/eco/map/mapped.odb equals the RTL with scan_en at 0
+   EQUIVALENCE FAIL: build/eco/map/mapped.odb against the RTL, exit 2
+   ECO ROUTE held 32479 nets as special, 782917 shapes; routing 82 nets
+   ECO SPLICE 82 routed nets put into 32561 nets
+   EQUIVALENCE PASS: build/eco/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with scan_en at 0
+   LEF COMPARE PASS
+   PORTS COMPARE PASS
+   sf_slice.lef: OK
+   abstract: equal to release 1.3's
+   scan-check: 16 chains, 7962 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 6_final 3.29% of cells, limit 25%: PASS
+   hold-cells: 432 cells (shift 16, register 84, port 332; routed repair 5): PASS
+   spare-check: 654 spares in 28 clusters, 39 used, share 1.35% and wiring met, reach of the free spares reported: PASS
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   MASKS CHANGED 12: M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0), V4 (45/0),
+   M5 (50/0), V5 (55/0), M6 (60/0), V6 (65/0), M7 (70/0)
+   PASS  frozen       10 of 10 items passed, 205 s
+   PASS  mutants      2 of 2 items passed, 1462 s
+   PASS  goals        27 of 27 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   power-groups: 45.78 mW in 7 groups, equal to the sign-off's total 45.78 mW: PASS
+   endpoint-compare SS: 0 ends under their margin: PASS
+   endpoint-compare TT: 0 ends under their margin: PASS
+   endpoint-compare FF: 0 ends under their margin: PASS
+   record-equal sf_slice_eco: 23 of 23 figures equal the record: PASS
+
+Main figures
+------------
+
+Every figure of ``runs/signoff.csv`` read the same as the record, route_8's
+for release 1.3 and metal_2's for the fix, to its last recorded digit.
+*Metal-only ECO: release 1.4* has the fix's figures against release 1.3's:
+no cell added, removed, resized or moved, 82 nets routed again, setup
+unchanged at every corner, and hold +13.8, +8.7 and +2.1 ps at SS, TT and FF.
+Sign-off's mutant draw caught 30 of 30 and 19 of 20 on release 1.3's RTL,
+with survivor 104 as in release_5, and 30 of 30 and 20 of 20 on the patched
+RTL, where it set 104 aside by rule and drew another.
+
+What was not checked
+--------------------
+
+- Release 1.3's figures are release_5's; its table below stands.
+- Capture and stuck-at coverage, on both databases.
+- Sign-off's mutant draw set mutants 12 and 104 aside by rule, without proof,
+  on both configurations.
+- The fix's gates at gate level run only in sign-off's gate simulation and
+  the seed regression on the routed netlist; the testbench's directed cases
+  run on the RTL.
+
 Release 1.3
 ===========
 

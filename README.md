@@ -25,7 +25,7 @@ whose pins changed were routed again, around every other wire held as it
 was ([runs/metal_eco.rst](runs/metal_eco.rst)).
 
 Releases are named by commit, since tags do not reach the landed repository.
-Release 1.4 is commit `RELEASE_1_4`, release 1.3 is `5037845`, release 1.2 is
+Release 1.4 is commit `6864418`, release 1.3 is `5037845`, release 1.2 is
 `16ba25f`, release 1.1 is `c90e74d` and release 1.0 is `6fe49b8`. The
 database handed off is release 1.4's: `make handoff` writes its views to
 `build/handoff/`. `rtl/`, `tb/`, the constraints and the flow are release
@@ -35,7 +35,10 @@ from its RTL, applies the fix to its routed database and signs off both.
 Releases 1.2 and 1.0 are rebuilt from their commits the same way, and release
 1.1 is rebuilt and its ECO applied in a clean clone of `c90e74d`
 ([runs/release.rst](runs/release.rst)). The figures below are from 1.4's
-release run, RELEASE_RUN.
+release run, release_6: `make signoff SIGNOFF_ARGS=--release` in a clean clone of
+`6864418`, after the `--record` runs route_8 and metal_2
+([runs/release.rst](runs/release.rst)). Later commits change only documents,
+records and tests.
 
 | release 1.4 target (set before the first route) | target | 1.4 |
 |---|---|---|
@@ -58,7 +61,7 @@ typical-only view and is an estimate, and so are power and drop.
 
 | target (the specification's) | limit | 1.3 | 1.4 |
 |---|---|---|---|
-| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 16 runs; 20 further seeds on the routed netlist | pass, 16 runs with the new cases; SEEDS_1_4 |
+| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 16 runs; 20 further seeds on the routed netlist | pass, 16 runs with the new cases; 20 further seeds on the routed netlist |
 | request accepted to snoop issued, uncontended | at most 8 cycles | 7 cycles | 7 cycles |
 | sustained rate, 5,120-line workload, 32 entries | at least 750 requests per 1,000 cycles | 913 (17% of requests evict) | 913 |
 | rate at 8,192 lines (eviction-bound, reported) | none | 533 (40% evict) | 533 |
@@ -77,7 +80,13 @@ typical-only view and is an estimate, and so are power and drop.
 
 ## Status
 
-- **Release 1.4, signed off.** RELEASE_STATUS
+- **Release 1.4, signed off.** `make signoff SIGNOFF_ARGS=--release` in a
+  clean clone of `6864418` rebuilt release 1.3 and gave `SIGNOFF PASS
+  sf_slice: 29 passed`, then applied the fix and gave `SIGNOFF PASS
+  sf_slice_eco: 30 passed`, with nothing open, every locked limit and goal
+  met, the own checks passing on both databases and every figure equal to
+  the record, in 64 minutes. Release 1.3's DEF and routed netlist are byte
+  for byte release_5's, and the fix's DEF is metal_2's.
 - **The fix.** `make signoff` maps the fix onto the spares
   (`eco/map_spares.tcl`, the second cycle's gates first, then the zero detect
   towards its flip-flop), proves the mapped netlist equal to the patched RTL
