@@ -509,6 +509,13 @@ and the CI time. R7 comes from the review of release 1.3.
        aside by rule and drew 20 of 20, and rested 253 rtl compare points on random cycles where the README
        said 272.
      - minor
-     - The mutant is proved equal to the RTL by the equivalence checker, from reset at every output, or the
-       input that tells them apart becomes a test. A proof that can't finish is listed, not counted.
-     - ``make mutant-proof`` (with ``make mutant-proof-faults`` failing on a mutant that changes an output)
+     - The mutant is to be proved equal to the RTL by the equivalence checker, from reset at every output, or
+       the input that tells them apart becomes a test. A proof that can't finish is listed, not counted.
+     - Open. The checker's proof of the mutated RTL against the RTL from reset did not finish in two tries of
+       21 and 23 minutes, with the reset named and with unset registers chosen after reset: it found no
+       relation between the registers within its budget. By reading, the mutant differs only in
+       ``w_holds_q`` and in the new ways of an illegal opcode with bit 1 set that hits a way held by its
+       requester alone, and stage W reads both only for a legal opcode (the tracker's allocation and the
+       macro write). release_6's rtl checks rested 272 of 25,050 (release 1.3) and 272 of 25,054 (the fix)
+       compare points on random cycles; its draw kept 104 as a survivor on release 1.3's RTL and set it
+       aside by rule on the patched RTL.

@@ -154,12 +154,16 @@ Open and weak points:
   second error beside one left in a word, so the testbench sees an unwritten
   corrected way as the error counted again.
 - Sign-off's `control` draw keeps survivor 104, which holds `legal` at 1 in
-  stage S's eviction decode. Every use of that decode for an illegal opcode is
-  gated by `legal` again, so by reading it changes no output, but no proof of
-  that was finished, and no test can catch it.
-- Sign-off's rtl check rests 272 of 25,050 compare points (the stage S
-  corrected-way registers) on random simulation; the project's own
-  equivalence step proves the routed netlist.
+  stage S's eviction decode: in release_6 it survived on release 1.3's RTL
+  and was set aside by rule on the patched RTL. It changes only `w_holds_q`
+  and the unwritten new ways of an illegal opcode, which stage W reads only
+  for a legal one, so by reading it changes no output. The equivalence
+  checker's proof from reset did not finish in two tries of 21 and 23
+  minutes, so it stays open (design review, R7), and no test can catch it.
+- Sign-off's rtl check in release_6 rested 272 of 25,050 compare points
+  (release 1.3) and 272 of 25,054 (the fix), the stage S corrected-way
+  registers, on random simulation; the project's own equivalence step proves
+  both routed netlists.
 - Most of 1.2's power saving is the macro view's charge for a clock edge with
   `ce_in` low; a macro whose deselected clock costs less would gain less.
 - Capture and stuck-at coverage are not checked; the scan check only shifts.
@@ -187,9 +191,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench and mutant checks, the
 same command's lock, design and bench checks on release 1.4's patched RTL and
 bench, the 13 hand mutants of the fix, the pin monitor under every testbench
-run, the hand mutants of release 1.2, the equivalence proof of sign-off's
-mutant 104 (and its bad input), the flow through global placement with its
-checks, the equivalence of the placed netlist with the RTL, the early sign-off
+run, the hand mutants of release 1.2, the flow through global placement with
+its checks, the equivalence of the placed netlist with the RTL, the early sign-off
 of the placed layout and the floorplan and scan check, and ends with a line
 counting the steps that passed and failed.
 
