@@ -268,9 +268,12 @@ What failed or went unchecked
   which is an input of the flow's stages, and restarted release 1.3's flow
   from the floorplan in the development build. The rule now stands in an
   include of its own.
-- The mapping stage first ran again from inside a make of the fix's checks,
-  on the fix's own database, and stopped there; those makes now take every
-  file of the mapping as it stands.
+- A make of the fix's checks, with the patched RTL, first ran the mapping
+  again on the fix's own database, which stopped, and synthesized the base
+  from the patched RTL into release 1.3's synthesis folder, so the next make
+  restarted release 1.3's flow in the development build. Those makes now take
+  the mapping's files, the base synthesis and release 1.3's final database as
+  they stand, and keep their stage stamps apart.
 - Capture and stuck-at coverage of the new gates are not checked; the scan
   check only shifts.
 - The fix's gates were not simulated at gate level on their own; the
