@@ -20,6 +20,7 @@ include tools/checks.mk
 include tools/eco_synth.mk
 include eco/bench.mk
 include eco/eco.mk
+include tools/mutant_proof.mk
 
 # STAGE INPUTS
 FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
