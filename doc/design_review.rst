@@ -509,13 +509,15 @@ and the CI time. R7 comes from the review of release 1.3.
        aside by rule and drew 20 of 20, and rested 253 rtl compare points on random cycles where the README
        said 272.
      - minor
-     - The mutant is to be proved equal to the RTL by the equivalence checker, from reset at every output, or
-       the input that tells them apart becomes a test. A proof that can't finish is listed, not counted.
-     - Open. The checker's proof of the mutated RTL against the RTL from reset did not finish in two tries of
-       21 and 23 minutes, with the reset named and with unset registers chosen after reset: it found no
-       relation between the registers within its budget. By reading, the mutant differs only in
-       ``w_holds_q`` and in the new ways of an illegal opcode with bit 1 set that hits a way held by its
-       requester alone, and stage W reads both only for a legal opcode (the tracker's allocation and the
-       macro write). release_6's rtl checks rested 272 of 25,050 (release 1.3) and 272 of 25,054 (the fix)
-       compare points on random cycles; its draw kept 104 as a survivor on release 1.3's RTL and set it
-       aside by rule on the patched RTL.
+     - The mutant is proved equal to the RTL at every output from reset, or the input that tells them apart
+       becomes a test. A proof that can't finish is listed, not counted.
+     - ``make mutant-proof``: equal at every output and macro pin, cycle by cycle, from any state the two
+       copies share, so from every reset, by a first-cycles check and an induction over 12,477 matched
+       points. The model holds ``scan_en`` at 0, lets the macros take write data only in write cycles and
+       lets ``axi_clk`` rise at any ``clk`` edge. The mutant differs only in ``w_codes_q`` and ``w_holds_q``,
+       which stage W reads for a legal opcode alone. The equivalence checker pairs registers and ended
+       without an answer in four set-ups of 12 to 23 minutes, so Yosys stands in for this step.
+       ``make mutant-proof-faults`` finds a counterexample for ``opcode[1]`` inverted. release_6's draw kept
+       104 as a survivor on release 1.3's RTL and set it aside by rule on the patched RTL; its rtl checks
+       rested 272 of 25,050 (release 1.3) and 272 of 25,054 (the fix) compare points on random cycles.
+       The 253 of 25,015 is release_4's (release 1.2).

@@ -155,11 +155,11 @@ Open and weak points:
   corrected way as the error counted again.
 - Sign-off's `control` draw keeps survivor 104, which holds `legal` at 1 in
   stage S's eviction decode: in release_6 it survived on release 1.3's RTL
-  and was set aside by rule on the patched RTL. It changes only `w_holds_q`
-  and the unwritten new ways of an illegal opcode, which stage W reads only
-  for a legal one, so by reading it changes no output. The equivalence
-  checker's proof from reset did not finish in two tries of 21 and 23
-  minutes, so it stays open (design review, R7), and no test can catch it.
+  and was set aside by rule on the patched RTL. `make mutant-proof` proves it
+  equal to the RTL at every output from any shared state, under a model that
+  holds `scan_en` at 0 and lets the macros take write data only in write
+  cycles; the equivalence checker gave no answer on it, so Yosys does this
+  step. The proof takes about 8 minutes and runs outside CI.
 - Sign-off's rtl check in release_6 rested 272 of 25,050 compare points
   (release 1.3) and 272 of 25,054 (the fix), the stage S corrected-way
   registers, on random simulation; the project's own equivalence step proves
@@ -205,6 +205,7 @@ Other targets:
 | `make eco-equivalence-mapped`, `eco-equivalence` | the mapped and the routed netlist of the fix against the patched RTL (`eco-equivalence-faults` must fail with the registers' names swapped) |
 | `make eco-checks`, `eco-masks`, `eco-estimate`, `eco-timing` | the own checks on the fix's database, the masks changed against 1.3's GDS, the new paths' timing before routing, and every end against 1.3 after sign-off |
 | `make eco-mutants` | the 13 hand mutants of the fix, each of which the patched testbench's `cases` run must catch |
+| `make mutant-proof` | the proof that sign-off's mutant 104 changes no output (with `mutant-proof-faults`, and `mutant-proof-checker` for the equivalence checker's attempt, which ends without an answer) |
 | `make eco-picture` | the fix's routed layout with the spare clusters and the used spares marked |
 | `make macro-bench` | the pin monitor at every macro's pins under every testbench run |
 | `make hand-mutants` | the 20 hand mutants, each of which the testbench alone or, for the macros' clocks, the pin monitor must catch |
