@@ -5,9 +5,6 @@ SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
 STAMPS := $(BUILD)/stamps
-ECO ?= build/eco
-ECO_SRC := $(ECO)/src
-ECO_STAMPS := $(ECO)/stamps
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -17,9 +14,6 @@ endif
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
-include tools/eco_synth.mk
-include eco/bench.mk
-include eco/eco.mk
 include tools/mutant_proof.mk
 
 # STAGE INPUTS
@@ -152,15 +146,12 @@ clock-check-faults: $(RESULTS)/6_final.gds
 # arc. Its derates stay, because the view's setup and hold checks must carry
 # them for the paths inside the block, where the chip's own derate cannot reach.
 #
-# make handoff writes release 1.4's views into build/handoff, from the fix's
-# database; handoff-base writes release 1.3's into build/flow/handoff, whose
-# abstract the fix's must equal.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
   OUT=$(HANDOFF) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl
 
-.PHONY: handoff handoff-base handoff-views
-handoff-base: handoff-views
+.PHONY: handoff handoff-views
+handoff: handoff-views
 handoff-views: $(HANDOFF)/sf_slice.gds
 $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl constraints/func.sdc constraints/shift.sdc
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/work
@@ -314,10 +305,9 @@ OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
 signoff-base: SCAN_STAGE = 6_final
 
 .PHONY: signoff signoff-base signoff-timing
-signoff: signoff-base signoff-eco
+signoff: signoff-base
 
-# The rebuilt release 1.3 must give the recorded figures exactly.
-signoff-base: $(RESULTS)/6_final.gds handoff-base abstract-check clock-check $(OWN_CHECKS)
+signoff-base: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
 	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory power-groups
 	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
@@ -537,12 +527,50 @@ hand-mutants:
 	echo "HAND MUTANTS: $$((ports + pins)) caught, $$ports by the testbench and $$pins only by the pin monitor, $$survived survived, $$broken without a verdict, of $(words $(HAND_MUTANTS))"; \
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$ports -gt 0 ]
 
+# EMPTY ACK_DIRTY MUTANTS
+# Faults put by hand into the response input's handling of an ACK_DIRTY that
+# names no cluster, one patch each in tests/cases/empty_ack_mutants, applied to
+# copies of rtl/ and tb/. The cases run must pass on the sources and fail on
+# every mutant. A mutant that does not apply, or a run that ends without a
+# verdict, fails the target.
+EMPTY_ACK_MUTANTS := $(sort $(wildcard tests/cases/empty_ack_mutants/*.patch))
+EMPTY_ACK_RUN := +test=cases
+EMPTY_ACK_DIR := build/empty_ack_mutants
+
+.PHONY: empty-ack-mutants
+empty-ack-mutants:
+	@test -n "$(EMPTY_ACK_MUTANTS)" || (echo "no mutant patches in tests/cases/empty_ack_mutants"; exit 1)
+	@rm -rf $(EMPTY_ACK_DIR) && mkdir -p $(EMPTY_ACK_DIR)/sources
+	@$(call bench_copy_run,design.json,$(EMPTY_ACK_DIR)/sources,$(EMPTY_ACK_RUN)); \
+	if grep -q "^BENCH PASS" $(EMPTY_ACK_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(EMPTY_ACK_DIR)/sources/bench.log; \
+	then echo "sources: pass"; else echo "sources: FAIL, so no mutant can be judged"; exit 1; fi
+	@caught=0; survived=0; broken=0; \
+	for patch in $(EMPTY_ACK_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  work=$(EMPTY_ACK_DIR)/$$name; \
+	  mkdir -p $$work && cp -r rtl tb $$work/; \
+	  if ! patch -s -d $$work -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $$work/patch.log 2>&1; then \
+	    echo "$$name: did not apply, FAIL"; broken=$$((broken + 1)); continue; \
+	  fi; \
+	  python3 checks/design_copy.py design.json $$work > $$work/design.json; \
+	  $(call bench_copy_run,$$work/design.json,$$work,$(EMPTY_ACK_RUN)); \
+	  if grep -q "BENCH FAIL" $$work/bench.log; then \
+	    echo "$$name: caught ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
+	  elif grep -q "^BENCH PASS" $$work/bench.log; then \
+	    echo "$$name: SURVIVED"; survived=$$((survived + 1)); \
+	  else \
+	    echo "$$name: no verdict, FAIL"; broken=$$((broken + 1)); \
+	  fi; \
+	done; \
+	echo "EMPTY ACK MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(EMPTY_ACK_MUTANTS))"; \
+	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff ci-eco eco-mutants macro-bench hand-mutants ci-flow ci-flow-faults \
+CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants ci-flow ci-flow-faults \
   equivalence early fpcheck fpcheck-faults
 
-.PHONY: ci ci-signoff ci-eco
+.PHONY: ci ci-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -556,6 +584,3 @@ ci:
 ci-signoff:
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 
-# Release 1.4's patched RTL and bench
-ci-eco: $(ECO_SRC)/design.json
-	signoff run signoff/sf_slice_eco.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_eco

@@ -521,11 +521,13 @@ package sf_ref_model_pkg;
       end
     endfunction
 
-    // An ACK_DIRTY that names several clusters, or follows one applied to the entry in an earlier cycle or on channel
-    // 0 in this one, is a second dirty acknowledgement. The write-back names the lowest cluster of the last one, of
-    // channel 0's in a cycle with both.
+    // An ACK_DIRTY that names several clusters or none, or follows one applied to the entry in an earlier cycle or
+    // on channel 0 in this one, is a second dirty acknowledgement. One that names no cluster then acts as an ACK with
+    // an empty mask, so it marks nothing dirty. The write-back names the lowest cluster of the last one that names
+    // any, of channel 0's in a cycle with both.
     function void dirty_ack(sf_alloc a, int ch, bit [15:0] mask, longint t);
-      if (a.dirty || $countones(mask) > 1) log_event(3 + ch, 2'd3, a.entry, t);
+      if (a.dirty || $countones(mask) != 1) log_event(3 + ch, 2'd3, a.entry, t);
+      if (mask == '0) return;
       if (!(a.dirty && a.dirty_edge == t)) begin
         for (int c = CLUSTERS - 1; c >= 0; c--) if (mask[c]) a.dirty_cluster = c;
       end
