@@ -11,13 +11,14 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
+include flow/grade.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/mutant_proof.mk
 
 # STAGE INPUTS
-FLOORPLAN_INPUTS := flow/config.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/grade.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl spares.tcl clock_port.tcl scan_stitch.tcl \
   place_done.tcl)
@@ -26,7 +27,7 @@ ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
 ECO_INPUTS := flow/scripts/eco_routed.tcl tools/hold_repair.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
-.PHONY: platform synth floorplan place cts route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
+.PHONY: platform synth floorplan place cts grt route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
   fpcheck-faults picture model FORCE
 
 # STAMPS
@@ -36,7 +37,7 @@ FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 # depends on its stamp, and on the stage before it for order alone.
 
 $(STAMPS)/platform: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
-$(STAMPS)/synth: $(STAMPS)/platform $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(STAMPS)/synth: $(STAMPS)/platform $(RTL_FILES) constraints/func.sdc flow/grade.mk tools/synth.tcl
 $(STAMPS)/floorplan: $(SYNTH_DIR)/sf_slice.v $(FLOORPLAN_INPUTS)
 $(STAMPS)/place: $(STAMPS)/floorplan $(PLACE_INPUTS)
 $(STAMPS)/cts: $(STAMPS)/place $(CTS_INPUTS)
@@ -85,14 +86,21 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
 	$(ORFS) cts
 	grep -E "$(CTS_SUMMARY)" $(ORFS_LOGS)/4_1_cts.log
 
-# ROUTING
-# Global and detailed routing and the fillers. The global route must end
-# without overflow, and the detailed route without violations.
-route: $(RESULTS)/5_3_fillcell.odb
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+# GLOBAL ROUTE
+# Changes are judged here, before the detailed route. The global route must
+# end without overflow.
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
 	$(ORFS) 5_1_grt
 	! grep -E "$(OVERFLOW_MESSAGES)" $(ORFS_LOGS)/5_1_grt.log
+
+# DETAILED ROUTE
+# Detailed routing and the fillers. The detailed route must end without
+# violations.
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route | $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) 5_2_route
 	grep -E "$(ROUTE_SUMMARY)" $(ORFS_LOGS)/5_2_route.log | tail -1 | grep -E "$(ROUTE_CLEAN)"
 	$(ORFS) 5_3_fillcell
@@ -294,6 +302,20 @@ spare-check-used-faults: $(SPARE_DEF) | $(PLATFORM_COPY)/copied
 	  grep -q -E "$$expected" $(SPARE_USED_FAULTS)/$$fault.txt && ! grep -q -E "$$expected" $(SPARE_USED_FAULTS)/good.txt \
 	    || { echo "$$fault: not failed with its own line"; exit 1; }; \
 	done < tests/cases/spares/expected_used.tsv
+
+# GRADE DESIGN
+# The 1 GHz grade's design description: design.json with every clock's period
+# and target scaled to the grade, so that the bench runs at its period.
+GRADE_DESIGN := build/grade/design_1ghz.json
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
+$(GRADE_DESIGN): design.json
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); scale = 1.0 / 1.25; \
+	  [c.update(period_ns=round(c["period_ns"] * scale, 6), target_ns=round(c["target_ns"] * scale, 6)) for c in d["clocks"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	grep -A2 '"port"' $@ | grep period_ns
 
 # SIGN-OFF
 # The project's own checks, then the whole sign-off on the final layout.

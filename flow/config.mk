@@ -1,6 +1,8 @@
 project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 scripts := $(project)/flow/scripts
 
+include $(project)/flow/grade.mk
+
 # DESIGN
 export DESIGN_NAME = sf_slice
 export PLATFORM = asap7
@@ -25,13 +27,15 @@ export POST_SYNTH_TCL = $(scripts)/flow_sdc.tcl
 
 # FLOORPLAN
 # The outline is frozen with the RTL. It was derived at 54% utilization of the
-# synthesized cells and macros. The routed block closed at 59% after the tree
-# and repairs, with its global route clearing the last overflow only in the
-# extra iterations, so the synthesized share may grow to 55% (about 7% more
-# standard-cell area) before the floorplan stops.
+# synthesized cells and macros. The highest share that has routed is 59.8% of
+# the core after the tree and repairs (release 1.0), and release 1.3 grew by
+# 4.2 points from the floorplan to the routed block. So the synthesized share
+# may reach 59.8 - 4.2 = 55.6% before the floorplan stops. A 1 GHz layout that
+# repairs more than release 1.3 ends above 59.8%, where the central gap and the
+# channel mouths are the first to overflow.
 export DIE_AREA = 0 0 220.266 137.666
 export CORE_AREA = 2.16 2.16 218.106 136.08
-export CORE_UTILIZATION_LIMIT = 0.55
+export CORE_UTILIZATION_LIMIT = 0.556
 export PRE_FLOORPLAN_TCL = $(scripts)/outline.tcl
 export FOOTPRINT_TCL = $(scripts)/pins.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_swap.tcl

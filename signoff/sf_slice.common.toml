@@ -1,4 +1,3 @@
-include = "signoff/sf_slice.limits.toml"
 related_clocks = [["clk", "axi_clk"]]
 
 # POWER
@@ -45,9 +44,11 @@ sources.VSS = [
 
 # MODES
 
+# The functional SDC takes the core clock's period from its grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SF_CLK_PERIOD_PS = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -83,3 +84,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the floorplan swaps the flip-flops for scan flip-flops and placement stitches the chains, after synthesis"
+
+# RELEASE 2.0 TARGETS, BOTH GRADES
+# One routed database serves both grades, so its cell area is one target
+# (release 1.4: 5,511.5 um2). The function is release 1.4's cycle for cycle, so
+# the bench figures are its own exactly, at either period.
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6100
+
+[[goal]]
+figure = "bench_requests_per_kcycle"
+min = 913
+max = 913
+
+[[goal]]
+figure = "bench_evict_bound_requests_per_kcycle"
+min = 533
+max = 533
+
+[[goal]]
+figure = "bench_snoop_latency_cycles"
+min = 7
+max = 7
+
+[[goal]]
+figure = "bench_slow_home_queue_wait_cycles"
+min = 32
+max = 32
+
+[[goal]]
+figure = "bench_slow_home_tracker_wait_cycles"
+min = 271
+max = 271
+
+[[goal]]
+figure = "bench_slow_home_evict_wait_cycles"
+min = 266
+max = 266
+
+[[goal]]
+figure = "bench_slow_home_read_wait_cycles"
+min = 451
+max = 451
