@@ -127,9 +127,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # CLOCK CHECK
 # Insertion and skew of each clock on the final layout, one corner a session.
 # Bounds by clock: insertion at SS and skew of the balanced tree, in ps.
+# The macros' window at SS is the specification's, in ps.
 CLOCK_BOUNDS := clk {270 50} axi_clk {270 50}
+MACRO_WINDOW := 20
 CLOCK_CHECK = LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE_SDC=constraints/func.sdc \
-  PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
+  PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" MACRO_WINDOW=$(MACRO_WINDOW) $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
 
 CLOCK_DIR ?= $(BUILD)
 
@@ -142,19 +144,25 @@ clock-check: $(RESULTS)/6_final.gds
 	    || { echo "clock check at $$corner did not run: FAIL"; status=1; }; \
 	done; exit $$status
 
-# The check must fail on a tree of the smallest buffers.
+# The check must fail on a tree of the smallest buffers, and on one macro
+# clocked later than the others.
 clock-check-faults: $(RESULTS)/6_final.gds
 	! CORNER=SS PATCH=tests/cases/clock_check/weak_tree.tcl $(CLOCK_CHECK) > $(BUILD)/clock_check_weak.log 2>&1
 	grep -E "^(FAIL|CLOCK CHECK)" $(BUILD)/clock_check_weak.log
+	! CORNER=SS PATCH=tests/cases/clock_check/late_macro.tcl $(CLOCK_CHECK) > $(BUILD)/clock_check_macro.log 2>&1
+	grep -E "^(FAIL|CLOCK CHECK)" $(BUILD)/clock_check_macro.log
+	grep -q "^FAIL SS clk: macros spread over" $(BUILD)/clock_check_macro.log
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
-# mode. Each Liberty view is written in a session with its corner alone, from
-# the functional SDC without its driving cells, which would count into every
-# arc. Its derates stay, because the view's setup and hold checks must carry
-# them for the paths inside the block, where the chip's own derate cannot reach.
-#
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of
+# each mode and grade. Each Liberty view is written in a session with its corner
+# alone, from the functional SDC without its driving cells, which would count
+# into every arc. Its derates stay, because the view's setup and hold checks
+# must carry them for the paths inside the block, where the chip's own derate
+# cannot reach. The arcs don't depend on the period, so one set of views serves
+# both grades.
 HANDOFF ?= $(BUILD)/handoff
+GRADES := 800mhz:1250 1ghz:1000
 HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_COPY) LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
   OUT=$(HANDOFF) $(LAYOUT_SCRIPT) flow/scripts/handoff_views.tcl
 
@@ -168,10 +176,13 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 	  VIEW=liberty CORNER=$$corner MODE_SDC=$(HANDOFF)/work/views.sdc $(HANDOFF_VIEW) \
 	    > $(HANDOFF)/work/liberty_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/work/liberty_$$corner.log; exit 1; }; \
 	done
-	for mode in func shift; do \
-	  VIEW=sdc CORNER=SS MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(HANDOFF_VIEW) \
-	    > $(HANDOFF)/work/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/work/sdc_$$mode.log; exit 1; }; \
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  SF_CLK_PERIOD_PS=$$period VIEW=sdc CORNER=SS MODE=func_$$name MODE_SDC=constraints/func.sdc $(HANDOFF_VIEW) \
+	    > $(HANDOFF)/work/sdc_func_$$name.log 2>&1 || { tail -20 $(HANDOFF)/work/sdc_func_$$name.log; exit 1; }; \
 	done
+	VIEW=sdc CORNER=SS MODE=shift MODE_SDC=constraints/shift.sdc $(HANDOFF_VIEW) \
+	  > $(HANDOFF)/work/sdc_shift.log 2>&1 || { tail -20 $(HANDOFF)/work/sdc_shift.log; exit 1; }
 	VIEW=lef CORNER=SS MODE_SDC=constraints/func.sdc $(HANDOFF_VIEW) > $(HANDOFF)/work/lef.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/work/lef.log; exit 1; }
 	cp $(RESULTS)/6_final.v $(HANDOFF)/sf_slice.v
@@ -201,13 +212,13 @@ handoff-check-views: $(HANDOFF)/sf_slice.gds
 	    $(PORT_TIMING) > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || exit 1; \
 	done
 	python3 flow/scripts/handoff_compare.py ports $(HANDOFF_CHECK)/block_*.log $(HANDOFF_CHECK)/model_*.log
-	for mode in func shift; do \
+	for mode in func_800mhz func_1ghz shift; do \
 	  NETLIST=$(HANDOFF)/sf_slice.v SDC=$(HANDOFF)/sf_slice_$$mode.sdc PLATFORM_DIR=$(PLATFORM_COPY) \
 	    $(LAYOUT_SCRIPT) flow/scripts/sdc_read.tcl > $(HANDOFF_CHECK)/sdc_$$mode.log 2>&1 || exit 1; \
 	  grep -E "^SDC|Error|Warning" $(HANDOFF_CHECK)/sdc_$$mode.log; \
 	  grep -q "^SDC READ" $(HANDOFF_CHECK)/sdc_$$mode.log || exit 1; \
 	done
-	! grep -E "/(opt|var|work|tmp|root|home|usr)/" $(HANDOFF)/sf_slice_func.sdc $(HANDOFF)/sf_slice_shift.sdc
+	! grep -E "/(opt|var|work|tmp|root|home|usr)/" $(HANDOFF)/sf_slice_func_*.sdc $(HANDOFF)/sf_slice_shift.sdc
 
 # The port timing must fail on a view written without the derates, at SS.
 handoff-check-faults: HANDOFF_CHECK := $(BUILD)/handoff_check_faults
@@ -318,21 +329,38 @@ $(GRADE_DESIGN): design.json
 	grep -A2 '"port"' $@ | grep period_ns
 
 # SIGN-OFF
-# The project's own checks, then the whole sign-off on the final layout.
-# OWN_CHECKS names the make targets of the own checks; make -k runs the sign-off
-# even when one of them fails.
-SIGNOFF_OUT := build/signoff_full
+# The project's own checks on the final layout, then the whole sign-off of each
+# grade on it, one after the other, each compared with its record. Both
+# sign-offs run even when an own check or the first of them fails.
+# SIGNOFF_ARGS goes to both, SIGNOFF_800MHZ_ARGS or SIGNOFF_1GHZ_ARGS to one.
 SIGNOFF_ARGS ?=
+SIGNOFF_800MHZ_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_1GHZ_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_800MHZ_OUT := build/signoff_800mhz
+SIGNOFF_1GHZ_OUT := build/signoff_1ghz
+SIGNOFF_OUT ?= $(SIGNOFF_800MHZ_OUT)
 OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
-signoff-base: SCAN_STAGE = 6_final
+signoff-own: SCAN_STAGE = 6_final
 
-.PHONY: signoff signoff-base signoff-timing
-signoff: signoff-base
+.PHONY: signoff signoff-own signoff-800mhz signoff-1ghz signoff-timing
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-800mhz || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	exit $$status
 
-signoff-base: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
-	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory power-groups
-	python3 checks/record_equal.py $(SIGNOFF_OUT)/report.json runs/signoff.csv sf_slice
+signoff-own: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
+
+signoff-800mhz: $(RESULTS)/6_final.gds
+	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_800MHZ_OUT) $(SIGNOFF_800MHZ_ARGS)
+	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_800MHZ_OUT)
+	python3 checks/record_equal.py $(SIGNOFF_800MHZ_OUT)/report.json runs/signoff.csv sf_slice
+
+signoff-1ghz: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
+	signoff run signoff/sf_slice_1ghz.toml -j 8 --out $(SIGNOFF_1GHZ_OUT) $(SIGNOFF_1GHZ_ARGS)
+	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT)
+	python3 checks/record_equal.py $(SIGNOFF_1GHZ_OUT)/report.json runs/signoff.csv sf_slice_1ghz
 
 # The check must fail on a record with one figure changed.
 .PHONY: record-equal-faults
@@ -370,8 +398,9 @@ power-groups-faults:
 	@grep -q "^FAIL u_bank.u_macro: cell fakeram_256x256 is in no group" $(CHECK_DIR)/power_withdrawn.txt
 
 # Between layouts: slack and electrical limits only.
-signoff-timing: $(RESULTS)/6_final.gds
-	signoff run signoff/sf_slice.toml -j 8 --only slack,electrical --out build/signoff_timing
+signoff-timing: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
+	signoff run signoff/sf_slice_1ghz.toml -j 8 --only slack,electrical --out build/signoff_timing_1ghz
+	signoff run signoff/sf_slice.toml -j 8 --only slack,electrical --out build/signoff_timing_800mhz
 
 # ROUTED PICTURE
 route-picture: $(BUILD)/route.png
@@ -430,8 +459,9 @@ equivalence-final: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-run EQ_DIR=$(BUILD)/equivalence_final EQ_LAYOUT=$(RESULTS)/6_final.odb
 
 # EARLY SIGN-OFF
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/sf_slice.toml --early $(RESULTS)/3_place.def
+early: $(RESULTS)/3_place.odb $(GRADE_DESIGN)
+	signoff run signoff/sf_slice_1ghz.toml --early $(RESULTS)/3_place.def --out build/early_1ghz
+	signoff run signoff/sf_slice.toml --early $(RESULTS)/3_place.def --out build/early_800mhz
 
 # FLOORPLAN AND SCAN CHECK
 FPCHECK = SYNTHESIZED=$(RESULTS)/1_synth.odb PLACED=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) tests/cases/fpcheck/fpcheck.tcl
@@ -603,6 +633,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-signoff:
+ci-signoff: $(GRADE_DESIGN)
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
+	signoff run signoff/sf_slice_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_1ghz
 

@@ -52,9 +52,11 @@ with its own stamp (``eco/eco.mk``):
 - **Prove** (``make eco-equivalence-mapped``). The mapped netlist against the
   patched RTL, before any routing. The checker pairs registers by name, so the
   netlist for the check names the two spare flip-flops after the RTL's
-  ``u_rsp.mask_named_q`` bits, as the mapping wrote them; with the names
-  swapped between the channels the check fails
-  (``make eco-equivalence-faults``).
+  ``u_rsp.mask_named_q`` bits, as the mapping wrote them. With the names
+  swapped between the channels (``make eco-equivalence-faults``) the checker
+  ends INCONCLUSIVE, with exit 2 and no counterexample, so the target fails
+  as it must but does not show the difference. Release 1.4's make and
+  scripts stand in commit 6864418.
 - **Route** (``eco/route_changed.tcl``, ``eco/splice_def.py``). In a session
   read from the mapped DEF, every other net becomes special, its wires and
   vias special shapes, and the router routes only the 82 changed nets, on M2

@@ -23,7 +23,8 @@ Verdict
 
 The first group is release 1.3's rebuild and the second the fix. The
 equivalence that fails is the bad input of ``make eco-equivalence-faults``,
-the two registers' names swapped, and must fail.
+the two registers' names swapped, and must fail. The checker ended there
+INCONCLUSIVE (exit 2), not with a counterexample.
 
 .. code-block:: text
 

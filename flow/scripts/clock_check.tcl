@@ -124,9 +124,26 @@ foreach clock [get_clocks *] {
   set skew [expr {[tcl::mathfunc::max {*}$tree] - [tcl::mathfunc::min {*}$tree]}]
   puts [format "%s %s: %d registers, latency %.1f to %.1f ps, mean %.1f, tree skew %.1f ps" \
     $corner $name [llength $values] [tcl::mathfunc::min {*}$values] $insertion $mean $skew]
+  set macro_offsets {}
   foreach entry $macros {
     lassign $entry cell_name arrival_late
-    puts [format "%s %s: macro %s at %.1f ps (%+.1f from the mean)" $corner $name $cell_name $arrival_late [expr {$arrival_late - $mean}]]
+    set offset [expr {$arrival_late - $mean}]
+    lappend macro_offsets $offset
+    puts [format "%s %s: macro %s at %.1f ps (%+.1f from the mean)" $corner $name $cell_name $arrival_late $offset]
+  }
+
+  # MACRO WINDOW
+  # The macros share one early clock, so at SS all of them must stand within
+  # MACRO_WINDOW ps of each other.
+  if {[llength $macro_offsets] > 0} {
+    set earliest [tcl::mathfunc::min {*}$macro_offsets]
+    set latest [tcl::mathfunc::max {*}$macro_offsets]
+    set spread [expr {$latest - $earliest}]
+    puts [format "%s %s: macros %+.1f to %+.1f ps from the mean, spread %.1f ps, window %.1f ps" \
+      $corner $name $earliest $latest $spread $::env(MACRO_WINDOW)]
+    if {$corner eq "SS" && $spread > $::env(MACRO_WINDOW)} {
+      lappend failures [format "%s: macros spread over %.1f ps, over the window of %.1f" $name $spread $::env(MACRO_WINDOW)]
+    }
   }
 
   # Port registers may stand 5% of the period or 30 ps from the mean, whichever is more.
