@@ -1,6 +1,7 @@
 # Simulator command lines for the testbench. The runs and files are read from design.json.
 
 SIM_DIR := build/tb
+SIM_PERIOD_NS ?= 1.25
 SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v
 SIM_THREADS := 3
 SIM_JSON = python3 -c 'import json,sys; d=json.load(open("design.json")); print("\n".join($(1)))'
@@ -22,7 +23,7 @@ bench: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_DIR)/files.f --top sf_tb --threads 1 --build-threads $(SIM_THREADS) \
-	    --timescale 1ns/1ps $$args +period_ns=1.25 > $(SIM_DIR)/poppy_$$name.log 2>&1; \
+	    --timescale 1ns/1ps $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy_$$name.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
 	  last=$$(grep -v '^poppy:' $(SIM_DIR)/poppy_$$name.log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/poppy_$$name.log; then \
@@ -39,7 +40,7 @@ bench-verilator: $(SIM_DIR)/obj/sf_tb $(SIM_DIR)/runs.txt
 	@status=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  start=$$(date +%s.%N); \
-	  $(SIM_DIR)/obj/sf_tb $$args +period_ns=1.25 > $(SIM_DIR)/verilator_$$name.log 2>&1; \
+	  $(SIM_DIR)/obj/sf_tb $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/verilator_$$name.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/verilator_$$name.log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/verilator_$$name.log; then \
@@ -54,13 +55,13 @@ bench-verilator: $(SIM_DIR)/obj/sf_tb $(SIM_DIR)/runs.txt
 bench_copy_run = python3 -c 'import json, sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
   $(1) > $(2)/files.f && echo $(SIM_CELLS) >> $(2)/files.f && \
   poppy sim -f $(2)/files.f --top sf_tb --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(3) \
-  +period_ns=1.25 > $(2)/bench.log 2>&1
+  +period_ns=$(SIM_PERIOD_NS) > $(2)/bench.log 2>&1
 
 # RUN OF A FILE LIST
 # $(call sim_list_run,LIST,TOP,PLUSARGS,LOG) runs one four-state simulation of the files in LIST under TOP, and
 # leaves its output in LOG for the caller to judge.
 sim_list_run = poppy sim -f $(1) --top $(2) --threads 1 --build-threads $(SIM_THREADS) --timescale 1ns/1ps $(3) \
-  +period_ns=1.25 > $(4) 2>&1
+  +period_ns=$(SIM_PERIOD_NS) > $(4) 2>&1
 
 # SEED REGRESSION
 # The random runs on further seeds, outside CI, four at a time with make -j4. seeds runs them on the RTL and
@@ -88,7 +89,7 @@ NETLIST_SEED_LOGS = $(call seed_runs,$(NETLIST_SEED_COUNT),$(SIM_DIR)/netlist_se
 define seed_run
 	@mkdir -p $(@D)
 	@start=$$(date +%s.%N); \
-	$(1) +test=$(basename $*) +seed=$(subst .,,$(suffix $*)) $(SEED_PLUSARGS) +period_ns=1.25 > $@.part 2>&1; \
+	$(1) +test=$(basename $*) +seed=$(subst .,,$(suffix $*)) $(SEED_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1; \
 	code=$$?; end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $@.part | tail -1); \
 	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $@.part; then \
@@ -126,8 +127,7 @@ seed-netlist-copy:
 
 $(SIM_DIR)/netlist/sf_slice.v: seed-netlist-copy
 
-# SEED_DESIGN names the design.json whose bench runs on the netlist, such as
-# release 1.4's patched copy.
+# SEED_DESIGN names the design.json whose bench runs on the netlist.
 SEED_DESIGN ?= design.json
 
 $(SIM_DIR)/netlist/sf_tb: $(SIM_DIR)/netlist/cells.v $(SIM_DIR)/netlist/sf_slice.v $(SEED_DESIGN) $(wildcard tb/*.sv) $(SIM_CELLS)
