@@ -24,7 +24,7 @@ PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tc
   place_done.tcl)
 CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl scan_order.tcl) tools/hold_repair.tcl
 ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
-ECO_INPUTS := flow/scripts/eco_routed.tcl tools/hold_repair.tcl
+ECO_INPUTS := flow/scripts/eco_routed.tcl flow/scripts/macro_clock_trim.tcl tools/hold_repair.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
 .PHONY: platform synth floorplan place cts grt route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
@@ -129,9 +129,13 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish | $(RESULTS)/5_route.odb
 # Bounds by clock: insertion at SS and skew of the balanced tree, in ps.
 # The macros' window at SS is the specification's, in ps.
 CLOCK_BOUNDS := clk {270 50} axi_clk {270 50}
+# The ord_* output registers are clocked apart from the port window, as the
+# sign-off's configuration lists them.
 MACRO_WINDOW := 20
+OFFSET_REGISTERS := u_ord.ord_data_q* u_ord.ord_valid_q*
 CLOCK_CHECK = LAYOUT=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef MODE_SDC=constraints/func.sdc \
-  PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" MACRO_WINDOW=$(MACRO_WINDOW) $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
+  PLATFORM_DIR=$(PLATFORM_COPY) CLOCK_BOUNDS="$(CLOCK_BOUNDS)" MACRO_WINDOW=$(MACRO_WINDOW) \
+  OFFSET_REGISTERS="$(OFFSET_REGISTERS)" $(LAYOUT_SCRIPT) flow/scripts/clock_check.tcl
 
 CLOCK_DIR ?= $(BUILD)
 

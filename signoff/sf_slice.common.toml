@@ -77,6 +77,15 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
 
+# CLOCKING
+# The north outputs' budget counts from the clock pin, so their registers are
+# clocked 90 ps before the registers' mean, on branches near the root
+# (flow/scripts/cts_done.tcl). The paths into them keep over 40 ps of setup.
+
+[[timing.offset]]
+name = ["u_ord.ord_data_q*", "u_ord.ord_valid_q*"]
+reason = "the ord_* outputs have 652 ps of outside delay against the clock pin at 1 GHz, which leaves less than the tree's mean insertion and the launch"
+
 # SCAN
 
 [[inserted]]

@@ -150,9 +150,18 @@ foreach clock [get_clocks *] {
   set window [expr {max(0.05 * [get_property $clock period], 30.0)}]
   set worst_offset 0.0
   set worst_register ""
+  set apart {}
   dict for {cell_name arrival_late} $late {
     if {![dict exists $port_registers $cell_name]} continue
     set offset [expr {$arrival_late - $mean}]
+    set listed 0
+    foreach pattern $::env(OFFSET_REGISTERS) {
+      if {[string match $pattern $cell_name]} { set listed 1 }
+    }
+    if {$listed} {
+      lappend apart $offset
+      continue
+    }
     if {abs($offset) > abs($worst_offset)} {
       set worst_offset $offset
       set worst_register $cell_name
@@ -160,6 +169,10 @@ foreach clock [get_clocks *] {
   }
   puts [format "%s %s: port registers up to %+.1f ps from the mean (%s), window %.1f ps" \
     $corner $name $worst_offset $worst_register $window]
+  if {[llength $apart] > 0} {
+    puts [format "%s %s: %d port registers clocked apart, %+.1f to %+.1f ps from the mean" $corner $name \
+      [llength $apart] [tcl::mathfunc::min {*}$apart] [tcl::mathfunc::max {*}$apart]]
+  }
   if {abs($worst_offset) > $window} {
     lappend failures [format "%s: port register %s %+.1f ps from the mean, over %.1f" $name $worst_register $worst_offset $window]
   }

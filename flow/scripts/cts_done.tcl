@@ -143,26 +143,36 @@ set mean_arrival [mean_arrival $registers]
 puts [format "Clock tree: mean arrival %.1f ps at %d registers" $mean_arrival [llength $registers]]
 
 # NORTH-EDGE REGISTERS
-# The ord_* registers take branches of their own near the root, 40 ps before
-# the mean, within the 62 ps that the port registers may stand from it. Each
-# quarter of the strip gets its own buffer.
+# The ord_* output registers take branches of their own near the root, 90 ps
+# before the mean, so that the outputs meet the 1 GHz budget against the clock
+# pin. Sign-off lists them as clocked apart, and the paths into them have over
+# 130 ps of setup to give. Each quarter of the strip gets its own buffer. The
+# credit input's register keeps 40 ps, within the 50 ps that a port register
+# may stand from the mean, since its own setup from the pin has less to give.
 set strip [$block findRegion ord_pins]
 set strip_box [lindex [$strip getBoundaries] 0]
 set strip_x0 [expr {[$strip_box xMin] / double($dbu)}]
 set strip_width [expr {[$strip_box dx] / double($dbu)}]
 set strip_y [expr {[$strip_box yMin] / double($dbu) + 1.08}]
 set quarters {}
+set credit {}
 foreach entry $::detached_sinks {
   lassign $entry pin kept
   if {![string match SDFH* [[[$pin getInst] getMaster] getName]]} continue
+  if {[string match u_ord.credit_return_q* [[$pin getInst] getName]]} {
+    lappend credit $pin
+    continue
+  }
   set x [lindex [[$pin getInst] getLocation] 0]
   set quarter [expr {min(3, int(4 * ($x / double($dbu) - $strip_x0) / $strip_width))}]
   dict lappend quarters $quarter $pin
 }
 dict for {quarter pins} $quarters {
   set x [expr {$strip_x0 + ($quarter + 0.5) * $strip_width / 4}]
-  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 40.0}] 0
+  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 90.0}] 0
 }
+set credit_x [expr {[lindex [[[lindex $credit 0] getInst] getLocation] 0] / double($dbu)}]
+hang_branch $tree $branch_master clkbuf_north_credit $credit $credit_x $strip_y [expr {$mean_arrival - 40.0}] 0
 
 # MACROS
 # Each macro's clock gate opens only in the cycles in which that macro is read,

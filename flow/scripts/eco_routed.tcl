@@ -27,6 +27,10 @@ proc extracted_slacks {stage spef} {
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(ROUTED_HOLD_MARGIN)
 lassign [extracted_slacks routed $spef] setup hold
+source [file dirname [info script]]/macro_clock_trim.tcl
+if {$::macro_cells_changed > 0} {
+  lassign [extracted_slacks trimmed $spef] setup hold
+}
 if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_route.odb
