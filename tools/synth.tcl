@@ -38,6 +38,11 @@ set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
+# A line of the constraints that fails is only a warning here, so a file that
+# set no clocks would leave every path untimed.
+if {[llength [get_clocks *]] != 2} {
+  error "the constraints define [llength [get_clocks *]] clocks, not clk and axi_clk"
+}
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # BUILD
