@@ -521,3 +521,67 @@ and the CI time. R7 comes from the review of release 1.3.
        104 as a survivor on release 1.3's RTL and set it aside by rule on the patched RTL; its rtl checks
        rested 272 of 25,050 (release 1.3) and 272 of 25,054 (the fix) compare points on random cycles.
        The 253 of 25,015 is release_4's (release 1.2).
+
+Release 2.0 review
+==================
+
+Release 2.0 is the block's 1 GHz grade on one routed database with the
+800 MHz grade. Its plan had one review by reading, which found one serious
+fault and four minor ones (G1 to G5); R8 and R9 come from reading release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - With a class left at 1 GHz, a release command with ``--release`` on both configurations fails on
+       the listed item, so no step could sign off the 800 MHz grade alone.
+     - serious
+     - ``make signoff`` takes ``SIGNOFF_800MHZ_ARGS`` and ``SIGNOFF_1GHZ_ARGS`` apart, so the fallback
+       runs ``--release`` on the 800 MHz configuration alone and the 1 GHz one without it.
+     - the release run (both grades closed, so both ran with ``--release``)
+   * - G2
+     - The locked pending row ``*`` admits ``sf_slice:bench:...`` too, so a change that moved a wake cycle
+       could be listed under the 800 MHz grade and land with CI green.
+     - minor
+     - The row stays, because the own checks' keys have no colon, and no ``sf_slice`` row stands at any
+       landing.
+     - ``signoff lock`` and ``tb/pending`` at each landing (no row)
+   * - G3
+     - The plan's first table left out stage S's use of W's just-taken entries and miscounted the port
+       class.
+     - minor
+     - The table was corrected before the first run.
+     - speed_1's classes (``runs/speed_grade.rst``): only the north outputs failed at the global route
+   * - G4
+     - The floorplan stops at 55% synthesized utilization, so a 1 GHz synthesis that grows 6% stops before
+       speed_1 records anything.
+     - minor
+     - The stop is derived for the grade before the first run: 59.8% routed (release 1.0) less release
+       1.3's 4.2 points of growth, 55.6%.
+     - speed_1: 54.4% synthesized, 58.9% after the global route's repair
+   * - G5
+     - A shorter ``clk`` tree alone costs the AXI-to-core counter paths what it gives the north outputs.
+     - minor
+     - The tree stays; the output registers alone take branches near the root, 90 ps before the mean,
+       listed under ``[[timing.offset]]``, and the paths into them pay for it.
+     - speed_1 (+136.0 ps into ``ord_data_q`` before) and speed_2 (outputs met, sign-off's slack at 1 GHz)
+   * - R8
+     - The clock check printed the macros' offsets and passed with their spread at 27 ps, over the
+       specification's 20 ps, and the miss stood only in the README.
+     - minor
+     - The clock check fails outside the window at SS, and the routed ECO trims the early macros'
+       branches by flavor.
+     - ``make clock-check`` on release 1.3's database (FAIL, 27.1 ps) and on speed_2 (6.7 ps);
+       ``make clock-check-faults`` (one macro behind four more buffers)
+   * - R9
+     - ``make eco-equivalence-faults`` of release 1.4 ended INCONCLUSIVE (exit 2) with the registers'
+       names swapped, not with a counterexample, while the ECO record said that the check fails.
+     - minor
+     - The record says what the equivalence checker returned.
+     - the ECO record, section on proving the mapping

@@ -7,35 +7,30 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 1.4 is a metal-only fix on release 1.3's routed database, and its
-views are the ones to integrate (``make handoff``, in ``build/handoff``). It
-changes the function in one case: an ACK_DIRTY whose cluster mask is empty is
-counted in ``PROTO_ERR`` and logged in ``PROTO_ERR_INFO`` as kind 3, and
-reaches its entry as an ACK with an empty mask (*Snoop-filter slice: interface
-specification*, section "ACK_DIRTY without a cluster"). For the integrator:
+Release 2.0 is the block's 1 GHz grade, and its views are the ones to
+integrate (``make handoff``, in ``build/flow/handoff``). One layout serves both
+speed grades: it is closed at 1 GHz and signed off at 1 GHz and at 800 MHz.
+The function is release 1.4's cycle for cycle, and the pins, pin order,
+outline, macros and supply grid are unchanged. The abstract is byte for byte
+release 1.1's (``make abstract-check``). For the integrator:
 
-- The base layers are release 1.3's: the same cells in the same places, fill
-  included. Twelve masks change, M2 to M7 and V1 to V6, counted from the two
-  GDS files; M1, V0, V7, M8, V8, M9 and every base layer are release 1.3's.
-- Nothing changed at the pins. The abstract is byte for byte release 1.3's,
-  and so release 1.1's (``make handoff-check``). The fix taps the response
-  mask after the pin registers' input buffers and hold cells, so the loads
-  on ``rsp0_data`` and ``rsp1_data`` do not move.
-- 39 spares are used, in ``spare_r0c10``, ``r0c12``, ``r1c11``, ``r2c10`` and
-  ``r2c12``: 22 NOR2, 10 NAND2, 3 inverters, 2 OA22 and the flip-flops
-  ``spare_r1c11_dff_0`` and ``spare_r2c12_dff_0``, which hold the RTL's
-  ``u_rsp.mask_named_q`` and stay in their scan chains. 615 spares remain
-  free and tied (*Spare cells*).
-- The block draws 45.78 mW on the workload at TT (release 1.3: 45.76 mW).
-  Setup is release 1.3's at every corner. Hold at FF reads +2.1 ps in the
-  block's own sign-off (1.3: +1.6 ps), because the port budgets' reference
-  register moved; against 1.3's reference registers every end keeps its
-  slack to the hundredth of a picosecond.
-- The clock insertion below is release 1.3's, which the fix does not change.
+- The functional constraints come once for each grade
+  (``sf_slice_func_1ghz.sdc``, ``sf_slice_func_800mhz.sdc``), with every port
+  budget at the same share of the cycle. The shift constraints are unchanged.
+- The ``ord_*`` output registers are clocked about 75 ps before the registers'
+  mean at SS, on branches of their own, so that the north outputs meet the
+  1 GHz budget against the ``clk`` pin (below).
+- The block draws more than release 1.4 did, because the layout was repaired
+  for the faster clock (SLVT 10.2% of cells, against 3.3%); the figures by
+  grade are in the README.
+- The RTL master is release 1.4's, with the empty ACK_DIRTY handling in
+  ``rtl/`` (*Snoop-filter slice: interface specification*, section "ACK_DIRTY
+  without a cluster").
 
-Release 1.3 put the spare cells into the base layers. It is rebuilt from its
-commit, ``5037845``, and by every ``make signoff`` of release 1.4, which then
-applies the fix.
+Release 1.4 was a metal-only fix on release 1.3's routed database, and
+release 1.3 put the spare cells into the base layers. Both are rebuilt from
+release 1.4's commit, ``6864418``, whose ``make signoff`` rebuilds release 1.3
+and then applies the fix.
 
 Release 1.2 gave each macro its own clock gate and padded hold to a measured
 4 ps. It is rebuilt from its commit, ``16ba25f``.
@@ -49,7 +44,8 @@ section "Second dirty acknowledgement"), which ``PROTO_ERR`` counts too.
 Clocks and resets
 =================
 
-- ``clk`` (800 MHz) and ``axi_clk`` (400 MHz) enter on the north edge in the
+- ``clk`` (1 GHz or 800 MHz by grade) and ``axi_clk`` (half of it) enter on
+  the north edge in the
   central gap between the macro pairs. ``axi_clk`` must be divided from the
   source of ``clk`` and rise with every second ``clk`` edge, because paths
   between the two are timed as synchronous and no synchronizer sits between
@@ -57,8 +53,9 @@ Clocks and resets
 - ``rst_n`` and ``axi_rst_n`` are synchronous to their clocks, active low, and
   must be held for at least two cycles of their clock. Each goes through a
   two-stage pipeline inside the block.
-- The north ports are timed against the clock pin with 815 ps of outside delay,
-  because the neighbouring ring stop samples and launches late in the cycle. The
+- The north ports are timed against the clock pin with 65.2% of the cycle as
+  outside delay (652 ps at 1 GHz, 815 ps at 800 MHz), because the
+  neighbouring ring stop samples and launches late in the cycle. The
   block's own clock insertion is part of that budget, so the integrator must not
   add latency between the clock source and the ``clk`` pin beyond what the
   ring stop sees.
@@ -74,18 +71,17 @@ that the chip's tree must balance against:
 ======  ===========================  ===========  ================  ==================
 corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
 ======  ===========================  ===========  ================  ==================
-SS      188.7 to 249.6               228.2        132.1 to 159.2    129.0 to 131.3
-TT      151.8 to 193.1               176.3        100.8 to 117.6    100.0 to 102.3
-FF      132.8 to 167.1               149.1        83.9 to 94.9      84.4 to 86.9
+SS      168.1 to 268.8               244.9        155.4 to 162.1    136.6 to 139.8
+TT      136.5 to 212.2               187.8        115.6 to 119.9    108.6 to 110.8
+FF      120.9 to 183.4               158.2        93.0 to 96.9      93.7 to 95.5
 ======  ===========================  ===========  ================  ==================
 
-The macros are clocked about 80 ps before the registers' mean on purpose
-(*Snoop-filter slice: specification*, clocks and modes). The limit on hold
-stays the specification's 8 ps of uncertainty. The block is repaired to 4 ps
-of hold on the router's extraction and keeps 1.6 ps at FF in its own sign-off,
-at an input. With sign-off's extraction at FF, its scan shift ends keep
-4.3 ps, its other internal ends 14.5 ps and its ends between the two clocks
-6.0 ps.
+The macros are clocked about 85 ps before the registers' mean on purpose
+(*Snoop-filter slice: specification*, clocks and modes), and so are the
+``ord_*`` output registers, about 75 ps at SS; the earliest ``clk`` figures are
+theirs. The limit on hold stays the specification's 8 ps of uncertainty. The
+block is repaired to 4 ps of hold on the router's extraction and keeps 2.2 ps
+at FF in its own sign-off at either grade.
 We measured on the routed block (*Snoop-filter slice: specification*, hold
 margins) that the chip's clock slew and insertion move no internal end by
 more than 0.6 ps once common-path pessimism removal (CPPR) is on. The chip must
@@ -104,32 +100,43 @@ time the block:
 A chip run that finds an internal hold end of the block under 0 should be
 reported back.
 
-The hold left at the ports, at FF with sign-off's extraction and the block's
-derates, with the outside delays of the constraints (0 ps against the
-registers' mean, or the pin for ``ord_*``):
+The slack left at the ports on the routed block with the router's extraction
+(sign-off reads hold up to 2.6 ps worse), with the block's derates and the
+outside delays of the constraints (0 ps minimum, against the registers' mean,
+or the pin for ``ord_*``), from ``flow/scripts/port_slacks.tcl``. Hold does not
+depend on the grade.
 
-===========================  ========  ===========================  ========
-input                        ps        output                       ps
-===========================  ========  ===========================  ========
-``req*_data``                1.9       ``req*_ready``               22.5
-``s_axi_*``                  4.0       ``home_data``                31.8
-``scan_in``                  5.0       ``scan_out``                 35.5
-``rsp*_data``                11.3      ``s_axi_*``                  42.0
-``home_ready``               12.0      ``home_valid``               42.4
-``axi_rst_n``                15.4      ``rsp*_ready``               94.1
-``req*_valid``               16.7      ``ord_valid``                160.7
-``rst_n``                    17.1      ``ord_data``                 162.2
-``rsp*_valid``               24.7
-``ord_credit``               37.9
-===========================  ========  ===========================  ========
+==================  ==========  ==========  ==========
+port                setup SS,   setup SS,   hold FF
+                    1 GHz       800 MHz
+==================  ==========  ==========  ==========
+``req*_data``       225.1       363.1       6.5
+``req*_valid``      127.4       265.4       17.0
+``rsp*_data``       145.9       283.9       6.9
+``rsp*_valid``      170.4       308.4       21.3
+``home_ready``      133.2       283.2       14.4
+``ord_credit``      46.2        133.2       29.1
+``s_axi_*`` in      704.1       1,004.1     4.2
+``rst_n``           234.6       359.6       59.7
+``axi_rst_n``       843.2       1,093.2     12.7
+``scan_in``         835.7       1,085.7     13.8
+``req*_ready``      123.7       261.7       41.7
+``rsp*_ready``      252.2       390.2       59.0
+``home_valid``      376.9       526.9       50.2
+``home_data``       312.0       462.0       28.0
+``ord_valid``       36.9        123.9       151.5
+``ord_data``        28.8        115.8       147.8
+``s_axi_*`` out     666.1       966.1       41.7
+``scan_out``        748.4       998.4       86.6
+==================  ==========  ==========  ==========
 
 An input's launching clock is outside the block, so the chip removes no
 pessimism there, and each input loses 10% of the chip's insertion that the
 block and its neighbour do not share. The neighbour must hold its outputs
 that long past the edge, or pad them on its side.
 
-The north ports carry the ring stop's budget of 815 ps against the ``clk`` pin
-in both directions. At SS the ``ord_*`` outputs are valid 296 ps after the
+The north ports carry the ring stop's budget of 65.2% of the cycle against the
+``clk`` pin in both directions. At SS the ``ord_*`` outputs are valid 296 ps after the
 ``clk`` edge at the pin and stay until 229 ps after the next one, and
 ``ord_credit`` must arrive 295 ps before the edge and may change 151 ps before
 it (``make handoff-check``, the routed block at SS). The ring stop and its
@@ -152,7 +159,9 @@ Liberty                ``sf_slice_SS.lib``, ``_TT``, ``_FF``       ``func`` mode
                                                                    propagated clocks
 netlist                ``sf_slice.v``                              the routed netlist
 parasitics             ``sf_slice.spef``                           the router's extraction, one RC corner
-constraints            ``sf_slice_func.sdc``, ``sf_slice_shift``   each mode's own, written at SS
+constraints            ``sf_slice_func_1ghz.sdc``,                 each mode's own, written at SS,
+                       ``sf_slice_func_800mhz.sdc``,               the functional one for each grade
+                       ``sf_slice_shift.sdc``
 =====================  ==========================================  =====================================
 
 The Liberty views hold the block's derates (5% on cells and wires, 10% on the
@@ -206,13 +215,14 @@ Power
 - The static drop limit of 3% per rail is the block's own share. Drops in the
   chip's grid above the block add to it, so the chip's budget must leave the
   block its 3%.
-- The eight macros draw 3.5 mW each in the power analysis.
+- The eight macros draw 3.5 mW each in the power analysis at 800 MHz and
+  4.375 mW at 1 GHz.
 
 Scan
 ====
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by
-location and then in clock order, with the spare flip-flops in them (7,962
+location and then in clock order, with the spare flip-flops in them (7,966
 flip-flops). The ``axi_clk`` flip-flops form a chain of their own. ``scan_en`` and
 ``test_mode`` are held at 0 in functional mode and at 1 in shift mode, where
 both clocks run at 100 MHz. The chains invert data, because the kit's scan
@@ -238,7 +248,7 @@ xor2         ``XOR2x1_ASAP7_75t_L``    1                      28
 buf          ``BUFx4_ASAP7_75t_L``     1                      28
 delay        ``HB1xp67_ASAP7_75t_L``   2                      56
 dff          ``SDFHx1``, ``clk``       2                      56
-axidff       ``SDFHx1``, ``axi_clk``   2, in 5 clusters       10
+axidff       ``SDFHx1``, ``axi_clk``   2, in 6 clusters       12
 tiehi        ``TIEHIx1_ASAP7_75t_L``   1                      28
 tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
 ===========  ========================  =====================  =====
@@ -247,7 +257,8 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
   the south and the column from the west, and each cluster's tie net is
   ``spare_r<row>c<column>_lo``. The clusters are centred as below, in um from
   the die's lower left corner, each about 5 by 2 um. The ``axi_clk``
-  flip-flops are in ``spare_r0c6``, ``r0c8``, ``r0c10``, ``r1c7`` and ``r1c9``.
+  flip-flops are in ``spare_r0c6``, ``r0c8``, ``r0c10``, ``r1c3``, ``r1c7``
+  and ``r1c9``.
 
   =====  ======  ===============================================================
   rows   y       columns at x
@@ -266,12 +277,11 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
   tie-low cell, and the gates' outputs are open. The spare flip-flops are
   clocked from the block's tree, with SE on the scan enable, and sit in the
   scan chains, so a chip test pattern sees them as chain stages.
-- They take 74.7 um2, 1.35% of the cell area, and 0.06 mW, and they lie
-  inside the outline, so the abstract and the pins are unchanged.
-- Release 1.4's fix uses 39 of them, listed in the run record *Metal-only
-  ECO: release 1.4*. After it a logic cell lies up to 47.2 um from a free
-  NOR2 and 37.3 um from a free OA22, near the response pins; every other kind
-  stays within 22.2 um.
+- They take 75.4 um2, 1.34% of the cell area, and they lie inside the
+  outline, so the abstract and the pins are unchanged.
+- Release 1.4's fix used 39 spares of release 1.3's layout. Release 2.0's
+  layout is placed anew from release 1.4's RTL, so all 656 of its spares are
+  free, and the reach of every kind is met as in release 1.3.
 
 Request ports
 =============

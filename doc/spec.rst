@@ -515,12 +515,18 @@ specification.
 Clocks and modes
 ================
 
-===========  ========  =======  =============================================
-clock        period    source   registers
-===========  ========  =======  =============================================
-``clk``      1.25 ns   port     everything but the AXI slave
-``axi_clk``  2.5 ns    port     AXI slave and control registers
-===========  ========  =======  =============================================
+===========  =========  =========  =======  ======================================
+clock        800 MHz    1 GHz      source   registers
+===========  =========  =========  =======  ======================================
+``clk``      1.25 ns    1.0 ns     port     everything but the AXI slave
+``axi_clk``  2.5 ns     2.0 ns     port     AXI slave and control registers
+===========  =========  =========  =======  ======================================
+
+The block comes in two speed grades on one layout. The layout is closed at
+1 GHz, the faster grade, and signed off at both periods. Every cycle at the
+ports is the same in both grades. The functional constraints take the period
+of ``clk`` in ps from ``SF_CLK_PERIOD_PS`` and give every port budget as a
+share of it.
 
 ``axi_clk`` is divided outside the block from the source of ``clk`` and rises
 with every second ``clk`` edge. Both are clock ports, and paths between them are
@@ -534,7 +540,7 @@ edge detection.
 ========  =============  ===============  ====================
 mode      ``scan_en``    ``test_mode``    clocks
 ========  =============  ===============  ====================
-func      0              0                800 MHz and 400 MHz
+func      0              0                grade's, as above
 shift     1              1                100 MHz both
 ========  =============  ===============  ====================
 
@@ -547,9 +553,16 @@ own.
 
 The registers of ``clk`` hang on one balanced tree, built to 30 ps of skew. The
 macros and the north-edge registers are taken off it and hung on branches of
-their own. The ``ord_*`` registers are clocked 40 ps before the registers'
-mean, for the north budget below. The eight macros are clocked 80 ps before
-the mean at SS, all four banks alike, within 20 ps once routed. The address
+their own. The ``ord_*`` output registers are clocked 90 ps before the
+registers' mean and the ``ord_credit`` register 40 ps before it, for the north
+budget below. The eight macros are clocked 80 ps before the mean at SS, all
+four banks alike, within 20 ps once routed. Their branches are tuned on
+placement estimates at the tree, and the long wires along the top edge come
+out of routing faster than estimated, more for the banks furthest from the
+root (release 1.3: 27 ps of spread, bank 3 earliest). The routed ECO therefore
+changes the branch cells of any macro more than 8 ps before the latest one
+from SLVT to LVT, the cells nearest the macro first, which keeps every
+footprint and wire. The address
 and write data reach a macro from registers of the tree, and with the macro's
 50 ps of hold at every corner they would need about five hold buffers per input
 in the channels, where the pins are. They have over 300 ps of setup slack, so
@@ -620,36 +633,56 @@ North edge
 ----------
 
 The ordered network's ring stop samples and launches late in the cycle, so the
-north ports have 815 ps of outside delay against the clock pin. The output path
-then has 1,250 - 815 - 35 = 400 ps from the clock pin, and 381 ps after the 5%
-late derate, for clock insertion, clock to output, the port buffer and wire.
-With about 110 ps for launch, buffer and wire, insertion at SS must stay under
-270 ps. The ``ord_*`` outputs leave ungated flip-flops, changed to SLVT by the
-flow, through an SLVT buffer. ``ord_credit`` is sampled by a flip-flop at the
-pin, with hold delay added for the insertion. The clock ports sit in the north
-gap, next to these flip-flops, so the trunk to them is short.
+north ports have 65.2% of the cycle as outside delay against the clock pin
+(815 ps at 800 MHz, 652 ps at 1 GHz). The output path then has what is left
+after the 35 ps uncertainty and the 5% late derate for clock insertion, clock
+to output, the port buffer and wire. With about 110 ps for launch, buffer and
+wire:
+
+=====================================  ==========  ==========
+north output path                      800 MHz     1 GHz
+=====================================  ==========  ==========
+from the clock pin                     400 ps      313 ps
+after the late derate                  381 ps      297 ps
+insertion at the output registers      under 270   under 187
+=====================================  ==========  ==========
+
+The tree's mean insertion at SS is about 230 ps, so at 1 GHz the output
+registers are clocked 90 ps before it, on branches near the root, and
+sign-off lists them as clocked apart. The paths into them pay the 90 ps, and
+they had 136 ps of setup at 1 GHz with the 40 ps of release 1.3. The
+``ord_*`` outputs leave ungated flip-flops, changed to SLVT by the flow,
+through an SLVT buffer. ``ord_credit`` is sampled by a flip-flop at the pin,
+with hold delay added for the insertion, 40 ps before the mean, since its
+setup from the pin has less to give. The clock ports sit in the north gap,
+next to these flip-flops, so the trunk to them is short.
 
 Stage S
 -------
 
 Of the 1,250 ps cycle, about 1,070 ps remain for logic after clock to output
-(about 50 ps), setup (about 20 ps), the 35 ps uncertainty and the 5% derate.
-Stage S holds the 40-bit OR of the match vector, the resource checks, the
-free-entry pick and the ECC encode of four ways.
+(about 50 ps), setup (about 20 ps), the 35 ps uncertainty and the 5% derate;
+of the 1,000 ps cycle, about 840 ps. Stage S holds the 40-bit OR of the match
+vector, the resource checks, the free-entry pick and the ECC encode of four
+ways. Synthesized against 1,000 ps it meets the period at the global route
+without a change to the RTL.
 
 Ports
 -----
 
-============  ====================  =================================
-ports         outside delay         left inside, before uncertainty
-============  ====================  =================================
-``ord_*``     815 ps, at the pin     435 ps, less insertion
-``req*``      560 ps                690 ps
-``rsp*``      560 ps                690 ps
-``home_*``    500 ps                750 ps
-``s_axi_*``   1,000 ps of 2,500      1,500 ps
-others        50% of the period     50% of the period
-============  ====================  =================================
+============  ==========  ======================  =====================
+ports         share       outside delay, 800 MHz  outside delay, 1 GHz
+============  ==========  ======================  =====================
+``ord_*``     65.2%       815 ps, at the pin      652 ps, at the pin
+``req*``      44.8%       560 ps                  448 ps
+``rsp*``      44.8%       560 ps                  448 ps
+``home_*``    40%         500 ps                  400 ps
+``s_axi_*``   40%         1,000 ps of 2,500       800 ps of 2,000
+others        50%         625 ps                  500 ps
+============  ==========  ======================  =====================
+
+The shares are of the delay's own clock, and the neighbours run at the same
+grade.
 
 Macros
 ------
@@ -659,6 +692,13 @@ kit's typical view only. It is derated by 10% as a typical-only view, and all
 figures that rest on it are estimates. The 50 ps of hold at every corner is
 met by the macros' early clock (*Clocks and modes*), without hold buffers in
 the channels.
+
+At 1 GHz the early clock and its 20 ps window stay as they are. The address
+and write data lose 250 ps of setup to the shorter cycle and keep 188 ps at
+SS, and the read data keep 556 ps. Hold does not depend on the period: on
+release 2.0's layout the macros' inputs keep 109.5 ps at FF and the read data
+94.7 ps at SS, with the macros 83 to 90 ps before the registers' mean at SS
+(speed_2).
 
 Hold margins
 ------------
@@ -721,7 +761,10 @@ routed database, router's extraction        4           2.6 from sign-off's extr
 ==========================================  ==========  ==================================
 
 With 4 ps on the router's extraction, sign-off at FF keeps at least 1.4 ps and
-flat timing in the chip at least 0.8 ps. Each further percent of derate in the
+flat timing in the chip at least 0.8 ps. Hold checks do not depend on the
+period, so the margins hold for both grades, and the 1 GHz layout keeps them:
+its routed ECO ended at +4.2 ps on the router's extraction and sign-off read
++2.2 ps at FF (speed_2). Each further percent of derate in the
 chip takes about 2.1 ps. A shift stage on one leaf has 12 to 15 ps before any
 buffer (*Scan chains*), so it needs none at this margin.
 
@@ -926,7 +969,8 @@ own. The clusters that take ``axi_clk`` flip-flops are chosen by query after
 global placement: as few as needed, the one that reaches most first, so that
 every ``axi_clk`` flip-flop lies within 21 um of one, as near as the lattice
 brings a ``clk`` spare. In release 1.3 that gave five clusters and ten
-flip-flops.
+flip-flops, and in release 2.0, whose ``axi_clk`` registers were placed anew,
+six clusters and twelve.
 
 Lattice
 -------
