@@ -203,6 +203,8 @@ FROZEN_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) DERATES=$(HANDOFF_CHECK)/derates.sdc $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
 
 .PHONY: handoff-check handoff-check-faults handoff-check-views
+handoff-check: handoff-check-views abstract-check
+
 handoff-check-views: $(HANDOFF)/sf_slice.gds
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	grep "^set_timing_derate" constraints/func.sdc > $(HANDOFF_CHECK)/derates.sdc

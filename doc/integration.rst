@@ -136,11 +136,13 @@ block and its neighbour do not share. The neighbour must hold its outputs
 that long past the edge, or pad them on its side.
 
 The north ports carry the ring stop's budget of 65.2% of the cycle against the
-``clk`` pin in both directions. At SS the ``ord_*`` outputs are valid 296 ps after the
-``clk`` edge at the pin and stay until 229 ps after the next one, and
-``ord_credit`` must arrive 295 ps before the edge and may change 151 ps before
-it (``make handoff-check``, the routed block at SS). The ring stop and its
-wires must therefore deliver ``ord_credit`` within 815 ps of the edge and sample ``ord_*`` no later than 815 ps after it.
+``clk`` pin in both directions. At SS the ``ord_*`` outputs are valid 256 ps
+after the ``clk`` edge at the pin and stay until 209 ps after the next one,
+and ``ord_credit`` must arrive 277 ps before the edge and may change 146 ps
+before it (``make handoff-check``, the routed block at SS). The ring stop and
+its wires must therefore deliver ``ord_credit`` within 65.2% of the cycle
+after the edge (652 ps at 1 GHz, 815 ps at 800 MHz) and sample ``ord_*`` no
+later than that after it.
 
 Hand-off views
 ==============

@@ -73,6 +73,8 @@ spare_3         placement     +77.6    met         0       n/a    0.10      n/a 
 route_8         sign-off      +71.7    met         0       +1.6   0         0       16,747      31,250 placed
 metal_1         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
 metal_2         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
+speed_1         global route  -37.5    met         -2,865  met    0         n/a     17,021      n/a
+speed_2         sign-off      +22.4    met         0       +2.2   0         n/a     n/a         n/a
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -104,7 +106,11 @@ cells, whose slack is the placement repair's own, and route_8 takes spare_3
 to its whole sign-off with ``--record``. metal_1 is release 1.4's fix on
 route_8's database with sign-off's layout checks alone, and metal_2 the same
 database's whole sign-off with ``--record``; their area is that of the cells
-and macros, as the other sign-off rows give it. grt_10 and grt_11 ran at four threads,
+and macros, as the other sign-off rows give it. speed_1 and later rows are
+release 2.0's, at 1.0 ns: speed_1 is the flow of release 1.4 with the 1 GHz
+constraints to the global route, timed on the global route's guides, and
+speed_2 the same RTL with the north branches and the macros' clock trim to
+GDS, with sign-off's slack and electrical checks alone. grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -151,6 +157,8 @@ Records
 - *Metal-only ECO: release 1.4*: metal_1 and metal_2, the mapping table,
   the changed nets, the slacks before and after by end, the masks changed and
   the checks on the fix.
+- *Speed grade: release 2.0*: speed_1 and speed_2, the classes left at 1 GHz,
+  the north outputs' branches and the macros' clock trim.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
