@@ -345,6 +345,7 @@ SIGNOFF_1GHZ_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_800MHZ_OUT := build/signoff_800mhz
 SIGNOFF_1GHZ_OUT := build/signoff_1ghz
 SIGNOFF_OUT ?= $(SIGNOFF_800MHZ_OUT)
+SIGNOFF_CONFIG ?= signoff/sf_slice.toml
 OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
 signoff-own: SCAN_STAGE = 6_final
 
@@ -365,7 +366,7 @@ signoff-800mhz: $(RESULTS)/6_final.gds
 
 signoff-1ghz: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
 	signoff run signoff/sf_slice_1ghz.toml -j 8 --out $(SIGNOFF_1GHZ_OUT) $(SIGNOFF_1GHZ_ARGS)
-	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT)
+	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT) SIGNOFF_CONFIG=signoff/sf_slice_1ghz.toml
 	python3 checks/record_equal.py $(SIGNOFF_1GHZ_OUT)/report.json runs/signoff.csv sf_slice_1ghz
 
 # The check must fail on a record with one figure changed.
@@ -384,8 +385,9 @@ record-equal-faults:
 power-groups:
 	@mkdir -p $(CHECK_DIR)
 	@python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
-	  $(RESULTS)/6_final.v $(CHECK_DIR)/power_groups.rst \
-	  --macro-liberty $(SIGNOFF_OUT)/power/macro0.lib --activity $(SIGNOFF_OUT)/activity/activity.tcl
+	  $(RESULTS)/6_final.v $(CHECK_DIR)/power_groups_$(notdir $(SIGNOFF_CONFIG:.toml=)).rst \
+	  --macro-liberty $(SIGNOFF_OUT)/power/macro0.lib --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+	  --config $(SIGNOFF_CONFIG)
 
 # A small block that passes as it stands, then with one flip-flop's power
 # raised by 0.1 mW, and with its macro named as the withdrawn 256x256.

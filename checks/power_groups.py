@@ -383,18 +383,23 @@ def clock_pin_power(liberty, activity, macros):
 
 # CONFIGURATION
 
-# The configuration and the files that it includes, in turn; the nearest
-# figure of a macro wins.
+# The configuration and the files that it includes, one name or a list, nearest
+# first; the nearest figure of a macro wins.
 def macro_figures(path):
     figures = {}
-    name = path
+    waiting = [path]
     read = set()
+    name = path
     try:
-        while name and name not in read:
+        while waiting:
+            name = waiting.pop(0)
+            if name in read:
+                continue
             read.add(name)
             configuration = tomllib.load(open(name, "rb"))
             figures = {**configuration.get("power", {}).get("macro_mw", {}), **figures}
-            name = configuration.get("include")
+            included = configuration.get("include", [])
+            waiting += [included] if isinstance(included, str) else list(included)
     except (OSError, tomllib.TOMLDecodeError) as error:
         stop(f"configuration {name} not read ({error})")
     if not figures:
