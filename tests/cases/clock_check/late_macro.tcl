@@ -7,6 +7,7 @@ foreach inst [$block getInsts] {
 }
 set clock_pin [$macro findITerm clk]
 set driver_net [$clock_pin getNet]
+$driver_net setDoNotTouch 0
 $clock_pin disconnect
 lassign [$clock_pin getAvgXY] found x y
 for {set stage 0} {$stage < 4} {incr stage} {
