@@ -17,8 +17,8 @@ Ports
 =====================  =====  ======  ========  ======================================================
 port                   dir    width   clock     meaning
 =====================  =====  ======  ========  ======================================================
-``clk``                in     1                 core clock, 800 MHz
-``axi_clk``            in     1                 AXI clock, 400 MHz, rising with every second ``clk`` edge
+``clk``                in     1                 core clock, 1 GHz or 800 MHz by grade
+``axi_clk``            in     1                 AXI clock, half of ``clk``, rising with every second ``clk`` edge
 ``rst_n``              in     1       clk       core reset, active low, synchronous
 ``axi_rst_n``          in     1       axi_clk   AXI reset, active low, synchronous
 ``reqN_valid``         in     1       clk       request N (0 to 3) offered

@@ -7,7 +7,8 @@ ordering point. It takes coherent requests from four mesh stops, serializes at
 most one per core cycle, looks the line up in an inclusive directory of 1,024
 sets by 4 ways over 16 two-core clusters, and sends snoops, back-invalidates and
 home-agent requests in serialization order. The block is flat, with eight
-``fakeram_256x128`` macros, in ASAP7 at 800 MHz.
+``fakeram_256x128`` macros, in ASAP7, in two speed grades on one layout:
+1 GHz and 800 MHz.
 
 The ports, the register map and everything a testbench needs to judge the block
 from outside are in the interface specification (*Snoop-filter slice: interface
@@ -1041,8 +1042,9 @@ Clocks, scan and names
 Power
 =====
 
-The block draws about 45 mW at 800 MHz, 3.5 mW per macro included, which is
-about 1.4 W/mm2 over the outline. The limit is 3% static drop per rail. The
+The block draws about 46 mW at 800 MHz, 3.5 mW per macro included, which is
+about 1.5 W/mm2 over the outline, and about 57 mW at 1 GHz, with 4.375 mW per
+macro, about 1.9 W/mm2. The limit is 3% static drop per rail at either grade. The
 mesh on M8 and M9 is fed at bump sites 43.2 um apart for each rail, the two
 rails alternating, with source points spread along the M9 strap under each
 bump. The bump columns are mirror images about the die's vertical centre line,

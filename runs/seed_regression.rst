@@ -41,6 +41,7 @@ RTL ``9d87e40``                      ``9b11e17``   151 to 250  200     200     2
 routed netlist, flow of ``e94dc4b``  ``78c9367``   101 to 110  20      20      5 min 31 s
 routed netlist of route_6            ``78c9367``   101 to 110  20      20      5 min 0 s
 release 1.4's routed netlist         patched       101 to 110  20      20      12 min 0 s
+release 2.0's routed netlist, 1 GHz  ``e5934ae``   101 to 110  20      20      7 min 32 s
 ===================================  ============  ==========  ======  ======  ==========
 
 The netlist of the ``e94dc4b`` rows is a layout of the same RTL and flow
@@ -49,7 +50,9 @@ routed netlist of route_6, the whole sign-off of ``1a7abe7``. The last row runs
 the routed netlist of release 1.4's fix (metal_2, whose DEF the release run
 rebuilt byte for byte) with the patched bench of ``e9082b9``
 (``SEED_DESIGN=build/eco/src/design.json``), at two threads beside other runs,
-so its build took 12 minutes.
+so its build took 12 minutes. The release 2.0 row runs the routed netlist of
+speed_2, which route_9 signed off, with the bench of release 2.0 at the 1 GHz
+grade's period (``SIM_PERIOD_NS=1.0``), at four jobs beside a sign-off run.
 The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
