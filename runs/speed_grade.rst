@@ -114,3 +114,30 @@ spare cells                             656 in 28 clusters, share 1.34%, reach m
 
 The clock check judges the output registers apart from the port window and
 reports them.
+
+route_9: both grades signed off
+===============================
+
+route_9 is ``make signoff SIGNOFF_ARGS=--record`` on speed_2's database, in
+the development build at commit ``a9cd793`` (synthesis ran again for a
+changed script and gave the same netlist, and no layout stage ran). Both
+configurations ended ``SIGNOFF PASS`` with 28 checks passed and the record
+not applicable.
+
+=====================================  ==============  ==============
+figure                                 800 MHz         1 GHz
+=====================================  ==============  ==============
+setup, SS                              +109.4 ps       +22.4 ps
+setup, TT                              +170.5 ps       +83.5 ps
+setup, FF                              +202.4 ps       +115.4 ps
+hold, worst of both modes              +2.2 ps         +2.2 ps
+power on the workload at TT            46.16 mW        57.40 mW
+static drop, worst rail                1.59%           1.98%
+cell area                              5,609.6 um2     the same
+synthesized cells                      27,699          the same
+=====================================  ==============  ==============
+
+The power tables by group equal the sign-off's totals at both grades. The
+1 GHz table ran again by hand after the run, because the run's make had read
+the power table's rule before the configuration of each grade was passed to
+it, and took 3.5 mW per macro.
