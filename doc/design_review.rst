@@ -544,7 +544,7 @@ fault and four minor ones (G1 to G5); R8 and R9 come from reading release 1.4.
      - serious
      - ``make signoff`` takes ``SIGNOFF_800MHZ_ARGS`` and ``SIGNOFF_1GHZ_ARGS`` apart, so the fallback
        runs ``--release`` on the 800 MHz configuration alone and the 1 GHz one without it.
-     - the release run (both grades closed, so both ran with ``--release``)
+     - release_7: both grades closed, so both ran with ``--release`` and passed
    * - G2
      - The locked pending row ``*`` admits ``sf_slice:bench:...`` too, so a change that moved a wake cycle
        could be listed under the 800 MHz grade and land with CI green.

@@ -76,6 +76,7 @@ metal_2         ECO sign-off  +71.7    met         0       +2.1   0         0   
 speed_1         global route  -37.5    met         -2,865  met    0         n/a     17,021      n/a
 speed_2         sign-off      +22.4    met         0       +2.2   0         n/a     n/a         n/a
 route_9         sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+release_7       sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -113,7 +114,8 @@ constraints to the global route, timed on the global route's guides, and
 speed_2 the same RTL with the north branches and the macros' clock trim to
 GDS, with sign-off's slack and electrical checks alone. route_9 is speed_2's
 database with both grades' whole sign-offs and ``--record``; at 1.25 ns its
-setup reads +109.4 ps. grt_10 and grt_11 ran at four threads,
+setup reads +109.4 ps. release_7 rebuilt it from a clean checkout of release
+2.0's commit ``282f92c`` with ``--release``, at eight threads. grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -160,6 +162,8 @@ Records
 - *Metal-only ECO: release 1.4*: metal_1 and metal_2, the mapping table,
   the changed nets, the slacks before and after by end, the masks changed and
   the checks on the fix.
+- *Release 2.0*: release_7, both grades signed off from a clean checkout
+  with ``--release``.
 - *Speed grade: release 2.0*: speed_1, speed_2 and route_9, the classes left
   at 1 GHz, the north outputs' branches and the macros' clock trim.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the

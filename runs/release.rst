@@ -2,6 +2,78 @@
 Releases
 ========
 
+Release 2.0
+===========
+
+Release 2.0 is commit ``282f92c``, the block's 1 GHz grade (*Speed grade:
+release 2.0*). It has release 1.4's RTL and bench, the same pins, outline,
+macros and grid, and one layout signed off at 1 GHz and at 800 MHz. Its
+release run, release_7, was ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+in a clean clone of that commit, with the project's lock folder beside it,
+eight threads for the flow and for the sign-off, and no HOME. It rebuilt the
+block from RTL to GDS, wrote and read the hand-off views, ran the own checks,
+signed off the 800 MHz and then the 1 GHz grade, and compared each with the
+record of route_9. It took 47 minutes. Its final DEF and routed netlist are
+byte for byte route_9's, which is speed_2's database.
+
+.. code-block:: text
+
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7966 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 9.50%, 6_final 10.21% of cells, limit 25%: PASS
+   hold-cells: 517 cells (shift 35, register 113, port 369; routed repair 7): PASS
+   spare-check: 656 spares in 28 clusters, reach, share 1.34% and wiring met: PASS
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 46.16 mW in 7 groups, equal to the sign-off's total 46.16 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 57.40 mW in 7 groups, equal to the sign-off's total 57.40 mW: PASS
+   record-equal sf_slice_1ghz: 23 of 23 figures equal the record: PASS
+
+Main figures
+------------
+
+=====================================  ==============  ==============
+figure                                 800 MHz         1 GHz
+=====================================  ==============  ==============
+worst setup slack, SS                  +109.4 ps       +22.4 ps
+worst setup slack, TT                  +170.5 ps       +83.5 ps
+worst setup slack, FF                  +202.4 ps       +115.4 ps
+worst hold slack, both modes           +2.2 ps         +2.2 ps
+power, workload at TT                  46.16 mW        57.40 mW
+static drop, worst rail                1.59%           1.98%
+cell area                              5,609.6 um2     the same
+synthesized cells                      27,699          the same
+mutants caught, all                    30 of 30        30 of 30
+mutants caught, control                20 of 20        20 of 20
+=====================================  ==============  ==============
+
+The bench figures equal release 1.4's at both periods: 913 and 533 requests
+per 1,000 cycles, 7 cycles to snoop, and waits of 32, 271, 266 and 451
+cycles under the slow home agent. The worst hold is in the shift mode at TT;
+the functional mode keeps +4.0 ps at FF.
+
+What was not checked
+--------------------
+
+- Capture and stuck-at coverage.
+- Sign-off's mutant draws set mutants 12 and 104 aside by rule, without
+  proof; ``make mutant-proof`` proves 104 equal on this RTL, outside the run.
+- Sign-off's rtl check rested 251 of 25,058 compare points, the stage S
+  corrected-way registers, on random cycles; ``make equivalence-final`` was
+  not part of the release run.
+- The seed regression on the routed netlist ran on route_9's netlist, which
+  the release rebuilt byte for byte, and not inside the release run.
+
 Release 1.4
 ===========
 
