@@ -204,5 +204,6 @@ rumur runs the model check.
 - [Design review](doc/design_review.rst)
 - [Model check](doc/model_check.rst)
 - [Integration notes](doc/integration.rst)
+- [Speed grade: release 2.0](runs/speed_grade.rst)
 - [Runs](runs/README.rst), with a record of each run that decided something
 - [Own checks](checks/README.rst)
