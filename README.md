@@ -18,8 +18,8 @@ cycle for cycle, and the pins, pin order, outline, macros and supply grid are
 unchanged; the layout is placed and routed anew for 1.0 ns. The functional
 constraints take the core clock's period from the grade and give every port
 budget as its 800 MHz share of the cycle, so one file serves both grades.
-Synthesized and repaired for 1.0 ns, every register-to-register path met, and
-only the north outputs needed a change: their registers are clocked 90 ps
+Synthesized and repaired for 1.0 ns, every register-to-register path met at
+the global route, and only the north outputs needed a change: their registers are clocked 90 ps
 before the tree's mean, on branches near the root, and sign-off lists them as
 clocked apart. The routed ECO trims the macros' clock branches by cell flavor,
 which brings the eight macros within the specification's 20 ps window that
