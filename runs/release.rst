@@ -16,6 +16,11 @@ signed off the 800 MHz and then the 1 GHz grade, and compared each with the
 record of route_9. It took 47 minutes. Its final DEF and routed netlist are
 byte for byte route_9's, which is speed_2's database.
 
+Releases 1.4 and 1.3 are rebuilt from commit ``6864418``, whose ``make
+signoff`` rebuilds release 1.3 and applies release 1.4's fix. Their ECO
+configuration and makes are not on the master any more, since its RTL and
+bench carry the fix.
+
 .. code-block:: text
 
    sf_slice.lef: OK

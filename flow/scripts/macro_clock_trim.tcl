@@ -2,12 +2,11 @@
 # The macros' branches are tuned on placement estimates at the tree, and their
 # long wires along the top edge come out of routing up to 25 ps faster than
 # estimated, more for the banks furthest from the root. On the extracted wires,
-# each macro that stands more than MACRO_TRIM_PS before the latest one has the
-# cells of its branch changed from SLVT to LVT, the last cells first, until it
-# is within reach. A flavor change keeps every cell's footprint and wiring, so
-# the tree's dont_touch is lifted for the change alone.
-# The reach of 8 ps leaves the eight within the specification's 20 ps at
-# sign-off, with room for its extraction.
+# each macro that stands more than 8 ps before the latest one has the cells of
+# its branch changed from SLVT to LVT, the last cells first, until it is within
+# reach. That leaves the eight within the specification's 20 ps at sign-off,
+# with room for its extraction. A flavor change keeps every cell's footprint
+# and wiring, so the tree's dont_touch is lifted for the change alone.
 set trim_limit 8.0
 
 proc macro_branch {macro} {

@@ -37,7 +37,9 @@ other releases are rebuilt from their commits
 ([runs/release.rst](runs/release.rst)). The figures below are from the
 `--record` run route_9 on the layout of `fad554c` (speed_2's) and the release
 run release_7 of `282f92c`, whose routed DEF and netlist are route_9's, byte
-for byte. Later commits change only documents, records and tests.
+for byte. Later commits change only documents, records, tests and one
+comment of the macros' clock trim, with which the ECO stage gives the same
+DEF and netlist again.
 
 Release 2.0's targets, set as goals in both configurations before the first
 route:
