@@ -1,5 +1,5 @@
 # SETTINGS
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 CHECK_THREADS := 2
 CHECK_LAYOUT = timeout 300 $(ROUTER) -threads $(CHECK_THREADS) -exit
 CHECK_SIM = timeout 600 poppy sim --threads 1 --build-threads $(CHECK_THREADS) --timescale 1ns/1ps

@@ -21,10 +21,10 @@ ROUTE_CLEAN := DRT-0199.*= 0\.$$
 # SYNTHESIS
 # Slow-corner libraries, registers kept, clock gates kept, same polarity; the
 # stages guide the equivalence check.
-$(SYNTH_DIR)/sf_slice.v: $(STAMPS)/synth | $(PLATFORM_COPY)/copied
+$(SYNTH_DIR)/sf_slice.v: $(SYNTH_STAMPS)/synth | $(PLATFORM_COPY)/copied
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_COPY) constraints/func.sdc $(THREADS) $(RTL_FILES) \
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH_DIR) $(PLATFORM_COPY) constraints/func.sdc $(SYNTH_THREADS) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
 	cp constraints/func.sdc $(SYNTH_DIR)/sf_slice.sdc
@@ -39,10 +39,10 @@ CTS_ARGS := -root_buf BUFx16f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
 # The stock flow's make with the router; the synthesized files are taken as
 # they are (-o), since synthesis runs here and not in the flow.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk SF_TILE=$(TILE) WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
   OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*' \
-  CTS_ARGS='$(CTS_ARGS)' HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl \
+  CTS_ARGS='$(CTS_ARGS)' HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl BRANCH_ESTIMATE_TCL=$(CURDIR)/tools/branch_estimates.tcl \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 # EQUIVALENCE
