@@ -1,10 +1,38 @@
-THREADS ?= 6
-BUILD := build/flow
+# TILE
+# Release 2.0's tile (sf_slice) or the compact tile (sf_slice_compact). Both
+# lay out the one synthesized netlist. Each has its layout settings and thread
+# count in flow/tiles, and its own build folder, sign-off configurations and
+# reference abstract here.
+TILE ?= sf_slice
+include flow/tiles/$(TILE).mk
+THREADS ?= $(TILE_THREADS)
+
+BUILD_sf_slice := build/flow
+BUILD_sf_slice_compact := build/compact
+CHECK_DIR_sf_slice := build/checks
+CHECK_DIR_sf_slice_compact := build/compact/checks
+SIGNOFF_DIR_sf_slice := build
+SIGNOFF_DIR_sf_slice_compact := build/compact
+EARLY_sf_slice := sf_slice_1ghz sf_slice
+EARLY_sf_slice_compact := sf_slice_compact_1ghz
+ABSTRACT_sf_slice := tests/cases/handoff/release_1_1_abstract.sha256
+ABSTRACT_sf_slice_compact := tests/cases/handoff/compact_abstract.sha256
+
+BUILD := $(BUILD_$(TILE))
+CHECK_DIR := $(CHECK_DIR_$(TILE))
+TILE_SIGNOFF := $(TILE)
+TILE_SIGNOFF_DIR := $(SIGNOFF_DIR_$(TILE))
+TILE_EARLY := $(EARLY_$(TILE))
+TILE_ABSTRACT := $(ABSTRACT_$(TILE))
 PLATFORM_COPY := build/platform/asap7
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := build/flow/synth
+SYNTH_STAMPS := build/flow/stamps
 RESULTS := $(BUILD)/orfs/results/asap7/sf_slice/base
 ORFS_LOGS := $(BUILD)/orfs/logs/asap7/sf_slice/base
 STAMPS := $(BUILD)/stamps
+
+# The one netlist of both tiles was synthesized at eight threads.
+SYNTH_THREADS := 8
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
@@ -18,11 +46,12 @@ include tools/checks.mk
 include tools/mutant_proof.mk
 
 # STAGE INPUTS
-FLOORPLAN_INPUTS := flow/config.mk flow/grade.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/tiles/$(TILE).mk flow/grade.mk tools/flow.mk constraints/func.sdc $(addprefix flow/scripts/,flow_sdc.tcl outline.tcl band.tcl \
   pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl floorplan_done.tcl)
 PLACE_INPUTS := $(addprefix flow/scripts/,global_place_done.tcl north_outputs.tcl spares.tcl clock_port.tcl scan_stitch.tcl \
   place_done.tcl)
-CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl scan_order.tcl) tools/hold_repair.tcl
+CTS_INPUTS := $(addprefix flow/scripts/,cts_prepare.tcl cts_done.tcl scan_order.tcl macro_clock_trim.tcl) tools/hold_repair.tcl \
+  tools/branch_estimates.tcl
 ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
 ECO_INPUTS := flow/scripts/eco_routed.tcl flow/scripts/macro_clock_trim.tcl tools/hold_repair.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
@@ -36,8 +65,8 @@ FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 # among them, and is rewritten only when that hash changes. A stage's target
 # depends on its stamp, and on the stage before it for order alone.
 
-$(STAMPS)/platform: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
-$(STAMPS)/synth: $(STAMPS)/platform $(RTL_FILES) constraints/func.sdc flow/grade.mk tools/synth.tcl
+$(SYNTH_STAMPS)/platform: flow/platform.sh tests/cases/platform/withdrawn.v tests/cases/platform/link.tcl
+$(SYNTH_STAMPS)/synth: $(SYNTH_STAMPS)/platform $(RTL_FILES) constraints/func.sdc flow/grade.mk tools/synth.tcl
 $(STAMPS)/floorplan: $(SYNTH_DIR)/sf_slice.v $(FLOORPLAN_INPUTS)
 $(STAMPS)/place: $(STAMPS)/floorplan $(PLACE_INPUTS)
 $(STAMPS)/cts: $(STAMPS)/place $(CTS_INPUTS)
@@ -45,15 +74,23 @@ $(STAMPS)/route: $(STAMPS)/cts $(ROUTE_INPUTS)
 $(STAMPS)/eco: $(STAMPS)/route $(ECO_INPUTS)
 $(STAMPS)/finish: $(STAMPS)/eco $(FINISH_INPUTS)
 
-$(STAMPS)/%: FORCE
-	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $*: inputs changed"; fi
+# The layout's stages also hash the thread count, on which the placer's and
+# the router's results depend. Both tiles' flows read the synthesis stamps side
+# by side, so each writes its own scratch copy.
+define stamp
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); $(if $(1),echo "$(1)";) } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stage $*: inputs changed"; fi
+endef
+$(addprefix $(SYNTH_STAMPS)/,platform synth): $(SYNTH_STAMPS)/%: FORCE
+	$(call stamp,)
+$(addprefix $(STAMPS)/,floorplan place cts route eco finish): $(STAMPS)/%: FORCE
+	$(call stamp,threads $(THREADS))
 
 # PLATFORM
 # The copy must refuse a netlist that names the withdrawn macro.
 platform: $(PLATFORM_COPY)/copied
-$(PLATFORM_COPY)/copied: $(STAMPS)/platform
+$(PLATFORM_COPY)/copied: $(SYNTH_STAMPS)/platform
 	flow/platform.sh $(PLATFORM_COPY)
 	! PLATFORM_DIR=$(PLATFORM_COPY) NETLIST=tests/cases/platform/withdrawn.v TOP=withdrawn \
 	  $(LAYOUT_SCRIPT) tests/cases/platform/link.tcl > $(PLATFORM_COPY).link.log 2>&1
@@ -199,7 +236,7 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 # routed DEF, the port timing of the routed block and of each Liberty view,
 # one corner a session, and each written SDC on its own with the netlist.
 HANDOFF_CHECK := $(BUILD)/handoff_check
-FROZEN_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+FROZEN_DIE := $(DIE_AREA)
 PORT_TIMING = PLATFORM_DIR=$(PLATFORM_COPY) DERATES=$(HANDOFF_CHECK)/derates.sdc $(LAYOUT_SCRIPT) flow/scripts/port_timing.tcl
 
 .PHONY: handoff-check handoff-check-faults handoff-check-views
@@ -244,11 +281,13 @@ handoff-check-faults: $(HANDOFF)/sf_slice.gds
 	  > $(HANDOFF_CHECK)/compare.txt
 	grep -E "^FAIL SS ord_credit setup: the view differs" $(HANDOFF_CHECK)/compare.txt
 
-# ABSTRACT AGAINST RELEASE 1.1
-# Pins, outline and obstructions must not move between releases, so the
-# abstract must be byte for byte release 1.1's, whose hash is kept in
-# tests/cases/handoff. The check must fail on an abstract with one pin moved.
-ABSTRACT_HASH := tests/cases/handoff/release_1_1_abstract.sha256
+# ABSTRACT AGAINST THE TILE'S FIRST
+# Pins, outline and obstructions must not move between releases of a tile, so
+# the abstract must be byte for byte the tile's first: release 1.1's for
+# release 2.0's tile, release 3.0's first for the compact tile, whose hashes
+# are kept in tests/cases/handoff. The check must fail on an abstract with one
+# pin moved.
+ABSTRACT_HASH := $(TILE_ABSTRACT)
 
 .PHONY: abstract-check abstract-check-faults
 abstract-check: $(HANDOFF)/sf_slice.gds
@@ -262,14 +301,36 @@ abstract-check-faults: $(HANDOFF)/sf_slice.gds
 	! (cd $(BUILD)/abstract_fault && sha256sum -c $(CURDIR)/$(ABSTRACT_HASH))
 
 # BUMP SOURCES
-# The sign-off's power sources, printed for its configuration, with each rail's
-# bump count and the distance from the farthest macro to a bump.
-.PHONY: bump-sources
+# The sign-off's power sources, written from the tile's floorplan, with each
+# rail's bump count and the distance from the farthest macro to a bump. The
+# table must equal the one in the tile's sign-off configuration. The script
+# stops on a macro without an M9 strap of each rail over it, or farther than
+# the specification's 30.5 um from a bump of either rail.
+BUMP_REACH := 30.5
+BUMP_DIR := $(BUILD)/bump_sources
+BUMP_TABLE := signoff/$(TILE_SIGNOFF).tile.toml
+bump_sources = LAYOUT=$(RESULTS)/2_floorplan.odb BUMP_REACH=$(1) $(LAYOUT_SCRIPT) flow/scripts/bump_sources.tcl \
+  > $(BUMP_DIR)/$(2).txt 2> $(BUMP_DIR)/$(2).log
+
+.PHONY: bump-sources bump-sources-faults
 bump-sources: $(RESULTS)/2_floorplan.odb
-	LAYOUT=$(RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPT) flow/scripts/bump_sources.tcl \
-	  > $(BUILD)/bump_sources.txt 2> $(BUILD)/bump_sources.log || (tail -20 $(BUILD)/bump_sources.log; exit 1)
-	grep -E "^(VDD|VSS):" $(BUILD)/bump_sources.log
-	sed -n '/^sources/,/^\]/p' $(BUILD)/bump_sources.txt
+	@rm -rf $(BUMP_DIR) && mkdir -p $(BUMP_DIR)
+	@$(call bump_sources,$(BUMP_REACH),table) || { grep -E "^(FAIL|Error)" $(BUMP_DIR)/table.log; exit 1; }
+	@grep -E "^(VDD|VSS):" $(BUMP_DIR)/table.log
+	@sed -n '/^sources/,/^\]/p' $(BUMP_DIR)/table.txt > $(BUMP_DIR)/written.txt
+	@sed -n '/^sources/,/^\]/p' $(BUMP_TABLE) > $(BUMP_DIR)/configured.txt
+	@if cmp -s $(BUMP_DIR)/written.txt $(BUMP_DIR)/configured.txt; then echo "bump-sources: $(BUMP_TABLE) holds the table: PASS"; \
+	  else echo "bump-sources: $(BUMP_TABLE) differs from the table in $(BUMP_DIR)/written.txt: FAIL"; exit 1; fi
+
+# The script must stop on a macro whose VSS strap is taken away, and on a bound
+# of 20 um.
+bump-sources-faults: $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(BUMP_DIR)
+	@! PATCH=tests/cases/bump_sources/no_strap.tcl $(call bump_sources,$(BUMP_REACH),no_strap) \
+	  || { echo "bump-sources passed a macro without a VSS strap"; exit 1; }
+	@grep -E "^FAIL .* has no VSS strap on M9 over it" $(BUMP_DIR)/no_strap.log
+	@! $(call bump_sources,20,reach) || { echo "bump-sources passed a bound of 20 um"; exit 1; }
+	@grep -m2 -E "^FAIL .* beyond the bound of 20.0 um" $(BUMP_DIR)/reach.log
 
 # SPARE CELLS
 # Reach, share and wiring of the spare clusters on the final DEF, or on the DEF
@@ -335,22 +396,56 @@ $(GRADE_DESIGN): design.json
 	grep -A2 '"port"' $@ | grep period_ns
 
 # SIGN-OFF
-# The project's own checks on the final layout, then the whole sign-off of each
-# grade on it, one after the other, each compared with its record. Both
-# sign-offs run even when an own check or the first of them fails.
-# SIGNOFF_ARGS goes to both, SIGNOFF_800MHZ_ARGS or SIGNOFF_1GHZ_ARGS to one.
+# Both tiles are laid out side by side, then each tile's own checks and the
+# whole sign-off of each grade on its final layout, one after the other, each
+# compared with its record, and release 2.0's layout with its hashes. A tile
+# whose layout failed is not signed off, and the other goes on.
+# SIGNOFF_ARGS goes to every sign-off, SIGNOFF_RELEASE2_ARGS or
+# SIGNOFF_COMPACT_ARGS to one tile's, SIGNOFF_800MHZ_ARGS or SIGNOFF_1GHZ_ARGS
+# to one grade's.
 SIGNOFF_ARGS ?=
+SIGNOFF_RELEASE2_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_COMPACT_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_800MHZ_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_1GHZ_ARGS ?= $(SIGNOFF_ARGS)
-SIGNOFF_800MHZ_OUT := build/signoff_800mhz
-SIGNOFF_1GHZ_OUT := build/signoff_1ghz
+SIGNOFF_800MHZ := $(TILE_SIGNOFF)
+SIGNOFF_1GHZ := $(TILE_SIGNOFF)_1ghz
+SIGNOFF_800MHZ_OUT := $(TILE_SIGNOFF_DIR)/signoff_800mhz
+SIGNOFF_1GHZ_OUT := $(TILE_SIGNOFF_DIR)/signoff_1ghz
 SIGNOFF_OUT ?= $(SIGNOFF_800MHZ_OUT)
-SIGNOFF_CONFIG ?= signoff/sf_slice.toml
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_800MHZ).toml
 OWN_CHECKS := scan-check xcheck vt-check hold-cells spare-check
 signoff-own: SCAN_STAGE = 6_final
+TILES := sf_slice sf_slice_compact
+LAYOUT_LOGS := build/layouts
 
-.PHONY: signoff signoff-own signoff-800mhz signoff-1ghz signoff-timing
-signoff: $(RESULTS)/6_final.gds
+.PHONY: signoff layouts signoff-tile signoff-own signoff-800mhz signoff-1ghz signoff-timing
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	for tile in $(TILES); do \
+	  if [ "$$tile" = sf_slice ]; then args="$(SIGNOFF_RELEASE2_ARGS)"; else args="$(SIGNOFF_COMPACT_ARGS)"; fi; \
+	  if [ -f $(LAYOUT_LOGS)/$$tile.done ]; then \
+	    $(MAKE) --no-print-directory TILE=$$tile SIGNOFF_ARGS="$$args" signoff-tile || status=1; \
+	  else echo "$$tile: layout failed, not signed off"; status=1; fi; \
+	done; \
+	$(MAKE) --no-print-directory TILE=sf_slice release-hashes || status=1; \
+	exit $$status
+
+# Synthesis first, then each tile's flow to GDS at its own thread count.
+layouts: synth
+	@mkdir -p $(LAYOUT_LOGS) && rm -f $(LAYOUT_LOGS)/*.done
+	@for tile in $(TILES); do \
+	  ( $(MAKE) --no-print-directory TILE=$$tile finish > $(LAYOUT_LOGS)/$$tile.log 2>&1 \
+	    && touch $(LAYOUT_LOGS)/$$tile.done ) & \
+	done; wait
+	@for tile in $(TILES); do \
+	  if [ -f $(LAYOUT_LOGS)/$$tile.done ]; then echo "$$tile: layout to GDS"; \
+	  else echo "$$tile: layout failed"; tail -20 $(LAYOUT_LOGS)/$$tile.log; fi; \
+	done
+	@[ $$(ls $(LAYOUT_LOGS)/*.done 2>/dev/null | wc -l) -eq $(words $(TILES)) ]
+
+signoff-tile: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-800mhz || status=1; \
@@ -360,14 +455,38 @@ signoff: $(RESULTS)/6_final.gds
 signoff-own: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
 
 signoff-800mhz: $(RESULTS)/6_final.gds
-	signoff run signoff/sf_slice.toml -j 8 --out $(SIGNOFF_800MHZ_OUT) $(SIGNOFF_800MHZ_ARGS)
-	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_800MHZ_OUT)
-	python3 checks/record_equal.py $(SIGNOFF_800MHZ_OUT)/report.json runs/signoff.csv sf_slice
+	signoff run signoff/$(SIGNOFF_800MHZ).toml -j 8 --out $(SIGNOFF_800MHZ_OUT) $(SIGNOFF_800MHZ_ARGS)
+	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_800MHZ_OUT) SIGNOFF_CONFIG=signoff/$(SIGNOFF_800MHZ).toml
+	python3 checks/record_equal.py $(SIGNOFF_800MHZ_OUT)/report.json runs/signoff.csv $(SIGNOFF_800MHZ)
 
 signoff-1ghz: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
-	signoff run signoff/sf_slice_1ghz.toml -j 8 --out $(SIGNOFF_1GHZ_OUT) $(SIGNOFF_1GHZ_ARGS)
-	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT) SIGNOFF_CONFIG=signoff/sf_slice_1ghz.toml
-	python3 checks/record_equal.py $(SIGNOFF_1GHZ_OUT)/report.json runs/signoff.csv sf_slice_1ghz
+	signoff run signoff/$(SIGNOFF_1GHZ).toml -j 8 --out $(SIGNOFF_1GHZ_OUT) $(SIGNOFF_1GHZ_ARGS)
+	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT) SIGNOFF_CONFIG=signoff/$(SIGNOFF_1GHZ).toml
+	python3 checks/record_equal.py $(SIGNOFF_1GHZ_OUT)/report.json runs/signoff.csv $(SIGNOFF_1GHZ)
+
+# RELEASE 2.0 HASHES
+# Release 2.0's tile must come out of the shared scripts unchanged: its globally
+# placed database, final DEF and routed netlist at release_7's settings, with
+# the hashes kept in tests/cases/layout_hashes. CI compares the placement.
+RELEASE2_HASHES := tests/cases/layout_hashes/release_2_0.sha256
+RELEASE2_LAYOUT := build/flow/orfs/results/asap7/sf_slice/base
+HASH_FAULTS := build/hash_faults
+
+.PHONY: release-hashes release-placement-hash release-hashes-faults
+release-hashes:
+	cd $(RELEASE2_LAYOUT) && sha256sum -c $(CURDIR)/$(RELEASE2_HASHES)
+
+release-placement-hash:
+	cd $(RELEASE2_LAYOUT) && grep " 3_3_place_gp.odb$$" $(CURDIR)/$(RELEASE2_HASHES) | sha256sum -c
+
+# Each file copied with one byte more must fail its comparison.
+release-hashes-faults:
+	@rm -rf $(HASH_FAULTS) && mkdir -p $(HASH_FAULTS)
+	@while read -r hash file; do \
+	  cp $(RELEASE2_LAYOUT)/$$file $(HASH_FAULTS)/$$file && printf '\n' >> $(HASH_FAULTS)/$$file; \
+	  if (cd $(HASH_FAULTS) && echo "$$hash  $$file" | sha256sum -c --quiet) > /dev/null 2>&1; \
+	  then echo "$$file changed: passed, FAIL"; exit 1; else echo "$$file changed: comparison failed, as it must"; fi; \
+	done < $(RELEASE2_HASHES)
 
 # The check must fail on a record with one figure changed.
 .PHONY: record-equal-faults
@@ -446,7 +565,7 @@ ci-flow-faults: $(RESULTS)/3_place.odb
 	  grep -E "^(FAIL|Flow checks)" $(BUILD)/flow_checks_$$fault.log; \
 	done
 	mkdir -p $(BUILD)/outline_fault
-	! SYNTHESIZED=$(RESULTS)/1_synth.odb CONFIG=flow/config.mk REPORTS_DIR=$(BUILD)/outline_fault \
+	! SYNTHESIZED=$(RESULTS)/1_synth.odb CONFIG=flow/tiles/$(TILE).mk REPORTS_DIR=$(BUILD)/outline_fault \
 	  $(LAYOUT_SCRIPT) tests/cases/outline/oversize.tcl > $(BUILD)/outline_fault/outline.log 2>&1
 	grep -E "^added|over the limit" $(BUILD)/outline_fault/outline.log
 
@@ -467,28 +586,32 @@ equivalence-final: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-run EQ_DIR=$(BUILD)/equivalence_final EQ_LAYOUT=$(RESULTS)/6_final.odb
 
 # EARLY SIGN-OFF
+# The grades that the tile's settings name, on its placed DEF.
 early: $(RESULTS)/3_place.odb $(GRADE_DESIGN)
-	signoff run signoff/sf_slice_1ghz.toml --early $(RESULTS)/3_place.def --out build/early_1ghz
-	signoff run signoff/sf_slice.toml --early $(RESULTS)/3_place.def --out build/early_800mhz
+	@status=0; for config in $(TILE_EARLY); do \
+	  signoff run signoff/$$config.toml --early $(RESULTS)/3_place.def --out $(TILE_SIGNOFF_DIR)/early_$$config \
+	    || status=1; \
+	done; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
+FP_CONFIG := flow/config.mk flow/tiles/$(TILE).mk
 FPCHECK = SYNTHESIZED=$(RESULTS)/1_synth.odb PLACED=$(RESULTS)/3_place.odb $(LAYOUT_SCRIPT) tests/cases/fpcheck/fpcheck.tcl
 
 fpcheck: $(RESULTS)/3_place.odb
-	CONFIG=flow/config.mk $(FPCHECK) > $(BUILD)/fpcheck.log 2>&1; status=$$?; \
+	CONFIG="$(FP_CONFIG)" $(FPCHECK) > $(BUILD)/fpcheck.log 2>&1; status=$$?; \
 	  grep -E "^(chain|utilization|spares|FAIL|FPCHECK)" $(BUILD)/fpcheck.log; exit $$status
 
 # The check must fail on a turned macro, on a wrong routing layer, on a spare
 # cluster moved off its lattice point and on a spare cluster deleted.
 fpcheck-faults: $(RESULTS)/3_place.odb
-	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/turned_macro.tcl $(FPCHECK) > $(BUILD)/fpcheck_turned.log 2>&1
+	! CONFIG="$(FP_CONFIG)" PATCH=tests/cases/fpcheck/turned_macro.tcl $(FPCHECK) > $(BUILD)/fpcheck_turned.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_turned.log
-	! CONFIG=tests/cases/fpcheck/wrong_layer.mk $(FPCHECK) > $(BUILD)/fpcheck_layer.log 2>&1
+	! CONFIG="tests/cases/fpcheck/wrong_layer.mk $(FP_CONFIG)" $(FPCHECK) > $(BUILD)/fpcheck_layer.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_layer.log
-	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/moved_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_moved.log 2>&1
+	! CONFIG="$(FP_CONFIG)" PATCH=tests/cases/fpcheck/moved_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_moved.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_moved.log
 	grep -q "^FAIL spare cluster spare_r1c5 has its centre" $(BUILD)/fpcheck_moved.log
-	! CONFIG=flow/config.mk PATCH=tests/cases/fpcheck/missing_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_missing.log 2>&1
+	! CONFIG="$(FP_CONFIG)" PATCH=tests/cases/fpcheck/missing_cluster.tcl $(FPCHECK) > $(BUILD)/fpcheck_missing.log 2>&1
 	grep -E "^(FAIL|FPCHECK)" $(BUILD)/fpcheck_missing.log
 	grep -q "^FAIL spare cluster spare_r2c4 is missing" $(BUILD)/fpcheck_missing.log
 
@@ -626,22 +749,42 @@ empty-ack-mutants:
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
 # CONTINUOUS INTEGRATION
-# Every step runs, so one failure does not hide another; the last line counts them.
-CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants ci-flow ci-flow-faults \
-  equivalence early fpcheck fpcheck-faults
+# Every step runs, so one failure does not hide another; the last line counts
+# them. The two tiles' flows to placement run side by side first, each at its
+# own thread count; the steps named TILE:STEP run on that tile.
+CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants \
+  sf_slice:release-placement-hash sf_slice:ci-flow sf_slice:ci-flow-faults sf_slice:equivalence sf_slice:early \
+  sf_slice:fpcheck sf_slice:fpcheck-faults \
+  sf_slice_compact:ci-flow sf_slice_compact:equivalence sf_slice_compact:early sf_slice_compact:fpcheck
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-layouts
 ci:
 	@passed=0; failed=0; \
+	echo "ci: ci-layouts"; \
+	if $(MAKE) --no-print-directory ci-layouts; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: ci-layouts failed"; fi; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  case $$step in *:*) tile=$${step%%:*}; target=$${step#*:};; *) tile=$(TILE); target=$$step;; esac; \
+	  if $(MAKE) --no-print-directory TILE=$$tile $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+ci-layouts: synth
+	@mkdir -p $(LAYOUT_LOGS)
+	@status=0; pids=""; \
+	for tile in $(TILES); do \
+	  $(MAKE) --no-print-directory TILE=$$tile place > $(LAYOUT_LOGS)/ci_$$tile.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for tile in $(TILES); do grep -E "^(Outline|Region|Taps)" $(LAYOUT_LOGS)/ci_$$tile.log | sed "s/^/$$tile: /"; done; \
+	[ $$status -eq 0 ] || { tail -30 $(LAYOUT_LOGS)/ci_*.log; exit 1; }
+
 ci-signoff: $(GRADE_DESIGN)
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ci/signoff
 	signoff run signoff/sf_slice_1ghz.toml -j $(THREADS) --only lock,design,bench --out build/ci/signoff_1ghz
+	signoff run signoff/sf_slice_compact.toml -j $(THREADS) --only lock,design --out build/ci/signoff_compact
+	signoff run signoff/sf_slice_compact_1ghz.toml -j $(THREADS) --only lock,design --out build/ci/signoff_compact_1ghz
 

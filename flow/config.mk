@@ -26,16 +26,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export POST_SYNTH_TCL = $(scripts)/flow_sdc.tcl
 
 # FLOORPLAN
-# The outline is frozen with the RTL. It was derived at 54% utilization of the
-# synthesized cells and macros. The highest share that has routed is 59.8% of
-# the core after the tree and repairs (release 1.0), and release 1.3 grew by
-# 4.2 points from the floorplan to the routed block. So the synthesized share
-# may reach 59.8 - 4.2 = 55.6% before the floorplan stops. A 1 GHz layout that
-# repairs more than release 1.3 ends above 59.8%, where the central gap and the
-# channel mouths are the first to overflow.
-export DIE_AREA = 0 0 220.266 137.666
-export CORE_AREA = 2.16 2.16 218.106 136.08
-export CORE_UTILIZATION_LIMIT = 0.556
+# Outline, band, mesh and placement density are the tile's.
+SF_TILE ?= sf_slice
+include $(project)/flow/tiles/$(SF_TILE).mk
 export PRE_FLOORPLAN_TCL = $(scripts)/outline.tcl
 export FOOTPRINT_TCL = $(scripts)/pins.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_swap.tcl
@@ -57,11 +50,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The logic fills about a third of the core outside the macro band. At a target
-# density of 0.62 the placer packed the bank select's wide AO and OA cells into
-# the lower part of the central gap, where the global route overflowed by one
-# track; at 0.50 they spread.
-export PLACE_DENSITY = 0.50
 # The placer swells cells where the routes would fill more than 90% of the
 # tracks, not 100%, which keeps the mouths of the channels and of the gap clear.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9

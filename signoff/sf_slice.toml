@@ -1,15 +1,9 @@
-include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.common.toml"]
+include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.common.toml", "signoff/sf_slice.tile.toml"]
 design = "design.json"
 
 # GRADE
 [vars]
 clk_period_ps = "1250"
-
-# LAYOUT
-[files]
-synth = "build/flow/synth/sf_slice.v"
-def = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
 
 # RELEASE 2.0 TARGET AT 800 MHZ
 # Release 1.4's 45.78 mW plus what the 1 GHz closure adds in SLVT leakage, in

@@ -1,4 +1,4 @@
-include = ["signoff/sf_slice_1ghz.limits.toml", "signoff/sf_slice.common.toml"]
+include = ["signoff/sf_slice_1ghz.limits.toml", "signoff/sf_slice.common.toml", "signoff/sf_slice.tile.toml"]
 design = "build/grade/design_1ghz.json"
 
 # GRADE
@@ -8,12 +8,6 @@ design = "build/grade/design_1ghz.json"
 # this grade's period.
 [vars]
 clk_period_ps = "1000"
-
-# LAYOUT
-[files]
-synth = "build/flow/synth/sf_slice.v"
-def = "build/flow/orfs/results/asap7/sf_slice/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/sf_slice/base/6_final.gds"
 
 # RELEASE 2.0 TARGET AT 1 GHZ
 # The 800 MHz grade's power bound scaled with the clock: the switching power

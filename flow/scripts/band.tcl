@@ -14,13 +14,35 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set macro_master [[ord::get_db] findMaster fakeram_256x128]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set channel_width 11.0
+set channel_width $::env(BAND_CHANNEL_WIDTH)
 set pair_width [expr {2 * $macro_width + $channel_width}]
+
+# The macros' pins on M4 must stand on M4 tracks, so the band's lower edge is
+# the highest one below the core's top edge that puts them there.
+set pin_y ""
+foreach mterm [$macro_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach shape [[lindex [$mterm getMPins] 0] getGeometry] {
+    if {[[$shape getTechLayer] getName] eq "M4"} { set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}] }
+  }
+  if {$pin_y ne ""} break
+}
+set track_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+if {$pin_y eq "" || $track_grid eq "NULL"} {
+  error "no M4 pin on the macro or no M4 tracks to put it on"
+}
+set band_y0_dbu ""
+foreach track [$track_grid getGridY] {
+  if {$track - $pin_y + [$macro_master getHeight] <= [$core yMax]} { set band_y0_dbu [expr {$track - $pin_y}] }
+}
 set band_y0 [expr {$core_y1 - $macro_height}]
+if {$band_y0_dbu != [$core yMax] - [$macro_master getHeight]} {
+  set band_y0 [expr {$band_y0_dbu / double($dbu)}]
+}
 
 set gap_x0 [expr {$core_x0 + 2 * $pair_width}]
 set gap_x1 [expr {$core_x1 - 2 * $pair_width}]
-set gap_min 30.0
+set gap_min $::env(BAND_GAP_MIN)
 if {$gap_x1 - $gap_x0 < $gap_min} {
   error [format "central gap of %.2f um is under %.1f um" [expr {$gap_x1 - $gap_x0}] $gap_min]
 }

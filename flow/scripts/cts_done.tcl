@@ -135,8 +135,14 @@ proc unbranch_chain {inst input chain} {
 
 # MEAN ARRIVAL AT THE REGISTERS
 # The registers of clk, behind clock gates too, at SS with placement
-# parasitics and the tree's wires priced as M5
+# parasitics and the tree's wires priced as M5. A tile whose settings ask for
+# it (CLOCK_BRANCH_ESTIMATE extraction) prices every wire by the extraction
+# rules until its branches are hung and evened, since placement estimates put
+# release 2.0's far banks up to 19 ps later than their routed wires did.
 set_wire_rc -clock -layer M5
+if {$::env(CLOCK_BRANCH_ESTIMATE) eq "extraction"} {
+  source $::env(BRANCH_ESTIMATE_TCL)
+}
 estimate_parasitics -placement
 lassign [clock_tree clk] tree registers
 set mean_arrival [mean_arrival $registers]
@@ -221,6 +227,18 @@ foreach entry $::detached_sinks {
 }
 detailed_placement
 source [file dirname [info script]]/scan_order.tcl
+
+# MACRO WINDOW AT THE TREE
+# On the same estimates, with the branch cells legalized, each macro more than
+# 8 ps before the latest has its branch cells changed from SLVT to LVT, as the
+# routed database's trim does, so the window holds before routing. The repairs
+# then go back to the placement estimates.
+if {$::env(CLOCK_BRANCH_ESTIMATE) eq "extraction"} {
+  estimate_parasitics -placement
+  source [file dirname [info script]]/macro_clock_trim.tcl
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+}
 
 # TREE KEPT
 # The tree stands from here on. Its buffers and nets are kept from the repairs,

@@ -49,11 +49,14 @@ create_blockage -region [list $gap_x0 [expr {$band_y0 - 5.0}] $gap_x1 $band_y0] 
 # ORDERED OUTPUT IN THE GAP
 # The ordered output queue and credit counter sit in the gap beside the north
 # pins, and the north-edge registers in a strip of twelve rows at its top, right
-# under their pins. Each region draws its cells in; other cells may share it.
+# under their pins. Each region draws its cells in, and legalization keeps
+# other cells out of it. The queue's region reaches down at most
+# ORD_QUEUE_HEIGHT below the strip, and the gap under it is open to the logic.
 set strip_y0 [expr {$core_y1 - 12 * 0.27}]
+set queue_y0 [expr {max($band_y0, $strip_y0 - $::env(ORD_QUEUE_HEIGHT))}]
 set regions [list \
   ord_pins [list $gap_x0 $strip_y0 $gap_x1 $core_y1] {u_ord.ord_data_q* u_ord.ord_valid_q* u_ord.credit_return_q*} \
-  ord_gap [list $gap_x0 $band_y0 $gap_x1 $strip_y0] {u_ord.*}]
+  ord_gap [list $gap_x0 $queue_y0 $gap_x1 $strip_y0] {u_ord.*}]
 foreach {region_name box patterns} $regions {
   set region [odb::dbRegion_create $block $region_name]
   lassign $box x0 y0 x1 y1

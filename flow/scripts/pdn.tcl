@@ -17,9 +17,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -off
 # The mesh straps are as wide as the deck allows (2 um), because their
 # resistance decides the drop at the macros farthest from a bump. The VSS and
 # VDD pairs stand symmetric about the die's centre lines, so that every macro
-# has an M9 pair over it and the bump sites can mirror.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 11.173
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 9.273
+# has an M9 pair over it and the bump sites can mirror. Pitch and offset are
+# the tile's, derived from its band.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $::env(MESH_PITCH_M8) -offset $::env(MESH_OFFSET_M8)
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $::env(MESH_PITCH_M9) -offset $::env(MESH_OFFSET_M9)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

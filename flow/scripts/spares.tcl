@@ -48,7 +48,7 @@ set north_strip_y0 [expr {[[lindex [$ord_pins getBoundaries] 0] yMin] / double($
 # 20 um from the one below, so every point of the band lies within about
 # 21 um (Manhattan) of a cluster centre. The band takes three rows, at its
 # lower edge, its middle and just under the strip. Clusters that would fall
-# outside the core within 17 um of its edge are pulled onto it. The gap takes
+# outside the core within a pitch of its edge are pulled onto it. The gap takes
 # five rows from above the strip to under the north registers' strip, with
 # clusters alternately at both its edges and on its centre line. The lowest
 # row stands at the edges, since the band's top row has a cluster under the
@@ -68,7 +68,7 @@ foreach y $band_rows {
   for {set m -6} {$m <= 6} {incr m} {
     if {($m + $row) % 2} continue
     set x [expr {$gap_centre + $pitch * $m}]
-    if {$x < $core_x0 - $pitch + 3 || $x > $core_x1 + $pitch - 3} continue
+    if {$x < $core_x0 - $pitch || $x > $core_x1 + $pitch} continue
     set x [expr {min(max($x, $core_x0 + $inset), $core_x1 - $inset)}]
     lappend sites [list $row [expr {$m + 6}] $x $y]
   }

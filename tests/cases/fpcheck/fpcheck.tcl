@@ -2,9 +2,20 @@ set failures {}
 proc fail {text} { lappend ::failures $text }
 proc um {dbu_value} { expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-set config [open $::env(CONFIG)]
-set settings [read $config]
-close $config
+# The flow's settings and the tile's, in that order
+set settings ""
+foreach file $::env(CONFIG) {
+  set config [open $file]
+  append settings [read $config] "\n"
+  close $config
+}
+proc setting {name} {
+  if {![regexp -line "^export $name *= *(\\S+)\\s*$" $::settings -> value]} {
+    fail "the flow sets no $name"
+    return ""
+  }
+  return $value
+}
 if {![regexp -line {^export SCAN_EXCLUDE *= *(.+)$} $settings -> scan_exclude]} {
   fail "the flow names no plain flip-flops (SCAN_EXCLUDE)"
   set scan_exclude {}
@@ -46,14 +57,19 @@ foreach {variable box} [list DIE_AREA $die CORE_AREA $core] {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.6) > 0.005} { fail [format "die aspect %.4f, not 1.6" $aspect] }
 set utilization [expr {$synthesized_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-if {![regexp -line {^export CORE_UTILIZATION_LIMIT *= *(\S+)} $settings -> limit]} {
-  fail "the flow sets no CORE_UTILIZATION_LIMIT"
-} elseif {$utilization > $limit} {
+set limit [setting CORE_UTILIZATION_LIMIT]
+set least [setting CORE_UTILIZATION_MIN]
+if {$limit ne "" && $utilization > $limit} {
   fail [format "floorplan utilization %.2f%%, over the limit of %.1f%%" [expr {100 * $utilization}] [expr {100 * $limit}]]
+}
+if {$least ne "" && $utilization < $least} {
+  fail [format "floorplan utilization %.2f%%, under the tile's %.1f%%" [expr {100 * $utilization}] [expr {100 * $least}]]
 }
 
 # MACROS
 set tolerance 0.05
+set channel_width [setting BAND_CHANNEL_WIDTH]
+set gap_min [setting BAND_GAP_MIN]
 set macros {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -81,7 +97,7 @@ set gap_x1 0
 if {[dict size $pair_left] == 4} {
   foreach bank {0 1 2 3} {
     set channel [expr {[dict get $pair_left $bank hi] - [dict get $pair_right $bank lo]}]
-    if {abs($channel - 11.0) > $tolerance} { fail [format "bank %d channel %.3f um, not 11" $bank $channel] }
+    if {abs($channel - $channel_width) > $tolerance} { fail [format "bank %d channel %.3f um, not %s" $bank $channel $channel_width] }
     if {[dict get $pair_left $bank lo] > [dict get $pair_left $bank hi]} { fail "bank $bank has its high macro west of its low one" }
   }
   if {abs([dict get $pair_left 0 lo] - $core_x0) > $tolerance} { fail "bank 0 is not flush with the core's west edge" }
@@ -90,7 +106,7 @@ if {[dict size $pair_left] == 4} {
   if {abs([dict get $pair_left 3 lo] - [dict get $pair_right 2 hi]) > $tolerance} { fail "banks 2 and 3 do not abut" }
   set gap_x0 [dict get $pair_right 1 hi]
   set gap_x1 [dict get $pair_left 2 lo]
-  if {$gap_x1 - $gap_x0 < 30.0} { fail [format "central gap %.2f um, under 30" [expr {$gap_x1 - $gap_x0}]] }
+  if {$gap_x1 - $gap_x0 < $gap_min} { fail [format "central gap %.2f um, under %s" [expr {$gap_x1 - $gap_x0}] $gap_min] }
 }
 
 # KEEP-OUTS
@@ -118,7 +134,7 @@ if {$intruders > 0} { fail "$intruders cells inside the macros' 1 um keep-out" }
 set channel_blockages 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft] && abs([um [$box dx]] - 11.0) < $tolerance} { incr channel_blockages }
+  if {[$blockage isSoft] && abs([um [$box dx]] - $channel_width) < $tolerance} { incr channel_blockages }
 }
 if {$channel_blockages != 4} { fail "$channel_blockages soft blockages over the channels, not 4" }
 
@@ -315,6 +331,7 @@ if {$strip_y0 eq ""} {
       [expr {$strip_y0 - $spare_inset}]] {
     for {set column [expr {$row % 2}]} {$column <= 12} {incr column 2} {
       set x [expr {$gap_centre + $spare_pitch * ($column - 6)}]
+      if {$x < $core_x0 - $spare_pitch || $x > $core_x1 + $spare_pitch} continue
       set x [expr {min(max($x, $core_x0 + $spare_inset), $core_x1 - $spare_inset)}]
       dict set lattice "spare_r${row}c${column}" [list $x $y]
     }

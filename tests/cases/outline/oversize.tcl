@@ -13,9 +13,12 @@ for {set index 0} {$index < $added} {incr index} {
 puts [format "added %d cells, %.1f um2" $added [expr {$added * $cell_area}]]
 
 # The outline settings as the flow exports them
-set config [open $::env(CONFIG)]
-set settings [read $config]
-close $config
+set settings ""
+foreach file $::env(CONFIG) {
+  set config [open $file]
+  append settings [read $config] "\n"
+  close $config
+}
 foreach variable {DIE_AREA CORE_AREA CORE_UTILIZATION_LIMIT} {
   if {![regexp -line "^export $variable *= *(.+?)\\s*$" $settings -> value]} {
     error "the flow sets no $variable"

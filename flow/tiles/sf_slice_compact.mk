@@ -1,0 +1,62 @@
+# COMPACT TILE
+# The derivative tile of release 3.0: the same netlist, pins and budgets in a
+# 1.6:1 outline at 62% starting utilization.
+
+# THREADS
+# Seven, so that this tile's flow runs beside release 2.0's eight on fifteen
+# cores.
+TILE_THREADS := 7
+
+# OUTLINE
+# The synthesized cells and macros (15,736.9 um2) at 62% need at most
+# 25,382 um2 of core. With margins of 2.16 um on the west, east and south, the
+# die's height from its width at 1.6:1, and the core on whole sites and rows,
+# 3,756 sites by 463 rows give 202.824 x 125.010 um of core (62.07%) and a die
+# of 207.144 x 129.465 um (26,818 um2). A row more falls under 62%, a site pair
+# more exceeds the area limit.
+export DIE_AREA = 0 0 207.144 129.465
+export CORE_AREA = 2.16 2.16 204.984 127.17
+export CORE_UTILIZATION_LIMIT = 0.625
+export CORE_UTILIZATION_MIN = 0.62
+
+# MACRO BAND
+# Release 2.0's pairs, channels included, since the channels' 11 um give the
+# ~565 vertical tracks that a pair's ~530 nets need. The gap takes the rest,
+# 25.06 um. It holds the north pins (90 ordered-network ports and the two
+# clocks at five M5 tracks each, 22.6 um with the ends) and the strip of output
+# registers (about 50 um2 of flip-flops and port buffers in 12 rows, 22 um at
+# 70%).
+export BAND_CHANNEL_WIDTH = 11.0
+export BAND_GAP_MIN = 22.6
+
+# The logic band under the macros is 41.0 um tall. At the first global route
+# (compact_2) 65% of it lay under cells, while the gap, a region that
+# legalization keeps for the ordered output queue, stood 11% full. The queue (about 140 um2
+# outside the register strip) takes 16.2 um under the strip, 34% full, and the
+# 64.6 um of gap below it, 1,620 um2, is open to the logic.
+export ORD_QUEUE_HEIGHT = 16.2
+
+# MESH
+# Each pair of macros is 44.44 um wide, so M9 pairs at half that pitch stand
+# over every macro at the same place. Nine pairs, symmetric about the die's
+# vertical centre line, put the first VSS strap 11.032 um into the core; each
+# macro then has a VSS and a VDD strap over it, at least 1.6 um from its
+# edges. M8 keeps release 2.0's pitch, with six pairs symmetric about the
+# die's horizontal centre line.
+export MESH_PITCH_M8 = 21.6
+export MESH_OFFSET_M8 = 7.072
+export MESH_PITCH_M9 = 22.22
+export MESH_OFFSET_M9 = 11.032
+
+# PLACEMENT
+# The logic takes the band under the macros (202.8 x 41.0 um) and the gap
+# (25.1 x 84.0 um), 10,420 um2, of which the strips under the pairs are kept
+# clear for the macros' data. Placed cells and taps come to about 5,520 um2,
+# 58% of what remains, so the target density is 0.60.
+export PLACE_DENSITY = 0.60
+
+# CLOCK
+# The branches of the macros and the north registers are tuned on estimates
+# from the extraction rules, which follow the routed wires, and the macros are
+# evened at the tree, so that their window holds before routing.
+export CLOCK_BRANCH_ESTIMATE = extraction
