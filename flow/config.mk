@@ -50,9 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The placer swells cells where the routes would fill more than 90% of the
-# tracks, not 100%, which keeps the mouths of the channels and of the gap clear.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# Target density and the placer's arguments are the tile's.
 export POST_GLOBAL_PLACE_TCL = $(scripts)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(scripts)/place_done.tcl
 

@@ -57,6 +57,11 @@ set queue_y0 [expr {max($band_y0, $strip_y0 - $::env(ORD_QUEUE_HEIGHT))}]
 set regions [list \
   ord_pins [list $gap_x0 $strip_y0 $gap_x1 $core_y1] {u_ord.ord_data_q* u_ord.ord_valid_q* u_ord.credit_return_q*} \
   ord_gap [list $gap_x0 $queue_y0 $gap_x1 $strip_y0] {u_ord.*}]
+# The gap under the queue takes logic at no more than GAP_LOGIC_DENSITY percent,
+# since every wire of its cells leaves through the gap's mouth.
+if {$queue_y0 > $band_y0} {
+  create_blockage -region [list $gap_x0 $band_y0 $gap_x1 $queue_y0] -max_density $::env(GAP_LOGIC_DENSITY)
+}
 foreach {region_name box patterns} $regions {
   set region [odb::dbRegion_create $block $region_name]
   lassign $box x0 y0 x1 y1

@@ -25,6 +25,7 @@ export BAND_CHANNEL_WIDTH = 11.0
 export BAND_GAP_MIN = 30.0
 # The ordered output queue's region takes the whole gap.
 export ORD_QUEUE_HEIGHT = 84.0
+export GAP_LOGIC_DENSITY = 0
 
 # MESH
 # Strap pairs 21.6 um apart on M8 and M9, symmetric about the die's centre
@@ -40,6 +41,9 @@ export MESH_OFFSET_M9 = 9.273
 # the lower part of the central gap, where the global route overflowed by one
 # track; at 0.50 they spread.
 export PLACE_DENSITY = 0.50
+# The placer swells cells where the routes would fill more than 90% of the
+# tracks, not 100%, which keeps the mouths of the channels and of the gap clear.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # CLOCK
 # The branches of the macros and the north registers were tuned on placement

@@ -29,12 +29,15 @@ export CORE_UTILIZATION_MIN = 0.62
 export BAND_CHANNEL_WIDTH = 11.0
 export BAND_GAP_MIN = 22.6
 
-# The logic band under the macros is 41.0 um tall. At the first global route
-# (compact_2) 65% of it lay under cells, while the gap, a region that
-# legalization keeps for the ordered output queue, stood 11% full. The queue (about 140 um2
-# outside the register strip) takes 16.2 um under the strip, 34% full, and the
-# 64.6 um of gap below it, 1,620 um2, is open to the logic.
+# The logic band under the macros is 41.0 um tall. With the gap kept for the
+# ordered output queue, as in release 2.0's tile, 65% of the band lay under
+# cells at the first global route (compact_2) and the gap stood 11% full. The
+# queue (about 140 um2 outside the register strip) takes 16.2 um under the
+# strip, 34% full. The 64.6 um of gap below it take logic at no more than 30%,
+# about 490 um2: opened in full they filled to 70% and overflowed at the gap's
+# mouth (compact_3), since every wire of their cells leaves through it.
 export ORD_QUEUE_HEIGHT = 16.2
+export GAP_LOGIC_DENSITY = 30
 
 # MESH
 # Each pair of macros is 44.44 um wide, so M9 pairs at half that pitch stand
@@ -49,11 +52,13 @@ export MESH_PITCH_M9 = 22.22
 export MESH_OFFSET_M9 = 11.032
 
 # PLACEMENT
-# The logic takes the band under the macros (202.8 x 41.0 um) and the gap
-# (25.1 x 84.0 um), 10,420 um2, of which the strips under the pairs are kept
-# clear for the macros' data. Placed cells and taps come to about 5,520 um2,
-# 58% of what remains, so the target density is 0.60.
+# The logic has the band under the macros (202.8 x 41.0 um) and up to 490 um2
+# of the gap. Placed cells and taps, about 5,520 um2, fill 63% of that, so the
+# target density of 0.60 spreads them over all of it. The placer swells cells
+# where the routes would fill more than 90% of the tracks, as in release 2.0's
+# tile.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 
 # CLOCK
 # The branches of the macros and the north registers are tuned on estimates
