@@ -56,7 +56,7 @@ ROUTE_INPUTS := flow/scripts/global_route_setup.tcl
 ECO_INPUTS := flow/scripts/eco_routed.tcl flow/scripts/macro_clock_trim.tcl tools/hold_repair.tcl
 FINISH_INPUTS := flow/scripts/final_report_pre.tcl
 
-.PHONY: platform synth floorplan place cts grt route eco finish ci-flow ci-flow-faults equivalence early fpcheck \
+.PHONY: platform synth floorplan place cts grt route eco finish ci-flow ci-flow-faults equivalence early fpcheck congestion-map \
   fpcheck-faults picture model FORCE
 
 # STAMPS
@@ -526,8 +526,8 @@ power-groups-faults:
 
 # Between layouts: slack and electrical limits only.
 signoff-timing: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
-	signoff run signoff/sf_slice_1ghz.toml -j 8 --only slack,electrical --out build/signoff_timing_1ghz
-	signoff run signoff/sf_slice.toml -j 8 --only slack,electrical --out build/signoff_timing_800mhz
+	signoff run signoff/$(SIGNOFF_1GHZ).toml -j 8 --only slack,electrical --out $(TILE_SIGNOFF_DIR)/signoff_timing_1ghz
+	signoff run signoff/$(SIGNOFF_800MHZ).toml -j 8 --only slack,electrical --out $(TILE_SIGNOFF_DIR)/signoff_timing_800mhz
 
 # ROUTED PICTURE
 route-picture: $(BUILD)/route.png
@@ -539,6 +539,20 @@ $(BUILD)/route.png: $(RESULTS)/6_final.gds flow/scripts/picture.tcl
 	test -s $(BUILD)/spare_marks.txt
 	convert $(BUILD)/route_full.png -fill none -stroke white -strokewidth 3 -draw "$$(tr '\n' ' ' < $(BUILD)/spare_marks.txt)" \
 	  -colors 16 PNG8:$@
+
+# CONGESTION MAP
+# The global route's database as DEF, its cells' density in 5 um bins and,
+# where the route ended with overflow, the router's markers, for judging a
+# floorplan at the global route. Without overflow the report may still hold
+# markers of an earlier pass, so none are drawn.
+congestion-map: $(BUILD)/congestion.png
+$(BUILD)/congestion.png: $(RESULTS)/5_1_grt.odb flow/scripts/congestion_map.py
+	LAYOUT=$(RESULTS)/5_1_grt.odb DEF=$(BUILD)/5_1_grt.def $(call layout,flow/scripts/layout_def.tcl,$(BUILD)/congestion_def.log)
+	if grep -q "$(OVERFLOW_MESSAGES)" $(ORFS_LOGS)/5_1_grt.log; then report=$(BUILD)/orfs/reports/asap7/sf_slice/base/congestion.rpt; \
+	  else report=/dev/null; fi; \
+	python3 flow/scripts/congestion_map.py $(BUILD)/5_1_grt.def $$report $(BUILD)/congestion.ppm --lef $(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_COPY)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_COPY)/lef/fakeram_256x128.lef
+	convert $(BUILD)/congestion.ppm -colors 32 PNG8:$@
 
 # CI FLOW
 # Through placement, then the checks that stop a landing: unconstrained

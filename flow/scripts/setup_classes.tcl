@@ -1,6 +1,8 @@
-# Setup misses of one layout at one corner, grouped by class: the start and end
+# Setup misses of one layout at one corner, or ends under SLACK_MAX ps, grouped
+# by class: the start and end
 # registers with their bit indices taken off. The layout is timed on its SPEF,
-# on its global route's guides, or on placement estimates.
+# on the global routes that its database holds (GLOBAL_ROUTE), on its global
+# route's guides, or on placement estimates.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
@@ -14,6 +16,8 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  estimate_parasitics -global_routing
 } elseif {[info exists ::env(GUIDES)]} {
   read_guides $::env(GUIDES)
   estimate_parasitics -global_routing
@@ -39,7 +43,8 @@ proc class_of {pin} {
 }
 
 set limit $::env(PATHS)
-set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 set classes {}
 set total 0.0
 foreach path $paths {
@@ -56,7 +61,7 @@ foreach path $paths {
   dict set classes $key [list [incr count] $worst $levels $start $end]
 }
 
-puts [format "CLASSES %s: %d failing ends, TNS %.1f ps" $corner [llength $paths] $total]
+puts [format "CLASSES %s: %d ends under %.1f ps, their slack summed %.1f ps" $corner [llength $paths] $slack_max $total]
 set rows {}
 dict for {key value} $classes {
   lappend rows [list $key {*}$value]

@@ -1,0 +1,2 @@
+read_db $::env(LAYOUT)
+write_def $::env(DEF)
