@@ -139,7 +139,12 @@ foreach blockage [$block getBlockages] {
 if {$channel_blockages != 4} { fail "$channel_blockages soft blockages over the channels, not 4" }
 
 # PIN SIDES
+# The band's lower edge is the macros' lower edge, which stands on the M4
+# tracks of their pins.
 set band_y0 [expr {$core_y1 - 84.0}]
+foreach inst $macros {
+  set band_y0 [expr {min($band_y0, [um [[$inst getBBox] yMin]])}]
+}
 set die_x1 [um [$die xMax]]
 set die_y1 [um [$die yMax]]
 foreach bterm [$block getBTerms] {
