@@ -149,12 +149,14 @@ set mean_arrival [mean_arrival $registers]
 puts [format "Clock tree: mean arrival %.1f ps at %d registers" $mean_arrival [llength $registers]]
 
 # NORTH-EDGE REGISTERS
-# The ord_* output registers take branches of their own near the root, 90 ps
-# before the mean, so that the outputs meet the 1 GHz budget against the clock
-# pin. Sign-off lists them as clocked apart, and the paths into them have over
-# 130 ps of setup to give. Each quarter of the strip gets its own buffer. The
-# credit input's register keeps 40 ps, within the 50 ps that a port register
-# may stand from the mean, since its own setup from the pin has less to give.
+# The ord_* output registers take branches of their own near the root,
+# NORTH_OUTPUT_EARLY ps before the mean, so that the outputs meet the 1 GHz
+# budget against the clock pin. Sign-off lists them as clocked apart, and the paths into them have over
+# 130 ps of setup to give. Each quarter of the strip gets its own buffer, fed
+# from the tree directly or through up to NORTH_BRANCH_STAGES small buffers. The
+# credit input's register is aimed NORTH_CREDIT_EARLY ps before the mean, well
+# within the 50 ps that a port register may stand from it, since its own setup
+# from the pin has less to give.
 set strip [$block findRegion ord_pins]
 set strip_box [lindex [$strip getBoundaries] 0]
 set strip_x0 [expr {[$strip_box xMin] / double($dbu)}]
@@ -175,10 +177,11 @@ foreach entry $::detached_sinks {
 }
 dict for {quarter pins} $quarters {
   set x [expr {$strip_x0 + ($quarter + 0.5) * $strip_width / 4}]
-  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - 90.0}] 0
+  hang_branch $tree $branch_master clkbuf_north_$quarter $pins $x $strip_y [expr {$mean_arrival - $::env(NORTH_OUTPUT_EARLY)}] \
+    $::env(NORTH_BRANCH_STAGES)
 }
 set credit_x [expr {[lindex [[[lindex $credit 0] getInst] getLocation] 0] / double($dbu)}]
-hang_branch $tree $branch_master clkbuf_north_credit $credit $credit_x $strip_y [expr {$mean_arrival - 40.0}] 0
+hang_branch $tree $branch_master clkbuf_north_credit $credit $credit_x $strip_y [expr {$mean_arrival - $::env(NORTH_CREDIT_EARLY)}] 0
 
 # MACROS
 # Each macro's clock gate opens only in the cycles in which that macro is read,

@@ -49,3 +49,6 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # The branches of the macros and the north registers were tuned on placement
 # estimates, and the routed database's trim evens the macros.
 export CLOCK_BRANCH_ESTIMATE = placement
+export NORTH_OUTPUT_EARLY = 90.0
+export NORTH_BRANCH_STAGES = 0
+export NORTH_CREDIT_EARLY = 40.0

@@ -65,3 +65,15 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # from the extraction rules, which follow the routed wires, and the macros are
 # evened at the tree, so that their window holds before routing.
 export CLOCK_BRANCH_ESTIMATE = extraction
+# The outputs need insertion under 187 ps at SS at 1 GHz. This tile's tree
+# has a mean of about 213 ps there, 44 ps under release 2.0's, so its output
+# registers aim at 55 ps before the mean (158 ps), against release 2.0's 90.
+# At 90 ps (compact_6 to compact_8) they came 74 to 77 ps before it, and their
+# hold in the shift mode, which times every core output against the mean,
+# missed by up to 2.1 ps at FF. The tree's levels stand 50 ps or more apart,
+# so a branch may take one small buffer to reach its aim. The credit register
+# aims at 30 ps: at 40 ps it came out of routing 51.3 ps before the mean at SS,
+# over the 50 ps port window (compact_6).
+export NORTH_OUTPUT_EARLY = 55.0
+export NORTH_BRANCH_STAGES = 1
+export NORTH_CREDIT_EARLY = 30.0
