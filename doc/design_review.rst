@@ -585,3 +585,107 @@ fault and four minor ones (G1 to G5); R8 and R9 come from reading release 1.4.
      - minor
      - The record says what the equivalence checker returned.
      - the ECO record, section on proving the mapping
+
+Release 3.0 review
+==================
+
+Release 3.0 adds the compact tile, release 2.0's netlist in a 1.6:1 outline at
+62% starting utilization, beside release 2.0's tile. Its plan had one review by
+reading, which found four serious faults and seven minor ones (C1 to C11);
+R10 comes from reading release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - Release 2.0's mesh (M9 pairs 21.6 um apart from 9.273 um) over a 202.8 um core gives nine pairs,
+       leaves bank 2's and bank 3's high macros without a VSS strap over them and bank 3's high macro
+       35.7 um from a VSS bump (bound 30.5 um), with 12 VSS bumps for 15 and 13% more power per area.
+     - serious
+     - The mesh's pitch and offsets are tile settings derived from the band (M9 pairs 22.22 um apart,
+       half a macro pair, from 11.032 um), and the bump script fails on a macro without a strap of each
+       rail over it or farther than 30.5 um from a bump of either rail. The compact tile keeps 15 VDD and
+       12 VSS bumps, its farthest macro 29.9 um from a VSS bump.
+     - ``make bump-sources`` on both tiles (tables equal to the configurations') and
+       ``make bump-sources-faults`` (a VSS strap taken away, a bound of 20 um); sign-off's drop on the
+       compact tile
+   * - C2
+     - At about 66% of the core at routing, above any layout that has routed, three attempts can all
+       leave overflow; with detailed routing forbidden there is no GDS or LEF, and a ``make signoff``
+       that needs both databases stops before release 2.0's sign-off.
+     - serious
+     - Each tile's make targets stand alone: ``make signoff`` lays out both side by side and signs off
+       each whose layout reached GDS. The best attempt would be routed with its violations listed.
+     - compact_4 routed without overflow, so the fallback was not needed; the release run
+   * - C3
+     - Both tiles share one netlist, so an RTL change made for the compact tile moves release 2.0's
+       layout.
+     - serious
+     - The RTL and the netlist stay release 2.0's. No class needed an RTL change.
+     - the hash comparison in ``make signoff``
+   * - C4
+     - release_7 ran at eight threads, the Makefile's default was six and the layout depends on the
+       count, so ``make signoff`` as the README stated it gave another layout, and nothing compared
+       release 2.0's layout when work landed.
+     - serious
+     - Each tile's thread count is a setting (eight and seven), and the stages' stamps hash it. Release
+       2.0's placement, final DEF and netlist are hashed (``tests/cases/layout_hashes``).
+     - ``make release-placement-hash`` in CI, ``make release-hashes`` in ``make signoff``,
+       ``make release-hashes-faults`` (each file changed by one byte fails)
+   * - C5
+     - The shared sign-off file holds bump sites above the compact die's top edge and a VSS column
+       where the compact tile has no strap, and an included file can't be overridden.
+     - minor
+     - The shared file holds modes, macros, allowed inputs, scan and the shared goals; the bump table,
+       the layout files and the offset registers stand in a file for each tile.
+     - ``signoff validate`` on the four configurations and the compact sign-offs
+   * - C6
+     - A 129.46 um die is 463.5 rows of core: 464 rows give 61.93%, under 62%, and 3,757 sites give
+       26,832 um2, over the locked 26,830.
+     - minor
+     - 3,756 sites by 463 rows: core 202.824 by 125.010 um (62.07%), die 207.144 by 129.465 um.
+     - the floorplan's record (62.07%) and ``make fpcheck``, which fails under the tile's 62%
+   * - C7
+     - Channels narrowed to restore a 30 um gap leave about 500 tracks for about 530 nets a pair.
+     - minor
+     - The channels stay 11 um, and the gap's least width comes from what it holds (22.6 um, the north
+       pins). The gap's use was judged at the global route.
+     - compact_1 to compact_5 (``runs/compact.rst``)
+   * - C8
+     - The abstract check compares with release 1.1's abstract and reads the frozen die from the flow's
+       settings, so it fails on the compact tile.
+     - minor
+     - Each own check takes the tile's references from its settings; the compact tile's abstract is
+       compared with its own first.
+     - ``make abstract-check`` on both tiles
+   * - C9
+     - Starting utilization, SLVT share, hold cells and spares are not figures that the sign-off command
+       reports, so they can't be goals.
+     - minor
+     - They stay in the own checks.
+     - the own checks on the compact tile
+   * - C10
+     - CI would not prove the compact tile's placed netlist equal to the RTL, and its added time was not
+       estimated.
+     - minor
+     - CI lays out both tiles to placement side by side, and proves the compact placed netlist.
+     - CI, its time in the README
+   * - C11
+     - The lock bounds the compact outline by a maximum area and an aspect window, not exactly.
+     - minor
+     - The flow's settings fix the outline until the lock does.
+     - the next review
+   * - R10
+     - Release 2.0 meets the macros' 20 ps window by a trim of the routed branch cells, while the cause
+       (branches tuned on placement estimates, 18.8 ps before the trim) stays in the tree script.
+     - minor
+     - The compact tile tunes its branches on the extraction rules' estimates and evens the macros at
+       the tree; release 2.0's tile keeps its tuning, since its layout must not move.
+     - ``make clock-check`` on both tiles, with each tile's spread before and after the routed trim in
+       ``runs/compact.rst``

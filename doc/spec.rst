@@ -563,7 +563,11 @@ out of routing faster than estimated, more for the banks furthest from the
 root (release 1.3: 27 ps of spread, bank 3 earliest). The routed ECO therefore
 changes the branch cells of any macro more than 8 ps before the latest one
 from SLVT to LVT, the cells nearest the macro first, which keeps every
-footprint and wire. The address
+footprint and wire. The compact tile (*Compact tile*) tunes its branches on
+estimates from the extraction rules, which follow the routed wires, and
+evens the macros with the same swaps at the tree, once the branch cells are
+legalized, so that the window holds before routing and the routed trim is
+left with little or nothing to do. The address
 and write data reach a macro from registers of the tree, and with the macro's
 50 ps of hold at every corner they would need about five hold buffers per input
 in the channels, where the pins are. They have over 300 ps of setup slack, so
@@ -772,6 +776,9 @@ buffer (*Scan chains*), so it needs none at this margin.
 Floorplan
 =========
 
+This section describes release 2.0's tile. The compact tile of release 3.0
+keeps its structure in a smaller outline (*Compact tile*).
+
 The outline is a rectangle whose width is 1.6 times its height, sized for 54%
 utilization of cells and macros after the first synthesis. With 11,240 um2 of
 macros and about 6,500 um2 of cells that is about 229 um by 143 um. At the RTL
@@ -809,6 +816,110 @@ the repairs, with little routing margin left under the central gap.
   5.4 um apart over each macro join the core's M6 straps to the mesh, since
   the core's M7 pitch of 21.6 um leaves some macros without an M7 strap of a
   rail.
+
+Compact tile
+============
+
+The next chip places its slices in a smaller tile, so the block has a second
+layout of the same netlist: 1.6:1 at 62% starting utilization. The pins keep
+their edges, layers and order, the budgets of both grades are the same, and
+the function is the same cycle for cycle. Release 2.0's tile is unchanged
+beside it, rebuilt byte for byte from the same scripts, each tile with its
+settings in ``flow/tiles``.
+
+Outline
+-------
+
+The synthesized cells and macros take 15,736.9 um2 as the floorplan measures
+them, so 62% needs a core of at most 25,382 um2. With release 2.0's rules
+(2.16 um margins on the west, east and south, the die's height from its
+width at 1.6:1, the core on whole sites of 0.054 um and rows of 0.27 um),
+3,756 sites by 463 rows give a core of 202.824 by 125.010 um (62.07%) and a
+die of 207.144 by 129.465 um, 26,818 um2. A 464th row would take the share to
+61.93%, under the target, and one site pair more would give a die of 26,832 um2,
+over the specification's 26,830.
+
+Band and gap
+------------
+
+The band keeps release 2.0's pairs: two 16.72 um macros facing an 11 um
+channel, 44.44 um a pair. A pair's channel carries about 530 nets upright, and
+its 11 um give about 565 tracks after the router's reserve, so narrower
+channels would not route (at 9.77 um, which a 30 um gap would need, about
+500). Four pairs take 177.76 um of the 202.824 um core, and the gap is the rest,
+25.06 um. What the gap must hold sets its least width:
+
+- the 90 ordered-network ports and the two clocks on M5, five tracks apart, with
+  a micron at each end: 22.6 um,
+- the strip of 91 north registers and their 89 port buffers, about 50 um2 in
+  twelve rows (3.24 um), which at 70% need 22 um.
+
+So the gap's least width is 22.6 um for this tile (``BAND_GAP_MIN``), against
+release 2.0's 30 um, which had room to spare.
+
+The core's top edge does not put the macros' M4 pins on M4 tracks here, so the
+band's lower edge is the highest one that does: 43.152 um, with the macros'
+top 0.018 um under the core's top. The logic band under the macros is then
+41.0 um tall, against 49.9 um in release 2.0's tile.
+
+In release 2.0's tile the gap is a region of the ordered output queue, which
+legalization keeps other cells out of, and it stands 7% full. Here the band
+under the macros would hold 65% of its area in cells with the gap kept so, and
+the global route overflowed in the band's middle (*compact_2*). The queue's
+region is therefore the 16.2 um under the register strip, where its 140 um2
+stand 34% full beside the registers they feed. The 64.6 um of gap below the
+queue take logic at no more than 30% of their area, about 490 um2: opened in
+full they filled to half and overflowed at the gap's mouth, since the macros on
+both sides block M1 to M4 and every wire of those cells leaves through the
+gap's foot. The cap steers the global placer only. With it the band stands
+62% full and the route has no overflow (*compact_4*).
+
+The placement density target is 0.60, since the placed cells and taps fill
+about 63% of the band and the gap's share. Regions, strips under the pairs and
+channel keep-outs are release 2.0's, drawn from this band.
+
+Mesh and bumps
+--------------
+
+Release 2.0's mesh (M9 pairs 21.6 um apart from 9.273 um into the core) would
+leave bank 2's and bank 3's high macros without a VSS strap over them on this
+core. A pair of 2 um straps and a 1 um space is 5 um wide, and a macro is
+16.72 um, so a pair fits over every macro when the pairs stand at half a
+macro pair's width, 22.22 um, in step with the band. Nine pairs symmetric about
+the die's vertical centre line start with the first VSS strap 11.032 um into the
+core and leave every pair at least 1.6 um inside its macro's edges. M8 keeps
+the 21.6 um pitch, with six pairs symmetric about the die's horizontal centre
+line (7.072 um into the core).
+
+The bump sites follow release 2.0's rule on this mesh: every second M9 pair of
+a rail, the rails alternating, so the columns stand 44.44 um apart, and rows
+43.2 um apart, 10.8 and 32.4 um either side of the band's centre. Nine pairs
+give VDD five columns and VSS four, so VDD has 15 bumps and VSS 12. The
+farthest macro lies 24.6 um from a VDD bump and 29.9 um from a VSS bump,
+within the 30.5 um half-diagonal of release 2.0's array. ``make bump-sources``
+writes the table from the tile's floorplan and stops on a macro without a
+strap of each rail over it or out of that reach. The tile draws about 13%
+more power per area than release 2.0's.
+
+Clock
+-----
+
+The structure is release 2.0's: the macros' gated branches at the top of the
+channels, the north registers' own branches near the root, the ``axi_clk``
+tree. The tree is shorter here: at the tree its mean insertion at SS was
+estimated at 211 ps against release 2.0's 256 ps, and routed it is 207 ps
+against 245 ps. The outputs need no more than 187 ps at the output registers
+at 1 GHz. The output registers therefore aim at 55 ps before
+the mean, against release 2.0's 90 ps, through up to one small buffer after
+their tree node, since the tree's levels stand 50 ps or more apart. Clocked
+75 ps before the mean, as release 2.0's aim gave here, their hold in the shift
+mode, which times every core output against the mean, missed by up to 2.1 ps
+at FF. The credit register aims at 30 ps before the mean, since at 40 ps it
+came out of routing 51.3 ps before it, over the 50 ps port window at 1 GHz. The branches are tuned on estimates from the extraction rules and the
+macros evened at the tree (*Clocks and modes*). On release 2.0's database
+after the tree, bank 3's macros came 11.1 ps before bank 0's on placement
+estimates, 15.6 ps on the extraction rules' estimates and 18.8 ps on the
+routed wires.
 
 Spare cells
 ===========
@@ -987,8 +1098,9 @@ leaves 25 - 20 - 3 = 2 um.
 
 - The band is 216 um wide and 45 um tall. Its rows stand at its lower edge
   (0.84 um above the core), in its middle and 1.5 um under the strip, 21.3 um
-  apart, with 7, 6 and 7 clusters. A cluster that would fall up to 17 um
-  outside the core is pulled onto its edge. A square grid of the same reach
+  apart, with 7, 6 and 7 clusters. A cluster that would fall up to a pitch
+  (20 um) outside the core is pulled onto its edge, so both tiles keep their
+  corner clusters. A square grid of the same reach
   would take 11 by 3 = 33 clusters for the band, against 20.
 - The gap is 38 um wide and 80 um tall above the strip, too narrow for the
   lattice. It takes five rows, 17.8 um apart, from 8 um above the band to
