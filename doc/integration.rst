@@ -7,9 +7,17 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 2.0 is the block's 1 GHz grade, and its views are the ones to
-integrate (``make handoff``, in ``build/flow/handoff``). One layout serves both
-speed grades: it is closed at 1 GHz and signed off at 1 GHz and at 800 MHz.
+Release 3.0 hands off two tiles of the block. Release 2.0's tile, which the
+current chip keeps, is unchanged and rebuilt byte for byte (``make handoff``,
+in ``build/flow/handoff``). The compact tile, for the next chip, lays out the
+same netlist in a smaller outline (*Compact tile*, below; ``make
+TILE=sf_slice_compact handoff``, in ``build/compact/handoff``). Each tile is one
+layout for both speed grades: closed at 1 GHz and signed off at 1 GHz and at
+800 MHz. The rest of this section describes release 2.0's tile, which the
+compact tile follows except where its section says otherwise.
+
+Release 2.0 is the block's 1 GHz grade. One layout serves both speed grades:
+it is closed at 1 GHz and signed off at 1 GHz and at 800 MHz.
 The function is release 1.4's cycle for cycle, and the pins, pin order,
 outline, macros and supply grid are unchanged. The abstract is byte for byte
 release 1.1's (``make abstract-check``). For the integrator:
@@ -284,6 +292,117 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
 - Release 1.4's fix used 39 spares of release 1.3's layout. Release 2.0's
   layout is placed anew from release 1.4's RTL, so all 656 of its spares are
   free, and the reach of every kind is met as in release 1.3.
+
+Compact tile
+============
+
+Release 3.0 adds a second layout of the same netlist for the next chip: the
+compact tile, 207.144 by 129.465 um against release 2.0's 220.266 by
+137.666 um, with its own views (``make TILE=sf_slice_compact handoff``, in
+``build/compact/handoff``). The cell is still ``sf_slice``, with the same ports,
+edges, pin layers and pin order, the same constraints (``sf_slice_func_1ghz.sdc``,
+``sf_slice_func_800mhz.sdc``, ``sf_slice_shift.sdc``), the same budgets at both
+grades and the same function cycle for cycle. Its abstract is its own and is
+kept for later releases of the tile (``make TILE=sf_slice_compact
+abstract-check``). Release 2.0's tile and views are unchanged.
+
+Pins
+----
+
+Each group keeps its edge and layer, in the same order along the edge, spread
+over the compact tile's shorter edges (centres, in um from the die's lower left
+corner):
+
+=======================================  ==========  ======================  ======================
+ports                                    edge        release 2.0's tile      compact tile
+=======================================  ==========  ======================  ======================
+``req0_*``, ``req1_*`` (M4)              west        y 2.364 to 49.884       y 2.316 to 41.004
+``req2_*``, ``req3_*`` (M6)              west        y 53.392 to 135.760     y 44.496 to 126.864
+``rsp*`` (M4)                            east        y 2.604 to 49.596       y 2.556 to 40.764
+``ord_*`` (M5)                           north       x 92.220 to 128.028     x 92.172 to 114.972
+``clk``, ``axi_clk`` (M5)                north       x 109.644 to 110.652    x 103.068 to 104.076
+``home_*`` (M5)                          south       x 20.028 to 96.588      x 18.924 to 90.828
+resets, ``scan_en``, ``test_mode`` (M5)  south       x 103.644 to 116.604    x 97.500 to 109.644
+``s_axi_*`` (M5)                         south       x 123.420 to 191.868    x 116.028 to 180.348
+``scan_in[14:0]``, ``scan_out[14:0]``    south       x 9.132 to 211.164      x 8.652 to 198.492
+``scan_in[15]``, ``scan_out[15]``        south       x 197.580 to 199.740    x 185.724 to 187.740
+=======================================  ==========  ======================  ======================
+
+The LEF gives every pin exactly.
+
+Clock insertion and offset registers
+------------------------------------
+
+The compact tile's tree is shorter. Its insertion, measured on the routed
+block with the router's extraction by ``make TILE=sf_slice_compact
+clock-check``:
+
+======  ===========================  ===========  ================  ==================
+corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
+======  ===========================  ===========  ================  ==================
+SS      154.0 to 224.2               207.0        121.9 to 131.9    113.8 to 115.7
+TT      119.8 to 169.7               157.9        91.1 to 99.5      88.1 to 89.9
+FF      102.7 to 144.8               132.3        74.2 to 81.8      74.1 to 76.2
+======  ===========================  ===========  ================  ==================
+
+The ``ord_*`` output registers are clocked apart, as in release 2.0's tile
+(the sign-off configurations list them), but by less: 48.5 to 53.1 ps before
+the mean at SS, against about 75 ps, and the ``ord_credit`` register 27.8 ps
+before it. The outputs are timed against the ``clk`` pin in the functional mode
+and against the mean in the shift mode, as in release 2.0's tile.
+
+Port slacks
+-----------
+
+The compact tile's port slacks, read as for release 2.0's tile above:
+
+==================  ==========  ==========  ==========
+port                setup SS,   setup SS,   hold FF
+                    1 GHz       800 MHz
+==================  ==========  ==========  ==========
+``req*_data``       278.4       416.4       1.0
+``req*_valid``      131.7       269.7       16.0
+``rsp*_data``       154.0       292.0       4.1
+``rsp*_valid``      163.0       301.0       22.0
+``home_ready``      182.8       332.8       7.7
+``ord_credit``      56.9        143.9       34.0
+``s_axi_*`` in      637.6       937.6       4.6
+``rst_n``           244.6       369.6       55.6
+``axi_rst_n``       854.8       1,104.8     8.4
+``scan_in``         862.9       1,112.9     6.5
+``req*_ready``      124.5       262.5       54.2
+``rsp*_ready``      166.5       304.5       99.1
+``home_valid``      361.9       511.9       64.1
+``home_data``       308.1       458.1       33.8
+``ord_valid``       56.2        143.2       129.8
+``ord_data``        48.1        135.1       128.7
+``s_axi_*`` out     673.0       973.0       43.0
+``scan_out``        818.5       1,068.5     52.7
+==================  ==========  ==========  ==========
+
+The ``req*_data`` inputs keep 1.0 ps of hold at FF here, against 6.5 ps in
+release 2.0's tile, on the register that the budgets count from in this
+reading. The neighbour must hold them as long past the edge as it does for
+release 2.0's tile, and the chip's own 10% of unshared insertion must be
+covered on its side.
+
+Power
+-----
+
+The compact tile's mesh has nine M9 strap pairs, 22.22 um apart, so that one
+pair stands over every macro, and M8 pairs 21.6 um apart. The chip must feed
+it at exactly these sites, as offsets from the die's lower left corner, each a
+16 um pad on an M9 strap of its rail fed at five points 3 um apart along it:
+
+======  =====================================  ==========================
+rail    x (um)                                 y (um)
+======  =====================================  ==========================
+VDD     16.192 + 44.44 i, i = 0 to 4           9.57 + 43.2 j, j = 0 to 2
+VSS     35.412 + 44.44 i, i = 0 to 3           31.17 + 43.2 j, j = 0 to 2
+======  =====================================  ==========================
+
+VDD has 15 sites and VSS 12. The farthest macro is 29.9 um from a VSS site.
+The block's 3% drop limit is its own share, as for release 2.0's tile.
 
 Request ports
 =============
