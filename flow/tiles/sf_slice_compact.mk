@@ -34,8 +34,8 @@ export BAND_GAP_MIN = 22.6
 # cells at the first global route (compact_2) and the gap stood 11% full. The
 # queue (about 140 um2 outside the register strip) takes 16.2 um under the
 # strip, 34% full. The 64.6 um of gap below it take logic at no more than 30%,
-# about 490 um2: opened in full they filled to 70% and overflowed at the gap's
-# mouth (compact_3), since every wire of their cells leaves through it.
+# about 490 um2: opened in full they filled half of it and overflowed at the
+# gap's mouth (compact_3), since every wire of their cells leaves through it.
 export ORD_QUEUE_HEIGHT = 16.2
 export GAP_LOGIC_DENSITY = 30
 
@@ -66,8 +66,9 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # evened at the tree, so that their window holds before routing.
 export CLOCK_BRANCH_ESTIMATE = extraction
 # The outputs need insertion under 187 ps at SS at 1 GHz. This tile's tree
-# has a mean of about 213 ps there, 44 ps under release 2.0's, so its output
-# registers aim at 55 ps before the mean (158 ps), against release 2.0's 90.
+# has a mean of about 211 ps there at the tree, 45 ps under release 2.0's, so
+# its output registers aim at 55 ps before the mean (about 156 ps), against
+# release 2.0's 90.
 # At 90 ps (compact_6 to compact_8) they came 74 to 77 ps before it, and their
 # hold in the shift mode, which times every core output against the mean,
 # missed by up to 2.1 ps at FF. The tree's levels stand 50 ps or more apart,
