@@ -1162,7 +1162,8 @@ rails alternating, with source points spread along the M9 strap under each
 bump. The bump columns are mirror images about the die's vertical centre line,
 and the rows are set by the macro band, so that no macro centre lies farther
 than the site array's half-diagonal (30.5 um) from a bump of either rail. The
-integration notes give the grid exactly, as the chip must build it.
+compact tile's mesh and sites follow its band (*Compact tile*), and the
+integration notes give each tile's grid exactly, as the chip must build it.
 
 Size
 ====
