@@ -77,6 +77,16 @@ speed_1         global route  -37.5    met         -2,865  met    0         n/a 
 speed_2         sign-off      +22.4    met         0       +2.2   0         n/a     n/a         n/a
 route_9         sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
 release_7       sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+compact_1       global route  n/a      n/a         n/a     n/a    n/a       n/a     n/a         n/a
+compact_2       global route  +3.7     met         0       n/a    7         n/a     16,965      n/a
+compact_3       global route  +45.0    met         0       n/a    30        n/a     16,983      n/a
+compact_4       global route  +42.6    met         0       n/a    0         n/a     16,990      n/a
+compact_5       global route  -16.9    met         -1,443  n/a    5         n/a     16,965      n/a
+compact_6       sign-off      +35.1    met         0       -2.0   0         0       16,872      32,383 placed
+compact_7       route         n/a      n/a         n/a     n/a    0         0       n/a         n/a
+compact_8       sign-off      n/a      n/a         n/a     -2.1   0         0       n/a         n/a
+compact_9       sign-off      met      met         0       met    0         0       16,957      n/a
+record_3        sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
 ==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -115,7 +125,15 @@ speed_2 the same RTL with the north branches and the macros' clock trim to
 GDS, with sign-off's slack and electrical checks alone. route_9 is speed_2's
 database with both grades' whole sign-offs and ``--record``; at 1.25 ns its
 setup reads +109.4 ps. release_7 rebuilt it from a clean checkout of release
-2.0's commit ``282f92c`` with ``--release``, at eight threads. grt_10 and grt_11 ran at four threads,
+2.0's commit ``282f92c`` with ``--release``, at eight threads. compact_1 and
+later rows are the compact tile's (``runs/compact.rst``), at 1.0 ns and seven
+threads: compact_1 to compact_5 to the global route, timed on the global
+routes (compact_5's TNS is the sum over its ends under 0 at SS, and compact_1
+stopped at the global route's pin access); compact_6 with its whole sign-off at
+1 GHz, which failed the shift mode's output hold; compact_7 to the ECO alone;
+compact_8 and compact_9 with sign-off's slack check alone (compact_9's with
+the clocks and electrical checks too); and record_3 compact_9's database with
+both grades' whole sign-offs and ``--record``, at 1 GHz (+133.0 ps at 1.25 ns). grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -166,6 +184,10 @@ Records
   with ``--release``.
 - *Speed grade: release 2.0*: speed_1, speed_2 and route_9, the classes left
   at 1 GHz, the north outputs' branches and the macros' clock trim.
+- *Compact tile: release 3.0*: compact_1 to compact_9 and record_3, the gap
+  judged at the global route on its density map, overflow and setup classes,
+  the north registers' aims after routing, and the macros' spread before and
+  after the routed trim.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
@@ -183,4 +205,7 @@ cluster's gates and ties outlined in white, since a cluster is under a pixel's
 detail at this size; and the routed layout of release 1.4 from metal_2
 (``sf_slice_route_1_4.png``), with the clusters in white and the 39 spares
 that the fix uses in yellow; and the routed layout of release 2.0 from route_9
-(``sf_slice_route_2_0.png``), with the clusters in white.
+(``sf_slice_route_2_0.png``), with the clusters in white; and the compact
+tile's routed layout from compact_9 (``sf_slice_route_3_0_compact.png``),
+with its clusters outlined, and the density maps of compact_2 to compact_4
+(``compact_*_congestion.png``).
