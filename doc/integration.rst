@@ -397,8 +397,8 @@ it at exactly these sites, as offsets from the die's lower left corner, each a
 ======  =====================================  ==========================
 rail    x (um)                                 y (um)
 ======  =====================================  ==========================
-VDD     16.192 + 44.44 i, i = 0 to 4           9.57 + 43.2 j, j = 0 to 2
-VSS     35.412 + 44.44 i, i = 0 to 3           31.17 + 43.2 j, j = 0 to 2
+VDD     16.192 + 44.44 i, i = 0 to 4           9.552 + 43.2 j, j = 0 to 2
+VSS     35.412 + 44.44 i, i = 0 to 3           31.152 + 43.2 j, j = 0 to 2
 ======  =====================================  ==========================
 
 VDD has 15 sites and VSS 12. The farthest macro is 29.9 um from a VSS site.

@@ -16,35 +16,35 @@ gds = "build/compact/orfs/results/asap7/sf_slice/base/6_final.gds"
 # flow/scripts/bump_sources.tcl (make bump-sources TILE=sf_slice_compact).
 [power]
 sources.VDD = [
-  ["M9", 16.192, 3.570], ["M9", 16.192, 6.570], ["M9", 16.192, 9.570], ["M9", 16.192, 12.570], ["M9", 16.192, 15.570],
-  ["M9", 16.192, 46.770], ["M9", 16.192, 49.770], ["M9", 16.192, 52.770], ["M9", 16.192, 55.770], ["M9", 16.192, 58.770],
-  ["M9", 16.192, 89.970], ["M9", 16.192, 92.970], ["M9", 16.192, 95.970], ["M9", 16.192, 98.970], ["M9", 16.192, 101.970],
-  ["M9", 60.632, 3.570], ["M9", 60.632, 6.570], ["M9", 60.632, 9.570], ["M9", 60.632, 12.570], ["M9", 60.632, 15.570],
-  ["M9", 60.632, 46.770], ["M9", 60.632, 49.770], ["M9", 60.632, 52.770], ["M9", 60.632, 55.770], ["M9", 60.632, 58.770],
-  ["M9", 60.632, 89.970], ["M9", 60.632, 92.970], ["M9", 60.632, 95.970], ["M9", 60.632, 98.970], ["M9", 60.632, 101.970],
-  ["M9", 105.072, 3.570], ["M9", 105.072, 6.570], ["M9", 105.072, 9.570], ["M9", 105.072, 12.570], ["M9", 105.072, 15.570],
-  ["M9", 105.072, 46.770], ["M9", 105.072, 49.770], ["M9", 105.072, 52.770], ["M9", 105.072, 55.770], ["M9", 105.072, 58.770],
-  ["M9", 105.072, 89.970], ["M9", 105.072, 92.970], ["M9", 105.072, 95.970], ["M9", 105.072, 98.970], ["M9", 105.072, 101.970],
-  ["M9", 149.512, 3.570], ["M9", 149.512, 6.570], ["M9", 149.512, 9.570], ["M9", 149.512, 12.570], ["M9", 149.512, 15.570],
-  ["M9", 149.512, 46.770], ["M9", 149.512, 49.770], ["M9", 149.512, 52.770], ["M9", 149.512, 55.770], ["M9", 149.512, 58.770],
-  ["M9", 149.512, 89.970], ["M9", 149.512, 92.970], ["M9", 149.512, 95.970], ["M9", 149.512, 98.970], ["M9", 149.512, 101.970],
-  ["M9", 193.952, 3.570], ["M9", 193.952, 6.570], ["M9", 193.952, 9.570], ["M9", 193.952, 12.570], ["M9", 193.952, 15.570],
-  ["M9", 193.952, 46.770], ["M9", 193.952, 49.770], ["M9", 193.952, 52.770], ["M9", 193.952, 55.770], ["M9", 193.952, 58.770],
-  ["M9", 193.952, 89.970], ["M9", 193.952, 92.970], ["M9", 193.952, 95.970], ["M9", 193.952, 98.970], ["M9", 193.952, 101.970],
+  ["M9", 16.192, 3.552], ["M9", 16.192, 6.552], ["M9", 16.192, 9.552], ["M9", 16.192, 12.552], ["M9", 16.192, 15.552],
+  ["M9", 16.192, 46.752], ["M9", 16.192, 49.752], ["M9", 16.192, 52.752], ["M9", 16.192, 55.752], ["M9", 16.192, 58.752],
+  ["M9", 16.192, 89.952], ["M9", 16.192, 92.952], ["M9", 16.192, 95.952], ["M9", 16.192, 98.952], ["M9", 16.192, 101.952],
+  ["M9", 60.632, 3.552], ["M9", 60.632, 6.552], ["M9", 60.632, 9.552], ["M9", 60.632, 12.552], ["M9", 60.632, 15.552],
+  ["M9", 60.632, 46.752], ["M9", 60.632, 49.752], ["M9", 60.632, 52.752], ["M9", 60.632, 55.752], ["M9", 60.632, 58.752],
+  ["M9", 60.632, 89.952], ["M9", 60.632, 92.952], ["M9", 60.632, 95.952], ["M9", 60.632, 98.952], ["M9", 60.632, 101.952],
+  ["M9", 105.072, 3.552], ["M9", 105.072, 6.552], ["M9", 105.072, 9.552], ["M9", 105.072, 12.552], ["M9", 105.072, 15.552],
+  ["M9", 105.072, 46.752], ["M9", 105.072, 49.752], ["M9", 105.072, 52.752], ["M9", 105.072, 55.752], ["M9", 105.072, 58.752],
+  ["M9", 105.072, 89.952], ["M9", 105.072, 92.952], ["M9", 105.072, 95.952], ["M9", 105.072, 98.952], ["M9", 105.072, 101.952],
+  ["M9", 149.512, 3.552], ["M9", 149.512, 6.552], ["M9", 149.512, 9.552], ["M9", 149.512, 12.552], ["M9", 149.512, 15.552],
+  ["M9", 149.512, 46.752], ["M9", 149.512, 49.752], ["M9", 149.512, 52.752], ["M9", 149.512, 55.752], ["M9", 149.512, 58.752],
+  ["M9", 149.512, 89.952], ["M9", 149.512, 92.952], ["M9", 149.512, 95.952], ["M9", 149.512, 98.952], ["M9", 149.512, 101.952],
+  ["M9", 193.952, 3.552], ["M9", 193.952, 6.552], ["M9", 193.952, 9.552], ["M9", 193.952, 12.552], ["M9", 193.952, 15.552],
+  ["M9", 193.952, 46.752], ["M9", 193.952, 49.752], ["M9", 193.952, 52.752], ["M9", 193.952, 55.752], ["M9", 193.952, 58.752],
+  ["M9", 193.952, 89.952], ["M9", 193.952, 92.952], ["M9", 193.952, 95.952], ["M9", 193.952, 98.952], ["M9", 193.952, 101.952],
 ]
 sources.VSS = [
-  ["M9", 35.412, 25.170], ["M9", 35.412, 28.170], ["M9", 35.412, 31.170], ["M9", 35.412, 34.170], ["M9", 35.412, 37.170],
-  ["M9", 35.412, 68.370], ["M9", 35.412, 71.370], ["M9", 35.412, 74.370], ["M9", 35.412, 77.370], ["M9", 35.412, 80.370],
-  ["M9", 35.412, 111.570], ["M9", 35.412, 114.570], ["M9", 35.412, 117.570], ["M9", 35.412, 120.570], ["M9", 35.412, 123.570],
-  ["M9", 79.852, 25.170], ["M9", 79.852, 28.170], ["M9", 79.852, 31.170], ["M9", 79.852, 34.170], ["M9", 79.852, 37.170],
-  ["M9", 79.852, 68.370], ["M9", 79.852, 71.370], ["M9", 79.852, 74.370], ["M9", 79.852, 77.370], ["M9", 79.852, 80.370],
-  ["M9", 79.852, 111.570], ["M9", 79.852, 114.570], ["M9", 79.852, 117.570], ["M9", 79.852, 120.570], ["M9", 79.852, 123.570],
-  ["M9", 124.292, 25.170], ["M9", 124.292, 28.170], ["M9", 124.292, 31.170], ["M9", 124.292, 34.170], ["M9", 124.292, 37.170],
-  ["M9", 124.292, 68.370], ["M9", 124.292, 71.370], ["M9", 124.292, 74.370], ["M9", 124.292, 77.370], ["M9", 124.292, 80.370],
-  ["M9", 124.292, 111.570], ["M9", 124.292, 114.570], ["M9", 124.292, 117.570], ["M9", 124.292, 120.570], ["M9", 124.292, 123.570],
-  ["M9", 168.732, 25.170], ["M9", 168.732, 28.170], ["M9", 168.732, 31.170], ["M9", 168.732, 34.170], ["M9", 168.732, 37.170],
-  ["M9", 168.732, 68.370], ["M9", 168.732, 71.370], ["M9", 168.732, 74.370], ["M9", 168.732, 77.370], ["M9", 168.732, 80.370],
-  ["M9", 168.732, 111.570], ["M9", 168.732, 114.570], ["M9", 168.732, 117.570], ["M9", 168.732, 120.570], ["M9", 168.732, 123.570],
+  ["M9", 35.412, 25.152], ["M9", 35.412, 28.152], ["M9", 35.412, 31.152], ["M9", 35.412, 34.152], ["M9", 35.412, 37.152],
+  ["M9", 35.412, 68.352], ["M9", 35.412, 71.352], ["M9", 35.412, 74.352], ["M9", 35.412, 77.352], ["M9", 35.412, 80.352],
+  ["M9", 35.412, 111.552], ["M9", 35.412, 114.552], ["M9", 35.412, 117.552], ["M9", 35.412, 120.552], ["M9", 35.412, 123.552],
+  ["M9", 79.852, 25.152], ["M9", 79.852, 28.152], ["M9", 79.852, 31.152], ["M9", 79.852, 34.152], ["M9", 79.852, 37.152],
+  ["M9", 79.852, 68.352], ["M9", 79.852, 71.352], ["M9", 79.852, 74.352], ["M9", 79.852, 77.352], ["M9", 79.852, 80.352],
+  ["M9", 79.852, 111.552], ["M9", 79.852, 114.552], ["M9", 79.852, 117.552], ["M9", 79.852, 120.552], ["M9", 79.852, 123.552],
+  ["M9", 124.292, 25.152], ["M9", 124.292, 28.152], ["M9", 124.292, 31.152], ["M9", 124.292, 34.152], ["M9", 124.292, 37.152],
+  ["M9", 124.292, 68.352], ["M9", 124.292, 71.352], ["M9", 124.292, 74.352], ["M9", 124.292, 77.352], ["M9", 124.292, 80.352],
+  ["M9", 124.292, 111.552], ["M9", 124.292, 114.552], ["M9", 124.292, 117.552], ["M9", 124.292, 120.552], ["M9", 124.292, 123.552],
+  ["M9", 168.732, 25.152], ["M9", 168.732, 28.152], ["M9", 168.732, 31.152], ["M9", 168.732, 34.152], ["M9", 168.732, 37.152],
+  ["M9", 168.732, 68.352], ["M9", 168.732, 71.352], ["M9", 168.732, 74.352], ["M9", 168.732, 77.352], ["M9", 168.732, 80.352],
+  ["M9", 168.732, 111.552], ["M9", 168.732, 114.552], ["M9", 168.732, 117.552], ["M9", 168.732, 120.552], ["M9", 168.732, 123.552],
 ]
 
 # CLOCKING
