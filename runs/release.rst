@@ -2,6 +2,71 @@
 Releases
 ========
 
+Release 3.0
+===========
+
+Release 3.0 is commit ``5117c82``. It adds the compact tile (*Compact tile:
+release 3.0*) beside release 2.0's tile, which it keeps byte for byte. Its
+release run, release_8, was ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of that commit, with the project's lock folder beside it and no HOME,
+and no thread setting: each tile ran at its own count (eight and seven). It
+synthesized the netlist once, laid out both tiles side by side to GDS in
+@LAYOUT_MIN@ minutes, wrote and read each tile's hand-off views, ran the own
+checks on both, signed off both grades of release 2.0's tile and then of the
+compact tile, compared each with the record, and compared release 2.0's
+layout with its hashes. It took @TOTAL_MIN@ minutes.
+
+A first release run, of ``9f6c1a7``, was stopped after release 2.0's 800 MHz
+sign-off had passed, because ``make bump-sources`` on its compact floorplan
+found the compact configuration's bump table 18 nm off the one that the
+floorplan gives: the table had been written from the first floorplan, before
+the band was snapped onto the macros' pin tracks. ``5117c82`` writes it again
+and changes nothing else of the configurations or the flow.
+
+Release 2.0's globally placed database, final DEF and routed netlist are byte
+for byte release_7's (the hashes in ``tests/cases/layout_hashes``), and the
+compact tile's final DEF and routed netlist are byte for byte compact_9's, on
+which record_3 recorded its figures (sha256 ``4a357c01...`` and
+``6f06c3cb...``).
+
+.. code-block:: text
+
+@VERDICTS@
+
+Main figures
+------------
+
+=====================================  ==============  ==============  ==============  ==============
+figure                                 2.0's tile,     2.0's tile,     compact,        compact,
+                                       800 MHz         1 GHz           800 MHz         1 GHz
+=====================================  ==============  ==============  ==============  ==============
+worst setup slack, SS                  +109.4 ps       +22.4 ps        +133.0 ps       +42.9 ps
+worst setup slack, TT                  +170.5 ps       +83.5 ps        +197.3 ps       +110.3 ps
+worst setup slack, FF                  +202.4 ps       +115.4 ps       +230.9 ps       +143.9 ps
+worst hold slack, both modes           +2.2 ps         +2.2 ps         +3.4 ps         +3.4 ps
+power, workload at TT                  46.16 mW        57.40 mW        45.96 mW        57.17 mW
+static drop, worst rail                1.59%           1.98%           1.75%           2.18%
+cell area                              5,609.6 um2     the same        5,602.7 um2     the same
+die area                               30,323.1 um2    the same        26,817.9 um2    the same
+placed cells                           32,199          the same        32,231          the same
+=====================================  ==============  ==============  ==============  ==============
+
+The bench figures equal release 1.4's on both tiles at both periods: 913 and
+533 requests per 1,000 cycles, 7 cycles to snoop, and waits of 32, 271, 266
+and 451 cycles under the slow home agent. Sign-off's mutant draws caught every
+mutant that they kept on both tiles.
+
+What was not checked
+--------------------
+
+- The compact tile's seed regression on its routed netlist; sign-off's
+  gate-level runs passed on it.
+- ``make handoff-check``, ``make bump-sources-faults`` and ``make
+  abstract-check-faults`` on the compact tile ran after the release run on its
+  build, not inside it (@AFTER@).
+- Capture and stuck-at coverage, as in release 2.0.
+- ``make equivalence-final`` on either tile's routed netlist.
+
 Release 2.0
 ===========
 
