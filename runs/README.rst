@@ -12,82 +12,84 @@ from grt_trial on the global router's overflow in tracks after its repair.
 The macro has a typical view only, and every figure that depends on it is an
 estimate.
 
-==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
-run             stage         WNS clk  WNS axi     TNS     hold   overflow  DRC     area um2    cells
-==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
-synth_32        synthesis     met      met         n/a     n/a    n/a       n/a     14,913      23,214
-synth_sweep     synthesis     met      met         n/a     n/a    n/a       n/a     15,004      23,639 at 32 entries
-place_1         placement     +72.9    +783.5      0       n/a    0.10      n/a     16,002      25,335
-place_2         placement     +83.9    +634.2      0       n/a    0.10      n/a     16,006      25,868
-place_3         placement     +122.6   +726.4      0       n/a    0.10      n/a     16,017      25,574
-place_4         placement     +77.3    +850.2      0       n/a    0.10      n/a     16,069      25,668
-place_5         placement     +125.1   +749.9      0       n/a    0.10      n/a     16,003      25,640
-place_6         placement     +86.1    +810.4      0       n/a    0.10      n/a     16,131      25,964
-cts_trial_1     clock tree    -17.6    +466.3      -940    +1.4   0.10      n/a     n/a         n/a
-cts_trial_2     clock tree    +1.8     +556.3      0       +2.0   0.10      n/a     n/a         n/a
-grt_trial       global route  +1.1     met         0       met    36        n/a     n/a         n/a
-cts_1           clock tree    -8.5     met         -269    met    n/a       n/a     n/a         n/a
-cts_2           clock tree    +53.0    met         0       met    n/a       n/a     n/a         n/a
-cts_3           clock tree    +60.5    met         0       met    n/a       n/a     n/a         n/a
-grt_1           global route  +40.3    met         0       met    28        n/a     16,601      n/a
-grt_2           global route  met      met         0       met    3         n/a     n/a         n/a
-grt_3           global route  met      met         0       met    1         n/a     n/a         n/a
-grt_4           global route  met      met         0       met    1         n/a     n/a         n/a
-grt_5           global route  met      met         0       met    0         n/a     16,445      n/a
-route_1         sign-off      +50.1    met         0       +5.0   0         0       n/a         31,300 placed
-route_2         sign-off      +64.6    met         0       +4.3   0         0       16,445      29,604 placed
-grt_6           global route  met      met         0       met    2         n/a     n/a         n/a
-grt_7           global route  met      met         0       met    0         n/a     n/a         n/a
-route_3         sign-off      +78.9    met         0       +5.7   0         0       16,464      30,151 placed
-synth_cases     synthesis     met      met         n/a     n/a    n/a       n/a     15,389      26,580
-route_4         sign-off      +52.5    met         0       +4.9   0         0       17,034      33,719 placed
-grt_8           global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-route_5         sign-off      +69.3    met         0       +4.0   0         0       17,024      33,584 placed
-trial_1         sign-off      +81.3    met         0       +8.5   0         n/a     17,203      n/a
-grt_9           global route  n/a      n/a         n/a     n/a    2         n/a     n/a         n/a
-grt_10          global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
-grt_11          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-grt_12          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-grt_13          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-grt_14          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-grt_15          global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
-grt_16          global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
-synth_review    synthesis     met      met         n/a     n/a    n/a       n/a     15,417      26,799
-grt_17          global route  +20.2    n/a         0       n/a    0         n/a     17,219      n/a
-grt_18          global route  +14.7    n/a         0       n/a    0         n/a     17,179      n/a
-route_6         sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
-release_1       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
-eco_trial_1     ECO sign-off  n/a      n/a         n/a     n/a    n/a       n/a     n/a         259 added, 60 removed
-eco_1           ECO sign-off  +59.1    met         0       +11.8  0         0       17,211      36,971 placed
-release_2       sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
-release_eco_1   ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
-eco_2           ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
-gate_1          sign-off      n/a      n/a         n/a     +4.3   0         n/a     n/a         n/a
-gate_hb_1       route         n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
-route_7         sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
-release_3       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
-release_4       sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
-spare_1         placement     +80.7    met         0       n/a    0.10      n/a     16,715      n/a
-spare_2         placement     +82.0    met         0       n/a    0.10      n/a     16,715      30,544
-spare_3         placement     +77.6    met         0       n/a    0.10      n/a     16,718      30,567
-route_8         sign-off      +71.7    met         0       +1.6   0         0       16,747      31,250 placed
-metal_1         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
-metal_2         ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
-speed_1         global route  -37.5    met         -2,865  met    0         n/a     17,021      n/a
-speed_2         sign-off      +22.4    met         0       +2.2   0         n/a     n/a         n/a
-route_9         sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
-release_7       sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
-compact_1       global route  n/a      n/a         n/a     n/a    n/a       n/a     n/a         n/a
-compact_2       global route  +3.7     met         0       n/a    7         n/a     16,965      n/a
-compact_3       global route  +45.0    met         0       n/a    30        n/a     16,983      n/a
-compact_4       global route  +42.6    met         0       n/a    0         n/a     16,990      n/a
-compact_5       global route  -16.9    met         -1,443  n/a    5         n/a     16,965      n/a
-compact_6       sign-off      +35.1    met         0       -2.0   0         0       16,872      32,383 placed
-compact_7       route         n/a      n/a         n/a     n/a    0         0       n/a         n/a
-compact_8       sign-off      n/a      n/a         n/a     -2.1   0         0       n/a         n/a
-compact_9       sign-off      met      met         0       met    0         0       16,957      n/a
-record_3        sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
-==============  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+==================  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+run                 stage         WNS clk  WNS axi     TNS     hold   overflow  DRC     area um2    cells
+==================  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
+synth_32            synthesis     met      met         n/a     n/a    n/a       n/a     14,913      23,214
+synth_sweep         synthesis     met      met         n/a     n/a    n/a       n/a     15,004      23,639 at 32 entries
+place_1             placement     +72.9    +783.5      0       n/a    0.10      n/a     16,002      25,335
+place_2             placement     +83.9    +634.2      0       n/a    0.10      n/a     16,006      25,868
+place_3             placement     +122.6   +726.4      0       n/a    0.10      n/a     16,017      25,574
+place_4             placement     +77.3    +850.2      0       n/a    0.10      n/a     16,069      25,668
+place_5             placement     +125.1   +749.9      0       n/a    0.10      n/a     16,003      25,640
+place_6             placement     +86.1    +810.4      0       n/a    0.10      n/a     16,131      25,964
+cts_trial_1         clock tree    -17.6    +466.3      -940    +1.4   0.10      n/a     n/a         n/a
+cts_trial_2         clock tree    +1.8     +556.3      0       +2.0   0.10      n/a     n/a         n/a
+grt_trial           global route  +1.1     met         0       met    36        n/a     n/a         n/a
+cts_1               clock tree    -8.5     met         -269    met    n/a       n/a     n/a         n/a
+cts_2               clock tree    +53.0    met         0       met    n/a       n/a     n/a         n/a
+cts_3               clock tree    +60.5    met         0       met    n/a       n/a     n/a         n/a
+grt_1               global route  +40.3    met         0       met    28        n/a     16,601      n/a
+grt_2               global route  met      met         0       met    3         n/a     n/a         n/a
+grt_3               global route  met      met         0       met    1         n/a     n/a         n/a
+grt_4               global route  met      met         0       met    1         n/a     n/a         n/a
+grt_5               global route  met      met         0       met    0         n/a     16,445      n/a
+route_1             sign-off      +50.1    met         0       +5.0   0         0       n/a         31,300 placed
+route_2             sign-off      +64.6    met         0       +4.3   0         0       16,445      29,604 placed
+grt_6               global route  met      met         0       met    2         n/a     n/a         n/a
+grt_7               global route  met      met         0       met    0         n/a     n/a         n/a
+route_3             sign-off      +78.9    met         0       +5.7   0         0       16,464      30,151 placed
+synth_cases         synthesis     met      met         n/a     n/a    n/a       n/a     15,389      26,580
+route_4             sign-off      +52.5    met         0       +4.9   0         0       17,034      33,719 placed
+grt_8               global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+route_5             sign-off      +69.3    met         0       +4.0   0         0       17,024      33,584 placed
+trial_1             sign-off      +81.3    met         0       +8.5   0         n/a     17,203      n/a
+grt_9               global route  n/a      n/a         n/a     n/a    2         n/a     n/a         n/a
+grt_10              global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+grt_11              global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_12              global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_13              global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_14              global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_15              global route  n/a      n/a         n/a     n/a    1         n/a     n/a         n/a
+grt_16              global route  n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+synth_review        synthesis     met      met         n/a     n/a    n/a       n/a     15,417      26,799
+grt_17              global route  +20.2    n/a         0       n/a    0         n/a     17,219      n/a
+grt_18              global route  +14.7    n/a         0       n/a    0         n/a     17,179      n/a
+route_6             sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+release_1           sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+eco_trial_1         ECO sign-off  n/a      n/a         n/a     n/a    n/a       n/a     n/a         259 added, 60 removed
+eco_1               ECO sign-off  +59.1    met         0       +11.8  0         0       17,211      36,971 placed
+release_2           sign-off      +59.1    met         0       +10.8  0         0       17,174      36,607 placed
+release_eco_1       ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
+eco_2               ECO sign-off  +59.1    met         0       +11.8  0         0       17,212      36,975 placed
+gate_1              sign-off      n/a      n/a         n/a     +4.3   0         n/a     n/a         n/a
+gate_hb_1           route         n/a      n/a         n/a     n/a    0         n/a     n/a         n/a
+route_7             sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+release_3           sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+release_4           sign-off      +77.8    met         0       +3.8   0         0       16,684      30,777 placed
+spare_1             placement     +80.7    met         0       n/a    0.10      n/a     16,715      n/a
+spare_2             placement     +82.0    met         0       n/a    0.10      n/a     16,715      30,544
+spare_3             placement     +77.6    met         0       n/a    0.10      n/a     16,718      30,567
+route_8             sign-off      +71.7    met         0       +1.6   0         0       16,747      31,250 placed
+metal_1             ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
+metal_2             ECO sign-off  +71.7    met         0       +2.1   0         0       16,747      31,250 placed
+speed_1             global route  -37.5    met         -2,865  met    0         n/a     17,021      n/a
+speed_2             sign-off      +22.4    met         0       +2.2   0         n/a     n/a         n/a
+route_9             sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+release_7           sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+compact_1           global route  n/a      n/a         n/a     n/a    n/a       n/a     n/a         n/a
+compact_2           global route  +3.7     met         0       n/a    7         n/a     16,965      n/a
+compact_3           global route  +45.0    met         0       n/a    30        n/a     16,983      n/a
+compact_4           global route  +42.6    met         0       n/a    0         n/a     16,990      n/a
+compact_5           global route  -16.9    met         -1,443  n/a    5         n/a     16,965      n/a
+compact_6           sign-off      +35.1    met         0       -2.0   0         0       16,872      32,383 placed
+compact_7           route         n/a      n/a         n/a     n/a    0         0       n/a         n/a
+compact_8           sign-off      n/a      n/a         n/a     -2.1   0         0       n/a         n/a
+compact_9           sign-off      met      met         0       met    0         0       16,957      n/a
+record_3            sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
+release_8 2.0       sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+release_8 compact   sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
+==================  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
 areas are Liberty areas, macros included; placement and later areas count
@@ -133,7 +135,9 @@ stopped at the global route's pin access); compact_6 with its whole sign-off at
 1 GHz, which failed the shift mode's output hold; compact_7 to the ECO alone;
 compact_8 and compact_9 with sign-off's slack check alone (compact_9's with
 the clocks and electrical checks too); and record_3 compact_9's database with
-both grades' whole sign-offs and ``--record``, at 1 GHz (+133.0 ps at 1.25 ns). grt_10 and grt_11 ran at four threads,
+both grades' whole sign-offs and ``--record``, at 1 GHz (+133.0 ps at 1.25 ns). release_8 is release 3.0's run from a clean checkout of ``5117c82`` with
+``--release``, one row for each tile, at 1 GHz; it rebuilt route_9's and
+compact_9's DEF and netlist byte for byte. grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on

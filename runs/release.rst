@@ -11,10 +11,10 @@ release run, release_8, was ``make signoff SIGNOFF_ARGS=--release`` in a clean
 clone of that commit, with the project's lock folder beside it and no HOME,
 and no thread setting: each tile ran at its own count (eight and seven). It
 synthesized the netlist once, laid out both tiles side by side to GDS in
-@LAYOUT_MIN@ minutes, wrote and read each tile's hand-off views, ran the own
+3 minutes, wrote and read each tile's hand-off views, ran the own
 checks on both, signed off both grades of release 2.0's tile and then of the
 compact tile, compared each with the record, and compared release 2.0's
-layout with its hashes. It took @TOTAL_MIN@ minutes.
+layout with its hashes. It took 69 minutes.
 
 A first release run, of ``9f6c1a7``, was stopped after release 2.0's 800 MHz
 sign-off had passed, because ``make bump-sources`` on its compact floorplan
@@ -23,15 +23,73 @@ floorplan gives: the table had been written from the first floorplan, before
 the band was snapped onto the macros' pin tracks. ``5117c82`` writes it again
 and changes nothing else of the configurations or the flow.
 
+A run of ``5117c82`` before release_8 was cut off by a shutdown of the
+machine while the 1 GHz sign-offs ran, after both layouts had reached GDS and
+release 2.0's 800 MHz sign-off had passed; release_8 ran again from a new
+clean clone.
+
 Release 2.0's globally placed database, final DEF and routed netlist are byte
 for byte release_7's (the hashes in ``tests/cases/layout_hashes``), and the
 compact tile's final DEF and routed netlist are byte for byte compact_9's, on
-which record_3 recorded its figures (sha256 ``4a357c01...`` and
-``6f06c3cb...``).
+which record_3 recorded its figures:
 
 .. code-block:: text
 
-@VERDICTS@
+   4a357c01b609b60f657835b04c9f57aff80105485e1b8fff9fcaa7b09d7aec48  6_final.def
+   6f06c3cb95e174b5368252b3cdfe9b23aa6d133a47b35df065d64315a17288c3  6_final.v
+
+The verdict lines, in the run's order (release 2.0's tile, then the compact
+tile, then release 2.0's hashes):
+
+.. code-block:: text
+
+   sf_slice: layout to GDS
+   sf_slice_compact: layout to GDS
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7966 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 9.50%, 6_final 10.21% of cells, limit 25%: PASS
+   hold-cells: 517 cells (shift 35, register 113, port 369; routed repair 7): PASS
+   spare-check: 656 spares in 28 clusters, reach, share 1.34% and wiring met: PASS
+   PASS  mutants      2 of 2 items passed, 1078 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 46.16 mW in 7 groups, equal to the sign-off's total 46.16 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+   PASS  mutants      2 of 2 items passed, 981 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 57.40 mW in 7 groups, equal to the sign-off's total 57.40 mW: PASS
+   record-equal sf_slice_1ghz: 23 of 23 figures equal the record: PASS
+   sf_slice.lef: OK
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7958 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 13.51%, 6_final 7.79% of cells, limit 25%: PASS
+   hold-cells: 667 cells (shift 17, register 128, port 522; routed repair 3): PASS
+   spare-check: 648 spares in 28 clusters, reach, share 1.29% and wiring met: PASS
+   PASS  mutants      2 of 2 items passed, 881 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS sf_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 45.96 mW in 7 groups, equal to the sign-off's total 45.96 mW: PASS
+   record-equal sf_slice_compact: 24 of 24 figures equal the record: PASS
+   PASS  mutants      2 of 2 items passed, 898 s
+   PASS  goals        21 of 21 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS sf_slice_compact_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 57.17 mW in 7 groups, equal to the sign-off's total 57.17 mW: PASS
+   record-equal sf_slice_compact_1ghz: 24 of 24 figures equal the record: PASS
+   3_3_place_gp.odb: OK
+   6_final.def: OK
+   6_final.v: OK
 
 Main figures
 ------------
@@ -53,19 +111,31 @@ placed cells                           32,199          the same        32,231   
 
 The bench figures equal release 1.4's on both tiles at both periods: 913 and
 533 requests per 1,000 cycles, 7 cycles to snoop, and waits of 32, 271, 266
-and 451 cycles under the slow home agent. Sign-off's mutant draws caught every
-mutant that they kept on both tiles.
+and 451 cycles under the slow home agent. Sign-off's mutant draws caught 30 of
+30 and 20 of 20 in each of the four sign-offs.
 
 What was not checked
 --------------------
 
 - The compact tile's seed regression on its routed netlist; sign-off's
   gate-level runs passed on it.
-- ``make handoff-check``, ``make bump-sources-faults`` and ``make
-  abstract-check-faults`` on the compact tile ran after the release run on its
-  build, not inside it (@AFTER@).
+- The compact tile's ``make handoff-check``, ``abstract-check-faults``,
+  ``bump-sources``, ``bump-sources-faults`` and ``handoff-check-faults`` are
+  not part of ``make signoff``. They ran in release_8's clone after the run,
+  on its build: the views read equal to the block (LEF, port timing at SS,
+  TT and FF, and each SDC on its own), the configuration's bump table equal
+  to the floorplan's, and each ``-faults`` target saw its check fail (the
+  abstract changed, a VSS strap taken away and a 20 um bound, an SS view
+  without derates).
 - Capture and stuck-at coverage, as in release 2.0.
-- ``make equivalence-final`` on either tile's routed netlist.
+- Sign-off's mutant draws set mutants 12 and 104 aside by rule, without
+  proof, in each sign-off; ``make mutant-proof`` proves 104 equal on this RTL,
+  outside the run.
+- Sign-off's rtl check rested 251 of 25,058 compare points on release 2.0's
+  tile and 252 of 25,063 on the compact tile, the stage S corrected-way
+  registers, on random cycles.
+- ``make equivalence-final`` on either tile's routed netlist; CI proves each
+  tile's placed netlist.
 
 Release 2.0
 ===========
