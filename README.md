@@ -205,7 +205,7 @@ checks through global placement, the equivalence of the placed netlist with
 the RTL, the early sign-off of the placed layout (both grades on release 2.0's
 tile, 1 GHz on the compact tile) and the floorplan and scan check; and the
 floorplan check's seeded faults on release 2.0's tile. It ends with a line
-counting the 16 steps that passed and failed. It took 17 minutes (1,039 s) on `01e5f6a` on an otherwise idle machine, and 24 minutes beside a release run.
+counting the 16 steps that passed and failed. It took 12.5 minutes (750 s) from a clean clone of `49a2fc5` on an otherwise idle machine, within the 20 minutes, and 17 to 24 minutes on earlier commits, the longer beside a release run.
 
 Every layout target takes `TILE=sf_slice` (release 2.0's tile, the default,
 in `build/flow`) or `TILE=sf_slice_compact` (in `build/compact`).
