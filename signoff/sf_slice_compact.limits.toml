@@ -103,11 +103,18 @@ max = 8
 
 # OUTLINE
 # The compact tile: a 1.6:1 rectangle at 62% starting utilization of the
-# synthesized cells and macros (15,736.9 um2), about 207.14 um x 129.46 um.
+# synthesized cells and macros (15,736.9 um2), fixed at its first release:
+# 207.144 um x 129.465 um.
 
 [[goal]]
 figure = "die_area_um2"
-max = 26830
+min = 26817
+max = 26819
+
+[[goal]]
+figure = "die_width_um"
+min = 207.14
+max = 207.15
 
 [[goal]]
 figure = "die_aspect"
