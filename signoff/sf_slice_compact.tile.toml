@@ -49,8 +49,11 @@ sources.VSS = [
 
 # CLOCKING
 # The north outputs' budget counts from the clock pin, so their registers are
-# clocked 90 ps before the registers' mean, on branches near the root
-# (flow/scripts/cts_done.tcl), as in release 2.0's tile.
+# clocked early, on branches near the root (flow/scripts/cts_done.tcl). This
+# tile's tree is about 40 ps shorter than release 2.0's, so they aim at 55 ps
+# before the registers' mean and came 48.5 to 53.1 ps before it at SS. Aimed at
+# 90 ps, as in release 2.0's tile, they came 74 to 77 ps early and the shift
+# mode's output hold missed by up to 2.1 ps at FF.
 
 [[timing.offset]]
 name = ["u_ord.ord_data_q*", "u_ord.ord_valid_q*"]
