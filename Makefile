@@ -398,7 +398,7 @@ $(GRADE_DESIGN): design.json
 # SIGN-OFF
 # Both tiles are laid out side by side, then each tile's own checks and the
 # whole sign-off of each grade on its final layout, one after the other, each
-# compared with its record, and release 2.0's layout with its hashes. A tile
+# compared with its record, and its layout with its release hashes. A tile
 # whose layout failed is not signed off, and the other goes on.
 # SIGNOFF_ARGS goes to every sign-off, SIGNOFF_RELEASE2_ARGS or
 # SIGNOFF_COMPACT_ARGS to one tile's, SIGNOFF_800MHZ_ARGS or SIGNOFF_1GHZ_ARGS
@@ -429,7 +429,6 @@ signoff:
 	    $(MAKE) --no-print-directory TILE=$$tile SIGNOFF_ARGS="$$args" signoff-tile || status=1; \
 	  else echo "$$tile: layout failed, not signed off"; status=1; fi; \
 	done; \
-	$(MAKE) --no-print-directory TILE=sf_slice release-hashes || status=1; \
 	exit $$status
 
 # Synthesis first, then each tile's flow to GDS at its own thread count.
@@ -450,6 +449,7 @@ signoff-tile: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	$(MAKE) --no-print-directory signoff-800mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 
 signoff-own: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
@@ -464,29 +464,33 @@ signoff-1ghz: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory power-groups SIGNOFF_OUT=$(SIGNOFF_1GHZ_OUT) SIGNOFF_CONFIG=signoff/$(SIGNOFF_1GHZ).toml
 	python3 checks/record_equal.py $(SIGNOFF_1GHZ_OUT)/report.json runs/signoff.csv $(SIGNOFF_1GHZ)
 
-# RELEASE 2.0 HASHES
-# Release 2.0's tile must come out of the shared scripts unchanged: its globally
-# placed database, final DEF and routed netlist at release_7's settings, with
-# the hashes kept in tests/cases/layout_hashes. CI compares the placement.
-RELEASE2_HASHES := tests/cases/layout_hashes/release_2_0.sha256
-RELEASE2_LAYOUT := build/flow/orfs/results/asap7/sf_slice/base
-HASH_FAULTS := build/hash_faults
+# RELEASED LAYOUT HASHES
+# Each tile must come out of the shared scripts unchanged: its globally placed
+# database, final DEF and routed netlist at its release settings, with the
+# hashes kept in tests/cases/layout_hashes (release 2.0's tile from release_7,
+# the compact tile from release_8). CI compares the placements. A script change
+# that moves a tile's layout needs that tile signed off again with --record.
+HASHES_sf_slice := tests/cases/layout_hashes/release_2_0.sha256
+HASHES_sf_slice_compact := tests/cases/layout_hashes/release_3_0_compact.sha256
+RELEASE_HASHES := $(HASHES_$(TILE))
+HASH_FAULTS := $(BUILD)/hash_faults
 
 .PHONY: release-hashes release-placement-hash release-hashes-faults
 release-hashes:
-	cd $(RELEASE2_LAYOUT) && sha256sum -c $(CURDIR)/$(RELEASE2_HASHES)
+	cd $(RESULTS) && sha256sum -c $(CURDIR)/$(RELEASE_HASHES)
 
 release-placement-hash:
-	cd $(RELEASE2_LAYOUT) && grep " 3_3_place_gp.odb$$" $(CURDIR)/$(RELEASE2_HASHES) | sha256sum -c
+	cd $(RESULTS) && grep " 3_3_place_gp.odb$$" $(CURDIR)/$(RELEASE_HASHES) | sha256sum -c
 
 # Each file copied with one byte more must fail its comparison.
 release-hashes-faults:
 	@rm -rf $(HASH_FAULTS) && mkdir -p $(HASH_FAULTS)
 	@while read -r hash file; do \
-	  cp $(RELEASE2_LAYOUT)/$$file $(HASH_FAULTS)/$$file && printf '\n' >> $(HASH_FAULTS)/$$file; \
+	  cp $(RESULTS)/$$file $(HASH_FAULTS)/$$file && printf '\n' >> $(HASH_FAULTS)/$$file; \
 	  if (cd $(HASH_FAULTS) && echo "$$hash  $$file" | sha256sum -c --quiet) > /dev/null 2>&1; \
-	  then echo "$$file changed: passed, FAIL"; exit 1; else echo "$$file changed: comparison failed, as it must"; fi; \
-	done < $(RELEASE2_HASHES)
+	  then echo "$(TILE) $$file changed: passed, FAIL"; exit 1; \
+	  else echo "$(TILE) $$file changed: comparison failed, as it must"; fi; \
+	done < $(RELEASE_HASHES)
 
 # The check must fail on a record with one figure changed.
 .PHONY: record-equal-faults
@@ -769,7 +773,8 @@ empty-ack-mutants:
 CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants \
   sf_slice:release-placement-hash sf_slice:ci-flow sf_slice:ci-flow-faults sf_slice:equivalence sf_slice:early \
   sf_slice:fpcheck sf_slice:fpcheck-faults \
-  sf_slice_compact:ci-flow sf_slice_compact:equivalence sf_slice_compact:early sf_slice_compact:fpcheck
+  sf_slice_compact:release-placement-hash sf_slice_compact:ci-flow sf_slice_compact:equivalence \
+  sf_slice_compact:early sf_slice_compact:fpcheck
 
 .PHONY: ci ci-signoff ci-layouts
 ci:
