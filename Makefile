@@ -396,10 +396,12 @@ $(GRADE_DESIGN): design.json
 	grep -A2 '"port"' $@ | grep period_ns
 
 # SIGN-OFF
-# Both tiles are laid out side by side, then each tile's own checks and the
-# whole sign-off of each grade on its final layout, one after the other, each
-# compared with its record, and its layout with its release hashes. A tile
-# whose layout failed is not signed off, and the other goes on.
+# Both tiles are laid out side by side. Then, for each tile in turn, its own
+# checks, the proof of its routed netlist against the RTL, the whole sign-off
+# of each grade on its final layout, each compared with its record, and its
+# layout with its release hashes. A tile whose layout failed is not signed off,
+# and a failed step of one tile stops neither the other steps nor the other
+# tile.
 # SIGNOFF_ARGS goes to every sign-off, SIGNOFF_RELEASE2_ARGS or
 # SIGNOFF_COMPACT_ARGS to one tile's, SIGNOFF_800MHZ_ARGS or SIGNOFF_1GHZ_ARGS
 # to one grade's.
@@ -447,6 +449,7 @@ layouts: synth
 signoff-tile: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory signoff-800mhz || status=1; \
 	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
@@ -599,9 +602,21 @@ $(EQ_DIR)/net/sf_slice.v: $(EQ_LAYOUT) flow/scripts/equivalence_netlist.tcl
 
 equivalence: equivalence-run
 
-.PHONY: equivalence-final
+.PHONY: equivalence-final equivalence-final-faults
 equivalence-final: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-run EQ_DIR=$(BUILD)/equivalence_final EQ_LAYOUT=$(RESULTS)/6_final.odb
+
+# The proof must fail on the routed netlist with its first XOR2 turned into an
+# XNOR2.
+EQ_FAULT_DIR := $(BUILD)/equivalence_fault
+equivalence-final-faults: $(RESULTS)/6_final.gds
+	rm -rf $(EQ_FAULT_DIR)
+	$(MAKE) --no-print-directory EQ_DIR=$(EQ_FAULT_DIR) EQ_LAYOUT=$(RESULTS)/6_final.odb $(EQ_FAULT_DIR)/net/sf_slice.v
+	sed -i '0,/ XOR2x2_ASAP7_75t_L /s// XNOR2x2_ASAP7_75t_L /' $(EQ_FAULT_DIR)/net/sf_slice.v
+	grep -q -m1 " XNOR2x2_ASAP7_75t_L " $(EQ_FAULT_DIR)/net/sf_slice.v
+	! $(MAKE) --no-print-directory equivalence-run EQ_DIR=$(EQ_FAULT_DIR) EQ_LAYOUT=$(RESULTS)/6_final.odb \
+	  > $(EQ_FAULT_DIR)/run.log 2>&1
+	grep "^EQUIVALENCE FAIL" $(EQ_FAULT_DIR)/run.log
 
 # EARLY SIGN-OFF
 # The grades that the tile's settings name, on its placed DEF.
