@@ -14,7 +14,7 @@ CHECK_DIR_sf_slice_compact := build/compact/checks
 SIGNOFF_DIR_sf_slice := build
 SIGNOFF_DIR_sf_slice_compact := build/compact
 EARLY_sf_slice := sf_slice_1ghz sf_slice
-EARLY_sf_slice_compact := sf_slice_compact_1ghz
+EARLY_sf_slice_compact := sf_slice_compact_1ghz sf_slice_compact
 ABSTRACT_sf_slice := tests/cases/handoff/release_1_1_abstract.sha256
 ABSTRACT_sf_slice_compact := tests/cases/handoff/compact_abstract.sha256
 
@@ -789,7 +789,7 @@ CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants \
   sf_slice:release-placement-hash sf_slice:ci-flow sf_slice:ci-flow-faults sf_slice:equivalence sf_slice:early \
   sf_slice:fpcheck sf_slice:fpcheck-faults \
   sf_slice_compact:release-placement-hash sf_slice_compact:ci-flow sf_slice_compact:equivalence \
-  sf_slice_compact:early sf_slice_compact:fpcheck
+  sf_slice_compact:early sf_slice_compact:fpcheck sf_slice_compact:fpcheck-faults
 
 .PHONY: ci ci-signoff ci-layouts
 ci:
