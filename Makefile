@@ -396,8 +396,9 @@ $(GRADE_DESIGN): design.json
 	grep -A2 '"port"' $@ | grep period_ns
 
 # SIGN-OFF
-# Both tiles are laid out side by side. Then, for each tile in turn, its own
-# checks, the proof of its routed netlist against the RTL, the whole sign-off
+# Both tiles are laid out side by side. Then, for each tile in turn, its
+# hand-off views read back against the block, its bump table against its
+# floorplan, its own checks, the proof of its routed netlist, the whole sign-off
 # of each grade on its final layout, each compared with its record, and its
 # layout with its release hashes. A tile whose layout failed is not signed off,
 # and a failed step of one tile stops neither the other steps nor the other
@@ -455,7 +456,7 @@ signoff-tile: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	exit $$status
 
-signoff-own: $(RESULTS)/6_final.gds handoff abstract-check clock-check $(OWN_CHECKS)
+signoff-own: $(RESULTS)/6_final.gds handoff handoff-check bump-sources clock-check $(OWN_CHECKS)
 
 signoff-800mhz: $(RESULTS)/6_final.gds
 	signoff run signoff/$(SIGNOFF_800MHZ).toml -j 8 --out $(SIGNOFF_800MHZ_OUT) $(SIGNOFF_800MHZ_ARGS)
