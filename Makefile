@@ -196,7 +196,7 @@ clock-check-faults: $(RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of
-# each mode and grade. Each Liberty view is written in a session with its corner
+# each mode and grade, with a list of their hashes for the integrator. Each Liberty view is written in a session with its corner
 # alone, from the functional SDC without its driving cells, which would count
 # into every arc. Its derates stay, because the view's setup and hold checks
 # must carry them for the paths inside the block, where the chip's own derate
@@ -229,7 +229,8 @@ $(HANDOFF)/sf_slice.gds: $(RESULTS)/6_final.gds flow/scripts/handoff_views.tcl c
 	cp $(RESULTS)/6_final.v $(HANDOFF)/sf_slice.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/sf_slice.spef
 	cp $(RESULTS)/6_final.gds $@
-	ls $(HANDOFF)
+	cd $(HANDOFF) && sha256sum sf_slice.* sf_slice_*.lib sf_slice_*.sdc > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
 # HAND-OFF READING
 # The views read against what they were made from: the abstract against the
