@@ -1027,14 +1027,14 @@ which is what we count as within reach of a fix.
    from a free NOR2 and 37.3 um from a free OA22, and within 22.2 um of every
    other kind.
 2. *A saturating ``PROTO_ERR``.* The count is specified to stop at its
-   maximum, and no test reaches it today. If one finds it wrapping, the fix
-   stops the increment once the count is all ones: an AND of the 16 bits (eight
-   NAND2, four NOR2, two NAND2 and one NOR2) gates the three increment bits
-   (three inverters and three NOR2). That is 10 NAND2, 8 NOR2 and 3 inverters,
-   with no flip-flop. A count that passes all ones from 0xFFFD or 0xFFFE in one
-   cycle would still wrap, and holding it there too needs an OR on each of the
-   16 bits, beyond the spares. It lands at the core-domain logs in the south,
-   with four clusters within reach.
+   maximum, and the testbench's registers run finds that it does. Had it
+   wrapped, the fix would stop the increment once the count is all ones: an AND
+   of the 16 bits (eight NAND2, four NOR2, two NAND2 and one NOR2) gates the
+   three increment bits (three inverters and three NOR2). That is 10 NAND2, 8
+   NOR2 and 3 inverters, with no flip-flop. A count that passes all ones from
+   0xFFFD or 0xFFFE in one cycle would still wrap, and holding it there too
+   needs an OR on each of the 16 bits, beyond the spares. It lands at the
+   core-domain logs in the south, with four clusters within reach.
 3. *A one-term change of a ready or an enable, with one more state bit.* For
    example a request port's ready held low while a new bit is set. The bit's
    D, set or (bit and not clear), is one AO22 with an input on the tie-high
@@ -1206,3 +1206,11 @@ Verification
   It alone can see a fault that changes only the macros' clocks or writes.
 - A run with a slow home agent measures the longest wait of a serialization's
   home request and of each entry's against the bounds of *Home port*.
+- The registers run takes ``PROTO_ERR``, ``ECC_CORR`` and ``ECC_UNCORR`` to
+  0xFFFF and past it, and clears each there. ``PROTO_ERR`` climbs three a cycle
+  on an illegal opcode and a stale response on each channel. It steps past the
+  maximum by three from 0xFFFD and from 0xFFFE, and is cleared while both
+  channels carry stale responses. The ECC counters gain one way per arming
+  write of the injection, and the slave takes one write every three AXI cycles.
+  Each ECC counter therefore takes about 393,000 cycles, and the run about
+  840,000.

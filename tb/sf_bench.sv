@@ -325,6 +325,10 @@ package sf_bench_pkg;
     bit fault_ack_for_dirty = 0;
     bit fault_ack_for_no_data = 0;
 
+    // Arms of an injection chain that no directory write has taken yet. The chain writes INJ_CTRL straight to the
+    // AXI port, each arm timed to land between two of its writes, and the next write takes the oldest.
+    int chain_arms = 0;
+
     // CHECKING SETTINGS
     bit check_latency = 0;
     bit check_wake = 0;                    // a parked request serializes four cycles after its wake at the latest
@@ -872,8 +876,20 @@ package sf_bench_pkg;
       a = model.allocate(entry, evict, home, pending, line, r, s_lo, s_hi);
       last_of_entry[entry] = a;
       if (!evict) last_entry = entry;
+
+      // Allocations that freed before the oldest request in the ports was accepted can fail no check. They are
+      // dropped, because a line with a long run of requests would otherwise make each look through all of them.
+      while (line_allocs.exists(line) && line_allocs[line].size() != 0 &&
+             line_allocs[line][0].free_cycle < oldest_accepted())
+        void'(line_allocs[line].pop_front());
       line_allocs[line].push_back(a);
       return a;
+    endfunction
+
+    function longint oldest_accepted();
+      longint oldest = cyc;
+      foreach (ports[p]) if (ports[p].size() != 0 && ports[p][0].accept < oldest) oldest = ports[p][0].accept;
+      return oldest;
     endfunction
 
     // ORDERED NETWORK
@@ -1749,7 +1765,7 @@ package sf_bench_pkg;
               outcome_t o;
               env.way_mask = masks[m];
               env.held = helds[h];
-              env.inject = model.inj_armed;
+              env.inject = model.inj_armed || chain_arms != 0;
               env.inject_way = model.inj_way;
               env.inject_flip = {model.inj_hi, model.inj_lo};
               o = serialize(next, q.r, env, q.alloc.id);
@@ -1787,6 +1803,7 @@ package sf_bench_pkg;
           fail($sformatf("bench cannot decide the outcome of %s", request_text(q)));
       end
       if (kept[0].evict) pool.delete(b_index);
+      if (kept[0].injected && !model.inj_armed) chain_arms--;
       model.log_ecc(set, kept[0]);
       model.sets[set] = survivors;
       if (survivors.size() > 1) split_states++;

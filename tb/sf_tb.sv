@@ -244,6 +244,40 @@ module sf_tb;
   int data_wait = 0;
   bit address_done = 0;
   bit data_done = 0;
+  bit axi_quick = 0;                       // back-to-back writes at the slave's own rate
+
+  // Takes the next operation off the queue and offers it. In quick mode the write's address and data go together
+  // and the response is taken at once.
+  task automatic axi_start();
+    axi_op_t op;
+    op = axi_ops.pop_front();
+    axi_wait = 0;
+    axi_delay = axi_quick ? 0 : bench.axi_rng.below(3);
+    axi_result = '{default: 0};
+    if (op.write) begin
+      int lag;
+      lag = (op.not_before != 0 || axi_quick) ? 0 : bench.axi_rng.range(-2, 2);
+      axi_op = op;
+      address_wait = lag < 0 ? -lag : 0;
+      data_wait = lag > 0 ? lag : 0;
+      address_done = 0;
+      data_done = 0;
+      if (address_wait == 0) begin
+        awvalid <= 1'b1;
+        awaddr <= op.address;
+      end
+      if (data_wait == 0) begin
+        wvalid <= 1'b1;
+        wdata <= op.data;
+        wstrb <= op.strobes;
+      end
+      axi_state = 1;
+    end else begin
+      arvalid <= 1'b1;
+      araddr <= op.address;
+      axi_state = 3;
+    end
+  endtask
 
   always @(posedge axi_clk) begin
     if (running) begin
@@ -254,38 +288,7 @@ module sf_tb;
       end
       if (!arvalid || arready) araddr <= 12'(bench.axi_rng.next());
       case (axi_state)
-        0: begin
-          if (axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) begin
-            axi_op_t op;
-            op = axi_ops.pop_front();
-            axi_wait = 0;
-            axi_delay = bench.axi_rng.below(3);
-            axi_result = '{default: 0};
-            if (op.write) begin
-              int lag;
-              lag = (op.not_before != 0) ? 0 : bench.axi_rng.range(-2, 2);
-              axi_op = op;
-              address_wait = lag < 0 ? -lag : 0;
-              data_wait = lag > 0 ? lag : 0;
-              address_done = 0;
-              data_done = 0;
-              if (address_wait == 0) begin
-                awvalid <= 1'b1;
-                awaddr <= op.address;
-              end
-              if (data_wait == 0) begin
-                wvalid <= 1'b1;
-                wdata <= op.data;
-                wstrb <= op.strobes;
-              end
-              axi_state = 1;
-            end else begin
-              arvalid <= 1'b1;
-              araddr <= op.address;
-              axi_state = 3;
-            end
-          end
-        end
+        0: if (axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) axi_start();
         1: begin
           if (awvalid && awready) begin
             awvalid <= 1'b0;
@@ -347,6 +350,9 @@ module sf_tb;
         end
         default: ;
       endcase
+
+      // In quick mode the next operation starts at the edge that ended the last one
+      if (axi_quick && axi_state == 0 && axi_ops.size() != 0 && edge_now() / 2 >= axi_ops[0].not_before) axi_start();
       axi_wait++;
       if (axi_state != 0 && axi_wait > 400) begin
         bench.fail($sformatf("AXI transfer stuck in state %0d", axi_state));
@@ -1236,6 +1242,18 @@ module sf_tb;
     reg_write(REG_PROTO_ERR, 32'h0);
     reg_check(REG_PROTO_ERR);
     reg_check(REG_PROTO_ERR_INFO);
+
+    // Every counter saturates. The chains need every request offered at once and every acknowledgement on time, and
+    // their owners never store.
+    bench.pct_idle = 0;
+    bench.response_jitter = 0;
+    bench.pct_extra_clusters = 0;
+    bench.pct_store = 0;
+    bench.response_delay = 2;
+    proto_err_saturation();
+    ecc_saturation(REG_ECC_CORR, 600, 2, one_bit(5));
+    ecc_saturation(REG_ECC_UNCORR, 601, 1, one_bit(0) | one_bit(1));
+    check_all_registers();
   endtask
 
   // A response the bench sends to an entry of the other phase is dropped and logged, and the entry goes on
@@ -1311,6 +1329,198 @@ module sf_tb;
     bench.hold_home_done = 0;
     settle_traffic();
     reg_write(REG_WAY_MASK, 32'hF);
+  endtask
+
+  // PROTO_ERR SATURATION
+  // One cycle can log an illegal opcode and a stale response on each channel, and bursts of both climb three a
+  // cycle. Port p's j-th illegal request goes to bank p + j, which keeps the arbiter from skipping a head, and one
+  // serializes in every cycle. The stale responses name free eviction entries and entries that do not exist, on
+  // both channels in every cycle from the one that logs the first opcode.
+  task automatic proto_err_burst(input int illegal, input int stale);
+    @(negedge clk);
+    for (int k = 0; k < illegal; k++) begin
+      int port = k % 4;
+      int set = 4 * ((k / 4) % 256) + (port + k / 4) % 4;
+      send(port, 4'(4 + k % 12), port, line_at(set, 9));
+    end
+    for (int k = 0; k < stale; k++)
+      bench.push_response(k % 2, 2'(k / 2), 32 + (k / 2) % 32, 16'(bench.test_rng.next()), bench.cyc + 6 + k / 2);
+    settle_traffic();
+  endtask
+
+  // Bursts of 256 opcodes, because the bench keeps every request of a burst until the burst settles, and a longer
+  // one costs it more in every cycle than the settling saves
+  task automatic proto_err_climb(input int target);
+    while (bench.model.proto_err < target) begin
+      int remaining = target - bench.model.proto_err;
+      int illegal = (remaining / 3 < 256) ? remaining / 3 : 256;
+      proto_err_burst(illegal, (illegal == 0 || remaining - illegal < 2 * illegal) ? remaining - illegal : 2 * illegal);
+    end
+  endtask
+
+  // One cycle with an illegal opcode, if asked, and stale responses on the first channels, all logged together: the
+  // opcode at edge a + 6 for its acceptance at a, the responses two edges after their transfer at a + 4
+  task automatic proto_err_step(input bit illegal, input int stale, input int port);
+    longint due;
+    @(negedge clk);
+    due = bench.cyc + 6;
+    if (illegal) send(port, 4'(12 + port), port, line_at(4 * port + 3, 10));
+    for (int ch = 0; ch < stale; ch++) bench.push_response(ch, HOME_DONE, 40 + port + ch, 16'h0, due);
+    wait_cycles(4);
+    if (illegal && (bench.ports[port].size() == 0 || bench.ports[port][$].accept != due - 3))
+      bench.fail($sformatf("illegal request on port %0d not accepted at edge %0d", port, due - 3));
+    settle_traffic();
+    for (int ch = 0; ch < stale; ch++) begin
+      if (bench.response_log[bench.response_log.size() - 1 - ch].taken != due + 1)
+        bench.fail($sformatf("stale response taken at edge %0d, expected %0d",
+                             bench.response_log[bench.response_log.size() - 1 - ch].taken, due + 1));
+    end
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // The clear takes effect at the edge after the cycle in which its response is first shown, and the events logged
+  // at that edge and later count. Both channels carry stale responses in every cycle around it.
+  task automatic proto_err_clear_under_traffic();
+    axi_op_t op;
+    axi_result_t result;
+    int first = bench.response_log.size();
+    longint clear_edge;
+    int cleared = 0;
+    int after = 0;
+    @(negedge clk);
+    for (int k = 0; k < 80; k++) bench.push_response(k % 2, ACK, 48 + k % 16, 16'h1, bench.cyc + 2 + k / 2);
+    op = '{write: 1, address: REG_PROTO_ERR, data: 32'h0, strobes: 4'hF, not_before: edge_now() / 2 + 8};
+    axi_transfer(op, result);
+    settle_traffic();
+
+    // The bench counts in edges two below the AXI master's
+    clear_edge = result.response_first - 1;
+    for (int i = first; i < bench.response_log.size(); i++) begin
+      if (bench.response_log[i].taken + 2 >= clear_edge) after++;
+      else cleared++;
+    end
+    if (result.response != 2'b00 || cleared == 0 || after == 0)
+      bench.fail($sformatf("PROTO_ERR write answered %0d with %0d stale responses logged before it and %0d after",
+                           result.response, cleared, after));
+    bench.model.proto_err = after;
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  task automatic proto_err_saturation();
+    // Three below the maximum, then a step of three, and steps of one, two and three past it
+    proto_err_climb(16'hFFFD);
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO, 0, 32'hFFFF_FFFC);
+    proto_err_step(1, 2, 1);
+    proto_err_step(0, 1, 2);
+    proto_err_step(0, 2, 3);
+    proto_err_step(1, 2, 0);
+    proto_err_burst(256, 512);
+    reg_check(REG_PROTO_ERR);
+
+    // Cleared in mid-traffic, then two below the maximum and a step of three
+    proto_err_clear_under_traffic();
+    proto_err_climb(16'hFFFE);
+    reg_check(REG_PROTO_ERR);
+    proto_err_step(1, 2, 2);
+    reg_write(REG_PROTO_ERR, 32'h0);
+    reg_check(REG_PROTO_ERR);
+    reg_check(REG_PROTO_ERR_INFO);
+  endtask
+
+  // INJECTION CHAINS
+  // An arming write flips one way of one directory write, and a counter of corrected or poisoned ways gains one per
+  // arm at most. The arms go back to back at the slave's rate, one every three AXI cycles. Each is followed by an
+  // RD_UNIQUE that moves a line of the set from one cluster to the other of its pair and always writes the set. It
+  // is offered to serialize two cycles after its arm takes effect: its write takes that arm three cycles before the
+  // next one takes effect, and stores the flip that the next request finds. A last request with no arm finds the
+  // last flip, and a chain adds one event per arm.
+  task automatic injection_chain(input int events, input bit [45:0] lines [$]);
+    axi_op_t op = '{write: 1, address: REG_INJ_CTRL, data: {23'd0, 1'b1, 6'd0, bench.model.inj_way}, strobes: 4'hF,
+                    not_before: 0};
+    axi_result_t result;
+    int first_message = bench.ord_log.size();
+    int answered = 0;
+    longint first_pick;
+
+    axi_quick = 1;
+    @(negedge clk);
+    first_pick = 2 * (edge_now() / 2) + 4;
+    for (int k = 0; k <= events; k++) begin
+      longint pick = first_pick + 6 * k;
+      bit [45:0] line = lines[k % lines.size()];
+      int holder = 0;
+      if (k < events) begin
+        op.not_before = pick / 2;
+        axi_ops.push_back(op);
+        bench.chain_arms++;
+      end
+      while (edge_now() < pick + 2) @(negedge clk);
+      while (holder < CLUSTERS && !bench.clusters.holders(line)[holder]) holder++;
+      if (holder == CLUSTERS) begin
+        bench.fail($sformatf("no cluster holds line %012h of the chain", line));
+        break;
+      end
+      send(holder % 4, RD_UNIQUE, holder < 8 ? holder + 4 : holder - 4, line);
+      while (axi_results.size() != 0) begin
+        result = axi_results.pop_front();
+        if (result.response != 2'b00 || result.response_first != first_pick + 6 * answered + 4)
+          bench.fail($sformatf("arm %0d of the chain answered %0d in cycle %0d, expected cycle %0d", answered,
+                               result.response, result.response_first, first_pick + 6 * answered + 4));
+        answered++;
+      end
+    end
+    axi_quick = 0;
+    settle_traffic();
+
+    // Every request serialized exactly where its arm needs it, which its snoop shows
+    for (int k = 0; k <= events; k++) begin
+      longint due = first_pick + 6 * k + 7;
+      if (first_message + k >= bench.ord_log.size() || bench.ord_log[first_message + k].cycle != due) begin
+        bench.fail($sformatf("request %0d of the chain sent its snoop in cycle %0d, expected %0d", k,
+                             first_message + k < bench.ord_log.size() ? bench.ord_log[first_message + k].cycle : -1,
+                             due));
+        break;
+      end
+    end
+  endtask
+
+  // One line per way, each held by one of a pair of clusters of one port. A way that the chain poisons loses its
+  // line, so the requests use the other three.
+  task automatic ecc_saturation(input bit [11:0] counter, input int set, input int way, input bit [63:0] flip);
+    bit [11:0] info = counter + 12'h4;
+    bit [45:0] lines [$];
+    for (int w = 0; w < 4; w++) begin
+      send(w, RD_SHARED, 4 + w, line_at(set, w));
+      settle_traffic();
+      if (counter == REG_ECC_CORR || w != way) lines.push_back(line_at(set, w));
+    end
+    if (counter == REG_ECC_UNCORR) bench.clusters.forget(line_at(set, way));
+    reg_write(REG_INJ_LO, flip[31:0]);
+    reg_write(REG_INJ_HI, flip[63:32]);
+    reg_write(REG_INJ_CTRL, 32'(way));
+    reg_write(counter, 0);
+
+    // Up to one below the maximum, to it, and past it
+    injection_chain(65534, lines);
+    reg_check(counter);
+    reg_check(info);
+    injection_chain(1, lines);
+    reg_check(counter);
+    reg_check(info);
+    injection_chain(2, lines);
+    reg_check(counter);
+    reg_check(info);
+
+    // A write clears the count and its log, and counting starts again
+    reg_write(counter, 0);
+    reg_check(counter);
+    reg_check(info);
+    injection_chain(1, lines);
+    reg_check(counter);
+    reg_check(info);
   endtask
 
   // MODEL-CHECK CASES
@@ -3277,8 +3487,12 @@ module sf_tb;
   end
 
   // WATCHDOG
+  // The registers run takes both ECC counters to saturation, about 400,000 cycles each
   initial begin
+    string name = "";
     longint limit = 400000;
+    void'($value$plusargs("test=%s", name));
+    if (name == "registers") limit = 1200000;
     void'($value$plusargs("cycles=%d", limit));
     #(limit * period_ns);
     $display("BENCH FAIL watchdog after %0d cycles", limit);

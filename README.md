@@ -175,7 +175,10 @@ Open and weak points:
   each tile's placed netlist in CI and a routed one with `make
   equivalence-final`, which did not run in the release.
 - Capture and stuck-at coverage are not checked; the scan check only shifts.
-- `PROTO_ERR`'s saturation is not exercised by the bench.
+- The registers run takes the three error counters past saturation in about
+  840,000 cycles, most of them for the ECC counters, which gain at most one
+  per arming write of the injection. It is the longest run by far, in
+  sign-off's gate-level runs and mutants too.
 - The static drop was analysed only at each tile's signed-off bump grid.
 - The bench infers the serialization order from the outputs. Further seeds
   narrow but do not rule out a false failure on others.
