@@ -762,6 +762,45 @@ empty-ack-mutants:
 	echo "EMPTY ACK MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(EMPTY_ACK_MUTANTS))"; \
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
 
+# SATURATION MUTANTS
+# Faults put by hand into the saturation and the clearing of PROTO_ERR,
+# ECC_CORR and ECC_UNCORR, one patch each in tests/cases/saturation_mutants,
+# applied to copies of rtl/ and tb/. The registers run, which takes every
+# counter to saturation, must pass on the sources and fail on every mutant. A
+# mutant that does not apply, or a run that ends without a verdict, fails the
+# target.
+SATURATION_MUTANTS := $(sort $(wildcard tests/cases/saturation_mutants/*.patch))
+SATURATION_RUN := +test=registers
+SATURATION_DIR := build/saturation_mutants
+
+.PHONY: saturation-mutants
+saturation-mutants:
+	@test -n "$(SATURATION_MUTANTS)" || (echo "no mutant patches in tests/cases/saturation_mutants"; exit 1)
+	@rm -rf $(SATURATION_DIR) && mkdir -p $(SATURATION_DIR)/sources
+	@$(call bench_copy_run,design.json,$(SATURATION_DIR)/sources,$(SATURATION_RUN)); \
+	if grep -q "^BENCH PASS" $(SATURATION_DIR)/sources/bench.log && ! grep -q "BENCH FAIL" $(SATURATION_DIR)/sources/bench.log; \
+	then echo "sources: pass"; else echo "sources: FAIL, so no mutant can be judged"; exit 1; fi
+	@caught=0; survived=0; broken=0; \
+	for patch in $(SATURATION_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  work=$(SATURATION_DIR)/$$name; \
+	  mkdir -p $$work && cp -r rtl tb $$work/; \
+	  if ! patch -s -d $$work -p1 --fuzz=0 --no-backup-if-mismatch < $$patch > $$work/patch.log 2>&1; then \
+	    echo "$$name: did not apply, FAIL"; broken=$$((broken + 1)); continue; \
+	  fi; \
+	  python3 checks/design_copy.py design.json $$work > $$work/design.json; \
+	  $(call bench_copy_run,$$work/design.json,$$work,$(SATURATION_RUN)); \
+	  if grep -q "BENCH FAIL" $$work/bench.log; then \
+	    echo "$$name: caught ($$(grep -m1 'BENCH FAIL' $$work/bench.log | cut -c 12-140))"; caught=$$((caught + 1)); \
+	  elif grep -q "^BENCH PASS" $$work/bench.log; then \
+	    echo "$$name: SURVIVED"; survived=$$((survived + 1)); \
+	  else \
+	    echo "$$name: no verdict, FAIL"; broken=$$((broken + 1)); \
+	  fi; \
+	done; \
+	echo "SATURATION MUTANTS: $$caught caught, $$survived survived, $$broken without a verdict, of $(words $(SATURATION_MUTANTS))"; \
+	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
 # CONTINUOUS INTEGRATION
 # Every step runs, so one failure does not hide another; the last line counts
 # them. The two tiles' flows to placement run side by side first, each at its

@@ -223,6 +223,7 @@ in `build/flow`) or `TILE=sf_slice_compact` (in `build/compact`).
 | `make bump-sources` | writes the bump table from the tile's floorplan and compares it with the tile's configuration (with `bump-sources-faults`) |
 | `make signoff-timing` | sign-off's slack and electrical checks of both grades on the final layout |
 | `make empty-ack-mutants` | the 13 hand mutants of the empty ACK_DIRTY handling, each of which the testbench's `cases` run must catch |
+| `make saturation-mutants` | the 8 hand mutants of the error counters' saturation and clearing, each of which the testbench's `registers` run must catch |
 | `make mutant-proof` | the proof that sign-off's mutant 104 changes no output (with `mutant-proof-faults`, and `mutant-proof-checker` for the equivalence checker's attempt, which ends without an answer) |
 | `make macro-bench` | the pin monitor at every macro's pins under every testbench run |
 | `make hand-mutants` | the 20 hand mutants, each of which the testbench alone or, for the macros' clocks, the pin monitor must catch |
