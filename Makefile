@@ -826,7 +826,7 @@ saturation-mutants:
 # Every step runs, so one failure does not hide another; the last line counts
 # them. The two tiles' flows to placement run side by side first, each at its
 # own thread count; the steps named TILE:STEP run on that tile.
-CI_STEPS := ci-signoff empty-ack-mutants macro-bench hand-mutants \
+CI_STEPS := ci-signoff empty-ack-mutants saturation-mutants macro-bench hand-mutants \
   sf_slice:release-placement-hash sf_slice:ci-flow sf_slice:ci-flow-faults sf_slice:equivalence sf_slice:early \
   sf_slice:fpcheck sf_slice:fpcheck-faults \
   sf_slice_compact:release-placement-hash sf_slice_compact:ci-flow sf_slice_compact:equivalence \
