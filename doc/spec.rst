@@ -837,7 +837,9 @@ width at 1.6:1, the core on whole sites of 0.054 um and rows of 0.27 um),
 3,756 sites by 463 rows give a core of 202.824 by 125.010 um (62.07%) and a
 die of 207.144 by 129.465 um, 26,818 um2. A 464th row would take the share to
 61.93%, under the target, and one site pair more would give a die of 26,832 um2,
-over the specification's 26,830.
+over the specification's first bound of 26,830. Since release 3.1 the
+specification fixes this outline: a die of 26,817 to 26,819 um2, 207.14 to
+207.15 um wide.
 
 Band and gap
 ------------
