@@ -669,7 +669,8 @@ model:
 # monitor in tests/cases/bench judges them at the macros' pins under every run
 # of the testbench: bound into each bank, it checks that a macro is clocked only
 # in cycles with its chip enable, that a read takes both macros and that no
-# write leaves its row as it was. A run passes only with the testbench's own
+# write leaves its row as it was, unless the row held a way with an error,
+# which must be written. A run passes only with the testbench's own
 # verdict and all four banks watched without an error.
 MACRO_MONITOR := tests/cases/bench/sf_macro_pkg.sv tests/cases/bench/sf_macro_monitor.sv
 MACRO_BENCH_DIR := build/macro_bench

@@ -1204,8 +1204,10 @@ Verification
   would be counted again.
 - A monitor bound into each directory bank judges the macros' pins under every
   run of the testbench (``make macro-bench``): a macro is clocked only with its
-  chip enable, a read takes both macros, and no write leaves its row as it was.
-  It alone can see a fault that changes only the macros' clocks or writes.
+  chip enable, a read takes both macros, and no write leaves its row as it was
+  unless the row held a way with an error. Such a row must be written, and a
+  corrected way that takes an injection of the same bits is written back as it
+  was. It alone can see a fault that changes only the macros' clocks or writes.
 - A run with a slow home agent measures the longest wait of a serialization's
   home request and of each entry's against the bounds of *Home port*.
 - The registers run takes ``PROTO_ERR``, ``ECC_CORR`` and ``ECC_UNCORR`` to

@@ -88,6 +88,8 @@ module sf_macro_monitor (
   // CHECKS HALF A CYCLE LATER
   // Each macro's clock rises exactly once in a cycle with its ce high and never otherwise. A write must change
   // its row, except in initialization, and a read returns what was last written. A read takes both macros.
+  // A row that holds a way with an error must be written to scrub or poison it, and where the write also takes
+  // an injection of the same bits into that way, it leaves the row as it was.
   always @(negedge core_clk) begin
     int m;
     logic [127:0] read_data;
@@ -100,7 +102,8 @@ module sf_macro_monitor (
         if (ce_at_edge[half] !== 1'b1 && pulses[half] != 0)
           fail($sformatf("cycle %0d: %s clocked %0d times with ce %b", cycle, macro_name(m), pulses[half],
                          ce_at_edge[half]));
-        if (write_done[half] && known_before[half] && previous[half] == written[half] && !all_written(edge_time))
+        if (write_done[half] && known_before[half] && previous[half] == written[half] && !all_written(edge_time) &&
+            clean(previous[half][63:0]) && clean(previous[half][127:64]))
           fail($sformatf("cycle %0d: %s row %0d written with what it holds (%032h)", cycle, macro_name(m),
                          address[half], written[half]));
         if (read_done[half] && known[m][address[half]] && read_data !== stored[m][address[half]])
