@@ -89,6 +89,8 @@ compact_9           sign-off      met      met         0       met    0         
 record_3            sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
 release_8 2.0       sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
 release_8 compact   sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
+release_10 2.0      sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
+release_10 compact  sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
 ==================  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -137,7 +139,10 @@ compact_8 and compact_9 with sign-off's slack check alone (compact_9's with
 the clocks and electrical checks too); and record_3 compact_9's database with
 both grades' whole sign-offs and ``--record``, at 1 GHz (+133.0 ps at 1.25 ns). release_8 is release 3.0's run from a clean checkout of ``5117c82`` with
 ``--release``, one row for each tile, at 1 GHz; it rebuilt route_9's and
-compact_9's DEF and netlist byte for byte. grt_10 and grt_11 ran at four threads,
+compact_9's DEF and netlist byte for byte. release_10 is release 3.1's run
+from a clean checkout of ``4b693cd`` with ``--release``, one row for each tile,
+at 1 GHz; it rebuilt release_8's DEF and netlist of both tiles byte for byte,
+as release_9 of ``00ca538`` had before it. grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -186,6 +191,10 @@ Records
   the checks on the fix.
 - *Release 2.0*: release_7, both grades signed off from a clean checkout
   with ``--release``.
+- *Release 3.0* and *Release 3.1*: release_8, release_9 and release_10, both
+  tiles at both grades signed off from clean checkouts with ``--release``, the
+  last two with each tile's routed netlist proved and its layout compared with
+  its hashes.
 - *Speed grade: release 2.0*: speed_1, speed_2 and route_9, the classes left
   at 1 GHz, the north outputs' branches and the macros' clock trim.
 - *Compact tile: release 3.0*: compact_1 to compact_9 and record_3, the gap

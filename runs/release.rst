@@ -2,6 +2,175 @@
 Releases
 ========
 
+Release 3.1
+===========
+
+Release 3.1 is commit ``4b693cd``. It changes no RTL, netlist, floorplan,
+setting or layout of either tile, and holds the compact tile as release 2.0's
+tile is held:
+
+- The specification's compact limits fix the outline: a die of 26,817 to
+  26,819 um2 and 207.14 to 207.15 um wide, beside the aspect window of 1.595
+  to 1.605 (C11). The lock now holds the four limits files and no testbench.
+- ``tests/cases/layout_hashes`` keeps the compact tile's globally placed
+  database, final DEF and routed netlist from release_8, beside release 2.0's.
+  CI compares both placements, and ``make signoff`` compares each tile's three
+  files after its sign-off. ``make release-hashes-faults`` fails each
+  comparison on a file with one byte more, on both tiles.
+- ``make signoff`` proves each tile's routed netlist against the RTL, reads
+  its hand-off views back against the routed block and compares its bump table
+  with its floorplan. ``make equivalence-final-faults`` turns the routed
+  netlist's first XOR2 into an XNOR2, and the proof fails (on the compact
+  tile at ``req1_ready``).
+- The bench's ``registers`` run takes ``PROTO_ERR``, ``ECC_CORR`` and
+  ``ECC_UNCORR`` to 0xFFFF and past it, and clears each there
+  (*Snoop-filter slice: specification*, section "Verification"). The RTL
+  saturates and clears as the interface specification says. ``make
+  saturation-mutants`` shows the run fail on each of eight faults of the
+  counters, in CI.
+- The compact tile's clocking comment states its own aim for the north output
+  registers (R11).
+- The pin monitor that CI runs under every testbench run (``make
+  macro-bench``) passes a macro write that leaves its row as it was where the
+  row held a way with an error, since such a row must be written.
+
+Its release run, release_10, was ``make signoff SIGNOFF_ARGS=--release`` in a
+clean clone of ``4b693cd``, with the project's lock folder beside it, no HOME
+and no thread setting. Synthesis and both layouts to GDS, side by side, took
+2 minutes, and the whole run 55 minutes (18:09 to 19:04 UTC).
+
+A first release run, release_9, of ``00ca538`` passed in the same way, in
+63 minutes, with the same verdict lines and figures. CI on that commit then
+failed ``make macro-bench``: the registers run's injection chains correct a
+way and inject the same bit into it in one write, which leaves the macro's
+row as it was, and the pin monitor counted each such write as an error
+(65,535 in that run). The specification requires the write, so ``4b693cd``
+mends the monitor, which ``make signoff`` does not use, and release_10 ran
+again from a new clean clone.
+
+Every recorded figure is unchanged. The bench's figures come from other runs
+than ``registers``, and the new die-width goal is not a recorded figure, so no
+``--record`` run was needed and the record of release 3.0 stands (route_9 and
+record_3). The run compared every figure with it, and each tile's layout with
+its hashes: both tiles' DEF and routed netlist are release_8's, byte for byte.
+The ``registers`` run now takes about 841,000 cycles instead of 6,400 (about
+11 s of the bench's 16 s in the two-state simulator). The sign-off's checks
+run side by side, so their times move with the load more than with the bench.
+Over the four sign-offs:
+
+=====================  ===================  ===================
+check (seconds)        release_8            release_10
+=====================  ===================  ===================
+bench                  320 to 612           351 to 557
+gate-level             671 to 952           625 to 747
+mutants                881 to 1,078         681 to 845
+=====================  ===================  ===================
+
+The verdict lines, in the run's order (release 2.0's tile, then the compact
+tile):
+
+.. code-block:: text
+
+   sf_slice: layout to GDS
+   sf_slice_compact: layout to GDS
+   LEF COMPARE PASS
+   PORTS COMPARE PASS
+   sf_slice.lef: OK
+   bump-sources: signoff/sf_slice.tile.toml holds the table: PASS
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7966 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 9.50%, 6_final 10.21% of cells, limit 25%: PASS
+   hold-cells: 517 cells (shift 35, register 113, port 369; routed repair 7): PASS
+   spare-check: 656 spares in 28 clusters, reach, share 1.34% and wiring met: PASS
+   EQUIVALENCE PASS: build/flow/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with scan_en at 0
+   PASS  mutants      2 of 2 items passed, 830 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 46.16 mW in 7 groups, equal to the sign-off's total 46.16 mW: PASS
+   record-equal sf_slice: 23 of 23 figures equal the record: PASS
+   PASS  mutants      2 of 2 items passed, 845 s
+   PASS  goals        22 of 22 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS sf_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 57.40 mW in 7 groups, equal to the sign-off's total 57.40 mW: PASS
+   record-equal sf_slice_1ghz: 23 of 23 figures equal the record: PASS
+   3_3_place_gp.odb: OK
+   6_final.def: OK
+   6_final.v: OK
+   LEF COMPARE PASS
+   PORTS COMPARE PASS
+   sf_slice.lef: OK
+   bump-sources: signoff/sf_slice_compact.tile.toml holds the table: PASS
+   CLOCK CHECK SS PASS
+   CLOCK CHECK TT PASS
+   CLOCK CHECK FF PASS
+   scan-check: 16 chains, 7958 flops: PASS
+   xcheck: 6 phases, 1231 cycles, 0 unknown: PASS
+   vt-check: SLVT 3_place 13.51%, 6_final 7.79% of cells, limit 25%: PASS
+   hold-cells: 667 cells (shift 17, register 128, port 522; routed repair 3): PASS
+   spare-check: 648 spares in 28 clusters, reach, share 1.29% and wiring met: PASS
+   EQUIVALENCE PASS: build/compact/orfs/results/asap7/sf_slice/base/6_final.odb equals the RTL with scan_en at 0
+   PASS  mutants      2 of 2 items passed, 681 s
+   PASS  goals        24 of 24 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS sf_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 45.96 mW in 7 groups, equal to the sign-off's total 45.96 mW: PASS
+   record-equal sf_slice_compact: 24 of 24 figures equal the record: PASS
+   PASS  mutants      2 of 2 items passed, 687 s
+   PASS  goals        24 of 24 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS sf_slice_compact_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   power-groups: 57.17 mW in 7 groups, equal to the sign-off's total 57.17 mW: PASS
+   record-equal sf_slice_compact_1ghz: 24 of 24 figures equal the record: PASS
+   3_3_place_gp.odb: OK
+   6_final.def: OK
+   6_final.v: OK
+
+The compact tile's hand-off views equal release_8's, byte for byte, but for
+the GDS, whose library and cell records carry the time they were written
+(1,152 bytes of those fields differ, the size is the same). ``make handoff``
+now lists them:
+
+.. code-block:: text
+
+   9b55e3d71bd5ed7b15e7b5f1c1bc0e10a0c85a9b6d6bcaf936ad6d238c03c09f  sf_slice.gds
+   3ddbbd4a2fad4260ffc2faa1b08994cbd6e8b66ee9927d4035f079b0d614f333  sf_slice.lef
+   de0e3f8e70e5daf0d015cc412f6108b0ca3857146c22151ec643c16f8e4663e8  sf_slice.spef
+   6f06c3cb95e174b5368252b3cdfe9b23aa6d133a47b35df065d64315a17288c3  sf_slice.v
+   ff17e62ff3b1d9a9ea8d251a932cbcf0282cf61e3ec93a59361854b350617066  sf_slice_FF.lib
+   005d8211ff4f39808a0ef34ad239779734c9666f834fe0390b8856807e8df553  sf_slice_SS.lib
+   5670318449d6b0d14fa56017dc502c6094f817e3326109bfdb877cecc4b306a8  sf_slice_TT.lib
+   302c93ac29013faedf14f214635b6b0ee2306b6321db74bcf7fbba74f41d6695  sf_slice_func_1ghz.sdc
+   45918d0acdeb32dd1893bb2e1219c1fa0d1f0371d3f6b89fd33bac1c1c37a29e  sf_slice_func_800mhz.sdc
+   7437a9192194194898bc1c52615e02a3c80d85bd4dacd9a869985ad0b894bc9b  sf_slice_shift.sdc
+
+Seed regression
+---------------
+
+Outside the run, ``make -j4 seeds seeds-netlist`` ran on the compact tile's
+routed netlist of release_8 at both grades with the bench of release 3.1: 100
+of 100 runs on the RTL and 20 of 20 on the netlist passed at each grade
+(*Seed regression*).
+
+What was not checked
+--------------------
+
+- Capture and stuck-at coverage, as in release 2.0.
+- Sign-off's mutant draws set mutants 12 and 104 aside by rule, without
+  proof, in each sign-off; ``make mutant-proof`` proves 104 equal on this RTL,
+  outside the run.
+- A tile's failed proof or sign-off was not staged to show that the other tile
+  goes on; the rule runs every step of both tiles and keeps the worst status.
+- The injection lets an ECC counter step by one a cycle at most, so a step
+  past 0xFFFF by two or three in one cycle is checked on ``PROTO_ERR`` alone.
+- The compact tile's ``abstract-check-faults``, ``bump-sources-faults`` and
+  ``handoff-check-faults`` are not part of ``make signoff``; they ran after
+  release_8.
+
 Release 3.0
 ===========
 

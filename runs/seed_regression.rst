@@ -42,6 +42,10 @@ routed netlist, flow of ``e94dc4b``  ``78c9367``   101 to 110  20      20      5
 routed netlist of route_6            ``78c9367``   101 to 110  20      20      5 min 0 s
 release 1.4's routed netlist         patched       101 to 110  20      20      12 min 0 s
 release 2.0's routed netlist, 1 GHz  ``e5934ae``   101 to 110  20      20      7 min 32 s
+RTL ``282f92c``, 800 MHz             ``f27738c``   101 to 150  100     100     3 min 3 s
+compact routed netlist, 800 MHz      ``f27738c``   101 to 110  20      20
+RTL ``282f92c``, 1 GHz               ``f27738c``   101 to 150  100     100     3 min 6 s
+compact routed netlist, 1 GHz        ``f27738c``   101 to 110  20      20
 ===================================  ============  ==========  ======  ======  ==========
 
 The netlist of the ``e94dc4b`` rows is a layout of the same RTL and flow
@@ -53,6 +57,13 @@ rebuilt byte for byte) with the patched bench of ``e9082b9``
 so its build took 12 minutes. The release 2.0 row runs the routed netlist of
 speed_2, which route_9 signed off, with the bench of release 2.0 at the 1 GHz
 grade's period (``SIM_PERIOD_NS=1.0``), at four jobs beside a sign-off run.
+The compact rows run the compact tile's routed netlist of release_8, whose
+sha256 ``tests/cases/layout_hashes`` keeps, with the bench of release 3.1 at
+each grade's period (``make -j4 seeds seeds-netlist
+SEED_NETLIST=build/compact/orfs/results/asap7/sf_slice/base/6_final.v``, and
+``SIM_PERIOD_NS=1.0`` for 1 GHz), each grade's RTL and netlist runs in one
+call, whose time the RTL row gives. The same runs with release 3.0's bench had
+passed as well (100 and 20 at each grade).
 The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
