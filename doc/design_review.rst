@@ -592,7 +592,8 @@ Release 3.0 review
 Release 3.0 adds the compact tile, release 2.0's netlist in a 1.6:1 outline at
 62% starting utilization, beside release 2.0's tile. Its plan had one review by
 reading, which found four serious faults and seven minor ones (C1 to C11);
-R10 comes from reading release 2.0.
+R10 comes from reading release 2.0. Reading release 3.0 found one more minor
+fault (R11). Release 3.1 closes C11 and R11 without changing either layout.
 
 .. list-table::
    :header-rows: 1
@@ -677,10 +678,12 @@ R10 comes from reading release 2.0.
      - CI lays out both tiles to placement side by side, and proves the compact placed netlist.
      - CI, its time in the README
    * - C11
-     - The lock bounds the compact outline by a maximum area and an aspect window, not exactly.
+     - The lock bounds the compact outline by a maximum area and an aspect window, not exactly, so a
+       smaller or reshaped tile would still pass.
      - minor
-     - The flow's settings fix the outline until the lock does.
-     - the next review
+     - The specification's compact limits fix the die at 26,817 to 26,819 um2 and 207.14 to 207.15 um
+       wide, beside the aspect window of 1.595 to 1.605 (release 3.1).
+     - the four sign-offs of release_10 (*Releases*, section "Release 3.1")
    * - R10
      - Release 2.0 meets the macros' 20 ps window by a trim of the routed branch cells, while the cause
        (branches tuned on placement estimates, 18.8 ps before the trim) stays in the tree script.
@@ -689,3 +692,10 @@ R10 comes from reading release 2.0.
        the tree; release 2.0's tile keeps its tuning, since its layout must not move.
      - ``make clock-check`` on both tiles, with each tile's spread before and after the routed trim in
        ``runs/compact.rst``
+   * - R11
+     - The compact tile's sign-off settings said that its north output registers are clocked 90 ps
+       before the mean, as in release 2.0's tile, while the tile aims them at 55 ps.
+     - minor
+     - The comment states the compact tile's aim and why 90 ps failed there (the shift mode's output
+       hold, compact_6 to compact_8).
+     - reading

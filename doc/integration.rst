@@ -172,6 +172,7 @@ parasitics             ``sf_slice.spef``                           the router's 
 constraints            ``sf_slice_func_1ghz.sdc``,                 each mode's own, written at SS,
                        ``sf_slice_func_800mhz.sdc``,               the functional one for each grade
                        ``sf_slice_shift.sdc``
+hashes                 ``SHA256SUMS``                              the sha256 of each view above
 =====================  ==========================================  =====================================
 
 The Liberty views hold the block's derates (5% on cells and wires, 10% on the
@@ -304,7 +305,10 @@ edges, pin layers and pin order, the same constraints (``sf_slice_func_1ghz.sdc`
 ``sf_slice_func_800mhz.sdc``, ``sf_slice_shift.sdc``), the same budgets at both
 grades and the same function cycle for cycle. Its abstract is its own and is
 kept for later releases of the tile (``make TILE=sf_slice_compact
-abstract-check``). Release 2.0's tile and views are unchanged.
+abstract-check``). Since release 3.1 its outline is fixed as release 2.0's is,
+and its placement, routed DEF and netlist are held by their hashes, so a later
+delivery of the tile has the same pins, wires and netlist. Release 2.0's tile
+and views are unchanged.
 
 Pins
 ----
