@@ -14,6 +14,23 @@ tile for the next, and each tile is one layout for two speed grades: closed at
 |---|---|
 | ![Routed layout of release 2.0's tile, with the 28 spare clusters outlined in white](runs/sf_slice_route_2_0.png) | ![Routed layout of the compact tile, with the 28 spare clusters outlined](runs/sf_slice_route_3_0_compact.png) |
 
+## Release 3.1
+
+**Release 3.1** changes no RTL, netlist, floorplan, setting or layout of
+either tile, and holds the compact tile as release 2.0's tile is held. The
+specification's compact limits now fix its outline (26,817 to 26,819 um2,
+207.14 to 207.15 um wide), and its globally placed database, final DEF and
+routed netlist are compared with their hashes in `tests/cases/layout_hashes`
+beside release 2.0's (placements in CI, all three in `make signoff`). The
+release run now proves each tile's routed netlist against the RTL and reads
+each tile's hand-off views back against the block. The bench's `registers`
+run takes `PROTO_ERR`, `ECC_CORR` and `ECC_UNCORR` to 0xFFFF and past it by
+the quickest legal traffic, and clears them there; the RTL saturates as the
+interface specification says. CI also runs the compact tile's early sign-off
+at 800 MHz and the floorplan check's seeded faults on the compact tile, and
+the seed regression passed on the compact tile's routed netlist at both
+grades. Every figure below is release 3.0's, since no layout changed.
+
 ## Release 3.0
 
 **Release 3.0** adds the compact tile: release 2.0's RTL and synthesized
@@ -42,24 +59,25 @@ mean (release 2.0's tile: 90 ps), since the compact tile's tree is 38 ps
 shorter and 90 ps left the shift mode's output hold 2 ps short.
 
 Releases are named by commit, since tags do not reach the landed repository.
-Release 3.0 is commit `5117c82`, release 2.0 is `282f92c`, release 1.4 is
+Release 3.1 is commit `4b693cd`, release 3.0 is `5117c82`, release 2.0 is `282f92c`, release 1.4 is
 `6864418`, release 1.3 is `5037845`, release 1.2 is `16ba25f`, release 1.1 is
 `c90e74d` and release 1.0 is `6fe49b8`. `make signoff` in a clean clone
-rebuilds both tiles from the RTL to GDS side by side, writes each tile's
-hand-off views, runs the own checks on both databases, compares release 2.0's
-layout with its three hashes, signs off all four configurations and compares
-each with the record. Each tile's targets stand alone: a failure of one tile's
-flow or sign-off does not stop the other's. Later commits than `5117c82`
-change only documents and records.
+rebuilds both tiles from the RTL to GDS side by side, then for each tile
+writes and reads back its hand-off views, runs the own checks, proves its
+routed netlist against the RTL, signs off both grades, compares each with the
+record and compares its layout with its three hashes. Each tile's targets
+stand alone: a failure of one tile's flow, proof or sign-off does not stop the
+other's. Later commits than `4b693cd` change only documents and records.
 
 ## Targets and results
 
 The figures of release 2.0's tile are from the `--record` run route_9 and the
-release run release_7 of `282f92c`, whose DEF and netlist release_8
-rebuilt byte for byte. The compact tile's are from the `--record` run
-record_3 on compact_9's database (commit `b4e68f1`) and the release run
+release run release_7 of `282f92c`, whose DEF and netlist release_8 and
+release_10 rebuilt byte for byte. The compact tile's are from the `--record`
+run record_3 on compact_9's database (commit `b4e68f1`) and the release run
 release_8 of `5117c82`, whose compact DEF and netlist are compact_9's, byte
-for byte ([runs/release.rst](runs/release.rst), [runs/compact.rst](runs/compact.rst)).
+for byte, and release_10 of `4b693cd` rebuilt them byte for byte again and
+gave the same figures ([runs/release.rst](runs/release.rst), [runs/compact.rst](runs/compact.rst)).
 
 Release 3.0's targets for the compact tile, set as goals in both compact
 configurations or as own checks before its first route, beside release 2.0's
@@ -82,7 +100,7 @@ typical-only view and is an estimate, and so are power and drop.
 
 | target (the specification's) | limit | 2.0's tile, 800 MHz | 2.0's tile, 1 GHz | compact, 800 MHz | compact, 1 GHz |
 |---|---|---|---|---|---|
-| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 16 runs | pass, 16 runs; 20 further seeds on the routed netlist | pass, 16 runs | pass, 16 runs |
+| function: bench on RTL, synthesized and routed netlists | every run passes | pass, 16 runs | pass, 16 runs; 20 further seeds on the routed netlist | pass, 16 runs; 20 further seeds on the routed netlist | pass, 16 runs; 20 further seeds on the routed netlist |
 | request accepted to snoop issued, uncontended | at most 8 cycles | 7 cycles | 7 | 7 | 7 |
 | sustained rate, 5,120-line workload, 32 entries | at least 750 requests per 1,000 cycles | 913 | 913 | 913 | 913 |
 | core clock at SS, 35 ps setup uncertainty, 5% OCV | setup slack at least 0 | +109.4 ps | +22.4 ps | +133.0 ps | +42.9 ps |
@@ -90,7 +108,7 @@ typical-only view and is an estimate, and so are power and drop.
 | hold, 8 ps uncertainty, SS, TT and FF, both modes | at least 0 | +3.1, +2.2, +4.0 ps (worst in the shift mode at TT) | the same: hold does not depend on the period | +19.2, +11.0, +3.4 ps (worst at FF, both modes) | the same |
 | shift mode, 100 MHz | setup at least 0 | +4,440 ps | the same | +4,451 ps | the same |
 | port budgets (shares of the cycle: ord 65.2% at the pin, req/rsp 44.8%, home 40%, AXI 40%) | met | met in every mode and corner | the same | the same | the same |
-| outline | 2.0's tile: frozen at 220.266 x 137.666 um (30,322 to 30,325 um2); compact: at most 26,830 um2, aspect 1.595 to 1.605 | 30,323.1 um2, unchanged | the same | 26,817.9 um2, 1.600 | the same |
+| outline | 2.0's tile: frozen at 220.266 x 137.666 um (30,322 to 30,325 um2); compact: 26,817 to 26,819 um2, 207.14 to 207.15 um wide, aspect 1.595 to 1.605 | 30,323.1 um2, unchanged | the same | 26,817.9 um2, 207.144 um, 1.600 | the same |
 | layers | M1 to M7 signals, M8 and M9 power only | met | met | met | met |
 | static IR drop, 3.5 mW per macro (4.375 at 1 GHz) | at most 3% per rail | 1.59% | 1.98% | 1.75% | 2.18% |
 | 256x256 macro | none in netlist or DEF | none | none | none | none |
@@ -99,6 +117,14 @@ typical-only view and is an estimate, and so are power and drop.
 
 ## Status
 
+- **Release 3.1, signed off at both grades on both tiles.** `make signoff
+  SIGNOFF_ARGS=--release` in a clean clone of `4b693cd` (release_10), with no
+  thread setting and no HOME, rebuilt both tiles and gave `SIGNOFF PASS
+  sf_slice`, `sf_slice_1ghz`, `sf_slice_compact` and `sf_slice_compact_1ghz`,
+  29 passed each, with nothing open, both routed netlists proved equal to the
+  RTL, the hand-off views and bump tables read back, the own checks passing,
+  every figure equal to the record, and each tile's placement, final DEF and
+  routed netlist equal to their hashes, in 55 minutes. A first run of `00ca538` (release_9) passed the same way; CI on that commit then failed the pin monitor, which `4b693cd` mends (see [runs/release.rst](runs/release.rst)).
 - **Release 3.0, signed off at both grades on both tiles.** `make signoff SIGNOFF_ARGS=--release` in a clean
   clone of `5117c82` (release_8), with no thread setting and no HOME, rebuilt
   both tiles and gave `SIGNOFF PASS sf_slice`, `sf_slice_1ghz`,
@@ -139,12 +165,6 @@ Open and weak points:
   worst.
 - Release 2.0's tile keeps its macros' window by the routed trim (18.8 ps
   before it), since its layout must not change; the compact tile needs none.
-- The lock bounds the compact outline by its area and aspect, not exactly; the
-  flow's settings fix it until the lock does.
-- CI runs the compact tile's early sign-off at 1 GHz only, and the floorplan
-  check's seeded faults only on release 2.0's tile.
-- The seed regression on the routed netlist ran on release 2.0's tile, not on
-  the compact tile; sign-off's gate-level runs passed on both.
 - Hold at sign-off on release 2.0's tile is +2.2 ps at worst (shift mode at
   TT) on a margin that rests on measurements of release 1.0's layout and a
   modelled chip clock. The inputs keep 4.2 ps (`s_axi_*`) to 29 ps on the
@@ -172,13 +192,14 @@ Open and weak points:
   CI.
 - Sign-off's rtl check rests some compare points (the stage S corrected-way
   registers) on random simulation; the project's own equivalence step proves
-  each tile's placed netlist in CI and a routed one with `make
-  equivalence-final`, which did not run in the release.
+  each tile's placed netlist in CI and its routed netlist in `make signoff`.
 - Capture and stuck-at coverage are not checked; the scan check only shifts.
 - The registers run takes the three error counters past saturation in about
   840,000 cycles, most of them for the ECC counters, which gain at most one
   per arming write of the injection. It is the longest run by far, in
-  sign-off's gate-level runs and mutants too.
+  sign-off's gate-level runs and mutants too. The injection lets an ECC
+  counter step by one a cycle at most, so a step past 0xFFFF by two or three
+  in one cycle is checked on `PROTO_ERR` alone.
 - The static drop was analysed only at each tile's signed-off bump grid.
 - The bench infers the serialization order from the outputs. Further seeds
   narrow but do not rule out a false failure on others.
@@ -201,25 +222,27 @@ It synthesizes the netlist, lays out both tiles side by side through global
 placement, and runs: the sign-off command's lock, design, bench and mutant
 checks at 800 MHz on release 2.0's configuration, its lock, design and bench
 checks at 1 GHz, and the lock and design checks of both compact
-configurations; the 13 hand mutants of the empty ACK_DIRTY handling, the pin
-monitor under every testbench run and the hand mutants of release 1.2; the
-comparison of release 2.0's placement with its hash; for each tile the flow's
-checks through global placement, the equivalence of the placed netlist with
-the RTL, the early sign-off of the placed layout (both grades on release 2.0's
-tile, 1 GHz on the compact tile) and the floorplan and scan check; and the
-floorplan check's seeded faults on release 2.0's tile. It ends with a line
-counting the 16 steps that passed and failed. It took 12.5 minutes (750 s) from a clean clone of `49a2fc5` on an otherwise idle machine, within the 20 minutes, and 17 to 24 minutes on earlier commits, the longer beside a release run.
+configurations; the 13 hand mutants of the empty ACK_DIRTY handling, the 8
+saturation mutants of the error counters, the pin monitor under every
+testbench run and the hand mutants of release 1.2; and for each tile the
+comparison of its placement with its release hash, the flow's checks through
+global placement, the equivalence of the placed netlist with the RTL, the
+early sign-off of the placed layout at both grades, the floorplan and scan
+check and its seeded faults (with the flow checks' seeded faults on release
+2.0's tile). It ends with a line counting the 19 steps that passed and
+failed. It took 10.6 minutes (633 s) from a clean clone of `4b693cd` on an otherwise idle
+machine, within the 20 minutes.
 
 Every layout target takes `TILE=sf_slice` (release 2.0's tile, the default,
 in `build/flow`) or `TILE=sf_slice_compact` (in `build/compact`).
 
 | target | what it does |
 |---|---|
-| `make signoff` | rebuilds both tiles from synthesis to GDS, writes each tile's hand-off views, runs the own checks, compares release 2.0's layout with its hashes, signs off all four configurations and compares each with the record (`SIGNOFF_ARGS` reaches every sign-off) |
+| `make signoff` | rebuilds both tiles from synthesis to GDS; for each tile writes and reads back the hand-off views, compares the bump table with the floorplan, runs the own checks, proves the routed netlist, signs off both grades, compares each with the record and the layout with its hashes (`SIGNOFF_ARGS` reaches every sign-off) |
 | `make signoff-tile` | the same for one tile |
 | `make grt` | the flow to the global route, where changes are judged |
 | `make congestion-map` | the cells' density with the router's overflow markers, from the global route |
-| `make release-hashes` | release 2.0's placement, final DEF and routed netlist against their hashes (with `release-hashes-faults`) |
+| `make release-hashes` | the tile's placement, final DEF and routed netlist against their release hashes (with `release-placement-hash` for the placement alone and `release-hashes-faults`) |
 | `make bump-sources` | writes the bump table from the tile's floorplan and compares it with the tile's configuration (with `bump-sources-faults`) |
 | `make signoff-timing` | sign-off's slack and electrical checks of both grades on the final layout |
 | `make empty-ack-mutants` | the 13 hand mutants of the empty ACK_DIRTY handling, each of which the testbench's `cases` run must catch |
@@ -232,10 +255,10 @@ in `build/flow`) or `TILE=sf_slice_compact` (in `build/compact`).
 | `make hold-cells`, `power-groups`, `abstract-check` | hold cells by class, power by group from a sign-off's output, and the abstract against the tile's reference (each with a `-faults` target) |
 | `make fpcheck` | the floorplan and scan check on the placed layout (with `fpcheck-faults`) |
 | `make route-picture` | the routed layout's picture |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode and grade, in the tile's `handoff/` folder |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode and grade, with their hashes in `SHA256SUMS`, in the tile's `handoff/` folder |
 | `make handoff-check` | reads the views against the routed block (abstract, port timing by corner with the block's derates, each SDC on its own) and the abstract against the tile's reference |
 | `make handoff-check-faults` | writes an SS view without derates and must see the port comparison fail |
-| `make equivalence-final` | the equivalence step on the routed netlist against the RTL |
+| `make equivalence-final` | the equivalence step on the routed netlist against the RTL (with `equivalence-final-faults`, an XOR2 turned into an XNOR2) |
 | `make -j4 seeds seeds-netlist` | the random runs on further seeds, on the RTL and on the routed netlist (outside CI; `SIM_PERIOD_NS=1.0` for the 1 GHz grade) |
 | `make bench` | every bench run in the simulator, four-state |
 | `make model` | the two Murphi models (needs the Debian package rumur: `make -C model deps`) |
