@@ -280,9 +280,10 @@ Transfers
 
 ``ord_data``, ``home_data``, ``s_axi_rdata`` and ``s_axi_rresp`` change only in
 the cycle in which a new message or read response is presented. Between two
-they keep the last one, and before the first their value is undefined. This
-saves the toggling of 150 outputs and lets a testbench check the payload in
-every cycle.
+they keep the last one, and before the first their value is undefined. A core
+reset can also change ``ord_data`` and ``home_data`` at edge ``k + 2``, with
+``k`` as in *Core reset*. This saves the toggling of 150 outputs and lets a
+testbench check the payload in every cycle.
 
 Request ports
 -------------
@@ -390,20 +391,21 @@ offset   name                 access  reset        fields
 0x004    ``CTRL``             RW      0            [3:0] request port enables
 0x008    ``WAY_MASK``         RW      0x0000000F   [3:0] ways that may be allocated
 0x00C    ``STATUS``           mixed   0            [0] FATAL (RO, sticky), [1] MASK_ERR (W1C), [2] CORE_BUSY (RO), [3] INJ_ARMED (RO)
-0x010    ``ECC_CORR``         RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``
+0x010    ``ECC_CORR``         RO/W    0            [15:0] corrected ways; a write clears it and ``ECC_CORR_INFO``, whatever its byte strobes
 0x014    ``ECC_CORR_INFO``    RO      0            [31] valid, [25:24] way, [9:0] set of the last corrected way (the highest way of its cycle)
-0x018    ``ECC_UNCORR``       RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``
+0x018    ``ECC_UNCORR``       RO/W    0            [15:0] poisoned ways; a write clears it and ``ECC_UNCORR_INFO``, whatever its byte strobes
 0x01C    ``ECC_UNCORR_INFO``  RO      0            [31] valid, [25:24] way, [9:0] set of the last poisoned way (the highest way of its cycle)
-0x020    ``PROTO_ERR``        RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``
-0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response, 3 second dirty acknowledgement or ACK_DIRTY without a cluster), [13:8] entry of a stale response or of kind 3, [1:0] port of an illegal opcode
+0x020    ``PROTO_ERR``        RO/W    0            [15:0] protocol errors; a write clears it and ``PROTO_ERR_INFO``, whatever its byte strobes
+0x024    ``PROTO_ERR_INFO``   RO      0            [31] valid, [17:16] kind (1 illegal opcode, 2 stale response, 3 second dirty acknowledgement or ACK_DIRTY without a cluster), [13:8] entry of a stale response or of kind 3, [1:0] port of an illegal opcode; fields that do not apply to the kind read 0
 0x030    ``INJ_LO``           RW      0            codeword bits [31:0] to flip
 0x034    ``INJ_HI``           RW      0            codeword bits [63:32] to flip
-0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm, reads 1 while armed
+0x038    ``INJ_CTRL``         RW      0            [1:0] way; [8] arm: write 1 to arm (a 0 leaves it as it is), reads 1 while armed
 =======  ===================  ======  ===========  ===============================================
 
 - ``CTRL`` is 0 after either reset, so the request ports stay closed until
   software writes it. A core reset alone clears it too, although it is an AXI
-  register.
+  register. A ``CTRL`` write reaches the request readies in the cycle in which
+  its write response is first presented.
 - ``WAY_MASK``: a write of zero leaves the mask unchanged and sets ``MASK_ERR``.
   A new mask applies to allocations from the fourth core cycle after the write
   response at the latest.
@@ -413,7 +415,10 @@ offset   name                 access  reset        fields
 - ``ECC_CORR`` counts every way corrected at a serialization, so two ways
   corrected in one cycle count 2 and corrections in consecutive cycles are all
   counted. A blocked request corrects nothing. ``ECC_UNCORR`` counts ways
-  poisoned.
+  poisoned. Corrections and poisonings are counted and logged, and ``FATAL``
+  set, at edge ``s + 2`` for a serialization in stage S in cycle ``s``
+  (``a + 6`` for a request accepted at edge ``a`` that serializes without
+  waiting).
 - ``PROTO_ERR`` counts every illegal opcode, stale response, second dirty
   acknowledgement and ACK_DIRTY without a cluster. A response that is both of
   the last two counts once, and a channel's response is either stale or
@@ -428,8 +433,9 @@ offset   name                 access  reset        fields
 - The injection applies to the next directory write made by a serialization
   (``sf_init`` writes are not counted). That write stores way ``INJ_CTRL[1:0]``
   of its set as the correct codeword XOR ``{INJ_HI, INJ_LO}``, also where that
-  way itself does not change, and the arm bit clears. One bit flipped is corrected on the next read of that set, and two
-  bits flipped poison the way.
+  way itself does not change, and the arm bit clears. One bit flipped is
+  corrected by the next legal request that serializes in that set, however
+  closely it follows, and two bits flipped poison the way.
 - The core-domain logs (``FATAL``, ``ECC_*``, ``PROTO_ERR*``) and the injection
   registers are cleared by a core reset and kept through an AXI reset. ``CTRL``,
   ``WAY_MASK`` and ``MASK_ERR`` follow the AXI reset.
@@ -450,7 +456,8 @@ Let edge ``k`` be the first edge that samples ``rst_n`` low.
   serialization before the reset. A home request not taken by edge ``k + 2`` is
   lost. A request accepted at edge ``k`` is lost.
 - ``CTRL`` reads 0 and ``CORE_BUSY`` reads 1 once the AXI slave has sampled the
-  reset (within two ``axi_clk`` cycles).
+  reset (within two ``axi_clk`` cycles). A ``CTRL`` write answered after
+  ``CTRL`` has cleared is kept.
 
 Let edge ``m`` be the first edge that samples ``rst_n`` high again. The response
 readies are high from cycle ``m + 2``. ``sf_init`` runs in cycles ``m + 2`` to
@@ -500,14 +507,16 @@ nothing.
 AXI reset
 ---------
 
-Let edge ``k`` be the first ``axi_clk`` edge that samples ``axi_rst_n`` low.
-From cycle ``k`` the AXI readies and valids are low, and an AXI transfer in
-progress is abandoned. From edge ``k + 2`` the AXI registers hold their reset
-values: ``CTRL`` is 0, so the request readies are low from that edge on, and
-``WAY_MASK`` is 0xF. Requests already
-accepted still serialize, and the response channels and the home port go on.
-The slave accepts transfers again from the second ``axi_clk`` cycle after the
-first edge that samples ``axi_rst_n`` high, and the request ports open again once
+Edges and cycles in this section are those of ``axi_clk``. Let edge ``k`` be the
+first ``axi_clk`` edge that samples ``axi_rst_n`` low. From cycle ``k`` the AXI
+readies and valids are low, and an AXI transfer in progress is abandoned. A
+write whose address and data were taken before edge ``k`` can take effect
+although its response is abandoned, until the reset values apply. From edge
+``k + 2`` the AXI registers hold their reset values: ``CTRL`` is 0, so the
+request readies are low from that edge on, and ``WAY_MASK`` is 0xF. Requests
+already accepted still serialize, and the response channels and the home port go
+on. The slave accepts transfers again from the second ``axi_clk`` cycle after the first
+edge that samples ``axi_rst_n`` high, and the request ports open again once
 software has set ``CTRL``.
 
 Test mode
@@ -580,8 +589,9 @@ an ACK_DIRTY without a cluster              a protocol error, counted once and l
                                             responses it meets, and any write-back names the
                                             cluster that the section on ACK_DIRTY without a
                                             cluster gives
-a response and an allocation of the same    a response to a free entry is stale even when a
-entry                                       request takes that entry in the same cycle
+a response and an allocation of the same    a response transferred at edge ``s + 2`` or earlier is
+entry                                       stale when a serialization in stage S in cycle ``s``
+                                            takes its entry
 messages on the ordered network and the     each in serialization order. There is no order between
 home port                                   the two ports
 an entry's own home request and the         the port alternates between the two kinds while both
