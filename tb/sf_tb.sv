@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module sf_tb;
+module sf_tb #(
+  parameter int TRACKER_ENTRIES = 32
+);
   import sf_ref_model_pkg::*;
   import sf_bench_pkg::*;
 
@@ -68,7 +70,12 @@ module sf_tb;
     foreach (rsp_data[i]) rsp_data[i] = '0;
   end
 
+  // A netlist takes no parameter, so the size is handed on only in builds of another size
+`ifdef SF_TB_TRACKER_PARAMETER
+  sf_slice #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) dut (
+`else
   sf_slice dut (
+`endif
     .clk(clk),
     .axi_clk(axi_clk),
     .rst_n(rst_n),
@@ -468,12 +475,13 @@ module sf_tb;
   endtask
 
   // The tracker size is a parameter of the design, so the bench takes it from ID and checks it against its range
+  // and against the size that the bench was built for
   task automatic read_tracker_entries();
     bit [31:0] id;
     bit [1:0] response;
     axi_read(REG_ID, id, response);
-    if (id[31:8] != {16'h5F51, 8'(ORD_CREDITS)} || id[7:0] < 24 || id[7:0] > 32)
-      bench.fail($sformatf("ID reads %08h", id));
+    if (id[31:8] != {16'h5F51, 8'(ORD_CREDITS)} || id[7:0] < 24 || id[7:0] > 32 || id[7:0] != TRACKER_ENTRIES)
+      bench.fail($sformatf("ID reads %08h, the bench was built for %0d tracker entries", id, TRACKER_ENTRIES));
     else bench.model.tracker_entries = id[7:0];
   endtask
 
