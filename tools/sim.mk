@@ -1,7 +1,18 @@
 # Simulator command lines for the testbench. The runs and files are read from design.json.
 
-SIM_DIR := build/tb
 SIM_PERIOD_NS ?= 1.25
+
+# Tracker size of the bench's design. A size other than the default of 32 builds in a folder of its own, and only
+# then does the bench hand the size to the design, because a netlist takes no parameter.
+BENCH_TRACKER_ENTRIES ?= 32
+ifeq ($(BENCH_TRACKER_ENTRIES),32)
+SIM_DIR := build/tb
+SIM_SIZE :=
+else
+SIM_DIR := build/tb_entries$(BENCH_TRACKER_ENTRIES)
+SIM_SIZE := -GTRACKER_ENTRIES=$(BENCH_TRACKER_ENTRIES) +define+SF_TB_TRACKER_PARAMETER
+endif
+
 SIM_CELLS := tb/cells/ICGx1_ASAP7_75t_L.v
 SIM_THREADS := 3
 SIM_JSON = python3 -c 'import json,sys; d=json.load(open("design.json")); print("\n".join($(1)))'
@@ -23,7 +34,7 @@ bench: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(SIM_DIR)/files.f --top sf_tb --threads 1 --build-threads $(SIM_THREADS) \
-	    --timescale 1ns/1ps $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy_$$name.log 2>&1; \
+	    --timescale 1ns/1ps $(SIM_SIZE) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy_$$name.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
 	  last=$$(grep -v '^poppy:' $(SIM_DIR)/poppy_$$name.log | tail -1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/poppy_$$name.log; then \
@@ -33,7 +44,7 @@ bench: $(SIM_DIR)/files.f $(SIM_DIR)/runs.txt
 
 # Two-state runs in Verilator, as sign-off runs them
 $(SIM_DIR)/obj/sf_tb: $(SIM_DIR)/files.f
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sf_tb --timescale 1ns/1ps \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module sf_tb --timescale 1ns/1ps $(SIM_SIZE) \
 	  -f $(SIM_DIR)/files.f -o sf_tb --Mdir $(SIM_DIR)/obj -j $(SIM_THREADS) > $(SIM_DIR)/verilator.log 2>&1
 
 bench-verilator: $(SIM_DIR)/obj/sf_tb $(SIM_DIR)/runs.txt
