@@ -2901,6 +2901,134 @@ module sf_tb #(
     end
   endtask
 
+  // RESPONSES AFTER THE ONE THAT FREES
+  // A response finds its entry as the responses of earlier edges left it. So when the response that frees an entry
+  // comes again one, two or three edges later, the second one is stale: counted once and logged with kind 2 and
+  // the entry.
+
+  localparam int AFTER_FREE_CASES = 24;
+  localparam int AFTER_FREE_SET = 264;                 // one set per snoop or home read case, from here
+  localparam int AFTER_FREE_FILLER_SET = 288;          // sets of the lines that hold the lower tracker entries
+  localparam int AFTER_FREE_VICTIM_SET = 296;          // four lines of cluster 3, then one miss per case
+  localparam int FREED_SNOOP = 0;
+  localparam int FREED_EVICTION = 1;
+  localparam int FREED_HOME = 2;
+
+  // Case k: eight each for a snoop's, an eviction's and a home read's entry. Both responses on channel 0 and then
+  // on channel 1 at gaps of one to three edges, then one edge apart from channel 0 to 1 and from 1 to 0. A snoop's
+  // or home read's case takes a tracker entry above as many entries as its place among the eight, so that the log
+  // shows entries 0 to 7.
+  function automatic void after_free_of(input int k, output int form, output int first, output int second,
+                                        output int gap);
+    int j = k % 8;
+    form = k / 8;
+    first = (j < 6) ? j / 3 : j - 6;
+    second = (j < 6) ? first : 1 - first;
+    gap = (j < 6) ? j % 3 + 1 : 1;
+  endfunction
+
+  task automatic response_after_free_case(input int k);
+    string names [3] = '{"an ACK to a snoop's", "an ACK to an eviction's", "a HOME_DONE to a home read's"};
+    string gap_text [3] = '{"one edge", "two edges", "three edges"};
+    bit [45:0] line = line_at(AFTER_FREE_SET + k, 0);
+    bit [31:0] want_info;
+    bit [31:0] count;
+    bit [31:0] info;
+    bit [1:0] count_response;
+    bit [1:0] info_response;
+    bit [1:0] kind;
+    bit [15:0] mask;
+    longint start;
+    longint freed;
+    longint again;
+    string what;
+    int entry = -1;
+    int form;
+    int first;
+    int second;
+    int gap;
+
+    after_free_of(k, form, first, second, gap);
+    reg_write(REG_PROTO_ERR, 32'h0);
+
+    // Cluster 1 owns the snoop's line
+    if (form == FREED_SNOOP) begin
+      send(1, RD_SHARED, 1, line);
+      settle_traffic();
+    end
+
+    // Reads by cluster 11, whose completions are held, take the lower tracker entries
+    if (form != FREED_EVICTION) begin
+      for (int d = 0; d < k % 8; d++) send(3, RD_SHARED, 11, line_at(AFTER_FREE_FILLER_SET + d, 0));
+      wait_entries(k % 8);
+      foreach (bench.model.entries[e]) if (bench.model.entries[e] != null) bench.hold_list[e] = 1;
+    end
+
+    // The entry, with the bench's own answer held
+    case (form)
+      FREED_SNOOP: begin
+        bench.hold_acks = 1;
+        send(2, RD_SHARED, 2, line);
+        wait_entry(line, 0, 0, entry);
+        kind = ACK;
+        mask = 16'h0002;
+      end
+      FREED_EVICTION: begin
+        bench.hold_back_inv_acks = 1;
+        send(3, RD_SHARED, 3, line_at(AFTER_FREE_VICTIM_SET, 4 + k));
+        for (int i = 0; i < 200 && entry < 0; i++) begin
+          wait_cycles(1);
+          for (int e = EVICT_BASE; e < EVICT_BASE + EVICT_ENTRIES; e++) if (bench.model.entries[e] != null) entry = e;
+        end
+        if (entry < 0 || bench.model.entries[entry].pending != 16'h0008) begin
+          bench.fail($sformatf("miss in set %03h left no back-invalidate to cluster 3 alone", AFTER_FREE_VICTIM_SET));
+          bench.hold_back_inv_acks = 0;
+          settle_traffic();
+          return;
+        end
+        kind = ACK;
+        mask = 16'h0008;
+      end
+      FREED_HOME: begin
+        bench.hold_home_done = 1;
+        send(0, RD_SHARED, 4, line);
+        wait_entry(line, 0, 0, entry);
+        kind = HOME_DONE;
+        mask = 16'h0000;
+      end
+    endcase
+    what = $sformatf("%s entry %0d on channel %0d, %s after the one on channel %0d that freed it", names[form], entry,
+                     second, gap_text[gap - 1], first);
+
+    // The freeing response and the same one again
+    @(negedge clk);
+    start = bench.cyc;
+    drop_answers(entry);
+    bench.push_response(first, kind, entry, mask, bench.cyc + 2);
+    bench.push_response(second, kind, entry, mask, bench.cyc + 2 + gap);
+    bench.hold_acks = 0;
+    bench.hold_back_inv_acks = 0;
+    bench.hold_home_done = 0;
+    wait_cycles(gap + 10);
+    freed = bench.find_response(entry, kind, start);
+    again = (freed == NEVER) ? NEVER : bench.find_response(entry, kind, freed + 1);
+    if (freed == NEVER || again != freed + gap)
+      bench.fail($sformatf("%s: responses taken at edges %0d and %0d", what, freed, again));
+
+    // The model's prediction, then the design's registers
+    want_info = {1'b1, 13'd0, 2'd2, 2'd0, 6'(entry), 8'd0};
+    if (bench.model.proto_err != 1 || bench.model.proto_err_info != want_info)
+      bench.fail($sformatf("%s: the model counts %0d errors and logs %08h, expected 1 and %08h", what,
+                           bench.model.proto_err, bench.model.proto_err_info, want_info));
+    axi_read(REG_PROTO_ERR, count, count_response);
+    axi_read(REG_PROTO_ERR_INFO, info, info_response);
+    if (count_response != 2'b00 || info_response != 2'b00 || count != 32'd1 || info != want_info)
+      bench.fail($sformatf("%s: PROTO_ERR reads %08h and PROTO_ERR_INFO %08h, expected 00000001 and %08h", what,
+                           count, info, want_info));
+    bench.hold_list.delete();
+    settle_traffic();
+  endtask
+
   // MACRO WRITES
 
   task automatic ecc_log_check(input string what);
@@ -3157,6 +3285,11 @@ module sf_tb #(
     dirty_two_entries_case(796);
     for (int k = 0; k < 3; k++) empty_two_entries_case(1010 + 2 * k, k);
     illegal_dirty_sweep();
+
+    // The response that frees an entry, sent again one to three edges later
+    for (int w = 0; w < WAYS; w++) send(3, RD_SHARED, 3, line_at(AFTER_FREE_VICTIM_SET, w));
+    settle_traffic();
+    for (int k = 0; k < AFTER_FREE_CASES; k++) response_after_free_case(k);
 
     // G3 and R6: an injection stored in the macro whose ways do not change, and a corrected or poisoned way written
     // back where nothing else in its macro changes, in each macro, the last with the reader right behind
