@@ -3237,6 +3237,77 @@ module sf_tb #(
       bench.fail("the parked refill did not take a cycle inside the stream");
   endtask
 
+  // Latest acceptance edge of a request of the line on the port, -1 when none is in its FIFO
+  function automatic longint accepted_at(int port, bit [45:0] line);
+    longint edge_taken = -1;
+    foreach (bench.ports[port][i]) if (bench.ports[port][i].r.line == line) edge_taken = bench.ports[port][i].accept;
+    return edge_taken;
+  endfunction
+
+  // Port 0's head H is granted in cycle a and its next request Y, of bank 1, spacing cycles later. Port 1 takes Z, a
+  // miss of bank 1, into its empty FIFO at edge a + 5, when no other head waits. Blocked in S in cycle a + 4 by the
+  // entry of an earlier snoop of its line, H cancels Y, so the bank rule has no request to keep Z out of cycle
+  // a + 5, and Z leaves its home read in cycle a + 11 as without contention. Not blocked, H leaves Y in S in cycle
+  // a + 5, and Z waits one cycle.
+  task automatic cancelled_bank_case(input int index, input int spacing, input bit blocked);
+    int base = 704 + 16 * index;
+    bit [45:0] h = line_at(base, 0);
+    bit [45:0] y = line_at(base + 5, 0);
+    bit [45:0] z = line_at(base + 9, 0);
+    string spacing_text [4] = '{"one cycle", "two cycles", "three cycles", "four cycles"};
+    string block_text [2] = '{"not blocked", "blocked and Y cancelled"};
+    string what = $sformatf("Y %s after H, H %s", spacing_text[spacing - 1], block_text[blocked]);
+    longint start;
+    longint a;
+    int want;
+    int entry;
+    int k;
+
+    // Cluster 5 owns H's line, and cluster 6's SNP_SHARED to it keeps its entry
+    if (blocked) begin
+      send(1, RD_SHARED, 5, h);
+      settle_traffic();
+      send(2, RD_SHARED, 6, h);
+      wait_entry(h, 0, 0, entry);
+      bench.hold_entry = entry;
+    end
+
+    start = bench.cyc;
+    @(negedge clk);
+    send(0, RD_SHARED, 4, h);
+    repeat (spacing) @(negedge clk);
+    send(0, RD_SHARED, 8, y);
+    repeat (5 - spacing) @(negedge clk);
+    send(1, RD_SHARED, 9, z);
+    wait_cycles(3);
+    a = accepted_at(0, h);
+    if (a < 0 || accepted_at(0, y) != a + spacing || accepted_at(1, z) != a + 5)
+      bench.fail($sformatf("%s: H, Y and Z accepted at edges %0d, %0d and %0d, expected %0d, %0d and %0d", what, a,
+                           accepted_at(0, y), accepted_at(1, z), a, a + spacing, a + 5));
+    wait_cycles(12);
+
+    // Z's home read, and H's and Y's
+    k = bench.find_home(z, READ_SHARED, start);
+    want = (blocked || spacing != 1) ? 11 : 12;
+    if (k < 0 || bench.home_log[k].cycle != a + want)
+      bench.fail($sformatf("%s: port 1's miss accepted at edge a + 5 left its home read in cycle a + %0d, expected a + %0d",
+                           what, k < 0 ? -1 : bench.home_log[k].cycle - a, want));
+    if (blocked) begin
+      if (bench.count_messages(h, a) != 0 || bench.count_messages(y, a) != 0)
+        bench.fail($sformatf("%s: a message of H or Y while H's line was held", what));
+      bench.hold_entry = -1;
+    end else begin
+      int h_read = bench.find_home(h, READ_SHARED, start);
+      int y_read = bench.find_home(y, READ_SHARED, start);
+      if (h_read < 0 || y_read < 0 || bench.home_log[h_read].cycle != a + 6 ||
+          bench.home_log[y_read].cycle != a + 6 + spacing)
+        bench.fail($sformatf("%s: home reads of H and Y not in cycles a + 6 and a + %0d", what, 6 + spacing));
+    end
+    settle_traffic();
+    if (blocked && (bench.find_ord(h, SNP_SHARED, a) < 0 || bench.find_home(y, READ_SHARED, a) < 0))
+      bench.fail($sformatf("%s: no snoop of H or no home read of Y once H's line was free", what));
+  endtask
+
   // Each case task is called from one place, because the simulator copies a task into every place that calls it
   task automatic test_cases();
     int held_sets [6] = '{5, 21, 37, 66, 82, 98};
@@ -3301,6 +3372,9 @@ module sf_tb #(
     // Arbitration turn, from a core reset, and a parked port's lost turn
     turn_case();
     for (int p = 0; p < 4; p++) parked_turn_case(p, (p + 1) % 4);
+
+    // The bank rule behind a request cancelled by a block, at spacings of one to four, and behind one not cancelled
+    for (int k = 0; k < 5; k++) cancelled_bank_case(k, k < 4 ? k + 1 : 1, k < 4);
   endtask
 
   // RANDOM MIX
