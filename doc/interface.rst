@@ -327,9 +327,12 @@ Response channels
 
 ``rspN_ready`` is high in every cycle in which the core domain is out of reset,
 including the ``sf_init`` period. Both channels may name the same entry in the
-same cycle, and their masks then apply together. An entry whose last pending
-cluster is acknowledged by the transfer at edge ``e`` can be taken by a request
-that serializes (stage S) in cycle ``e + 2`` or later, and never earlier.
+same cycle, and their masks then apply together. A response transferred at edge
+``t`` finds its entry as the responses of earlier edges left it, so one at edge
+``e + 1`` to an entry that the response at edge ``e`` freed is stale. An entry
+whose last pending cluster is acknowledged by the transfer at edge ``e`` can be
+taken by a request that serializes (stage S) in cycle ``e + 2`` or later, and
+never earlier.
 
 Home port
 ---------

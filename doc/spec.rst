@@ -380,20 +380,19 @@ Tracker entries with a second wait cost the same. With a share ``f`` of tracker
 entries waiting twice, 0.675 x 29 x (1 + f) entries are busy, which stays
 within 32 while ``f`` is at most 63%. Two thirds would need 0.675 x 48.3 = 32.6.
 
-The bench figures below are those of the release run, the whole sign-off of
-release 1.0 (commit ``6fe49b8``). Its ``FIGURE`` lines give the rate and the
-evicting share. The number of victims and of dirty ones come from the summary
-line that each run prints.
+The bench figures below are those of the RTL in Verilator, as sign-off runs
+it. Its ``FIGURE`` lines give the rate and the evicting share. The number of
+victims and of dirty ones come from the summary line that each run prints.
 
-- The sustained workload (``workload``) serializes 913 requests per 1,000
-  cycles, with 17% of requests evicting and 349 of its 1,517 victims (23%)
+- The sustained workload (``workload``) serializes 917 requests per 1,000
+  cycles, with 16% of requests evicting and 307 of its 1,500 victims (20%)
   dirty. That is under the 18.4% that holds even with every victim dirty, so
   its rate holds at any dirty share.
-- The 8,192-line run (``evict_bound``) serializes 533 requests per 1,000 cycles,
-  with 40% of requests evicting and 471 of its 2,107 victims (22%) dirty. By
+- The 8,192-line run (``evict_bound``) serializes 538 requests per 1,000 cycles,
+  with 39% of requests evicting and 464 of its 2,115 victims (22%) dirty. By
   the count above the eight eviction entries then carry 8 / (29 + 29 x 0.22) =
-  0.226 evictions per cycle, which limits the rate to 0.226 / 0.395 = 0.57,
-  against the 0.53 measured.
+  0.226 evictions per cycle, which limits the rate to 0.226 / 0.393 = 0.58,
+  against the 0.54 measured.
 
 Pipeline
 ========
@@ -612,7 +611,7 @@ stage W's registers and from the initialization counter. In route_7 it had
 +379 ps of setup and their inputs +92 ps of hold.
 
 Each macro is clocked in at most a quarter of the cycles for reads and, at the
-workload's 913 requests per 1,000 cycles over four banks, in about a quarter
+workload's 917 requests per 1,000 cycles over four banks, in about a quarter
 for writes, so the gates save at least half of the clock pins' energy. Most of
 that saving comes from the view's charge for a deselected clock edge: a macro
 whose deselected clock costs less would gain less.

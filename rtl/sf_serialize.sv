@@ -135,7 +135,6 @@ module sf_serialize
     s_victim_q <= e_victim;
   end
 
-  assign s_valid = s_valid_q;
   assign s_set = s_request_q.line[SET_BITS-1:0];
   assign s_line = s_request_q.line;
 
@@ -151,6 +150,10 @@ module sf_serialize
   logic [CLUSTERS-1:0] requester;
 
   assign live = s_valid_q && !(kill && kill_port == s_port_q);
+
+  // The arbiter's bank rule sees no request that the block in W cancels.
+  assign s_valid = live;
+
   assign legal = s_request_q.opcode[3:2] == 2'b00;
   assign is_read = legal && !s_request_q.opcode[1];
   assign is_unique = s_request_q.opcode == OP_RD_UNIQUE;

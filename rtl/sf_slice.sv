@@ -195,6 +195,7 @@ module sf_slice
   logic [EVICT_ENTRIES-1:0]             evict_dirty;
   logic [1:0]                           rsp_second_dirty;
   logic [MATCH_BITS-1:0]                entry_valid;
+  logic [MATCH_BITS-1:0]                rsp_entry_valid;
   logic [TRACKER_MAX-1:0]               tracker_want;
   logic [TRACKER_MAX-1:0][63:0]         tracker_request;
   logic [EVICT_ENTRIES-1:0]             evict_want;
@@ -207,6 +208,10 @@ module sf_slice
   logic [BANKS-1:0][WAYS-1:0][63:0]     bank_rdata;
 
   assign entry_valid = {evict_valid, tracker_valid};
+
+  // An entry stays valid for a cycle after the response that frees it, so the
+  // response channels take it as free from that cycle on.
+  assign rsp_entry_valid = entry_valid & ~{evict_free, tracker_free};
 
   // REQUEST PORTS
   sf_req_port u_port0 (
@@ -563,7 +568,7 @@ module sf_slice
     .rsp1_valid(rsp1_valid),
     .rsp1_ready(rsp1_ready),
     .rsp1_data(rsp1_data),
-    .entry_valid(entry_valid),
+    .entry_valid(rsp_entry_valid),
     .entry_home({evict_homes, tracker_homes}),
     .entry_dirty({evict_dirty, tracker_dirty}),
     .target(rsp_target),

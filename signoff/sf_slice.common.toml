@@ -45,9 +45,8 @@ reason = "the floorplan swaps the flip-flops for scan flip-flops and placement s
 
 # TARGETS OF BOTH TILES AND GRADES
 # One routed database serves both grades of a tile, so its cell area is one
-# target (release 1.4: 5,511.5 um2, release 2.0: 5,609.6 um2). The function is
-# release 1.4's cycle for cycle, so the bench figures are its own exactly, at
-# either period, on either tile.
+# target. The bench figures are the RTL's, the same at either period and on
+# either tile, so each is fixed exactly.
 
 [[goal]]
 figure = "cell_area_um2"
@@ -55,13 +54,13 @@ max = 6100
 
 [[goal]]
 figure = "bench_requests_per_kcycle"
-min = 913
-max = 913
+min = 917
+max = 917
 
 [[goal]]
 figure = "bench_evict_bound_requests_per_kcycle"
-min = 533
-max = 533
+min = 538
+max = 538
 
 [[goal]]
 figure = "bench_snoop_latency_cycles"
@@ -75,15 +74,15 @@ max = 32
 
 [[goal]]
 figure = "bench_slow_home_tracker_wait_cycles"
-min = 271
-max = 271
+min = 299
+max = 299
 
 [[goal]]
 figure = "bench_slow_home_evict_wait_cycles"
-min = 266
-max = 266
+min = 290
+max = 290
 
 [[goal]]
 figure = "bench_slow_home_read_wait_cycles"
-min = 451
-max = 451
+min = 335
+max = 335
