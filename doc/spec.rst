@@ -1129,7 +1129,12 @@ Clocks, scan and names
 
 - The spare flip-flops' clock pins are joined to the clock port's net when the
   spares are made, so the tree builder hangs them on the tree and balances
-  them. A metal change then needs no new clock wire.
+  them. A metal change then needs no new clock wire. The gap's spare
+  flip-flops are its only ungated sinks, and the tree builder gives them
+  leaves of their own through the far side of the tile, over 30 ps after the
+  registers' mean once routed (release 2.0's tile). A leaf that drives spare
+  flip-flops alone is therefore fed again from the root through up to eight
+  small buffers, aimed at the mean.
 - They are scan flip-flops in the chains of their clock. Placement stitches
   them with the rest, and the chains are stitched again by leaf after the tree
   (*Scan chains*). SE is on the scan-enable net of the nearest flip-flop of its

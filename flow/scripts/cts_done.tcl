@@ -148,6 +148,34 @@ lassign [clock_tree clk] tree registers
 set mean_arrival [mean_arrival $registers]
 puts [format "Clock tree: mean arrival %.1f ps at %d registers" $mean_arrival [llength $registers]]
 
+# SPARE LEAVES
+# The spare flip-flops of the central gap are the only ungated sinks there, and
+# the tree builder gives them leaves of their own, fed through the far side of
+# the tile, which put them over 30 ps after the mean once routed. Such a leaf
+# is fed again from the root through small buffers, aimed at the mean. The
+# root is common to every register, so the added load moves none against
+# another.
+set root ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root [$iterm getInst]
+  }
+}
+foreach buffer $tree {
+  set loads {}
+  set others 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^spare_r\d+c\d+_dff_} [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    } else {
+      incr others
+    }
+  }
+  if {[llength $loads] == 0 || $others > 0} continue
+  feed_branch [list $root] $buffer A [$buffer getName] $loads $mean_arrival 8 35.0
+}
+
 # NORTH-EDGE REGISTERS
 # The ord_* output registers take branches of their own near the root,
 # NORTH_OUTPUT_EARLY ps before the mean, so that the outputs meet the 1 GHz
@@ -228,6 +256,7 @@ foreach entry $::detached_sinks {
   lassign $entry pin kept
   [$pin getInst] setDoNotTouch $kept
 }
+
 detailed_placement
 source [file dirname [info script]]/scan_order.tcl
 
