@@ -1,12 +1,13 @@
 # LAYER ADJUSTMENTS
 # The platform holds back a quarter of every layer for detailed routing. We
-# hold back a fifth, and 15% on M2 to M4 and on M6. With a quarter, the last
-# tracks of overflow sat where the read data of the macros leave their
-# channels and where wires enter the central gap from below; the last one, on
-# M3 and M4 under the gap, went with 15% there.
+# hold back a fifth, 15% on M2 and M3 and 10% on M4 and M6. More left single
+# gcell edges one track over, with free tracks beside them, where the macros'
+# read data leave their channels and where wires enter the central gap from
+# below, on M3 and M4 first and on the horizontal M4 and M6 at the mouths.
 set_global_routing_layer_adjustment M2-M7 0.20
-set_global_routing_layer_adjustment M2-M4 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
 
 # HOLD AT GLOBAL ROUTE
 # Repair after the global route mends hold misses only: with any margin, or at
