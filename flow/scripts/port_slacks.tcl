@@ -8,10 +8,13 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${corner}_n
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(LAYOUT)
+
+# The constraints take the register nearest the clock's mean arrival as the
+# ports' reference, so the wires are read first, as sign-off reads them.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set inputs {
   req*_data req*_valid rsp*_data rsp*_valid home_ready ord_credit s_axi_* rst_n axi_rst_n scan_in*
