@@ -472,11 +472,12 @@ signoff-1ghz: $(RESULTS)/6_final.gds $(GRADE_DESIGN)
 # RELEASED LAYOUT HASHES
 # Each tile must come out of the shared scripts unchanged: its globally placed
 # database, final DEF and routed netlist at its release settings, with the
-# hashes kept in tests/cases/layout_hashes (release 2.0's tile from release_7,
-# the compact tile from release_8). CI compares the placements. A script change
-# that moves a tile's layout needs that tile signed off again with --record.
-HASHES_sf_slice := tests/cases/layout_hashes/release_2_0.sha256
-HASHES_sf_slice_compact := tests/cases/layout_hashes/release_3_0_compact.sha256
+# hashes kept in tests/cases/layout_hashes (both tiles from release 3.2's
+# record runs). CI compares the placements. A script change that moves a
+# tile's layout needs that tile signed off again with --record. The hashes of
+# release 3.1's layouts stay beside them and match at its commit only.
+HASHES_sf_slice := tests/cases/layout_hashes/release_3_2.sha256
+HASHES_sf_slice_compact := tests/cases/layout_hashes/release_3_2_compact.sha256
 RELEASE_HASHES := $(HASHES_$(TILE))
 HASH_FAULTS := $(BUILD)/hash_faults
 

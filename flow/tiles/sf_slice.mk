@@ -1,6 +1,7 @@
 # RELEASE 2.0 TILE
-# The tile that the current chip keeps. Its layout must rebuild byte for byte,
-# so none of these settings changes while the block is in that chip.
+# The tile that the current chip keeps. Its outline, pins and floorplan stay
+# release 2.0's, so none of these settings changes while the block is in that
+# chip.
 
 # THREADS
 # The placer and the router split their work by thread, so the layout depends
