@@ -689,7 +689,9 @@ fault (R11). Release 3.1 closes C11 and R11 without changing either layout.
        (branches tuned on placement estimates, 18.8 ps before the trim) stays in the tree script.
      - minor
      - The compact tile tunes its branches on the extraction rules' estimates and evens the macros at
-       the tree; release 2.0's tile keeps its tuning, since its layout must not move.
+       the tree. Release 2.0's tile keeps its tuning and the trim (22.1 ps before it, 16.1 ps after, in
+       release 3.2's ports_11): tuned on the extraction estimates (ports_2) it reached 20.1 ps on the
+       routed wires, which the trim could not narrow.
      - ``make clock-check`` on both tiles, with each tile's spread before and after the routed trim in
        ``runs/compact.rst``
    * - R11

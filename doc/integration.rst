@@ -7,33 +7,36 @@ LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode. The slice is
 instanced 32 times per socket, one per address slice, and each instance is
 independent of the others.
 
-Release 3.0 hands off two tiles of the block. Release 2.0's tile, which the
-current chip keeps, is unchanged and rebuilt byte for byte (``make handoff``,
-in ``build/flow/handoff``). The compact tile, for the next chip, lays out the
-same netlist in a smaller outline (*Compact tile*, below; ``make
-TILE=sf_slice_compact handoff``, in ``build/compact/handoff``). Each tile is one
-layout for both speed grades: closed at 1 GHz and signed off at 1 GHz and at
-800 MHz. The rest of this section describes release 2.0's tile, which the
-compact tile follows except where its section says otherwise.
+Release 3.2 hands off two tiles of the block, both laid out again from
+release 3.2's RTL: release 2.0's tile, which the current chip keeps, in its
+outline, pins and floorplan (``make handoff``, in ``build/flow/handoff``), and
+the compact tile for the next chip, which lays out the same netlist in a
+smaller outline (*Compact tile*, below; ``make TILE=sf_slice_compact
+handoff``, in ``build/compact/handoff``). Each tile is one layout for both
+speed grades: closed at 1 GHz and signed off at 1 GHz and at 800 MHz. The rest
+of this section describes release 2.0's tile, which the compact tile follows
+except where its section says otherwise. For the integrator:
 
-Release 2.0 is the block's 1 GHz grade. One layout serves both speed grades:
-it is closed at 1 GHz and signed off at 1 GHz and at 800 MHz.
-The function is release 1.4's cycle for cycle, and the pins, pin order,
-outline, macros and supply grid are unchanged. The abstract is byte for byte
-release 1.1's (``make abstract-check``). For the integrator:
-
+- The RTL mends two faults seen at the ports (*Snoop-filter slice: interface
+  specification*, sections "Response channels" and "Request ports"). A
+  response one edge after the response that freed its entry is stale, and is
+  counted and logged. A head is no longer skipped for a request that a block
+  cancelled, so requests can issue a cycle earlier under contention.
+- The pins, pin order, outline, macros, supply grid, constraints and budgets
+  are release 2.0's, and the abstract is byte for byte release 1.1's (``make
+  abstract-check``). The other views and every figure below are release 3.2's.
 - The functional constraints come once for each grade
   (``sf_slice_func_1ghz.sdc``, ``sf_slice_func_800mhz.sdc``), with every port
   budget at the same share of the cycle. The shift constraints are unchanged.
-- The ``ord_*`` output registers are clocked about 75 ps before the registers'
+- The ``ord_*`` output registers are clocked 44 to 53 ps before the registers'
   mean at SS, on branches of their own, so that the north outputs meet the
   1 GHz budget against the ``clk`` pin (below).
-- The block draws more than release 1.4 did, because the layout was repaired
-  for the faster clock (SLVT 10.2% of cells, against 3.3%); the figures by
-  grade are in the README.
-- The RTL master is release 1.4's, with the empty ACK_DIRTY handling in
-  ``rtl/`` (*Snoop-filter slice: interface specification*, section "ACK_DIRTY
-  without a cluster").
+
+Release 3.1's layouts, release 2.0's tile as routed since release 2.0 and the
+compact tile as routed since release 3.0, are rebuilt from its commit,
+``4b693cd``, where ``make signoff`` compares them with the hashes that
+``tests/cases/layout_hashes`` still keeps (``release_2_0.sha256``,
+``release_3_0_compact.sha256``).
 
 Release 1.4 was a metal-only fix on release 1.3's routed database, and
 release 1.3 put the spare cells into the base layers. Both are rebuilt from
@@ -79,17 +82,18 @@ that the chip's tree must balance against:
 ======  ===========================  ===========  ================  ==================
 corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
 ======  ===========================  ===========  ================  ==================
-SS      168.1 to 268.8               244.9        155.4 to 162.1    136.6 to 139.8
-TT      136.5 to 212.2               187.8        115.6 to 119.9    108.6 to 110.8
-FF      120.9 to 183.4               158.2        93.0 to 96.9      93.7 to 95.5
+SS      188.8 to 255.7               241.5        137.8 to 153.9    125.5 to 127.8
+TT      158.2 to 204.3               190.7        105.2 to 114.3    97.8 to 99.9
+FF      139.6 to 179.7               164.9        87.1 to 95.8      83.1 to 85.3
 ======  ===========================  ===========  ================  ==================
 
-The macros are clocked about 85 ps before the registers' mean on purpose
-(*Snoop-filter slice: specification*, clocks and modes), and so are the
-``ord_*`` output registers, about 75 ps at SS; the earliest ``clk`` figures are
-theirs. The limit on hold stays the specification's 8 ps of uncertainty. The
-block is repaired to 4 ps of hold on the router's extraction and keeps 2.2 ps
-at FF in its own sign-off at either grade.
+The figures are those of ``make clock-check`` on the routed block with the
+router's extraction. The macros are clocked 88 to 104 ps before the registers'
+mean at SS on purpose (*Snoop-filter slice: specification*, clocks and modes),
+and the ``ord_*`` output registers 44 to 53 ps; the earliest ``clk`` figures
+are the macros'. The limit on hold stays the specification's 8 ps of
+uncertainty. The block is repaired to 4 ps of hold on the router's extraction
+and keeps 3.8 ps at FF in its own sign-off at either grade.
 We measured on the routed block (*Snoop-filter slice: specification*, hold
 margins) that the chip's clock slew and insertion move no internal end by
 more than 0.6 ps once common-path pessimism removal (CPPR) is on. The chip must
@@ -109,33 +113,33 @@ A chip run that finds an internal hold end of the block under 0 should be
 reported back.
 
 The slack left at the ports on the routed block with the router's extraction
-(sign-off reads hold up to 2.6 ps worse), with the block's derates and the
-outside delays of the constraints (0 ps minimum, against the registers' mean,
-or the pin for ``ord_*``), from ``flow/scripts/port_slacks.tcl``. Hold does not
-depend on the grade.
+(sign-off's own extraction reads the worst, 4.5 ps on ``s_axi_*``, as 3.8 ps),
+with the block's derates and the outside delays of the constraints (0 ps
+minimum, against the registers' mean, or the pin for ``ord_*``), from
+``flow/scripts/port_slacks.tcl``. Hold does not depend on the grade.
 
 ==================  ==========  ==========  ==========
 port                setup SS,   setup SS,   hold FF
                     1 GHz       800 MHz
 ==================  ==========  ==========  ==========
-``req*_data``       225.1       363.1       6.5
-``req*_valid``      127.4       265.4       17.0
-``rsp*_data``       145.9       283.9       6.9
-``rsp*_valid``      170.4       308.4       21.3
-``home_ready``      133.2       283.2       14.4
-``ord_credit``      46.2        133.2       29.1
-``s_axi_*`` in      704.1       1,004.1     4.2
-``rst_n``           234.6       359.6       59.7
-``axi_rst_n``       843.2       1,093.2     12.7
-``scan_in``         835.7       1,085.7     13.8
-``req*_ready``      123.7       261.7       41.7
-``rsp*_ready``      252.2       390.2       59.0
-``home_valid``      376.9       526.9       50.2
-``home_data``       312.0       462.0       28.0
-``ord_valid``       36.9        123.9       151.5
-``ord_data``        28.8        115.8       147.8
-``s_axi_*`` out     666.1       966.1       41.7
-``scan_out``        748.4       998.4       86.6
+``req*_data``       238.4       376.4       5.7
+``req*_valid``      119.3       257.3       19.1
+``rsp*_data``       120.3       258.3       10.4
+``rsp*_valid``      113.6       251.6       18.9
+``home_ready``      128.8       278.8       8.1
+``ord_credit``      69.9        156.9       9.0
+``s_axi_*`` in      648.3       948.3       4.5
+``rst_n``           237.0       362.0       72.9
+``axi_rst_n``       854.2       1,104.2     7.1
+``scan_in``         854.1       1,104.1     8.2
+``req*_ready``      102.1       240.1       41.5
+``rsp*_ready``      258.0       396.0       71.9
+``home_valid``      322.3       472.3       77.5
+``home_data``       279.4       429.4       24.7
+``ord_valid``       19.4        106.4       168.0
+``ord_data``        5.5         92.5        168.6
+``s_axi_*`` out     751.2       1,051.2     42.9
+``scan_out``        802.7       1,052.7     59.5
 ==================  ==========  ==========  ==========
 
 An input's launching clock is outside the block, so the chip removes no
@@ -144,9 +148,9 @@ block and its neighbour do not share. The neighbour must hold its outputs
 that long past the edge, or pad them on its side.
 
 The north ports carry the ring stop's budget of 65.2% of the cycle against the
-``clk`` pin in both directions. At SS the ``ord_*`` outputs are valid 256 ps
-after the ``clk`` edge at the pin and stay until 209 ps after the next one,
-and ``ord_credit`` must arrive 277 ps before the edge and may change 146 ps
+``clk`` pin in both directions. At SS the ``ord_*`` outputs are valid 282 ps
+after the ``clk`` edge at the pin and stay until 229 ps after the next one,
+and ``ord_credit`` must arrive 237 ps before the edge and may change 97 ps
 before it (``make handoff-check``, the routed block at SS). The ring stop and
 its wires must therefore deliver ``ord_credit`` within 65.2% of the cycle
 after the edge (652 ps at 1 GHz, 815 ps at 800 MHz) and sample ``ord_*`` no
@@ -305,10 +309,9 @@ edges, pin layers and pin order, the same constraints (``sf_slice_func_1ghz.sdc`
 ``sf_slice_func_800mhz.sdc``, ``sf_slice_shift.sdc``), the same budgets at both
 grades and the same function cycle for cycle. Its abstract is its own and is
 kept for later releases of the tile (``make TILE=sf_slice_compact
-abstract-check``). Since release 3.1 its outline is fixed as release 2.0's is,
-and its placement, routed DEF and netlist are held by their hashes, so a later
-delivery of the tile has the same pins, wires and netlist. Release 2.0's tile
-and views are unchanged.
+abstract-check``), and its outline is fixed as release 2.0's is. Each tile's
+placement, routed DEF and netlist are held by their hashes, so a delivery
+rebuilt from release 3.2's commit has the same pins, wires and netlist.
 
 Pins
 ----
@@ -344,15 +347,14 @@ clock-check``:
 ======  ===========================  ===========  ================  ==================
 corner  ``clk`` registers, ps        mean, ps     macros, ps        ``axi_clk``, ps
 ======  ===========================  ===========  ================  ==================
-SS      154.0 to 224.2               207.0        121.9 to 131.9    113.8 to 115.7
-TT      119.8 to 169.7               157.9        91.1 to 99.5      88.1 to 89.9
-FF      102.7 to 144.8               132.3        74.2 to 81.8      74.1 to 76.2
+SS      154.4 to 230.4               213.5        132.9 to 139.1    116.4 to 117.5
+TT      121.5 to 176.2               163.0        99.2 to 104.1     90.2 to 91.3
+FF      104.5 to 147.5               136.3        80.2 to 85.3      76.1 to 77.4
 ======  ===========================  ===========  ================  ==================
 
 The ``ord_*`` output registers are clocked apart, as in release 2.0's tile
-(the sign-off configurations list them), but by less: 48.5 to 53.1 ps before
-the mean at SS, against about 75 ps, and the ``ord_credit`` register 27.8 ps
-before it. The outputs are timed against the ``clk`` pin in the functional mode
+(the sign-off configurations list them): 50.3 to 59.1 ps before the mean at
+SS, and the ``ord_credit`` register 36.0 ps before it. The outputs are timed against the ``clk`` pin in the functional mode
 and against the mean in the shift mode, as in release 2.0's tile.
 
 Port slacks
@@ -364,31 +366,30 @@ The compact tile's port slacks, read as for release 2.0's tile above:
 port                setup SS,   setup SS,   hold FF
                     1 GHz       800 MHz
 ==================  ==========  ==========  ==========
-``req*_data``       278.4       416.4       1.0
-``req*_valid``      131.7       269.7       16.0
-``rsp*_data``       154.0       292.0       4.1
-``rsp*_valid``      163.0       301.0       22.0
-``home_ready``      182.8       332.8       7.7
-``ord_credit``      56.9        143.9       34.0
-``s_axi_*`` in      637.6       937.6       4.6
-``rst_n``           244.6       369.6       55.6
-``axi_rst_n``       854.8       1,104.8     8.4
-``scan_in``         862.9       1,112.9     6.5
-``req*_ready``      124.5       262.5       54.2
-``rsp*_ready``      166.5       304.5       99.1
-``home_valid``      361.9       511.9       64.1
-``home_data``       308.1       458.1       33.8
-``ord_valid``       56.2        143.2       129.8
-``ord_data``        48.1        135.1       128.7
-``s_axi_*`` out     673.0       973.0       43.0
-``scan_out``        818.5       1,068.5     52.7
+``req*_data``       271.2       409.2       9.7
+``req*_valid``      148.6       286.6       15.7
+``rsp*_data``       174.0       312.0       10.9
+``rsp*_valid``      170.6       308.6       21.0
+``home_ready``      138.5       288.5       21.3
+``ord_credit``      58.3        145.3       31.1
+``s_axi_*`` in      602.7       902.7       3.8
+``rst_n``           257.7       382.7       55.3
+``axi_rst_n``       857.8       1,107.8     6.4
+``scan_in``         862.6       1,112.6     4.8
+``req*_ready``      144.3       282.3       32.0
+``rsp*_ready``      242.9       380.9       69.0
+``home_valid``      424.4       574.4       38.9
+``home_data``       338.1       488.1       32.7
+``ord_valid``       51.8        138.8       133.2
+``ord_data``        43.0        130.0       132.2
+``s_axi_*`` out     770.7       1,070.7     41.5
+``scan_out``        826.6       1,076.6     48.7
 ==================  ==========  ==========  ==========
 
-The ``req*_data`` inputs keep 1.0 ps of hold at FF here, against 6.5 ps in
-release 2.0's tile, on the register that the budgets count from in this
-reading. The neighbour must hold them as long past the edge as it does for
-release 2.0's tile, and the chip's own 10% of unshared insertion must be
-covered on its side.
+Its worst hold at FF here is that of the ``s_axi_*`` inputs, 3.8 ps, and
+sign-off's own extraction reads 3.3 ps. The neighbour must hold the inputs as
+long past the edge as it does for release 2.0's tile, and the chip's own 10%
+of unshared insertion must be covered on its side.
 
 Power
 -----

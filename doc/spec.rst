@@ -822,9 +822,9 @@ Compact tile
 The next chip places its slices in a smaller tile, so the block has a second
 layout of the same netlist: 1.6:1 at 62% starting utilization. The pins keep
 their edges, layers and order, the budgets of both grades are the same, and
-the function is the same cycle for cycle. Release 2.0's tile is unchanged
-beside it, rebuilt byte for byte from the same scripts, each tile with its
-settings in ``flow/tiles``.
+the function is the same cycle for cycle. Release 2.0's tile keeps its
+outline and floorplan beside it, and both are laid out by the same scripts,
+each tile with its settings in ``flow/tiles``.
 
 Outline
 -------
