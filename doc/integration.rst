@@ -182,10 +182,11 @@ hashes                 ``SHA256SUMS``                              the sha256 of
 The Liberty views hold the block's derates (5% on cells and wires, 10% on the
 macros) in their setup, hold, minimum period and pulse width checks, where the
 chip's own derate cannot reach, and leave them off the clock-to-output arcs,
-which the chip derates itself. At the inputs this adds 9 to 33 ps to setup and
-hold against the block timed without a derate. Read with the chip's 5% derate
+which the chip derates itself. At the inputs this added 9 to 33 ps to setup
+and hold against the block timed without a derate on release 2.0's views. Read with the chip's 5% derate
 on cell and net delays, the setup, hold and clock-to-output of the ``clk``
-ports agree within 1 ps with the routed block timed with the same derate. The
+ports agreed within 1 ps with the routed block timed with the same derate
+there. The
 chip must therefore not derate the views' checks again (``-cell_check``). The
 port checks hold no clock uncertainty, and only the minimum period of each
 clock pin holds the block's 35 ps.

@@ -91,6 +91,22 @@ release_8 2.0       sign-off      +22.4    met         0       +2.2   0         
 release_8 compact   sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
 release_10 2.0      sign-off      +22.4    met         0       +2.2   0         0       16,845      32,199 placed
 release_10 compact  sign-off      +42.9    met         0       +3.4   0         0       16,839      32,231 placed
+ports_1 2.0         route         +11.2    met         0       +4.1   0         0       n/a         n/a
+ports_1 compact     global route  n/a      n/a         n/a     n/a    3         n/a     n/a         n/a
+ports_2             route         +11.6    met         0       +4.1   0         0       n/a         n/a
+ports_3             global route  +22.6    met         0       n/a    0         n/a     n/a         n/a
+ports_4             route         +11.2    met         0       +4.1   0         0       n/a         n/a
+ports_5 2.0         route         +15.0    met         0       +4.1   0         0       n/a         n/a
+ports_5 compact     global route  n/a      n/a         n/a     n/a    2         n/a     n/a         n/a
+ports_6             route         +11.3    met         0       +4.2   0         0       n/a         n/a
+ports_7             route         +22.5    met         0       +4.2   0         0       n/a         n/a
+ports_8             route         +12.2    met         0       +4.2   0         0       n/a         n/a
+ports_9             route         +10.8    met         0       +4.1   0         0       n/a         n/a
+ports_10            global route  n/a      n/a         n/a     n/a    2         n/a     n/a         n/a
+ports_11 2.0        sign-off      +4.3     met         0       +3.8   0         0       n/a         n/a
+ports_11 compact    sign-off      +41.1    met         0       +3.3   0         0       n/a         n/a
+record_4 2.0        sign-off      +4.3     met         0       +3.8   0         0       16,841      31,908 placed
+record_4 compact    sign-off      +41.1    met         0       +3.3   0         0       16,806      31,928 placed
 ==================  ============  =======  ==========  ======  =====  ========  ======  ==========  ==========================
 
 Synthesis slack is the synthesis tool's estimate of the layout. Synthesis
@@ -142,7 +158,12 @@ both grades' whole sign-offs and ``--record``, at 1 GHz (+133.0 ps at 1.25 ns). 
 compact_9's DEF and netlist byte for byte. release_10 is release 3.1's run
 from a clean checkout of ``4b693cd`` with ``--release``, one row for each tile,
 at 1 GHz; it rebuilt release_8's DEF and netlist of both tiles byte for byte,
-as release_9 of ``00ca538`` had before it. grt_10 and grt_11 ran at four threads,
+as release_9 of ``00ca538`` had before it. ports_1 and later rows are release
+3.2's, on the mended RTL of ``f86a160``, at 1 GHz on each tile's thread count
+(``runs/port_faults.rst``): the route rows give the routed ECO's slack on the
+router's extraction, ports_3 its global route's estimate, ports_11 sign-off's
+slack and electrical checks alone, and record_4 ports_11's layouts with both
+grades' whole sign-offs and ``--record`` (+91.3 and +128.1 ps at 1.25 ns). grt_10 and grt_11 ran at four threads,
 route_8 at eight, the others at six. The global-route slacks of grt_17 and grt_18 are the flow's estimate
 after its 10 ps setup margin. The
 clock-tree rows give the repair's own slack after its 10 ps setup margin, on
@@ -191,7 +212,7 @@ Records
   the checks on the fix.
 - *Release 2.0*: release_7, both grades signed off from a clean checkout
   with ``--release``.
-- *Release 3.0* and *Release 3.1*: release_8, release_9 and release_10, both
+- *Release 3.0*, *Release 3.1* and *Release 3.2*: release_8 to release_11, both
   tiles at both grades signed off from clean checkouts with ``--release``, the
   last two with each tile's routed netlist proved and its layout compared with
   its hashes.
@@ -201,6 +222,9 @@ Records
   judged at the global route on its density map, overflow and setup classes,
   the north registers' aims after routing, and the macros' spread before and
   after the routed trim.
+- *Two faults at the ports: release 3.2's layouts*: ports_1 to ports_11 and
+  record_4, the gap's spare flip-flops on release 2.0's tile, the global
+  router's reserve, and both tiles' sign-offs.
 - *Seed regression*: the random runs on further seeds, on the RTL and on the
   routed netlist.
 
@@ -221,4 +245,6 @@ that the fix uses in yellow; and the routed layout of release 2.0 from route_9
 (``sf_slice_route_2_0.png``), with the clusters in white; and the compact
 tile's routed layout from compact_9 (``sf_slice_route_3_0_compact.png``),
 with its clusters outlined, and the density maps of compact_2 to compact_4
-(``compact_*_congestion.png``).
+(``compact_*_congestion.png``); and release 3.2's routed layouts of both
+tiles from ports_11 (``sf_slice_route_3_2.png``,
+``sf_slice_route_3_2_compact.png``), with their clusters outlined.

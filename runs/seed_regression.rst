@@ -46,6 +46,12 @@ RTL ``282f92c``, 800 MHz             ``f27738c``   101 to 150  100     100     3
 compact routed netlist, 800 MHz      ``f27738c``   101 to 110  20      20
 RTL ``282f92c``, 1 GHz               ``f27738c``   101 to 150  100     100     3 min 6 s
 compact routed netlist, 1 GHz        ``f27738c``   101 to 110  20      20
+RTL ``f86a160``, 800 MHz             ``910a21e``   101 to 150  100     100
+release 3.2's netlist, 800 MHz       ``910a21e``   101 to 110  20      20
+compact netlist of 3.2, 800 MHz      ``910a21e``   101 to 110  20      20
+RTL ``f86a160``, 1 GHz               ``910a21e``   101 to 150  100     100
+release 3.2's netlist, 1 GHz         ``910a21e``   101 to 110  20      20
+compact netlist of 3.2, 1 GHz        ``910a21e``   101 to 110  20      20      3 min 28 s
 ===================================  ============  ==========  ======  ======  ==========
 
 The netlist of the ``e94dc4b`` rows is a layout of the same RTL and flow
@@ -64,6 +70,12 @@ SEED_NETLIST=build/compact/orfs/results/asap7/sf_slice/base/6_final.v``, and
 ``SIM_PERIOD_NS=1.0`` for 1 GHz), each grade's RTL and netlist runs in one
 call, whose time the RTL row gives. The same runs with release 3.0's bench had
 passed as well (100 and 20 at each grade).
+The release 3.2 rows run ports_11's routed netlists of both tiles, which the
+release run rebuilt byte for byte, with release 3.2's bench (``make -j4 seeds
+seeds-netlist``, and ``SEED_NETLIST`` and ``SIM_DIR`` for the compact tile),
+four jobs beside the release run. The RTL and release 2.0's tile's netlist
+took 3 min 19 s together at 1 GHz; the 800 MHz times were not kept.
+
 The wall times on the netlist and the first two on the RTL include building the bench, which takes about 2
 minutes for the RTL and 5 minutes for the netlist. A run itself takes 0.2 to
 0.5 s on the RTL and 0.5 to 1.0 s on the netlist. The summary lines read::
