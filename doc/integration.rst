@@ -264,7 +264,7 @@ xor2         ``XOR2x1_ASAP7_75t_L``    1                      28
 buf          ``BUFx4_ASAP7_75t_L``     1                      28
 delay        ``HB1xp67_ASAP7_75t_L``   2                      56
 dff          ``SDFHx1``, ``clk``       2                      56
-axidff       ``SDFHx1``, ``axi_clk``   2, in 6 clusters       12
+axidff       ``SDFHx1``, ``axi_clk``   2, in 5 clusters       10
 tiehi        ``TIEHIx1_ASAP7_75t_L``   1                      28
 tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
 ===========  ========================  =====================  =====
@@ -273,8 +273,8 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
   the south and the column from the west, and each cluster's tie net is
   ``spare_r<row>c<column>_lo``. The clusters are centred as below, in um from
   the die's lower left corner, each about 5 by 2 um. The ``axi_clk``
-  flip-flops are in ``spare_r0c6``, ``r0c8``, ``r0c10``, ``r1c3``, ``r1c7``
-  and ``r1c9``.
+  flip-flops are in ``spare_r0c6``, ``r0c8``, ``r0c10``, ``r1c7`` and
+  ``r1c9`` (on the compact tile in ``r0c8``, ``r1c7`` and ``r1c9``).
 
   =====  ======  ===============================================================
   rows   y       columns at x
@@ -293,11 +293,12 @@ tielo        ``TIELOx1_ASAP7_75t_L``   1                      28
   tie-low cell, and the gates' outputs are open. The spare flip-flops are
   clocked from the block's tree, with SE on the scan enable, and sit in the
   scan chains, so a chip test pattern sees them as chain stages.
-- They take 75.4 um2, 1.34% of the cell area, and they lie inside the
+- They take 74.7 um2, 1.33% of the cell area, and they lie inside the
   outline, so the abstract and the pins are unchanged.
-- Release 1.4's fix used 39 spares of release 1.3's layout. Release 2.0's
-  layout is placed anew from release 1.4's RTL, so all 656 of its spares are
-  free, and the reach of every kind is met as in release 1.3.
+- Release 1.4's fix used 39 spares of release 1.3's layout. Release 3.2's
+  layout is placed anew from its RTL, so all 654 of its spares are free, and
+  the reach of every kind is met as in release 1.3 (650 on the compact
+  tile).
 
 Compact tile
 ============
